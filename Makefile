@@ -1,0 +1,10 @@
+# Yenisei-CLT build: RTL simulation, models, synthesis, layout and sign-off.
+
+.PHONY: all sim model synth layout signoff ci clean
+all: sim
+
+include $(wildcard tools/*.mk)
+include $(wildcard tb/*.mk)
+include $(wildcard model/*/*.mk)
+include $(wildcard flow/*.mk)
+include $(wildcard scripts/*.mk)

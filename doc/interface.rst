@@ -1,0 +1,802 @@
+Yenisei-CLT interface
+=====================
+
+Yenisei-CLT looks up wireless clients. Each CAPWAP header accepted on the header
+link gives exactly one 128-bit descriptor on the result link, in the order of
+acceptance. The table is a four-way cuckoo hash of 4 x 1,024 slots with a stash
+of 16 entries in flops. The management CPU edits the table with 128-bit commands
+on a credit link and reads status and counters over APB. This page gives what is
+seen at the ports and registers of ``clt_top`` and at the ports of its two
+partitions, ``clt_front`` and ``clt_way``.
+
+Byte and bit order
+------------------
+
+Buses are big-endian in bytes: byte 0 of ``hdr_data`` is ``hdr_data[511:504]``
+and byte 63 is ``hdr_data[7:0]``. Within a byte, bit 7 is the most significant
+bit. A field of several bytes has its first byte most significant.
+
+Top-level ports
+---------------
+
+All ports but ``pclk``, ``presetn``, the APB group and ``mon_alarm`` belong to
+``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the port
+   * - ``pclk``
+     - in
+     - 1
+     - APB and monitor clock, 10 ns
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous at the port
+   * - ``hdr_valid``
+     - in
+     - 1
+     - header valid
+   * - ``hdr_data``
+     - in
+     - 512
+     - header window, starting at the first byte of the CAPWAP header
+   * - ``hdr_meta``
+     - in
+     - 64
+     - metadata; bits 10:0 are the tunnel index, the rest is carried through
+   * - ``hdr_ready``
+     - out
+     - 1
+     - header ready; a header is accepted on an edge where ``hdr_valid`` and ``hdr_ready`` are both high
+   * - ``res_valid``
+     - out
+     - 1
+     - descriptor valid
+   * - ``res_data``
+     - out
+     - 128
+     - descriptor
+   * - ``res_ready``
+     - in
+     - 1
+     - descriptor taken on an edge where ``res_valid`` and ``res_ready`` are both high
+   * - ``upd_valid``
+     - in
+     - 1
+     - command valid, one command per cycle at most
+   * - ``upd_data``
+     - in
+     - 128
+     - command
+   * - ``upd_credit``
+     - out
+     - 1
+     - one pulse of one cycle for each command slot returned to the sender
+   * - ``upd_ready``
+     - out
+     - 1
+     - high while the core domain is out of reset and the link is open
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, zero outside a read's last cycle
+   * - ``apb_pready``
+     - out
+     - 1
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - transfer error, valid with ``apb_pready``
+   * - ``mon_alarm``
+     - out
+     - 1
+     - monitor over-temperature alarm, synchronized to ``pclk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - holds the synchronized resets released; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 24
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 24
+     - scan chain outputs
+
+Scan chains are stitched in layout. Chains 0 to 3 belong to ``u_front``,
+chains 4 + 2N and 5 + 2N to ``u_wayN``, and chains 12 to 23 to the top's own
+flops. Chain 23 holds the ``pclk`` flops. In the RTL every ``scan_out`` bit is
+driven low.
+
+Header link and descriptors
+---------------------------
+
+Parsing
+~~~~~~~
+
+The window starts at the CAPWAP header (RFC 5415, section 4.3). The fields used
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits of the window
+     - use
+   * - preamble (version and type)
+     - byte 0
+     - must be 0x00
+   * - HLEN
+     - byte 1 bits 7:3
+     - header length in 4-byte words
+   * - RID
+     - byte 1 bits 2:0 and byte 2 bits 7:6
+     - radio ID, the low 5 bits of the key
+   * - WBID
+     - byte 2 bits 5:1
+     - binding; 1 (IEEE 802.11) is the only one accepted
+   * - T
+     - byte 2 bit 0
+     - 1: the payload is a native 802.11 frame; 0: an 802.3 frame
+   * - F
+     - byte 3 bit 7
+     - fragment
+   * - K
+     - byte 3 bit 2
+     - keep-alive
+   * - fragment offset
+     - byte 6 and byte 7 bits 7:3
+     - offset of a fragment, in 8-byte units
+
+The payload starts at byte P = 4 x HLEN. The client MAC address is the six
+bytes at P + 10 (802.11 address 2) when T is 1, and at P + 6 (802.3 source
+address) when T is 0. The key is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key bits
+     - content
+   * - 63:16
+     - client MAC, first byte in bits 63:56
+   * - 15:5
+     - tunnel index, ``hdr_meta[10:0]``
+   * - 4:0
+     - RID
+
+A header is unparseable, and gives a descriptor with the parse-error flag set and
+no hit, when any of these hold: the preamble is not 0x00; WBID is not 1; HLEN is
+less than 2; K is 1; F is 1 and the fragment offset is not zero; the six MAC
+bytes do not lie wholly inside the 64-byte window (P + 16 > 64 with T = 1, or
+P + 12 > 64 with T = 0). A first fragment (F = 1, offset 0) is looked up as
+usual.
+
+Flow control
+~~~~~~~~~~~~
+
+``hdr_ready`` is a register output. It is low while the core domain is in reset,
+until all four ways have finished clearing their SRAMs, in every cycle in which
+the update engine injects a table or stash write, and while all 24 result slots
+are taken. A slot is taken by each accepted header and returned when its
+descriptor leaves on the result link. ``hdr_valid`` may rise and fall freely, and
+``hdr_data`` and ``hdr_meta`` are only sampled on an accepting edge.
+
+Latency is counted from the accepting edge to the first edge at which
+``res_valid`` is high for that header, with ``res_ready`` held high. It is 13
+cycles without contention, within the 16 that the specification allows.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - content
+   * - 127
+     - hit
+     - the key was found in a way or in the stash
+   * - 126:124
+     - source
+     - way 0 to 3, or 4 for the stash; 0 on a miss
+   * - 123
+     - slot
+     - slot of the winning way entry; 0 for the stash and on a miss
+   * - 122:120
+     - version
+     - version of the winning entry
+   * - 119:116
+     - role
+     -
+   * - 115:104
+     - VLAN
+     -
+   * - 103:84
+     - policy pointer
+     -
+   * - 83:72
+     - key-cache index
+     -
+   * - 71
+     - corrected
+     - at least one of the eight words read for this lookup had a corrected single-bit error
+   * - 70
+     - uncorrectable
+     - at least one of the eight words read had an uncorrectable error
+   * - 69
+     - parse error
+     - the header could not be parsed; hit is 0
+   * - 68:64
+     - reserved
+     - zero
+   * - 63:0
+     - metadata
+     - ``hdr_meta`` of the header
+
+On a miss, bits 126:72 are zero. On a parse error, bits 127:70 are zero.
+
+Lookup and merge
+~~~~~~~~~~~~~~~~
+
+Each way N reads the two slots of bucket h\ :sub:`N`\ (key). A slot hits when its
+word is not uncorrectable, the corrected entry is valid and its key equals the
+lookup key. When both slots of a way hit, the way returns the newer one; slot 0
+wins when neither is newer. The stash hits on each valid entry whose key equals
+the lookup key; of several stash hits, the lowest index is taken.
+
+Version a is newer than version b when (a - b) mod 8 is 1, 2 or 3. The merge
+takes the candidates in the order way 0, way 1, way 2, way 3, stash, keeps the
+first hit, and replaces it by each later hit that is newer than the one kept.
+The way's choice between its two slots uses the same rule.
+
+Entry and codeword
+------------------
+
+A table entry has 116 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 115
+     - valid
+   * - 114:112
+     - version
+   * - 111:48
+     - key
+   * - 47:44
+     - role
+   * - 43:32
+     - VLAN
+   * - 31:12
+     - policy pointer
+   * - 11:0
+     - key-cache index
+
+A slot holds a 124-bit codeword in the low bits of a 128-bit SRAM word, whose
+bits 127:124 are written as zero and ignored on reads. Codeword bits 115:0 are
+the entry d\ :sub:`0` to d\ :sub:`115`, bits 122:116 are the check bits
+c\ :sub:`0` to c\ :sub:`6`, and bit 123 is the overall parity p.
+
+The code is an extended Hamming code. Data bit d\ :sub:`k` has the position
+q\ :sub:`k`, the (k + 1)-th integer of 3, 5, 6, 7, 9, 10, ... (the integers from 3
+upward that are not powers of two), so q\ :sub:`0` = 3 and q\ :sub:`115` = 123.
+Check bit c\ :sub:`j` has the position 2\ :sup:`j` and is the XOR of every
+d\ :sub:`k` whose q\ :sub:`k` has bit j set. p is the XOR of all 123 other bits.
+The all-zero word is therefore a codeword, of an invalid entry.
+
+On a read, the syndrome s is the XOR of the positions of all set data and check
+bits, and e is the XOR of all 124 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - e
+     - outcome
+   * - 0
+     - 0
+     - no error
+   * - any
+     - 1
+     - single error, corrected: the bit at position s is flipped (s = 0 is p itself); a position above 123 leaves the data as read
+   * - not 0
+     - 0
+     - uncorrectable; the slot never hits
+
+Hash functions
+--------------
+
+Way N's bucket is bits 8:0 of a CRC-16 of the 64-bit key with polynomial
+P\ :sub:`N`, initial value 0xFFFF, the key fed from bit 63 down to bit 0, no
+reflection and no final XOR. One step with input bit b is
+``c = (c << 1) ^ (P if (c[15] ^ b) else 0)``, kept to 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - way
+     - P
+   * - 0
+     - 0x1021
+   * - 1
+     - 0x8005
+   * - 2
+     - 0x3D65
+   * - 3
+     - 0x8BB7
+
+Test vectors, buckets of ways 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - way 0
+     - way 1
+     - way 2
+     - way 3
+   * - 0x0000000000000000
+     - 318
+     - 208
+     - 421
+     - 245
+   * - 0xFFFFFFFFFFFFFFFF
+     - 479
+     - 241
+     - 21
+     - 170
+   * - 0x0011223344550001
+     - 290
+     - 245
+     - 174
+     - 129
+   * - 0x123456789ABCDEF0
+     - 292
+     - 463
+     - 507
+     - 496
+
+Bucket b lies in bank b[8] at row b[7:0]. Each bank is two SRAMs, one per slot.
+
+Update link
+-----------
+
+Credits
+~~~~~~~
+
+The sender keeps a credit count, zero while ``upd_ready`` is low. After the core
+reset ends, ``upd_ready`` rises and ``upd_credit`` is then high for 16 cycles,
+one credit each. The sender adds one credit for each cycle in which
+``upd_credit`` is high, and spends one for each cycle in which it drives
+``upd_valid`` high. A command arriving while ``upd_ready`` is low is ignored.
+The block returns a credit when it takes a command out of its 16-entry FIFO,
+whether the command is executed or rejected. A command that arrives with the
+FIFO full, which a sender that keeps the rule never causes, is dropped and
+counted as rejected.
+
+When the core domain enters reset, ``upd_ready`` falls, queued commands are
+discarded and the sender sets its credits to zero.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:125
+     - opcode
+   * - 124:120
+     - location A
+   * - 119:115
+     - location B
+   * - 114:0
+     - entry bits 114:0 (version, key, role, VLAN, policy pointer, key-cache index)
+
+A table location is ``{2'b00, way[1:0], slot}``. A stash location is the stash
+index, below 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - effect
+   * - 0
+     - reserved
+     - rejected
+   * - 1
+     - ADD
+     - writes the entry, valid, to table location A in bucket h\ :sub:`way`\ (key)
+   * - 2
+     - DELETE
+     - clears table location A in bucket h\ :sub:`way`\ (key); only the key of the entry is used
+   * - 3
+     - MOVE
+     - writes the entry with version + 1 (mod 8) to table location B, then clears table location A
+   * - 4
+     - STASH_ADD
+     - writes the entry, valid, to stash index A
+   * - 5
+     - STASH_DELETE
+     - clears stash index A
+   * - 6
+     - MOVE_TO_STASH
+     - writes the entry with version + 1 to stash index B, then clears table location A
+   * - 7
+     - MOVE_FROM_STASH
+     - writes the entry with version + 1 to table location B, then clears stash index A
+
+A command is rejected, takes no slot and counts in CMD_REJECTED when its opcode
+is 0, a table location has bits 4:3 not zero, a stash location is 16 or more, or
+a MOVE names the same location twice. The entry of a MOVE carries the version of
+the old copy. Nothing checks that the old copy is there.
+
+Execution
+~~~~~~~~~
+
+The engine runs commands in the order received. Each write takes one slot of the
+pipeline in place of a header, so a MOVE takes two consecutive slots: the new
+copy first, the clear second. No lookup can fall between them, so every lookup
+finds the moved key in exactly one place, old before the MOVE and new after it.
+A lookup sees every write whose slot came before its own and none after. Table
+and stash writes take effect at the same point of the stream.
+
+The engine waits until all four ways have cleared their SRAMs after a core reset
+before it injects anything, so commands that arrive during the clear wait in the
+FIFO and take effect afterwards. Two commands to one location take effect in
+order, so the later one wins. Between a command and the headers accepted while it
+waits in the FIFO, the order is free: the command takes effect at the first slot
+the engine gives it.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+While ECC_INJECT enables a bit position, that bit of the codeword is flipped on
+every table write of an entry (ADD, and the new copy of MOVE and
+MOVE_FROM_STASH). Clears and stash writes are never changed. One enabled bit
+makes every such entry read as corrected; two make it uncorrectable. A change of
+ECC_INJECT applies to table writes injected from 32 core cycles after the APB
+write completes.
+
+APB registers
+-------------
+
+APB is APB3: a transfer is a setup cycle with ``apb_psel`` high, then access
+cycles with ``apb_penable`` high until ``apb_pready`` is high. Core-domain
+registers (0x40 and up) take several ``pclk`` cycles to read, because each read
+crosses to ``clk`` and back. Writes to read-only registers and to unused
+addresses complete without error and change nothing; reads of unused addresses
+return zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x434C5401
+   * - 0x004
+     - STATUS
+     - RO
+     - 0: init done; 1: core domain in reset; 2: alarm, synchronized level
+   * - 0x008
+     - ALARM
+     - RW1C
+     - 0: alarm seen since last cleared (sticky)
+   * - 0x00C
+     - MON_CTRL
+     - RW
+     - 0: start; 3:1: select
+   * - 0x010
+     - MON_STATUS
+     - RO
+     - 11:0: code; 16: done
+   * - 0x014
+     - ECC_INJECT
+     - RW
+     - 6:0: position A; 7: enable A; 14:8: position B; 15: enable B
+   * - 0x040
+     - LOOKUPS
+     - RO, core
+     - descriptors written into the result FIFO
+   * - 0x044
+     - HITS
+     - RO, core
+     - of those, with hit set
+   * - 0x048
+     - STASH_HITS
+     - RO, core
+     - of those, from the stash
+   * - 0x04C
+     - ECC_CORRECTED
+     - RO, core
+     - descriptors with the corrected flag
+   * - 0x050
+     - ECC_UNCORRECTABLE
+     - RO, core
+     - descriptors with the uncorrectable flag
+   * - 0x054
+     - CMD_DONE
+     - RO, core
+     - commands executed
+   * - 0x058
+     - CMD_REJECTED
+     - RO, core
+     - commands rejected
+
+Counters are 32 bits, wrap, and are cleared only by the core reset. A read of a
+core-domain register while the core domain is in reset, or when the core domain
+enters reset during the read, completes with ``apb_pslverr`` high and
+``apb_prdata`` zero. A read that completes without an error returns a value that
+the counter held at one instant during the read.
+
+MON_CTRL bits go to the monitor's ``start`` and ``sel`` inputs from
+falling-edge flops. A measurement is started by writing start = 1 with the
+select, waiting for done in MON_STATUS, and writing start = 0.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does
+   * - ``rst_n`` alone
+     - 40 ns
+     - clears the core pipeline, the result FIFO, the command FIFO, the stash and
+       the counters; the ways clear their SRAMs afterwards, in 256 cycles.
+       ``hdr_ready``, ``res_valid``, ``upd_ready`` and ``upd_credit`` are low
+       from the first ``clk`` edge after ``rst_n`` falls until the reset ends;
+       ``hdr_ready`` stays low until the SRAMs are clear. APB keeps working, and
+       reads of core registers give ``apb_pslverr``.
+   * - ``presetn`` alone
+     - 40 ns
+     - clears MON_CTRL, ECC_INJECT and ALARM and ends any APB transfer;
+       ``apb_pready`` is low while it lasts. Lookups and commands go on; the
+       cleared ECC_INJECT reaches the core as any write does.
+   * - both
+     - 40 ns
+     - both of the above
+
+A reset's minimum length covers the two-flop synchronizer and the reset pipeline
+into the partitions with margin, in each domain: 40 ns is 42 core cycles and four
+``pclk`` cycles. The ``mon_alarm`` synchronizer has no reset, so an alarm reaches
+the port during either reset. An alarm pulse must be at least two ``pclk``
+periods wide to be seen.
+
+Partition ports
+---------------
+
+Every partition port is a flop at the partition's pin, on both sides of each
+connection. The top wires the header link straight to ``u_front`` and connects
+``u_front``'s request bus to the four ways and to its own request register.
+
+``clt_front``
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - clock and the synchronized core reset from the top, registered at the pin
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - the front's chains
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_meta``, ``hdr_ready``
+     - in, out
+     - as at the top
+     - header link
+   * - ``inj_valid``
+     - in
+     - 1
+     - a write from the engine takes the next slot
+   * - ``inj_op``
+     - in
+     - 3
+     - request opcode of the write (below)
+   * - ``inj_loc``
+     - in
+     - 5
+     - table location or stash index
+   * - ``inj_word``
+     - in
+     - 124
+     - codeword to write; its key field is hashed
+   * - ``credit_return``
+     - in
+     - 1
+     - one result slot freed
+   * - ``init_done``
+     - in
+     - 1
+     - all four ways have cleared their SRAMs
+   * - ``req_op``
+     - out
+     - 3
+     - request opcode
+   * - ``req_loc``
+     - out
+     - 5
+     - location of a write
+   * - ``req_bucket``
+     - out
+     - 36
+     - bucket of way N in bits 9N + 8 to 9N
+   * - ``req_word``
+     - out
+     - 124
+     - codeword of a write, or the key in bits 111:48 for a lookup
+   * - ``req_meta``
+     - out
+     - 64
+     - metadata of a lookup
+   * - ``req_parse_error``
+     - out
+     - 1
+     - the lookup's header could not be parsed
+
+Request opcodes: 0 idle, 1 lookup, 2 table write, 3 table clear, 4 stash write,
+5 stash clear. For a table clear, ``req_word`` carries zeros in all but the key
+field, and the way writes an all-zero word.
+
+``inj_valid`` may be high in any cycle; the front gives each write the slot after
+it arrives at the front's pin register and holds ``hdr_ready`` low for that slot.
+The top drives ``inj_valid`` only after ``init_done``.
+
+``clt_way``
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as for the front
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - the way's chains
+   * - ``way_index``
+     - in
+     - 2
+     - the way's number, tied at the top
+   * - ``req_op``, ``req_loc``, ``req_word``
+     - in
+     - 3, 5, 124
+     - the front's request bus
+   * - ``req_bucket``
+     - in
+     - 9
+     - this way's bucket
+   * - ``lkp_entry``
+     - out
+     - 116
+     - corrected entry of the chosen slot, zero on a miss
+   * - ``lkp_hit``
+     - out
+     - 1
+     - a slot hit
+   * - ``lkp_slot``
+     - out
+     - 1
+     - the slot that hit
+   * - ``lkp_corrected``
+     - out
+     - 1
+     - either word read had a corrected error
+   * - ``lkp_uncorrectable``
+     - out
+     - 1
+     - either word read was uncorrectable
+   * - ``init_done``
+     - out
+     - 1
+     - the way has cleared its SRAMs since the last reset
+
+The way writes when ``req_op`` is 2 or 3 and ``req_loc[2:1]`` equals
+``way_index``, into the SRAM of slot ``req_loc[0]`` of bank ``req_bucket[8]`` at
+row ``req_bucket[7:0]``. On a lookup it reads both slots of the bucket. Its
+result leaves on ``lkp_*`` four cycles after the request reaches its pins; the
+outputs in other cycles carry no meaning to the top, which times them by its own
+pipeline.
+
+Monitor
+-------
+
+The process monitor ``procmon`` (instance ``u_procmon``) is a black box on its
+own 0.7 V supply ``VDDA``, with ground ``VSS`` shared. It is clocked by
+``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - timing
+   * - ``clk``
+     - in
+     - 1
+     - ``pclk``
+   * - ``start``
+     - in
+     - 1
+     - setup 1.5 ns and hold 0.3 ns to the rising edge
+   * - ``sel``
+     - in
+     - 3
+     - setup 1.5 ns and hold 0.3 ns to the rising edge
+   * - ``code``
+     - out
+     - 12
+     - valid 3.0 ns after the rising edge, may change from 0 ns
+   * - ``done``
+     - out
+     - 1
+     - valid 3.0 ns after the rising edge, may change from 0 ns
+   * - ``alarm``
+     - out
+     - 1
+     - asynchronous
+
+A conversion starts at the first rising edge at which ``start`` is high after it
+was low. ``done`` rises when ``code`` holds the result for ``sel`` and stays high
+until ``start`` is low again.

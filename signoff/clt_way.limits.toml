@@ -1,0 +1,29 @@
+# Way partition: one cuckoo way in four 256x128 SRAMs, 1,024 slots.
+kind = "block"
+kit = "asap7"
+cells = 42000                  # twice the specification's estimate of 21,000
+
+[limits]
+ir_drop_pct = 1.0              # this level's share of the 3% on VDD; the top takes 2.0
+
+[power]
+macro_mw.fakeram_256x128 = 3.0 # each SRAM is taken at 3 mW
+
+[routing]
+top_layer = "M6"               # partitions route M1 to M6
+top_supply_layer = "M6"
+
+[timing]
+
+# Core clock, 1.0625 GHz rounded to 941 ps; scan shift at 100 MHz.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
