@@ -1,0 +1,106 @@
+// Stash entries in flops and the lookup's compare against them.
+module clt_stash
+  import clt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [2:0]            req_op,
+  input  logic [LOC_BITS-1:0]   req_loc,
+  input  logic [ENTRY_BITS-1:0] req_entry,
+  input  logic [63:0]           req_meta,
+  input  logic                  req_parse_error,
+  output logic                  lookup_valid,
+  output logic                  parse_error,
+  output logic [63:0]           meta,
+  output logic                  stash_hit,
+  output logic [2:0]            stash_version,
+  output logic [KEY_LO-1:0]     stash_fields
+);
+
+  localparam logic [STASH_DEPTH-1:0] NO_MATCH = '0;
+
+  logic [STASH_DEPTH-1:0] entry_valid;
+  logic [STASH_DEPTH-1:0] match;
+  logic [STASH_DEPTH-1:0] chosen;
+  logic [2:0] entry_version [STASH_DEPTH];
+  logic [KEY_BITS-1:0] entry_key [STASH_DEPTH];
+  logic [KEY_LO-1:0] entry_fields [STASH_DEPTH];
+  logic stash_update;
+  logic [KEY_BITS-1:0] lookup_key;
+  logic [2:0] selected_version;
+  logic [KEY_LO-1:0] selected_fields;
+
+  assign stash_update = (req_op == REQ_STASH_WRITE) || (req_op == REQ_STASH_CLEAR);
+  assign lookup_key = req_entry[KEY_HI:KEY_LO];
+
+  // ENTRIES
+  for (genvar i = 0; i < STASH_DEPTH; i++) begin : g_entry
+    logic write_enable;
+    logic gated_clk;
+    logic valid_q;
+    logic [VERSION_HI:0] data_q;
+
+    assign write_enable = stash_update && (req_loc == LOC_BITS'(i));
+
+    clt_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_enable),
+      .reset_open(!rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= (req_op == REQ_STASH_WRITE) && req_entry[VALID_BIT];
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= req_entry[VERSION_HI:0];
+    end
+
+    assign entry_valid[i] = valid_q;
+    assign entry_version[i] = data_q[VERSION_HI:VERSION_LO];
+    assign entry_key[i] = data_q[KEY_HI:KEY_LO];
+    assign entry_fields[i] = data_q[KEY_LO-1:0];
+  end
+
+  // COMPARE AND PRIORITY
+  for (genvar i = 0; i < STASH_DEPTH; i++) begin : g_match
+    localparam logic [STASH_DEPTH-1:0] LOWER = STASH_DEPTH'((64'd1 << i) - 64'd1);
+
+    assign match[i] = entry_valid[i] && (entry_key[i] == lookup_key);
+    assign chosen[i] = match[i] && ((match & LOWER) == NO_MATCH);
+  end
+
+  always_comb begin
+    selected_version = '0;
+    selected_fields = '0;
+    for (int i = 0; i < STASH_DEPTH; i++) begin
+      selected_version = selected_version | ({3{chosen[i]}} & entry_version[i]);
+      selected_fields = selected_fields | ({KEY_LO{chosen[i]}} & entry_fields[i]);
+    end
+  end
+
+  // LOOKUP STAGE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= req_op == REQ_LOOKUP;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parse_error <= req_parse_error;
+    meta <= req_meta;
+    stash_hit <= match != NO_MATCH;
+    stash_version <= selected_version;
+    stash_fields <= selected_fields;
+  end
+
+endmodule
