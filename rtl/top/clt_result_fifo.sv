@@ -1,0 +1,100 @@
+// Result FIFO with its output register on the result link, and the credit return to the front.
+module clt_result_fifo (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         desc_valid,
+  input  logic [127:0] desc,
+  input  logic         res_ready,
+  output logic         res_valid,
+  output logic [127:0] res_data,
+  output logic         credit_return
+);
+
+  // The front admits at most RESULT_SLOTS lookups, and the output register
+  // holds one of them, so the store needs one entry fewer.
+  localparam int RESULT_SLOTS = 24;
+  localparam int DEPTH = RESULT_SLOTS - 1;
+  localparam int POINTER_BITS = 5;
+  localparam int COUNT_BITS = 5;
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
+  localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(DEPTH);
+
+  logic [127:0] store [DEPTH];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [COUNT_BITS-1:0] count;
+  logic output_free;
+  logic stored;
+  logic take_stored;
+  logic push;
+
+  assign output_free = !res_valid || res_ready;
+  assign stored = count != '0;
+  assign take_stored = output_free && stored;
+  assign push = desc_valid && !(output_free && !stored);
+
+  // STORE
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic gated_clk;
+
+    clt_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_pointer == POINTER_BITS'(i))),
+      .reset_open(!rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    logic [127:0] entry_q;
+
+    always_ff @(posedge gated_clk) begin
+      entry_q <= desc;
+    end
+
+    assign store[i] = entry_q;
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
+      end
+      if (take_stored) begin
+        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
+      end
+      if (push && !take_stored) begin
+        count <= count + 1'b1;
+      end else if (take_stored && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      if (output_free) begin
+        res_valid <= stored || desc_valid;
+      end
+      credit_return <= res_valid && res_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      res_data <= stored ? store[read_pointer] : desc;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !take_stored && count == FULL));
+
+endmodule
