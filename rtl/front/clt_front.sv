@@ -39,6 +39,7 @@ module clt_front
   localparam int RESULT_SLOTS = 24;
   localparam int PAYLOAD_BITS = 400;              // window bytes 14 to 63
   localparam int LANE_BITS = 80;                  // ten bytes hold either MAC position
+  localparam int LANES = 3;
 
   assign scan_out = '0;
 
@@ -198,8 +199,9 @@ module clt_front
   end
 
   // STAGE 2: STRIP BY THE LOW TWO BITS OF THE OFFSET
-  // Four 10-byte lanes are kept, 16 bytes apart, one for each value of the
-  // upper two offset bits. Bytes past the window read as zero.
+  // 10-byte lanes are kept 16 bytes apart, one for each value of the upper
+  // two offset bits. An offset of 12 words or more always fails the MAC check,
+  // so it gets no lane. Bytes past the window read as zero.
   logic [PAYLOAD_BITS+63:0] payload_shifted;
 
   assign payload_shifted = {parse_payload, 64'd0} << (32 * parse_shift[1:0]);
@@ -210,7 +212,7 @@ module clt_front
   logic                   strip_native;
   logic [4:0]             strip_rid;
   logic [1:0]             strip_shift;
-  logic [LANE_BITS-1:0]   strip_lane [4];
+  logic [LANE_BITS-1:0]   strip_lane [LANES];
   logic [63:0]            strip_meta;
 
   always_ff @(posedge clk) begin
@@ -228,7 +230,7 @@ module clt_front
     strip_rid <= parse_rid;
     strip_shift <= parse_shift[3:2];
     strip_meta <= parse_meta;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       strip_lane[lane] <= payload_shifted[PAYLOAD_BITS+63-128*lane -: LANE_BITS];
     end
   end
@@ -255,7 +257,7 @@ module clt_front
     align_error <= strip_error;
     align_native <= strip_native;
     align_rid <= strip_rid;
-    align_window <= strip_lane[strip_shift];
+    align_window <= strip_lane[strip_shift[1] ? 2'd2 : {1'b0, strip_shift[0]}];
     align_meta <= strip_meta;
   end
 
