@@ -37,7 +37,7 @@ module clt_front
 );
 
   localparam int RESULT_SLOTS = 24;
-  localparam int PAYLOAD_BITS = 400;              // window bytes 14 to 63
+  localparam int TAIL_BITS = 400;                 // window bytes 14 to 63, the only ones that can hold the MAC
   localparam int LANE_BITS = 80;                  // ten bytes hold either MAC position
   localparam int LANES = 3;
 
@@ -72,7 +72,7 @@ module clt_front
   logic                    in_fragment;     // F
   logic                    in_keepalive;    // K
   logic [12:0]             in_frag_offset;
-  logic [PAYLOAD_BITS-1:0] in_payload;
+  logic [TAIL_BITS-1:0]    in_tail;
   logic [63:0]             in_meta;
 
   always_ff @(posedge clk) begin
@@ -92,7 +92,7 @@ module clt_front
     in_fragment <= hdr_data[487];
     in_keepalive <= hdr_data[482];
     in_frag_offset <= hdr_data[463:451];
-    in_payload <= hdr_data[PAYLOAD_BITS-1:0];
+    in_tail <= hdr_data[TAIL_BITS-1:0];
     in_meta <= hdr_meta;
   end
 
@@ -169,8 +169,8 @@ module clt_front
   logic                    parse_error;
   logic                    parse_native;
   logic [4:0]              parse_rid;
-  logic [3:0]              parse_shift;     // payload offset in 4-byte words, HLEN - 2
-  logic [PAYLOAD_BITS-1:0] parse_payload;
+  logic [3:0]              parse_shift;     // MAC offset into the tail in 4-byte words, HLEN - 2
+  logic [TAIL_BITS-1:0]    parse_tail;
   logic [63:0]             parse_meta;
 
   always_ff @(posedge clk) begin
@@ -185,16 +185,16 @@ module clt_front
     end
   end
 
-  // A write rides the payload and metadata lanes unshifted: codeword bits
-  // 123:64 in payload bytes 0 to 7 and bits 63:0 in the metadata.
+  // A write rides the tail and metadata lanes unshifted: codeword bits
+  // 123:64 in tail bytes 0 to 7 and bits 63:0 in the metadata.
   always_ff @(posedge clk) begin
     parse_loc <= write_valid ? write_loc : '0;
     parse_error <= in_accept && header_error;
     parse_native <= in_native;
     parse_rid <= in_rid;
     parse_shift <= write_valid ? 4'd0 : 4'(in_hlen - 5'd2);
-    parse_payload[PAYLOAD_BITS-1 -: 64] <= write_valid ? {4'd0, write_word[123:64]} : in_payload[PAYLOAD_BITS-1 -: 64];
-    parse_payload[PAYLOAD_BITS-65:0] <= in_payload[PAYLOAD_BITS-65:0];
+    parse_tail[TAIL_BITS-1 -: 64] <= write_valid ? {4'd0, write_word[123:64]} : in_tail[TAIL_BITS-1 -: 64];
+    parse_tail[TAIL_BITS-65:0] <= in_tail[TAIL_BITS-65:0];
     parse_meta <= write_valid ? write_word[63:0] : in_meta;
   end
 
@@ -202,9 +202,9 @@ module clt_front
   // 10-byte lanes are kept 16 bytes apart, one for each value of the upper
   // two offset bits. An offset of 12 words or more always fails the MAC check,
   // so it gets no lane. Bytes past the window read as zero.
-  logic [PAYLOAD_BITS+63:0] payload_shifted;
+  logic [TAIL_BITS+63:0] tail_shifted;
 
-  assign payload_shifted = {parse_payload, 64'd0} << (32 * parse_shift[1:0]);
+  assign tail_shifted = {parse_tail, 64'd0} << (32 * parse_shift[1:0]);
 
   logic [2:0]             strip_op;
   logic [LOC_BITS-1:0]    strip_loc;
@@ -231,7 +231,7 @@ module clt_front
     strip_shift <= parse_shift[3:2];
     strip_meta <= parse_meta;
     for (int lane = 0; lane < LANES; lane++) begin
-      strip_lane[lane] <= payload_shifted[PAYLOAD_BITS+63-128*lane -: LANE_BITS];
+      strip_lane[lane] <= tail_shifted[TAIL_BITS+63-128*lane -: LANE_BITS];
     end
   end
 
@@ -241,7 +241,7 @@ module clt_front
   logic                 align_error;
   logic                 align_native;
   logic [4:0]           align_rid;
-  logic [LANE_BITS-1:0] align_window;    // payload bytes 4 x (HLEN - 2) onward
+  logic [LANE_BITS-1:0] align_window;    // window bytes P + 6 to P + 15
   logic [63:0]          align_meta;
 
   always_ff @(posedge clk) begin
@@ -262,8 +262,8 @@ module clt_front
   end
 
   // STAGE 4: KEY
-  // The MAC is at payload offset 10 (802.11 addr2) or 6 (802.3 source),
-  // which is window byte 4 or 0 because the window starts at payload byte 6.
+  // The MAC starts at P + 10 (802.11 addr2) or P + 6 (802.3 source), which
+  // is byte 4 or byte 0 of the aligned window.
   logic                 align_write;
   logic [47:0]          client_mac;
   logic [KEY_BITS-1:0]  lookup_key;

@@ -19,8 +19,8 @@ module clt_front_hash #(
 
   // PARITY TAPS
   // The CRC is linear in the key, so each bucket bit is built as one flat
-  // parity of the key bits that reach it. Written as the bit-serial loop, it
-  // maps to a chain of some 25 XOR gates that misses the clock.
+  // parity of the key bits that reach it. The bit-serial loop maps to a chain
+  // of some 25 XOR gates, too slow for one cycle.
   function automatic logic [9*64-1:0] tap_table();
     logic [9*64-1:0] taps;
     logic [15:0]     column;

@@ -443,6 +443,7 @@ module clt_front_tb;
   logic [63:0] random_meta;
   header_t     header;
   int          accepted_before;
+  bit          sender_done;
 
   initial begin
     reset_and_init(8);
@@ -570,12 +571,16 @@ module clt_front_tb;
     join
     drain();
 
-    // Reset in mid-traffic, then full credits again
+    // Reset in mid-traffic with writes in flight. The sender holds a header
+    // through the reset, so it is taken in the first cycle of hdr_ready, and
+    // with returns held exactly 24 are taken afterwards.
+    sender_done = 1'b0;
     fork
       begin
-        for (int index = 0; index < 30; index++) begin
+        for (int index = 0; index < 60; index++) begin
           send_header(good_header(5, 1'b0), {$urandom, $urandom});
         end
+        sender_done = 1'b1;
       end
       begin
         repeat (12) @(negedge clk);
@@ -583,24 +588,30 @@ module clt_front_tb;
       end
     join_none
     repeat (16) @(negedge clk);
-    reset_and_init(44);
-    disable fork;
-    hdr_valid = 1'b0;
     return_enable = 1'b0;
+    reset_and_init(44);
     accepted_before = headers_accepted;
-    for (int index = 0; index < RESULT_SLOTS; index++) begin
-      send_header(good_header(7, 1'b1), {$urandom, $urandom});
+    if (hdr_valid !== 1'b1) begin
+      fail("no header waiting when hdr_ready rose after the reset");
     end
-    idle_header(1);
+    @(negedge clk);
+    if (headers_accepted != accepted_before + 1) begin
+      fail("the header was not taken in the first cycle after the reset");
+    end
+    repeat (60) @(negedge clk);
     if (headers_accepted - accepted_before != RESULT_SLOTS || hdr_ready !== 1'b0) begin
-      fail("a reset did not restore exactly 24 result slots");
+      fail($sformatf("%0d headers taken after the reset with returns held, expected %0d",
+                     headers_accepted - accepted_before, RESULT_SLOTS));
     end
     return_enable = 1'b1;
+    while (!sender_done) begin
+      @(negedge clk);
+    end
     drain();
 
     repeat (40) @(negedge clk);
-    $display("%0d lookups (%0d parse errors), %0d writes, %0d vector checks", lookups_seen, parse_errors_seen,
-             writes_seen, vector_checks);
+    $display("%0d lookups (%0d parse errors), %0d writes, %0d vector checks, %0d result slots returned",
+             lookups_seen, parse_errors_seen, writes_seen, vector_checks, credits_returned);
     if (errors != 0) begin
       $fatal(1, "clt_front_tb FAILED with %0d errors", errors);
     end
