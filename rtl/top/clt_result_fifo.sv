@@ -95,6 +95,6 @@ module clt_result_fifo (
     end
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !take_stored && count == FULL));
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !take_stored && count == FULL));
 
 endmodule
