@@ -341,12 +341,16 @@ module clt_top_tb;
   localparam logic [47:0] MAC_A = 48'h0011_2233_4455;
   localparam logic [47:0] MAC_B = 48'h02AB_CDEF_0102;
   localparam logic [47:0] MAC_C = 48'h0A0B_0C0D_0E0F;
+  localparam logic [47:0] MAC_D = 48'h1C1D_1E1F_2021;
+  localparam logic [47:0] MAC_E = 48'h3A3B_3C3D_3E3F;
   localparam logic [10:0] TUNNEL = 11'h2A5;
   localparam logic [4:0] RID = 5'd9;
 
   logic [114:0] entry_a;
   logic [114:0] entry_b;
   logic [114:0] entry_c;
+  logic [114:0] entry_d;
+  logic [114:0] entry_e;
   logic [31:0] read_value;
   logic read_error;
   int lookups = 0;
@@ -358,6 +362,8 @@ module clt_top_tb;
     entry_a = payload_of(3'd2, key_of(MAC_A, TUNNEL, RID), 4'd5, 12'h123, 20'hABCDE, 12'h456);
     entry_b = payload_of(3'd6, key_of(MAC_B, TUNNEL, RID), 4'd9, 12'h0FE, 20'h13579, 12'h9AB);
     entry_c = payload_of(3'd0, key_of(MAC_C, TUNNEL, RID), 4'd1, 12'h001, 20'h00042, 12'h777);
+    entry_d = payload_of(3'd5, key_of(MAC_D, TUNNEL, RID), 4'd2, 12'h222, 20'h22222, 12'h222);
+    entry_e = payload_of(3'd7, key_of(MAC_E, TUNNEL, RID), 4'd3, 12'h333, 20'h33333, 12'h333);
 
     check_encoder();
 
@@ -461,6 +467,19 @@ module clt_top_tb;
     lookups++;
     drain(100);
 
+    // Two copies of a key: the newer wins, versions compared modulo 8
+    send_command(command(CMD_ADD, table_location(2, 0), 5'd0, entry_d));
+    send_command(command(CMD_STASH_ADD, 5'd7, 5'd0, {3'd4, entry_d[111:48], 4'd15, entry_d[43:0]}));
+    send_command(command(CMD_ADD, table_location(1, 1), 5'd0, entry_e));
+    send_command(command(CMD_STASH_ADD, 5'd8, 5'd0, {3'd0, entry_e[111:0]}));
+    repeat (20) @(posedge clk);
+    lookup(MAC_D, TUNNEL, RID, hit_descriptor(2, 0, entry_d, 64'hAAAA_0000_0000_0000));
+    lookup(MAC_E, TUNNEL, RID, hit_descriptor(4, 0, {3'd0, entry_e[111:0]}, 64'hBBBB_0000_0000_0000));
+    lookups += 2;
+    hits += 2;
+    stash_hits++;
+    drain(100);
+
     // Counters over APB
     repeat (10) @(posedge clk);
     apb_expect(12'h040, 32'(lookups));
@@ -468,10 +487,10 @@ module clt_top_tb;
     apb_expect(12'h048, 32'(stash_hits));
     apb_expect(12'h04C, 32'd1);
     apb_expect(12'h050, 32'd0);
-    apb_expect(12'h054, 32'd5);
+    apb_expect(12'h054, 32'd9);
     apb_expect(12'h058, 32'd3);
-    if (credits_returned != 16 + 8) begin
-      fail($sformatf("%0d credits returned, expected 24", credits_returned));
+    if (credits_returned != 16 + 12) begin
+      fail($sformatf("%0d credits returned, expected 28", credits_returned));
     end
 
     // Core reset alone: counter reads end in an error, then work again
