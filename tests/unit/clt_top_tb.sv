@@ -356,6 +356,7 @@ module clt_top_tb;
   int lookups = 0;
   int hits = 0;
   int stash_hits = 0;
+  int rejected = 0;
   int init_cycle = 0;
 
   initial begin
@@ -440,10 +441,16 @@ module clt_top_tb;
     stash_hits++;
     drain(100);
 
-    // Rejected commands: a MOVE to its own location, a reserved opcode, a stash index out of range
+    // Rejected commands: a MOVE to its own location, a reserved opcode, a table location
+    // beyond way 3, and a stash index beyond the stash where the 5-bit field allows one
     send_command(command(CMD_MOVE, table_location(2, 0), table_location(2, 0), entry_c));
     send_command(command(3'd0, 5'd0, 5'd0, entry_c));
-    send_command(command(CMD_STASH_ADD, 5'd16, 5'd0, entry_c));
+    send_command(command(CMD_ADD, 5'd8, 5'd0, entry_c));
+    rejected = 3;
+    if (STASH_DEPTH < 32) begin
+      send_command(command(CMD_STASH_ADD, 5'(STASH_DEPTH), 5'd0, entry_c));
+      rejected++;
+    end
     repeat (20) @(posedge clk);
     lookup(MAC_C, TUNNEL, RID, miss_descriptor(64'h6666_0000_0000_0000));
     lookups++;
@@ -471,7 +478,7 @@ module clt_top_tb;
     send_command(command(CMD_ADD, table_location(2, 0), 5'd0, entry_d));
     send_command(command(CMD_STASH_ADD, 5'd7, 5'd0, {3'd4, entry_d[111:48], 4'd15, entry_d[43:0]}));
     send_command(command(CMD_ADD, table_location(1, 1), 5'd0, entry_e));
-    send_command(command(CMD_STASH_ADD, 5'd8, 5'd0, {3'd0, entry_e[111:0]}));
+    send_command(command(CMD_STASH_ADD, 5'(STASH_DEPTH - 1), 5'd0, {3'd0, entry_e[111:0]}));
     repeat (20) @(posedge clk);
     lookup(MAC_D, TUNNEL, RID, hit_descriptor(2, 0, entry_d, 64'hAAAA_0000_0000_0000));
     lookup(MAC_E, TUNNEL, RID, hit_descriptor(4, 0, {3'd0, entry_e[111:0]}, 64'hBBBB_0000_0000_0000));
@@ -488,9 +495,9 @@ module clt_top_tb;
     apb_expect(12'h04C, 32'd1);
     apb_expect(12'h050, 32'd0);
     apb_expect(12'h054, 32'd9);
-    apb_expect(12'h058, 32'd3);
-    if (credits_returned != 16 + 12) begin
-      fail($sformatf("%0d credits returned, expected 28", credits_returned));
+    apb_expect(12'h058, 32'(rejected));
+    if (credits_returned != 16 + 9 + rejected) begin
+      fail($sformatf("%0d credits returned, expected %0d", credits_returned, 16 + 9 + rejected));
     end
 
     // Core reset alone: counter reads end in an error, then work again
