@@ -1,0 +1,104 @@
+source flow/setup.tcl
+source flow/clt_top/bumps.tcl
+read_stage 2_2_taps
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+# SUPPLIES
+# VDDA reaches the monitor's own supply pins and nothing else.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern "^${monitor_instance}\$" -pin_pattern {^VDDA$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
+
+# CORE GRID
+# Rails under the top's own rows, M5 straps over them, and the M8 and M9
+# mesh over the whole die. The first bump column and row sit in the gap of a
+# VDD and VSS pair, so every bump has straps of its own net under its pad.
+# Strap offsets are to the strap's centre.
+lassign [lindex $bumps 0] first_net first_x first_y
+set offset_m9 [expr {fmod($first_x - ($mesh_spacing + $mesh_width) / 2 - $core_x0, $mesh_pitch)}]
+set offset_m8 [expr {fmod($first_y - ($mesh_spacing + $mesh_width) / 2 - $core_y0, $mesh_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing 0.072 -pitch $rail_strap_pitch \
+  -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
+  -offset $offset_m8 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
+  -offset $offset_m9 -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
+
+# PARTITION GRIDS
+# The partitions' supply pins are M6 bars across their width. Via stacks
+# from the M9 straps, which cross them, reach them through M7 and M8.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {clt_way clt_front} -halo 0
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $cut_pitch_v8
+
+# VDDA
+# VDDA runs from its two bumps down one M9 strap in a gap of the mesh, then
+# along one M8 strap over the monitor. The monitor's own grid replaces the
+# mesh's M8 over it with that strap and VSS straps in the mesh's places, and
+# these take its M7 supply pins up to M8.
+set vdda_bumps {}
+foreach bump $bumps {
+  lassign $bump net x y
+  if {$net eq "VDDA"} {
+    lappend vdda_bumps [list $x $y]
+  }
+}
+lassign [lindex $vdda_bumps 0] vdda_x vdda_y0
+lassign [lindex $vdda_bumps 1] vdda_x1 vdda_y1
+if {[llength $vdda_bumps] != 2 || $vdda_x != $vdda_x1} {
+  fail "VDDA needs two bumps in one column: $vdda_bumps"
+}
+set monitor_box [[$block findInst $monitor_instance] getBBox]
+set monitor_x0 [expr {double([$monitor_box xMin]) / $dbu}]
+set monitor_y0 [expr {double([$monitor_box yMin]) / $dbu}]
+set monitor_x1 [expr {double([$monitor_box xMax]) / $dbu}]
+set monitor_y1 [expr {double([$monitor_box yMax]) / $dbu}]
+if {$vdda_x < $monitor_x0 || $vdda_x > $monitor_x1} {
+  fail "the VDDA bumps' column misses the monitor"
+}
+
+# Each VDDA strap takes the mesh gap nearest the monitor's centre. The M9
+# strap must still lie under the pads.
+set monitor_centre_x [expr {($monitor_x0 + $monitor_x1) / 2}]
+set monitor_centre_y [expr {($monitor_y0 + $monitor_y1) / 2}]
+set vdda_strap_x [expr {$first_x + round(($monitor_centre_x - $first_x) / ($mesh_pitch / 2)) * ($mesh_pitch / 2)}]
+if {abs($vdda_strap_x - $vdda_x) > ($bump_pad - $vdda_width) / 2} {
+  fail "the VDDA strap at $vdda_strap_x um misses the pads at $vdda_x um"
+}
+set vdda_bottom [expr {min($vdda_y0, $vdda_y1) - $bump_pad / 2}]
+set vdda_top [expr {max(max($vdda_y0, $vdda_y1) + $bump_pad / 2, $monitor_y1)}]
+set vdda_wire [odb::dbSWire_create [$block findNet VDDA] ROUTED]
+odb::dbSBox_create $vdda_wire [[ord::get_db_tech] findLayer M9] \
+  [expr {round(($vdda_strap_x - $vdda_width / 2) * $dbu)}] [expr {round($vdda_bottom * $dbu)}] \
+  [expr {round(($vdda_strap_x + $vdda_width / 2) * $dbu)}] [expr {round($vdda_top * $dbu)}] STRIPE
+define_pdn_grid -name vdda -existing
+set vdda_y [expr {$first_y + round(($monitor_centre_y - $first_y) / ($mesh_pitch / 2)) * ($mesh_pitch / 2)}]
+set vss_offset [expr {fmod($first_y + ($mesh_spacing + $mesh_width) / 2 - $monitor_y0, $mesh_pitch)}]
+if {$vss_offset < 0} {
+  set vss_offset [expr {$vss_offset + $mesh_pitch}]
+}
+define_pdn_grid -name monitor -voltage_domains CORE -macro -instances "^${monitor_instance}\$" -halo 0
+add_pdn_stripe -grid monitor -layer M8 -nets VDDA -width $vdda_width -pitch $die_height \
+  -offset [expr {$vdda_y - $monitor_y0}] -number_of_straps 1
+add_pdn_stripe -grid monitor -layer M8 -nets VSS -width $mesh_width -pitch $mesh_pitch -offset $vss_offset
+add_pdn_connect -grid monitor -layers {M7 M8} -cut_pitch $cut_pitch_v7
+add_pdn_connect -grid monitor -layers {M8 M9} -cut_pitch $cut_pitch_v8
+
+pdngen
+
+write_stage 2_3_pdn
+write_def $build_dir/2_3_pdn.def

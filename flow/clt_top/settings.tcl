@@ -1,0 +1,74 @@
+# VIEWS
+# Abstracts of the hardened partitions and of the monitor. PARTITION_LEFS and
+# PARTITION_LIBS replace the partitions' own when set.
+set partition_lefs {build/clt_front/clt_front.lef build/clt_way/clt_way.lef}
+set partition_libraries [glob -nocomplain build/clt_front/clt_front_SS.lib build/clt_way/clt_way_SS.lib]
+if {[info exists ::env(PARTITION_LEFS)]} {
+  set partition_lefs $::env(PARTITION_LEFS)
+}
+if {[info exists ::env(PARTITION_LIBS)]} {
+  set partition_libraries $::env(PARTITION_LIBS)
+}
+set monitor_lef views/procmon/procmon.lef
+set monitor_library views/procmon/procmon_ss.lib
+set level_libraries [concat $partition_libraries [list $monitor_library]]
+set level_lefs [concat $partition_lefs [list $monitor_lef]]
+
+# SYNTHESIS
+# The partitions stay black boxes here, and the monitor is a library cell.
+set top_module clt_top
+set rtl_files {rtl/clt_pkg.sv rtl/common/*.sv rtl/top/*.sv rtl/front/*.sv rtl/way/*.sv}
+set black_boxes {clt_front clt_way}
+
+# OUTLINE
+# 1.6:1. The height is set by the monitor and the south way row, and both
+# sizes put the monitor's centre exactly on the 0.192 um grid.
+set die_width 424.32
+set die_height 265.68                 ;# 984 rows
+set core_margin_x 2.16                ;# west and east, for the pins; rows reach the north and south edges
+set x_grid 0.432                      ;# sites and M5 tracks
+set y_grid 2.16
+
+# PARTITIONS
+# Rows run west to east. The ways are mirrored in the north row, so that the
+# pin edge of every way faces the band between the rows.
+set front_instance u_front
+set north_ways {u_way0 u_way2}
+set south_ways {u_way1 u_way3}
+set north_gap 17.28                   ;# APB and monitor interface, under the APB ports
+set south_gap 4.32
+
+# MONITOR
+set monitor_instance u_procmon
+set monitor_centre {0.65 0.40}        ;# share of die width and height
+set monitor_grid 0.192                ;# M4 to M7 tracks meet every 0.192 um
+set monitor_halo 4.0
+set monitor_blocked_layers {M1 M2 M3 M4 M5 M6 M7}
+set monitor_pin_layers {M4 M5}
+set monitor_pin_clearance 2.0         ;# way pins stay this far outside the keep-out's span
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_edge_clearance 2.16           ;# from a partition's edge
+
+# ROWS AND TAPS
+# Rows run up to the partitions' west and east edges, whose own margins keep
+# their pins free.
+set macro_pin_halo 0.0
+set row_halo_y 0.27
+
+# POWER GRID
+# Straps on M8 and M9 come in pairs at the mesh pitch, VDD then VSS, with the
+# bump rows and columns in the gaps between them. VDDA takes a gap of its own.
+set mesh_pitch 10.0
+set mesh_width 2.0                    ;# M8 and M9 allow 2 um at most
+set mesh_spacing 3.0                  ;# room for a 1 um strap at the 1 um spacing of wide wires
+set vdda_width 1.0
+set rail_strap_pitch 10.8             ;# M5 straps over the top's own rows
+set rail_strap_width 0.12
+
+# The grid's default via arrays break the cut spacing of V6 to V8.
+set cut_pitch_v6 0.078
+set cut_pitch_v7 0.078
+set cut_pitch_v8 0.114
