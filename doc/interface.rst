@@ -173,7 +173,7 @@ are:
      - byte 3 bit 7
      - fragment
    * - K
-     - byte 3 bit 2
+     - byte 3 bit 3
      - keep-alive
    * - fragment offset
      - byte 6 and byte 7 bits 7:3
@@ -207,9 +207,11 @@ Flow control
 
 ``hdr_ready`` is a register output. It is low while the core domain is in reset,
 until all four ways have finished clearing their SRAMs, in every cycle in which
-the update engine injects a table or stash write, and while all 24 result slots
-are taken. A slot is taken by each accepted header and returned when its
-descriptor leaves on the result link. ``hdr_valid`` may rise and fall freely, and
+the update engine injects a table or stash write, and while no result slot is
+free. There are 24 result slots. A slot is taken by each accepted header and
+returned when its descriptor leaves on the result link. The return takes up to
+four cycles to reach the front, so ``hdr_ready`` may stay low for up to four
+cycles after a descriptor leaves. ``hdr_valid`` may rise and fall freely, and
 ``hdr_data`` and ``hdr_meta`` are only sampled on an accepting edge.
 
 Latency is counted from the accepting edge to the first edge at which
@@ -588,8 +590,11 @@ Resets
      - clears the core pipeline, the result FIFO, the command FIFO, the stash and
        the counters; the ways clear their SRAMs afterwards, in 256 cycles.
        ``hdr_ready``, ``res_valid``, ``upd_ready`` and ``upd_credit`` are low
-       from the first ``clk`` edge after ``rst_n`` falls until the reset ends;
-       ``hdr_ready`` stays low until the SRAMs are clear. APB keeps working, and
+       from the fifth ``clk`` edge after ``rst_n`` falls (two synchronizer
+       stages and the reset registers of the top and the partition) until the
+       reset ends; ``hdr_ready`` stays low until the SRAMs are clear. A header,
+       command or descriptor taken in those first edges is lost with the rest
+       of the core state. APB keeps working, and
        reads of core registers give ``apb_pslverr``.
    * - ``presetn`` alone
      - 40 ns

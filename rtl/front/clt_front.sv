@@ -90,7 +90,7 @@ module clt_front
     in_wbid <= hdr_data[493:489];
     in_native <= hdr_data[488];
     in_fragment <= hdr_data[487];
-    in_keepalive <= hdr_data[482];
+    in_keepalive <= hdr_data[483];
     in_frag_offset <= hdr_data[463:451];
     in_tail <= hdr_data[TAIL_BITS-1:0];
     in_meta <= hdr_meta;

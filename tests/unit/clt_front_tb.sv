@@ -134,7 +134,7 @@ module clt_front_tb;
     window[493:489] = header.wbid;
     window[488] = header.native;
     window[487] = header.fragment;
-    window[482] = header.keepalive;
+    window[483] = header.keepalive;
     window[463:451] = header.offset;
     mac_start = 4 * header.hlen + (header.native ? 10 : 6);
     for (int index = 0; index < 6; index++) begin
@@ -165,7 +165,7 @@ module clt_front_tb;
     wbid = window_byte[2][5:1];
     native = window_byte[2][0];
     fragment = window_byte[3][7];
-    keepalive = window_byte[3][2];
+    keepalive = window_byte[3][3];
     offset = {window_byte[6], window_byte[7][7:3]};
     mac_start = 4 * int'(hlen) + (native ? 10 : 6);
     error = (window_byte[0] != 8'h00) || (wbid != 5'd1) || (hlen < 5'd2) || keepalive
