@@ -1,0 +1,37 @@
+# SYNTHESIS
+set top_module clt_front
+set rtl_files {rtl/clt_pkg.sv rtl/common/*.sv rtl/front/*.sv}
+set black_boxes {}
+set level_libraries {}
+set level_lefs {}
+
+# FLOORPLAN
+# No macros. The height follows from the header link's pins on the west
+# edge, the width from the area at the target utilization.
+set target_utilization 0.50
+set core_height_source left
+set pin_fill 0.6
+set core_margin 2.16
+
+# PINS
+# The header link abuts the die's west edge; the request bus, the engine's
+# writes, credits, clock, reset and scan face the band to the east.
+set pin_regions {
+  {{hdr_valid hdr_data* hdr_meta* hdr_ready} left}
+  {* right}
+}
+
+# MACROS
+set macro_pairs {}
+set macro_pin_halo 0.0
+
+# POWER GRID
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set scan_chains {clk {0 1 2 3}}
+set max_chain_length 1000

@@ -1,0 +1,92 @@
+# LEVELS
+FLOW_LEVELS := clt_way clt_front
+
+flow_rtl_clt_way := rtl/clt_pkg.sv $(wildcard rtl/common/*.sv rtl/way/*.sv)
+flow_rtl_clt_front := rtl/clt_pkg.sv $(wildcard rtl/common/*.sv rtl/front/*.sv)
+
+# The committed functional SDC, or a provisional one under build/ until then.
+flow_sdc = $(firstword $(wildcard constraints/$(1)/func.sdc) build/$(1)/provisional/func.sdc)
+
+FLOW_COMMON := flow/setup.tcl flow/kit.tcl
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and not on a fresh checkout's dates.
+content_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+define flow_synth
+build/$(1)/stamps/synth.sha: FORCE
+	@$$(call content_stamp,$$@,tools/synth.tcl flow/kit.tcl flow/$(1).tcl $$(flow_rtl_$(1)) $$(call flow_sdc,$(1)))
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha
+	@mkdir -p build/$(1)/logs
+	$$(call synth_run,$(1),$$(call flow_sdc,$(1)),build/$(1)) > build/$(1)/logs/1_synth.log 2>&1
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/1_synth.v
+endef
+
+# LAYOUT STAGES
+# $(1) level, $(2) stage script, $(3) database read, $(4) database written
+define flow_stage
+build/$(1)/stamps/$(2).sha: FORCE
+	@$$(call content_stamp,$$@,flow/$(2).tcl $$(FLOW_COMMON) flow/$(1).tcl $$(call flow_sdc,$(1)))
+
+build/$(1)/$(4).odb: build/$(1)/$(3) build/$(1)/stamps/$(2).sha
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) \
+	  $$(call pnr_run,flow/$(2).tcl,build/$(1)/logs/$(4).log)
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): build/$(1)/$(4).odb
+endef
+
+# CHECKS, PICTURE AND PROOF
+define flow_checks
+.PHONY: place-$(1) check-$(1) picture-$(1) equiv-$(1) ci-$(1)
+place-$(1): build/$(1)/3_4_detail_place.odb
+
+check-$(1): build/$(1)/3_4_detail_place.odb
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) CHECK_STAGE=3_4_detail_place \
+	  $$(call pnr_run,flow/check.tcl,build/$(1)/logs/check.log) || { tail -n 30 build/$(1)/logs/check.log; exit 1; }
+	@grep -h "^CHECK" build/$(1)/logs/check.log
+
+picture-$(1): build/$(1)/reports/place.png
+build/$(1)/reports/place.png: build/$(1)/3_4_detail_place.odb flow/picture.tcl
+	LEVEL=$(1) BUILD_DIR=build/$(1) $$(call view_run,flow/picture.tcl,build/$(1)/logs/picture.log)
+
+build/$(1)/stamps/equiv.sha: FORCE
+	@$$(call content_stamp,$$@,tools/equiv.sh flow/kit.tcl flow/$(1).tcl $$(flow_rtl_$(1)))
+
+equiv-$(1): build/$(1)/equiv/pass
+build/$(1)/equiv/pass: build/$(1)/3_4_detail_place.odb build/$(1)/stamps/equiv.sha
+	@rm -f $$@
+	$$(call equiv_run,$(1),build/$(1)/3_place.v,build/$(1)/equiv,build/$(1)/synth_stages) \
+	  > build/$(1)/logs/equiv.log 2>&1 || { tail -n 20 build/$(1)/logs/equiv.log; exit 1; }
+	@tail -n 1 build/$(1)/logs/equiv.log
+	@touch $$@
+
+ci-$(1): check-$(1) equiv-$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_synth,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),floorplan,1_synth.v,2_1_floorplan)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),taps,2_1_floorplan.odb,2_2_taps)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),pdn,2_2_taps.odb,2_3_pdn)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),scan_swap,2_3_pdn.odb,2_4_scan_swap)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),global_place,2_4_scan_swap.odb,3_1_global_place)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),scan_stitch,3_1_global_place.odb,3_2_scan_stitch)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),repair,3_2_scan_stitch.odb,3_3_repair)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),detail_place,3_3_repair.odb,3_4_detail_place)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_checks,$(level))))
+
+# GROUPS
+.PHONY: ci-flow
+synth: $(addprefix synth-,$(FLOW_LEVELS))
+layout: $(addprefix place-,$(FLOW_LEVELS))
+ci-flow: ci-clt_way

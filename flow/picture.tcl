@@ -1,0 +1,16 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/$level.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs $level_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/3_place.def
+
+# Supply nets are left out, or the rails hide the cells.
+save_image -width 600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build_dir/reports/place.png
