@@ -219,4 +219,72 @@ set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn mon_alarm}] \
   -region top:[expr {$west_x1 + $pin_edge_clearance}]-[expr {$east_x0 - $pin_edge_clearance}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excluded
 
+# PORT REGISTERS
+# The top's flops that meet a partition pin are held in a strip beside that
+# edge of the partition, so that each stays within the reach that the
+# partition's port budget allows for. A flop joins the partition that drives
+# it, or the one that it drives. Nets with many sinks (clock, reset, scan
+# enable) are left out.
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getName] eq $monitor_instance} {
+    continue
+  }
+  set name [$inst getName]
+  lassign [box_um [$inst getBBox]] macro_x0 macro_y0 macro_x1 macro_y1
+  array unset members
+  array unset extent
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] > $port_net_sinks} {
+      continue
+    }
+    set flops {}
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {![[$other_inst getMaster] isSequential] || [dict exists $held [$other_inst getName]]} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && [$other isInputSignal] || [$iterm isInputSignal] && [$other isOutputSignal]} {
+        lappend flops $other_inst
+      }
+    }
+    if {[llength $flops] == 0} {
+      continue
+    }
+    lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+    set distances [list [expr {$y0 - $macro_y0}] [expr {$macro_y1 - $y1}] [expr {$x0 - $macro_x0}] [expr {$macro_x1 - $x1}]]
+    set edge [lindex {bottom top left right} [lsearch $distances [tcl::mathfunc::min {*}$distances]]]
+    foreach flop $flops {
+      dict set held [$flop getName] 1
+      lappend members($edge) $flop
+    }
+    if {![info exists extent($edge)]} {
+      set extent($edge) [list $x0 $y0 $x1 $y1]
+    }
+    lassign $extent($edge) e0 f0 e1 f1
+    set extent($edge) [list [expr {min($e0, $x0)}] [expr {min($f0, $y0)}] [expr {max($e1, $x1)}] [expr {max($f1, $y1)}]]
+  }
+  foreach edge [array names members] {
+    lassign $extent($edge) x0 y0 x1 y1
+    switch $edge {
+      top    { set strip [list $x0 $macro_y1 $x1 [expr {$macro_y1 + $port_strip_depth}]] }
+      bottom { set strip [list $x0 [expr {$macro_y0 - $port_strip_depth}] $x1 $macro_y0] }
+      left   { set strip [list [expr {$macro_x0 - $port_strip_depth}] $y0 $macro_x0 $y1] }
+      right  { set strip [list $macro_x1 $y0 [expr {$macro_x1 + $port_strip_depth}] $y1] }
+    }
+    set region [odb::dbRegion_create $block ${name}_${edge}_ports]
+    $region setRegionType INCLUSIVE
+    lassign $strip x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region ${name}_${edge}_ports]
+    foreach flop $members($edge) {
+      $group addInst $flop
+    }
+    puts [format "Port strip %-22s %4d flops in %.3f %.3f %.3f %.3f um" \
+      ${name}_${edge}_ports [llength $members($edge)] {*}$strip]
+  }
+}
+
 write_stage 2_1_floorplan

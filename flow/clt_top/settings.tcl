@@ -52,6 +52,10 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_edge_clearance 2.16           ;# from a partition's edge
 
+# PORT REGISTERS
+set port_strip_depth 8.64             ;# flops stay within 10 um of their partition pin
+set port_net_sinks 8
+
 # ROWS AND TAPS
 # Rows run up to the partitions' west and east edges, whose own margins keep
 # their pins free.
@@ -72,3 +76,9 @@ set rail_strap_width 0.12
 set cut_pitch_v6 0.078
 set cut_pitch_v7 0.078
 set cut_pitch_v8 0.114
+
+# PLACEMENT
+# The top's own cells fill well under a tenth of the area that the partitions
+# leave, so the target density is set low to spread them over the band and
+# the row ends rather than pack them beside the partition pins.
+set place_density 0.12
