@@ -16,6 +16,7 @@ module clt_core_bridge (
   logic request_seen;
   logic capture;
   logic capture_clk;
+  logic [31:0] selected;
   logic toggle_seen;
   logic toggle_before;
   logic inject_change;
@@ -50,8 +51,17 @@ module clt_core_bridge (
     .gated_clk (capture_clk)
   );
 
+  always_comb begin
+    selected = 32'd0;
+    for (int i = 0; i < 7; i++) begin
+      if (read_select == 3'(i)) begin
+        selected = counter[i];
+      end
+    end
+  end
+
   always_ff @(posedge capture_clk) begin
-    read_data <= (read_select == 3'd7) ? 32'd0 : counter[read_select];
+    read_data <= selected;
   end
 
   // ECC_INJECT COPY

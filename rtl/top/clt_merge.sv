@@ -17,12 +17,13 @@ module clt_merge
   input  logic [WAYS-1:0][2:0]        way_version,
   input  logic [WAYS-1:0][KEY_LO-1:0] way_fields,
   output logic                        desc_valid,
-  output logic [127:0]                desc
+  output logic [58:0]                 desc_flags,   // descriptor bits 127:69
+  output logic [63:0]                 desc_meta
 );
 
-  // The stash result is registered one edge after the request, the way
-  // results five edges after it, so the stash side waits four stages.
-  localparam int ALIGN_STAGES = 4;
+  // The stash result is registered two edges after the request, the way
+  // results five edges after it, so the stash side waits three stages.
+  localparam int ALIGN_STAGES = 3;
   localparam int CANDIDATES = WAYS + 1;
 
   typedef struct packed {
@@ -132,8 +133,9 @@ module clt_merge
   end
 
   always_ff @(posedge clk) begin
-    desc <= {winner != '0, source, win_slot, win_version, win_fields,
-             any_corrected, any_uncorrectable, aligned.parse_error, 5'd0, aligned.meta};
+    desc_flags <= {winner != '0, source, win_slot, win_version, win_fields,
+                   any_corrected, any_uncorrectable, aligned.parse_error};
+    desc_meta <= aligned.meta;
   end
 
 endmodule

@@ -4,7 +4,8 @@ module clt_result_fifo (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         desc_valid,
-  input  logic [127:0] desc,
+  input  logic [58:0]  desc_flags,    // descriptor bits 127:69
+  input  logic [63:0]  desc_meta,
   input  logic         res_ready,
   output logic         res_valid,
   output logic [127:0] res_data,
@@ -20,7 +21,13 @@ module clt_result_fifo (
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
   localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(DEPTH);
 
-  logic [127:0] store [DEPTH];
+  // Reserved descriptor bits 68:64 are zero and not stored
+  localparam int KEPT_BITS = 123;
+
+  logic [KEPT_BITS-1:0] desc_kept;
+  logic [KEPT_BITS-1:0] store [DEPTH];
+  logic [KEPT_BITS-1:0] head;
+  logic [KEPT_BITS-1:0] data_q;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0] count;
@@ -29,6 +36,7 @@ module clt_result_fifo (
   logic take_stored;
   logic push;
 
+  assign desc_kept = {desc_flags, desc_meta};
   assign output_free = !res_valid || res_ready;
   assign stored = count != '0;
   assign take_stored = output_free && stored;
@@ -46,10 +54,10 @@ module clt_result_fifo (
       .gated_clk (gated_clk)
     );
 
-    logic [127:0] entry_q;
+    logic [KEPT_BITS-1:0] entry_q;
 
     always_ff @(posedge gated_clk) begin
-      entry_q <= desc;
+      entry_q <= desc_kept;
     end
 
     assign store[i] = entry_q;
@@ -89,11 +97,22 @@ module clt_result_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      res_data <= stored ? store[read_pointer] : desc;
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head = store[i];
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      data_q <= stored ? head : desc_kept;
+    end
+  end
+
+  assign res_data = {data_q[KEPT_BITS-1:64], 5'd0, data_q[63:0]};
 
   overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !take_stored && count == FULL));
 

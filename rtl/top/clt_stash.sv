@@ -23,6 +23,10 @@ module clt_stash
   logic [STASH_DEPTH-1:0] entry_valid;
   logic [STASH_DEPTH-1:0] match;
   logic [STASH_DEPTH-1:0] chosen;
+  logic compare_valid;
+  logic compare_parse_error;
+  logic [63:0] compare_meta;
+  logic [STASH_DEPTH-1:0] compare_match;
   logic [2:0] entry_version [STASH_DEPTH];
   logic [KEY_BITS-1:0] entry_key [STASH_DEPTH];
   logic [KEY_LO-1:0] entry_fields [STASH_DEPTH];
@@ -69,12 +73,33 @@ module clt_stash
     assign entry_fields[i] = data_q[KEY_LO-1:0];
   end
 
-  // COMPARE AND PRIORITY
+  // COMPARE
   for (genvar i = 0; i < STASH_DEPTH; i++) begin : g_match
+    assign match[i] = entry_valid[i] && (entry_key[i] == lookup_key);
+  end
+
+  // COMPARE STAGE REGISTER
+  // The next slot's stash write lands at the edge that ends the select, so
+  // the select below reads the entries as the compare saw them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= req_op == REQ_LOOKUP;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_parse_error <= req_parse_error;
+    compare_meta <= req_meta;
+    compare_match <= match;
+  end
+
+  // PRIORITY AND SELECT
+  for (genvar i = 0; i < STASH_DEPTH; i++) begin : g_priority
     localparam logic [STASH_DEPTH-1:0] LOWER = STASH_DEPTH'((64'd1 << i) - 64'd1);
 
-    assign match[i] = entry_valid[i] && (entry_key[i] == lookup_key);
-    assign chosen[i] = match[i] && ((match & LOWER) == NO_MATCH);
+    assign chosen[i] = compare_match[i] && ((compare_match & LOWER) == NO_MATCH);
   end
 
   always_comb begin
@@ -86,19 +111,19 @@ module clt_stash
     end
   end
 
-  // LOOKUP STAGE REGISTER
+  // RESULT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= req_op == REQ_LOOKUP;
+      lookup_valid <= compare_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    parse_error <= req_parse_error;
-    meta <= req_meta;
-    stash_hit <= match != NO_MATCH;
+    parse_error <= compare_parse_error;
+    meta <= compare_meta;
+    stash_hit <= compare_match != NO_MATCH;
     stash_version <= selected_version;
     stash_fields <= selected_fields;
   end

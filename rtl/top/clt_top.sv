@@ -81,7 +81,8 @@ module clt_top
 
   // RESULTS
   logic desc_valid;
-  logic [127:0] desc;
+  logic [58:0] desc_flags;
+  logic [63:0] desc_meta;
   logic credit_return;
 
   // UPDATES
@@ -330,7 +331,8 @@ module clt_top
     .way_version      (way_version),
     .way_fields       (way_fields),
     .desc_valid       (desc_valid),
-    .desc             (desc)
+    .desc_flags       (desc_flags),
+    .desc_meta        (desc_meta)
   );
 
   clt_result_fifo u_result_fifo (
@@ -338,7 +340,8 @@ module clt_top
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .desc_valid   (desc_valid),
-    .desc         (desc),
+    .desc_flags   (desc_flags),
+    .desc_meta    (desc_meta),
     .res_ready    (res_ready),
     .res_valid    (res_valid),
     .res_data     (res_data),
@@ -404,10 +407,10 @@ module clt_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .desc_valid        (desc_valid),
-    .desc_hit          (desc[127]),
-    .desc_source       (desc[126:124]),
-    .desc_corrected    (desc[71]),
-    .desc_uncorrectable(desc[70]),
+    .desc_hit          (desc_flags[58]),
+    .desc_source       (desc_flags[57:55]),
+    .desc_corrected    (desc_flags[2]),
+    .desc_uncorrectable(desc_flags[1]),
     .command_done      (command_done),
     .command_rejected  (command_rejected),
     .command_dropped   (command_dropped),

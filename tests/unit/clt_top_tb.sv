@@ -98,6 +98,21 @@ module clt_top_tb;
   end
 
   // RESULT CHECKER
+  // While streaming, descriptors are collected and checked against the slot order
+  logic streaming = 1'b0;
+  logic [127:0] streamed [$];
+  int stream_lookups = 0;
+  int lookups_before_write = -1;
+
+  always @(posedge clk) begin
+    if (streaming && u_dut.req_op == REQ_LOOKUP) begin
+      stream_lookups <= stream_lookups + 1;
+    end
+    if (streaming && u_dut.req_op == REQ_STASH_WRITE) begin
+      lookups_before_write <= stream_lookups;
+    end
+  end
+
   logic [127:0] expected [$];
   int accepted_at [$];
   int descriptors = 0;
@@ -107,7 +122,9 @@ module clt_top_tb;
     if (hdr_valid && hdr_ready) begin
       accepted_at.push_back(cycle);
     end
-    if (res_valid && res_ready) begin
+    if (res_valid && res_ready && streaming) begin
+      streamed.push_back(res_data);
+    end else if (res_valid && res_ready) begin
       if (expected.size() == 0) begin
         fail("descriptor with none expected");
       end else begin
@@ -487,6 +504,46 @@ module clt_top_tb;
     stash_hits++;
     drain(100);
 
+    // Lookups back to back while the stash entry that they hit is rewritten:
+    // each one sees the entry as it was at its own slot
+    streaming = 1'b1;
+    fork
+      begin
+        @(negedge clk);
+        hdr_valid = 1'b1;
+        hdr_data = header(MAC_B, RID, 1'b0);
+        hdr_meta = {53'd0, TUNNEL};
+        repeat (12) begin
+          @(posedge clk);
+          while (!hdr_ready) begin
+            @(posedge clk);
+          end
+        end
+        @(negedge clk);
+        hdr_valid = 1'b0;
+      end
+      begin
+        repeat (3) @(posedge clk);
+        send_command(command(CMD_STASH_ADD, 5'd5, 5'd0, {3'd1, entry_b[111:48], 4'd7, entry_b[43:0]}));
+      end
+    join
+    repeat (40) @(posedge clk);
+    streaming = 1'b0;
+    if (streamed.size() != 12 || lookups_before_write < 1 || lookups_before_write > 11) begin
+      fail($sformatf("stream gave %0d descriptors, write after %0d lookups", streamed.size(), lookups_before_write));
+    end
+    for (int i = 0; i < streamed.size(); i++) begin
+      logic [114:0] seen;
+      seen = (i < lookups_before_write) ? entry_b : {3'd1, entry_b[111:48], 4'd7, entry_b[43:0]};
+      if (streamed[i] !== hit_descriptor(4, 0, seen, {53'd0, TUNNEL})) begin
+        fail($sformatf("streamed lookup %0d gave %h", i, streamed[i]));
+      end
+    end
+    accepted_at.delete();
+    lookups += 12;
+    hits += 12;
+    stash_hits += 12;
+
     // Counters over APB
     repeat (10) @(posedge clk);
     apb_expect(12'h040, 32'(lookups));
@@ -494,10 +551,10 @@ module clt_top_tb;
     apb_expect(12'h048, 32'(stash_hits));
     apb_expect(12'h04C, 32'd1);
     apb_expect(12'h050, 32'd0);
-    apb_expect(12'h054, 32'd9);
+    apb_expect(12'h054, 32'd10);
     apb_expect(12'h058, 32'(rejected));
-    if (credits_returned != 16 + 9 + rejected) begin
-      fail($sformatf("%0d credits returned, expected %0d", credits_returned, 16 + 9 + rejected));
+    if (credits_returned != 16 + 10 + rejected) begin
+      fail($sformatf("%0d credits returned, expected %0d", credits_returned, 16 + 10 + rejected));
     end
 
     // Core reset alone: counter reads end in an error, then work again
