@@ -4,7 +4,7 @@ Yenisei-CLT interface
 Yenisei-CLT looks up wireless clients. Each CAPWAP header accepted on the header
 link gives exactly one 128-bit descriptor on the result link, in the order of
 acceptance. The table is a four-way cuckoo hash of 4 x 1,024 slots with a stash
-of 16 entries in flops. The management CPU edits the table with 128-bit commands
+of 32 entries in flops. The management CPU edits the table with 128-bit commands
 on a credit link and reads status and counters over APB. This page gives what is
 seen at the ports and registers of ``clt_top`` and at the ports of its two
 partitions, ``clt_front`` and ``clt_way``.
@@ -215,8 +215,10 @@ cycles after a descriptor leaves. ``hdr_valid`` may rise and fall freely, and
 ``hdr_data`` and ``hdr_meta`` are only sampled on an accepting edge.
 
 Latency is counted from the accepting edge to the first edge at which
-``res_valid`` is high for that header, with ``res_ready`` held high. It is 13
-cycles without contention, within the 16 that the specification allows.
+``res_valid`` is high for that header, with ``res_ready`` held high, which is
+the edge at which the descriptor is taken. The output register is loaded at the
+13th edge after the accepting edge, so the latency is 14 cycles without
+contention, within the 16 that the specification allows.
 
 Descriptor
 ~~~~~~~~~~
@@ -431,7 +433,7 @@ Commands
      - entry bits 114:0 (version, key, role, VLAN, policy pointer, key-cache index)
 
 A table location is ``{2'b00, way[1:0], slot}``. A stash location is the stash
-index, below 16.
+index, below the stash depth of 32.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +467,7 @@ index, below 16.
      - writes the entry with version + 1 to table location B, then clears stash index A
 
 A command is rejected, takes no slot and counts in CMD_REJECTED when its opcode
-is 0, a table location has bits 4:3 not zero, a stash location is 16 or more, or
+is 0, a table location has bits 4:3 not zero, a stash location is 32 or more, or
 a MOVE names the same location twice. The entry of a MOVE carries the version of
 the old copy. Nothing checks that the old copy is there.
 
@@ -492,7 +494,8 @@ Error injection
 While ECC_INJECT enables a bit position, that bit of the codeword is flipped on
 every table write of an entry (ADD, and the new copy of MOVE and
 MOVE_FROM_STASH). Clears and stash writes are never changed. One enabled bit
-makes every such entry read as corrected; two make it uncorrectable. A change of
+makes every such entry read as corrected; two make it uncorrectable. Positions
+124 to 127 flip nothing, and equal positions A and B flip their bit once. A change of
 ECC_INJECT applies to table writes injected from 32 core cycles after the APB
 write completes.
 
@@ -520,7 +523,7 @@ return zero.
    * - 0x004
      - STATUS
      - RO
-     - 0: init done; 1: core domain in reset; 2: alarm, synchronized level
+     - 0: init done; 1: core domain in reset; 2: alarm, synchronized level (bits 0 and 1 follow the core domain through a synchronizer, a few ``pclk`` cycles late)
    * - 0x008
      - ALARM
      - RW1C
@@ -755,6 +758,10 @@ The top drives ``inj_valid`` only after ``init_done``.
      - out
      - 1
      - the way has cleared its SRAMs since the last reset
+
+A way drops every request that reaches it before its ``init_done`` is high: a
+write is lost and a lookup misses. The top never sends one, because the update
+engine and ``hdr_ready`` both wait for the four ways.
 
 The way writes when ``req_op`` is 2 or 3 and ``req_loc[2:1]`` equals
 ``way_index``, into the SRAM of slot ``req_loc[0]`` of bank ``req_bucket[8]`` at

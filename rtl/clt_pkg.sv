@@ -5,7 +5,7 @@ package clt_pkg;
   localparam int WAYS = 4;
   localparam int BUCKET_BITS = 9;
   localparam int ROW_BITS = 8;
-  localparam int STASH_DEPTH = 16;
+  localparam int STASH_DEPTH = 32;
   localparam int LOC_BITS = 5;
 
   // ENTRY FIELDS

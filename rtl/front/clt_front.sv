@@ -335,6 +335,6 @@ module clt_front
   end
 
   // A write owns its slot, so no header can be accepted behind it
-  no_slot_collision: assert property (@(posedge clk) disable iff (!rst_n_q) !(write_valid && in_accept));
+  no_slot_collision: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1) !(write_valid && in_accept));
 
 endmodule
