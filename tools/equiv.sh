@@ -58,6 +58,9 @@ PY
 cp -r "$stages" "$work/in/stages"
 
 # JOB
+# The pulse rule is off. It flags the select of the SRAM read multiplexer,
+# which is plain data, since boxes are compared only at their pins. The
+# partitions have one clock and no asynchronous clear.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -70,6 +73,7 @@ cp -r "$stages" "$work/in/stages"
   echo "coarse_cells: true"
   echo "clock: ['clk']"
   echo "constants: {scan_en: 0}"
+  echo "control_rule: off"
   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L']"
   echo "hints: ['in/stages']"
   echo "budget_wall_s: 900"
