@@ -48,8 +48,13 @@ endef
 
 # CHECKS, PICTURE AND PROOF
 define flow_checks
-.PHONY: place-$(1) check-$(1) picture-$(1) equiv-$(1) ci-$(1)
+.PHONY: place-$(1) check-$(1) picture-$(1) equiv-$(1) ci-$(1) abstract-$(1)
 place-$(1): build/$(1)/3_4_detail_place.odb
+
+abstract-$(1): build/$(1)/$(1).lef
+build/$(1)/$(1).lef: build/$(1)/3_4_detail_place.odb flow/abstract.tcl
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) \
+	  $$(call pnr_run,flow/abstract.tcl,build/$(1)/logs/abstract.log)
 
 check-$(1): build/$(1)/3_4_detail_place.odb
 	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) CHECK_STAGE=3_4_detail_place \
