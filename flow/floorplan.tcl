@@ -41,8 +41,17 @@ proc pins_of_region {wanted_edge} {
 
 # AREA
 # Standard cells are counted with their scan twins, which the scan swap puts
-# in before placement, and macros by their LEF outline.
-set cell_area 0.0
+# in before placement, and with the buffer that each signal port gets in
+# repair. Macros count by their LEF outline.
+set port_buffer [$db findMaster $port_buffer_master]
+set port_buffer_area [expr {double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND CLOCK}} {
+    incr signal_ports
+  }
+}
+set cell_area [expr {$signal_ports * $port_buffer_area}]
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {

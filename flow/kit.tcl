@@ -57,6 +57,7 @@ set tap_distance 25.0
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_master BUFx2_ASAP7_75t_R
+set port_buffer_master BUFx3_ASAP7_75t_R
 
 # Flop and twin: DFFHQNxN to SDFHxN, DFFLQNxN to SDFLxN, same Vt.
 set scan_twin_pattern {^DFF([HL])QNx([0-9])_ASAP7_75t_(R|L|SL)$}

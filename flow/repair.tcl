@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_stage 3_2_scan_stitch
 
 # Every port gets its own buffer, which the repairs then leave in place.
-buffer_ports
+buffer_ports -buffer_cell $port_buffer_master
 estimate_parasitics -placement
 repair_design
 
