@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one decisive run of the partition flow through placement, made by
+``make place-LEVEL`` with the stage scripts as committed at the time. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with scan flops in place, ideal clocks,
+30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets and
+10% on the SRAM, whose only view is typical. Figures that pass through the SRAM
+are therefore estimates. The constraints of these runs are provisional (see
+each record) until the level's functional SDC is committed. Nothing here is
+routed yet, so there is no overflow or DRC count.
+
+The cell count leaves out taps, endcaps and SRAMs. Area counts all three with
+the cells, and utilization is that area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - cells
+     - area (um2)
+     - utilization
+   * - way-p1
+     - ``clt_way``
+     - placement
+     - +18.7
+     - 0
+     - +13.0
+     - not routed
+     - 3,536
+     - 6,292.6
+     - 51.9%
+   * - way-p2
+     - ``clt_way``
+     - placement
+     - -10.3
+     - -202.2
+     - +19.2
+     - not routed
+     - 3,504
+     - 6,289.6
+     - 51.7%
+   * - way-p3
+     - ``clt_way``
+     - placement
+     - +53.1
+     - 0
+     - +19.3
+     - not routed
+     - 3,456
+     - 6,284.8
+     - 51.7%
+   * - front-p1
+     - ``clt_front``
+     - placement
+     - +69.7
+     - 0
+     - +12.9
+     - not routed
+     - 5,937
+     - 1,131.3
+     - 53.8%
+   * - front-p2
+     - ``clt_front``
+     - placement
+     - +88.4
+     - 0
+     - +18.7
+     - not routed
+     - 5,809
+     - 1,120.0
+     - 49.5%
+
+Records:
+
+- ``clt_way_place.rst``: the way's outline and SRAM pairs, and the scan enable
+  path of way-p2.
+- ``clt_front_place.rst``: the front's outline from its header pins, and the
+  port buffers in the area.
+- ``partition_checks.rst``: the placement checks and the equivalence proof,
+  each seen to fail on a bad input.
