@@ -49,11 +49,19 @@ The proof takes the placed netlist after scan stitching, holds ``scan_en`` at
 0, and removes ``scan_out`` from both sides, because the RTL drives it low and
 the netlist drives it from the chains. The SRAMs are compared at their pins.
 
-The first attempt on the way ended with no answer (exit 2) after six minutes.
-Its netlist had been synthesized before the last change to the SEC-DED
-decoder, so the reference and the netlist were not of the same RTL. With both
-from one source the checker still stopped at its pulse rule, which flags the
-SRAM read select:
+The first two attempts on the way, one on the placed and one on the
+synthesized netlist, each ended with no answer (exit 2) after five to six
+minutes:
+
+::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers
+   was found; with registers paired by name or by a guess, checked_entry1[112]
+   differs whatever value an x takes, in a state that the candidate can come to
+
+A register-by-register check of the placed netlist against the synthesized
+one, which needs no search, named the cause at once: the checker's pulse rule
+flags the SRAM read select.
 
 ::
 
