@@ -56,6 +56,16 @@ the cells, and utilization is that area over the core.
      - 3,456
      - 6,284.8
      - 51.7%
+   * - way-p4
+     - ``clt_way``
+     - placement
+     - +73.8
+     - 0
+     - +19.4
+     - not routed
+     - 3,527
+     - 6,291.4
+     - 51.8%
    * - front-p1
      - ``clt_front``
      - placement
@@ -76,11 +86,21 @@ the cells, and utilization is that area over the core.
      - 5,809
      - 1,120.0
      - 49.5%
+   * - front-p3
+     - ``clt_front``
+     - placement
+     - +69.3
+     - 0
+     - +18.8
+     - not routed
+     - 5,899
+     - 1,131.1
+     - 50.0%
 
 Records:
 
-- ``clt_way_place.rst``: the way's outline and SRAM pairs, and the scan enable
-  path of way-p2.
+- ``clt_way_place.rst``: the way's outline and SRAM pairs, the scan enable
+  path of way-p2 and its buffer tree in way-p4.
 - ``clt_front_place.rst``: the front's outline from its header pins, and the
   port buffers in the area.
 - ``partition_checks.rst``: the placement checks and the equivalence proof,

@@ -1,5 +1,5 @@
-Front placement (front-p1, front-p2)
-====================================
+Front placement (front-p1 to front-p3)
+======================================
 
 The front has no macros. Its 578 header-link pins (``hdr_valid``,
 ``hdr_data``, ``hdr_meta`` and ``hdr_ready``) stand on the west edge, which
@@ -35,6 +35,11 @@ width then follows from the area at 50%.
      - 42.768 x 52.92
      - 47.088 x 57.24
      - 49.5%
+   * - front-p3
+     - 1,105.6
+     - 42.768 x 52.92
+     - 47.088 x 57.24
+     - 50.0%
 
 front-p1 counted the scan flops but not the buffers that repair puts on the
 ports (883 of its 958 ports got one), so the placed design came out 3.8
@@ -51,6 +56,9 @@ before logic:
    Startpoint: hdr_valid (input port clocked by clk)
    Endpoint: credit_count[2]$_DFF_P_
                   88.4   slack (MET)
+
+front-p3 buffers ``scan_en`` as the way's way-p4 does. Its worst path runs
+from ``hdr_valid`` to the ``hdr_ready`` register, with 69.3 ps to spare.
 
 .. list-table::
    :header-rows: 1
@@ -70,10 +78,15 @@ before logic:
      - 0
      - +18.7
      - 5,809
+   * - front-p3
+     - +69.3
+     - 0
+     - +18.8
+     - 5,899
 
 Synthesis gives 4,859 cells, 2,172 of them flops, against the specification's
 estimate of 19,000. The four scan chains hold 543 flops each. Of the placed
-cells in front-p2, 19 are LVT and none SLVT.
+cells in front-p3, 19 are LVT and none SLVT.
 
 Not checked
 -----------

@@ -1,4 +1,4 @@
-Way placement (way-p1 to way-p3)
+Way placement (way-p1 to way-p4)
 ================================
 
 The way holds four SRAMs of 16.72 x 84 um with their pins on the left edge.
@@ -70,6 +70,12 @@ request bus. In functional mode ``scan_en`` and ``test_mode`` are held at 0,
 as sign-off's functional mode holds them, so the provisional SDC now sets case
 analysis on both. Shift timing at 100 MHz is left to the shift constraints.
 
+Held at a constant, ``scan_en`` then lost its buffer tree in way-p3: repair
+leaves the net of a port under case analysis alone, and the SDC gave that port
+no driving cell, so it drove all 950 SE pins. way-p4 gives every input but the
+clock the BUFx2 driver and repairs the case-analysis ports too, and
+``scan_en`` now drives four buffers.
+
 In way-p3 the worst path is the slot 1 correction, from the read register
 through the syndrome tree to the corrected entry:
 
@@ -80,6 +86,9 @@ through the syndrome tree to the corrected entry:
     52.2  816.9 ^ _4675_/Y (XOR2x2_ASAP7_75t_R)
                   870.1   data required time
                    53.1   slack (MET)
+
+In way-p4 it is the same correction in slot 0, from ``read_word0[73]`` to
+``checked_entry0[49]``, with 73.8 ps to spare.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +117,15 @@ through the syndrome tree to the corrected entry:
      - +19.3
      - 3,456
      - 51.7%
+   * - way-p4
+     - +73.8
+     - 0
+     - +19.4
+     - 3,527
+     - 51.8%
 
 Synthesis gives 3,093 cells, 950 of them flops, against the specification's
-estimate of 21,000 for the way. Of the placed cells in way-p3, 56 are LVT and
+estimate of 21,000 for the way. Of the placed cells in way-p4, 110 are LVT and
 none SLVT.
 
 Not checked
