@@ -1,0 +1,21 @@
+include = "signoff/clt_front.limits.toml"
+design = "designs/clt_front.json"
+
+[files]
+synth = "build/clt_front/1_synth.v"
+def = "build/clt_front/6_final.def"
+gds = "build/clt_front/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clt_front/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clt_front/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in layout; the RTL drives every scan output low"
