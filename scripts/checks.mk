@@ -1,0 +1,66 @@
+# PROJECT CHECKS
+# Scan shift through every chain, four-state reset and SLVT share. The
+# simulator's own runs are in tools/checks.mk.
+
+CHECK_DIR := build/checks
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_MODELS := model/cells/fakeram_256x128.sv
+
+# The latest netlist of a level: the routed one once it exists.
+CHECK_STAGES ?= 6_final 3_place
+check_netlist = $(firstword $(foreach stage,$(CHECK_STAGES),$(wildcard build/$(1)/$(stage).v)) \
+                  build/$(1)/$(lastword $(CHECK_STAGES)).v)
+
+# A bad input must make its check fail, and for the reason given.
+# $(call expect_failure,TARGET,REASON)
+expect_failure = if $(MAKE) --no-print-directory $(1) > $(CHECK_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): passed, but the input is bad"; exit 1; \
+	elif grep -q "$(2)" $(CHECK_DIR)/$(1).log; then \
+	  echo "$(1): failed as it must: $$(grep -m 1 "$(2)" $(CHECK_DIR)/$(1).log | sed 's/^ *//')"; \
+	else \
+	  echo "$(1): failed, but not with \"$(2)\""; tail -n 8 $(CHECK_DIR)/$(1).log; exit 1; \
+	fi
+
+# SCAN SHIFT
+SCAN_LEVELS := clt_way clt_front clt_top
+SCAN_DIR := $(CHECK_DIR)/scan
+
+# The top takes the partitions' netlists where they exist, so that its chains
+# through them are shifted as well.
+SCAN_BLOCKS_clt_top = $(foreach level,clt_way clt_front,$(wildcard $(call check_netlist,$(level))))
+
+# Bad inputs: the way's netlist with chain 0 broken, and with one flop of
+# chain 0 on the inverted clock.
+SCAN_NETLIST_bad-si := $(SCAN_DIR)/bad-si.v
+SCAN_NETLIST_bad-clock := $(SCAN_DIR)/bad-clock.v
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(call check_netlist,$(1)))
+
+$(SCAN_DIR)/%/files.f: FORCE
+	@rm -rf $(SCAN_DIR)/$* && mkdir -p $(SCAN_DIR)/$*
+	@python3 scripts/scan_shift/scan_shift.py prepare --netlist $(call scan_netlist,$*) \
+	  $(addprefix --block ,$(SCAN_BLOCKS_$*)) --kit-dir $(CELL_MODEL_DIR) \
+	  $(addprefix --model ,$(CHECK_MODELS)) --testbench scripts/scan_shift/scan_shift_tb.sv \
+	  --out $(SCAN_DIR)/$*
+
+$(SCAN_DIR)/bad-%.v: $(SCAN_DIR)/clt_way/files.f tests/cases/bad_inputs.py
+	python3 tests/cases/bad_inputs.py scan-$* --netlist $(call check_netlist,clt_way) \
+	  --chains $(SCAN_DIR)/clt_way/chains.txt --out $@
+
+.PRECIOUS: $(SCAN_DIR)/%/files.f $(SCAN_DIR)/bad-%.v
+$(SCAN_DIR)/bad-si/files.f: $(SCAN_DIR)/bad-si.v
+$(SCAN_DIR)/bad-clock/files.f: $(SCAN_DIR)/bad-clock.v
+
+define scan_level
+.PHONY: scan-$(1)
+scan-$(1): $(SCAN_DIR)/$(1)/sim.log
+	@python3 scripts/scan_shift/scan_shift.py judge --chains $(SCAN_DIR)/$(1)/chains.json --log $$<
+endef
+$(foreach level,$(SCAN_LEVELS) bad-si bad-clock,$(eval $(call scan_level,$(level))))
+
+.PHONY: scan scan-selftest
+scan: $(addprefix scan-,$(SCAN_LEVELS))
+
+scan-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,scan-bad-si,reaches no scan flop)
+	@$(call expect_failure,scan-bad-clock,SCAN FAIL)
