@@ -64,3 +64,27 @@ scan-selftest:
 	@mkdir -p $(CHECK_DIR)
 	@$(call expect_failure,scan-bad-si,reaches no scan flop)
 	@$(call expect_failure,scan-bad-clock,SCAN FAIL)
+
+# SLVT SHARE
+# The specification's bar on SLVT cells, in percent of the logic cells.
+VT_LEVELS := clt_way clt_front clt_top
+SLVT_LIMIT := 32
+
+define vt_level
+.PHONY: vt-$(1)
+vt-$(1):
+	@python3 scripts/vt_share.py $$(call check_netlist,$(1)) --limit $(SLVT_LIMIT)
+endef
+$(foreach level,$(VT_LEVELS),$(eval $(call vt_level,$(level))))
+
+.PHONY: vt vt-selftest vt-bad
+vt: $(addprefix vt-,$(VT_LEVELS))
+
+vt-bad:
+	@mkdir -p $(CHECK_DIR)/vt
+	@python3 tests/cases/bad_inputs.py vt --out $(CHECK_DIR)/vt/bad.v
+	@python3 scripts/vt_share.py $(CHECK_DIR)/vt/bad.v --limit $(SLVT_LIMIT)
+
+vt-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,vt-bad,SLVT is 35.00% of cells, over)
