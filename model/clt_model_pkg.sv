@@ -33,7 +33,7 @@ package clt_model_pkg;
     logic [1:0] way;
     logic slot;
     logic [8:0] bucket;
-    logic [3:0] stash_index;
+    logic [4:0] stash_index;
     logic [123:0] word;        // codeword of a table write, entry of a stash write
   } stream_write_t;
 
@@ -112,12 +112,14 @@ package clt_model_pkg;
   endfunction
 
   function automatic int index_of_position(input int position);
+    int index;
+    index = -1;
     for (int i = 0; i < 124; i++) begin
-      if (codeword_position(i) == position) begin
-        return i;
+      if (index < 0 && codeword_position(i) == position) begin
+        index = i;
       end
     end
-    return -1;
+    return index;
   endfunction
 
   // Tables built once, so that encoding and decoding are a few reductions.
@@ -206,7 +208,7 @@ package clt_model_pkg;
     wbid = byte2[5:1];
     t_bit = byte2[0];
     f_bit = byte3[7];
-    k_bit = byte3[2];
+    k_bit = byte3[3];
     offset = {window_byte(window, 6), byte7[7:3]};
     payload = 4 * hlen;
     mac_start = t_bit ? payload + 10 : payload + 6;
@@ -238,7 +240,7 @@ package clt_model_pkg;
     window[511 -: 8] = 8'h00;
     window[503 -: 8] = {hlen, key[4:2]};
     window[495 -: 8] = {key[1:0], 5'd1, t_bit};
-    window[487 -: 8] = window[487 -: 8] & 8'h7B;
+    window[487 -: 8] = window[487 -: 8] & 8'h77;
     mac_start = 4 * hlen + (t_bit ? 10 : 6);
     for (int i = 0; i < 6; i++) begin
       window[511 - 8 * (mac_start + i) -: 8] = key[63 - 8 * i -: 8];
@@ -257,7 +259,7 @@ package clt_model_pkg;
   // Descriptor from the eight words of the key's buckets (way N slot S at 2N + S) and the stash.
   function automatic logic [127:0] merge_lookup(input logic [63:0] key, input logic [63:0] meta,
                                                 input logic [7:0][123:0] words,
-                                                input logic [15:0][115:0] stash);
+                                                input logic [STASH_DEPTH-1:0][115:0] stash);
     logic [127:0] descriptor;
     logic [115:0] entry;
     logic [115:0] best;
@@ -271,6 +273,8 @@ package clt_model_pkg;
     logic [3:0][115:0] way_entry;
     logic [3:0] way_hit;
     logic [3:0] way_slot;
+    logic stash_hit;
+    logic [115:0] stash_entry;
 
     any_corrected = 1'b0;
     any_uncorrectable = 1'b0;
@@ -309,16 +313,19 @@ package clt_model_pkg;
         best_slot = way_slot[way];
       end
     end
-    for (int index = 0; index < 16; index++) begin
-      if (stash[index][VALID_BIT] && stash[index][KEY_HI:KEY_LO] == key) begin
-        if (!found || version_newer(stash[index][VERSION_HI:VERSION_LO], best[VERSION_HI:VERSION_LO])) begin
-          found = 1'b1;
-          best = stash[index];
-          best_source = SOURCE_STASH;
-          best_slot = 1'b0;
-        end
-        break;
+    stash_hit = 1'b0;
+    stash_entry = '0;
+    for (int index = 0; index < STASH_DEPTH; index++) begin
+      if (!stash_hit && stash[index][VALID_BIT] && stash[index][KEY_HI:KEY_LO] == key) begin
+        stash_hit = 1'b1;
+        stash_entry = stash[index];
       end
+    end
+    if (stash_hit && (!found || version_newer(stash_entry[VERSION_HI:VERSION_LO], best[VERSION_HI:VERSION_LO]))) begin
+      found = 1'b1;
+      best = stash_entry;
+      best_source = SOURCE_STASH;
+      best_slot = 1'b0;
     end
 
     descriptor = '0;
@@ -362,7 +369,7 @@ package clt_model_pkg;
   endfunction
 
   function automatic bit stash_location_bad(input logic [4:0] location);
-    return location >= 5'd16;
+    return int'(location) >= STASH_DEPTH;
   endfunction
 
   function automatic bit command_rejected(input logic [127:0] command);
@@ -382,12 +389,13 @@ package clt_model_pkg;
     endcase
   endfunction
 
-  // Flips the enabled bits of ECC_INJECT in a table write's codeword.
+  // Flips the enabled bits of ECC_INJECT in a table write's codeword. Equal positions flip
+  // their bit once, and positions 124 to 127 fall outside the codeword.
   function automatic logic [123:0] inject_errors(input logic [123:0] word, input logic [15:0] inject);
     logic [127:0] wide;
     wide = {4'h0, word};
     if (inject[7]) wide[inject[6:0]] = ~wide[inject[6:0]];
-    if (inject[15]) wide[inject[14:8]] = ~wide[inject[14:8]];
+    if (inject[15] && !(inject[7] && inject[14:8] == inject[6:0])) wide[inject[14:8]] = ~wide[inject[14:8]];
     return wide[123:0];
   endfunction
 
@@ -417,7 +425,7 @@ package clt_model_pkg;
     stream_write_t write;
     write = '0;
     write.kind = REQ_STASH_WRITE;
-    write.stash_index = index[3:0];
+    write.stash_index = index;
     write.word = {8'h00, entry};
     return write;
   endfunction
@@ -426,7 +434,7 @@ package clt_model_pkg;
     stream_write_t write;
     write = '0;
     write.kind = REQ_STASH_CLEAR;
-    write.stash_index = index[3:0];
+    write.stash_index = index;
     return write;
   endfunction
 
@@ -491,7 +499,7 @@ package clt_model_pkg;
 
   class clt_model;
     logic [123:0] words [4][512][2];
-    logic [15:0][115:0] stash;
+    logic [STASH_DEPTH-1:0][115:0] stash;
     logic [15:0] inject;
     int unsigned lookups;
     int unsigned hits;
@@ -600,7 +608,7 @@ package clt_model_pkg;
     logic [63:0] meta;
     logic [3:0][8:0] buckets;
     logic [7:0][123:0] view_words;
-    logic [15:0][115:0] view_stash;
+    logic [STASH_DEPTH-1:0][115:0] view_stash;
 
     function new(input clt_model model, input logic [63:0] lookup_key, input logic [63:0] lookup_meta);
       key = lookup_key;

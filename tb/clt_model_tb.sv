@@ -94,10 +94,12 @@ module clt_model_tb;
   endtask
 
   function automatic int codeword_position_index(input int position);
+    int index;
+    index = 0;
     for (int i = 0; i < 124; i++) begin
-      if (codeword_position(i) == position) return i;
+      if (codeword_position(i) == position) index = i;
     end
-    return 0;
+    return index;
   endfunction
 
   // PARSING
@@ -137,6 +139,8 @@ module clt_model_tb;
     expect_equal("later fragment", 128'(parse_header(window, meta).parse_error), 128'd1);
     window = build_header(key, 5'd2, 1'b1, filler);
     window[482] = 1'b1;
+    expect_equal("flag bit beside K", 128'(parse_header(window, meta).parse_error), 128'd0);
+    window[483] = 1'b1;
     expect_equal("keep-alive", 128'(parse_header(window, meta).parse_error), 128'd1);
     window = build_header(key, 5'd1, 1'b1, filler);
     expect_equal("HLEN 1", 128'(parse_header(window, meta).parse_error), 128'd1);
@@ -145,7 +149,7 @@ module clt_model_tb;
   // MERGE RULES
   task automatic check_merge();
     logic [7:0][123:0] words;
-    logic [15:0][115:0] stash;
+    logic [STASH_DEPTH-1:0][115:0] stash;
     logic [63:0] key;
     logic [115:0] entry;
     logic [127:0] descriptor;
