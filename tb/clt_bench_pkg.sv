@@ -1,0 +1,1711 @@
+// Drivers, monitors, scoreboard and test sequences of the top-level testbench.
+package clt_bench_pkg;
+
+  import clt_pkg::*;
+  import clt_model_pkg::*;
+
+  // Cycles after which a command sent on the link must have taken effect.
+  localparam int COMMAND_WINDOW = 96;
+  localparam int RESULT_SLOTS = 24;
+  localparam int COMMAND_SLOTS = 16;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int QUIET_EDGES = 5;               // core ports go quiet from this edge after rst_n falls
+  localparam time APB_DRIVE_DELAY = 1ns;
+
+
+  // BENCH RECORDS
+  class pending_command;
+    logic [127:0] command;
+    longint send_cycle;
+    logic [15:0] inject;
+    int index;
+  endclass
+
+  class expected_result;
+    logic [127:0] options [$];
+    int option_index [$];
+    longint accept_cycle;
+    longint first_valid_cycle;
+    logic [63:0] key;
+  endclass
+
+  typedef struct {
+    logic [511:0] window;
+    logic [63:0] meta;
+  } header_t;
+
+  class client;
+    logic [63:0] key;
+    logic [114:0] entry;       // version, key and fields, as a command carries them
+    bit in_stash;
+    logic [4:0] location;
+  endclass
+
+  class clt_bench;
+    virtual clt_tb_if vif;
+
+    int print_limit = 12;
+
+    function new(virtual clt_tb_if bench_if);
+      vif = bench_if;
+      if (!$value$plusargs("print_limit=%d", print_limit)) print_limit = 12;
+    endfunction
+
+    // ERROR LOG
+    longint cycle = 0;
+    int errors = 0;
+    int category_errors [string];
+
+    function automatic void fail(input string category, input string message);
+      errors++;
+      if (!category_errors.exists(category)) begin
+        category_errors[category] = 0;
+      end
+      category_errors[category]++;
+      if (category_errors[category] <= print_limit) begin
+        $display("ERROR cycle %0d %s: %s", cycle, category, message);
+      end
+    endfunction
+
+    // SCOREBOARD STATE
+    int valid_percent = 100;
+    int ready_percent = 100;
+    int command_gap_percent = 0;
+    bit overrun_inflight = 1'b0;
+
+
+
+    clt_model model = new();
+    clt_model shadow = new();
+    pending_command pending [$];
+    string command_log [logic [63:0]];     // commands sent, by the key that they carry
+    expected_result expected [$];
+    int next_command_index = 0;
+    int committed_index = 0;
+    int order_floor = 0;
+
+    int reset_edges = 0;
+    int release_cycles = 0;
+    bit init_seen = 1'b0;
+    longint init_cycle = 0;
+    int headers_accepted = 0;
+    int results_taken = 0;
+    int commands_sent = 0;
+    int outstanding = 0;
+    int worst_latency = 0;
+    bit latency_valid = 1'b0;
+    int core_resets = 0;
+
+    // Commits every pending command whose window has passed.
+    function automatic void commit_due();
+      longint start;
+      bit due;
+      due = 1'b1;
+      while (due && init_seen && pending.size() > 0) begin
+        start = pending[0].send_cycle > init_cycle ? pending[0].send_cycle : init_cycle;
+        due = cycle >= start + COMMAND_WINDOW;
+        if (due) begin
+          model.inject = pending[0].inject;
+          model.apply_command(pending[0].command);
+          committed_index = pending[0].index + 1;
+          void'(pending.pop_front());
+        end
+      end
+    endfunction
+
+    function automatic void commit_all();
+      while (pending.size() > 0) begin
+        model.inject = pending[0].inject;
+        model.apply_command(pending[0].command);
+        committed_index = pending[0].index + 1;
+        void'(pending.pop_front());
+      end
+    endfunction
+
+    // Every result that the header may see: after the committed table and each prefix of the
+    // commands still pending.
+    function automatic expected_result expect_header(input logic [511:0] window, input logic [63:0] meta);
+      expected_result item;
+      parsed_header_t parsed;
+      lookup_view view;
+      logic [127:0] current;
+      item = new();
+      item.accept_cycle = cycle;
+      item.first_valid_cycle = -1;
+      parsed = parse_header(window, meta);
+      item.key = parsed.key;
+      if (parsed.parse_error) begin
+        item.options.push_back(parse_error_descriptor(meta));
+        item.option_index.push_back(-1);
+        return item;
+      end
+      view = new(model, parsed.key, meta);
+      current = view.result();
+      item.options.push_back(current);
+      item.option_index.push_back(committed_index);
+      foreach (pending[i]) begin
+        if (view.apply_command(pending[i].command, pending[i].inject)) begin
+          current = view.result();
+        end
+        item.options.push_back(current);
+        item.option_index.push_back(pending[i].index + 1);
+      end
+      return item;
+    endfunction
+
+    function automatic string option_list(input expected_result item);
+      string text;
+      text = "";
+      foreach (item.options[i]) begin
+        if (i == 0 || item.options[i] != item.options[i - 1]) begin
+          text = {text, $sformatf(" %h", item.options[i])};
+        end
+      end
+      return text;
+    endfunction
+
+    function automatic void check_result(input logic [127:0] descriptor);
+      expected_result item;
+      int lowest;
+      int highest;
+      bit matched;
+      if (expected.size() == 0) begin
+        fail("result", $sformatf("descriptor %h with no header outstanding", descriptor));
+        return;
+      end
+      item = expected.pop_front();
+      matched = 1'b0;
+      lowest = 0;
+      highest = 0;
+      foreach (item.options[i]) begin
+        if (item.options[i] == descriptor) begin
+          if (!matched) lowest = item.option_index[i];
+          highest = item.option_index[i];
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        fail("result", $sformatf("header accepted at cycle %0d: seen %h, expected%s", item.accept_cycle,
+                                 descriptor, option_list(item)));
+        if (category_errors["result"] <= print_limit && command_log.exists(item.key)) begin
+          $display("  commands that named key %h:%s", item.key, command_log[item.key]);
+        end
+      end else if (item.option_index[0] >= 0) begin
+        if (highest < order_floor) begin
+          fail("order", $sformatf("header accepted at cycle %0d saw the table before command %0d, which an earlier lookup saw",
+                                  item.accept_cycle, order_floor - 1));
+        end
+        if (lowest > order_floor) begin
+          order_floor = lowest;
+        end
+      end
+      model.count_descriptor(descriptor);
+      results_taken++;
+      if (item.first_valid_cycle >= 0 && ready_percent == 100) begin
+        if (item.first_valid_cycle - item.accept_cycle > worst_latency) begin
+          worst_latency = int'(item.first_valid_cycle - item.accept_cycle);
+        end
+        latency_valid = 1'b1;
+      end
+    endfunction
+
+    // Everything in flight is lost in a core reset, and the ways clear the table.
+    function automatic void flush_core();
+      expected.delete();
+      pending.delete();
+      committed_index = next_command_index;
+      order_floor = next_command_index;
+      model.core_reset();
+      outstanding = 0;
+      init_seen = 1'b0;
+      core_resets++;
+    endfunction
+
+
+    header_t header_queue [$];
+    logic [127:0] command_queue [$];
+    bit scramble_idle = 1'b1;
+    int credits = 0;
+    bit overrun_next = 1'b0;
+    int credit_pulses = 0;
+    logic [127:0] held_descriptor = '0;
+    logic next_hdr_valid = 1'b0;
+    logic [511:0] next_hdr_data = '0;
+    logic [63:0] next_hdr_meta = '0;
+    logic next_res_ready = 1'b0;
+    logic next_upd_valid = 1'b0;
+    logic [127:0] next_upd_data = '0;
+    bit result_stalled = 1'b0;
+    int stall_cycles = 0;
+
+    function automatic logic [511:0] random_window();
+      logic [511:0] window;
+      for (int i = 0; i < 16; i++) window[32 * i +: 32] = $urandom;
+      return window;
+    endfunction
+
+    // CORE-CLOCK DRIVERS AND MONITORS
+    // Samples the core ports on the falling edge, where they hold the values that the next
+    // rising edge sees. Driving on that edge itself would race the gated clocks in the DUT.
+    task automatic core_sample();
+      bit reset_edge;
+      cycle++;
+      reset_edge = 1'b0;
+
+      // Core reset bookkeeping
+      if (!vif.rst_n) begin
+        if (reset_edges >= QUIET_EDGES) begin
+          if (vif.hdr_ready || vif.res_valid || vif.upd_ready || vif.upd_credit) begin
+            fail("reset_outputs", $sformatf("%0d edges into rst_n: hdr_ready %b res_valid %b upd_ready %b upd_credit %b",
+                                            reset_edges, vif.hdr_ready, vif.res_valid, vif.upd_ready,
+                                            vif.upd_credit));
+          end
+        end else begin
+          reset_edge = 1'b1;
+        end
+      end
+
+      if (vif.rst_n || reset_edge) begin
+        if (vif.hdr_ready && !init_seen && vif.rst_n) begin
+          if (release_cycles < CLEAR_CYCLES && core_resets > 0) begin
+            fail("init", $sformatf("hdr_ready rose %0d cycles after rst_n, before the SRAMs can be clear",
+                                   release_cycles));
+          end
+          init_seen = 1'b1;
+          init_cycle = cycle;
+        end
+        commit_due();
+
+        // Credits and commands
+        if (vif.upd_ready && vif.upd_credit) begin
+          credits++;
+          credit_pulses++;
+          if (credits > COMMAND_SLOTS) begin
+            fail("credit", $sformatf("%0d credits held, more than the FIFO has", credits));
+          end
+        end
+        if (vif.upd_valid && vif.upd_ready) begin
+          pending_command item;
+          item = new();
+          item.command = vif.upd_data;
+          if (overrun_inflight) begin
+            item.command[127:125] = 3'd0;
+            overrun_inflight = 1'b0;
+          end
+          item.send_cycle = cycle;
+          item.inject = shadow.inject;
+          item.index = next_command_index;
+          if (!command_log.exists(item.command[KEY_HI:KEY_LO])) command_log[item.command[KEY_HI:KEY_LO]] = "";
+          command_log[item.command[KEY_HI:KEY_LO]] = {command_log[item.command[KEY_HI:KEY_LO]],
+                                                      $sformatf("\n    cycle %0d: %h", cycle, item.command)};
+          next_command_index++;
+          commands_sent++;
+          pending.push_back(item);
+        end
+
+        // Header acceptance
+        if (vif.hdr_valid && vif.hdr_ready) begin
+          if (outstanding >= RESULT_SLOTS) begin
+            fail("admission", $sformatf("header accepted with %0d descriptors outstanding (res_valid %b res_ready %b)",
+                                        outstanding, vif.res_valid, vif.res_ready));
+          end
+          expected.push_back(expect_header(vif.hdr_data, vif.hdr_meta));
+          headers_accepted++;
+          outstanding++;
+          void'(header_queue.pop_front());
+        end
+
+        // Results
+        if (vif.res_valid && expected.size() > 0 && expected[0].first_valid_cycle < 0) begin
+          expected[0].first_valid_cycle = cycle;
+        end
+        if (result_stalled && !reset_edge) begin
+          if (!vif.res_valid) begin
+            fail("result_hold", "res_valid fell before the descriptor was taken");
+          end else if (vif.res_data != held_descriptor) begin
+            fail("result_hold", $sformatf("descriptor changed from %h to %h before it was taken",
+                                          held_descriptor, vif.res_data));
+          end
+        end
+        result_stalled = vif.res_valid && !vif.res_ready;
+        held_descriptor = vif.res_data;
+        if (vif.res_valid && vif.res_ready && reset_edge) begin
+          // Descriptors taken in the first edges of a core reset are lost with the core state
+          stall_cycles = 0;
+        end else if (vif.res_valid && vif.res_ready) begin
+          check_result(vif.res_data);
+          outstanding--;
+          stall_cycles = 0;
+        end else if (expected.size() > 0 && vif.res_ready) begin
+          stall_cycles++;
+          if (stall_cycles == 200) begin
+            fail("result", $sformatf("no descriptor for 200 cycles with %0d outstanding", expected.size()));
+          end
+        end
+      end
+
+      if (!vif.upd_ready || !vif.rst_n) begin
+        credits = 0;
+      end
+
+      if (reset_edge) begin
+        result_stalled = 1'b0;
+        if (reset_edges + 1 == QUIET_EDGES) begin
+          flush_core();
+        end
+      end
+
+      // Next cycle's inputs
+      if (header_queue.size() > 0 && $urandom_range(99) < valid_percent) begin
+        next_hdr_valid = 1'b1;
+        next_hdr_data = header_queue[0].window;
+        next_hdr_meta = header_queue[0].meta;
+      end else begin
+        next_hdr_valid = 1'b0;
+        if (scramble_idle) begin
+          next_hdr_data = random_window();
+          next_hdr_meta = {$urandom, $urandom};
+        end
+      end
+
+      next_res_ready = $urandom_range(99) < ready_percent;
+
+      next_upd_valid = 1'b0;
+      if (command_queue.size() > 0 && vif.upd_ready && vif.rst_n && $urandom_range(99) >= command_gap_percent) begin
+        if (credits > 0 || overrun_next) begin
+          next_upd_valid = 1'b1;
+          next_upd_data = command_queue.pop_front();
+          if (credits > 0) begin
+            credits--;
+          end else begin
+            overrun_inflight = 1'b1;
+          end
+          overrun_next = 1'b0;
+        end
+      end
+    endtask
+
+    // Counts rising edges for the reset bookkeeping and applies the inputs chosen at the sample.
+    task automatic core_drive();
+      if (!vif.rst_n) begin
+        reset_edges++;
+        release_cycles = 0;
+      end else begin
+        reset_edges = 0;
+        release_cycles++;
+      end
+      vif.hdr_valid = next_hdr_valid;
+      vif.hdr_data = next_hdr_data;
+      vif.hdr_meta = next_hdr_meta;
+      vif.res_ready = next_res_ready;
+      vif.upd_valid = next_upd_valid;
+      vif.upd_data = next_upd_data;
+    endtask
+
+    // APB MASTER
+    longint pclk_cycle = 0;
+    int presetn_edges = 0;
+
+    task automatic apb_drive();
+      if (!vif.presetn) begin
+        presetn_edges++;
+      end else begin
+        presetn_edges = 0;
+      end
+    endtask
+
+    // APB outputs sampled on the falling edge of pclk, as the next rising edge sees them.
+    task automatic apb_sample();
+      pclk_cycle++;
+      if (!vif.presetn && presetn_edges >= QUIET_EDGES && vif.apb_pready) begin
+        fail("apb_reset", "apb_pready high during presetn");
+      end
+      if (!(vif.apb_psel && vif.apb_penable && !vif.apb_pwrite && vif.apb_pready) && vif.apb_prdata != '0) begin
+        fail("apb", $sformatf("apb_prdata %h outside a read's last cycle", vif.apb_prdata));
+      end
+    endtask
+
+    // One transfer; aborted when vif.presetn falls during it.
+    // One transfer, started at a rising edge of pclk; aborted when presetn falls during it.
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error, output bit aborted);
+      int waits;
+      read_data = '0;
+      error = 1'b0;
+      aborted = 1'b0;
+      #(APB_DRIVE_DELAY);
+      vif.apb_psel = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = write;
+      vif.apb_paddr = address;
+      vif.apb_pwdata = write_data;
+      @(posedge vif.pclk);
+      #(APB_DRIVE_DELAY);
+      vif.apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge vif.pclk);
+        if (!vif.presetn) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (vif.apb_pready) begin
+          read_data = vif.apb_prdata;
+          error = vif.apb_pslverr;
+          @(posedge vif.pclk);
+          #(APB_DRIVE_DELAY);
+          break;
+        end
+        waits++;
+        if (waits > 200) begin
+          fail("apb", $sformatf("no apb_pready after 200 cycles at address %h", address));
+          aborted = 1'b1;
+          break;
+        end
+      end
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = 1'b0;
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data, output bit error);
+      bit aborted;
+      @(posedge vif.pclk);
+      apb_access(1'b0, address, '0, read_data, error, aborted);
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] write_data);
+      logic [31:0] unused;
+      bit error;
+      bit aborted;
+      @(posedge vif.pclk);
+      apb_access(1'b1, address, write_data, unused, error, aborted);
+      if (error || aborted) begin
+        fail("apb", $sformatf("write to %h: error %b aborted %b", address, error, aborted));
+      end
+    endtask
+
+    task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+      logic [31:0] read_data;
+      bit error;
+      apb_read(address, read_data, error);
+      if (error || read_data !== value) begin
+        fail("register", $sformatf("%s at %h: seen %h error %b, expected %h", what, address, read_data, error, value));
+      end
+    endtask
+
+    // PLANNING ON THE SHADOW TABLE
+
+    client clients [$];
+
+    function automatic logic [114:0] random_entry(input logic [63:0] key);
+      logic [114:0] entry;
+      entry = {$urandom, $urandom, $urandom, $urandom};
+      entry[KEY_HI:KEY_LO] = key;
+      return entry;
+    endfunction
+
+    function automatic logic [63:0] random_key();
+      return {$urandom, $urandom};
+    endfunction
+
+    function automatic bit table_free(input logic [63:0] key, input int way, input int slot);
+      return !shadow.words[way][bucket_of(way, key)][slot][VALID_BIT];
+    endfunction
+
+    function automatic bit find_free_table(input logic [63:0] key, output logic [4:0] location);
+      int start;
+      int way;
+      int slot;
+      bit found;
+      start = $urandom_range(7);
+      found = 1'b0;
+      location = '0;
+      for (int i = 0; i < 8; i++) begin
+        way = ((start + i) % 8) / 2;
+        slot = (start + i) % 2;
+        if (!found && table_free(key, way, slot)) begin
+          location = table_location(way, slot);
+          found = 1'b1;
+        end
+      end
+      return found;
+    endfunction
+
+    function automatic bit find_free_stash(output logic [4:0] index);
+      bit found;
+      found = 1'b0;
+      index = '0;
+      for (int i = 0; i < STASH_DEPTH; i++) begin
+        if (!found && !shadow.stash[i][VALID_BIT]) begin
+          index = 5'(i);
+          found = 1'b1;
+        end
+      end
+      return found;
+    endfunction
+
+    // Sends a command; the shadow takes it at once, as the CPU's copy would.
+    task automatic send_command(input logic [127:0] command);
+      shadow.apply_command(command);
+      command_queue.push_back(command);
+    endtask
+
+    task automatic add_client(input logic [63:0] key, input logic [4:0] location, input bit in_stash);
+      client item;
+      item = new();
+      item.key = key;
+      item.entry = random_entry(key);
+      item.in_stash = in_stash;
+      item.location = location;
+      clients.push_back(item);
+      send_command(make_command(in_stash ? CMD_STASH_ADD : CMD_ADD, location, 5'd0, item.entry));
+    endtask
+
+    task automatic add_random_clients(input int count);
+      logic [63:0] key;
+      logic [4:0] location;
+      for (int i = 0; i < count; i++) begin
+        key = random_key();
+        if (find_free_table(key, location)) begin
+          add_client(key, location, 1'b0);
+        end
+      end
+    endtask
+
+    task automatic delete_client(input int position);
+      client item;
+      item = clients[position];
+      if (item.in_stash) begin
+        send_command(make_command(CMD_STASH_DELETE, item.location, 5'd0, item.entry));
+      end else begin
+        send_command(make_command(CMD_DELETE, item.location, 5'd0, item.entry));
+      end
+      clients.delete(position);
+    endtask
+
+    // Relocates one client to a free place: table to table, table to stash or stash to table.
+    task automatic relocate_client(input int position, input int kind);
+      client item;
+      logic [4:0] target;
+      item = clients[position];
+      if (item.in_stash) begin
+        if (!find_free_table(item.key, target)) return;
+        send_command(make_command(CMD_MOVE_FROM_STASH, item.location, target, item.entry));
+        item.in_stash = 1'b0;
+      end else if (kind == 1) begin
+        if (!find_free_stash(target)) return;
+        send_command(make_command(CMD_MOVE_TO_STASH, item.location, target, item.entry));
+        item.in_stash = 1'b1;
+      end else begin
+        if (!find_free_table(item.key, target)) return;
+        send_command(make_command(CMD_MOVE, item.location, target, item.entry));
+      end
+      item.location = target;
+      item.entry[114:112] = item.entry[114:112] + 3'd1;
+    endtask
+
+    // HEADER HELPERS
+    function automatic header_t lookup_header(input logic [63:0] key);
+      header_t header;
+      logic t_bit;
+      t_bit = 1'($urandom_range(1));
+      header.window = build_header(key, 5'($urandom_range(2, t_bit ? 12 : 13)), t_bit, random_window());
+      header.meta = {$urandom, $urandom};
+      header.meta[10:0] = key[15:5];
+      return header;
+    endfunction
+
+    task automatic push_lookup(input logic [63:0] key);
+      header_queue.push_back(lookup_header(key));
+    endtask
+
+    function automatic logic [63:0] pick_key();
+      int choice;
+      choice = $urandom_range(99);
+      if (clients.size() == 0 || choice < 8) begin
+        return random_key();
+      end
+      return clients[$urandom_range(clients.size() - 1)].key;
+    endfunction
+
+    task automatic push_random_lookups(input int count);
+      for (int i = 0; i < count; i++) push_lookup(pick_key());
+    endtask
+
+    // WAITING
+    task automatic wait_cycles(input int count);
+      repeat (count) @(posedge vif.clk);
+    endtask
+
+    task automatic wait_headers_sent();
+      int guard;
+      guard = 0;
+      while (header_queue.size() > 0 && guard < 200000) begin
+        @(posedge vif.clk);
+        guard++;
+      end
+    endtask
+
+    // Stops traffic until every descriptor is out and every command has surely taken effect.
+    task automatic quiesce();
+      int guard;
+      int saved_ready;
+      saved_ready = ready_percent;
+      wait_headers_sent();
+      ready_percent = 100;
+      guard = 0;
+      while ((expected.size() > 0 || command_queue.size() > 0 || pending.size() > 0) && guard < 20000) begin
+        @(posedge vif.clk);
+        guard++;
+      end
+      if (guard >= 20000) begin
+        fail("quiesce", $sformatf("%0d descriptors, %0d queued and %0d pending commands still outstanding",
+                                  expected.size(), command_queue.size(), pending.size()));
+      end
+      wait_cycles(4);
+      ready_percent = saved_ready;
+    endtask
+
+    task automatic wait_init();
+      int guard;
+      guard = 0;
+      while (!init_seen && guard < 4000) begin
+        @(posedge vif.clk);
+        guard++;
+      end
+      if (!init_seen) fail("init", "hdr_ready did not rise after reset");
+    endtask
+
+    // Reads every counter once traffic has stopped.
+    task automatic check_counters();
+      logic [11:0] addresses [7] = '{REG_LOOKUPS, REG_HITS, REG_STASH_HITS, REG_ECC_CORRECTED,
+                                     REG_ECC_UNCORRECTABLE, REG_CMD_DONE, REG_CMD_REJECTED};
+      quiesce();
+      commit_all();
+      foreach (addresses[i]) begin
+        apb_expect(addresses[i], model.counter_value(addresses[i]), "counter");
+      end
+      if (credits != COMMAND_SLOTS) begin
+        fail("credit", $sformatf("%0d credits held when idle, expected %0d", credits, COMMAND_SLOTS));
+      end
+    endtask
+
+    // RESETS
+    // Moves to a random phase of vif.clk, so that resets stay asynchronous to both clocks.
+    task automatic random_phase();
+      @(posedge vif.clk);
+      #((100 + $urandom_range(780)) * 1ps);
+    endtask
+
+    task automatic pulse_core_reset(input int length_ps);
+      random_phase();
+      vif.rst_n = 1'b0;
+      #(length_ps * 1ps);
+      vif.rst_n = 1'b1;
+    endtask
+
+    task automatic pulse_apb_reset(input int length_ps);
+      random_phase();
+      vif.presetn = 1'b0;
+      #(length_ps * 1ps);
+      vif.presetn = 1'b1;
+    endtask
+
+    task automatic start_up();
+      vif.rst_n = 1'b0;
+      vif.presetn = 1'b0;
+      #(60ns);
+      random_phase();
+      vif.presetn = 1'b1;
+      random_phase();
+      vif.rst_n = 1'b1;
+      wait_init();
+    endtask
+
+    // WORKLOAD
+    // One roaming move every 512 lookups: eight relocations and the client's own ADD and DELETE.
+    task automatic roaming_move();
+      logic [63:0] key;
+      logic [4:0] location;
+      int moved;
+      int tries;
+      moved = 0;
+      tries = 0;
+      while (moved < 8 && tries < 64) begin
+        int position;
+        int queued;
+        position = $urandom_range(clients.size() - 1);
+        queued = command_queue.size();
+        if (!clients[position].in_stash) begin
+          relocate_client(position, 0);
+        end
+        if (command_queue.size() > queued) moved++;
+        tries++;
+      end
+      key = random_key();
+      if (find_free_table(key, location)) begin
+        add_client(key, location, 1'b0);
+      end
+      delete_client($urandom_range(clients.size() - 2));
+    endtask
+
+    task automatic test_workload();
+      longint window_start;
+      int accepted_start;
+      real rate;
+      int lookups;
+      lookups = 512 * 8;
+      add_random_clients(700);
+      quiesce();
+
+      valid_percent = 100;
+      ready_percent = 100;
+      push_random_lookups(lookups + 64);
+      wait_cycles(64);
+      window_start = cycle;
+      accepted_start = headers_accepted;
+      worst_latency = 0;
+      for (int move = 0; move < 8; move++) begin
+        while (headers_accepted - accepted_start < 512 * move + 256) @(posedge vif.clk);
+        roaming_move();
+      end
+      while (headers_accepted - accepted_start < lookups) @(posedge vif.clk);
+      rate = real'(headers_accepted - accepted_start) / real'(cycle - window_start);
+      quiesce();
+      $display("FIGURE lookups_per_clock %0.4f", rate);
+      $display("FIGURE latency_cycles %0d", worst_latency);
+      if (rate < 0.95) fail("throughput", $sformatf("%0.4f lookups per clock, below 0.95", rate));
+      if (worst_latency > 16) fail("latency", $sformatf("worst latency %0d cycles, above 16", worst_latency));
+      check_counters();
+    endtask
+
+    // BACKPRESSURE
+    task automatic random_commands(input int count);
+      int choice;
+      logic [63:0] key;
+      logic [4:0] location;
+      for (int i = 0; i < count; i++) begin
+        choice = $urandom_range(99);
+        if (choice < 30 || clients.size() < 20) begin
+          key = random_key();
+          if ($urandom_range(9) == 0 && find_free_stash(location)) begin
+            add_client(key, location, 1'b1);
+          end else if (find_free_table(key, location)) begin
+            add_client(key, location, 1'b0);
+          end
+        end else if (choice < 50) begin
+          delete_client($urandom_range(clients.size() - 1));
+        end else begin
+          relocate_client($urandom_range(clients.size() - 1), $urandom_range(5) == 0);
+        end
+      end
+    endtask
+
+    task automatic test_backpressure();
+      add_random_clients(300);
+      quiesce();
+      for (int phase = 0; phase < 6; phase++) begin
+        valid_percent = 40 + $urandom_range(60);
+        ready_percent = phase % 2 == 0 ? 30 + $urandom_range(50) : 5;
+        push_random_lookups(500);
+        random_commands(60);
+        wait_headers_sent();
+        ready_percent = 100;
+        wait_cycles(2);
+        ready_percent = 0;
+        wait_cycles(60);
+        ready_percent = 50;
+      end
+      check_counters();
+    endtask
+
+    // COMMANDS
+    // Two keys in one bucket of a way: the second ADD to the same slot must replace the first.
+    function automatic logic [63:0] colliding_key(input int way, input logic [63:0] key);
+      logic [63:0] other;
+      do begin
+        other = random_key();
+      end while (other == key || bucket_of(way, other) != bucket_of(way, key));
+      return other;
+    endfunction
+
+    task automatic check_collisions();
+      logic [63:0] vectors [4] = '{64'h0000000000000000, 64'hFFFFFFFFFFFFFFFF,
+                                   64'h0011223344550001, 64'h123456789ABCDEF0};
+      logic [63:0] first;
+      logic [63:0] second;
+      logic [63:0] apart;
+      int slot;
+      for (int way = 0; way < 4; way++) begin
+        for (int k = 0; k < 6; k++) begin
+          first = k < 4 ? vectors[k] : random_key();
+          second = colliding_key(way, first);
+          do apart = random_key(); while (bucket_of(way, apart) == bucket_of(way, first));
+          slot = $urandom_range(1);
+          send_command(make_command(CMD_ADD, table_location(way, slot), 5'd0, random_entry(first)));
+          send_command(make_command(CMD_ADD, table_location(way, slot), 5'd0, random_entry(apart)));
+          quiesce();
+          push_lookup(first);
+          push_lookup(apart);
+          send_command(make_command(CMD_ADD, table_location(way, slot), 5'd0, random_entry(second)));
+          quiesce();
+          push_lookup(first);
+          push_lookup(second);
+          push_lookup(apart);
+          send_command(make_command(CMD_DELETE, table_location(way, slot), 5'd0, random_entry(second)));
+          send_command(make_command(CMD_DELETE, table_location(way, slot), 5'd0, random_entry(apart)));
+          quiesce();
+          push_lookup(second);
+          push_lookup(apart);
+        end
+      end
+      quiesce();
+    endtask
+
+    // Both slots of one bucket hold the key: the newer version wins, slot 0 on equal versions.
+    task automatic check_both_slots();
+      logic [63:0] key;
+      logic [114:0] entry;
+      int way;
+      for (int trial = 0; trial < 32; trial++) begin
+        key = random_key();
+        way = trial % 4;
+        entry = random_entry(key);
+        send_command(make_command(CMD_ADD, table_location(way, 0), 5'd0, entry));
+        entry = random_entry(key);
+        case (trial / 4 % 4)
+          0: entry[114:112] = shadow.words[way][bucket_of(way, key)][0][114:112];
+          1: entry[114:112] = shadow.words[way][bucket_of(way, key)][0][114:112] + 3'd1;
+          2: entry[114:112] = shadow.words[way][bucket_of(way, key)][0][114:112] - 3'd1;
+          default: entry[114:112] = shadow.words[way][bucket_of(way, key)][0][114:112] + 3'd4;
+        endcase
+        send_command(make_command(CMD_ADD, table_location(way, 1), 5'd0, entry));
+        quiesce();
+        push_lookup(key);
+        push_lookup(key);
+        send_command(make_command(CMD_DELETE, table_location(way, 0), 5'd0, entry));
+        send_command(make_command(CMD_DELETE, table_location(way, 1), 5'd0, entry));
+        quiesce();
+      end
+    endtask
+
+    // Copies of one key in several ways and the stash, with random versions.
+    task automatic check_merge_order();
+      logic [63:0] key;
+      logic [114:0] entry;
+      for (int trial = 0; trial < 24; trial++) begin
+        key = random_key();
+        for (int way = 0; way < 4; way++) begin
+          if ($urandom_range(1)) begin
+            send_command(make_command(CMD_ADD, table_location(way, $urandom_range(1)), 5'd0, random_entry(key)));
+          end
+        end
+        if ($urandom_range(1)) begin
+          send_command(make_command(CMD_STASH_ADD, 5'($urandom_range(STASH_DEPTH - 1)), 5'd0, random_entry(key)));
+          send_command(make_command(CMD_STASH_ADD, 5'($urandom_range(STASH_DEPTH - 1)), 5'd0, random_entry(key)));
+        end
+        quiesce();
+        push_lookup(key);
+        for (int way = 0; way < 4; way++) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            send_command(make_command(CMD_DELETE, table_location(way, slot), 5'd0, random_entry(key)));
+          end
+        end
+        for (int index = 0; index < STASH_DEPTH; index++) begin
+          send_command(make_command(CMD_STASH_DELETE, 5'(index), 5'd0, '0));
+        end
+        quiesce();
+      end
+    endtask
+
+    // Sends one command that must be rejected, then looks up the key that it names.
+    task automatic expect_rejected(input logic [127:0] command, input logic [63:0] key, input string what);
+      logic [31:0] before_count;
+      logic [31:0] after_count;
+      bit error;
+      apb_read(REG_CMD_REJECTED, before_count, error);
+      send_command(command);
+      quiesce();
+      push_lookup(key);
+      quiesce();
+      apb_read(REG_CMD_REJECTED, after_count, error);
+      if (after_count != before_count + 1) begin
+        fail("reject", $sformatf("%s (%h): CMD_REJECTED went from %0d to %0d", what, command, before_count,
+                                 after_count));
+      end
+    endtask
+
+    task automatic check_rejections();
+      logic [63:0] key;
+      logic [114:0] entry;
+      logic [4:0] location;
+      logic [4:0] stash_index;
+      key = random_key();
+      entry = random_entry(key);
+      location = table_location(2, 1);
+      stash_index = 5'(STASH_DEPTH - 1);
+      send_command(make_command(CMD_ADD, location, 5'd0, entry));
+      send_command(make_command(CMD_STASH_ADD, stash_index, 5'd0, random_entry(key)));
+      send_command(make_command(CMD_STASH_DELETE, stash_index, 5'd0, '0));
+      quiesce();
+
+      // Reserved opcode and table locations out of range
+      expect_rejected(make_command(3'd0, location, 5'd0, entry), key, "reserved opcode");
+      expect_rejected(make_command(CMD_ADD, 5'b01010, 5'd0, entry), key, "ADD to location 01010");
+      expect_rejected(make_command(CMD_ADD, 5'b10101, 5'd0, entry), key, "ADD to location 10101");
+      expect_rejected(make_command(CMD_DELETE, 5'b11101, 5'd0, entry), key, "DELETE of location 11101");
+      expect_rejected(make_command(CMD_MOVE, location, 5'b01000, entry), key, "MOVE to location 01000");
+      expect_rejected(make_command(CMD_MOVE, 5'b10101, 5'd2, entry), key, "MOVE from location 10101");
+      expect_rejected(make_command(CMD_MOVE_TO_STASH, 5'b01101, 5'd3, entry), key, "MOVE_TO_STASH from 01101");
+      expect_rejected(make_command(CMD_MOVE_FROM_STASH, 5'd2, 5'b11101, entry), key, "MOVE_FROM_STASH to 11101");
+      if (STASH_DEPTH < 32) begin
+        expect_rejected(make_command(CMD_STASH_ADD, 5'(STASH_DEPTH), 5'd0, entry), key, "STASH_ADD past the stash");
+        expect_rejected(make_command(CMD_STASH_DELETE, 5'd31, 5'd0, entry), key, "STASH_DELETE past the stash");
+        expect_rejected(make_command(CMD_MOVE_TO_STASH, location, 5'(STASH_DEPTH), entry), key,
+                        "MOVE_TO_STASH past the stash");
+        expect_rejected(make_command(CMD_MOVE_FROM_STASH, 5'd31, location, entry), key,
+                        "MOVE_FROM_STASH from past the stash");
+      end
+
+      // MOVE naming one location twice must leave the key where it was
+      expect_rejected(make_command(CMD_MOVE, location, location, entry), key, "MOVE with equal locations");
+      for (int i = 0; i < 8; i++) begin
+        send_command(make_command(CMD_MOVE, location, location, entry));
+        push_lookup(key);
+      end
+      quiesce();
+      for (int i = 0; i < 8; i++) push_lookup(key);
+      quiesce();
+    endtask
+
+    // Command bursts that use every credit, with headers flowing.
+    task automatic check_bursts();
+      add_random_clients(200);
+      valid_percent = 100;
+      ready_percent = 100;
+      for (int burst = 0; burst < 12; burst++) begin
+        while (credits != COMMAND_SLOTS) @(posedge vif.clk);
+        push_random_lookups(48);
+        random_commands(COMMAND_SLOTS);
+        // Two commands to one location: the later wins
+        begin
+          logic [63:0] key;
+          logic [4:0] location;
+          key = random_key();
+          if (find_free_table(key, location)) begin
+            send_command(make_command(CMD_ADD, location, 5'd0, random_entry(key)));
+            send_command(make_command(CMD_ADD, location, 5'd0, random_entry(key)));
+            push_lookup(key);
+          end
+        end
+        wait_cycles(40);
+      end
+      quiesce();
+    endtask
+
+    task automatic test_commands();
+      check_rejections();
+      check_collisions();
+      check_both_slots();
+      check_merge_order();
+      check_bursts();
+      check_counters();
+    endtask
+
+    // STASH
+    task automatic test_stash();
+      logic [63:0] key;
+      logic [114:0] entry;
+      logic [4:0] home;
+      add_random_clients(200);
+      quiesce();
+      valid_percent = 100;
+
+      // Stash ADD, then lookups of the key in every cycle
+      for (int trial = 0; trial < 16; trial++) begin
+        key = random_key();
+        entry = random_entry(key);
+        for (int i = 0; i < 40; i++) push_lookup(key);
+        wait_cycles(4);
+        send_command(make_command(CMD_STASH_ADD, 5'(trial), 5'd0, entry));
+        wait_headers_sent();
+        for (int i = 0; i < 4; i++) push_lookup(key);
+        quiesce();
+      end
+
+      // MOVE table to stash and back, lookups of the key in every cycle
+      for (int trial = 0; trial < 16; trial++) begin
+        key = random_key();
+        entry = random_entry(key);
+        void'(find_free_table(key, home));
+        send_command(make_command(CMD_ADD, home, 5'd0, entry));
+        quiesce();
+        for (int i = 0; i < 160; i++) push_lookup(key);
+        wait_cycles(8);
+        send_command(make_command(CMD_STASH_DELETE, 5'(trial), 5'd0, '0));
+        send_command(make_command(CMD_MOVE_TO_STASH, home, 5'(trial), entry));
+        entry[114:112] = entry[114:112] + 3'd1;
+        wait_cycles(20);
+        void'(find_free_table(key, home));
+        send_command(make_command(CMD_MOVE_FROM_STASH, 5'(trial), home, entry));
+        entry[114:112] = entry[114:112] + 3'd1;
+        wait_cycles(20);
+        send_command(make_command(CMD_MOVE_TO_STASH, home, 5'(STASH_DEPTH - 1 - trial), entry));
+        entry[114:112] = entry[114:112] + 3'd1;
+        send_command(make_command(CMD_MOVE_FROM_STASH, 5'(STASH_DEPTH - 1 - trial), home, entry));
+        quiesce();
+        send_command(make_command(CMD_DELETE, home, 5'd0, entry));
+      end
+
+      // Several stash hits: the lowest index
+      for (int trial = 0; trial < 8; trial++) begin
+        key = random_key();
+        for (int index = 0; index < STASH_DEPTH; index++) begin
+          send_command(make_command(CMD_STASH_DELETE, 5'(index), 5'd0, '0));
+        end
+        for (int copy = 0; copy < 3; copy++) begin
+          send_command(make_command(CMD_STASH_ADD, 5'($urandom_range(STASH_DEPTH - 1)), 5'd0, random_entry(key)));
+        end
+        quiesce();
+        push_lookup(key);
+        quiesce();
+      end
+      check_counters();
+    endtask
+
+    // ECC
+    task automatic set_injection(input logic [15:0] value);
+      quiesce();
+      apb_write(REG_ECC_INJECT, {16'h0, value});
+      $display("cycle %0d: ECC_INJECT %h", cycle, value);
+      wait_cycles(40);
+      shadow.inject = value;
+    endtask
+
+    // New entries written under one ECC_INJECT setting, then looked up; one entry is moved.
+    task automatic inject_phase(input logic [15:0] value, input int count);
+      logic [63:0] key;
+      logic [4:0] location;
+      int added;
+      set_injection(value);
+      added = 0;
+      for (int n = 0; n < count; n++) begin
+        key = random_key();
+        if (find_free_table(key, location)) begin
+          add_client(key, location, 1'b0);
+          added++;
+        end
+        push_lookup(key);
+      end
+      quiesce();
+      for (int n = 0; n < added; n++) push_lookup(clients[clients.size() - 1 - n].key);
+      relocate_client(clients.size() - 1, 0);
+      push_lookup(clients[clients.size() - 1].key);
+      push_random_lookups(40);
+      quiesce();
+    endtask
+
+    function automatic int outside_key_field();
+      int position;
+      position = $urandom_range(59);
+      return position < 48 ? position : position + 64;
+    endfunction
+
+    task automatic test_ecc();
+      int positions [12] = '{0, 1, 47, 112, 114, 115, 116, 119, 122, 123, 124, 127};
+      logic [63:0] key;
+      add_random_clients(100);
+      quiesce();
+      apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT after reset");
+
+      // Single errors: corrected, and the entry still hits
+      foreach (positions[i]) begin
+        inject_phase({8'h00, 1'b1, 7'(positions[i])}, 6);
+      end
+
+      // Double errors: uncorrectable, and the slot never hits
+      for (int i = 0; i < 8; i++) begin
+        int bit_a;
+        int bit_b;
+        bit_a = outside_key_field();
+        do bit_b = outside_key_field(); while (bit_b == bit_a);
+        inject_phase({1'b1, 7'(bit_b), 1'b1, 7'(bit_a)}, 4);
+      end
+
+      // Equal positions flip their bit once; a position past the codeword flips nothing
+      inject_phase({1'b1, 7'd40, 1'b1, 7'd40}, 4);
+      inject_phase({1'b1, 7'd126, 1'b1, 7'd5}, 4);
+
+      // Key bits last: the entry must still land in the bucket of the command's key
+      inject_phase({8'h00, 1'b1, 7'd48}, 6);
+      inject_phase({8'h00, 1'b1, 7'd111}, 6);
+      inject_phase({1'b1, 7'd70, 1'b1, 7'd10}, 4);
+
+      // Stash writes and clears are never changed
+      set_injection({1'b1, 7'd3, 1'b1, 7'd60});
+      key = random_key();
+      send_command(make_command(CMD_STASH_ADD, 5'd9, 5'd0, random_entry(key)));
+      quiesce();
+      push_lookup(key);
+      quiesce();
+      set_injection(16'h0000);
+      apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT cleared");
+      add_random_clients(30);
+      push_random_lookups(200);
+      check_counters();
+    endtask
+
+    // PARSE ERRORS
+    task automatic test_parse();
+      header_t header;
+      logic [63:0] key;
+      logic [4:0] location;
+      add_random_clients(100);
+      quiesce();
+      valid_percent = 80;
+      for (int i = 0; i < 600; i++) begin
+        key = clients[$urandom_range(clients.size() - 1)].key;
+        header = lookup_header(key);
+        case ($urandom_range(10))
+          0: header.window[511 -: 8] = 8'($urandom_range(1, 255));
+          1: header.window[493 -: 5] = 5'($urandom_range(2, 31));
+          2: header.window[503 -: 5] = 5'($urandom_range(1));
+          3: header.window[483] = 1'b1;
+          4: begin
+            header.window[487] = 1'b1;
+            header.window[463 -: 13] = 13'($urandom_range(1, 8191));
+          end
+          5: begin
+            header.window[487] = 1'b1;
+            header.window[463 -: 13] = 13'd1;
+          end
+          6: begin
+            header.window[487] = 1'b1;
+            header.window[463 -: 13] = 13'd0;
+          end
+          7: begin
+            header.window = build_header(key, 5'($urandom_range(13, 31)), 1'b1, random_window());
+          end
+          8: begin
+            header.window = build_header(key, 5'($urandom_range(14, 31)), 1'b0, random_window());
+          end
+          9: begin
+            header.window = build_header(key, 5'(12), 1'b1, random_window());
+            header.window[482] = 1'b1;
+          end
+          default: begin
+            header.window = build_header(key, 5'(13), 1'b0, random_window());
+          end
+        endcase
+        header_queue.push_back(header);
+      end
+      quiesce();
+      check_counters();
+    endtask
+
+    // CORE RESET
+    // Fills the stash and table, queues a burst of commands and resets the core in mid-traffic.
+    task automatic reset_in_traffic(input int length_ps, input bit apb_too);
+      logic [63:0] old_keys [$];
+      logic [63:0] key;
+      logic [4:0] location;
+      logic [31:0] read_data;
+      bit error;
+
+      for (int i = 0; i < 8; i++) begin
+        key = random_key();
+        send_command(make_command(CMD_STASH_ADD, 5'(i * 2), 5'd0, random_entry(key)));
+        old_keys.push_back(key);
+      end
+      add_random_clients(40);
+      foreach (clients[i]) old_keys.push_back(clients[i].key);
+      quiesce();
+      push_random_lookups(300);
+      valid_percent = 90;
+      while (credits != COMMAND_SLOTS) @(posedge vif.clk);
+      random_commands(COMMAND_SLOTS);
+      wait_cycles($urandom_range(2, 12));
+
+      fork
+        pulse_core_reset(length_ps);
+        if (apb_too) pulse_apb_reset(length_ps);
+      join
+      clients.delete();
+      shadow.core_reset();
+      header_queue.delete();
+      command_queue.delete();
+
+      // Accesses in the first cycle after the reset ends: a header, a command on the first credit
+      // and a read of a core register
+      key = random_key();
+      void'(find_free_table(key, location));
+      add_client(key, location, 1'b0);
+      push_lookup(old_keys[0]);
+      apb_read(REG_CMD_DONE, read_data, error);
+      if (read_data != 0) fail("register", $sformatf("CMD_DONE %0d just after a core reset", read_data));
+      wait_init();
+      foreach (old_keys[i]) push_lookup(old_keys[i]);
+      quiesce();
+      push_lookup(key);
+      for (int i = 0; i < 20; i++) push_lookup(key);
+      add_random_clients(20);
+      push_random_lookups(100);
+      check_counters();
+    endtask
+
+    // A sender that breaks the credit rule while the ways clear: the 17th command is dropped.
+    task automatic check_overrun();
+      logic [63:0] keys [$];
+      logic [63:0] key;
+      logic [4:0] location;
+      pulse_core_reset(40000);
+      clients.delete();
+      shadow.core_reset();
+      while (!(vif.upd_ready && credits == COMMAND_SLOTS)) @(posedge vif.clk);
+      if (init_seen) fail("overrun", "the ways finished clearing before the credits came back");
+      for (int i = 0; i < COMMAND_SLOTS + 1; i++) begin
+        key = random_key();
+        void'(find_free_table(key, location));
+        keys.push_back(key);
+        if (i < COMMAND_SLOTS) begin
+          add_client(key, location, 1'b0);
+        end else begin
+          command_queue.push_back(make_command(CMD_ADD, location, 5'd0, random_entry(key)));
+        end
+      end
+      while (command_queue.size() > 1) @(posedge vif.clk);
+      overrun_next = 1'b1;
+      while (command_queue.size() > 0) @(posedge vif.clk);
+      wait_init();
+      foreach (keys[i]) push_lookup(keys[i]);
+      check_counters();
+    endtask
+
+    // Registers read while the core domain is held in reset.
+    task automatic check_reads_in_reset();
+      logic [31:0] read_data;
+      bit error;
+      random_phase();
+      vif.rst_n = 1'b0;
+      #(60ns);
+      apb_read(REG_STATUS, read_data, error);
+      if (error || read_data[1:0] != 2'b10) begin
+        fail("register", $sformatf("STATUS %h error %b during a core reset, expected bits 1:0 = 10", read_data, error));
+      end
+      apb_read(REG_HITS, read_data, error);
+      if (!error || read_data != 0) begin
+        fail("register", $sformatf("HITS read during a core reset: data %h error %b, expected an error", read_data,
+                                   error));
+      end
+      #(((5000 + $urandom_range(900)) * 1ps));
+      vif.rst_n = 1'b1;
+      clients.delete();
+      shadow.core_reset();
+      header_queue.delete();
+      command_queue.delete();
+      wait_init();
+    endtask
+
+    task automatic test_core_reset();
+      add_random_clients(100);
+      quiesce();
+      check_reads_in_reset();
+      reset_in_traffic(40000, 1'b0);
+      reset_in_traffic(40000 + $urandom_range(30000), 1'b0);
+      reset_in_traffic(200000, 1'b0);
+      check_overrun();
+    endtask
+
+    // APB AND MONITOR
+    task automatic check_register_map();
+      logic [31:0] read_data;
+      bit error;
+      apb_expect(REG_ID, ID_VALUE, "ID");
+      apb_expect(REG_STATUS, 32'h1, "STATUS");
+      apb_write(REG_ID, 32'hFFFFFFFF);
+      apb_expect(REG_ID, ID_VALUE, "ID after a write");
+      apb_expect(12'h018, 32'h0, "unused address");
+      apb_expect(12'h03C, 32'h0, "unused address");
+      apb_expect(12'h05C, 32'h0, "unused address");
+      apb_expect(12'hFFC, 32'h0, "unused address");
+      apb_write(12'h020, 32'h12345678);
+      apb_write(REG_ECC_INJECT, 32'h00007F7F);
+      apb_expect(REG_ECC_INJECT, 32'h00007F7F, "ECC_INJECT");
+      apb_write(REG_ECC_INJECT, 32'h0);
+      apb_write(REG_MON_CTRL, 32'h0000000E);
+      apb_expect(REG_MON_CTRL, 32'h0000000E, "MON_CTRL");
+      apb_write(REG_MON_CTRL, 32'h0);
+      apb_write(REG_LOOKUPS, 32'hFFFFFFFF);
+      apb_read(REG_LOOKUPS, read_data, error);
+      if (error || read_data == 32'hFFFFFFFF) fail("register", "write to LOOKUPS changed it or failed");
+    endtask
+
+    task automatic check_monitor();
+      logic [31:0] read_data;
+      bit error;
+      int polls;
+      for (int select = 0; select < 8; select++) begin
+        apb_write(REG_MON_CTRL, {28'h0, 3'(select), 1'b1});
+        polls = 0;
+        do begin
+          apb_read(REG_MON_STATUS, read_data, error);
+          polls++;
+        end while (!read_data[16] && polls < 40);
+        if (!read_data[16] || read_data[11:0] != procmon_stim_pkg::code_for_select[select]) begin
+          fail("monitor", $sformatf("select %0d: MON_STATUS %h, expected done and code %h", select, read_data,
+                                    procmon_stim_pkg::code_for_select[select]));
+        end
+        apb_write(REG_MON_CTRL, {28'h0, 3'(select), 1'b0});
+        polls = 0;
+        do begin
+          apb_read(REG_MON_STATUS, read_data, error);
+          polls++;
+        end while (read_data[16] && polls < 40);
+        if (read_data[16]) fail("monitor", $sformatf("select %0d: done stayed high after start fell", select));
+      end
+    endtask
+
+    // Waits for vif.mon_alarm to reach level within a few vif.pclk periods.
+    task automatic expect_alarm_port(input logic level, input string what);
+      int waits;
+      waits = 0;
+      while (vif.mon_alarm !== level && waits < 4) begin
+        @(posedge vif.pclk);
+        waits++;
+      end
+      #1ns;
+      if (vif.mon_alarm !== level) fail("alarm", $sformatf("%s: mon_alarm %b, expected %b", what, vif.mon_alarm, level));
+    endtask
+
+    task automatic check_alarm();
+      logic [31:0] read_data;
+      bit error;
+      bit seen;
+      apb_expect(REG_ALARM, 32'h0, "ALARM idle");
+
+      // Pulse of two vif.pclk periods at a random phase
+      for (int trial = 0; trial < 4; trial++) begin
+        random_phase();
+        seen = 1'b0;
+        fork
+          begin
+            procmon_stim_pkg::alarm = 1'b1;
+            #(20ns);
+            procmon_stim_pkg::alarm = 1'b0;
+          end
+          begin
+            repeat (6) begin
+              @(posedge vif.pclk);
+              #1ns;
+              if (vif.mon_alarm) seen = 1'b1;
+            end
+          end
+        join
+        if (!seen) fail("alarm", "a pulse of two pclk periods did not reach mon_alarm");
+        wait_cycles(20);
+        apb_expect(REG_ALARM, 32'h1, "ALARM after a pulse");
+        apb_write(REG_ALARM, 32'h1);
+        apb_expect(REG_ALARM, 32'h0, "ALARM after clearing");
+      end
+
+      // Alarm held: STATUS shows the level, and clearing while high leaves it set
+      procmon_stim_pkg::alarm = 1'b1;
+      expect_alarm_port(1'b1, "held alarm");
+      apb_read(REG_STATUS, read_data, error);
+      if (!read_data[2]) fail("alarm", "STATUS bit 2 low with the alarm high");
+      procmon_stim_pkg::alarm = 1'b0;
+      expect_alarm_port(1'b0, "alarm released");
+      apb_write(REG_ALARM, 32'h1);
+
+      // Alarm during vif.presetn reaches the port
+      fork
+        pulse_apb_reset(80000);
+        begin
+          #(15ns);
+          procmon_stim_pkg::alarm = 1'b1;
+          expect_alarm_port(1'b1, "alarm during presetn");
+          if (vif.presetn) fail("alarm", "presetn ended before the check");
+        end
+      join
+      wait_cycles(40);
+      apb_expect(REG_ALARM, 32'h1, "ALARM after presetn with the alarm high");
+      procmon_stim_pkg::alarm = 1'b0;
+      expect_alarm_port(1'b0, "alarm released after presetn");
+      apb_write(REG_ALARM, 32'h1);
+      apb_expect(REG_ALARM, 32'h0, "ALARM cleared");
+    endtask
+
+    // vif.presetn alone in mid-traffic: lookups and commands go on; APB registers clear.
+    task automatic apb_reset_in_traffic(input int length_ps);
+      logic [31:0] read_data;
+      bit error;
+      bit aborted;
+      apb_write(REG_MON_CTRL, 32'h0000000A);
+      apb_write(REG_ECC_INJECT, 32'h00007F7F);
+      push_random_lookups(400);
+      random_commands(30);
+      wait_cycles($urandom_range(10, 60));
+      fork
+        pulse_apb_reset(length_ps);
+        begin
+          @(posedge vif.pclk);
+          apb_access(1'b0, REG_LOOKUPS, '0, read_data, error, aborted);
+        end
+      join
+      @(posedge vif.pclk);
+      apb_access(1'b0, REG_ID, '0, read_data, error, aborted);
+      if (aborted || error || read_data != ID_VALUE) begin
+        fail("apb_reset", $sformatf("first access after presetn: data %h error %b aborted %b", read_data, error,
+                                    aborted));
+      end
+      apb_expect(REG_MON_CTRL, 32'h0, "MON_CTRL after presetn");
+      apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT after presetn");
+      apb_expect(REG_ALARM, 32'h0, "ALARM after presetn");
+      quiesce();
+      check_counters();
+    endtask
+
+    task automatic test_apb();
+      check_register_map();
+      check_monitor();
+      check_alarm();
+      add_random_clients(100);
+      quiesce();
+      valid_percent = 70;
+      ready_percent = 80;
+      apb_reset_in_traffic(40000);
+      apb_reset_in_traffic(40000 + $urandom_range(100000));
+      apb_write(REG_MON_CTRL, 32'h0);
+    endtask
+
+    // RESETS AT RANDOM POINTS
+    task automatic test_resets();
+      int kind;
+      logic [31:0] read_data;
+      bit error;
+      add_random_clients(150);
+      quiesce();
+      for (int trial = 0; trial < 6; trial++) begin
+        valid_percent = 50 + $urandom_range(50);
+        ready_percent = 50 + $urandom_range(50);
+        push_random_lookups(200);
+        random_commands(20);
+        wait_cycles($urandom_range(5, 150));
+        kind = trial % 3;
+        fork
+          if (kind != 1) pulse_core_reset(40000 + (trial < 3 ? 0 : $urandom_range(20000)));
+          if (kind != 0) pulse_apb_reset(40000 + (trial < 3 ? 0 : $urandom_range(20000)));
+        join
+        if (kind != 1) begin
+          clients.delete();
+          shadow.core_reset();
+          header_queue.delete();
+          command_queue.delete();
+        end
+        fork
+          push_random_lookups(50);
+          apb_read(REG_STATUS, read_data, error);
+        join
+        wait_init();
+        add_random_clients(60);
+        check_counters();
+        apb_expect(REG_STATUS, 32'h1, "STATUS after the resets");
+      end
+    endtask
+
+    // A core reset in each core cycle of an APB counter read, from before its setup to after it ends.
+    task automatic test_counter_reset();
+      logic [31:0] read_data;
+      bit error;
+      bit aborted;
+      longint read_start;
+      longint read_end;
+      longint reset_start;
+      longint reset_end;
+      int read_cycles;
+      int count;
+      logic [11:0] address;
+
+      // Length of an undisturbed read, in core cycles
+      send_command(make_command(3'd0, 5'd0, 5'd0, '0));
+      quiesce();
+      commit_all();
+      @(posedge vif.pclk);
+      read_start = cycle;
+      apb_access(1'b0, REG_CMD_REJECTED, '0, read_data, error, aborted);
+      read_cycles = int'(cycle - read_start);
+      if (read_data != 1 || error) begin
+        fail("counter_read", $sformatf("CMD_REJECTED %0d error %b, expected 1", read_data, error));
+      end
+      $display("undisturbed counter read: %0d core cycles", read_cycles);
+
+      for (int offset = 0; offset < read_cycles + 40; offset++) begin
+        count = 1 + $urandom_range(6);
+        address = offset % 2 == 0 ? REG_CMD_REJECTED : REG_LOOKUPS;
+        for (int i = 0; i < count; i++) begin
+          send_command(make_command(3'd0, 5'd0, 5'd0, '0));
+          push_lookup(random_key());
+        end
+        quiesce();
+        commit_all();
+        count = model.counter_value(address);
+        reset_start = 0;
+        reset_end = 0;
+        fork
+          begin
+            wait_cycles(12);
+            @(posedge vif.pclk);
+            read_start = cycle;
+            apb_access(1'b0, address, '0, read_data, error, aborted);
+            read_end = cycle;
+          end
+          begin
+            wait_cycles(offset);
+            #((100 + $urandom_range(700)) * 1ps);
+            vif.rst_n = 1'b0;
+            reset_start = cycle;
+            #(40ns);
+            vif.rst_n = 1'b1;
+            reset_end = cycle;
+          end
+        join
+        if (error && read_data != 0) begin
+          fail("counter_read", $sformatf("offset %0d: error with apb_prdata %h", offset, read_data));
+        end
+        if (!error && read_data != count && read_data != 0) begin
+          fail("counter_read", $sformatf("offset %0d: %h read, the counter held %h and then 0", offset, read_data,
+                                         count));
+        end
+        if (!error && reset_start + 4 < read_start && reset_end > read_end) begin
+          fail("counter_read", $sformatf("offset %0d: read during a core reset completed without an error", offset));
+        end
+        clients.delete();
+        shadow.core_reset();
+        wait_init();
+        if (offset % 16 == 0) check_counters();
+      end
+      check_counters();
+    endtask
+
+    // SECOND REVIEW CASES
+    task automatic test_review();
+      logic [63:0] key;
+      logic [4:0] location;
+      logic [31:0] read_data;
+      bit error;
+      int unsigned held;
+
+      // An ADD on the first credit after reset is not lost
+      for (int trial = 0; trial < 3; trial++) begin
+        add_random_clients(20);
+        push_random_lookups(60);
+        wait_cycles($urandom_range(10, 40));
+        pulse_core_reset(40000);
+        clients.delete();
+        shadow.core_reset();
+        header_queue.delete();
+        command_queue.delete();
+        key = random_key();
+        void'(find_free_table(key, location));
+        add_client(key, location, 1'b0);
+        wait_init();
+        for (int i = 0; i < 8; i++) push_lookup(key);
+        quiesce();
+      end
+
+      check_both_slots();
+      test_parse_fragments();
+
+      // Counter reads around a core reset
+      for (int offset = 0; offset < 60; offset += 7) begin
+        push_random_lookups(5);
+        quiesce();
+        commit_all();
+        held = model.lookups;
+        fork
+          apb_read(REG_LOOKUPS, read_data, error);
+          begin
+            wait_cycles(offset);
+            pulse_core_reset(40000);
+          end
+        join
+        if (error && read_data != 0) fail("counter_read", "error with non-zero apb_prdata");
+        if (!error && read_data != held && read_data != 0) begin
+          fail("counter_read", $sformatf("LOOKUPS read %0d, held %0d and then 0", read_data, held));
+        end
+        clients.delete();
+        shadow.core_reset();
+        wait_init();
+      end
+      check_counters();
+    endtask
+
+    // Fragments with a non-zero offset and keep-alives of keys in the table.
+    task automatic test_parse_fragments();
+      header_t header;
+      logic [63:0] key;
+      logic [4:0] location;
+      key = random_key();
+      void'(find_free_table(key, location));
+      add_client(key, location, 1'b0);
+      quiesce();
+      for (int i = 0; i < 24; i++) begin
+        header = lookup_header(key);
+        case (i % 4)
+          0: begin
+            header.window[487] = 1'b1;
+            header.window[463 -: 13] = 13'($urandom_range(1, 8191));
+          end
+          1: header.window[483] = 1'b1;
+          2: begin
+            header.window[487] = 1'b1;
+            header.window[483] = 1'b1;
+          end
+          default: begin
+            header.window[487] = 1'b1;
+            header.window[463 -: 13] = 13'd0;
+          end
+        endcase
+        header_queue.push_back(header);
+      end
+      quiesce();
+    endtask
+
+    function automatic void finish_bench();
+      if (vif.scan_out !== '0) fail("scan", $sformatf("scan_out %h in functional mode", vif.scan_out));
+      $display("%0d headers, %0d descriptors, %0d commands, %0d core resets, %0d credits returned",
+               headers_accepted, results_taken, commands_sent, core_resets, credit_pulses);
+      foreach (category_errors[name]) begin
+        $display("FAILED %s: %0d", name, category_errors[name]);
+      end
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endfunction
+
+    // RUN SELECTION
+    task automatic run(input string test);
+      case (test)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "commands": test_commands();
+        "stash": test_stash();
+        "ecc": test_ecc();
+        "parse": test_parse();
+        "core_reset": test_core_reset();
+        "apb": test_apb();
+        "resets": test_resets();
+        "counter_reset": test_counter_reset();
+        "review": test_review();
+        default: fail("bench", $sformatf("unknown test %s", test));
+      endcase
+      quiesce();
+      finish_bench();
+    endtask
+  endclass
+
+endpackage
