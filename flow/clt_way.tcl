@@ -35,3 +35,23 @@ set place_density 0.60
 # Chain numbers per clock; chain N uses scan_in[N] and scan_out[N].
 set scan_chains {clk {0 1}}
 set max_chain_length 1000
+
+# CLOCK TREE
+# Registers at the ports must lie within 30 ps of the mean arrival, so the
+# tree is held to 25 ps of skew with 5 ps kept for routing.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_cluster_size 40
+set clock_max_skew 25                 ;# ps
+set clock_max_slew 60                 ;# ps at the slow corner, under the 60 ps limit at typical
+
+# TIMING REPAIR
+# Hold is padded past zero because flat timing at the top reads hold inside a
+# partition a few ps worse than the partition alone.
+set setup_margin 10                   ;# ps
+set hold_margin 10                    ;# ps
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set routing_adjustment 0.25

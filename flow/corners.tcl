@@ -1,0 +1,108 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/$level.tcl
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, both in one
+# session. A view of one corner is written in a session of its own (CORNER),
+# because with several corners loaded every view gets the slow clock-to-output.
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {SS FF}
+}
+define_corners {*}$corners
+
+# The SRAM has a single typical view. It serves every corner and is read after
+# the cells, whose first library sets the units (ps and fF).
+proc scene_libraries {corner} {
+  global macro_libraries level_libraries
+  return [concat [corner_libraries $corner] $macro_libraries $level_libraries]
+}
+foreach corner $corners {
+  foreach library [scene_libraries $corner] {
+    read_liberty -corner $corner $library
+  }
+}
+
+# MODES
+# Functional constraints time the corners above. Scan shift gets scenes of its
+# own, so that hold is repaired on the chains as well.
+set shift_sdc_file ""
+if {[info exists ::env(SHIFT_SDC_FILE)]} {
+  set shift_sdc_file $::env(SHIFT_SDC_FILE)
+}
+proc read_modes {} {
+  global corners shift_sdc_file
+  read_sdc -mode func $::env(SDC_FILE)
+  if {$shift_sdc_file ne ""} {
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    foreach corner $corners {
+      if {"shift_$corner" ni [lmap scene [sta::scenes] {$scene name}]} {
+        define_scene shift_$corner -mode shift -liberty [scene_libraries $corner]
+      }
+    }
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach mode {func shift} {
+      if {$mode eq "shift" && $shift_sdc_file eq ""} continue
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+    set_mode func
+  }
+}
+
+# Estimates of clock wires take M5, where the tree is routed, instead of the
+# platform's mean of all layers (51 against 19 ohm/um).
+proc read_stage {name} {
+  global build_dir platform_dir dont_use_cells
+  read_db $build_dir/$name.odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  read_modes
+  set_dont_use $dont_use_cells
+}
+
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+# Options and steps of the tool layer, where it has any for this point.
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+    return
+  }
+  set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# SUMMARY
+# Worst slack of each scene, with the clock's spread, for the run records.
+proc write_summary {stage} {
+  global build_dir
+  set report_dir $build_dir/reports
+  file mkdir $report_dir
+  set summary [open $report_dir/${stage}_summary.txt w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach {kind side} {setup max hold min} {
+      set line "${kind}_wns_ps_$name [format %.1f [sta::worst_slack -$side -scene $name]]"
+      puts $summary $line
+      puts $line
+    }
+  }
+  set line "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $summary $line
+  puts $line
+  close $summary
+}
