@@ -23,3 +23,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL drives every scan output low"
+
+# Partition budgets: each port is a flop near its pin on both sides, so 70% of
+# the period is left outside for the top-level route and the far side.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
