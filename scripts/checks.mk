@@ -88,3 +88,51 @@ vt-bad:
 vt-selftest:
 	@mkdir -p $(CHECK_DIR)
 	@$(call expect_failure,vt-bad,SLVT is 35.00% of cells, over)
+
+# FOUR-STATE RESET
+# The top from power-on with every register unknown, in RTL and as the
+# synthesized netlists of its three levels.
+XRESET_DIR := $(CHECK_DIR)/xreset
+XRESET_RTL := rtl/clt_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/front/*.sv rtl/way/*.sv rtl/top/*.sv)) \
+              $(sort $(wildcard model/cells/*.sv)) tb/procmon_stim_pkg.sv views/procmon/procmon_model.sv
+XRESET_MODELS := model/cells/fakeram_256x128.sv tb/procmon_stim_pkg.sv views/procmon/procmon_model.sv
+XRESET_TB := scripts/x_reset/x_reset_tb.sv
+XRESET_STAGE ?= 1_synth
+
+# Bad input: res_valid without its reset.
+XRESET_BAD_FILE := rtl/top/clt_result_fifo.sv
+XRESET_BAD_COPY := $(XRESET_DIR)/bad/clt_result_fifo.sv
+
+.PRECIOUS: $(XRESET_DIR)/%/files.f
+
+$(XRESET_DIR)/rtl/files.f: FORCE
+	@python3 scripts/x_reset/x_reset.py rtl-files $(addprefix --source ,$(XRESET_RTL)) \
+	  --testbench $(XRESET_TB) --out $@
+
+$(XRESET_DIR)/netlist/files.f: FORCE
+	@python3 scripts/x_reset/x_reset.py netlist-files --netlist build/clt_top/$(XRESET_STAGE).v \
+	  --block build/clt_way/$(XRESET_STAGE).v --block build/clt_front/$(XRESET_STAGE).v \
+	  --kit-dir $(CELL_MODEL_DIR) $(addprefix --model ,$(XRESET_MODELS)) --testbench $(XRESET_TB) --out $@
+
+$(XRESET_DIR)/bad/files.f: FORCE
+	@mkdir -p $(dir $@)
+	@python3 tests/cases/bad_inputs.py reset --rtl $(XRESET_BAD_FILE) --register res_valid --out $(XRESET_BAD_COPY)
+	@python3 scripts/x_reset/x_reset.py rtl-files \
+	  $(addprefix --source ,$(patsubst $(XRESET_BAD_FILE),$(XRESET_BAD_COPY),$(XRESET_RTL))) \
+	  --testbench $(XRESET_TB) --out $@
+
+.PHONY: xreset xreset-rtl xreset-netlist xreset-bad xreset-selftest
+xreset: xreset-rtl xreset-netlist
+
+xreset-rtl: $(XRESET_DIR)/rtl/sim.log
+	@python3 scripts/x_reset/x_reset.py judge --log $< --label RTL
+
+xreset-netlist: $(XRESET_DIR)/netlist/sim.log
+	@python3 scripts/x_reset/x_reset.py judge --log $< --label "$(XRESET_STAGE) netlists"
+
+xreset-bad: $(XRESET_DIR)/bad/sim.log
+	@python3 scripts/x_reset/x_reset.py judge --log $< --label "RTL without the reset of res_valid"
+
+xreset-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,xreset-bad,output res_valid checked [0-9]* unknown [1-9])

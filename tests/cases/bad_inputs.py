@@ -71,22 +71,18 @@ def scan_clock(args):
 
 
 # RESET TAKEN OUT
-# The named register's reset branch is removed, so it starts unknown and
-# stays so until it is loaded.
+# The register's assignment in the reset branch is deleted, so that it keeps
+# its unknown power-on value through the reset.
 def reset_removed(args):
     text = open(args.rtl).read()
-    pattern = re.compile(
-        r"(?P<head>always_ff\s*@\(posedge\s+\w+\)\s*begin\s*)"
-        r"if\s*\((?P<reset>[^)]*)\)\s*begin\s*"
-        r"(?P<clear>" + re.escape(args.register) + r"\s*<=\s*[^;]+;)\s*"
-        r"end\s*else\s*begin\s*(?P<body>.*?)\bend\s*(?P<tail>end)", re.DOTALL)
+    pattern = re.compile(r"if\s*\(\s*!\s*rst_n\s*\)\s*begin\s*\n(?:(?!\s*end\b)[^\n]*\n)*?"
+                         r"(?P<line>[ \t]*" + re.escape(args.register) + r"\s*<=[^;]*;[^\n]*\n)")
     match = pattern.search(text)
     if match is None:
         sys.exit(f"no reset of {args.register} found in {args.rtl}")
-    replacement = match.group("head") + match.group("body") + match.group("tail")
-    text = text[:match.start()] + replacement + text[match.end():]
+    text = text[:match.start("line")] + text[match.end("line"):]
     open(args.out, "w").write(text)
-    print(f"{args.register}: reset ({match.group('reset').strip()}) removed")
+    print(f"{args.register}: reset removed ({match.group('line').strip()})")
 
 
 # SLVT OVER THE BAR
