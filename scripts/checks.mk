@@ -21,6 +21,10 @@ expect_failure = if $(MAKE) --no-print-directory $(1) > $(CHECK_DIR)/$(1).log 2>
 	  echo "$(1): failed, but not with \"$(2)\""; tail -n 8 $(CHECK_DIR)/$(1).log; exit 1; \
 	fi
 
+.PHONY: checks checks-selftest
+checks: scan vt xreset
+checks-selftest: scan-selftest vt-selftest xreset-selftest
+
 # SCAN SHIFT
 SCAN_LEVELS := clt_way clt_front clt_top
 SCAN_DIR := $(CHECK_DIR)/scan
