@@ -635,10 +635,10 @@ connection. The top wires the header link straight to ``u_front`` and connects
      - in
      - 1 each
      - clock and the synchronized core reset from the top, registered at the pin
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
-     - 1 each
-     - as at the top
+     - 1
+     - as at the top; the partitions have no ``test_mode``, because their reset arrives from the top's synchronizer
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
@@ -714,7 +714,7 @@ The top drives ``inj_valid`` only after ``init_done``.
      - dir
      - width
      - meaning
-   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - ``clk``, ``rst_n``, ``scan_en``
      - in
      - 1 each
      - as for the front

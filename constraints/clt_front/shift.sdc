@@ -3,8 +3,8 @@ set clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # MODE
-# Scan shift: every scan flop takes its scan input, and test mode holds the resets released.
+# Scan shift: every scan flop takes its scan input. The reset arrives from the
+# top, whose synchronizer holds it released in test mode.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 source constraints/clt_front/clt_front.sdc

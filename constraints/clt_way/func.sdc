@@ -5,6 +5,5 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # MODE
 # Functional mode: scan shift is off and the resets follow the core reset.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 source constraints/clt_way/clt_way.sdc

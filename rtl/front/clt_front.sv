@@ -6,7 +6,6 @@ module clt_front
   input  logic                   rst_n,
   // verilator lint_off UNUSEDSIGNAL
   input  logic                   scan_en,       // reaches the scan flops when chains are stitched
-  input  logic                   test_mode,
   input  logic [3:0]             scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]             scan_out,

@@ -6,7 +6,6 @@ module clt_way
   input  logic                   rst_n,
   // verilator lint_off UNUSEDSIGNAL
   input  logic                   scan_en,     // scan is stitched in layout
-  input  logic                   test_mode,
   input  logic [1:0]             scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [1:0]             scan_out,

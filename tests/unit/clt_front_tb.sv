@@ -32,7 +32,6 @@ module clt_front_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
     .scan_in        (4'd0),
     .scan_out       (scan_out),
     .hdr_valid      (hdr_valid),

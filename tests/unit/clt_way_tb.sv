@@ -25,7 +25,6 @@ module clt_way_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
     .scan_in          (2'b00),
     .scan_out         (scan_out),
     .way_index        (WAY),
