@@ -7,6 +7,7 @@ const
   MAX_RESETS: 2;
   CLEAR_CYCLES: 12;         -- SRAM clear after reset, 256 in the block; longer than the injection path
   INJECT_DELAY: 8;          -- engine output flop to the way's pin register
+  RESET_STAGES: 4;          -- two synchronizer flops and the top and partition reset registers
   SENDER_CLEARS_CREDITS: true;
 
 type
@@ -27,11 +28,8 @@ var
   reset_low_cycles: 0..MIN_RESET;
   resets: 0..MAX_RESETS;
   port_epoch: epoch_t;
-  blind_cycles: 0..2;       -- edges after a port reset that the sender cannot see yet
-  sync1: boolean;
-  sync2: boolean;           -- synchronized core reset, active low
-  partition_reset1: boolean;
-  partition_reset2: boolean;
+  blind_cycles: 0..RESET_STAGES + 2;   -- edges after a port reset that the sender cannot see yet
+  reset_chain: array [0..RESET_STAGES-1] of boolean;   -- last stage resets the whole core domain
 
   -- BLOCK
   upd_ready: boolean;
@@ -77,10 +75,7 @@ begin
   resets := 0;
   port_epoch := 0;
   blind_cycles := 0;
-  sync1 := false;
-  sync2 := false;
-  partition_reset1 := false;
-  partition_reset2 := false;
+  for i: 0..RESET_STAGES-1 do reset_chain[i] := false; endfor;
   upd_ready := false;
   upd_credit := false;
   owed := DEPTH;
@@ -114,6 +109,8 @@ var
   old_upd_ready: boolean;
   old_upd_credit: boolean;
   old_way_init_done: boolean;
+  core_reset_n: boolean;
+  reset_coming: boolean;
   pop: boolean;
   head: command_t;
   issue_credit: boolean;
@@ -124,35 +121,40 @@ begin
   old_upd_ready := upd_ready;
   old_upd_credit := upd_credit;
   old_way_init_done := way_init_done;
+  core_reset_n := reset_chain[RESET_STAGES-1];
+  reset_coming := !rst_port;
+  for i: 0..RESET_STAGES-2 do
+    reset_coming := reset_coming | !reset_chain[i];
+  endfor;
 
   -- ARRIVALS AT THIS EDGE
   -- The way takes a write only when it is out of reset and has cleared its SRAMs.
-  if inject[INJECT_DELAY-1] & partition_reset2 then
+  if inject[INJECT_DELAY-1] & core_reset_n then
     assert way_init_done "table write reaches a way that is still clearing";
   endif;
 
   -- A command may be ignored or discarded only when a port reset began before the
   -- sender could see upd_ready fall.
   arriving := in_valid;
-  if arriving & !(upd_ready & sync2) then
+  if arriving & !(upd_ready & core_reset_n) then
     assert in_command.epoch != port_epoch "command of the current epoch ignored";
   endif;
-  cover arriving & !(upd_ready & sync2) "command ignored by a reset";
-  cover sync2 & !sync1 & fifo_count > 0 "queued commands discarded by a reset";
+  cover arriving & !(upd_ready & core_reset_n) "command ignored by a reset";
+  cover core_reset_n & reset_coming & fifo_count > 0 "queued commands about to be discarded";
   cover fifo_count = DEPTH "FIFO full";
-  if arriving & upd_ready & sync2 then
+  if arriving & upd_ready & core_reset_n then
     assert fifo_count < DEPTH "command arrives at a full FIFO";
-    assert in_command.epoch = port_epoch | !(rst_port & sync1)
+    assert in_command.epoch = port_epoch | reset_coming
       "command from before a reset enters the FIFO";
   endif;
 
   -- ENGINE
-  pop := sync2 & init_seen & !move_second & fifo_count > 0;
+  pop := core_reset_n & init_seen & !move_second & fifo_count > 0;
   popped := pop;
   if pop then
     head := fifo[0];
     assert head.sequence = expect_sequence "command lost or out of order";
-    assert head.epoch = port_epoch | !(rst_port & sync1)
+    assert head.epoch = port_epoch | reset_coming
       "command from before a reset executed after it";
     expect_sequence := (expect_sequence + 1) % SEQUENCE_MOD;
     cover head.kind = MOVE & !rst_port "MOVE executed while rst_n is low";
@@ -163,10 +165,10 @@ begin
   -- INJECTION LINE
   -- The front and the ways drop every slot in flight while their reset is asserted.
   for i := INJECT_DELAY-1 to 1 by -1 do
-    inject[i] := inject[i-1] & partition_reset2;
+    inject[i] := inject[i-1] & core_reset_n;
   endfor;
-  inject[0] := sync2 & (move_second | (pop & head.kind != REJECT));
-  move_second := sync2 & pop & head.kind = MOVE;
+  inject[0] := core_reset_n & (move_second | (pop & head.kind != REJECT));
+  move_second := core_reset_n & pop & head.kind = MOVE;
 
   -- FIFO
   new_count := fifo_count;
@@ -175,11 +177,11 @@ begin
     undefine fifo[DEPTH-1];
     new_count := new_count - 1;
   endif;
-  if arriving & upd_ready & sync2 then
+  if arriving & upd_ready & core_reset_n then
     fifo[new_count] := in_command;
     new_count := new_count + 1;
   endif;
-  if !sync2 then
+  if !core_reset_n then
     undefine fifo;
     new_count := 0;
     expect_sequence := 0;
@@ -187,17 +189,15 @@ begin
   fifo_count := new_count;
 
   -- CREDIT RETURN
-  issue_credit := rst_port & sync2 & owed > 0;
-  if !sync2 then
+  issue_credit := core_reset_n & owed > 0;
+  if !core_reset_n then
     owed := DEPTH;
   else
     owed := owed + b2i(pop) - b2i(issue_credit);
   endif;
 
   -- READY
-  -- upd_ready falls at the first edge after rst_n falls, so it samples the port
-  -- directly, and rises only behind the synchronized reset.
-  upd_ready := rst_port & sync2;
+  upd_ready := core_reset_n;
   upd_credit := issue_credit;
 
   -- PORT REGISTER
@@ -206,7 +206,7 @@ begin
   if !in_valid then undefine in_command; endif;
 
   -- INIT
-  if !partition_reset2 then
+  if !core_reset_n then
     way_clear_count := 0;
     way_init_done := false;
   elsif !way_init_done then
@@ -214,7 +214,7 @@ begin
     way_init_done := way_clear_count = CLEAR_CYCLES;
     if way_init_done then way_clear_count := 0; endif;
   endif;
-  init_seen := sync2 & old_way_init_done;
+  init_seen := core_reset_n & old_way_init_done;
 
   -- SENDER
   if !seen_ready & SENDER_CLEARS_CREDITS then
@@ -240,17 +240,17 @@ begin
   seen_credit := old_upd_credit;
 
   -- RESET PATH
-  partition_reset2 := partition_reset1;
-  partition_reset1 := sync2;
-  sync2 := sync1;
-  sync1 := rst_port;
+  for i := RESET_STAGES-1 to 1 by -1 do
+    reset_chain[i] := reset_chain[i-1];
+  endfor;
+  reset_chain[0] := rst_port;
   if blind_cycles > 0 then
     blind_cycles := blind_cycles - 1;
   endif;
   if rst_port & !rst_next then
     resets := resets + 1;
     port_epoch := port_epoch + 1;
-    blind_cycles := 2;
+    blind_cycles := RESET_STAGES + 2;
     reset_low_cycles := 0;
   elsif !rst_next & reset_low_cycles < MIN_RESET then
     reset_low_cycles := reset_low_cycles + 1;
@@ -261,7 +261,8 @@ endruleset;
 
 -- CHECKS
 invariant "sender credits and FIFO slots agree outside reset"
-  (rst_port & sync1 & sync2 & upd_ready & seen_ready) -> sum_in_loop() = DEPTH;
+  (rst_port & forall i: 0..RESET_STAGES-1 do reset_chain[i] endforall & upd_ready & seen_ready)
+  -> sum_in_loop() = DEPTH;
 
 invariant "credit pulse only while ready"
   upd_credit -> upd_ready;
