@@ -76,6 +76,7 @@ class Level:
             self.loads[source].append((None, target))
             self.drivers[target] = (None, source)
         self.chains = None
+        self.blocks = {}
 
     def directions(self, cell):
         if cell in self.cell_pins:
@@ -211,7 +212,9 @@ class Level:
             if out_bits is None:
                 raise ScanError(f"chain {chain.number}: block {instance.name} has no scan_out")
             if instance.cell in self.modules:
-                inner = Level(self.modules[instance.cell], self.modules, self.cell_pins).trace()
+                if instance.cell not in self.blocks:
+                    self.blocks[instance.cell] = Level(self.modules[instance.cell], self.modules, self.cell_pins)
+                inner = self.blocks[instance.cell].trace()
                 if index not in inner:
                     raise ScanError(f"chain {chain.number}: {instance.name} has no chain {index}")
                 part = inner[index]
