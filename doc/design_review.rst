@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design started, by
+working concrete cases through it: budgets, areas, pin counts, clock and power
+plans, resets and the table's own hazards. A second pass covered the update
+engine, parsing and the clock-domain crossings. The protocol models then added
+the last rows. Every row is fixed in the plan or the interface specification
+unless its fix column says otherwise.
+
+Bench runs are named as in the testbench. Model runs are ``make model`` and
+``make model-alternatives``, which shows that each rejected alternative fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A 16-entry result FIFO with admission by free entries: each entry stays
+       out for the latency plus 2 to 4 cycles of return, 18 to 20 cycles, so
+       even with ``res_ready`` always high the rate is at most 16 / 18 = 0.89
+       lookups per clock.
+     - serious
+     - The front admits by a credit count with a return pulse from the top.
+       The FIFO holds 24, sized from the 20-cycle loop.
+     - workload (0.95 at ``res_ready`` = 1), backpressure (no descriptor lost
+       or repeated)
+   * - 2
+     - A lookup of a key held only in the stash misses, because the request
+       bus reaches only the ways and the stash in the top never sees the key
+       or its own writes.
+     - serious
+     - The top takes the request bus as a fifth sink, registered at the same
+       edge as the ways' pin registers.
+     - review (STASH_ADD then lookups; MOVE to and from the stash with a
+       lookup in every cycle), pipeline model
+   * - 3
+     - 12 commands queued, then ``rst_n`` alone: the FIFO is emptied but the
+       sender still counts 12 credits spent, and the link stops for good. A
+       command sent just after release is lost while the FIFO is still in
+       reset.
+     - serious
+     - ``upd_ready`` is low while the core domain is in reset. The sender
+       holds no credits while it is low, and the block returns 16 after
+       release. Queued commands are discarded.
+     - reset_core, command_burst, link model and its alternative
+       ``SENDER_CLEARS_CREDITS``
+   * - 4
+     - A valid stash entry behind a clock gate that opens only on stash writes
+       survives a core reset, so a lookup after the reset hits a client that
+       is gone.
+     - serious
+     - The clock-gate wrapper opens the gate while its domain is in reset.
+     - reset_core (lookups of keys held before the reset), four-state
+       simulation after reset
+   * - 5
+     - The outline set by the monitor (about 425 x 265 um) leaves a band of
+       about 21,000 um2 between the way rows with only buses in it, far wider
+       than a 12 um plain channel.
+     - serious
+     - The band and the row ends are area for the top's logic, and its
+       registers, FIFOs, stash and merge are spread along them. The outline is
+       derived from the monitor position.
+     - placement check of ``clt_top`` (channels, keep-out, pin sides)
+   * - 6
+     - The reference model used the RTL hash module, so a wrong tap in one
+       way's hash passes every test while the CPU, which plans from the
+       specified hash, overwrites another client.
+     - minor
+     - The hashes are specified bit-exactly with vectors, and the model
+       implements them on its own.
+     - hash_collision, the model's self-test
+   * - 7
+     - An alarm during an APB reset is held off by the reset synchronizer, and
+       a pulse shorter than a ``pclk`` period can be missed.
+     - minor
+     - The alarm synchronizer has no reset. The integration notes require
+       pulses of at least two ``pclk`` periods.
+     - reset_apb (alarm during ``presetn``, pulse at the minimum width)
+   * - 8
+     - A MOVE naming the same location twice writes the new copy and then
+       clears it, and the key is gone.
+     - minor
+     - Such a MOVE is rejected and counted.
+     - review (that MOVE, then a lookup of the key)
+   * - 9
+     - Registering the header link at the top as well as in the front adds a
+       cycle of latency and halves the spare cycles for route registers.
+     - minor
+     - Top-level ports go straight to the register of the level that serves
+       them.
+     - workload (latency figure)
+   * - 10
+     - The header link was counted as 578 bits. It is 577 (1 + 512 + 64).
+     - minor
+     - Corrected.
+     - port table of the interface specification
+   * - 11
+     - A way's listed contents come to about 7,000 to 14,000 cells against the
+       estimate of 21,000, and the stash changes the total by only a few
+       thousand.
+     - minor
+     - Measured counts are reported and the planned sizes corrected. Nothing
+       is padded or cut.
+     - first synthesis of each level (the plan, section Sizes)
+   * - 12
+     - A core reset just before ``pclk`` captures held counter data changes
+       the data during the capture.
+     - minor
+     - Held-data registers on a crossing have no reset.
+     - reset_core (counter read in each cycle around a core reset)
+   * - 13
+     - Commands accepted while the ways still clear their SRAMs lose early
+       ADDs, since a way drops writes before its clear ends.
+     - serious
+     - The engine injects nothing until all four ways report ``init_done``.
+       Commands wait in the FIFO.
+     - reset_core, command_burst (commands in the first cycles after
+       release), link model
+   * - 14
+     - Both slots of one bucket hit (re-add of version v + 1 before the
+       delete of v), and a way that prefers slot 0 returns the old copy.
+     - serious
+     - The way takes the newer version modulo 8, slot 0 on ties.
+     - review, pipeline model alternative ``WAY_PICKS_NEWER``
+   * - 15
+     - A later CAPWAP fragment or a keep-alive is looked up with payload bytes
+       taken as the client MAC.
+     - serious
+     - The front parses F, the fragment offset and K, and treats a non-zero
+       offset or K = 1 as unparseable.
+     - parse
+   * - 16
+     - Held counter data behind a clock gate that a reset opens changes during
+       a core reset while APB samples it.
+     - minor
+     - Held-data registers stay off reset-opened gates.
+     - reset_core and reset_both (core reset in each cycle of the handshake)
+   * - 17
+     - The stash takes its lowest-index hit. A re-add inside the stash
+       (STASH_ADD of v + 1 to index 1 while index 0 holds v) returns the old
+       entry to every lookup until the STASH_DELETE of index 0.
+     - serious
+     - The stash must take the newer version, lowest index on ties, as the way
+       does. Open: the interface specification and the stash RTL still take
+       the lowest index.
+     - review (stash re-add with lookups between the two commands), pipeline
+       model alternative ``STASH_PICKS_NEWER``
+   * - 18
+     - The CPU moves the older of two copies (two copies of equal version,
+       fixed order returns the old one), or moves the newer copy a third time
+       before deleting the older (distance 4, neither is newer).
+     - minor
+     - No hardware fix. The CPU keeps at most two copies of a key, moves only
+       the newer, deletes only the older while two exist, and keeps them 1 to
+       3 versions apart. The interface specification must state these rules.
+     - pipeline model alternatives ``MOVE_OLDER_COPY`` and
+       ``MAX_VERSION_GAP``, review (outcome of equal versions)
+
+Checked without a fault
+-----------------------
+
+The models also confirmed these points of the plan:
+
+- Stash writes at edge 7 with the SRAM writes. One edge later fails (model
+  alternative ``STASH_WRITE_STAGE``).
+- A lookup between a MOVE's two slots would still be right, by the version
+  merge.
+- Credits and FIFO slots agree after every core reset, and no command is lost
+  or reordered except those discarded by a reset, for ``rst_n`` pulses of two
+  core cycles or more.
+
+Not checked yet
+---------------
+
+The model runs above pass as listed (``make model`` and
+``make model-alternatives``). The bench runs and the layout check named in the
+table have not been run against it here, so each row is covered only once its
+run passes.
