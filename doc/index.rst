@@ -1,0 +1,11 @@
+Yenisei-CLT documents
+=====================
+
+.. toctree::
+   :maxdepth: 1
+
+   plan
+   interface
+   floorplan
+   design_review
+   integration
