@@ -35,7 +35,9 @@ read_rtl -top $top_module {*}$rtl_options {*}$rtl_files
 link_design $top_module
 
 # CONSTRAINTS
-read_sdc $sdc_file
+# The constraints source the sign-off helper that counts port budgets from
+# the mean clock arrival.
+read_sdc -read_dir /opt/signoff $sdc_file
 set clock_gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
