@@ -278,12 +278,22 @@ Each way N reads the two slots of bucket h\ :sub:`N`\ (key). A slot hits when it
 word is not uncorrectable, the corrected entry is valid and its key equals the
 lookup key. When both slots of a way hit, the way returns the newer one; slot 0
 wins when neither is newer. The stash hits on each valid entry whose key equals
-the lookup key; of several stash hits, the lowest index is taken.
+the lookup key. Its hits are reduced in pairs of neighbouring indexes, then in
+pairs of those results, and so on up to one: in each pair the upper entry is
+taken when it hits and either the lower one misses or the upper one is newer.
+With two stash hits this keeps the newer one, and the lower index on equal
+versions.
 
 Version a is newer than version b when (a - b) mod 8 is 1, 2 or 3. The merge
 takes the candidates in the order way 0, way 1, way 2, way 3, stash, keeps the
 first hit, and replaces it by each later hit that is newer than the one kept.
 The way's choice between its two slots uses the same rule.
+
+The rule orders only copies that are one to three versions apart. The CPU
+therefore keeps at most two copies of a key, moves only the newer copy, deletes
+only the older one while two exist, and keeps the two within one to three
+versions. A table that breaks these rules still gives the outcome of the rules
+above, which may be the older copy.
 
 Entry and codeword
 ------------------

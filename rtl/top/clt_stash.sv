@@ -22,7 +22,6 @@ module clt_stash
 
   logic [STASH_DEPTH-1:0] entry_valid;
   logic [STASH_DEPTH-1:0] match;
-  logic [STASH_DEPTH-1:0] chosen;
   logic compare_valid;
   logic compare_parse_error;
   logic [63:0] compare_meta;
@@ -95,20 +94,40 @@ module clt_stash
     compare_match <= match;
   end
 
-  // PRIORITY AND SELECT
-  for (genvar i = 0; i < STASH_DEPTH; i++) begin : g_priority
-    localparam logic [STASH_DEPTH-1:0] LOWER = STASH_DEPTH'((64'd1 << i) - 64'd1);
+  // VERSION SELECT
+  // Two stash entries can hold one key while the CPU re-adds it, so the hits
+  // are reduced as a tree in index order: each pair keeps its upper entry only
+  // when that one is newer (modulo 8), so ties go to the lower index.
+  localparam int TREE = 1 << $clog2(STASH_DEPTH);
 
-    assign chosen[i] = compare_match[i] && ((compare_match & LOWER) == NO_MATCH);
-  end
+  function automatic logic is_newer(input logic [2:0] candidate, input logic [2:0] kept);
+    logic [2:0] distance;
+    distance = candidate - kept;
+    return (distance != 3'd0) && !distance[2];
+  endfunction
+
+  logic node_hit [TREE];
+  logic [2:0] node_version [TREE];
+  logic [KEY_LO-1:0] node_fields [TREE];
+  logic take_upper;
 
   always_comb begin
-    selected_version = '0;
-    selected_fields = '0;
-    for (int i = 0; i < STASH_DEPTH; i++) begin
-      selected_version = selected_version | ({3{chosen[i]}} & entry_version[i]);
-      selected_fields = selected_fields | ({KEY_LO{chosen[i]}} & entry_fields[i]);
+    for (int i = 0; i < TREE; i++) begin
+      node_hit[i] = (i < STASH_DEPTH) ? compare_match[i % STASH_DEPTH] : 1'b0;
+      node_version[i] = entry_version[i % STASH_DEPTH];
+      node_fields[i] = entry_fields[i % STASH_DEPTH];
     end
+    take_upper = 1'b0;
+    for (int width = TREE / 2; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        take_upper = node_hit[2 * k + 1] && (!node_hit[2 * k] || is_newer(node_version[2 * k + 1], node_version[2 * k]));
+        node_hit[k] = node_hit[2 * k] || node_hit[2 * k + 1];
+        node_version[k] = take_upper ? node_version[2 * k + 1] : node_version[2 * k];
+        node_fields[k] = take_upper ? node_fields[2 * k + 1] : node_fields[2 * k];
+      end
+    end
+    selected_version = node_version[0];
+    selected_fields = node_fields[0];
   end
 
   // RESULT REGISTER

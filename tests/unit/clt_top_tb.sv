@@ -359,6 +359,7 @@ module clt_top_tb;
   localparam logic [47:0] MAC_B = 48'h02AB_CDEF_0102;
   localparam logic [47:0] MAC_C = 48'h0A0B_0C0D_0E0F;
   localparam logic [47:0] MAC_D = 48'h1C1D_1E1F_2021;
+  localparam logic [47:0] MAC_F = 48'h2A2B_2C2D_2E2F;
   localparam logic [47:0] MAC_E = 48'h3A3B_3C3D_3E3F;
   localparam logic [10:0] TUNNEL = 11'h2A5;
   localparam logic [4:0] RID = 5'd9;
@@ -504,6 +505,16 @@ module clt_top_tb;
     stash_hits++;
     drain(100);
 
+    // Stash re-add: the newer copy in the higher index wins over the older one
+    send_command(command(CMD_STASH_ADD, 5'd2, 5'd0, payload_of(3'd7, key_of(MAC_F, TUNNEL, RID), 4'd3, 12'h333, 20'h33333, 12'h333)));
+    send_command(command(CMD_STASH_ADD, 5'd3, 5'd0, payload_of(3'd0, key_of(MAC_F, TUNNEL, RID), 4'd4, 12'h444, 20'h44444, 12'h444)));
+    repeat (20) @(posedge clk);
+    lookup(MAC_F, TUNNEL, RID, hit_descriptor(4, 0, payload_of(3'd0, key_of(MAC_F, TUNNEL, RID), 4'd4, 12'h444, 20'h44444, 12'h444), 64'hCCCC_0000_0000_0000));
+    lookups++;
+    hits++;
+    stash_hits++;
+    drain(100);
+
     // Lookups back to back while the stash entry that they hit is rewritten:
     // each one sees the entry as it was at its own slot
     streaming = 1'b1;
@@ -551,10 +562,10 @@ module clt_top_tb;
     apb_expect(12'h048, 32'(stash_hits));
     apb_expect(12'h04C, 32'd1);
     apb_expect(12'h050, 32'd0);
-    apb_expect(12'h054, 32'd10);
+    apb_expect(12'h054, 32'd12);
     apb_expect(12'h058, 32'(rejected));
-    if (credits_returned != 16 + 10 + rejected) begin
-      fail($sformatf("%0d credits returned, expected %0d", credits_returned, 16 + 10 + rejected));
+    if (credits_returned != 16 + 12 + rejected) begin
+      fail($sformatf("%0d credits returned, expected %0d", credits_returned, 16 + 12 + rejected));
     end
 
     // Core reset alone: counter reads end in an error, then work again
