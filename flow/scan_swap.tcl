@@ -5,9 +5,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+proc grouped_instances {} {
+  set count 0
+  foreach group [[ord::get_db_block] getGroups] {
+    incr count [llength [$group getInsts]]
+  }
+  return $count
+}
+set grouped_before [grouped_instances]
+
 # SWAP
 # Each flop is replaced by its scan twin under the same name. SI stays open
-# until the chains are stitched after global placement.
+# until the chains are stitched after global placement. The twin joins the
+# flop's group, so that a flop held in a region stays there.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -19,6 +29,7 @@ foreach inst [$block getInsts] {
     fail "no scan twin for [$master getName]"
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach pin {D CLK QN} {
     lappend connections $pin [[$inst findITerm $pin] getNet]
@@ -31,6 +42,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   incr swapped
 }
 global_connect
@@ -47,6 +61,10 @@ foreach inst [$block getInsts] {
 if {[llength $left] > 0} {
   fail "flops without a scan twin: [join [lrange $left 0 9] {, }]"
 }
-puts "Scan swap: $swapped flops"
+set grouped_after [grouped_instances]
+if {$grouped_after != $grouped_before} {
+  fail "$grouped_before instances in groups before the swap, $grouped_after after"
+}
+puts "Scan swap: $swapped flops, $grouped_after instances in groups"
 
 write_stage 2_4_scan_swap
