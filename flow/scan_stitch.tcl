@@ -82,7 +82,84 @@ proc snake {insts} {
   return $ordered
 }
 
+# SCAN PORTS BY THE CHAINS
+# Where a level lets its scan ports float, each moves to the nearest point of
+# its allowed edges beside the chain's first or last flop. An edge span that
+# a macro touches is left out, with the pin clearance on both sides.
+proc free_spans {edge} {
+  global block dbu pin_edge_clearance
+  set die [$block getDieArea]
+  if {$edge in {left right}} {
+    set low [$die yMin]
+    set high [$die yMax]
+  } else {
+    set low [$die xMin]
+    set high [$die xMax]
+  }
+  set reach [expr {round($pin_edge_clearance * $dbu)}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    switch $edge {
+      left   { set touches [expr {[$box xMin] - [$die xMin] < 2 * $reach}] }
+      right  { set touches [expr {[$die xMax] - [$box xMax] < 2 * $reach}] }
+      bottom { set touches [expr {[$box yMin] - [$die yMin] < 2 * $reach}] }
+      top    { set touches [expr {[$die yMax] - [$box yMax] < 2 * $reach}] }
+    }
+    if {$touches} {
+      if {$edge in {left right}} {
+        lappend taken [list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+      } else {
+        lappend taken [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+      }
+    }
+  }
+  set spans {}
+  set start [expr {$low + $reach}]
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span taken_low taken_high
+    if {$taken_low > $start} {
+      lappend spans [list $start $taken_low]
+    }
+    set start [expr {max($start, $taken_high)}]
+  }
+  if {$start < $high - $reach} {
+    lappend spans [list $start [expr {$high - $reach}]]
+  }
+  return $spans
+}
+
+proc move_port_near {bterm inst} {
+  global block dbu scan_port_edges horizontal_pin_layers vertical_pin_layers
+  lassign [$inst getLocation] x y
+  set die [$block getDieArea]
+  set best {}
+  foreach edge $scan_port_edges {
+    foreach span [free_spans $edge] {
+      lassign $span low high
+      switch $edge {
+        left   { set point [list [$die xMin] [expr {min(max($y, $low), $high)}]] }
+        right  { set point [list [$die xMax] [expr {min(max($y, $low), $high)}]] }
+        bottom { set point [list [expr {min(max($x, $low), $high)}] [$die yMin]] }
+        top    { set point [list [expr {min(max($x, $low), $high)}] [$die yMax]] }
+      }
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $edge {*}$point]
+      }
+    }
+  }
+  lassign $best distance edge point_x point_y
+  set layer [lindex [expr {$edge in {left right} ? $horizontal_pin_layers : $vertical_pin_layers}] 0]
+  place_pin -pin_name [$bterm getName] -layer $layer -force_to_die_boundary \
+    -location [list [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}]]
+}
+
 # STITCH
+set stitched 0
 set report [open $build_dir/scan_chains.txt w]
 dict for {clock chain_numbers} $scan_chains {
   set order {}
@@ -106,11 +183,15 @@ dict for {clock chain_numbers} $scan_chains {
       fail "scan chain $chain_number is empty"
     }
 
-    # A chain must not end on a synchronizer's first stage, so that stage
-    # trades places with the flop before it.
+    # A chain must not end on a synchronizer's first stage, so the last flop
+    # that is none moves to the end. Synchronizers often stand side by side.
     set last [expr {[llength $chain] - 1}]
-    if {[string match $synchronizer_first_stage [[lindex $chain $last] getName]] && $last > 0} {
-      set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
+    set tail $last
+    while {$tail > 0 && [string match $synchronizer_first_stage [[lindex $chain $tail] getName]]} {
+      incr tail -1
+    }
+    if {$tail < $last} {
+      set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
     }
     if {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
       fail "scan chain $chain_number ends on [[lindex $chain end] getName]"
@@ -147,13 +228,24 @@ dict for {clock chain_numbers} $scan_chains {
       }
     }
 
+    if {[info exists scan_port_edges]} {
+      move_port_near $scan_in [lindex $chain 0]
+      move_port_near $scan_out [lindex $chain end]
+    }
+
     puts $report "chain $chain_number clock $clock length [llength $chain]"
     foreach inst $chain {
       puts $report "  [$inst getName]"
     }
     puts "Scan chain $chain_number: clock $clock, [llength $chain] flops"
+    incr stitched
   }
 }
 close $report
+
+set listed [llength [concat {*}[dict values $scan_chains]]]
+if {$stitched != $listed} {
+  fail "$stitched scan chains stitched of the $listed that the settings list"
+}
 
 write_stage 3_2_scan_stitch
