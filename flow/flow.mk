@@ -1,8 +1,22 @@
 # LEVELS
-FLOW_LEVELS := clt_way clt_front
+FLOW_LEVELS := clt_way clt_front clt_top
 
 flow_rtl_clt_way := rtl/clt_pkg.sv $(wildcard rtl/common/*.sv rtl/way/*.sv)
 flow_rtl_clt_front := rtl/clt_pkg.sv $(wildcard rtl/common/*.sv rtl/front/*.sv)
+flow_rtl_clt_top := rtl/clt_pkg.sv $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/front/*.sv rtl/way/*.sv)
+
+# A level's own script flow/LEVEL/STAGE.tcl replaces the common flow/STAGE.tcl.
+flow_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+
+# Inputs that every stage of a level reads besides its settings file. The
+# top reads the partitions' abstracts and timing views and the monitor's views.
+PARTITION_VIEWS := build/clt_top/views/clt_front_SS.lib build/clt_top/views/clt_way_SS.lib
+flow_inputs_clt_top := flow/clt_top/settings.tcl flow/clt_top/bumps.tcl \
+	build/clt_front/clt_front.lef build/clt_way/clt_way.lef $(PARTITION_VIEWS) \
+	views/procmon/procmon.lef views/procmon/procmon_ss.lib
+
+# The top's picture is drawn finely, for its small cells, and scaled down.
+flow_picture_width_clt_top := 1200
 
 # The committed functional SDC, or a provisional one under build/ until then.
 flow_sdc = $(firstword $(wildcard constraints/$(1)/func.sdc) build/$(1)/provisional/func.sdc)
@@ -20,8 +34,8 @@ FORCE:
 
 # SYNTHESIS
 define flow_synth
-build/$(1)/stamps/synth.sha: FORCE
-	@$$(call content_stamp,$$@,tools/synth.tcl flow/kit.tcl flow/$(1).tcl $$(flow_rtl_$(1)) $$(call flow_sdc,$(1)))
+build/$(1)/stamps/synth.sha: FORCE $$(flow_inputs_$(1))
+	@$$(call content_stamp,$$@,tools/synth.tcl flow/kit.tcl flow/$(1).tcl $$(flow_rtl_$(1)) $$(call flow_sdc,$(1)) $$(flow_inputs_$(1)))
 
 build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha
 	@mkdir -p build/$(1)/logs
@@ -34,13 +48,13 @@ endef
 # LAYOUT STAGES
 # $(1) level, $(2) stage script, $(3) database read, $(4) database written
 define flow_stage
-build/$(1)/stamps/$(2).sha: FORCE
-	@$$(call content_stamp,$$@,flow/$(2).tcl $$(FLOW_COMMON) flow/$(1).tcl $$(call flow_sdc,$(1)))
+build/$(1)/stamps/$(2).sha: FORCE $$(flow_inputs_$(1))
+	@$$(call content_stamp,$$@,$$(call flow_script,$(1),$(2)) $$(FLOW_COMMON) flow/$(1).tcl $$(call flow_sdc,$(1)) $$(flow_inputs_$(1)))
 
 build/$(1)/$(4).odb: build/$(1)/$(3) build/$(1)/stamps/$(2).sha
 	@mkdir -p build/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) \
-	  $$(call pnr_run,flow/$(2).tcl,build/$(1)/logs/$(4).log)
+	  $$(call pnr_run,$$(call flow_script,$(1),$(2)),build/$(1)/logs/$(4).log)
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): build/$(1)/$(4).odb
@@ -62,8 +76,10 @@ check-$(1): build/$(1)/3_4_detail_place.odb
 	@grep -h "^CHECK" build/$(1)/logs/check.log
 
 picture-$(1): build/$(1)/reports/place.png
-build/$(1)/reports/place.png: build/$(1)/3_4_detail_place.odb flow/picture.tcl
-	LEVEL=$(1) BUILD_DIR=build/$(1) $$(call view_run,flow/picture.tcl,build/$(1)/logs/picture.log)
+build/$(1)/reports/place.png: build/$(1)/3_4_detail_place.odb $$(call flow_script,$(1),picture)
+	LEVEL=$(1) BUILD_DIR=build/$(1) PICTURE_DEF=build/$(1)/3_place.def PICTURE_PNG=$$@ \
+	  $$(call view_run,$$(call flow_script,$(1),picture),build/$(1)/logs/picture.log)
+	$$(if $$(flow_picture_width_$(1)),convert $$@ -resize $$(flow_picture_width_$(1))x -colors 64 $$@)
 
 build/$(1)/stamps/equiv.sha: FORCE
 	@$$(call content_stamp,$$@,tools/equiv.sh flow/kit.tcl flow/$(1).tcl $$(flow_rtl_$(1)))
@@ -90,8 +106,34 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),repair,3_2_scan
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),detail_place,3_3_repair.odb,3_4_detail_place)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_checks,$(level))))
 
+# PARTITION VIEWS FOR THE TOP
+# Timing views of the placed partitions, one corner a session, with ideal
+# clocks and placement parasitics. They are estimates that let the top place
+# before the partitions are routed.
+define flow_view
+build/clt_top/stamps/view_$(1)_$(2).sha: FORCE build/$(1)/3_4_detail_place.odb
+	@$$(call content_stamp,$$@,flow/clt_top/views.tcl flow/kit.tcl flow/$(1).tcl $$(call flow_sdc,$(1)) build/$(1)/3_4_detail_place.odb)
+
+build/clt_top/views/$(1)_$(2).lib: build/clt_top/stamps/view_$(1)_$(2).sha
+	@mkdir -p build/clt_top/views build/clt_top/logs
+	LEVEL=$(1) CORNER=$(2) BUILD_DIR=build/$(1) VIEW_DIR=build/clt_top/views SDC_FILE=$$(call flow_sdc,$(1)) \
+	  $$(call pnr_run,flow/clt_top/views.tcl,build/clt_top/logs/view_$(1)_$(2).log)
+endef
+$(foreach level,clt_way clt_front,$(foreach corner,SS TT FF,$(eval $(call flow_view,$(level),$(corner)))))
+
+.PHONY: views-clt_top
+views-clt_top: $(foreach level,clt_way clt_front,$(foreach corner,SS TT FF,build/clt_top/views/$(level)_$(corner).lib))
+
+# TOP SUPPLY SOURCES
+# Feed points of the bumps on the M9 straps, for the static IR drop.
+.PHONY: sources-clt_top
+sources-clt_top: build/clt_top/power_sources.toml
+build/clt_top/power_sources.toml: build/clt_top/2_3_pdn.odb flow/clt_top/sources.tcl
+	LEVEL=clt_top BUILD_DIR=build/clt_top SDC_FILE=$(call flow_sdc,clt_top) \
+	  $(call pnr_run,flow/clt_top/sources.tcl,build/clt_top/logs/sources.log)
+
 # GROUPS
 .PHONY: ci-flow
 synth: $(addprefix synth-,$(FLOW_LEVELS))
-layout: $(addprefix place-,$(FLOW_LEVELS))
+layout: $(addprefix place-,$(FLOW_LEVELS)) sources-clt_top
 ci-flow: ci-clt_way

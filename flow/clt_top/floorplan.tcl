@@ -64,14 +64,15 @@ foreach way $south_ways {
   set x [snap [expr {$x + $way_width + $south_gap}] $x_grid]
 }
 
-# The front sits at the west end of the band, halfway between the rows.
+# The front sits at the west end of the band, halfway between the rows. A
+# column of rows between it and the west edge holds the header ports' buffers.
 set band_bottom $way_height
 set band_top $north_y
 set front_y [snap [expr {($band_bottom + $band_top - $front_height) / 2}] $y_grid]
 if {$front_y < $band_bottom || $front_y + $front_height > $band_top} {
   fail "front ($front_height um high) does not fit the band between $band_bottom and $band_top um"
 }
-place_fixed $front_instance $core_margin_x $front_y R0
+place_fixed $front_instance [expr {$core_margin_x + $front_buffer_column}] $front_y R0
 
 # MONITOR
 lassign [master_size procmon] monitor_width monitor_height
@@ -206,15 +207,15 @@ foreach way $ways {
 }
 
 # Header ports face the front's input register, update ports and the core
-# clock and reset the band's west end. Results leave on the east edge, and
-# APB and the alarm between the north ways.
+# clock and reset the band's west end. Results leave on the east edge across
+# the band, and APB and the alarm between the north ways.
 lassign [box_um [[$block findInst $front_instance] getBBox]] front_x0 front_y0 front_x1 front_y1
 lassign [box_um [[$block findInst [lindex $north_ways 0]] getBBox]] west_x0 west_y0 west_x1 west_y1
 lassign [box_um [[$block findInst [lindex $north_ways 1]] getBBox]] east_x0 east_y0 east_x1 east_y1
 set_io_pin_constraint -pin_names [get_ports {hdr_*}] -region left:$front_y0-$front_y1
 set_io_pin_constraint -pin_names [get_ports {upd_* clk rst_n}] \
   -region left:[expr {$band_bottom + $pin_edge_clearance}]-[expr {$band_top - $pin_edge_clearance}]
-set_io_pin_constraint -pin_names [get_ports {res_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {res_*}] -region right:$band_bottom-$band_top
 set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn mon_alarm}] \
   -region top:[expr {$west_x1 + $pin_edge_clearance}]-[expr {$east_x0 - $pin_edge_clearance}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excluded
@@ -225,6 +226,25 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {
 # partition's port budget allows for. A flop joins the partition that drives
 # it, or the one that it drives. Nets with many sinks (clock, reset, scan
 # enable) are left out.
+# Synthesis puts an inverter between a QN output and a partition input. Such
+# an inverter or buffer is held in the strip with the flop that drives it
+# alone.
+proc single_input_driver {inst} {
+  if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set held {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getName] eq $monitor_instance} {
@@ -242,6 +262,17 @@ foreach inst [$block getInsts] {
     set flops {}
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
+      if {[lsearch -glob $strip_exceptions [$other_inst getName]] >= 0} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [$other isOutputSignal] && [single_input_driver $other_inst] ne ""} {
+        set driven [single_input_driver $other_inst]
+        if {[dict exists $held [$driven getName]]} {
+          continue
+        }
+        lappend flops $driven $other_inst
+        continue
+      }
       if {![[$other_inst getMaster] isSequential] || [dict exists $held [$other_inst getName]]} {
         continue
       }
@@ -282,9 +313,208 @@ foreach inst [$block getInsts] {
     foreach flop $members($edge) {
       $group addInst $flop
     }
-    puts [format "Port strip %-22s %4d flops in %.3f %.3f %.3f %.3f um" \
+    puts [format "Port strip %-22s %4d cells in %.3f %.3f %.3f %.3f um" \
       ${name}_${edge}_ports [llength $members($edge)] {*}$strip]
   }
 }
+
+# UNIT REGIONS
+# The top's units are held where the data flow puts them. A unit's flops join
+# its region unless a port strip holds them already, and the logic that only
+# they read joins with them. Each region is sized from its cells' area.
+set db [ord::get_db]
+proc placed_area {inst} {
+  global db dbu scan_twin_pattern scan_twin_format
+  set master [$inst getMaster]
+  if {[regexp $scan_twin_pattern [$master getName] -> edge size vt]} {
+    set master [$db findMaster [format $scan_twin_format $edge $size $vt]]
+  }
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# A unit's flops that a port strip holds still pull their logic in.
+proc unit_cells {patterns} {
+  global block
+  set flops {}
+  set seeds {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend seeds $inst
+        if {[$inst getGroup] eq "NULL"} {
+          lappend flops $inst
+        }
+        break
+      }
+    }
+  }
+  return [concat $flops [fanin_logic $seeds]]
+}
+
+# The placer keeps the top's free cells out of every region, so the logic
+# that feeds only a unit's flops joins the unit. The cone is walked back from
+# the flops and stops at flops, ports, partitions, grouped cells and cells
+# that also feed something outside the unit.
+proc fanin_logic {flops} {
+  set members [dict create]
+  foreach flop $flops {
+    dict set members [$flop getName] 1
+  }
+  set added {}
+  set pending $flops
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach inst $pending {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {[dict exists $members [$source getName]] || [$master isSequential] || [$master isBlock] \
+              || [$source getGroup] ne "NULL" || [string match ICG* [$master getName]]} {
+            continue
+          }
+          set inside 1
+          foreach output [$source getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            if {[llength [[$output getNet] getBTerms]] > 0} {
+              set inside 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                set inside 0
+              }
+            }
+          }
+          if {$inside} {
+            dict set members [$source getName] 1
+            lappend added $source
+            lappend next $source
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return $added
+}
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + [placed_area $inst]}]
+  }
+  return $area
+}
+
+proc hold_in_region {name cells boxes} {
+  global block dbu max_region_utilization
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set region_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set region_area [expr {$region_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  set area [cell_area $cells]
+  set utilization [expr {$area / $region_area}]
+  puts [format "Region %-14s %5d cells, %7.1f um2 in %7.1f um2 (%.0f%%)" \
+    $name [llength $cells] $area $region_area [expr {100 * $utilization}]]
+  if {$utilization > $max_region_utilization} {
+    fail [format "region %s is %.0f%% full" $name [expr {100 * $utilization}]]
+  }
+}
+
+# The command FIFO, the engine and the ECC encoder take the band's west end
+# above and below the front, next to the update ports, and a column east of
+# the front's strip as wide as their area needs. They stop short of the way
+# result strips. The encoder feeds the injection stage in the front's strip.
+set engine_cells [unit_cells $engine_units]
+set engine_x1 [expr {$front_x1 + $port_strip_depth}]
+foreach region [$block getRegions] {
+  if {[string match u_way* [$region getName]]} {
+    foreach box [$region getBoundaries] {
+      set engine_x1 [expr {min($engine_x1, double([$box xMin]) / $dbu)}]
+    }
+  }
+}
+set column_x0 [expr {$front_x1 + $port_strip_depth}]
+set column_y0 [expr {$band_bottom + $port_strip_depth}]
+set column_y1 [expr {$band_top - $port_strip_depth}]
+set end_area [expr {($engine_x1 - $core_margin_x) * ($front_y0 - $band_bottom + $band_top - $front_y1)}]
+set column_width [expr {max(0.0, [cell_area $engine_cells] / $engine_density - $end_area) / ($column_y1 - $column_y0)}]
+set column_x1 [snap [expr {$column_x0 + $column_width}] $x_grid]
+hold_in_region engine $engine_cells [list \
+  [list $core_margin_x $band_bottom $engine_x1 $front_y0] \
+  [list $core_margin_x $front_y1 $engine_x1 $band_top] \
+  [list $column_x0 $column_y0 $column_x1 $column_y1]]
+
+# The stash compares the key of the request register, which stands in the
+# strip east of the front, so its entries fill the band east of the engine's
+# column, between the way result strips. The width follows from the unit's
+# area.
+set stash_cells [unit_cells $stash_units]
+set stash_area [cell_area $stash_cells]
+set stash_x0 $column_x1
+set stash_y0 $column_y0
+set stash_y1 $column_y1
+set stash_width [expr {$stash_area / $stash_density / ($stash_y1 - $stash_y0)}]
+set stash_x1 [snap [expr {$stash_x0 + $stash_width}] $x_grid]
+hold_in_region stash $stash_cells [list [list $stash_x0 $stash_y0 $stash_x1 $stash_y1]]
+
+# The merge takes the four way results and the stash's in one cycle, so it
+# stands where they meet, at the mean of the way result strips and the
+# stash. The counters join it, since most of their events come from it.
+set merge_cells [unit_cells $merge_units]
+set merge_width [expr {[cell_area $merge_cells] / $merge_density / ($stash_y1 - $stash_y0)}]
+set sources [list [expr {($stash_x0 + $stash_x1) / 2}]]
+foreach region [$block getRegions] {
+  if {[string match u_way* [$region getName]]} {
+    set box [lindex [$region getBoundaries] 0]
+    lappend sources [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set merge_centre [expr {[tcl::mathop::+ {*}$sources] / [llength $sources]}]
+set merge_x0 [snap [expr {max($stash_x1, $merge_centre - $merge_width / 2)}] $x_grid]
+set merge_x1 [snap [expr {$merge_x0 + $merge_width}] $x_grid]
+hold_in_region merge $merge_cells [list [list $merge_x0 $stash_y0 $merge_x1 $stash_y1]]
+
+# The result FIFO's output register takes res_ready on every bit, so the
+# output stage is packed against the east edge, across the band, in front of
+# the result ports. Its 24 entries hold no path of their own and fill the
+# east end: the band beyond the keep-out and the row ends east of the ways.
+set storage_cells [unit_cells $result_storage_units]
+set output_area [expr {[cell_area [unit_cells $result_units]] - [cell_area $storage_cells]}]
+set result_width [expr {$output_area / $result_density / ($band_top - $band_bottom)}]
+set result_x1 [expr {$die_width - $core_margin_x}]
+set result_x0 [snap [expr {$result_x1 - $result_width}] $x_grid]
+lassign [box_um [[$block findInst [lindex $north_ways end]] getBBox]] north_end_x0 north_end_y0 north_end_x1 north_end_y1
+lassign [box_um [[$block findInst [lindex $south_ways end]] getBBox]] south_end_x0 south_end_y0 south_end_x1 south_end_y1
+hold_in_region result_storage $storage_cells [list \
+  [list [expr {$keepout_x1 + $monitor_halo}] $band_bottom $result_x0 $band_top] \
+  [list $north_end_x1 $band_top $result_x1 $die_height] \
+  [list $south_end_x1 0 $result_x1 $band_bottom]]
+hold_in_region results [unit_cells $result_units] [list [list $result_x0 $band_bottom $result_x1 $band_top]]
+
+# APB and the monitor interface stand in the gap between the north ways,
+# under the APB ports.
+hold_in_region apb [unit_cells $apb_units] [list [list $west_x1 $band_top $east_x0 $die_height]]
 
 write_stage 2_1_floorplan

@@ -7,6 +7,8 @@ foreach lef [concat $cell_lefs $level_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Rails and straps would hide the cells, so supply nets are left out.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE_PNG)
+# Rails and straps would hide the cells, and so would the filled unit
+# regions, so both are left out. Cells below about a pixel are not drawn, so
+# the picture is drawn at 0.1 um a pixel and scaled down afterwards.
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Regions false} $::env(PICTURE_PNG)

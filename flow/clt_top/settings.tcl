@@ -1,8 +1,9 @@
 # VIEWS
-# Abstracts of the hardened partitions and of the monitor. PARTITION_LEFS and
-# PARTITION_LIBS replace the partitions' own when set.
+# Abstracts of the hardened partitions and of the monitor. The partitions'
+# timing views are estimates from their placed databases until the routed
+# ones exist. PARTITION_LEFS and PARTITION_LIBS replace them when set.
 set partition_lefs {build/clt_front/clt_front.lef build/clt_way/clt_way.lef}
-set partition_libraries [glob -nocomplain build/clt_front/clt_front_SS.lib build/clt_way/clt_way_SS.lib]
+set partition_libraries {build/clt_top/views/clt_front_SS.lib build/clt_top/views/clt_way_SS.lib}
 if {[info exists ::env(PARTITION_LEFS)]} {
   set partition_lefs $::env(PARTITION_LEFS)
 }
@@ -35,6 +36,7 @@ set y_grid 2.16
 set front_instance u_front
 set north_ways {u_way0 u_way2}
 set south_ways {u_way1 u_way3}
+set front_buffer_column 4.32          ;# header port buffers, west of the front
 set north_gap 17.28                   ;# APB and monitor interface, under the APB ports
 set south_gap 4.32
 
@@ -55,6 +57,11 @@ set pin_edge_clearance 2.16           ;# from a partition's edge
 # PORT REGISTERS
 set port_strip_depth 8.64             ;# flops stay within 10 um of their partition pin
 set port_net_sinks 8
+# The credit return is registered once, from res_ready on the east edge, and
+# goes to the front at the west end. Its flop stays by the result ports, where
+# the port's budget leaves the least time, and the wire to the front takes a
+# whole cycle.
+set strip_exceptions {u_result_fifo.credit_return*}
 
 # ROWS AND TAPS
 # Rows run up to the partitions' west and east edges, whose own margins keep
@@ -78,7 +85,33 @@ set cut_pitch_v7 0.078
 set cut_pitch_v8 0.114
 
 # PLACEMENT
-# The top's own cells fill well under a tenth of the area that the partitions
-# leave, so the target density is set low to spread them over the band and
-# the row ends rather than pack them beside the partition pins.
+# The units in regions are placed at their regions' density. The few cells
+# left free are spread over the rest of the band at a low density.
 set place_density 0.12
+
+# UNIT REGIONS
+# Flop patterns of the units that the floorplan holds in regions. The stash
+# and the merge are packed at the given density, the others fill their part
+# of the band.
+set stash_units {u_stash.*}
+set stash_density 0.55                ;# cells' area over the region's
+set engine_units {u_cmd_fifo.* u_engine.* u_ecc_encode.* u_inject.*}
+set engine_density 0.55
+set merge_units {u_merge.* u_counters.*}
+set merge_density 0.50
+set result_storage_units {u_result_fifo.g_entry*}
+set result_units {u_result_fifo.*}
+set result_density 0.45
+set apb_units {u_apb_regs.* u_monitor_if.* u_apb_reset.* u_core_bridge.*}
+set max_region_utilization 0.70
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# SCAN
+# The partitions' chains 0 to 11 pass through the top on their own ports.
+# The top's clk flops take chains 12 to 22 and its pclk flops chain 23.
+set scan_chains {clk {12 13 14 15 16 17 18 19 20 21 22} pclk {23}}
+set max_chain_length 1000
+set scan_port_edges {left right}      ;# scan ports follow their chains' ends there

@@ -1,0 +1,1 @@
+source flow/clt_top/settings.tcl
