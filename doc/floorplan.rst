@@ -26,6 +26,11 @@ W = 424.32 um, the nearest width that puts the monitor's left edge,
 0.65 W - 12 = 263.808 um, on the same grid. The ratio is 1.597, and the monitor's
 centre lies exactly at 65% and 40%.
 
+Neither size depends on the partitions' widths. The placed way (148.608 x
+88.56 um) and front (47.088 x 57.24 um) only set where the rows end and how
+wide the channels are. A row of two ways and the 17.28 um gap between them takes
+314.5 um of the 420 um core, so the ways fit with room to spare.
+
 The west and east core margins are 2.16 um, for the pins. The rows reach the
 north and south edges, because the way rows lie flush with them.
 
@@ -43,29 +48,29 @@ north and south edges, because the way rows lie flush with them.
      - 0, 0
      -
    * - ``u_way0``
-     - 148.176
+     - 148.608
      - 88.56
      - 2.16, 177.12
      - MX
    * - ``u_way2``
-     - 148.176
+     - 148.608
      - 88.56
-     - 167.616, 177.12
+     - 168.048, 177.12
      - MX
    * - ``u_way1``
-     - 148.176
+     - 148.608
      - 88.56
      - 2.16, 0
      - R0
    * - ``u_way3``
-     - 148.176
+     - 148.608
      - 88.56
-     - 154.656, 0
+     - 155.088, 0
      - R0
-   * - ``u_front`` (estimate)
-     - 60.048
-     - 64.8
-     - 2.16, 99.36
+   * - ``u_front``
+     - 47.088
+     - 57.24
+     - 6.48, 103.68
      - R0
    * - ``u_procmon``
      - 24
@@ -78,9 +83,10 @@ north and south edges, because the way rows lie flush with them.
      - 259.808, 90.272
      -
 
-The way's size is that of its first floorplan. The front's size is an estimate
-from a trial synthesis (4,856 cells, 863 um2) with its 578 header pins on one
-edge. Both are recomputed when the partitions' abstracts exist.
+Both partition sizes are those of their placed abstracts. The front stands
+4.32 um in from the west core edge. That column of rows holds the buffers of
+the 578 header ports, which have no other room, since the front's header pins
+face the die edge.
 
 Area
 ----
@@ -93,21 +99,20 @@ Area
    * - die
      - 112,733
    * - four ways
-     - 52,490
-   * - front (estimate)
-     - 3,891
+     - 52,643
+   * - front
+     - 2,695
    * - monitor with its keep-out
      - 1,024
-   * - rows free for the top's own logic
-     - 52,391
-   * - top's own cells after the scan swap and placement
-     - 5,010
+   * - top's own cells after the scan swap, repair and placement
+     - 6,096
+   * - taps and end caps
+     - 223
 
-The top's own cells fill under a tenth of the rows that the partitions leave.
-Utilization counted as cells, taps and macros over the core is about 56%. The
+The top's own cells fill about a tenth of the rows that the partitions leave.
+Utilization counted as cells, taps and macros over the core is 55.8%. The
 outline cannot shrink, since both its height and its aspect ratio are fixed, so
-the free area is top-logic area: placement spreads the top's cells over it at a
-target density of 0.12.
+the free area is top-logic area.
 
 Rows and channels
 -----------------
@@ -116,46 +121,128 @@ Ways 0 and 1 stand against the west core edge, and the front sits between them
 in the band. Ways 2 and 3 follow to the east:
 
 - The north gap between ways 0 and 2 is 17.28 um wide. It holds the APB
-  registers and the monitor interface, under the APB ports.
+  registers, the monitor interface and the core side of the register
+  crossings, under the APB ports.
 - The south gap between ways 1 and 3 is 4.32 um wide.
-- The band between the rows is 88.56 um high. The front leaves 10.8 um below it
-  and 12.96 um above it.
-- The north row ends at 315.8 um and the south row at 302.8 um. The row ends
-  east of them hold the stash, merge and result FIFO, next to the result ports.
+- The band between the rows is 88.56 um high. The front leaves 15.12 um below
+  it and 16.2 um above it, and both hold the command FIFO and the engine.
+- The north row ends at 316.66 um and the south row at 303.70 um. The row ends
+  east of them hold the result FIFO's entries.
 
-Every space between partitions holds rows, so no channel is closed to the top's
-logic. The only area without rows is the monitor's keep-out. One row is left
-free above and below each partition, so that no rail lies on a partition's
-edge.
+Every space between partitions holds rows. The only area without rows is the
+monitor's keep-out. One row is left free above and below each partition, so
+that no rail lies on a partition's edge.
 
-The way's pins lie within its west 97 um. Way 3 is placed so that its east end,
-which has no pins, lies under the keep-out: a pin under the keep-out could only
-leave sideways through the 1.7 um between the way and the keep-out. The
-floorplan stage stops if any south way's pin lies within 2 um of the keep-out's
-span.
+The way's pins lie between 49 and 148 um from its west end. Way 3 is placed so
+that none lies within 2 um of the keep-out's span: its pins end at 302.3 um,
+east of the keep-out, and the rest lie west of 252 um. A pin under the keep-out
+could only leave sideways through the 1.7 um between the way and the keep-out,
+so the floorplan stage stops if any south way's pin lies within 2 um of the
+keep-out's span.
 
 Port registers
 --------------
 
 Each top flop that meets a partition pin is held in a strip 8.64 um deep beside
 that edge of the partition, spanning the pins that it serves. The strips keep
-these flops within the 10 um that the partition budgets allow for:
+these flops within the 10 um that the partition budgets allow for. Where
+synthesis put an inverter between a flop's QN and the partition pin, the
+inverter is held in the strip with its flop.
 
 .. list-table::
    :header-rows: 1
 
    * - strip
-     - flops
+     - cells
      - serves
    * - east of ``u_front``
-     - 186
-     - request register and context
+     - 460
+     - request register, context, injection stage and their inverters
    * - south of ``u_way0`` and ``u_way2``
-     - 55 each
+     - 58 and 57
      - way result registers
    * - north of ``u_way1`` and ``u_way3``
-     - 55 each
+     - 57 each
      - way result registers
+
+The credit return is the one exception. It is registered once from
+``res_ready``, which arrives 425 ps into the cycle on the east edge, and
+drives the front's pin at the west end. Its flop therefore stays by the
+result ports, and the wire to the front takes the whole next cycle. This
+breaks the 10 um rule for one signal. The RTL needs a register at each end of
+that route to keep it.
+
+Unit regions
+------------
+
+The top's units stand where the data flow puts them. Each is a region whose
+group holds the unit's flops and the logic that only those flops read, since
+the placer keeps every other cell out of a region. Regions are sized from
+their cells' area at the density in the table. The floorplan stage stops if a
+region is more than 70% full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - where (um)
+     - cells
+     - density
+   * - engine
+     - command FIFO, engine, ECC encoder, injection stage
+     - above and below the front, x 2.2 to 59.9, and a column east of its
+       strip, x 62.2 to 66.1
+     - 4,488
+     - 55%
+   * - stash
+     - stash entries, compare and select
+     - east of the engine's column, x 66.1 to 119.7, y 97.2 to 168.5
+     - 9,583
+     - 55%
+   * - merge
+     - merge, counters
+     - x 138.2 to 148.6, y 97.2 to 168.5
+     - 2,087
+     - 49%
+   * - result storage
+     - the result FIFO's 24 entries
+     - the band east of the keep-out and the row ends east of the ways
+     - 3,004
+     - 3%
+   * - results
+     - the result FIFO's output stage
+     - against the east edge, x 415.6 to 422.2, across the band
+     - 1,625
+     - 46%
+   * - apb
+     - APB registers, monitor interface, core side of the crossings
+     - the north gap between ways 0 and 2
+     - 501
+     - 6%
+
+The reasons for each place:
+
+- The stash compares the request register's 64-bit key against 32 entries in
+  one cycle. The request register stands in the front's strip, so the stash
+  stands right beside it. With the stash spread over the band, the compares
+  missed by 275 ps (run record "Top floorplan, grid and first placement").
+- The command FIFO takes the update ports within 515 ps of input delay, so it
+  stays at the west edge. The ECC encoder between the engine and the injection
+  stage is 12 XOR levels deep and joins the engine's region.
+- The merge reads the four way result strips and the stash in one cycle,
+  through about 16 levels of logic. It stands at the mean x of its five
+  sources. At the east edge the paths from ways 0 and 1 missed by 87 ps in
+  top-p2 (run record "Top placement").
+- The output register of the result FIFO takes ``res_ready`` on all its 128
+  bits, 425 ps into the cycle, so the output stage is packed at the east edge,
+  and the result ports keep to the band's span of that edge. The 24 entries
+  have no paths of their own and fill the east end at a low density.
+
+Cells that a later stage adds inside a region join its group, and buffers that
+repair adds outside a region leave it, before each database is saved.
+Otherwise legalization moves them up to 250 um to reach the region of their
+group.
 
 Monitor keep-out
 ----------------
@@ -183,22 +270,37 @@ Pins
      - span (um)
    * - ``hdr_*``
      - west
-     - along the front, 99.4 to 164.2
+     - along the front, 103.7 to 160.9
    * - ``upd_*``, ``clk``, ``rst_n``
      - west
      - the band, 90.7 to 175.0
    * - ``res_*``
      - east
-     - anywhere
+     - the band, 88.6 to 177.1
    * - ``apb_*``, ``pclk``, ``presetn``, ``mon_alarm``
      - north
-     - the gap between ways 0 and 2, 152.5 to 165.5
-   * - ``scan_*``, ``test_mode``
+     - the gap between ways 0 and 2, 152.9 to 165.9
+   * - ``scan_in[23:12]``, ``scan_out[23:12]``
+     - west or east
+     - beside the first or last flop of their chain
+   * - other ``scan_*``, ``test_mode``
      - any
-     - where their chains are shortest
+     - where the pin placer puts them
 
 No pin is placed along the span of a way that touches an edge. Pins use M4 and
-M6 on the west and east edges and M5 and M7 on the north and south edges.
+M6 on the west and east edges and M5 and M7 on the north and south edges. The
+top's own scan ports are moved once the chains are stitched, to the point of
+the west or east edge nearest the chain's end, because their 376 ps budget
+leaves no time for a route across the die.
+
+Scan chains
+-----------
+
+The top's flops are stitched by location into chains 12 to 22 on ``clk``
+(969 or 970 flops each) and chain 23 on ``pclk`` (90 flops). Falling-edge
+flops come first in their clock's order. A chain never ends on a
+synchronizer's first stage. The partitions' chains 0 to 11 run inside them on
+their own scan ports.
 
 Power grid
 ----------
@@ -233,8 +335,11 @@ the grid's default arrays break the kit's cut spacing there.
 What is not checked yet
 -----------------------
 
-- The partitions' real abstracts. The way's is written from its first
-  floorplan and the front's is an estimate.
+- Timing against the partitions' routed views. The top places against views
+  written from the placed partitions with ideal clocks, which are estimates.
+- The outer corners of the row ends east of the ways hold no cells. They lie
+  between a way, the die edge and the result FIFO's entries, not between two
+  partitions, but they are wider than 12 um.
 - Static IR drop of VDD, VSS and VDDA. The mesh has been checked for
   connectivity only.
 - DRC of the grid's via stacks.

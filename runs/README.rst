@@ -96,6 +96,66 @@ the cells, and utilization is that area over the core.
      - 5,899
      - 1,131.1
      - 50.0%
+   * - top-p1
+     - ``clt_top``
+     - placement
+     - -759.8
+     - -107,873.0
+     - +45.6
+     - not routed
+     - 47,895
+     - 63,573.8
+     - 57.0%
+   * - top-p2
+     - ``clt_top``
+     - placement
+     - -222.4
+     - -6,220.5
+     - +43.4
+     - not routed
+     - 28,134
+     - 61,893.8
+     - 55.5%
+   * - top-p4
+     - ``clt_top``
+     - placement
+     - -57.0
+     - -116.6
+     - +21.4
+     - not routed
+     - 27,598
+     - 61,851.1
+     - 55.4%
+   * - top-p7
+     - ``clt_top``
+     - placement
+     - -103.7
+     - -3,369.8
+     - +14.5
+     - not routed
+     - 28,720
+     - 61,970.8
+     - 55.5%
+   * - top-p9
+     - ``clt_top``
+     - placement
+     - +17.7
+     - 0
+     - +16.2
+     - not routed
+     - 28,643
+     - 61,951.9
+     - 55.5%
+   * - top-p10
+     - ``clt_top``
+     - placement
+     - -27.2
+     - -202.6
+     - +17.1
+     - not routed
+     - 31,826
+     - 62,233.3
+     - 55.8%
 
 Records:
 
@@ -105,3 +165,6 @@ Records:
   port buffers in the area.
 - ``partition_checks.rst``: the placement checks and the equivalence proof,
   each seen to fail on a bad input.
+- ``clt_top_place.rst``: the top's units placed in regions by the data flow,
+  its scan chains and ports, and the placement checks. Its timing rests on
+  views of the placed partitions and is an estimate.
