@@ -85,9 +85,10 @@ set cut_pitch_v7 0.078
 set cut_pitch_v8 0.114
 
 # PLACEMENT
-# The units in regions are placed at their regions' density. The few cells
-# left free are spread over the rest of the band at a low density.
-set place_density 0.12
+# The placer raises each packed region to the density its cells need. The
+# cells left free and the result FIFO's entries are spread thinly, so that
+# they cover the band and the row ends east of the ways.
+set place_density 0.05
 
 # UNIT REGIONS
 # Flop patterns of the units that the floorplan holds in regions. The stash
