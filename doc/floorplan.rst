@@ -105,12 +105,12 @@ Area
    * - monitor with its keep-out
      - 1,024
    * - top's own cells after the scan swap, repair and placement
-     - 6,096
+     - 6,383
    * - taps and end caps
      - 223
 
 The top's own cells fill about a tenth of the rows that the partitions leave.
-Utilization counted as cells, taps and macros over the core is 55.8%. The
+Utilization counted as cells, taps and macros over the core is 56.0%. The
 outline cannot shrink, since both its height and its aspect ratio are fixed, so
 the free area is top-logic area.
 
@@ -220,6 +220,10 @@ region is more than 70% full.
      - the north gap between ways 0 and 2
      - 501
      - 6%
+
+Cells outside these regions are spread at a density of 0.05, and so are the
+result FIFO's entries, which then cover the whole east end. The placer raises
+the density of each packed region to what its cells need.
 
 The reasons for each place:
 
@@ -337,9 +341,6 @@ What is not checked yet
 
 - Timing against the partitions' routed views. The top places against views
   written from the placed partitions with ideal clocks, which are estimates.
-- The outer corners of the row ends east of the ways hold no cells. They lie
-  between a way, the die edge and the result FIFO's entries, not between two
-  partitions, but they are wider than 12 um.
 - Static IR drop of VDD, VSS and VDDA. The mesh has been checked for
   connectivity only.
 - DRC of the grid's via stacks.

@@ -156,6 +156,26 @@ the cells, and utilization is that area over the core.
      - 31,826
      - 62,233.3
      - 55.8%
+   * - top-p11
+     - ``clt_top``
+     - placement
+     - +0.6
+     - 0
+     - +16.4
+     - not routed
+     - 31,866
+     - 62,229.5
+     - 55.8%
+   * - top-p12
+     - ``clt_top``
+     - placement
+     - -33.0
+     - -115.2
+     - +20.5
+     - not routed
+     - 35,173
+     - 62,519.9
+     - 56.0%
 
 Records:
 

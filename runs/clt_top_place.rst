@@ -1,4 +1,4 @@
-Top placement (top-p1 to top-p10)
+Top placement (top-p1 to top-p12)
 =================================
 
 The top now runs through the flow from synthesis to detailed placement with
@@ -113,30 +113,61 @@ levels of logic). The top's repair stage has run setup repair since top-p8.
      - -202.6
      - +17.1
      - 31,826
+   * - top-p11
+     - views of the rebuilt partitions
+     - +0.6
+     - 0
+     - +16.4
+     - 31,866
+   * - top-p12
+     - free cells and FIFO entries at a density of 0.05
+     - -33.0
+     - -115.2
+     - +20.5
+     - 35,173
 
 In top-p10 the result FIFO's entries spread over the band east of the
-keep-out and the row ends east of the ways, which were empty before. The worst
-path is then inside the stash:
+keep-out and the row ends east of the ways. At the placer's density of 0.12
+they formed a wedge toward the output stage and left the outer corners of the
+row ends empty.
+
+top-p11 places the same top against views of the partitions as they were
+rebuilt with all their scan chains stitched, and meets setup by 0.6 ps.
+top-p12 lowers the density of the cells outside the packed regions to 0.05,
+and the entries then cover the whole east end, corners included. The packed
+regions keep their own density, which the placer raises to what their cells
+need (0.56 to 0.64). We keep top-p12, which leaves no row end without cells,
+at a cost of 34 ps.
+
+The worst path of top-p12 is the engine's, through the ECC encoder to the
+injection stage:
 
 ::
 
-   u_stash.g_entry[17].data_q[113]$_DFF_P_ -> u_stash.stash_fields[26]$_DFF_P_
-   24 cells, 830 ps of logic, no load above 17 fF             -27.2 (VIOLATED)
+   u_engine.slot_entry[54]$_DFF_P_ -> u_inject.inj_word[123]$_DFF_P_
+   14 XOR, XNOR and full-adder cells, 690 ps of logic         -33.0 (VIOLATED)
 
-This is the stash's select stage, which reduces 32 hits by version in index
-order. Its chain of 24 cells cannot be shortened by placement; a reduction as a
-tree would. Outside the stash the worst path is the engine's, through the ECC
-encoder to the injection stage, at +28.9 ps, and then the result ports at
-+32.6 ps.
+The stash's select stage follows at -9 ps:
 
-top-p10 has 31,826 cells besides taps, 10,752 of them scan flops and 3,007 LVT,
-with none SLVT. Its cells take 6,096 um2, and utilization counted as cells,
-taps and macros over the core is 55.8%.
+::
+
+   u_stash.g_entry[6].data_q[113]$_DFF_P_ -> u_stash.stash_fields[2]$_DFF_P_
+   about 24 cells, no load above 17 fF                          -9.3 (VIOLATED)
+
+Both are logic, not wire. Synthesis builds each check bit of the encoder as a
+chain of 12 or more levels, and the stash's select stage reduces 32 hits by
+version in index order, a chain that a tree would shorten. Setup repair with
+the cones kept as synthesized (no pin swaps or rebuilt logic) left the stash at
+-105 ps, so the top's repair may rebuild logic.
+
+top-p12 has 35,173 cells besides taps, 10,752 of them scan flops and 3,319
+LVT, with none SLVT. Its cells take 6,383 um2, and utilization counted as
+cells, taps and macros over the core is 56.0%. Hold at SS is +20.5 ps.
 
 Checks
 ------
 
-The floorplan check passes its floorplan targets: routing up to M7, pins on
+On top-p12 the floorplan check passes its floorplan targets: routing up to M7, pins on
 their edges, outline 1.60, way orientations, the monitor at 65% and 40% with
 no cell in its halo and routing blocked on M1 to M7, the south ways below
 0.40 H - 16 um, and no empty channel over 12 um between partitions. It fails
@@ -145,7 +176,7 @@ two scan items:
 ::
 
    FAIL  every chain ends on a scan_out port
-   FAIL  every scan flop is on a chain (5662 off)
+   FAIL  every scan flop is on a chain (4817 off)
 
 Repair split some flops' output nets into two buffered branches, one to the
 next scan input and one to the functional loads, and the check follows only
@@ -153,10 +184,18 @@ one buffer of a net. Traced through every branch, the twelve chains hold
 969 or 970 flops (chain 23: 90) and end on their ports, and no scan flop is
 off a chain.
 
-The early sign-off run on ``3_place.def`` gives SIGNOFF PARTIAL with lock,
-placement (taps), constrained, exceptions and sdc passing. It notes seven
-scan outputs of the partitions without a driver, since the partitions it read
-had been built while the stitch fault left all but their first chain open.
+The early sign-off run on top-p12's ``3_place.def`` gives SIGNOFF PARTIAL,
+with lock, placement (taps), constrained, exceptions and sdc passing:
+
+::
+
+   PASS  constrained  19 of 19 items passed, 91 s
+           note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+   SIGNOFF PARTIAL clt_top (not signed off): 5 passed
+
+On top-p10 the same run had also noted seven scan outputs of the partitions
+without a driver, since those partitions had been built while the stitch fault
+left all but their first chain open.
 
 The flow's own layout check fails on the top for three reasons:
 ``check_power_grid`` finds no terminals on VDD and VSS, which the top feeds from
