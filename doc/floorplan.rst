@@ -193,32 +193,32 @@ region is more than 70% full.
      - command FIFO, engine, ECC encoder, injection stage
      - above and below the front, x 2.2 to 59.9, and a column east of its
        strip, x 62.2 to 66.1
-     - 4,488
+     - 4,547
      - 55%
    * - stash
      - stash entries, compare and select
-     - east of the engine's column, x 66.1 to 119.7, y 97.2 to 168.5
-     - 9,583
+     - east of the engine's column, x 66.1 to 120.1, y 97.2 to 168.5
+     - 9,673
      - 55%
    * - merge
      - merge, counters
      - x 138.2 to 148.6, y 97.2 to 168.5
-     - 2,087
+     - 2,101
      - 49%
    * - result storage
      - the result FIFO's 24 entries
      - the band east of the keep-out and the row ends east of the ways
-     - 3,004
+     - 3,007
      - 3%
    * - results
      - the result FIFO's output stage
      - against the east edge, x 415.6 to 422.2, across the band
-     - 1,625
+     - 1,710
      - 46%
    * - apb
      - APB registers, monitor interface, core side of the crossings
      - the north gap between ways 0 and 2
-     - 501
+     - 499
      - 6%
 
 Cells outside these regions are spread at a density of 0.05, and so are the
