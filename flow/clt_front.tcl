@@ -49,7 +49,8 @@ set clock_max_slew 60                 ;# ps at the slow corner, under the 60 ps 
 # Hold is padded past zero because flat timing at the top reads hold inside a
 # partition a few ps worse than the partition alone.
 set setup_margin 10                   ;# ps
-set hold_margin 10                    ;# ps
+set hold_margin 15                    ;# ps
+set hold_buffer_percent 40
 
 # ROUTING
 set min_routing_layer M2

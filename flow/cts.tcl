@@ -20,7 +20,9 @@ read_modes
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Every input of the front takes its hold buffers, far over the 20% of
+# cells at which the repair stops by default.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,7 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/cong
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # New and resized cells are legalized and their nets routed again.
 global_route -start_incremental
