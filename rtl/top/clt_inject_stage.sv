@@ -21,6 +21,31 @@ module clt_inject_stage
   logic [WORD_BITS-1:0] flip_mask;
   logic [WORD_BITS-1:0] next_word;
   logic slot_clear;
+  logic encoded_valid;
+  logic encoded_last;
+  logic [2:0] encoded_op;
+  logic [LOC_BITS-1:0] encoded_loc;
+  logic [ENTRY_BITS-1:0] encoded_entry;
+  logic [WORD_BITS-1:0] encoded_codeword;
+
+  // ENCODED REGISTER
+  // The encoder's parity trees take most of a cycle, so the codeword is
+  // registered before the error flips and the clear select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      encoded_valid <= 1'b0;
+    end else begin
+      encoded_valid <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    encoded_last <= slot_last;
+    encoded_op <= slot_op;
+    encoded_loc <= slot_loc;
+    encoded_entry <= slot_entry;
+    encoded_codeword <= slot_codeword;
+  end
 
   // ERROR INJECTION
   // Positions 124 to 127 name no codeword bit and flip nothing
@@ -30,15 +55,15 @@ module clt_inject_stage
     end
   end
 
-  assign slot_clear = (slot_op == REQ_TABLE_CLEAR) || (slot_op == REQ_STASH_CLEAR);
+  assign slot_clear = (encoded_op == REQ_TABLE_CLEAR) || (encoded_op == REQ_STASH_CLEAR);
 
   always_comb begin
     if (slot_clear) begin
-      next_word = {{(WORD_BITS - ENTRY_BITS){1'b0}}, slot_entry};
-    end else if (slot_op == REQ_TABLE_WRITE) begin
-      next_word = slot_codeword ^ flip_mask;
+      next_word = {{(WORD_BITS - ENTRY_BITS){1'b0}}, encoded_entry};
+    end else if (encoded_op == REQ_TABLE_WRITE) begin
+      next_word = encoded_codeword ^ flip_mask;
     end else begin
-      next_word = slot_codeword;
+      next_word = encoded_codeword;
     end
   end
 
@@ -48,14 +73,14 @@ module clt_inject_stage
       inj_valid <= 1'b0;
       command_done <= 1'b0;
     end else begin
-      inj_valid <= slot_valid;
-      command_done <= slot_valid && slot_last;
+      inj_valid <= encoded_valid;
+      command_done <= encoded_valid && encoded_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    inj_op <= slot_op;
-    inj_loc <= slot_loc;
+    inj_op <= encoded_op;
+    inj_loc <= encoded_loc;
     inj_word <= next_word;
   end
 

@@ -84,6 +84,8 @@ module clt_top
   logic [58:0] desc_flags;
   logic [63:0] desc_meta;
   logic credit_return;
+  logic front_credit_return;   // boundary register beside the front's pin
+  logic front_init_done;       // boundary register beside the front's pin
 
   // UPDATES
   logic command_pop;
@@ -143,6 +145,19 @@ module clt_top
     .rst_sync_n (apb_rst_n)
   );
 
+  // FRONT BOUNDARY REGISTERS
+  // The result FIFO and the init AND stand far from the front, so both
+  // signals are registered again beside its pins.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      front_credit_return <= 1'b0;
+      front_init_done <= 1'b0;
+    end else begin
+      front_credit_return <= credit_return;
+      front_init_done <= init_done;
+    end
+  end
+
   // PARTITIONS
   clt_front u_front (
     .clk            (clk),
@@ -158,8 +173,8 @@ module clt_top
     .inj_op         (inj_op),
     .inj_loc        (inj_loc),
     .inj_word       (inj_word),
-    .credit_return  (credit_return),
-    .init_done      (init_done),
+    .credit_return  (front_credit_return),
+    .init_done      (front_init_done),
     .req_op         (req_op),
     .req_loc        (req_loc),
     .req_bucket     (req_bucket),
