@@ -203,26 +203,36 @@ def trace_chains(components, pins, nets):
         net = pin_net.get(("PIN", port))
         chain = []
         seen = set()
+        end = False
         while net and net not in seen:
-            seen.add(net)
-            step = None
-            for instance, pin in loads.get(net, []):
-                master = components.get(instance, ("", None))[0]
-                if pin == "SI" and instance in scan_flops:
-                    step = ("flop", instance)
-                    break
-                if pin == "A" and (master.startswith("BUF") or master.startswith("INV")):
-                    step = ("buffer", instance)
-            if step is None:
+            # Repair may split a flop's output into buffered branches, so every
+            # branch through buffers and inverters is searched for the next SI.
+            frontier = [net]
+            reached = set()
+            following = None
+            while frontier and following is None:
+                current = frontier.pop(0)
+                if current in reached:
+                    continue
+                reached.add(current)
+                for instance, pin in loads.get(current, []):
+                    master = components.get(instance, ("", None))[0]
+                    if pin == "SI" and instance in scan_flops and instance not in on_chain:
+                        following = instance
+                        break
+                    if instance == "PIN" and pin.startswith("scan_out["):
+                        end = True
+                    if pin == "A" and (master.startswith("BUF") or master.startswith("INV")):
+                        output = pin_net.get((instance, "Y"))
+                        if output:
+                            frontier.append(output)
+            seen |= reached
+            if following is None:
                 break
-            kind, instance = step
-            if kind == "flop":
-                chain.append(instance)
-                on_chain.add(instance)
-                net = pin_net.get((instance, "QN")) or pin_net.get((instance, "Q"))
-            else:
-                net = pin_net.get((instance, "Y"))
-        end = any(instance == "PIN" and pin.startswith("scan_out[") for instance, pin in nets.get(net, [])) if net else False
+            end = False
+            chain.append(following)
+            on_chain.add(following)
+            net = pin_net.get((following, "QN")) or pin_net.get((following, "Q"))
         chains.append((port, chain, end))
     return chains, scan_flops - on_chain, pin_net
 
