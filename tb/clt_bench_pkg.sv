@@ -1071,6 +1071,25 @@ package clt_bench_pkg;
         push_lookup(key);
         quiesce();
       end
+
+      // Two stash hits where the higher index holds the newer version: still the lower index
+      for (int trial = 0; trial < 8; trial++) begin
+        int low;
+        int high;
+        key = random_key();
+        low = $urandom_range(STASH_DEPTH - 2);
+        high = low + 1 + $urandom_range(STASH_DEPTH - 2 - low);
+        entry = random_entry(key);
+        send_command(make_command(CMD_STASH_ADD, 5'(low), 5'd0, entry));
+        entry = random_entry(key);
+        entry[114:112] = shadow.stash[low][VERSION_HI:VERSION_LO] + 3'(1 + trial % 3);
+        send_command(make_command(CMD_STASH_ADD, 5'(high), 5'd0, entry));
+        quiesce();
+        push_lookup(key);
+        quiesce();
+        send_command(make_command(CMD_STASH_DELETE, 5'(low), 5'd0, '0));
+        send_command(make_command(CMD_STASH_DELETE, 5'(high), 5'd0, '0));
+      end
       check_counters();
     endtask
 
