@@ -37,8 +37,8 @@ set scan_chains {clk {0 1 2 3}}
 set max_chain_length 1000
 
 # CLOCK TREE
-# Registers at the ports must lie within 30 ps of the mean arrival, so the
-# tree is held to 25 ps of skew with 5 ps kept for routing.
+# Registers at the ports must lie within 5% of the period (47 ps) of the
+# mean arrival, so the tree is held to 25 ps of skew.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_cluster_size 40
