@@ -125,6 +125,20 @@ Decap and filler cells of both Vt flavours close every row before detailed
 routing, so that no decap is put next to finished wires. Taps stay as
 placed.
 
+GDS
+---
+
+The GDS is the final DEF merged with the platform's cell layouts by KLayout,
+streamed with the platform's layer map, with every cell kept as an instance.
+The SRAMs have no layout and stay empty cells, which sign-off takes as black
+boxes by their LEF pins. The merge stops on any other cell without a layout.
+Given only the RVT cell layouts, it failed on the LVT cells as it should:
+
+::
+
+   ERROR: cell DECAPx10_ASAP7_75t_L has no layout
+   ERROR: cell FILLERxp5_ASAP7_75t_L has no layout
+
 Runs
 ----
 
