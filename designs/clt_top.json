@@ -57,6 +57,8 @@
     "files": [
       "tb/procmon_stim_pkg.sv",
       "model/clt_model_pkg.sv",
+      "tb/clt_tb_if.sv",
+      "tb/clt_bench_pkg.sv",
       "tb/clt_tb.sv"
     ],
     "inc": [],

@@ -40,3 +40,8 @@ input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["hdr_data"]
+reason = "window bytes 8 to 13, the fragment ID and the flag bits that decide nothing carry no field that the block uses, and no client MAC can start there, since the payload starts at byte 8 or later and the MAC at payload byte 6 or 10"

@@ -39,3 +39,8 @@ input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["req_loc"]
+reason = "bits 4:3 of a location matter only for stash indexes, which the top alone decodes; the way reads bits 2:0"
