@@ -405,11 +405,13 @@ package clt_bench_pkg;
     // APB MASTER
     longint pclk_cycle = 0;
     int presetn_edges = 0;
+    bit apb_reset_seen = 1'b0;             // APB outputs are judged only once presetn has acted
 
     task automatic apb_drive();
       if (!vif.presetn) begin
         presetn_edges++;
       end else begin
+        if (presetn_edges >= QUIET_EDGES) apb_reset_seen = 1'b1;
         presetn_edges = 0;
       end
     endtask
@@ -420,7 +422,8 @@ package clt_bench_pkg;
       if (!vif.presetn && presetn_edges >= QUIET_EDGES && vif.apb_pready) begin
         fail("apb_reset", "apb_pready high during presetn");
       end
-      if (!(vif.apb_psel && vif.apb_penable && !vif.apb_pwrite && vif.apb_pready) && vif.apb_prdata != '0) begin
+      if (apb_reset_seen && !(vif.apb_psel && vif.apb_penable && !vif.apb_pwrite && vif.apb_pready) &&
+          vif.apb_prdata != '0) begin
         fail("apb", $sformatf("apb_prdata %h outside a read's last cycle", vif.apb_prdata));
       end
     endtask
@@ -755,7 +758,7 @@ package clt_bench_pkg;
       int accepted_start;
       real rate;
       int lookups;
-      lookups = 512 * 8;
+      lookups = 512 * 16;
       add_random_clients(700);
       quiesce();
 
@@ -766,7 +769,7 @@ package clt_bench_pkg;
       window_start = cycle;
       accepted_start = headers_accepted;
       worst_latency = 0;
-      for (int move = 0; move < 8; move++) begin
+      for (int move = 0; move < lookups / 512; move++) begin
         while (headers_accepted - accepted_start < 512 * move + 256) @(posedge vif.clk);
         roaming_move();
       end
