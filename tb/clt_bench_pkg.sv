@@ -1610,7 +1610,7 @@ package clt_bench_pkg;
       check_counters();
     endtask
 
-    // SECOND REVIEW CASES
+    // FIRST CREDIT, BOTH SLOTS, FRAGMENTS AND COUNTER READS
     task automatic test_review();
       logic [63:0] key;
       logic [4:0] location;
