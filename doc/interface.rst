@@ -505,7 +505,9 @@ While ECC_INJECT enables a bit position, that bit of the codeword is flipped on
 every table write of an entry (ADD, and the new copy of MOVE and
 MOVE_FROM_STASH). Clears and stash writes are never changed. One enabled bit
 makes every such entry read as corrected; two make it uncorrectable. Positions
-124 to 127 flip nothing, and equal positions A and B flip their bit once. A change of
+124 to 127 flip nothing, and equal positions A and B flip their bit once. The
+flips change only the stored word: the entry is written into the buckets of
+its command's key, even when a flipped bit lies in the key field. A change of
 ECC_INJECT applies to table writes injected from 32 core cycles after the APB
 write completes.
 
@@ -673,6 +675,10 @@ connection. The top wires the header link straight to ``u_front`` and connects
      - in
      - 124
      - codeword to write; its key field is hashed
+   * - ``inj_flip``
+     - in
+     - 16
+     - ECC_INJECT's positions for a table write of an entry, zero otherwise; the front flips them after hashing
    * - ``credit_return``
      - in
      - 1

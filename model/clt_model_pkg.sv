@@ -318,13 +318,30 @@ package clt_model_pkg;
           best_slot = way_slot[way];
         end
       end
-      stash_hit = 1'b0;
-      stash_entry = '0;
-      for (int index = 0; index < STASH_DEPTH; index++) begin
-        if (!stash_hit && stash[index][VALID_BIT] && stash[index][KEY_HI:KEY_LO] == key) begin
-          stash_hit = 1'b1;
-          stash_entry = stash[index];
+      // Stash hits reduced in pairs of neighbouring indexes, then pairs of
+      // those results: the upper one is taken when it hits and the lower one
+      // misses or is older.
+      begin
+        bit pair_hit [64];
+        logic [115:0] pair_entry [64];
+        int count;
+        count = 1;
+        while (count < STASH_DEPTH) count = count * 2;
+        for (int index = 0; index < count; index++) begin
+          pair_hit[index] = (index < STASH_DEPTH) && stash[index % STASH_DEPTH][VALID_BIT] && (stash[index % STASH_DEPTH][KEY_HI:KEY_LO] == key);
+          pair_entry[index] = stash[index % STASH_DEPTH];
         end
+        while (count > 1) begin
+          for (int pair = 0; pair < count / 2; pair++) begin
+            bit upper;
+            upper = pair_hit[2 * pair + 1] && (!pair_hit[2 * pair] || version_newer(pair_entry[2 * pair + 1][VERSION_HI:VERSION_LO], pair_entry[2 * pair][VERSION_HI:VERSION_LO]));
+            pair_hit[pair] = pair_hit[2 * pair] || pair_hit[2 * pair + 1];
+            pair_entry[pair] = upper ? pair_entry[2 * pair + 1] : pair_entry[2 * pair];
+          end
+          count = count / 2;
+        end
+        stash_hit = pair_hit[0];
+        stash_entry = pair_hit[0] ? pair_entry[0] : '0;
       end
       if (stash_hit && (!found || version_newer(stash_entry[VERSION_HI:VERSION_LO], best[VERSION_HI:VERSION_LO]))) begin
         found = 1'b1;

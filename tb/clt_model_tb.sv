@@ -176,13 +176,21 @@ module clt_model_tb;
     descriptor = merge_lookup(key, 64'h0, words, stash);
     expect_equal("distance 4 takes slot 0", descriptor[127:120], {1'b1, 3'd1, 1'b0, 3'd7});
 
-    // Stash newer than the ways; lowest stash index
+    // Stash newer than the ways; the newer of two stash copies
     entry[VERSION_HI:VERSION_LO] = 3'd1;
     stash[9] = entry;
     entry[VERSION_HI:VERSION_LO] = 3'd2;
     stash[12] = entry;
     descriptor = merge_lookup(key, 64'h0, words, stash);
-    expect_equal("stash newer", descriptor[127:120], {1'b1, 3'd4, 1'b0, 3'd1});
+    expect_equal("stash newer", descriptor[127:120], {1'b1, 3'd4, 1'b0, 3'd2});
+
+    // Equal stash versions: the lower index, told apart by the role
+    entry[ROLE_HI:ROLE_LO] = 4'd5;
+    stash[3] = entry;
+    descriptor = merge_lookup(key, 64'h0, words, stash);
+    expect_equal("stash tie takes the lower index", descriptor[119:116], 4'd5);
+    stash[3] = '0;
+    entry[ROLE_HI:ROLE_LO] = stash[12][ROLE_HI:ROLE_LO];
     words[1] = ecc_encode(entry);
     descriptor = merge_lookup(key, 64'h0, words, stash);
     expect_equal("way 0 newer than the stash", descriptor[127:120], {1'b1, 3'd0, 1'b1, 3'd2});

@@ -23,6 +23,7 @@ module clt_front
   input  logic [2:0]             inj_op,
   input  logic [LOC_BITS-1:0]    inj_loc,
   input  logic [WORD_BITS-1:0]   inj_word,
+  input  logic [15:0]            inj_flip,      // ECC_INJECT positions, for table writes only
   input  logic                   credit_return,
   input  logic                   init_done,
 
@@ -102,6 +103,8 @@ module clt_front
   logic [2:0]           inj_op_q;
   logic [LOC_BITS-1:0]  inj_loc_q;
   logic [WORD_BITS-1:0] inj_word_q;
+  logic [15:0]          inj_flip_q;
+  logic [15:0]          write_flip;
   logic                 write_valid;
   logic [2:0]           write_op;
   logic [LOC_BITS-1:0]  write_loc;
@@ -121,9 +124,11 @@ module clt_front
     inj_op_q <= inj_op;
     inj_loc_q <= inj_loc;
     inj_word_q <= inj_word;
+    inj_flip_q <= inj_flip;
     write_op <= inj_op_q;
     write_loc <= inj_loc_q;
     write_word <= inj_word_q;
+    write_flip <= inj_flip_q;
   end
 
   // CREDITS AND HDR_READY
@@ -171,6 +176,7 @@ module clt_front
   logic [3:0]              parse_shift;     // MAC offset into the tail in 4-byte words, HLEN - 2
   logic [TAIL_BITS-1:0]    parse_tail;
   logic [63:0]             parse_meta;
+  logic [15:0]             parse_flip;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -195,6 +201,7 @@ module clt_front
     parse_tail[TAIL_BITS-1 -: 64] <= write_valid ? {4'd0, write_word[123:64]} : in_tail[TAIL_BITS-1 -: 64];
     parse_tail[TAIL_BITS-65:0] <= in_tail[TAIL_BITS-65:0];
     parse_meta <= write_valid ? write_word[63:0] : in_meta;
+    parse_flip <= write_valid ? write_flip : 16'd0;
   end
 
   // STAGE 2: STRIP BY THE LOW TWO BITS OF THE OFFSET
@@ -213,6 +220,7 @@ module clt_front
   logic [1:0]             strip_shift;
   logic [LANE_BITS-1:0]   strip_lane [LANES];
   logic [63:0]            strip_meta;
+  logic [15:0]            strip_flip;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -229,6 +237,7 @@ module clt_front
     strip_rid <= parse_rid;
     strip_shift <= parse_shift[3:2];
     strip_meta <= parse_meta;
+    strip_flip <= parse_flip;
     for (int lane = 0; lane < LANES; lane++) begin
       strip_lane[lane] <= tail_shifted[TAIL_BITS+63-128*lane -: LANE_BITS];
     end
@@ -242,6 +251,7 @@ module clt_front
   logic [4:0]           align_rid;
   logic [LANE_BITS-1:0] align_window;    // window bytes P + 6 to P + 15
   logic [63:0]          align_meta;
+  logic [15:0]          align_flip;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -258,6 +268,7 @@ module clt_front
     align_rid <= strip_rid;
     align_window <= strip_lane[strip_shift[1] ? 2'd2 : {1'b0, strip_shift[0]}];
     align_meta <= strip_meta;
+    align_flip <= strip_flip;
   end
 
   // STAGE 4: KEY
@@ -278,6 +289,7 @@ module clt_front
   logic                 key_error;
   logic [WORD_BITS-1:0] key_word;
   logic [63:0]          key_meta;
+  logic [15:0]          key_flip;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -292,10 +304,20 @@ module clt_front
     key_error <= align_error;
     key_word <= align_write ? align_word : {12'd0, lookup_key, 48'd0};
     key_meta <= align_write ? 64'd0 : align_meta;
+    key_flip <= align_flip;
   end
 
   // STAGE 5: HASHES AND REQUEST REGISTER
+  // Injected errors are flipped after the hashes, so that a written entry
+  // lands in the bucket of its true key. Positions 124 to 127 flip nothing.
   logic [WAYS*BUCKET_BITS-1:0] bucket;
+  logic [WORD_BITS-1:0]        flip_mask;
+
+  always_comb begin
+    for (int b = 0; b < WORD_BITS; b++) begin
+      flip_mask[b] = (key_flip[7] && (key_flip[6:0] == 7'(b))) || (key_flip[15] && (key_flip[14:8] == 7'(b)));
+    end
+  end
 
   clt_front_hash #(.POLY(HASH_POLY0)) u_hash0 (
     .key   (key_word[KEY_HI:KEY_LO]),
@@ -328,7 +350,7 @@ module clt_front
   always_ff @(posedge clk) begin
     req_loc <= key_loc;
     req_bucket <= bucket;
-    req_word <= key_word;
+    req_word <= key_word ^ flip_mask;
     req_meta <= key_meta;
     req_parse_error <= key_error;
   end

@@ -43,7 +43,7 @@ module clt_apb_regs (
   logic init_done;
   logic ack_seen;
   logic [9:0] word;
-  logic setup_phase;
+  logic transfer_start;
   logic counter_read;
   logic write_done;
   logic [31:0] local_data;
@@ -75,7 +75,9 @@ module clt_apb_regs (
 
   // DECODE
   assign word = apb_paddr[11:2];
-  assign setup_phase = apb_psel && !apb_penable;
+  // A transfer starts in its setup cycle, or in an access cycle that no
+  // answer is pending for: one whose setup fell in the reset's synchronizer tail.
+  assign transfer_start = apb_psel && !apb_pready && !read_pending;
   assign counter_read = !apb_pwrite && (word >= FIRST_COUNTER) && (word <= LAST_COUNTER);
   assign write_done = apb_psel && apb_penable && apb_pready && apb_pwrite;
 
@@ -119,7 +121,7 @@ module clt_apb_regs (
         end else if (!read_request && !ack_seen) begin
           read_request <= 1'b1;
         end
-      end else if (setup_phase) begin
+      end else if (transfer_start) begin
         if (counter_read && core_in_reset) begin
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
@@ -138,7 +140,7 @@ module clt_apb_regs (
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       read_select <= 3'd0;
-    end else if (setup_phase && counter_read && !read_pending) begin
+    end else if (transfer_start && counter_read) begin
       read_select <= word[2:0];
     end
   end

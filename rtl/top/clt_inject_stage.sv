@@ -15,10 +15,10 @@ module clt_inject_stage
   output logic [2:0]            inj_op,
   output logic [LOC_BITS-1:0]   inj_loc,
   output logic [WORD_BITS-1:0]  inj_word,
+  output logic [15:0]           inj_flip,
   output logic                  command_done
 );
 
-  logic [WORD_BITS-1:0] flip_mask;
   logic [WORD_BITS-1:0] next_word;
   logic slot_clear;
   logic encoded_valid;
@@ -47,21 +47,12 @@ module clt_inject_stage
     encoded_codeword <= slot_codeword;
   end
 
-  // ERROR INJECTION
-  // Positions 124 to 127 name no codeword bit and flip nothing
-  always_comb begin
-    for (int b = 0; b < WORD_BITS; b++) begin
-      flip_mask[b] = (ecc_inject[7] && (ecc_inject[6:0] == 7'(b))) || (ecc_inject[15] && (ecc_inject[14:8] == 7'(b)));
-    end
-  end
-
+  // WORD TO WRITE
   assign slot_clear = (encoded_op == REQ_TABLE_CLEAR) || (encoded_op == REQ_STASH_CLEAR);
 
   always_comb begin
     if (slot_clear) begin
       next_word = {{(WORD_BITS - ENTRY_BITS){1'b0}}, encoded_entry};
-    end else if (encoded_op == REQ_TABLE_WRITE) begin
-      next_word = encoded_codeword ^ flip_mask;
     end else begin
       next_word = encoded_codeword;
     end
@@ -82,6 +73,9 @@ module clt_inject_stage
     inj_op <= encoded_op;
     inj_loc <= encoded_loc;
     inj_word <= next_word;
+    // The front flips these positions after it has hashed the clean key, so
+    // only table writes of an entry carry them.
+    inj_flip <= (encoded_op == REQ_TABLE_WRITE) ? ecc_inject : 16'd0;
   end
 
 endmodule

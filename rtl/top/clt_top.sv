@@ -105,6 +105,7 @@ module clt_top
   logic [2:0] inj_op;
   logic [LOC_BITS-1:0] inj_loc;
   logic [WORD_BITS-1:0] inj_word;
+  logic [15:0] inj_flip;
   logic [15:0] ecc_inject;
 
   // REGISTER CROSSINGS
@@ -173,6 +174,7 @@ module clt_top
     .inj_op         (inj_op),
     .inj_loc        (inj_loc),
     .inj_word       (inj_word),
+    .inj_flip       (inj_flip),
     .credit_return  (front_credit_return),
     .init_done      (front_init_done),
     .req_op         (req_op),
@@ -409,6 +411,7 @@ module clt_top
     .inj_op       (inj_op),
     .inj_loc      (inj_loc),
     .inj_word     (inj_word),
+    .inj_flip     (inj_flip),
     .command_done (command_done)
   );
 

@@ -17,6 +17,7 @@ module clt_front_tb;
   logic [2:0]             inj_op = '0;
   logic [LOC_BITS-1:0]    inj_loc = '0;
   logic [WORD_BITS-1:0]   inj_word = '0;
+  logic [15:0]            inj_flip = '0;
   logic                   credit_return = 1'b0;
   logic                   init_done = 1'b0;
   logic [2:0]             req_op;
@@ -42,6 +43,7 @@ module clt_front_tb;
     .inj_op         (inj_op),
     .inj_loc        (inj_loc),
     .inj_word       (inj_word),
+    .inj_flip       (inj_flip),
     .credit_return  (credit_return),
     .init_done      (init_done),
     .req_op         (req_op),
@@ -180,10 +182,20 @@ module clt_front_tb;
   endfunction
 
   // EXPECTED REQUESTS BY THE EDGE THAT LOADS THEM
+  // Positions of ECC_INJECT as the interface specification gives them
+  function automatic logic [WORD_BITS-1:0] flip_mask(input logic [15:0] flip);
+    logic [WORD_BITS-1:0] mask;
+    mask = '0;
+    if (flip[7] && flip[6:0] < 7'(WORD_BITS)) mask[flip[6:0]] = 1'b1;
+    if (flip[15] && flip[14:8] < 7'(WORD_BITS)) mask[flip[14:8]] = 1'b1;
+    return mask;
+  endfunction
+
   typedef struct {
     logic [2:0]           op;
     logic [LOC_BITS-1:0]  loc;
     logic [WORD_BITS-1:0] word;
+    logic [KEY_BITS-1:0]  hashed_key;
     logic [63:0]          meta;
     logic                 parse_error;
   } request_t;
@@ -219,8 +231,9 @@ module clt_front_tb;
       fail($sformatf("edge %0d: op %0d, expected %0d", due, req_op, want.op));
       return;
     end
-    if (req_bucket !== all_buckets(req_word[KEY_HI:KEY_LO])) begin
-      fail($sformatf("edge %0d: buckets %h do not match key %h", due, req_bucket, req_word[KEY_HI:KEY_LO]));
+    // A parse error carries no meaningful key, so its buckets follow the word sent
+    if (req_bucket !== all_buckets(want.parse_error ? req_word[KEY_HI:KEY_LO] : want.hashed_key)) begin
+      fail($sformatf("edge %0d: buckets %h do not match key %h", due, req_bucket, want.hashed_key));
     end
     for (int vector = 0; vector < 4; vector++) begin
       if (req_word[KEY_HI:KEY_LO] === VECTOR_KEY[vector]) begin
@@ -303,6 +316,7 @@ module clt_front_tb;
       request.op = REQ_LOOKUP;
       request.loc = '0;
       request.word = {12'd0, key, 48'd0};
+      request.hashed_key = key;
       request.meta = hdr_meta;
       request.parse_error = error;
       expect_request(edge_count + LATENCY, request);
@@ -311,7 +325,8 @@ module clt_front_tb;
     if (inj_valid) begin
       request.op = inj_op;
       request.loc = inj_loc;
-      request.word = inj_word;
+      request.word = inj_word ^ flip_mask(inj_flip);
+      request.hashed_key = inj_word[KEY_HI:KEY_LO];
       request.meta = '0;
       request.parse_error = 1'b0;
       expect_request(edge_count + WRITE_LATENCY, request);
@@ -402,9 +417,11 @@ module clt_front_tb;
       inj_op = 3'($urandom_range(5, 2));
       inj_loc = 5'($urandom);
       inj_word = {28'($urandom), $urandom, $urandom, $urandom};
+      inj_flip = ($urandom_range(1, 0) == 1) ? 16'($urandom) : 16'd0;
     end
     @(negedge clk);
     inj_valid = 1'b0;
+    inj_flip = 16'd0;
   endtask
 
   task automatic wait_for_ready();
