@@ -30,7 +30,7 @@ set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 # Every port is a flop within 10 um of its pin on both sides, so 70% of the period is left to the
 # top-level route and the far side.
 set port_budget [expr {round(0.7 * $clk_period)}]
-set engine_ports [get_ports {rst_n inj_valid inj_op[*] inj_loc[*] inj_word[*] credit_return init_done}]
+set engine_ports [get_ports {rst_n inj_valid inj_op[*] inj_loc[*] inj_word[*] inj_flip[*] credit_return init_done}]
 set request_ports [get_ports {req_op[*] req_loc[*] req_bucket[*] req_word[*] req_meta[*] req_parse_error}]
 set_input_delay {*}$outside -max $port_budget $engine_ports
 set_input_delay {*}$outside -min 0 $engine_ports
