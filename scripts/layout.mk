@@ -1,0 +1,166 @@
+# LAYOUT CHECKS
+# Flat timing over the levels, clocks, the monitor's interface, the analog
+# supply and the IR budget, and clock path slew, on the routed layouts.
+
+LAYOUT_CHECK_DIR := build/checks/layout
+LAYOUT_TIMING := python3 scripts/layout_checks/timing.py
+LAYOUT_SUPPLY := python3 scripts/layout_checks/supply.py
+LAYOUT_BAD := python3 scripts/layout_checks/bad_inputs.py
+LAYOUT_TOP_DEF ?= build/clt_top/6_final.def
+LAYOUT_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(LAYOUT_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(LAYOUT_KIT_LEF)/fakeram_256x128.lef build/clt_way/clt_way.lef build/clt_front/clt_front.lef \
+	views/procmon/procmon.lef
+
+LAYOUT_CHECKS := layout-flat layout-clocks layout-monitor layout-vdda layout-ir layout-clock-slew
+
+.PHONY: layout-checks layout-checks-selftest $(LAYOUT_CHECKS)
+
+# Every check runs, and the summary names each one's outcome.
+layout-checks:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@failed=0; for check in $(LAYOUT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(LAYOUT_CHECK_DIR)/$$check.log 2>&1; then \
+	    if grep -q "^N/A" $(LAYOUT_CHECK_DIR)/$$check.log; then outcome="N/A "; else outcome=PASS; fi; \
+	  else outcome=FAIL; failed=1; fi; \
+	  cat $(LAYOUT_CHECK_DIR)/$$check.log; \
+	  echo "$$outcome  $$check" >> $(LAYOUT_CHECK_DIR)/summary.new; \
+	done; \
+	echo; cat $(LAYOUT_CHECK_DIR)/summary.new; mv $(LAYOUT_CHECK_DIR)/summary.new $(LAYOUT_CHECK_DIR)/summary.txt; \
+	exit $$failed
+
+# TIMING
+# Sessions are kept under build/checks/layout/timing and rerun when a netlist,
+# parasitics file, constraint or the session script changes.
+layout-flat:
+	@$(LAYOUT_TIMING) flat
+
+layout-clocks:
+	@$(LAYOUT_TIMING) clocks
+
+layout-monitor:
+	@$(LAYOUT_TIMING) monitor --levels clt_top
+
+layout-clock-slew:
+	@$(LAYOUT_TIMING) clock-slew
+
+# ANALOG SUPPLY AND IR BUDGET
+layout-vdda:
+	@$(LAYOUT_SUPPLY) vdda $(LAYOUT_TOP_DEF) --bumps flow/clt_top/bumps.tcl --lef $(LAYOUT_LEFS)
+
+layout-ir:
+	@$(LAYOUT_SUPPLY) ir --top build/signoff/clt_top --partition build/signoff/clt_way build/signoff/clt_front
+
+# SELF-TESTS
+# Each check must fail on its bad input, for the reason given. The inputs are
+# generated under build/checks/layout/bad.
+LAYOUT_BAD_DIR := $(LAYOUT_CHECK_DIR)/bad
+LAYOUT_BAD_CHECKS := layout-bad-flat layout-bad-clocks layout-bad-monitor layout-bad-vdda layout-bad-ir \
+	layout-bad-clock-slew
+.PHONY: $(LAYOUT_BAD_CHECKS)
+
+# The way at a 600 ps clock.
+layout-bad-flat:
+	@$(LAYOUT_BAD) period --level clt_way --period 600 --out $(LAYOUT_BAD_DIR)/period
+	@$(LAYOUT_TIMING) flat --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/period \
+	  --out $(LAYOUT_BAD_DIR)/period/timing
+
+# The way's clock created on its reset port.
+layout-bad-clocks:
+	@$(LAYOUT_BAD) clock-port --level clt_way --out $(LAYOUT_BAD_DIR)/clock_port
+	@$(LAYOUT_TIMING) clocks --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/clock_port \
+	  --out $(LAYOUT_BAD_DIR)/clock_port/timing
+
+# The monitor's outputs without their early change at 0 ns.
+layout-bad-monitor:
+	@$(LAYOUT_BAD) monitor-window --out $(LAYOUT_BAD_DIR)/monitor
+	@$(LAYOUT_TIMING) monitor --levels clt_top --corners FF --constraints $(LAYOUT_BAD_DIR)/monitor \
+	  --out $(LAYOUT_BAD_DIR)/monitor/timing
+
+# The way with a 20 ps limit on its clock paths.
+layout-bad-clock-slew:
+	@$(LAYOUT_BAD) slew-limit --level clt_way --limit 20 --out $(LAYOUT_BAD_DIR)/slew
+	@$(LAYOUT_TIMING) clock-slew --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/slew \
+	  --out $(LAYOUT_BAD_DIR)/slew/timing
+
+# The top with a VDDA wire run onto its neighbour.
+layout-bad-vdda:
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	@$(LAYOUT_BAD) vdda-short $(LAYOUT_TOP_DEF) --lef $(LAYOUT_LEFS) --out $(LAYOUT_BAD_DIR)/vdda.def
+	@$(LAYOUT_SUPPLY) vdda $(LAYOUT_BAD_DIR)/vdda.def --bumps flow/clt_top/bumps.tcl --lef $(LAYOUT_LEFS)
+
+# Reports with 2.4% on VDDA, and 1.9% and 1.3% on VDD at two levels.
+layout-bad-ir:
+	@$(LAYOUT_BAD) drop-reports --out $(LAYOUT_BAD_DIR)/drop
+	@$(LAYOUT_SUPPLY) ir --top $(LAYOUT_BAD_DIR)/drop/top --partition $(LAYOUT_BAD_DIR)/drop/partition
+
+layout-checks-selftest:
+	@mkdir -p build/checks
+	@failed=0; \
+	for test in "layout-bad-flat|setup overall -" "layout-bad-clocks|registers have no clock arrival" \
+	  "layout-bad-monitor|earliest change 3000" "layout-bad-vdda|VDDA touches net" \
+	  "layout-bad-ir|over the levels (at most 3%)" "layout-bad-clock-slew|over 20 ps"; do \
+	  target=$${test%%|*}; reason=$${test#*|}; \
+	  if $(MAKE) --no-print-directory $$target > build/checks/$$target.log 2>&1; then \
+	    echo "FAIL  $$target: passed, but the input is bad"; failed=1; \
+	  elif grep -qF -- "$$reason" build/checks/$$target.log; then \
+	    echo "PASS  $$target: failed as it must: $$(grep -m 1 -F -- "$$reason" build/checks/$$target.log | sed 's/^ *//')"; \
+	  else \
+	    echo "FAIL  $$target: failed, but not with \"$$reason\""; tail -n 5 build/checks/$$target.log; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# SIGN-OFF
+# Every level is brought up to date from the checkout to GDS, the sign-off
+# command runs on each, one at a time and partitions first, and then the
+# project's own checks. Every step runs and gets a line in the summary.
+SIGNOFF_LEVELS := clt_way clt_front clt_top
+SIGNOFF_DIR := build/checks/signoff
+SIGNOFF_BUILD_clt_way := backend-clt_way
+SIGNOFF_BUILD_clt_front := backend-clt_front
+SIGNOFF_BUILD_clt_top ?= gds-clt_top
+SIGNOFF_FLOORPLAN_LEFS_clt_top := --lef build/clt_way/clt_way.lef --lef build/clt_front/clt_front.lef \
+	--lef views/procmon/procmon.lef
+
+# make -n would still run every line that calls make, so the steps refuse it.
+signoff_dry_run = $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/summary.txt
+	@if [ -n "$(signoff_dry_run)" ]; then echo "make signoff runs its steps only without -n"; exit 0; fi; \
+	status=0; \
+	step() { \
+	  name=$$1; shift; echo "== $$name: $$*"; \
+	  if "$$@" > $(SIGNOFF_DIR)/$$name.log 2>&1; then outcome=PASS; else outcome=FAIL; status=1; fi; \
+	  tail -n 4 $(SIGNOFF_DIR)/$$name.log; \
+	  echo "$$outcome  $$name" >> $(SIGNOFF_DIR)/summary.txt; \
+	}; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in \
+	    clt_way) target=$(SIGNOFF_BUILD_clt_way) ;; \
+	    clt_front) target=$(SIGNOFF_BUILD_clt_front) ;; \
+	    clt_top) target=$(SIGNOFF_BUILD_clt_top) ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
+	  if [ $$? -eq 2 ]; then \
+	    echo "ERROR: there is no make target $$target for the routed GDS of $$level"; \
+	    echo "FAIL  build-$$level (no target $$target)" >> $(SIGNOFF_DIR)/summary.txt; status=1; \
+	    echo "FAIL  signoff-$$level (not run, nothing was built)" >> $(SIGNOFF_DIR)/summary.txt; \
+	    continue; \
+	  fi; \
+	  step build-$$level $(MAKE) --no-print-directory $$target; \
+	  if [ ! -f build/$$level/6_final.gds ]; then \
+	    echo "FAIL  signoff-$$level (not run, build/$$level/6_final.gds missing)" >> $(SIGNOFF_DIR)/summary.txt; \
+	    status=1; continue; \
+	  fi; \
+	  step signoff-$$level signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level; \
+	done; \
+	step checks $(MAKE) --no-print-directory -k checks; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  lefs=""; [ $$level = clt_top ] && lefs="$(SIGNOFF_FLOORPLAN_LEFS_clt_top)"; \
+	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$lefs; \
+	done; \
+	step layout-checks $(MAKE) --no-print-directory layout-checks; \
+	echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_DIR)/summary.txt; \
+	exit $$status
