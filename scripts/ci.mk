@@ -14,7 +14,7 @@ ci-function: $(addprefix ci-function-,$(CI_LEVELS))
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS_$*) -j $(CI_JOBS) --out build/signoff/ci-$*
 
-CI_FUNCTION_CHECKS_clt_top := lock,design,bench
+CI_FUNCTION_CHECKS_clt_top := lock,design,bench,coverage,mutants
 CI_FUNCTION_CHECKS_clt_way := lock,design,bench
 CI_FUNCTION_CHECKS_clt_front := lock,design,bench
 
