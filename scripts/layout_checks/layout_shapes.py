@@ -265,8 +265,10 @@ def net_shapes(words, units, special, layers, vias):
             last = (last[0] if values[0] == "*" else int(values[0]) / units,
                     last[1] if values[1] == "*" else int(values[1]) / units)
             at = close + 1
-        elif word == "MASK":
+        elif word in ("MASK", "TAPERRULE", "STYLE"):
             at += 2
+        elif word == "TAPER":
+            at += 1
         elif word in vias:
             repeat_x, repeat_y, step_x, step_y = 1, 1, 0, 0
             if at + 1 < len(words) and words[at + 1] == "DO":

@@ -96,6 +96,7 @@ foreach {kind side} {setup max hold min} {
 
 # BOUNDARY PATHS
 # A path through any pin of a partition instance crosses that boundary.
+file delete $out_dir/setup_boundary.rpt $out_dir/hold_boundary.rpt
 foreach instance $partitions {
   set boundary [get_pins $instance/*]
   foreach {kind side} {setup max hold min} {
@@ -199,13 +200,18 @@ proc monitor_result {kind pin side through} {
   }
   set slack [get_property $path_end slack]
   set endpoint [get_property $path_end endpoint]
+
+  # A pin's arrival query frees the path ends, so every point is read first.
   set arc ""
   if {$through} {
-    set clock_arrival [get_property [get_pins $monitor/clk] arrival_${side}_rise]
+    set pin_arrival ""
     foreach point [get_property $path_end points] {
       if {[get_full_name [get_property $point pin]] eq $pin} {
-        set arc [expr {[get_property $point arrival] - $clock_arrival}]
+        set pin_arrival [get_property $point arrival]
       }
+    }
+    if {$pin_arrival ne ""} {
+      set arc [expr {$pin_arrival - [get_property [get_pins $monitor/clk] arrival_${side}_rise]}]
     }
   }
   sta::redirect_string_begin

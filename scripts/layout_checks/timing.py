@@ -111,11 +111,12 @@ def run_session(level, mode, corner, out, constraints):
                        PARTITIONS=" ".join(partitions), PARTITION_SPEFS=" ".join(partition_spefs),
                        LIBERTY=" ".join(liberty), MONITOR=monitor)
     with open(folder / "session.log", "w") as log:
-        subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", str(SESSION_SCRIPT)],
-                       env=environment, stdout=log, stderr=subprocess.STDOUT)
-    if not complete(results):
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", str(SESSION_SCRIPT)],
+                             env=environment, stdout=log, stderr=subprocess.STDOUT)
+    if run.returncode != 0 or not complete(results):
         errors = [line for line in (folder / "session.log").read_text().splitlines() if line.startswith("Error")]
-        raise CannotRun(f"the sta session stopped: {errors[0] if errors else 'no results'}; see {folder}/session.log")
+        raise CannotRun(f"the sta session stopped with exit code {run.returncode}: "
+                        f"{errors[0] if errors else 'no results'}; see {folder}/session.log")
     (folder / "stamp").write_text(stamp)
     (folder / "sources.txt").write_text("\n".join(sources) + "\n")
     return sources
