@@ -218,7 +218,7 @@ proc monitor_result {kind pin side through} {
   report_checks -path_delay $side -through [get_pins $pin] -to $endpoint -digits 2
   set text [sta::redirect_string_end]
   set constraint ""
-  regexp {library (?:setup|hold) time\s+(-?[0-9.]+)} $text -> constraint
+  regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+library (?:setup|hold) time} $text -> constraint
   result monitor $kind $pin $slack [get_full_name $endpoint] $arc $constraint
   puts $::monitor_report $text
 }

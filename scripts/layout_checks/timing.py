@@ -374,7 +374,7 @@ def monitor(args):
                 verdict.fail(f"{where}: {value:+.1f} ps to {endpoint}")
             if group == "launch":
                 expected = MONITOR_SETUP if kind == "setup" else MONITOR_HOLD
-                if number(constraint) is None or abs(number(constraint) - expected) > 1:
+                if number(constraint) is None or abs(abs(number(constraint)) - expected) > 1:
                     verdict.fail(f"{where}: library {kind} time {constraint or 'missing'}, not {expected:.0f} ps")
             else:
                 delay = number(arc)
