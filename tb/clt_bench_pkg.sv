@@ -428,7 +428,6 @@ package clt_bench_pkg;
       end
     endtask
 
-    // One transfer; aborted when vif.presetn falls during it.
     // One transfer, started at a rising edge of pclk; aborted when presetn falls during it.
     task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output bit error, output bit aborted);
@@ -441,7 +440,7 @@ package clt_bench_pkg;
       vif.apb_penable = 1'b0;
       vif.apb_pwrite = write;
       vif.apb_paddr = address;
-      vif.apb_pwdata = write_data;
+      vif.apb_pwdata = write ? write_data : $urandom;
       @(posedge vif.pclk);
       #(APB_DRIVE_DELAY);
       vif.apb_penable = 1'b1;
@@ -469,6 +468,9 @@ package clt_bench_pkg;
       vif.apb_psel = 1'b0;
       vif.apb_penable = 1'b0;
       vif.apb_pwrite = 1'b0;
+
+      // Reads and the idle bus carry random write data, which no register may take
+      vif.apb_pwdata = $urandom;
     endtask
 
     task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data, output bit error);
@@ -1354,7 +1356,19 @@ package clt_bench_pkg;
       apb_write(12'h020, 32'h12345678);
       apb_write(REG_ECC_INJECT, 32'h00007F7F);
       apb_expect(REG_ECC_INJECT, 32'h00007F7F, "ECC_INJECT");
+
+      // Reads, idle cycles and writes elsewhere leave ECC_INJECT alone
+      for (int i = 0; i < 4; i++) begin
+        apb_expect(REG_ECC_INJECT, 32'h00007F7F, "ECC_INJECT read again");
+      end
+      apb_write(REG_STATUS, 32'h0000A5A5);
+      apb_write(REG_MON_STATUS, 32'hFFFF5A5A);
+      apb_write(12'h018, 32'h0000C3C3);
+      apb_write(12'h054, 32'h00003C3C);
+      apb_expect(REG_ECC_INJECT, 32'h00007F7F, "ECC_INJECT after writes to other registers");
       apb_write(REG_ECC_INJECT, 32'h0);
+      apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT cleared");
+      apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT cleared, read again");
       apb_write(REG_MON_CTRL, 32'h0000000E);
       apb_expect(REG_MON_CTRL, 32'h0000000E, "MON_CTRL");
       apb_write(REG_MON_CTRL, 32'h0);
