@@ -1019,6 +1019,38 @@ package clt_bench_pkg;
     endtask
 
     // STASH
+    // Keys one bit away from a key in the stash and from one in a way must miss, each bit once
+    // set and once clear in the key held.
+    task automatic check_near_misses();
+      logic [63:0] stash_key;
+      logic [63:0] table_key;
+      logic [4:0] index;
+      logic [4:0] location;
+      stash_key = random_key();
+      table_key = random_key();
+      for (int trial = 0; trial < 2; trial++) begin
+        if (trial == 1) begin
+          stash_key = ~stash_key;
+          table_key = ~table_key;
+        end
+        void'(find_free_stash(index));
+        void'(find_free_table(table_key, location));
+        send_command(make_command(CMD_STASH_ADD, index, 5'd0, random_entry(stash_key)));
+        send_command(make_command(CMD_ADD, location, 5'd0, random_entry(table_key)));
+        quiesce();
+        for (int b = 0; b < 64; b++) begin
+          push_lookup(stash_key ^ (64'd1 << b));
+          push_lookup(table_key ^ (64'd1 << b));
+        end
+        push_lookup(stash_key);
+        push_lookup(table_key);
+        wait_headers_sent();
+        send_command(make_command(CMD_STASH_DELETE, index, 5'd0, '0));
+        send_command(make_command(CMD_DELETE, location, 5'd0, random_entry(table_key)));
+        quiesce();
+      end
+    endtask
+
     task automatic test_stash();
       logic [63:0] key;
       logic [114:0] entry;
@@ -1026,6 +1058,7 @@ package clt_bench_pkg;
       add_random_clients(200);
       quiesce();
       valid_percent = 100;
+      check_near_misses();
 
       // Stash ADD, then lookups of the key in every cycle
       for (int trial = 0; trial < 16; trial++) begin
