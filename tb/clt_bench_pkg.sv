@@ -868,6 +868,53 @@ package clt_bench_pkg;
       quiesce();
     endtask
 
+    // A key in the same bucket of the way that differs in bit b and in random bits of a window
+    // of 16 bits away from b.
+    function automatic logic [63:0] partner_key(input int way, input logic [63:0] key, input int b);
+      logic [63:0] other;
+      int window;
+      window = b >= 32 ? 0 : 48;
+      do begin
+        other = key ^ (64'd1 << b);
+        other[window +: 16] = 16'($urandom);
+      end while (bucket_of(way, other) != bucket_of(way, key));
+      return other;
+    endfunction
+
+    // A pair that collides by the specified hash for each key bit in every way. The first keys of
+    // a way lie in distinct buckets and must coexist, and the second key of each pair must then
+    // replace the first.
+    task automatic check_collisions_by_bit();
+      logic [63:0] first [64];
+      logic [63:0] second [64];
+      bit [511:0] used;
+      for (int way = 0; way < 4; way++) begin
+        used = '0;
+        for (int b = 0; b < 64; b++) begin
+          do first[b] = random_key(); while (used[bucket_of(way, first[b])] || !table_free(first[b], way, b % 2));
+          used[bucket_of(way, first[b])] = 1'b1;
+          second[b] = partner_key(way, first[b], b);
+          send_command(make_command(CMD_ADD, table_location(way, b % 2), 5'd0, random_entry(first[b])));
+        end
+        quiesce();
+        foreach (first[b]) push_lookup(first[b]);
+        wait_headers_sent();
+        foreach (second[b]) begin
+          send_command(make_command(CMD_ADD, table_location(way, b % 2), 5'd0, random_entry(second[b])));
+        end
+        quiesce();
+        foreach (first[b]) begin
+          push_lookup(first[b]);
+          push_lookup(second[b]);
+        end
+        wait_headers_sent();
+        foreach (second[b]) begin
+          send_command(make_command(CMD_DELETE, table_location(way, b % 2), 5'd0, random_entry(second[b])));
+        end
+        quiesce();
+      end
+    endtask
+
     // Both slots of one bucket hold the key: the newer version wins, slot 0 on equal versions.
     task automatic check_both_slots();
       logic [63:0] key;
@@ -1012,6 +1059,7 @@ package clt_bench_pkg;
     task automatic test_commands();
       check_rejections();
       check_collisions();
+      check_collisions_by_bit();
       check_both_slots();
       check_merge_order();
       check_bursts();
