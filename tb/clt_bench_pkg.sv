@@ -1211,6 +1211,53 @@ package clt_bench_pkg;
       quiesce();
     endtask
 
+    // Cheaper than set_injection: only the commands must have left the FIFO, because the new
+    // value cannot reach a write before the APB write completes.
+    task automatic change_injection(input logic [15:0] value);
+      while (command_queue.size() > 0 || credits != COMMAND_SLOTS) @(posedge vif.clk);
+      apb_write(REG_ECC_INJECT, {16'h0, value});
+      wait_cycles(40);
+      shadow.inject = value;
+    endtask
+
+    // One new entry in each slot of every way under one setting, looked up once the writes have
+    // surely taken effect, then cleared. The writes are spread over a rewrite of the same value.
+    task automatic sweep_phase(input logic [15:0] value, input bit rewrite);
+      logic [63:0] keys [8];
+      logic [114:0] entries [8];
+      change_injection(value);
+      fork
+        if (rewrite) apb_write(REG_ECC_INJECT, {16'h0, value});
+        for (int n = 0; n < 8; n++) begin
+          do keys[n] = random_key(); while (!table_free(keys[n], n / 2, n % 2));
+          entries[n] = random_entry(keys[n]);
+          send_command(make_command(CMD_ADD, table_location(n / 2, n % 2), 5'd0, entries[n]));
+          wait_cycles(6);
+        end
+      join
+      while (command_queue.size() > 0 || pending.size() > 0) @(posedge vif.clk);
+      foreach (keys[n]) push_lookup(keys[n]);
+      wait_headers_sent();
+      foreach (keys[n]) begin
+        send_command(make_command(CMD_DELETE, table_location(n / 2, n % 2), 5'd0, entries[n]));
+      end
+    endtask
+
+    // Every codeword bit alone, then pairs whose syndrome is each single bit: a check bit with
+    // the parity bit, and two positions that differ in that bit only
+    task automatic sweep_positions();
+      int position;
+      for (int index = 0; index < 128; index++) begin
+        sweep_phase({8'h00, 1'b1, 7'(index)}, index % 4 == 3);
+      end
+      for (int j = 0; j < 7; j++) begin
+        sweep_phase({1'b1, 7'd123, 1'b1, 7'(116 + j)}, 1'b0);
+        do position = $urandom_range(3, 123); while ((position ^ (1 << j)) > 123);
+        sweep_phase({1'b1, 7'(index_of_position(position ^ (1 << j))), 1'b1, 7'(index_of_position(position))}, 1'b0);
+      end
+      quiesce();
+    endtask
+
     function automatic int outside_key_field();
       int position;
       position = $urandom_range(59);
@@ -1237,6 +1284,8 @@ package clt_bench_pkg;
         do bit_b = outside_key_field(); while (bit_b == bit_a);
         inject_phase({1'b1, 7'(bit_b), 1'b1, 7'(bit_a)}, 4);
       end
+
+      sweep_positions();
 
       // Equal positions flip their bit once; a position past the codeword flips nothing
       inject_phase({1'b1, 7'd40, 1'b1, 7'd40}, 4);
