@@ -2,7 +2,6 @@
 import argparse
 import hashlib
 import json
-import os
 import re
 import sys
 from collections import defaultdict

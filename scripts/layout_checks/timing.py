@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -30,8 +31,19 @@ class CannotRun(Exception):
 
 
 # LAYOUT FILES
+# A folder with 6_final.v and 6_final.spef that replaces a level's layout.
+LAYOUT_FOLDERS = {}
+
+
 def layout_files(level, corner):
     """Netlist, SPEF and their source: the level's sign-off run where it read the current DEF, else the flow."""
+    if level in LAYOUT_FOLDERS:
+        folder = Path(LAYOUT_FOLDERS[level])
+        netlist, spef = folder / "6_final.v", folder / "6_final.spef"
+        missing = [str(path) for path in (netlist, spef) if not path.exists()]
+        if missing:
+            raise CannotRun(f"{', '.join(missing)} missing")
+        return netlist, spef, f"layout copy {folder}"
     run = BUILD / "signoff" / level
     netlist = run / "layout" / "final.v"
     spef = run / "parasitics" / f"{corner}.spef"
@@ -50,7 +62,6 @@ def layout_files(level, corner):
 
 
 def file_hash(path):
-    import hashlib
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
@@ -459,7 +470,12 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--out", default="build/checks/layout/timing")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="read a level's 6_final.v and 6_final.spef from FOLDER")
     args = parser.parse_args()
+    for entry in args.layout:
+        level, _, folder = entry.partition("=")
+        LAYOUT_FOLDERS[level] = folder
     check = {"flat": flat, "clocks": clocks, "monitor": monitor, "clock-slew": clock_slew}[args.check]
     return check(args)
 
