@@ -35,6 +35,10 @@ set place_density 0.60
 # Chain numbers per clock; chain N uses scan_in[N] and scan_out[N].
 set scan_chains {clk {0 1}}
 set max_chain_length 1000
+# Scan ports have no load at the floorplan, so the pin placer leaves them at
+# a corner. Stitching moves them to the band-facing edge beside their chains.
+set scan_port_edges {top}
+set pin_edge_clearance 2.16
 
 # CLOCK TREE
 # Registers at the ports must lie within 5% of the period (47 ps) of the

@@ -133,32 +133,105 @@ proc free_spans {edge} {
 }
 
 proc move_port_near {bterm inst} {
-  global block dbu scan_port_edges horizontal_pin_layers vertical_pin_layers
   lassign [$inst getLocation] x y
+  move_port_to $bterm $x $y
+}
+
+# The pin goes to the nearest track of the allowed edges that is two tracks
+# clear of every other pin on its layer, since the placer alone may put two
+# pins on one track. It stays within the span of the edge's connected pins,
+# which the parent's floorplan plans for.
+proc pins_on_edge {edge layer exclude} {
+  global block
   set die [$block getDieArea]
-  set best {}
-  foreach edge $scan_port_edges {
-    foreach span [free_spans $edge] {
-      lassign $span low high
-      switch $edge {
-        left   { set point [list [$die xMin] [expr {min(max($y, $low), $high)}]] }
-        right  { set point [list [$die xMax] [expr {min(max($y, $low), $high)}]] }
-        bottom { set point [list [expr {min(max($x, $low), $high)}] [$die yMin]] }
-        top    { set point [list [expr {min(max($x, $low), $high)}] [$die yMax]] }
-      }
-      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $edge {*}$point]
+  set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+  set vertical_edge [expr {$edge in {left right}}]
+  set taken {}
+  set connected {}
+  foreach other [$block getBTerms] {
+    if {[$other getName] eq $exclude} {
+      continue
+    }
+    foreach bpin [$other getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        switch $edge {
+          left   { set on_edge [expr {[$box xMin] <= [$die xMin] + $pitch}] }
+          right  { set on_edge [expr {[$box xMax] >= [$die xMax] - $pitch}] }
+          bottom { set on_edge [expr {[$box yMin] <= [$die yMin] + $pitch}] }
+          top    { set on_edge [expr {[$box yMax] >= [$die yMax] - $pitch}] }
+        }
+        if {!$on_edge} {
+          continue
+        }
+        set centre [expr {$vertical_edge ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        lappend taken $centre
+        if {[$other getNet] ne "NULL" && [llength [[$other getNet] getITerms]] > 0} {
+          lappend connected $centre
+        }
       }
     }
   }
-  lassign $best distance edge point_x point_y
-  set layer [lindex [expr {$edge in {left right} ? $horizontal_pin_layers : $vertical_pin_layers}] 0]
+  return [list $taken $connected]
+}
+
+proc move_port_to {bterm x y} {
+  global block dbu scan_port_edges horizontal_pin_layers vertical_pin_layers
+  set die [$block getDieArea]
+  set best {}
+  foreach edge $scan_port_edges {
+    set vertical_edge [expr {$edge in {left right}}]
+    set layer [lindex [expr {$vertical_edge ? $horizontal_pin_layers : $vertical_pin_layers}] 0]
+    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+    lassign [pins_on_edge $edge $layer [$bterm getName]] taken connected
+    set wanted [expr {$vertical_edge ? $y : $x}]
+    set across [expr {$vertical_edge ? abs(($edge eq "left" ? [$die xMin] : [$die xMax]) - $x) \
+      : abs(($edge eq "bottom" ? [$die yMin] : [$die yMax]) - $y)}]
+    foreach span [free_spans $edge] {
+      lassign $span low high
+      if {[llength $connected] > 0} {
+        set low [expr {max($low, [tcl::mathfunc::min {*}$connected])}]
+        set high [expr {min($high, [tcl::mathfunc::max {*}$connected])}]
+      }
+      set track [expr {[llength $taken] > 0 ? [lindex $taken 0] : $low}]
+      set position [expr {$track + ceil(double($low - $track) / $pitch) * $pitch}]
+      for {} {$position <= $high} {set position [expr {$position + $pitch}]} {
+        set distance [expr {abs($position - $wanted) + $across}]
+        if {$best ne "" && $distance >= [lindex $best 0]} {
+          continue
+        }
+        set clear 1
+        foreach other $taken {
+          if {abs($position - $other) < 2 * $pitch} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $distance $edge $layer $position]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no free track for [$bterm getName] on the edges $scan_port_edges"
+  }
+  lassign $best distance edge layer position
+  switch $edge {
+    left   { set point [list [$die xMin] $position] }
+    right  { set point [list [$die xMax] $position] }
+    bottom { set point [list $position [$die yMin]] }
+    top    { set point [list $position [$die yMax]] }
+  }
   place_pin -pin_name [$bterm getName] -layer $layer -force_to_die_boundary \
-    -location [list [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}]]
+    -location [list [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]]
 }
 
 # STITCH
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set stitched 0
 set report [open $build_dir/scan_chains.txt w]
 dict for {clock chain_numbers} $scan_chains {
@@ -208,11 +281,32 @@ dict for {clock chain_numbers} $scan_chains {
       set previous [net_of [$inst findITerm QN]]
     }
 
-    # The RTL ties scan_out low. The port moves to the last flop's output, and
+    # The last flop of a chain may hold data that reset never loads, which
+    # would leave scan_out unknown after reset. The chain ends in an AND with
+    # scan_en instead, so the port stays 0 outside shift, as the RTL's tie.
+    set last_flop [lindex $chain end]
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain_number]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    $gate setLocation {*}[$last_flop getLocation]
+    $gate setPlacementStatus PLACED
+
+    # The gate is constant in functional mode, where port buffering passes
+    # it by, so it drives the port through a buffer of its own.
+    set gated [odb::dbNet_create $block scan_out_gated_$chain_number]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] scan_out_buffer_$chain_number]
+    [$buffer findITerm A] connect $gated
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block scan_out_buffered_$chain_number]
+    [$buffer findITerm Y] connect $buffered
+
+    # The RTL ties scan_out low. The port moves to the buffer's output, and
     # the tie cell goes once it drives nothing else.
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    $scan_out connect $buffered
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       set loads 0
       foreach iterm [$old_net getITerms] {
@@ -230,7 +324,7 @@ dict for {clock chain_numbers} $scan_chains {
 
     if {[info exists scan_port_edges]} {
       move_port_near $scan_in [lindex $chain 0]
-      move_port_near $scan_out [lindex $chain end]
+      move_port_near $scan_out $last_flop
     }
 
     puts $report "chain $chain_number clock $clock length [llength $chain]"
@@ -242,10 +336,30 @@ dict for {clock chain_numbers} $scan_chains {
   }
 }
 close $report
+global_connect
 
 set listed [llength [concat {*}[dict values $scan_chains]]]
 if {$stitched != $listed} {
   fail "$stitched scan chains stitched of the $listed that the settings list"
+}
+
+# SCAN ENABLE PORT
+# The pin placer put scan_en anywhere, since nothing loaded it at the
+# floorplan. It moves to the allowed edges beside the centre of its loads.
+if {[info exists scan_port_edges]} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$scan_enable getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {$loads == 0} {
+    fail "scan_en drives nothing"
+  }
+  move_port_to [$block findBTerm scan_en] [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
 }
 
 write_stage 3_2_scan_stitch

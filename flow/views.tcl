@@ -6,6 +6,11 @@ source flow/corners.tcl
 read_stage 6_final
 read_spef $build_dir/6_final.spef
 
+# Scan enable is left free, so that the chains' ends keep their arcs for the
+# top's shift mode. Held at 0, it would leave scan_out constant behind the
+# gate that ends each chain. The top holds it at 0 in functional mode.
+unset_case_analysis [get_ports scan_en]
+
 set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 
