@@ -15,10 +15,15 @@ if {[info exists ::env(CORNER)]} {
 define_corners {*}$corners
 
 # The SRAM has a single typical view. It serves every corner and is read after
-# the cells, whose first library sets the units (ps and fF).
+# the cells, whose first library sets the units (ps and fF). A level whose
+# blocks have a view for each corner names them by level_corner_libraries.
 proc scene_libraries {corner} {
   global macro_libraries level_libraries
-  return [concat [corner_libraries $corner] $macro_libraries $level_libraries]
+  set level_files $level_libraries
+  if {[llength [info procs level_corner_libraries]] > 0} {
+    set level_files [level_corner_libraries $corner]
+  }
+  return [concat [corner_libraries $corner] $macro_libraries $level_files]
 }
 foreach corner $corners {
   foreach library [scene_libraries $corner] {

@@ -8,12 +8,8 @@ flow_rtl_clt_top := rtl/clt_pkg.sv $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/f
 # A level's own script flow/LEVEL/STAGE.tcl replaces the common flow/STAGE.tcl.
 flow_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 
-# Inputs that every stage of a level reads besides its settings file. The
-# top reads the partitions' abstracts and timing views and the monitor's views.
-PARTITION_VIEWS := build/clt_top/views/clt_front_SS.lib build/clt_top/views/clt_way_SS.lib
-flow_inputs_clt_top := flow/clt_top/settings.tcl flow/clt_top/bumps.tcl \
-	build/clt_front/clt_front.lef build/clt_way/clt_way.lef $(PARTITION_VIEWS) \
-	views/procmon/procmon.lef views/procmon/procmon_ss.lib
+# Inputs that every stage of a level reads besides its settings file
+# (flow_inputs_LEVEL) are listed in backend.mk, which make reads first.
 
 # The top's picture is drawn finely, for its small cells, and scaled down.
 flow_picture_width_clt_top := 1200
@@ -62,13 +58,8 @@ endef
 
 # CHECKS, PICTURE AND PROOF
 define flow_checks
-.PHONY: place-$(1) check-$(1) picture-$(1) equiv-$(1) ci-$(1) abstract-$(1)
+.PHONY: place-$(1) check-$(1) picture-$(1) equiv-$(1) ci-$(1)
 place-$(1): build/$(1)/3_4_detail_place.odb
-
-abstract-$(1): build/$(1)/$(1).lef
-build/$(1)/$(1).lef: build/$(1)/3_4_detail_place.odb flow/abstract.tcl
-	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) \
-	  $$(call pnr_run,flow/abstract.tcl,build/$(1)/logs/abstract.log)
 
 check-$(1): build/$(1)/3_4_detail_place.odb
 	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) CHECK_STAGE=3_4_detail_place \
@@ -107,22 +98,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),detail_place,3_
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_checks,$(level))))
 
 # PARTITION VIEWS FOR THE TOP
-# Timing views of the placed partitions, one corner a session, with ideal
-# clocks and placement parasitics. They are estimates that let the top place
-# before the partitions are routed.
-define flow_view
-build/clt_top/stamps/view_$(1)_$(2).sha: FORCE build/$(1)/3_4_detail_place.odb
-	@$$(call content_stamp,$$@,flow/clt_top/views.tcl flow/kit.tcl flow/$(1).tcl $$(call flow_sdc,$(1)) build/$(1)/3_4_detail_place.odb)
-
-build/clt_top/views/$(1)_$(2).lib: build/clt_top/stamps/view_$(1)_$(2).sha
-	@mkdir -p build/clt_top/views build/clt_top/logs
-	LEVEL=$(1) CORNER=$(2) BUILD_DIR=build/$(1) VIEW_DIR=build/clt_top/views SDC_FILE=$$(call flow_sdc,$(1)) \
-	  $$(call pnr_run,flow/clt_top/views.tcl,build/clt_top/logs/view_$(1)_$(2).log)
-endef
-$(foreach level,clt_way clt_front,$(foreach corner,SS TT FF,$(eval $(call flow_view,$(level),$(corner)))))
-
+# The top places and routes against the routed partitions' abstracts and
+# timing views, which their back end writes.
 .PHONY: views-clt_top
-views-clt_top: $(foreach level,clt_way clt_front,$(foreach corner,SS TT FF,build/clt_top/views/$(level)_$(corner).lib))
+views-clt_top: $(addprefix views-,$(PARTITIONS))
 
 # TOP SUPPLY SOURCES
 # Feed points of the bumps on the M9 straps, for the static IR drop.

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF files")
     parser.add_argument("--gds", action="append", default=[], help="GDS files of the cells")
+    parser.add_argument("--block-gds", action="append", default=[], help="GDS files of hardened blocks")
     parser.add_argument("--allow-empty", default="", help="pattern of cells that have no layout")
     parser.add_argument("--top", required=True)
     parser.add_argument("def_file")
@@ -40,6 +41,14 @@ def main():
             cell.clear()
     for path in arguments.gds:
         layout.read(path)
+
+    # A block's GDS holds its own copies of the cells and its vias. Each cell
+    # it names is taken from it whole, so that the block's abstract is
+    # replaced and no cell gets its shapes twice.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in arguments.block_gds:
+        layout.read(path, block_options)
 
     merged = db.Layout()
     merged.dbu = layout.dbu

@@ -157,7 +157,7 @@ puts [format "Keep-out %.3f %.3f %.3f %.3f um, open on %s from %.3f to %.3f um" 
 # ROWS BESIDE THE PARTITIONS
 # A rail on a row edge that meets a partition would lie on its obstruction,
 # so one row is left free above and below every macro.
-cut_rows -halo_width_x 0 -halo_width_y $row_halo_y
+cut_rows -halo_width_x $macro_pin_halo -halo_width_y $row_halo_y
 
 # ROWS UNDER THE KEEP-OUT
 # Rows that cross the halo are split around it, so that taps and fillers
@@ -204,6 +204,14 @@ foreach way $ways {
   if {$x1 > $die_width - $core_margin_x - $pin_edge_clearance} {
     lappend excluded -exclude right:$span_y
   }
+}
+
+# The M5 rail straps run up to the north and south edges, so pins on those
+# edges keep clear of each pair.
+set strap_pair_width [expr {2 * $rail_strap_width + $rail_strap_spacing}]
+for {set x [expr {$core_margin_x + $rail_strap_offset}]} {$x < $die_width} {set x [expr {$x + $rail_strap_pitch}]} {
+  set span "[expr {$x - $rail_strap_width}]-[expr {$x + $strap_pair_width + $rail_strap_width}]"
+  lappend excluded -exclude top:$span -exclude bottom:$span
 }
 
 # Header ports face the front's input register, update ports and the core
@@ -507,10 +515,52 @@ set result_x1 [expr {$die_width - $core_margin_x}]
 set result_x0 [snap [expr {$result_x1 - $result_width}] $x_grid]
 lassign [box_um [[$block findInst [lindex $north_ways end]] getBBox]] north_end_x0 north_end_y0 north_end_x1 north_end_y1
 lassign [box_um [[$block findInst [lindex $south_ways end]] getBBox]] south_end_x0 south_end_y0 south_end_x1 south_end_y1
-hold_in_region result_storage $storage_cells [list \
+set storage_areas [list \
   [list [expr {$keepout_x1 + $monitor_halo}] $band_bottom $result_x0 $band_top] \
   [list $north_end_x1 $band_top $result_x1 $die_height] \
   [list $south_end_x1 0 $result_x1 $band_bottom]]
+
+# Each entry is written through a clock gate of its own. Spread over the
+# whole east end, a gate's registers took a subtree that clocked the gate
+# 450 ps ahead of them, and its enable missed by 215 ps. Each entry is
+# therefore held in a strip of its own across one of the areas, and the
+# strips are stacked evenly, so that no gap between them exceeds the 12 um
+# of a plain channel.
+set entry_indices {}
+foreach inst $storage_cells {
+  if {[regexp {g_entry\\?\[([0-9]+)\\?\]\.} [$inst getName] -> index] && $index ni $entry_indices} {
+    lappend entry_indices $index
+  }
+}
+set entry_indices [lsort -integer $entry_indices]
+set total_area 0.0
+foreach area $storage_areas {
+  lassign $area x0 y0 x1 y1
+  set total_area [expr {$total_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set next 0
+foreach area $storage_areas {
+  lassign $area x0 y0 x1 y1
+  if {$area eq [lindex $storage_areas end]} {
+    set count [expr {[llength $entry_indices] - $next}]
+  } else {
+    set count [expr {round([llength $entry_indices] * ($x1 - $x0) * ($y1 - $y0) / $total_area)}]
+  }
+  set slot [expr {($y1 - $y0) / $count}]
+  for {set k 0} {$k < $count} {incr k} {
+    set index [lindex $entry_indices $next]
+    incr next
+    set pattern [string map [list INDEX $index] $result_entry_pattern]
+    set cells [unit_cells [list $pattern]]
+    set height [expr {ceil([cell_area $cells] / $result_density / ($x1 - $x0) / $row_height) * $row_height}]
+    if {$slot - $height > $max_plain_channel} {
+      fail [format "result FIFO strips leave %.1f um between them, over the %.1f um of a plain channel" \
+        [expr {$slot - $height}] $max_plain_channel]
+    }
+    set strip_y0 [snap [expr {$y0 + ($k + 0.5) * $slot - $height / 2}] $row_height]
+    hold_in_region result_entry_$index $cells [list [list $x0 $strip_y0 $x1 [expr {$strip_y0 + $height}]]]
+  }
+}
 hold_in_region results [unit_cells $result_units] [list [list $result_x0 $band_bottom $result_x1 $band_top]]
 
 # APB and the monitor interface stand in the gap between the north ways,

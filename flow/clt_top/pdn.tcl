@@ -28,8 +28,8 @@ set offset_m8 [expr {fmod($first_y - ($mesh_spacing + $mesh_width) / 2 - $core_y
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing 0.072 -pitch $rail_strap_pitch \
-  -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing $rail_strap_spacing -pitch $rail_strap_pitch \
+  -offset $rail_strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
   -offset $offset_m8 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
@@ -99,6 +99,31 @@ add_pdn_connect -grid monitor -layers {M7 M8} -cut_pitch $cut_pitch_v7
 add_pdn_connect -grid monitor -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 pdngen
+
+# JOINTS WEST OF THE FRONT
+# The mesh is cut over the front, and pdngen joins the pieces left in the
+# column of rows west of it with two M9 straps 1 um wide and 0.52 um apart,
+# under the spacing that wide M9 needs. The column's M5 rail straps already
+# join those pieces to the mesh above and below the front, so the joints are
+# taken out. The layout check proves the grid connected without them.
+set front_box [[$block findInst $front_instance] getBBox]
+set front_x0 [expr {double([$front_box xMin]) / $dbu}]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set width [expr {double([$sbox xMax] - [$sbox xMin]) / $dbu}]
+      if {$width < $mesh_width && [$sbox xMax] / $dbu <= $front_x0} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "M9 joints removed west of the front: $removed"
 
 write_stage 2_3_pdn
 write_def $build_dir/2_3_pdn.def

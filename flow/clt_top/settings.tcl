@@ -1,19 +1,22 @@
 # VIEWS
-# Abstracts of the hardened partitions and of the monitor. The partitions'
-# timing views are estimates from their placed databases until the routed
-# ones exist. PARTITION_LEFS and PARTITION_LIBS replace them when set.
-set partition_lefs {build/clt_front/clt_front.lef build/clt_way/clt_way.lef}
-set partition_libraries {build/clt_top/views/clt_front_SS.lib build/clt_top/views/clt_way_SS.lib}
-if {[info exists ::env(PARTITION_LEFS)]} {
-  set partition_lefs $::env(PARTITION_LEFS)
-}
-if {[info exists ::env(PARTITION_LIBS)]} {
-  set partition_libraries $::env(PARTITION_LIBS)
-}
+# Abstracts and timing views of the routed partitions and of the monitor.
+# Stages that time several corners read each corner's views.
+set partitions {clt_front clt_way}
 set monitor_lef views/procmon/procmon.lef
-set monitor_library views/procmon/procmon_ss.lib
-set level_libraries [concat $partition_libraries [list $monitor_library]]
-set level_lefs [concat $partition_lefs [list $monitor_lef]]
+proc level_corner_libraries {corner} {
+  global partitions
+  set files {}
+  foreach partition $partitions {
+    lappend files build/$partition/${partition}_$corner.lib
+  }
+  lappend files views/procmon/procmon_[string tolower $corner].lib
+  return $files
+}
+set level_libraries [level_corner_libraries SS]
+set level_lefs [list $monitor_lef]
+foreach partition $partitions {
+  lappend level_lefs build/$partition/$partition.lef
+}
 
 # SYNTHESIS
 # The partitions stay black boxes here, and the monitor is a library cell.
@@ -66,8 +69,13 @@ set strip_exceptions {u_result_fifo.credit_return*}
 # ROWS AND TAPS
 # Rows run up to the partitions' west and east edges, whose own margins keep
 # their pins free.
-set macro_pin_halo 0.0
+set macro_pin_halo 0.108              ;# two sites, so that the M1 and M2 rails stop short of the partitions' obstructions
 set row_halo_y 0.27
+
+# TIED BLOCK PINS
+# Each way learns its index from two pins tied in the top. Logic inside the
+# way that they feed is constant per copy, which its view cannot show.
+set tied_block_pins {u_way*/way_index*}
 
 # POWER GRID
 # Straps on M8 and M9 come in pairs at the mesh pitch, VDD then VSS, with the
@@ -78,6 +86,14 @@ set mesh_spacing 3.0                  ;# room for a 1 um strap at the 1 um spaci
 set vdda_width 1.0
 set rail_strap_pitch 10.8             ;# M5 straps over the top's own rows
 set rail_strap_width 0.12
+set rail_strap_offset 0.3
+set rail_strap_spacing 0.072
+
+# Supplies checked from the bumps, in volts. The platform gives M8 and M9 no
+# resistance, without which the grid cannot be solved, so the check sets the
+# sign-off's 0.01. The check judges connectivity, not the drop.
+set supply_volts {VDD 0.63 VSS 0.0 VDDA 0.7}
+array set mesh_resistance {M8 0.01 M9 0.01}
 
 # The grid's default via arrays break the cut spacing of V6 to V8.
 set cut_pitch_v6 0.078
@@ -101,14 +117,40 @@ set engine_density 0.55
 set merge_units {u_merge.* u_counters.*}
 set merge_density 0.50
 set result_storage_units {u_result_fifo.g_entry*}
+set result_entry_pattern {u_result_fifo.g_entry\\\[INDEX\\\].*}   ;# names keep the backslash before each bracket
+set max_plain_channel 12.0
 set result_units {u_result_fifo.*}
-set result_density 0.45
+set result_density 0.25                ;# denser, its read multiplexer overflowed the routing beside the result ports
 set apb_units {u_apb_regs.* u_monitor_if.* u_apb_reset.* u_core_bridge.*}
 set max_region_utilization 0.70
 
+# CLOCK TREE
+# The tree feeds each partition's clock pin early by the insertion delay
+# that its view gives, so paths between levels stay within the 30 ps of
+# skew that the partitions' budgets allow. Registers at the ports must lie
+# within 5% of the period (47 ps) of the mean arrival.
+# The tree spans the whole die. In RVT its registers' mean arrival was
+# 751 ps at SS, and every clock gate, which stands a subtree ahead of its
+# registers, took that much out of its enable's port budget. LVT buffers and
+# clock gates sized to drive their subtree directly shorten both.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_pattern {^ICGx1_ASAP7_75t_[RL]$}
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_cluster_size 40
+set clock_max_skew 25                 ;# ps
+set clock_max_slew 60                 ;# ps at the slow corner, under the 60 ps limit at typical
+
+# TIMING REPAIR
+set setup_margin 10                   ;# ps
+set hold_margin 15                    ;# ps
+set hold_buffer_percent 40
+
 # ROUTING
+# Signals stay under the power meshes on M8 and M9.
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25
 
 # SCAN
 # The partitions' chains 0 to 11 pass through the top on their own ports.
