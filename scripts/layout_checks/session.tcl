@@ -167,6 +167,40 @@ foreach instance $partitions {
   result partition_clock $instance $early $late $slew [llength $loads]
 }
 
+# FACING REGISTERS
+# The top's own registers that launch into a partition's inputs or capture
+# its outputs, for the clock offset between the levels.
+proc own_register {pin} {
+  global partitions
+  set name [get_full_name $pin]
+  foreach instance $partitions {
+    if {[string match "$instance/*" $name]} {
+      return ""
+    }
+  }
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    return ""
+  }
+  return [get_full_name $cell]
+}
+
+foreach instance $partitions {
+  set facing {}
+  set outputs [get_pins $instance/* -filter "direction == output"]
+  set inputs [get_pins $instance/* -filter "direction == input"]
+  foreach pin [concat [get_fanout -from $outputs -endpoints_only -flat] \
+                      [get_fanin -to $inputs -startpoints_only -flat]] {
+    set register [own_register $pin]
+    if {$register ne ""} {
+      dict set facing $register 1
+    }
+  }
+  foreach register [dict keys $facing] {
+    result facing $instance $register
+  }
+}
+
 # CLOCK TREE SLEW
 # Every pin on a clock network: ports, buffers, gates, muxes and clock pins.
 set tree [open $out_dir/clock_pins.tsv w]

@@ -247,6 +247,7 @@ def drop(verdict, run, net):
     if item.get("status") not in ("pass", "fail") or match is None:
         verdict.fail(f"{report}: drop/{net} is {item.get('status')}: {item.get('text')}")
         return None
+    verdict.note(f"{level} {net}: {item.get('text')} ({report})")
     return float(match.group(1))
 
 

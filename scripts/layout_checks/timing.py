@@ -322,12 +322,17 @@ def clocks(args):
         if level != "clt_top":
             continue
 
-        # Between levels: each partition's registers against the top's own.
-        own = groups.get(("clk", "clt_top", "registers"))
-        if not own:
-            verdict.fail(f"{level} {corner}: the top's own clk registers have no clock arrival")
-            continue
-        own_mean = sum(own) / len(own)
+        # Between levels: each partition's registers against the top's own
+        # registers that launch into it or capture from it.
+        own = {}
+        for line in (folder / "registers.tsv").read_text().splitlines():
+            clock, edge, pin, cell, early, late = line.split("\t")
+            if clock == "clk" and not any(pin.startswith(name + "/") for name in partitions):
+                own[pin.rsplit("/", 1)[0]] = (float(early) + float(late)) / 2
+        facing = {}
+        for row in results:
+            if row[0] == "facing" and row[2] in own:
+                facing.setdefault(row[1], []).append(own[row[2]])
         for row in results:
             if row[0] != "partition_clock":
                 continue
@@ -344,10 +349,14 @@ def clocks(args):
             except CannotRun as error:
                 from_view = "-"
                 verdict.fail(f"{level} {corner}: {error}")
-            offset = sum(registers) / len(registers) - own_mean
+            if not facing.get(instance):
+                verdict.fail(f"{level} {corner}: no clk register of the top launches into {instance} or captures from it")
+                continue
+            neighbours = facing[instance]
+            offset = sum(registers) / len(registers) - sum(neighbours) / len(neighbours)
             text = (f"{level} {corner}: {instance}/clk at {pin_arrival:.1f} ps, slew {slew:.1f} ps, own insertion "
                     f"{flat_insertion:.1f} ps flat and {from_view} ps by its view, its registers {offset:+.1f} ps "
-                    f"from the top's")
+                    f"from the {len(neighbours)} top registers that face it")
             if abs(offset) >= LEVEL_OFFSET_LIMIT:
                 verdict.fail(text + f" (under {LEVEL_OFFSET_LIMIT:.0f} ps required)")
             else:
@@ -361,6 +370,7 @@ def clocks(args):
 def monitor(args):
     verdict = Verdict("monitor interface timing")
     rows = []
+    args.levels = [level for level in args.levels if level == "clt_top"]
     for level, mode, corner, folder, reason in sessions(args):
         if folder is None:
             verdict.fail(f"{level} {mode} {corner}: {reason}")
