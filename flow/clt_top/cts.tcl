@@ -27,6 +27,12 @@ set tree_options [list \
 run_hook clock_tree
 clock_tree_synthesis {*}$tree_options
 
+# The monitor's clock pin lies in a bay two tracks wide, which the tree's
+# wider spacing could not enter (one overflowed gcell edge in top-r6), so its
+# net keeps the default rule.
+set monitor_clock [[[ord::get_db_block] findInst $monitor_instance] findITerm clk]
+[$monitor_clock getNet] setNonDefaultRule NULL
+
 # TIMING AGAINST THE TREE
 # Port delays count from the registers' mean clock arrival once the tree is
 # there, so the constraints are read again.
