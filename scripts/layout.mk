@@ -3,7 +3,9 @@
 # supply and the IR budget, and clock path slew, on the routed layouts.
 
 LAYOUT_CHECK_DIR := build/checks/layout
-LAYOUT_TIMING := python3 scripts/layout_checks/timing.py
+# LAYOUT_COPIES=clt_top=DIR reads a level's 6_final.v and 6_final.spef from DIR.
+LAYOUT_COPIES ?=
+LAYOUT_TIMING = python3 scripts/layout_checks/timing.py $(addprefix --layout ,$(LAYOUT_COPIES))
 LAYOUT_SUPPLY := python3 scripts/layout_checks/supply.py
 LAYOUT_BAD := python3 scripts/layout_checks/bad_inputs.py
 LAYOUT_TOP_DEF ?= build/clt_top/6_final.def
