@@ -25,6 +25,8 @@ class Verdict:
         self.failures = []
 
     def fail(self, text):
+        if text in self.failures:
+            return
         self.failures.append(text)
         print(f"FAIL  {text}")
 
@@ -233,9 +235,7 @@ def drop(verdict, run, net):
     final_def = Path("build") / level / "6_final.def"
     recorded = data.get("inputs", {}).get(str(final_def))
     if recorded is None or not final_def.exists() or recorded != sha256(final_def):
-        message = f"{report} was not run on the current {final_def}"
-        if message not in verdict.failures:
-            verdict.fail(message)
+        verdict.fail(f"{report} was not run on the current {final_def}")
         return None
     items = data.get("checks", {}).get("ir", {}).get("items", [])
     item = next((item for item in items if item.get("name") == f"drop/{net}"), None)

@@ -169,6 +169,8 @@ class Verdict:
         self.failures = []
 
     def fail(self, text):
+        if text in self.failures:
+            return
         self.failures.append(text)
         print(f"FAIL  {text}")
 
