@@ -1,7 +1,3 @@
-# One mode at one corner of one level, flat across its partitions, in sta.
-# The driver passes the files in the environment and reads what is written
-# to OUT_DIR.
-
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 set partitions $::env(PARTITIONS)
@@ -55,8 +51,12 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
-  } else {
+  } elseif {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
+  } else {
+    incr unannotated
+    puts $annotation_file "$name\tnot found in the netlist"
+    continue
   }
   if {$net eq ""} {
     continue
