@@ -21,7 +21,7 @@ LAYOUT_CHECKS := layout-flat layout-clocks layout-monitor layout-vdda layout-ir 
 
 # Every check runs, and the summary names each one's outcome.
 layout-checks:
-	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@mkdir -p $(LAYOUT_CHECK_DIR); rm -f $(LAYOUT_CHECK_DIR)/summary.new
 	@failed=0; for check in $(LAYOUT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(LAYOUT_CHECK_DIR)/$$check.log 2>&1; then \
 	    if grep -q "^N/A" $(LAYOUT_CHECK_DIR)/$$check.log; then outcome="N/A "; else outcome=PASS; fi; \

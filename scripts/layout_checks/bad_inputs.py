@@ -7,6 +7,7 @@ import shutil
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
 from layout_shapes import def_statements, def_units, def_vias, net_shapes, read_lef
 

@@ -24,7 +24,7 @@ foreach {instance spef} $::env(PARTITION_SPEFS) {
 }
 
 # CONSTRAINTS
-# The port budgets count from the mean clock arrival, which the SDC's helper
+# The port budgets count from the mean clock arrival, which at_mean_arrival
 # measures only once it is told that the tree is built.
 set clock_tree_built 1
 read_sdc $::env(SDC)

@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
 from layout_shapes import (LayoutError, def_components, def_statements, def_units, def_vias, net_shapes, place,
                            read_lef, touches)
