@@ -107,10 +107,14 @@ backend_block_gds_clt_top := $(foreach level,$(PARTITIONS),build/$(level)/6_fina
 backend_blocks_clt_top := $(backend_block_gds_clt_top) $(backend_block_lefs_clt_top)
 backend_empty_clt_top := fakeram.*|procmon
 
+# The top's last setup misses are repaired on its routed database.
+backend_finish_input_clt_top := 5_3_eco
+
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),cts,3_4_detail_place,4_cts)))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),global_route,4_cts,5_1_global_route)))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),detail_route,5_1_global_route,5_2_detail_route)))
-$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),finish,5_2_detail_route,6_final)))
+$(eval $(call backend_stage,clt_top,eco,5_2_detail_route,5_3_eco))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),finish,$(or $(backend_finish_input_$(level)),5_2_detail_route),6_final)))
 $(foreach level,$(PARTITIONS),$(eval $(call backend_views,$(level))))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_final,$(level))))
 

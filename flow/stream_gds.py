@@ -1,6 +1,7 @@
 """Merge a routed DEF with the cells' GDS into the level's GDS, by KLayout."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -20,12 +21,14 @@ def main():
     arguments = parser.parse_args()
 
     # READ THE DEF
-    # The LEF files are named in full, because the technology file counts its
-    # own from the DEF's folder and would lose the vias.
+    # The LEF files are named in full, because the reader counts relative
+    # names from the DEF's folder. It would lose the vias, and it would make
+    # an empty macro of a block whose abstract it cannot find and place a
+    # mirrored block one height too low.
     technology = db.Technology()
     technology.load(arguments.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = arguments.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(arguments.def_file, options)
@@ -70,7 +73,10 @@ def main():
     if errors:
         sys.exit(1)
 
-    merged.write(arguments.out_file)
+    # No dates in the file, so that the same layout gives the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(arguments.out_file, save_options)
     print(f"wrote {arguments.out_file}: {merged.cells()} cells")
 
 

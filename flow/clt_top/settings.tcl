@@ -150,6 +150,11 @@ set setup_margin 10                   ;# ps
 set hold_margin 15                    ;# ps
 set hold_buffer_percent 40
 
+# ECO
+# Sign-off read setup 10 ps worse than the flow's own extraction in top-r7.
+set eco_setup_margin 20               ;# ps
+set eco_hold_margin 10                ;# ps
+
 # ROUTING
 # Signals stay under the power meshes on M8 and M9.
 set min_routing_layer M2
