@@ -58,7 +58,7 @@ layout-ir:
 # Each check must fail on its bad input, for the reason given. The inputs are
 # generated under build/checks/layout/bad.
 LAYOUT_BAD_DIR := $(LAYOUT_CHECK_DIR)/bad
-LAYOUT_BAD_CHECKS := layout-bad-flat layout-bad-clocks layout-bad-monitor layout-bad-vdda layout-bad-ir \
+LAYOUT_BAD_CHECKS := layout-bad-flat layout-bad-clocks layout-bad-clocks-top layout-bad-monitor layout-bad-vdda layout-bad-ir \
 	layout-bad-clock-slew
 .PHONY: $(LAYOUT_BAD_CHECKS)
 
@@ -73,6 +73,12 @@ layout-bad-clocks:
 	@$(LAYOUT_BAD) clock-port --level clt_way --out $(LAYOUT_BAD_DIR)/clock_port
 	@$(LAYOUT_TIMING) clocks --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/clock_port \
 	  --out $(LAYOUT_BAD_DIR)/clock_port/timing
+
+# The top with eight buffers before the clock pin of u_way0.
+layout-bad-clocks-top:
+	@$(LAYOUT_BAD) clock-delay --instance u_way0 --stages 8 --out $(LAYOUT_BAD_DIR)/clock_delay
+	@$(LAYOUT_TIMING) clocks --levels clt_top --corners SS --layout clt_top=$(LAYOUT_BAD_DIR)/clock_delay \
+	  --out $(LAYOUT_BAD_DIR)/clock_delay/timing
 
 # The monitor's outputs without their early change at 0 ns.
 layout-bad-monitor:
@@ -101,6 +107,7 @@ layout-checks-selftest:
 	@mkdir -p build/checks
 	@failed=0; \
 	for test in "layout-bad-flat|setup overall -" "layout-bad-clocks|registers have no clock arrival" \
+	  "layout-bad-clocks-top|top registers that face it (under 30 ps required)" \
 	  "layout-bad-monitor|earliest change 3000" "layout-bad-vdda|VDDA touches net" \
 	  "layout-bad-ir|over the levels (at most 3%)" "layout-bad-clock-slew|over 20 ps"; do \
 	  target=$${test%%|*}; reason=$${test#*|}; \

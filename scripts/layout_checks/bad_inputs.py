@@ -10,6 +10,7 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
 from layout_shapes import def_statements, def_units, def_vias, net_shapes, read_lef
+import timing
 
 
 def copy_constraints(level, out):
@@ -59,6 +60,34 @@ def monitor_window(args):
             "set_timing_derate -cell_delay -early 1.0 [get_lib_cells */procmon]")
     for mode in ("func", "shift"):
         replace(target / f"{mode}.sdc", r"^source constraints/clt_top/clt_top\.sdc", f"source {shared}")
+
+
+def clock_delay(args):
+    """The top's netlist with a chain of buffers before one partition's clock pin."""
+    netlist, spef, _ = timing.layout_files("clt_top", "SS")
+    text = Path(netlist).read_text()
+    instance = re.search(rf"^\s*\w+\s+{re.escape(args.instance)}\s+\((.*?)\);", text, re.MULTILINE | re.DOTALL)
+    if instance is None:
+        sys.exit(f"{netlist}: no instance {args.instance}")
+    pin = re.search(r"\.clk\(([^()]+)\)", instance.group(1))
+    if pin is None:
+        sys.exit(f"{netlist}: {args.instance} has no clk connection")
+    net = pin.group(1).strip()
+    chain, driver = [], net
+    for stage in range(args.stages):
+        load = f"delay_chain_{stage}"
+        chain.append(f"  BUFx2_ASAP7_75t_R delay_buffer_{stage} (.A({driver}), .Y({load}));\n")
+        driver = load
+    start = instance.start(1) + pin.start(1)
+    text = text[:start] + driver + text[start + len(pin.group(1)):]
+    wires = "".join(f"  wire delay_chain_{stage};\n" for stage in range(args.stages))
+    end = text.rindex("endmodule")
+    text = text[:end] + wires + "".join(chain) + text[end:]
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "6_final.v").write_text(text)
+    (out / "6_final.spef").unlink(missing_ok=True)
+    (out / "6_final.spef").symlink_to(Path(spef).resolve())
 
 
 # ANALOG SUPPLY
@@ -133,6 +162,10 @@ def main():
     command.add_argument("--out", required=True)
     command = commands.add_parser("monitor-window")
     command.add_argument("--out", required=True)
+    command = commands.add_parser("clock-delay")
+    command.add_argument("--instance", default="u_way0")
+    command.add_argument("--stages", type=int, default=8)
+    command.add_argument("--out", required=True)
     command = commands.add_parser("vdda-short")
     command.add_argument("def_file")
     command.add_argument("--lef", nargs="+", required=True)
@@ -142,7 +175,7 @@ def main():
     command.add_argument("--partition-level", default="clt_front")
     command.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"period": period, "clock-port": clock_port, "slew-limit": slew_limit, "monitor-window": monitor_window,
+    {"period": period, "clock-port": clock_port, "clock-delay": clock_delay, "slew-limit": slew_limit, "monitor-window": monitor_window,
      "vdda-short": vdda_short, "drop-reports": drop_reports}[args.input](args)
 
 
