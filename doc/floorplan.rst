@@ -130,8 +130,11 @@ in the band. Ways 2 and 3 follow to the east:
   east of them hold the result FIFO's entries.
 
 Every space between partitions holds rows. The only area without rows is the
-monitor's keep-out. One row is left free above and below each partition, so
-that no rail lies on a partition's edge.
+monitor's keep-out. One row is left free above and below each partition, and
+rows stop two sites (0.108 um) short of a partition's west and east edges, so
+that no rail touches a partition's obstruction. Rows that ended on the edge
+gave 4,802 shorts between the M1 and M2 rails and the partitions in top-r2
+(run record "Top clock tree and routing").
 
 The way's pins lie between 49 and 148 um from its west end. Way 3 is placed so
 that none lies within 2 um of the keep-out's span: its pins end at 302.3 um,
@@ -205,25 +208,25 @@ region is more than 70% full.
      - x 138.2 to 148.6, y 97.2 to 168.5
      - 2,101
      - 49%
-   * - result storage
-     - the result FIFO's 24 entries
-     - the band east of the keep-out and the row ends east of the ways
-     - 3,007
-     - 3%
+   * - result entries
+     - the result FIFO's 23 entries, one strip each
+     - across the band east of the keep-out and the row ends east of the ways
+     - 125 each
+     - 24%
    * - results
-     - the result FIFO's output stage
-     - against the east edge, x 415.6 to 422.2, across the band
-     - 1,710
-     - 46%
+     - the result FIFO's output stage and read multiplexer
+     - against the east edge, x 410 to 422, across the band
+     - 1,799
+     - 25%
    * - apb
      - APB registers, monitor interface, core side of the crossings
      - the north gap between ways 0 and 2
      - 499
      - 6%
 
-Cells outside these regions are spread at a density of 0.05, and so are the
-result FIFO's entries, which then cover the whole east end. The placer raises
-the density of each packed region to what its cells need.
+Cells outside these regions are spread at a density of 0.05. The placer
+raises the density of each packed region to what its cells need. Cell counts
+are those of top-r5.
 
 The reasons for each place:
 
@@ -240,8 +243,16 @@ The reasons for each place:
   top-p2 (run record "Top placement").
 - The output register of the result FIFO takes ``res_ready`` on all its 128
   bits, 425 ps into the cycle, so the output stage is packed at the east edge,
-  and the result ports keep to the band's span of that edge. The 24 entries
-  have no paths of their own and fill the east end at a low density.
+  and the result ports keep to the band's span of that edge. The stage holds
+  the 23-to-1 read multiplexer too. Packed at 45% it overflowed the global
+  routes beside the result ports, so it is packed at 25%.
+- Each of the 23 entries is written through a clock gate of its own. Spread
+  over the whole east end, each gate's registers needed a subtree that
+  clocked the gate 450 ps ahead of them, and the gate's enable, which comes
+  from ``res_ready``, missed by 215 ps. Each entry is therefore a strip across
+  one of the three areas of the east end (8, 7 and 8 strips), and the strips
+  are stacked evenly, so that no gap between them exceeds the 12 um of a plain
+  channel. The floorplan stage stops if one would.
 
 Cells that a later stage adds inside a region join its group, and buffers that
 repair adds outside a region leave it, before each database is saved.
@@ -291,7 +302,9 @@ Pins
      - any
      - where the pin placer puts them
 
-No pin is placed along the span of a way that touches an edge. Pins use M4 and
+No pin is placed along the span of a way that touches an edge, nor beside a
+pair of M5 rail straps on the north and south edges, since the straps run to
+the edge and a pin beside them broke their end-of-line rule in top-r2. Pins use M4 and
 M6 on the west and east edges and M5 and M7 on the north and south edges. The
 top's own scan ports are moved once the chains are stitched, to the point of
 the west or east edge nearest the chain's end, because their 376 ps budget
@@ -336,11 +349,56 @@ straps to the VSS mesh. VDDA touches nothing else.
 Via arrays use a cut pitch of 0.078 um on V6 and V7 and 0.114 um on V8, because
 the grid's default arrays break the kit's cut spacing there.
 
+The mesh's M8 straps stop over the partitions, whose grid the M9 straps feed
+through via stacks. In the 4.32 um column of rows west of the front, the grid
+builder joins the pieces of the M8 straps with two M9 straps 1 um wide and
+0.52 um apart, which breaks the spacing of wide M9 (one router marker in
+top-r3). The column's M5 rail straps already join those pieces to the mesh
+above and below the front, so the power grid stage takes the two joints out.
+
+The flow's layout check proves each supply connected from the bump pads: each
+pad is a source over the M9 straps of its net, and the grid is solved for
+VDD, VSS and VDDA with the default activity. The top has no supply pins.
+
+Clock trees
+-----------
+
+``clk`` enters on the west edge, among the update ports, and ``pclk`` on the
+north edge, among the APB ports. Each partition's clock pin is a sink whose
+insertion delay the tree builder takes from the partition's timing view, so
+it feeds each partition early by that much. The monitor's clock pin is a sink
+of ``pclk``. The trees are built as follows:
+
+- Buffers are LVT (BUFx4, BUFx8, BUFx12f), with clock wires estimated on M5.
+  In RVT the registers' mean arrival was 751 ps at SS, which every clock gate
+  enable driven from a port paid for in full.
+- The 74 clock gates are sized from ICGx1 to ICGx4 before the tree, so that a
+  gate drives the first level of its subtree itself.
+- The skew bound is 90 ps. The builder counts the partitions' early feed as
+  skew on purpose and holds about 80 ps back for it, and under a bound of
+  25 ps it stopped balancing.
+- The leaf net into the monitor's clock pin keeps the default routing rule,
+  since the pin bay above the monitor is two tracks wide.
+
+In top-r8 the registers of ``clk`` lie 192 to 473 ps from the port at SS
+(128 to 314 ps at FF), and those of ``pclk`` 147 to 183 ps. Most of the spread
+is in the clock gates' subtrees. Measured from each partition's clock pin plus
+its view's insertion delay, the partitions' registers lie 3 to 28 ps ahead of
+the top's port registers beside them at SS, and 6 to 15 ps at FF, within the
+30 ps that the budgets allow (run record "Top clock tree and routing").
+
+Routing
+-------
+
+Signals and clocks use M2 to M7, with a 25% adjustment of every layer at
+global route. M8 and M9 carry only the grid. The tightest gcell lies in the
+result FIFO's output stage at 97% of its tracks. The last setup misses are
+repaired on the routed, extracted database in an ECO stage before the final
+files are written.
+
 What is not checked yet
 -----------------------
 
-- Timing against the partitions' routed views. The top places against views
-  written from the placed partitions with ideal clocks, which are estimates.
-- Static IR drop of VDD, VSS and VDDA. The mesh has been checked for
-  connectivity only.
-- DRC of the grid's via stacks.
+- Flat timing across the levels with each level's extracted parasitics.
+- Static IR drop of VDD, VSS and VDDA at the workload's activity, which the
+  sign-off computes once its configuration has the bump sources.

@@ -1,14 +1,19 @@
 Runs
 ====
 
-Each row is one decisive run of the partition flow through placement, made by
-``make place-LEVEL`` with the stage scripts as committed at the time. Timing is
+Each row is one decisive run, made by ``make place-LEVEL`` through placement
+or by ``make backend-clt_top`` through the top's GDS, with the stage scripts
+as committed at the time. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with scan flops in place, ideal clocks,
 30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets and
 10% on the SRAM, whose only view is typical. Figures that pass through the SRAM
 are therefore estimates. The constraints of these runs are provisional (see
-each record) until the level's functional SDC is committed. Nothing here is
-routed yet, so there is no overflow or DRC count.
+each record) until the level's functional SDC is committed. Placement rows
+have ideal clocks and no overflow or DRC count. The top's routed rows
+(top-r1 on) have propagated clocks, and their WNS and TNS are at SS and
+their hold at FF, on extracted wires from the routed partitions' views.
+Their overflow counts the tracks over the global router's adjusted capacity
+and their DRC count is the router's final check.
 
 The cell count leaves out taps, endcaps and SRAMs. Area counts all three with
 the cells, and utilization is that area over the core.
@@ -176,6 +181,66 @@ the cells, and utilization is that area over the core.
      - 35,173
      - 62,519.9
      - 56.0%
+   * - top-r1
+     - ``clt_top``
+     - clock tree
+     - -214.9
+     - -10,619.3
+     - +3.6
+     - not routed
+     - not kept
+     - not kept
+     - not kept
+   * - top-r2
+     - ``clt_top``
+     - routed, 4,805 DRC
+     - -176.0 (global route)
+     - not extracted
+     - not extracted
+     - 1 edge
+     - not kept
+     - not kept
+     - not kept
+   * - top-r3
+     - ``clt_top``
+     - routed, 1 DRC
+     - +17.1
+     - 0
+     - +8.4
+     - 1 edge
+     - not kept
+     - not kept
+     - not kept
+   * - top-r5
+     - ``clt_top``
+     - routed, 0 DRC
+     - +16.1
+     - 0
+     - +5.4
+     - 7 tracks
+     - 46,361
+     - not kept
+     - not kept
+   * - top-r7
+     - ``clt_top``
+     - routed, 0 DRC
+     - +6.3
+     - 0
+     - +7.5
+     - 13 tracks
+     - 46,821
+     - not kept
+     - not kept
+   * - top-r8
+     - ``clt_top``
+     - ECO, 0 DRC
+     - +19.9
+     - 0
+     - +10.0
+     - 13 tracks
+     - 46,972
+     - 63,688.8
+     - 57.1%
 
 Records:
 
@@ -188,3 +253,6 @@ Records:
 - ``clt_top_place.rst``: the top's units placed in regions by the data flow,
   its scan chains and ports, and the placement checks. Its timing rests on
   views of the placed partitions and is an estimate.
+- ``clt_top_route.rst``: the top's clock trees, routing and ECO (top-r1 to
+  top-r8), with the skew between levels.
+- ``clt_top_signoff.rst``: the whole sign-off of top-r8.
