@@ -6,6 +6,11 @@ synth = "build/clt_front/1_synth.v"
 def = "build/clt_front/6_final.def"
 gds = "build/clt_front/6_final.gds"
 
+# The top's testbench, in which the front is tested, holds the ways' SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/cells/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/clt_front/func.sdc"]
