@@ -58,8 +58,8 @@ layout-ir:
 # Each check must fail on its bad input, for the reason given. The inputs are
 # generated under build/checks/layout/bad.
 LAYOUT_BAD_DIR := $(LAYOUT_CHECK_DIR)/bad
-LAYOUT_BAD_CHECKS := layout-bad-flat layout-bad-clocks layout-bad-clocks-top layout-bad-monitor layout-bad-vdda layout-bad-ir \
-	layout-bad-clock-slew
+LAYOUT_BAD_CHECKS := layout-bad-flat layout-bad-clocks layout-bad-clocks-top layout-bad-monitor \
+	layout-bad-vdda layout-bad-ir layout-bad-clock-slew
 .PHONY: $(LAYOUT_BAD_CHECKS)
 
 # The way at a 600 ps clock.
