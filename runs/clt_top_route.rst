@@ -231,6 +231,36 @@ fills the rows anew. In top-r8 it
 resized 113 cells and added 151 hold buffers. Detailed routing of the
 changed nets closed with no violation, and the final check found none.
 
+Checks
+------
+
+The flow's layout check (``make check-clt_top``) now passes on the placed
+top. It had failed on three things that are not faults, and judges them by
+their causes instead:
+
+- The grid is solved from the bump pads, each a source over the M9 straps of
+  its net, since the top has no supply pins. All shapes of VDD, VSS and VDDA
+  are connected.
+- A block input held constant passes only if a tie cell drives it and the
+  level lists it (the ways' ``way_index``), or if a port under case analysis
+  drives it (``scan_en``), and only if the timer's count of tied pins equals
+  the check's own.
+- An unconstrained endpoint passes only if its driver is a pin that a
+  ``set_max_delay`` bounds, as the monitor's alarm into its synchronizer.
+
+On the first stitched top it failed as it should, on the gates that now end
+the scan chains, which were not yet on the supplies:
+
+::
+
+   CHECK FAIL supply: scan_out_gate_12/VDD is not connected
+
+The stitch now connects them. The
+floorplan check (``scripts/check_floorplan.py``) passes the top and the way
+on every item but one, ``every chain ends on a scan_out port``, because it
+follows a chain's end through buffers and inverters and not through the AND
+with ``scan_en`` that now ends each chain.
+
 Cells and area
 --------------
 
