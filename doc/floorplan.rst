@@ -402,3 +402,7 @@ What is not checked yet
 - Flat timing across the levels with each level's extracted parasitics.
 - Static IR drop of VDD, VSS and VDDA at the workload's activity, which the
   sign-off computes once its configuration has the bump sources.
+- The grid's via stacks against the deck. The first sign-off run found M6
+  and M7 pads wider than 0.64 um where the M5 rail straps meet the M8 mesh,
+  and V6 cuts under 45 nm apart in the stacks onto the partitions' M6 bars
+  (run record "Top sign-off").
