@@ -206,7 +206,7 @@ def trace_chains(components, pins, nets):
         end = False
         while net and net not in seen:
             # Repair may split a flop's output into buffered branches, so every
-            # branch through buffers and inverters is searched for the next SI.
+            # branch through buffers, inverters and the final AND is searched.
             frontier = [net]
             reached = set()
             following = None
@@ -223,6 +223,11 @@ def trace_chains(components, pins, nets):
                     if instance == "PIN" and pin.startswith("scan_out["):
                         end = True
                     if pin == "A" and (master.startswith("BUF") or master.startswith("INV")):
+                        output = pin_net.get((instance, "Y"))
+                        if output:
+                            frontier.append(output)
+                    # Each chain ends in an AND with scan_en before its port.
+                    if pin in ("A", "B") and master.startswith("AND2"):
                         output = pin_net.get((instance, "Y"))
                         if output:
                             frontier.append(output)
