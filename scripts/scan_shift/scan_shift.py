@@ -12,6 +12,7 @@ import netlist  # noqa: E402
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_")
+AND_GATE = re.compile(r"^AND2x\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF(?P<edge>[HL])x\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
 NON_SCAN = re.compile(r"^(DFF|DHL|DLL|ASYNC)\w*_ASAP7_75t_")
@@ -107,11 +108,22 @@ class Level:
                     stack.append((instance.pins["Y"][0], inverters))
                 elif pin == "A" and INVERTER.match(instance.cell):
                     stack.append((instance.pins["Y"][0], inverters + 1))
+                elif pin in ("A", "B") and AND_GATE.match(instance.cell) and self.gated_by_scan_enable(instance, pin):
+                    stack.append((instance.pins["Y"][0], inverters))
                 elif pin == "SI" and SCAN_FLOP.match(instance.cell):
                     found.append(("flop", instance, inverters))
                 elif pin.startswith("scan_in") and self.is_block(instance.cell):
                     found.append(("block", (instance, pin), inverters))
         return found
+
+    # A chain's last flop reaches its port through an AND with scan_en,
+    # which holds scan_out at 0 in functional mode.
+    def gated_by_scan_enable(self, instance, pin):
+        other = "B" if pin == "A" else "A"
+        if other not in instance.pins:
+            return False
+        enable, inverters = self.source(instance.pins[other][0])
+        return enable == "scan_en" and inverters % 2 == 0
 
     # BACKWARD THROUGH BUFFERS AND CLOCK GATES
     def source(self, net, through_gates=False):
