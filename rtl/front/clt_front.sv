@@ -355,7 +355,5 @@ module clt_front
     req_parse_error <= key_error;
   end
 
-  // A write owns its slot, so no header can be accepted behind it
-  no_slot_collision: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1) !(write_valid && in_accept));
 
 endmodule

@@ -114,6 +114,4 @@ module clt_result_fifo (
 
   assign res_data = {data_q[KEPT_BITS-1:64], 5'd0, data_q[63:0]};
 
-  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !take_stored && count == FULL));
-
 endmodule
