@@ -25,7 +25,7 @@ ci-early-clt_way: place-clt_way
 	signoff run signoff/clt_way.toml --early build/clt_way/3_place.def -j $(CI_JOBS) --out build/signoff/ci-early-clt_way
 ci-early-clt_front: synth-clt_front
 	signoff run signoff/clt_front.toml --early build/clt_front/1_synth.v -j $(CI_JOBS) --out build/signoff/ci-early-clt_front
-ci-early-clt_top: synth-clt_top
+ci-early-clt_top: synth-clt_top views-clt_way views-clt_front
 	signoff run signoff/clt_top.toml --early build/clt_top/1_synth.v -j $(CI_JOBS) --out build/signoff/ci-early-clt_top
 
 # FLOORPLAN AND SCAN TARGETS
