@@ -224,6 +224,11 @@ Sizes
      - 21,023 at 32 stash entries, 16,853 at 16 (first synthesis)
      - stash, merge, FIFOs, engine, ECC encoder, APB
 
+After routing, with scan, the clock trees and the hold buffers, the levels hold
+7,635 cells (front, run front-r2), 3,938 (each way, run way-r3) and 46,972
+(the top's own, run top-r8, of which about 10,800 are hold buffers): 70,359
+placed cells in all, against the statement's estimate of about 116,000.
+
 The stash depth moves the size most. It was planned at 16 and may be set
 between 8 and 32 after trial synthesis. The ways and the front came out well
 below their estimates, so the stash was set to 32, which brings the total
@@ -244,6 +249,11 @@ With the way's first abstract at 88.56 um, the bound becomes
 (88.56 + 16) / 0.40 = 261.4 um. The top-level floorplan note rounds this to
 whole rows and track grids and gives 424.32 x 265.68 um (ratio 1.597). The
 area that the outline gives beyond the partitions is the top's own logic area.
+
+The final outline of the routed top (run top-r8) is this one: 424.32 um wide
+and 265.68 um high, 112,734 um2 of die, with the monitor's centre at
+(275.81, 106.27) um. It can join the limits as a goal on the die's width,
+height and area.
 
 Partition areas
 ~~~~~~~~~~~~~~~
@@ -421,3 +431,12 @@ Threshold voltage
 -----------------
 
 SLVT cells may make up at most 32% of the cells at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6a503ef. It met timing at every level after
+routing and passes every testbench run, with coverage and mutants. A later
+change to ``rtl/`` needs a reason from a sign-off report, a review or a failing
+test, and is given in its commit message.
+
