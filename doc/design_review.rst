@@ -48,7 +48,7 @@ Bench runs are named as in the testbench. Model runs are ``make model`` and
      - ``upd_ready`` is low while the core domain is in reset. The sender
        holds no credits while it is low, and the block returns 16 after
        release. Queued commands are discarded.
-     - reset_core, command_burst, link model and its alternative
+     - core_reset, commands, link model and its alternative
        ``SENDER_CLEARS_CREDITS``
    * - 4
      - A valid stash entry behind a clock gate that opens only on stash writes
@@ -56,7 +56,7 @@ Bench runs are named as in the testbench. Model runs are ``make model`` and
        is gone.
      - serious
      - The clock-gate wrapper opens the gate while its domain is in reset.
-     - reset_core (lookups of keys held before the reset), four-state
+     - core_reset (lookups of keys held before the reset), four-state
        simulation after reset
    * - 5
      - The outline set by the monitor (about 425 x 265 um) leaves a band of
@@ -74,14 +74,14 @@ Bench runs are named as in the testbench. Model runs are ``make model`` and
      - minor
      - The hashes are specified bit-exactly with vectors, and the model
        implements them on its own.
-     - hash_collision, the model's self-test
+     - commands (collisions in every way), the model's self-test
    * - 7
      - An alarm during an APB reset is held off by the reset synchronizer, and
        a pulse shorter than a ``pclk`` period can be missed.
      - minor
      - The alarm synchronizer has no reset. The integration notes require
        pulses of at least two ``pclk`` periods.
-     - reset_apb (alarm during ``presetn``, pulse at the minimum width)
+     - apb (alarm during ``presetn``, pulse at the minimum width)
    * - 8
      - A MOVE naming the same location twice writes the new copy and then
        clears it, and the key is gone.
@@ -113,14 +113,14 @@ Bench runs are named as in the testbench. Model runs are ``make model`` and
        the data during the capture.
      - minor
      - Held-data registers on a crossing have no reset.
-     - reset_core (counter read in each cycle around a core reset)
+     - counter_reset (counter read in each cycle around a core reset)
    * - 13
      - Commands accepted while the ways still clear their SRAMs lose early
        ADDs, since a way drops writes before its clear ends.
      - serious
      - The engine injects nothing until all four ways report ``init_done``.
        Commands wait in the FIFO.
-     - reset_core, command_burst (commands in the first cycles after
+     - core_reset, commands (commands in the first cycles after
        release), link model
    * - 14
      - Both slots of one bucket hit (re-add of version v + 1 before the
@@ -140,17 +140,17 @@ Bench runs are named as in the testbench. Model runs are ``make model`` and
        a core reset while APB samples it.
      - minor
      - Held-data registers stay off reset-opened gates.
-     - reset_core and reset_both (core reset in each cycle of the handshake)
+     - counter_reset and resets (core reset in each cycle of the handshake)
    * - 17
      - The stash takes its lowest-index hit. A re-add inside the stash
        (STASH_ADD of v + 1 to index 1 while index 0 holds v) returns the old
        entry to every lookup until the STASH_DELETE of index 0.
      - serious
-     - The stash must take the newer version, lowest index on ties, as the way
-       does. Open: the interface specification and the stash RTL still take
-       the lowest index.
-     - review (stash re-add with lookups between the two commands), pipeline
-       model alternative ``STASH_PICKS_NEWER``
+     - The stash reduces its hits by version in index order, the lower index
+       on ties, as the way does between its slots; the interface specification
+       states the rule.
+     - stash (two hits, the higher index newer), the top's smoke test (re-add),
+       pipeline model alternative ``STASH_PICKS_NEWER``
    * - 18
      - The CPU moves the older of two copies (two copies of equal version,
        fixed order returns the old one), or moves the newer copy a third time
@@ -158,9 +158,27 @@ Bench runs are named as in the testbench. Model runs are ``make model`` and
      - minor
      - No hardware fix. The CPU keeps at most two copies of a key, moves only
        the newer, deletes only the older while two exist, and keeps them 1 to
-       3 versions apart. The interface specification must state these rules.
+       3 versions apart. The interface specification states these rules.
      - pipeline model alternatives ``MOVE_OLDER_COPY`` and
        ``MAX_VERSION_GAP``, review (outcome of equal versions)
+   * - 19
+     - ECC_INJECT flips a bit of the key field in an ADD's codeword. The front
+       hashed the flipped key, so the entry went to another bucket, missed for
+       ever, and overwrote whatever that bucket's slot held.
+     - serious
+     - The engine hands the front the clean codeword and the flip positions
+       on a port of their own (``inj_flip``), and the front flips them after
+       the hashes. This changes the front's ports, so the interface
+       specification was reviewed again for it.
+     - ecc (single errors at every codeword bit, double errors of every
+       syndrome bit, in both slots of every way)
+   * - 20
+     - An APB transfer whose setup cycle falls in the last cycles of
+       ``presetn``'s synchronizer never gets ``apb_pready``, so the first
+       access after an APB reset can hang the bus.
+     - serious
+     - A transfer also starts in an access cycle that has no answer pending.
+     - apb, resets (an access in the first cycle after ``presetn``)
 
 Checked without a fault
 -----------------------
