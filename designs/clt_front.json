@@ -55,7 +55,17 @@
     "seconds": 40,
     "instance": "dut.u_front",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=commands +seed=1",
+      "+test=stash +seed=1",
+      "+test=ecc +seed=1",
+      "+test=parse +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=apb +seed=1",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=counter_reset +seed=1",
+      "+test=review +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
