@@ -10,6 +10,11 @@ gds = "build/clt_way/6_final.gds"
 name = "fakeram_256x128"
 model = ["model/cells/fakeram_256x128.sv"]
 
+# The monitor stands in the top's testbench as its behavioural model.
+[[macro]]
+name = "procmon"
+model = ["views/procmon/procmon_model.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/clt_way/func.sdc"]
