@@ -13,6 +13,8 @@ model = ["model/cells/fakeram_256x128.sv"]
 # The monitor stands in the top's testbench as its behavioural model.
 [[macro]]
 name = "procmon"
+lef = "views/procmon/procmon.lef"
+lib = { slow = "views/procmon/procmon_ss.lib", typical = "views/procmon/procmon_tt.lib", fast = "views/procmon/procmon_ff.lib" }
 model = ["views/procmon/procmon_model.sv"]
 
 [[mode]]
