@@ -225,9 +225,10 @@ Sizes
      - stash, merge, FIFOs, engine, ECC encoder, APB
 
 After routing, with scan, the clock trees and the hold buffers, the levels hold
-7,635 cells (front, run front-r2), 3,938 (each way, run way-r3) and 46,972
-(the top's own, run top-r8, of which about 10,800 are hold buffers): 70,359
-placed cells in all, against the statement's estimate of about 116,000.
+8,114 cells (front) and 3,871 (each way) in their whole sign-off runs at the
+RTL freeze, and 46,972 (the top's own, run top-r8, of which about 10,800 are
+hold buffers): 70,570 placed cells in all, against the statement's estimate of
+about 116,000.
 
 The stash depth moves the size most. It was planned at 16 and may be set
 between 8 and 32 after trial synthesis. The ways and the front came out well

@@ -82,3 +82,38 @@ Runs
 
 Both runs wrote their figures to ``signoff.csv`` with ``--record``, front-r2
 last.
+
+Whole run after the configuration fixes (front, commit 6a503ef)
+---------------------------------------------------------------
+
+The front was rebuilt with the injection flip input and the RTL freeze, and its
+configuration gained every testbench run and the SRAM's and the monitor's
+models and views that the top's testbench needs. It then gave:
+
+::
+
+   SIGNOFF PASS clt_front: 26 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack (SS)
+     - +49.5 ps
+   * - hold slack (FF)
+     - +12.0 ps
+   * - clock skew, mean insertion
+     - 5.0 ps, 149.4 ps
+   * - static drop of VDD
+     - 0.35% (the partition's share is 1.0%)
+   * - power on the workload
+     - 7.2 mW
+   * - DRC, router violations
+     - 0, 0
+   * - cells after synthesis, placed
+     - 5,315, 8,114
+
+The run was made with ``--record``, so its figures stand in
+``runs/signoff.csv``.

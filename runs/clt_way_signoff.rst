@@ -90,3 +90,39 @@ The sdc and rtl items of way-r1 passed from way-r2 on, once the configuration
 gave every port a budget entry and ``test_mode`` was dropped from the
 partitions. way-r2 and way-r3 wrote their figures to
 ``signoff.csv`` with ``--record``.
+
+Whole run after the configuration fixes (way-r3, commit 6a503ef)
+----------------------------------------------------------------
+
+The way's configuration then ran every testbench run where the way is tested
+(before, only the workload ran, so the ECC and slot-choice mutants survived),
+and gained the SRAM's and the monitor's models and views that the top's
+testbench needs. The same layout, rebuilt at the RTL freeze, then gave:
+
+::
+
+   SIGNOFF PASS clt_way: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack (SS)
+     - +43.1 ps
+   * - hold slack (FF)
+     - +12.0 ps
+   * - clock skew, mean insertion
+     - 6.8 ps, 187.6 ps
+   * - static drop of VDD
+     - 0.58% (the partition's share is 1.0%)
+   * - power on the workload
+     - 27.0 mW, an estimate on the SRAM's typical-only view
+   * - DRC, router violations
+     - 0, 0
+   * - cells after synthesis, placed
+     - 3,006, 3,871
+
+The run was made with ``--record``, so its figures stand in
+``runs/signoff.csv``.
