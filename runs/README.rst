@@ -241,6 +241,30 @@ the cells, and utilization is that area over the core.
      - 46,972
      - 63,688.8
      - 57.1%
+   * - way-r3
+     - ``clt_way``
+     - sign-off, SIGNOFF PASS
+     - +43.1
+     - 0
+     - +12.0
+     - 0
+     - 3,871
+     - 6,276.3
+     - 70.8%
+   * - front-r3
+     - ``clt_front``
+     - sign-off, SIGNOFF PASS
+     - +49.5
+     - 0
+     - +12.0
+     - 0
+     - 8,114
+     - 1,335.4
+     - 55.7%
+
+The two sign-off rows give the sign-off command's own area and utilization,
+whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
+way), so their utilization reads higher than the flow's rows above.
 
 Records:
 
@@ -256,3 +280,5 @@ Records:
 - ``clt_top_route.rst``: the top's clock trees, routing and ECO (top-r1 to
   top-r8), with the skew between levels.
 - ``clt_top_signoff.rst``: the whole sign-off of top-r8.
+- ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
+  sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.
