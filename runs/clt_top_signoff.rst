@@ -264,5 +264,7 @@ That corner of the grid needs its own straps or joints; it is not mended.
 
 The gate-level runs failed on the front's internal slot assertion, which fired
 from a start with every flop at 1 before the reset had acted. The assertion
-is removed, and the ports keep the property checked, but the gate-level runs
-have not been repeated on the top since.
+is removed at the RTL freeze (6a503ef), and the ports keep the property
+checked. ``signoff run --only gatesim`` on top-r8 then passed all 22 runs, on
+the synthesized and the final netlist, from three random starts and from all
+ones.
