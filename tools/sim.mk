@@ -5,8 +5,8 @@ SIM ?= poppy
 POPPY_DIR := build/tb/poppy
 POPPY_FLAGS = --timescale 1ns/1ps --threads 4 --seed $(TB_SEED)
 
-.PHONY: sim-poppy
-sim-poppy:
+.PHONY: sim-four-state
+sim-four-state:
 	@mkdir -p $(POPPY_DIR)
 	@printf '%s\n' $(TB_FILES) > $(POPPY_DIR)/files.f
 	@passed=0; failed=0; \
