@@ -76,3 +76,8 @@ min = 0.95
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: 424.32 x 265.68 um, height set by the monitor's position over a way row.
+[[goal]]
+figure = "die_area_um2"
+max = 112734

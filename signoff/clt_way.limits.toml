@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 148.608 x 88.56 um, one SRAM high at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 13161
