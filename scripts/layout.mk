@@ -129,6 +129,9 @@ SIGNOFF_DIR := build/checks/signoff
 SIGNOFF_BUILD_clt_way := backend-clt_way
 SIGNOFF_BUILD_clt_front := backend-clt_front
 SIGNOFF_BUILD_clt_top ?= gds-clt_top
+# Each whole run renews the level's row of runs/signoff.csv, which is then
+# committed with the run's figures. SIGNOFF_RECORD= compares with it instead.
+SIGNOFF_RECORD ?= --record
 SIGNOFF_FLOORPLAN_LEFS_clt_top := --lef build/clt_way/clt_way.lef --lef build/clt_front/clt_front.lef \
 	--lef views/procmon/procmon.lef
 
@@ -163,7 +166,7 @@ signoff:
 	    echo "FAIL  signoff-$$level (not run, build/$$level/6_final.gds missing)" >> $(SIGNOFF_DIR)/summary.txt; \
 	    status=1; continue; \
 	  fi; \
-	  step signoff-$$level signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level; \
+	  step signoff-$$level signoff run signoff/$$level.toml -j 4 $(SIGNOFF_RECORD) --out build/signoff/$$level; \
 	done; \
 	step checks $(MAKE) --no-print-directory -k checks; \
 	for level in $(SIGNOFF_LEVELS); do \
