@@ -355,5 +355,21 @@ module clt_front
     req_parse_error <= key_error;
   end
 
+  // ASSERTIONS
+  // Gate-level runs start every flop at random or at 1, so the checks stay
+  // off until the first edge at which rst_n_q has reset the logic. The flag is
+  // for simulation only and never reaches the netlist.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n_q === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A write owns its slot, so no header can be accepted behind it
+  no_slot_collision: assert property (@(posedge clk) disable iff (!reset_seen || rst_n_q !== 1'b1) !(write_valid && in_accept));
+`endif
 
 endmodule

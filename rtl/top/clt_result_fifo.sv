@@ -114,4 +114,19 @@ module clt_result_fifo (
 
   assign res_data = {data_q[KEPT_BITS-1:64], 5'd0, data_q[63:0]};
 
+  // ASSERTIONS
+  // Off until the first edge at which rst_n has reset the pointers, because
+  // gate-level runs start every flop at random or at 1. Simulation only.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(push && !take_stored && count == FULL));
+`endif
+
 endmodule
