@@ -22,8 +22,8 @@ expect_failure = if $(MAKE) --no-print-directory $(1) > $(CHECK_DIR)/$(1).log 2>
 	fi
 
 .PHONY: checks checks-selftest
-checks: scan vt xreset
-checks-selftest: scan-selftest vt-selftest xreset-selftest
+checks: scan vt xreset assertions
+checks-selftest: scan-selftest vt-selftest xreset-selftest assertions-selftest
 
 # SCAN SHIFT
 SCAN_LEVELS := clt_way clt_front clt_top
