@@ -17,7 +17,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/clt_top.gds $(HANDOFF_DIR)/clt_top.lef \
 	$(addprefix $(HANDOFF_DIR)/procmon/,$(HANDOFF_MONITOR)) \
 	$(HANDOFF_DIR)/budgets.rst
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-selftest handoff-bad-arc handoff-bad-abstract
 handoff: $(HANDOFF_DIR)/README.rst
 
 # GDS
@@ -84,3 +84,79 @@ $(HANDOFF_DIR)/README.rst: $(HANDOFF_VIEWS) scripts/handoff/summary.py scripts/h
 		scripts/handoff/liberty.py
 	python3 scripts/handoff/summary.py $(HANDOFF_DIR) --def build/clt_top/6_final.def \
 	  --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS) --out $@
+
+# CHECK
+# Each corner's view against the flat timing of the handed-over netlists and
+# parasitics, and the views against each other. Every part runs, and the
+# summary names each one's outcome.
+HANDOFF_FLAT_ENV = TOP=clt_top SDC=constraints/clt_top/func.sdc \
+	NETLISTS="$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v)" SPEF=$(HANDOFF_DIR)/clt_top.spef \
+	PARTITION_SPEFS="$(foreach level,$(PARTITIONS),$(level) $(HANDOFF_DIR)/$(level).spef)"
+
+$(HANDOFF_CHECK_DIR)/%/requests.tsv: $(HANDOFF_DIR)/clt_top_%.lib scripts/handoff/check_arcs.py scripts/handoff/liberty.py
+	python3 scripts/handoff/check_arcs.py requests $< --out $@
+
+$(HANDOFF_CHECK_DIR)/%/arcs.tsv: $(HANDOFF_CHECK_DIR)/%/requests.tsv flow/handoff/port_arcs.tcl flow/kit.tcl \
+		$(HANDOFF_TOP_SDC) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef)
+	@rm -f $@
+	OUT_DIR=$(@D) CORNER=$* REQUESTS=$< $(HANDOFF_FLAT_ENV) \
+	  MONITOR_LIBERTY=$(HANDOFF_DIR)/procmon/procmon_$$(echo $* | tr A-Z a-z).lib \
+	  $(call pnr_run,flow/handoff/port_arcs.tcl,$(@D)/session.log) || { tail -n 20 $(@D)/session.log; exit 1; }
+
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-arcs-$(corner)) handoff-views
+.PHONY: $(HANDOFF_CHECKS)
+
+define handoff_arcs
+handoff-arcs-$(1): $(HANDOFF_CHECK_DIR)/$(1)/arcs.tsv
+	@python3 scripts/handoff/check_arcs.py compare $(HANDOFF_DIR)/clt_top_$(1).lib $$< --corner $(1)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arcs,$(corner))))
+
+handoff-views: handoff
+	@python3 scripts/handoff/check_views.py $(HANDOFF_DIR) --netlist $(HANDOFF_DIR)/clt_top.v \
+	  --bumps flow/clt_top/bumps.tcl --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS)
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR); rm -f $(HANDOFF_CHECK_DIR)/summary.new
+	@failed=0; for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(HANDOFF_CHECK_DIR)/$$check.log 2>&1; then outcome=PASS; \
+	  else outcome=FAIL; failed=1; fi; \
+	  cat $(HANDOFF_CHECK_DIR)/$$check.log; \
+	  echo "$$outcome  $$check" >> $(HANDOFF_CHECK_DIR)/summary.new; \
+	done; \
+	echo; cat $(HANDOFF_CHECK_DIR)/summary.new; mv $(HANDOFF_CHECK_DIR)/summary.new $(HANDOFF_CHECK_DIR)/summary.txt; \
+	exit $$failed
+
+# SELF-TESTS
+# The slow view with the setup arc of upd_valid 30 ps late, and the abstract
+# without one of the VDDA bump sites. Each must fail for the reason given.
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+
+handoff-bad-arc: $(HANDOFF_CHECK_DIR)/SS/arcs.tsv
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@python3 scripts/handoff/bad_views.py arc $(HANDOFF_DIR)/clt_top_SS.lib --pin upd_valid --type setup_rising \
+	  --shift 30 --out $(HANDOFF_BAD_DIR)/clt_top_SS.lib
+	@python3 scripts/handoff/check_arcs.py compare $(HANDOFF_BAD_DIR)/clt_top_SS.lib $< --corner SS
+
+handoff-bad-abstract: handoff
+	@mkdir -p $(HANDOFF_BAD_DIR)/views
+	@cp -r $(HANDOFF_DIR)/. $(HANDOFF_BAD_DIR)/views
+	@python3 scripts/handoff/bad_views.py site $(HANDOFF_DIR)/clt_top.lef --net VDDA \
+	  --out $(HANDOFF_BAD_DIR)/views/clt_top.lef
+	@python3 scripts/handoff/check_views.py $(HANDOFF_BAD_DIR)/views --netlist $(HANDOFF_DIR)/clt_top.v \
+	  --bumps flow/clt_top/bumps.tcl --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS)
+
+handoff-selftest:
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@failed=0; \
+	for test in "handoff-bad-arc|upd_valid to clk (setup_rising): view" \
+	  "handoff-bad-abstract|VDDA has no port at the bump"; do \
+	  target=$${test%%|*}; reason=$${test#*|}; \
+	  if $(MAKE) --no-print-directory $$target > $(HANDOFF_BAD_DIR)/$$target.log 2>&1; then \
+	    echo "FAIL  $$target: passed, but the input is bad"; failed=1; \
+	  elif grep -qF -- "$$reason" $(HANDOFF_BAD_DIR)/$$target.log; then \
+	    echo "PASS  $$target: failed as it must: $$(grep -m 1 -F -- "$$reason" $(HANDOFF_BAD_DIR)/$$target.log | sed 's/^ *//')"; \
+	  else \
+	    echo "FAIL  $$target: failed, but not with \"$$reason\""; tail -n 5 $(HANDOFF_BAD_DIR)/$$target.log; failed=1; \
+	  fi; \
+	done; exit $$failed

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def block_end(text, start):
+    """The index just past the brace that closes the group opened after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError("unbalanced braces")
+
+
+def shifted_arc(args):
+    """The view with every value of one pin's arc moved by the given time."""
+    text = Path(args.view).read_text()
+    pin_start = text.find(f'pin("{args.pin}")')
+    if pin_start < 0:
+        sys.exit(f"ERROR: {args.view} has no pin {args.pin}")
+    pin_end = block_end(text, pin_start)
+    for match in re.finditer(r"timing\(\)\s*\{", text[pin_start:pin_end]):
+        start = pin_start + match.start()
+        end = block_end(text, start)
+        group = text[start:end]
+        if f"timing_type : {args.type};" not in group:
+            continue
+        moved = re.sub(r'values\(([^;]*)\);',
+                       lambda values: re.sub(r"-?\d+(?:\.\d+)?(?:e-?\d+)?",
+                                             lambda number: f"{float(number.group()) + args.shift:g}",
+                                             values.group()), group)
+        Path(args.out).write_text(text[:start] + moved + text[end:])
+        print(f"wrote {args.out}: {args.type} of {args.pin} moved by {args.shift:+g} ps")
+        return 0
+    sys.exit(f"ERROR: pin {args.pin} has no {args.type} arc")
+
+
+def missing_site(args):
+    """The abstract without the first port of one supply pin."""
+    lines = Path(args.abstract).read_text().splitlines()
+    start = lines.index(f"  PIN {args.net}")
+    port = next(index for index in range(start, len(lines)) if lines[index].strip() == "PORT")
+    end = next(index for index in range(port, len(lines)) if lines[index].strip() == "END")
+    Path(args.out).write_text("\n".join(lines[:port] + lines[end + 1:]) + "\n")
+    print(f"wrote {args.out}: {args.net} without the port at lines {port + 1} to {end + 1}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    arc = commands.add_parser("arc")
+    arc.add_argument("view")
+    arc.add_argument("--pin", required=True)
+    arc.add_argument("--type", required=True)
+    arc.add_argument("--shift", type=float, required=True)
+    arc.add_argument("--out", required=True)
+    site = commands.add_parser("site")
+    site.add_argument("abstract")
+    site.add_argument("--net", required=True)
+    site.add_argument("--out", required=True)
+    args = parser.parse_args()
+    return shifted_arc(args) if args.command == "arc" else missing_site(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
