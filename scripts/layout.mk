@@ -171,5 +171,7 @@ signoff:
 	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$lefs; \
 	done; \
 	step layout-checks $(MAKE) --no-print-directory layout-checks; \
+	step handoff $(MAKE) --no-print-directory handoff; \
+	step handoff-check $(MAKE) --no-print-directory handoff-check; \
 	echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_DIR)/summary.txt; \
 	exit $$status
