@@ -2,92 +2,159 @@ Integration notes
 =================
 
 ``clt_top`` is a hard block of 424.32 x 265.68 um in ASAP7 that looks up
-wireless clients for one ingress pipeline. The chip has two instances. This
-note gives what the chip team needs to place, connect, power and test it. The
-bit maps, register map and protocol rules are in the interface specification.
+wireless clients for one ingress pipeline at 1.0625 GHz. The chip has two
+instances, one per ingress pipeline. Inside it sit the front partition, four
+way partitions with 16 SRAMs (``fakeram_256x128``) and the sensor team's
+process monitor ``procmon`` on its own supply ``VDDA``. These notes give what
+the chip team needs to place, connect, power, time and test the block. Bit
+maps, registers and protocol rules are in the interface specification.
 
-Ports and edges
----------------
+Figures marked top-r8 come from the routed top of that run (see the run
+records). Every figure that depends on the final layout is also written by
+``make handoff`` into ``build/handoff/README.rst``, which reads it from the
+views it hands over. Those generated figures replace the top-r8 ones once the
+final run is built.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 424.32 x 265.68 um with its origin at the lower
+left. Signals use M1 to M7 and the block's grid takes M8 and M9, so the
+abstract blocks M1 to M9 over the whole die. No chip-level wire may cross the
+block on any layer.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - ports
      - edge
+     - layers
      - clock
      - input and output delay
-     - notes
    * - ``hdr_valid``, ``hdr_data[511:0]``, ``hdr_meta[63:0]``, ``hdr_ready``
      - west
+     - M4, M6
      - ``clk``
-     - 375 ps
-     - the parser abuts the block
+     - 375 ps (the parser abuts)
    * - ``upd_valid``, ``upd_data[127:0]``, ``upd_credit``, ``upd_ready``
      - west
+     - M4, M6
      - ``clk``
      - 515 ps
-     - from the management CPU's bridge
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - west
+     - M4, M6
+     - 
+     - 
    * - ``res_valid``, ``res_data[127:0]``, ``res_ready``
      - east
+     - M4, M6
      - ``clk``
      - 425 ps
-     -
-   * - ``apb_*``
+   * - ``apb_*`` (APB3), ``mon_alarm``
      - north
+     - M5, M7
      - ``pclk``
      - 4 ns
-     - APB3
-   * - ``mon_alarm``
+   * - ``pclk``, ``presetn``, ``test_mode``
      - north
-     - ``pclk``
-     - 4 ns
-     - synchronized to ``pclk``
-   * - ``clk``, ``rst_n``
-     - west
+     - M5, M7
      -
      -
-     -
-   * - ``pclk``, ``presetn``
-     - north
-     -
-     -
-     -
-   * - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
-     - where their chains are shortest
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - mostly west and east, a few north and south
+     - all four
      - ``clk``, chain 23 on ``pclk``
      - 376 ps in ``func``, 4 ns in ``shift``
-     -
 
-Delays are counted from the mean clock arrival at the block's registers.
-Inputs are characterized with a ``BUFx2_ASAP7_75t_R`` driver, and outputs with
-4 fF of load, 10 fF on APB.
+Delays are the specification's and count from the mean clock arrival at the
+block's registers. In top-r8 the west edge carried 746 pins, the east edge
+136, the north edge 89 and the south edge 4 (scan ports only). The generated
+summary lists every port group by edge and layer for the layout it was built
+from.
 
-Clocks
-------
+Some ports have no timing arc, because nothing inside reads or drives them:
+
+- inputs ``hdr_data[450:400]``, ``hdr_data[482:464]``, ``hdr_data[486:484]``,
+  ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]``;
+- outputs ``res_data[68:64]``, which are constant.
+
+Clocks and insertion delay
+--------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - period
+     - enters
      - relation
    * - ``clk``
      - 941 ps in ``func``, 10 ns in ``shift``
+     - west edge
      - the ingress pipeline's core clock
    * - ``pclk``
      - 10 ns in both modes
+     - north edge
      - asynchronous to ``clk``; also clocks the monitor
 
-The block's own tree balances its partitions against each other. The chip's
-tree must deliver ``clk`` with the latency given in the block's timing view, so
-that the header and result links meet their budgets at the parser and at the
-consumer of the descriptors.
+The block has its own clock trees, so the chip delivers each clock to its port
+and balances the block as one sink. The Liberty views carry the insertion
+delay from the clock port to the registers as ``min_clock_tree_path`` and
+``max_clock_tree_path``. At the rising edge and an ideal clock slew, top-r8
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, earliest to latest register
+     - 333.3 to 432.9
+     - 254.1 to 342.6
+     - 209.0 to 291.8
+   * - ``pclk``, earliest to latest register
+     - 104.1 to 122.5
+     - 81.2 to 93.1
+     - 67.0 to 76.8
+   * - ``clk``, least period in the view
+     - 918.5
+     - 667.2
+     - 529.1
+
+Every port arc already counts from the edge at the clock port, with this
+insertion delay inside it. The block must therefore be timed with propagated
+clocks at the chip. With an ideal clock the timer takes the view's clock tree
+path out of every arc, which was seen in OpenSTA: the late clock-to-output time
+of ``res_valid`` fell by exactly the 409 ps of its ``max_clock_tree_path``.
+
+How the views' times are to be read:
+
+- Setup and hold arcs already hold the block's own derates (5% on cells and
+  nets, 10% on the SRAM). The chip must not derate them again.
+- Clock-to-output, the ``scan_en`` to ``scan_out`` arcs and the clock tree
+  paths are nominal, and the chip's own derates apply to them.
+- The early clock-to-output times stand in the timing groups with
+  ``sdf_cond : "1'b1"``, the late ones in the groups without. OpenSTA reads
+  them as the minimum and the maximum of the arc.
+- Inputs were characterized with no driving cell, so the chip's own driver
+  counts once.
+- An output's load tables count from the block's own net, whose capacitance
+  is the pin's ``capacitance``. ``scan_out[23]`` carries 35 fF of its own
+  wire.
+- ``scan_en`` and ``test_mode`` are free in the views, so the chains and the
+  reset bypass keep their arcs. The chip holds both at 0 in functional mode.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low and may be asserted and released
-asynchronously. Each passes a two-flop synchronizer in its own domain.
+asynchronously to either clock. Each passes a two-flop synchronizer in its own
+domain. Their arcs in the views are setup arcs only: the chip must treat them
+as asynchronous and bound the wire to one period of their clock, as the
+block's own constraints do.
 
 .. list-table::
    :header-rows: 1
@@ -108,100 +175,121 @@ asynchronously. Each passes a two-flop synchronizer in its own domain.
 The lengths hold with both clocks running. Either reset may be asserted alone
 or with the other.
 
-Update link
------------
-
-The CPU side must keep these rules:
-
-- Keep a credit count. Clear it whenever ``upd_ready`` is low, add one for each
-  cycle with ``upd_credit`` high, and spend one for each command sent.
-- Send nothing while ``upd_ready`` is low. Commands sent in the cycles before
-  the sender sees ``upd_ready`` fall are discarded with the block's state.
-- After a core reset the table is empty, and the CPU rebuilds it from its
-  shadow copy.
-- Keep at most two copies of a client, move only the newer copy, delete only
-  the older one while two exist, and keep the two within 1 to 3 versions.
-
-Monitor alarm
--------------
+The update link's sender must clear its credit count whenever ``upd_ready``
+is low, send nothing while it is low, and rebuild the table from its shadow
+copy after a core reset. The interface specification gives the full rules.
 
 The monitor's over-temperature alarm passes a two-flop synchronizer on
-``pclk`` without reset and leaves on ``mon_alarm``, so it is seen during either
-reset. An alarm must stay high for at least two ``pclk`` periods (20 ns) to be
-seen. ``mon_alarm`` follows the synchronized level. The sticky copy is in the
-ALARM register.
+``pclk`` without reset and leaves on ``mon_alarm``, so it is seen during
+either reset. An alarm must stay high for at least two ``pclk`` periods
+(20 ns) to be seen.
 
 Power
 -----
+
+The block has no supply pins at its edge. It is fed from a flip-chip bump
+array on its M9 straps, and its abstract gives one port a bump site: the M9
+straps of that bump's net under its 16 um pad.
 
 .. list-table::
    :header-rows: 1
 
    * - net
      - voltage
-     - bumps
-     - static IR drop inside the block
+     - bump sites (block coordinates)
+     - static IR drop allowed inside the block
    * - ``VDD``
      - 0.63 V at SS
-     - the regular array over the block
+     - 29 sites of the array
      - 3% (1.0% in a partition, 2.0% at the top)
    * - ``VSS``
      - 0 V
-     - the regular array over the block
+     - 29 sites of the array
      - shared by the core and the monitor
    * - ``VDDA``
      - 0.7 V
-     - two dedicated bumps
+     - (272.16, 72.84) and (272.16, 112.84) um
      - 2%
 
-The block assumes a flip-chip bump array at a 40 um pitch in both directions,
-with ``VDD`` and ``VSS`` alternating, landing on its M9 mesh. The first column
-lies at x = 32.16 um and the first row at y = 32.84 um in block coordinates.
-The two ``VDDA`` bumps are the array sites at (272.16, 72.84) and
-(272.16, 112.84) um, nearest the monitor, and must carry ``VDDA`` only. If the
-chip's bump pitch differs, the block's grid and IR analysis must be redone.
+The array has a 40 um pitch in both directions, 10 columns from x = 32.16 um
+and 6 rows from y = 32.84 um, with ``VDD`` and ``VSS`` alternating in both
+directions. Site (32.16, 32.84) is ``VDD``. The two sites nearest the monitor
+carry ``VDDA`` and must carry nothing else. The pitch and the pad size are
+assumptions of the chip's package, not kit data. If the chip's bumps differ,
+the block's grid and its IR analysis must be redone.
 
-The block uses M1 to M7 for signals and M8 and M9 for power. Chip-level
-signals must not cross it below M8, and nothing may cross the monitor's
-keep-out at (259.808, 90.272) to (291.808, 122.272) um below M8.
+The specification's drops count from the bump pads, so the whole budget is the
+block's and the chip must deliver the nominal voltage at the pads. Its package
+and bump drop are its own. In top-r8 the block does not yet meet its share on
+``VDD``: the top dropped 4.21% (``VSS`` 4.18%) and a way 0.58%, 4.79% in all,
+against 3%. The worst point is the band's west end beside the front. This is
+an open sign-off item. ``VDDA`` dropped 0.005% of its 2%.
 
-Views handed over
------------------
+Placement of the two instances
+------------------------------
+
+The monitor's centre lies at (275.808, 106.272) um in block coordinates, which
+is 65% across and 40% up from the block's lower-left corner, as the
+specification places it. Its lower-left corner is on the 0.192 um grid, so its
+pins and straps are on the block's tracks. Only the unrotated orientation
+keeps it there:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the block with its partitions and SRAMs merged
-   * - LEF
-     - abstract of the block with its pins, M1 to M7 obstructed, and the
-       monitor keep-out
-   * - Liberty
-     - timing views of the block at SS, TT and FF
-   * - netlist
-     - Verilog of the routed block with its partitions
-   * - SPEF
-     - parasitics of the top level and of each partition
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-   * - partition budgets
-     - port budgets of ``clt_front`` and ``clt_way`` (659 ps on partition
-       ports, 400 ps on the front's header ports)
-   * - monitor views
-     - the monitor's LEF and Liberty at SS, TT and FF
+   * - orientation
+     - monitor centre
+     - edges of the ports
+     - bump pattern
+   * - R0 (N)
+     - 65% across, 40% up
+     - as built
+     - as built
+   * - MY (FN)
+     - 35% across, 40% up
+     - header and update ports east, results west
+     - ``VDD`` and ``VSS`` swap
+   * - MX (FS)
+     - 65% across, 60% up
+     - APB north ports now south
+     - ``VDD`` and ``VSS`` swap
+   * - R180 (S)
+     - 35% across, 60% up
+     - both of the above
+     - as built
 
-Figures through the SRAM rest on its typical view only and are estimates
-until a slow and a fast view exist.
+Both instances must therefore be placed R0. A mirrored second instance, as a
+chip with a symmetric pair of pipelines might want, moves its monitor off the
+specified place and its ports to the other edges, and its bump sites take the
+other supply, since the array has an even number of columns and rows. Such a
+copy would need a block built for it.
 
-Scan
-----
+For both instances the chip must put the monitor's centre on its sensor grid:
+the origin of each instance plus (275.808, 106.272) um must be a grid point.
+The origins must also put the block's bump sites on the chip's bump array.
+Two R0 instances whose origins differ by a multiple of 40 um in x and in y,
+with an even sum of the two multiples, see the same supply at every site.
+
+Monitor keep-out
+----------------
+
+The keep-out is the monitor's outline with a 4 um cell-free halo, from
+(259.808, 90.272) to (291.808, 122.272) um in block coordinates. No signal
+may pass over it below M8. Inside the block this is held by a placement
+blockage and routing blockages on M1 to M7, and the abstract blocks M1 to M7
+over the keep-out a second time on its own, besides the blockage over the
+whole die. A chip-level router that reads the abstract therefore cannot put a
+wire there even if the rest of the block were opened. M8 and M9 over the
+monitor carry the block's ``VDDA`` and ground straps.
+
+Scan and test
+-------------
 
 The block has 24 chains of at most 1,000 flops each. Chains 0 to 3 belong to
 ``u_front``, chains 4 + 2N and 5 + 2N to ``u_wayN``, and chains 12 to 23 to the
 top's own flops. Chain 23 holds the ``pclk`` flops and the others the ``clk``
-flops.
+flops. Every flop is a scan flop, and resets are synchronous after their
+synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -221,4 +309,120 @@ flops.
 
 ``test_mode`` holds the synchronized resets released, so a shift is never
 interrupted by a reset flop. Clock gates pass the clock while ``scan_en`` is
-high.
+high. Each ``scan_out`` leaves an AND gate with ``scan_en``, so it is low in
+functional mode.
+
+Views handed over
+-----------------
+
+``make handoff`` builds every view from the final databases of the three
+levels into ``build/handoff``, and ``make handoff-check`` checks them. ``make
+signoff`` runs both after the layout checks. The same checkout gives the same
+bytes twice: two builds of the folder were compared file by file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - how it is made
+   * - ``clt_top.gds``
+     - the block with both partitions merged, without dates
+     - the top's GDS, merged from its DEF and the partitions' GDS by KLayout
+   * - ``clt_top.lef``
+     - abstract: size, signal pins, supply ports at the bump sites, M1 to M9
+       blocked, the monitor keep-out blocked on M1 to M7
+     - the router's abstract of the final database, with its supply pins
+       replaced by the bump sites and the keep-out added
+   * - ``clt_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views at SS, TT and FF
+     - one session a corner on the final database and SPEF, from the ``func``
+       constraints without the input driving cells
+   * - ``clt_top_func.sdc``, ``clt_top_shift.sdc``
+     - both modes' constraints, with the port budgets resolved against the
+       final layout's clock arrival
+     - written from the final database
+   * - ``clt_top.v``, ``clt_front.v``, ``clt_way.v``
+     - routed netlists of the top and of each partition
+     - the final netlists of each level
+   * - ``clt_top.spef``, ``clt_front.spef``, ``clt_way.spef``
+     - parasitics of the top's nets and of each partition's nets
+     - the final extraction of each level; ASAP7 has one set of extraction
+       rules, so one file serves SS, TT and FF
+   * - ``procmon/``
+     - the monitor's LEF, Liberty at SS, TT and FF, and its model
+     - copied as the sensor team wrote them
+   * - ``budgets.rst``
+     - every port group of the block and its partitions, its budget in each
+       mode and its derivation
+     - taken from the constraints notes, section "Port budgets"
+   * - ``README.rst``
+     - outline, keep-out, pins by edge and layer, insertion delays, supply
+       ports and every file's size and hash
+     - read from the views above
+
+The SRAMs and the monitor have no layout in the GDS. The kit's
+``fakeram_256x128`` has an empty layout, and the sensor team gives no GDS for
+``procmon``. Both are placed by name (``fakeram_256x128`` four times in each
+way, ``procmon`` once in the top) and left undefined, so that the chip's merge
+fills them from their own GDS.
+
+Checks of the views
+-------------------
+
+The port arc check compares every arc of each corner's view with flat timing
+of the handed-over netlists and SPEF at that corner, the partitions read
+from their own netlists and parasitics. It times each arc as the view defines
+it: from the edge at the clock port, with ideal slews, no load outside the
+block, no uncertainty and no exception on a port, setup and hold with the
+constraints' derates and delays without them. It also checks that a port
+without an arc starts or ends no timed path.
+
+The tolerance is 10 ps. The view times the paths inside the partitions by
+their own views, while the flat session reads their netlists and parasitics.
+The two differ by a few picoseconds on the longest paths through the
+partitions' scan chains and on ``scan_en`` into every flop. The 10 ps is about
+1% of the period, a third of the setup uncertainty, and above the largest
+difference seen. The slew and load dependence of the tables is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arcs
+     - largest difference
+     - layout
+   * - SS
+     - 1,816, and 96 pins without arcs
+     - +7.7 ps (``scan_en`` to ``scan_out[2]``, late)
+     - top-r8
+   * - SS, TT, FF
+     - 1,816 each
+     - +6.5, +4.7, +4.2 ps
+     - a rebuild of the top from the same checkout, not in the run table
+
+The view check compares the abstract, the three timing views and the
+netlist's ports, checks that every signal pin lies on an edge, that M1 to M7
+and the keep-out are blocked, that each bump site has a port of its net and
+``VDDA`` no other, that the GDS holds no date, and that the partitions have
+layout and the SRAMs and the monitor are placed by name. ``make
+handoff-selftest`` feeds both checks a bad input: the slow view with the setup
+arc of ``upd_valid`` 30 ps late, and the abstract without one ``VDDA`` site.
+Both failed as they must, on the rebuild above.
+
+The abstract was read back by the router, which found 978 pins and the
+obstructions. It was not tried in a chip-level placement.
+
+Estimates and open items
+------------------------
+
+- The SRAM has a typical timing view only, used at every corner with a 10%
+  derate. Every arc that passes through an SRAM is an estimate.
+- The monitor's views are the sensor team's. They give the same times at
+  every corner, and the constraints supply the early side of its outputs.
+- The bump pitch of 40 um and the 16 um pad are assumptions.
+- ``VDD`` and ``VSS`` drop more than their 3% (4.79% on ``VDD`` in top-r8), and
+  the top still fails DRC in its grid's via stacks. The block is not signed
+  off, and the sign-off's pending list holds both.
+- Power figures are estimates: the front and the monitor count only what
+  their Liberty states.
