@@ -341,7 +341,8 @@ bytes twice: two builds of the folder were compared file by file.
    * - ``clt_top_func.sdc``, ``clt_top_shift.sdc``
      - both modes' constraints, with the port budgets resolved against the
        final layout's clock arrival
-     - written from the final database
+     - written from the final database; the derates on the SRAM and the
+       monitor name their cells in any corner's library
    * - ``clt_top.v``, ``clt_front.v``, ``clt_way.v``
      - routed netlists of the top and of each partition
      - the final netlists of each level
@@ -371,8 +372,9 @@ Checks of the views
 -------------------
 
 The port arc check compares every arc of each corner's view with flat timing
-of the handed-over netlists and SPEF at that corner, the partitions read
-from their own netlists and parasitics. It times each arc as the view defines
+of the handed-over netlists, SPEF and functional SDC at that corner, the
+partitions read from their own netlists and parasitics. Reading the SDC there
+also shows that it stands alone with the netlists. It times each arc as the view defines
 it: from the edge at the clock port, with ideal slews, no load outside the
 block, no uncertainty and no exception on a port, setup and hold with the
 constraints' derates and delays without them. It also checks that a port

@@ -86,10 +86,10 @@ $(HANDOFF_DIR)/README.rst: $(HANDOFF_VIEWS) scripts/handoff/summary.py scripts/h
 	  --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS) --out $@
 
 # CHECK
-# Each corner's view against the flat timing of the handed-over netlists and
-# parasitics, and the views against each other. Every part runs, and the
+# Each corner's view against the flat timing of the handed-over netlists,
+# parasitics and constraints, and the views against each other. Every part runs, and the
 # summary names each one's outcome.
-HANDOFF_FLAT_ENV = TOP=clt_top SDC=constraints/clt_top/func.sdc \
+HANDOFF_FLAT_ENV = TOP=clt_top SDC=$(HANDOFF_DIR)/clt_top_func.sdc \
 	NETLISTS="$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v)" SPEF=$(HANDOFF_DIR)/clt_top.spef \
 	PARTITION_SPEFS="$(foreach level,$(PARTITIONS),$(level) $(HANDOFF_DIR)/$(level).spef)"
 
@@ -97,7 +97,7 @@ $(HANDOFF_CHECK_DIR)/%/requests.tsv: $(HANDOFF_DIR)/clt_top_%.lib scripts/handof
 	python3 scripts/handoff/check_arcs.py requests $< --out $@
 
 $(HANDOFF_CHECK_DIR)/%/arcs.tsv: $(HANDOFF_CHECK_DIR)/%/requests.tsv flow/handoff/port_arcs.tcl flow/kit.tcl \
-		$(HANDOFF_TOP_SDC) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef)
+		$(HANDOFF_DIR)/clt_top_func.sdc $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef)
 	@rm -f $@
 	OUT_DIR=$(@D) CORNER=$* REQUESTS=$< $(HANDOFF_FLAT_ENV) \
 	  MONITOR_LIBERTY=$(HANDOFF_DIR)/procmon/procmon_$$(echo $* | tr A-Z a-z).lib \
