@@ -258,11 +258,12 @@ keeps it there:
      - both of the above
      - as built
 
-Both instances must therefore be placed R0. A mirrored second instance, as a
-chip with a symmetric pair of pipelines might want, moves its monitor off the
-specified place and its ports to the other edges, and its bump sites take the
-other supply, since the array has an even number of columns and rows. Such a
-copy would need a block built for it.
+Both instances must therefore be placed R0, and the abstract gives no
+``SYMMETRY``, so that a placer allows no other orientation. A mirrored second
+instance, as a chip with a symmetric pair of pipelines might want, moves its
+monitor off the specified place and its ports to the other edges, and its bump
+sites take the other supply, since the array has an even number of columns and
+rows. Such a copy would need a block built for it.
 
 For both instances the chip must put the monitor's centre on its sensor grid:
 the origin of each instance plus (275.808, 106.272) um must be a grid point.
@@ -317,8 +318,9 @@ Views handed over
 
 ``make handoff`` builds every view from the final databases of the three
 levels into ``build/handoff``, and ``make handoff-check`` checks them. ``make
-signoff`` runs both after the layout checks. The same checkout gives the same
-bytes twice: two builds of the folder were compared file by file.
+signoff`` runs both after the layout checks. The same databases give the same
+bytes twice: two builds of the folder were compared file by file, and the
+GDS merge run twice on one DEF gave the same file.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +333,7 @@ bytes twice: two builds of the folder were compared file by file.
      - the top's GDS, merged from its DEF and the partitions' GDS by KLayout
    * - ``clt_top.lef``
      - abstract: size, signal pins, supply ports at the bump sites, M1 to M9
-       blocked, the monitor keep-out blocked on M1 to M7
+       blocked, the monitor keep-out blocked on M1 to M7, no symmetry
      - the router's abstract of the final database, with its supply pins
        replaced by the bump sites and the keep-out added
    * - ``clt_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -404,8 +406,8 @@ difference seen. The slew and load dependence of the tables is not checked.
      - a rebuild of the top from the same checkout, not in the run table
 
 The view check compares the abstract, the three timing views and the
-netlist's ports, checks that every signal pin lies on an edge, that M1 to M7
-and the keep-out are blocked, that each bump site has a port of its net and
+netlist's ports, checks that every signal pin lies on an edge, that the
+abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each bump site has a port of its net and
 ``VDDA`` no other, that the GDS holds no date, and that the partitions have
 layout and the SRAMs and the monitor are placed by name. ``make
 handoff-selftest`` feeds both checks a bad input: the slow view with the setup

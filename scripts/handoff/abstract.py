@@ -94,8 +94,9 @@ def main():
     for via in sorted(used_vias):
         out += vias[via] + [""]
     out.append(f"MACRO {name}")
-    out += macro
-    out.append("  SYMMETRY X Y ;")
+    # No symmetry is given, so that a placer can put the block only at R0.
+    # Any other orientation moves the monitor off 65% across and 40% up.
+    out += [line for line in macro if line.split()[:1] != ["SYMMETRY"]]
     for pin in kept_pins:
         out += pins[pin]
     for net, use in SUPPLIES.items():

@@ -120,6 +120,9 @@ def main():
               if any(abstract.edge(shape) == "inside" for port in pin["ports"] for shape in port)]
     verdict.check(not inside, f"abstract: every signal pin lies on the die's edge{f', not {inside[:5]}' if inside else ''}")
 
+    verdict.check(not abstract.symmetry, "abstract: no symmetry, so the block can be placed R0 only"
+                  + (f", not {' '.join(abstract.symmetry)}" if abstract.symmetry else ""))
+
     # OBSTRUCTIONS AND KEEP-OUT
     width, height = abstract.size
     whole = {layer for layer, x0, y0, x1, y1 in abstract.obstructions

@@ -6,6 +6,7 @@ from pathlib import Path
 class Abstract:
     def __init__(self, path):
         self.size = None
+        self.symmetry = []
         self.pins = {}          # name: {"direction", "use", "ports": [[(layer, x0, y0, x1, y1)]]}
         self.obstructions = []  # (layer, x0, y0, x1, y1)
         self.read(Path(path).read_text())
@@ -22,6 +23,8 @@ class Abstract:
                 continue
             if words[0] == "SIZE":
                 self.size = (float(words[1]), float(words[3]))
+            elif words[0] == "SYMMETRY":
+                self.symmetry = words[1:]
             elif words[0] == "PIN":
                 pin = {"direction": "", "use": "SIGNAL", "ports": []}
                 self.pins[words[1]] = pin
