@@ -93,6 +93,7 @@ HANDOFF_FLAT_ENV = TOP=clt_top SDC=$(HANDOFF_DIR)/clt_top_func.sdc \
 	NETLISTS="$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v)" SPEF=$(HANDOFF_DIR)/clt_top.spef \
 	PARTITION_SPEFS="$(foreach level,$(PARTITIONS),$(level) $(HANDOFF_DIR)/$(level).spef)"
 
+.PRECIOUS: $(HANDOFF_CHECK_DIR)/%/requests.tsv $(HANDOFF_CHECK_DIR)/%/arcs.tsv
 $(HANDOFF_CHECK_DIR)/%/requests.tsv: $(HANDOFF_DIR)/clt_top_%.lib scripts/handoff/check_arcs.py scripts/handoff/liberty.py
 	python3 scripts/handoff/check_arcs.py requests $< --out $@
 

@@ -7,8 +7,8 @@ from liberty import LibertyError, arcs, parse
 
 # A view arc may differ from the routed block's flat timing by this much, in
 # ps. The view times the partitions by their own views, while the flat
-# session reads their netlists and parasitics. The two agreed within 6 ps on
-# every arc of top-r8.
+# session reads their netlists and parasitics. The slow view of top-r8 agreed
+# within 7.7 ps on every arc.
 TOLERANCE = 10.0
 
 CONSTRAINTS = {"setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
@@ -37,17 +37,11 @@ def requests(args):
     lines = []
     timed = {arc.pin for arc in found if arc.kind not in CLOCK_CHECKS}
     for arc in found:
-        if arc.kind in CONSTRAINTS:
-            kind, edge = CONSTRAINTS[arc.kind]
-            lines.append((kind, arc.pin, arc.related, edge))
-        elif arc.kind in EDGES:
-            lines.append(("early" if arc.early else "late", arc.pin, arc.related, EDGES[arc.kind]))
-        elif arc.kind == "combinational":
-            lines.append(("combinational_early" if arc.early else "combinational_late", arc.pin, "", arc.related))
-        elif arc.kind in CLOCK_TREE or arc.kind in CLOCK_CHECKS:
+        if arc.kind in CLOCK_TREE or arc.kind in CLOCK_CHECKS:
             continue
-        else:
+        if arc.kind not in CONSTRAINTS and arc.kind not in EDGES and arc.kind != "combinational":
             raise CannotRun(f"{args.view}: pin {arc.pin} has an arc of type {arc.kind!r}, which the check cannot time")
+        lines.append(request_key(arc))
     clocks = {arc.pin for arc in found if arc.kind in CLOCK_TREE or arc.kind in CLOCK_CHECKS}
     for name in sorted(pins):
         if name not in timed and name not in clocks:

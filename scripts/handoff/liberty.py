@@ -141,7 +141,11 @@ def interpolate(index, values, x):
 
 
 class Arc:
-    """One timing group of a pin: its type, the pin it relates to, and its tables by name."""
+    """One timing group of a pin: its type, the pin it relates to, and its tables by name.
+
+    The router's timing model writes the early times of an arc in a second
+    group of the same type that carries an sdf_cond.
+    """
 
     def __init__(self, pin, related, kind, early, tables):
         self.pin = pin
