@@ -67,8 +67,8 @@ block on any layer.
      - ``clk``, chain 23 on ``pclk``
      - 376 ps in ``func``, 4 ns in ``shift``
 
-Delays are the specification's and count from the mean clock arrival at the
-block's registers. In top-r8 the west edge carried 746 pins, the east edge
+The link and APB delays are the specification's, the scan delays the
+constraints'. All count from the mean clock arrival at the block's registers. In top-r8 the west edge carried 746 pins, the east edge
 136, the north edge 89 and the south edge 4 (scan ports only). The generated
 summary lists every port group by edge and layer for the layout it was built
 from.
@@ -127,8 +127,8 @@ gave:
 Every port arc already counts from the edge at the clock port, with this
 insertion delay inside it. The block must therefore be timed with propagated
 clocks at the chip. With an ideal clock the timer takes the view's clock tree
-path out of every arc, which was seen in OpenSTA: the late clock-to-output time
-of ``res_valid`` fell by exactly the 409 ps of its ``max_clock_tree_path``.
+path out of every arc. We saw this in OpenSTA, where the late clock-to-output
+time of ``res_valid`` fell by exactly the view's ``max_clock_tree_path``.
 
 How the views' times are to be read:
 
@@ -205,7 +205,7 @@ straps of that bump's net under its 16 um pad.
    * - ``VSS``
      - 0 V
      - 29 sites of the array
-     - shared by the core and the monitor
+     - as ``VDD`` in the sign-off; shared by the core and the monitor
    * - ``VDDA``
      - 0.7 V
      - (272.16, 72.84) and (272.16, 112.84) um
@@ -255,7 +255,7 @@ keeps it there:
      - ``VDD`` and ``VSS`` swap
    * - R180 (S)
      - 35% across, 60% up
-     - both of the above
+     - header and update ports east, results west, APB south
      - as built
 
 Both instances must therefore be placed R0, and the abstract gives no
@@ -376,11 +376,12 @@ Checks of the views
 The port arc check compares every arc of each corner's view with flat timing
 of the handed-over netlists, SPEF and functional SDC at that corner, the
 partitions read from their own netlists and parasitics. Reading the SDC there
-also shows that it stands alone with the netlists. It times each arc as the view defines
-it: from the edge at the clock port, with ideal slews, no load outside the
-block, no uncertainty and no exception on a port, setup and hold with the
-constraints' derates and delays without them. It also checks that a port
-without an arc starts or ends no timed path.
+also shows that it stands alone with the netlists. Each arc is timed as the
+view defines it: from the edge at the clock port, with ideal slews, no load
+outside the block, no uncertainty and no exception on a port, setup and hold
+with the constraints' derates and delays without them. The check also fails
+where a port without an arc starts or ends a timed path. It does not look for
+an arc that the view lacks on a port that has others.
 
 The tolerance is 10 ps. The view times the paths inside the partitions by
 their own views, while the flat session reads their netlists and parasitics.
@@ -399,20 +400,23 @@ difference seen. The slew and load dependence of the tables is not checked.
    * - SS
      - 1,816, and 96 pins without arcs
      - +7.7 ps (``scan_en`` to ``scan_out[2]``, late)
-     - top-r8
+     - top-r8, timed on the committed functional constraints
    * - SS, TT, FF
-     - 1,816 each
-     - +6.5, +4.7, +4.2 ps
+     - 1,816 each, and 96 pins without arcs
+     - +6.5, +4.7, +4.2 ps, each on ``scan_en`` to a ``scan_out``
      - a rebuild of the top from the same checkout, not in the run table
 
-The view check compares the abstract, the three timing views and the
-netlist's ports, checks that every signal pin lies on an edge, that the
-abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each bump site has a port of its net and
-``VDDA`` no other, that the GDS holds no date, and that the partitions have
-layout and the SRAMs and the monitor are placed by name. ``make
-handoff-selftest`` feeds both checks a bad input: the slow view with the setup
-arc of ``upd_valid`` 30 ps late, and the abstract without one ``VDDA`` site.
-Both failed as they must, on the rebuild above.
+Only the slow view was checked on top-r8, before the check read the
+handed-over SDC. The typical and fast views of top-r8 were not checked.
+
+The view check compares the ports of the abstract, of the three timing views
+and of the netlist. It checks that every signal pin lies on an edge, that the
+abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
+bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
+date, that the partitions have layout, and that the SRAMs and the monitor are
+placed by name. ``make handoff-selftest`` feeds both checks a bad input: the
+slow view with the setup arc of ``upd_valid`` 30 ps late, and the abstract
+without one ``VDDA`` site. Both failed as they must, on the rebuild above.
 
 The abstract was read back by the router, which found 978 pins and the
 obstructions. It was not tried in a chip-level placement.
