@@ -404,7 +404,7 @@ difference seen. The slew and load dependence of the tables is not checked.
    * - SS, TT, FF
      - 1,816 each, and 96 pins without arcs
      - +6.5, +4.7, +4.2 ps, each on ``scan_en`` to a ``scan_out``
-     - a rebuild of the top from the same checkout, not in the run table
+     - a rebuild of the top at commit ef44db3, not in the run table
 
 Only the slow view was checked on top-r8, before the check read the
 handed-over SDC. The typical and fast views of top-r8 were not checked.

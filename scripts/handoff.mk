@@ -1,6 +1,6 @@
 # HAND-OFF
 # The views that chip integration takes, built from every level's final
-# database into one folder, and their own check. Nothing here is committed.
+# database into one folder, and their own check.
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/clt_top/handoff
 HANDOFF_CHECK_DIR := build/checks/handoff
@@ -22,7 +22,7 @@ handoff: $(HANDOFF_DIR)/README.rst
 
 # GDS
 # The top's GDS already holds the partitions' GDS. The SRAMs and the monitor
-# have no layout in this kit and stay empty cells.
+# have no layout here and stay references by name, for the chip's merge.
 $(HANDOFF_DIR)/clt_top.gds: build/clt_top/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
