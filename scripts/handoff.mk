@@ -43,8 +43,8 @@ $(HANDOFF_DIR)/clt_top.lef: $(HANDOFF_WORK)/abstract_raw.lef scripts/handoff/abs
 # TIMING VIEWS
 # One corner a session, each against the partitions' views of that corner.
 $(HANDOFF_DIR)/clt_top_%.lib: build/clt_top/6_final.odb build/clt_top/6_final.spef flow/handoff/liberty.tcl \
-		$(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) views/procmon/procmon.lef \
-		$(foreach level,$(PARTITIONS),build/$(level)/$(level)_%.lib build/$(level)/$(level).lef)
+		$(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) $(wildcard views/procmon/procmon_*.lib) \
+		$(foreach level,$(PARTITIONS),build/$(level)/$(level)_%.lib)
 	@mkdir -p $(@D) build/clt_top/logs
 	$(HANDOFF_TOP_ENV) SHIFT_SDC_FILE= CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(call pnr_run,flow/handoff/liberty.tcl,build/clt_top/logs/handoff_$*.log) \
@@ -53,7 +53,7 @@ $(HANDOFF_DIR)/clt_top_%.lib: build/clt_top/6_final.odb build/clt_top/6_final.sp
 # CONSTRAINTS
 $(HANDOFF_DIR)/clt_top_func.sdc $(HANDOFF_DIR)/clt_top_shift.sdc &: build/clt_top/6_final.odb \
 		flow/handoff/constraints.tcl $(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) \
-		$(foreach level,$(PARTITIONS),build/$(level)/$(level)_SS.lib)
+		views/procmon/procmon_ss.lib $(foreach level,$(PARTITIONS),build/$(level)/$(level)_SS.lib)
 	@mkdir -p $(@D) build/clt_top/logs
 	$(HANDOFF_TOP_ENV) SHIFT_SDC_FILE=constraints/clt_top/shift.sdc CORNER=SS HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(call pnr_run,flow/handoff/constraints.tcl,build/clt_top/logs/handoff_sdc.log) \
