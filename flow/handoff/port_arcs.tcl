@@ -66,6 +66,36 @@ proc result {args} {
   puts $::results [join $args "\t"]
 }
 
+# ANNOTATION
+# Every driver with a load must have parasitics. Unread inputs and open
+# outputs of the netlists have no load and do not count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  error "report_parasitic_annotation gave no count"
+}
+set unannotated 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    continue
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {$loads > 0} {
+    incr unannotated
+  }
+}
+result unannotated $unannotated
+
 proc picoseconds {seconds} {
   return [format %.3f [expr {$seconds * 1e12}]]
 }

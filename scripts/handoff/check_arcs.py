@@ -58,7 +58,14 @@ def read_flat(path):
     if not rows or rows[-1] != ["done"]:
         raise CannotRun(f"{path} is incomplete: the timing session did not finish")
     flat, paths, trees = {}, {}, {}
+    unannotated = [row for row in rows if row[0] == "unannotated"]
+    if len(unannotated) != 1 or not unannotated[0][1:2] or not unannotated[0][1].isdigit():
+        raise CannotRun(f"{path} gives no count of drivers without parasitics")
+    if int(unannotated[0][1]) > 0:
+        raise CannotRun(f"{path}: {unannotated[0][1]} loaded drivers have no parasitics in the flat timing")
     for row in rows[:-1]:
+        if row[0] == "unannotated":
+            continue
         if row[0] == "none" and len(row) == 4:
             paths[row[1]] = paths.get(row[1], 0) + int(row[3])
         elif row[0] == "clock_tree" and len(row) == 5:
