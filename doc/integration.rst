@@ -380,7 +380,8 @@ also shows that it stands alone with the netlists. Each arc is timed as the
 view defines it: from the edge at the clock port, with ideal slews, no load
 outside the block, no uncertainty and no exception on a port, setup and hold
 with the constraints' derates and delays without them. The check also fails
-where a port without an arc starts or ends a timed path. It does not look for
+where a port without an arc starts or ends a timed path, and where a loaded
+net of the flat timing has no parasitics. It does not look for
 an arc that the view lacks on a port that has others.
 
 The tolerance is 10 ps. The view times the paths inside the partitions by
@@ -414,9 +415,10 @@ and of the netlist. It checks that every signal pin lies on an edge, that the
 abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
 bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
 date, that the partitions have layout, and that the SRAMs and the monitor are
-placed by name. ``make handoff-selftest`` feeds both checks a bad input: the
-slow view with the setup arc of ``upd_valid`` 30 ps late, and the abstract
-without one ``VDDA`` site. Both failed as they must, on the rebuild above.
+placed by name. ``make handoff-selftest`` feeds the checks three bad inputs:
+the slow view with the setup arc of ``upd_valid`` 30 ps late, the way's SPEF
+without its first 100 nets, and the abstract without one ``VDDA`` site. All
+three failed as they must, on the rebuild above.
 
 The abstract was read back by the router, which found 978 pins and the
 obstructions. It was not tried in a chip-level placement.

@@ -17,7 +17,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/clt_top.gds $(HANDOFF_DIR)/clt_top.lef \
 	$(addprefix $(HANDOFF_DIR)/procmon/,$(HANDOFF_MONITOR)) \
 	$(HANDOFF_DIR)/budgets.rst
 
-.PHONY: handoff handoff-check handoff-selftest handoff-bad-arc handoff-bad-abstract
+.PHONY: handoff handoff-check handoff-selftest handoff-bad-arc handoff-bad-parasitics handoff-bad-abstract
 handoff: $(HANDOFF_DIR)/README.rst
 
 # GDS
@@ -129,8 +129,9 @@ handoff-check:
 	exit $$failed
 
 # SELF-TESTS
-# The slow view with the setup arc of upd_valid 30 ps late, and the abstract
-# without one of the VDDA bump sites. Each must fail for the reason given.
+# The slow view with the setup arc of upd_valid 30 ps late, the way's SPEF
+# without its first 100 nets, and the abstract without one of the VDDA bump
+# sites. Each must fail for the reason given.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 
 handoff-bad-arc: $(HANDOFF_CHECK_DIR)/SS/arcs.tsv
@@ -138,6 +139,18 @@ handoff-bad-arc: $(HANDOFF_CHECK_DIR)/SS/arcs.tsv
 	@python3 scripts/handoff/bad_views.py arc $(HANDOFF_DIR)/clt_top_SS.lib --pin upd_valid --type setup_rising \
 	  --shift 30 --out $(HANDOFF_BAD_DIR)/clt_top_SS.lib
 	@python3 scripts/handoff/check_arcs.py compare $(HANDOFF_BAD_DIR)/clt_top_SS.lib $< --corner SS
+
+handoff-bad-parasitics: $(HANDOFF_CHECK_DIR)/SS/requests.tsv handoff
+	@mkdir -p $(HANDOFF_BAD_DIR)/parasitics
+	@python3 scripts/handoff/bad_views.py parasitics $(HANDOFF_DIR)/clt_way.spef --nets 100 \
+	  --out $(HANDOFF_BAD_DIR)/parasitics/clt_way.spef
+	@rm -f $(HANDOFF_BAD_DIR)/parasitics/arcs.tsv
+	@OUT_DIR=$(HANDOFF_BAD_DIR)/parasitics CORNER=SS REQUESTS=$< $(HANDOFF_FLAT_ENV) \
+	  PARTITION_SPEFS="clt_front $(HANDOFF_DIR)/clt_front.spef clt_way $(HANDOFF_BAD_DIR)/parasitics/clt_way.spef" \
+	  MONITOR_LIBERTY=$(HANDOFF_DIR)/procmon/procmon_ss.lib \
+	  $(call pnr_run,flow/handoff/port_arcs.tcl,$(HANDOFF_BAD_DIR)/parasitics/session.log)
+	@python3 scripts/handoff/check_arcs.py compare $(HANDOFF_DIR)/clt_top_SS.lib \
+	  $(HANDOFF_BAD_DIR)/parasitics/arcs.tsv --corner SS
 
 handoff-bad-abstract: handoff
 	@mkdir -p $(HANDOFF_BAD_DIR)/views
@@ -151,6 +164,7 @@ handoff-selftest:
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	@failed=0; \
 	for test in "handoff-bad-arc|upd_valid to clk (setup_rising): view" \
+	  "handoff-bad-parasitics|loaded drivers have no parasitics" \
 	  "handoff-bad-abstract|VDDA has no port at the bump"; do \
 	  target=$${test%%|*}; reason=$${test#*|}; \
 	  if $(MAKE) --no-print-directory $$target > $(HANDOFF_BAD_DIR)/$$target.log 2>&1; then \

@@ -52,6 +52,27 @@ def missing_site(args):
     return 0
 
 
+def thinned_parasitics(args):
+    """The SPEF without its first nets."""
+    lines = Path(args.spef).read_text().splitlines()
+    out = []
+    dropped = 0
+    skipping = False
+    for line in lines:
+        if line.startswith("*D_NET") and dropped < args.nets:
+            skipping = True
+            dropped += 1
+        if not skipping:
+            out.append(line)
+        elif line.startswith("*END"):
+            skipping = False
+    if dropped < args.nets:
+        sys.exit(f"ERROR: {args.spef} has only {dropped} nets")
+    Path(args.out).write_text("\n".join(out) + "\n")
+    print(f"wrote {args.out}: {args.spef} without its first {dropped} nets")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -65,8 +86,12 @@ def main():
     site.add_argument("abstract")
     site.add_argument("--net", required=True)
     site.add_argument("--out", required=True)
+    parasitics = commands.add_parser("parasitics")
+    parasitics.add_argument("spef")
+    parasitics.add_argument("--nets", type=int, required=True)
+    parasitics.add_argument("--out", required=True)
     args = parser.parse_args()
-    return shifted_arc(args) if args.command == "arc" else missing_site(args)
+    return {"arc": shifted_arc, "site": missing_site, "parasitics": thinned_parasitics}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -54,6 +54,8 @@ def requests(args):
 
 # COMPARISON
 def read_flat(path):
+    if not Path(path).exists():
+        raise CannotRun(f"{path} is missing: the timing session did not run")
     rows = [line.split("\t") for line in Path(path).read_text().splitlines() if line]
     if not rows or rows[-1] != ["done"]:
         raise CannotRun(f"{path} is incomplete: the timing session did not finish")
