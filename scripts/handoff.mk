@@ -1,0 +1,177 @@
+# HAND-OFF
+# The views that chip integration takes, built from every level's final
+# database into one folder, and their own check.
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/clt_top/handoff
+HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LEVELS := clt_top clt_front clt_way
+HANDOFF_MONITOR := procmon.lef procmon_ss.lib procmon_tt.lib procmon_ff.lib procmon_model.sv
+HANDOFF_TOP_ENV := LEVEL=clt_top BUILD_DIR=build/clt_top SDC_FILE=constraints/clt_top/func.sdc
+HANDOFF_TOP_SDC := $(wildcard constraints/clt_top/*.sdc)
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/clt_top.gds $(HANDOFF_DIR)/clt_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clt_top_$(corner).lib) \
+	$(HANDOFF_DIR)/clt_top_func.sdc $(HANDOFF_DIR)/clt_top_shift.sdc \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef) \
+	$(addprefix $(HANDOFF_DIR)/procmon/,$(HANDOFF_MONITOR)) \
+	$(HANDOFF_DIR)/budgets.rst
+
+.PHONY: handoff handoff-check handoff-selftest handoff-bad-arc handoff-bad-parasitics handoff-bad-abstract
+handoff: $(HANDOFF_DIR)/README.rst
+
+# GDS
+# The top's GDS already holds the partitions' GDS. The SRAMs and the monitor
+# have no layout here and stay references by name, for the chip's merge.
+$(HANDOFF_DIR)/clt_top.gds: build/clt_top/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ABSTRACT
+$(HANDOFF_WORK)/abstract_raw.lef: build/clt_top/6_final.odb flow/handoff/abstract.tcl flow/clt_top/bumps.tcl \
+		flow/clt_top/settings.tcl
+	@mkdir -p $(@D) build/clt_top/logs
+	$(HANDOFF_TOP_ENV) WORK_DIR=$(HANDOFF_WORK) \
+	  $(call pnr_run,flow/handoff/abstract.tcl,build/clt_top/logs/handoff_abstract.log) \
+	  || { tail -n 20 build/clt_top/logs/handoff_abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/clt_top.lef: $(HANDOFF_WORK)/abstract_raw.lef scripts/handoff/abstract.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff/abstract.py $< --sites $(HANDOFF_WORK)/supply_sites.tsv \
+	  --keepout $(HANDOFF_WORK)/keepout.tsv --out $@
+
+# TIMING VIEWS
+# One corner a session, each against the partitions' views of that corner.
+$(HANDOFF_DIR)/clt_top_%.lib: build/clt_top/6_final.odb build/clt_top/6_final.spef flow/handoff/liberty.tcl \
+		$(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) $(wildcard views/procmon/procmon_*.lib) \
+		$(foreach level,$(PARTITIONS),build/$(level)/$(level)_%.lib)
+	@mkdir -p $(@D) build/clt_top/logs
+	$(HANDOFF_TOP_ENV) SHIFT_SDC_FILE= CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(call pnr_run,flow/handoff/liberty.tcl,build/clt_top/logs/handoff_$*.log) \
+	  || { tail -n 20 build/clt_top/logs/handoff_$*.log; exit 1; }
+
+# CONSTRAINTS
+$(HANDOFF_DIR)/clt_top_func.sdc $(HANDOFF_DIR)/clt_top_shift.sdc &: build/clt_top/6_final.odb \
+		flow/handoff/constraints.tcl $(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) \
+		views/procmon/procmon_ss.lib $(foreach level,$(PARTITIONS),build/$(level)/$(level)_SS.lib)
+	@mkdir -p $(@D) build/clt_top/logs
+	$(HANDOFF_TOP_ENV) SHIFT_SDC_FILE=constraints/clt_top/shift.sdc CORNER=SS HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(call pnr_run,flow/handoff/constraints.tcl,build/clt_top/logs/handoff_sdc.log) \
+	  || { tail -n 20 build/clt_top/logs/handoff_sdc.log; exit 1; }
+
+# NETLISTS AND PARASITICS
+# The kit's extraction rules have one corner, so one SPEF a level serves SS,
+# TT and FF.
+$(HANDOFF_DIR)/%.v: build/%/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.spef: build/%/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# MONITOR AND BUDGETS
+$(HANDOFF_DIR)/procmon/%: views/procmon/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/budgets.rst: constraints/README.rst scripts/handoff/budgets.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff/budgets.py $< --out $@
+
+# SUMMARY
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_VIEWS) scripts/handoff/summary.py scripts/handoff/lef.py \
+		scripts/handoff/liberty.py
+	python3 scripts/handoff/summary.py $(HANDOFF_DIR) --def build/clt_top/6_final.def \
+	  --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS) --out $@
+
+# CHECK
+# Each corner's view against the flat timing of the handed-over netlists,
+# parasitics and constraints, and the views against each other. Every part runs, and the
+# summary names each one's outcome.
+HANDOFF_FLAT_ENV = TOP=clt_top SDC=$(HANDOFF_DIR)/clt_top_func.sdc \
+	NETLISTS="$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v)" SPEF=$(HANDOFF_DIR)/clt_top.spef \
+	PARTITION_SPEFS="$(foreach level,$(PARTITIONS),$(level) $(HANDOFF_DIR)/$(level).spef)"
+
+.PRECIOUS: $(HANDOFF_CHECK_DIR)/%/requests.tsv $(HANDOFF_CHECK_DIR)/%/arcs.tsv
+$(HANDOFF_CHECK_DIR)/%/requests.tsv: $(HANDOFF_DIR)/clt_top_%.lib scripts/handoff/check_arcs.py scripts/handoff/liberty.py
+	python3 scripts/handoff/check_arcs.py requests $< --out $@
+
+$(HANDOFF_CHECK_DIR)/%/arcs.tsv: $(HANDOFF_CHECK_DIR)/%/requests.tsv flow/handoff/port_arcs.tcl flow/kit.tcl \
+		$(HANDOFF_DIR)/clt_top_func.sdc $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef)
+	@rm -f $@
+	OUT_DIR=$(@D) CORNER=$* REQUESTS=$< $(HANDOFF_FLAT_ENV) \
+	  MONITOR_LIBERTY=$(HANDOFF_DIR)/procmon/procmon_$$(echo $* | tr A-Z a-z).lib \
+	  $(call pnr_run,flow/handoff/port_arcs.tcl,$(@D)/session.log) || { tail -n 20 $(@D)/session.log; exit 1; }
+
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-arcs-$(corner)) handoff-views
+.PHONY: $(HANDOFF_CHECKS)
+
+define handoff_arcs
+handoff-arcs-$(1): $(HANDOFF_CHECK_DIR)/$(1)/arcs.tsv
+	@python3 scripts/handoff/check_arcs.py compare $(HANDOFF_DIR)/clt_top_$(1).lib $$< --corner $(1)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arcs,$(corner))))
+
+handoff-views: handoff
+	@python3 scripts/handoff/check_views.py $(HANDOFF_DIR) --netlist $(HANDOFF_DIR)/clt_top.v \
+	  --bumps flow/clt_top/bumps.tcl --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS)
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR); rm -f $(HANDOFF_CHECK_DIR)/summary.new
+	@failed=0; for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(HANDOFF_CHECK_DIR)/$$check.log 2>&1; then outcome=PASS; \
+	  else outcome=FAIL; failed=1; fi; \
+	  cat $(HANDOFF_CHECK_DIR)/$$check.log; \
+	  echo "$$outcome  $$check" >> $(HANDOFF_CHECK_DIR)/summary.new; \
+	done; \
+	echo; cat $(HANDOFF_CHECK_DIR)/summary.new; mv $(HANDOFF_CHECK_DIR)/summary.new $(HANDOFF_CHECK_DIR)/summary.txt; \
+	exit $$failed
+
+# SELF-TESTS
+# The slow view with the setup arc of upd_valid 30 ps late, the way's SPEF
+# without its first 100 nets, and the abstract without one of the VDDA bump
+# sites. Each must fail for the reason given.
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+
+handoff-bad-arc: $(HANDOFF_CHECK_DIR)/SS/arcs.tsv
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@python3 scripts/handoff/bad_views.py arc $(HANDOFF_DIR)/clt_top_SS.lib --pin upd_valid --type setup_rising \
+	  --shift 30 --out $(HANDOFF_BAD_DIR)/clt_top_SS.lib
+	@python3 scripts/handoff/check_arcs.py compare $(HANDOFF_BAD_DIR)/clt_top_SS.lib $< --corner SS
+
+handoff-bad-parasitics: $(HANDOFF_CHECK_DIR)/SS/requests.tsv handoff
+	@mkdir -p $(HANDOFF_BAD_DIR)/parasitics
+	@python3 scripts/handoff/bad_views.py parasitics $(HANDOFF_DIR)/clt_way.spef --nets 100 \
+	  --out $(HANDOFF_BAD_DIR)/parasitics/clt_way.spef
+	@rm -f $(HANDOFF_BAD_DIR)/parasitics/arcs.tsv
+	@OUT_DIR=$(HANDOFF_BAD_DIR)/parasitics CORNER=SS REQUESTS=$< $(HANDOFF_FLAT_ENV) \
+	  PARTITION_SPEFS="clt_front $(HANDOFF_DIR)/clt_front.spef clt_way $(HANDOFF_BAD_DIR)/parasitics/clt_way.spef" \
+	  MONITOR_LIBERTY=$(HANDOFF_DIR)/procmon/procmon_ss.lib \
+	  $(call pnr_run,flow/handoff/port_arcs.tcl,$(HANDOFF_BAD_DIR)/parasitics/session.log)
+	@python3 scripts/handoff/check_arcs.py compare $(HANDOFF_DIR)/clt_top_SS.lib \
+	  $(HANDOFF_BAD_DIR)/parasitics/arcs.tsv --corner SS
+
+handoff-bad-abstract: handoff
+	@mkdir -p $(HANDOFF_BAD_DIR)/views
+	@cp -r $(HANDOFF_DIR)/. $(HANDOFF_BAD_DIR)/views
+	@python3 scripts/handoff/bad_views.py site $(HANDOFF_DIR)/clt_top.lef --net VDDA \
+	  --out $(HANDOFF_BAD_DIR)/views/clt_top.lef
+	@python3 scripts/handoff/check_views.py $(HANDOFF_BAD_DIR)/views --netlist $(HANDOFF_DIR)/clt_top.v \
+	  --bumps flow/clt_top/bumps.tcl --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS)
+
+handoff-selftest:
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@failed=0; \
+	for test in "handoff-bad-arc|upd_valid to clk (setup_rising): view" \
+	  "handoff-bad-parasitics|loaded drivers have no parasitics" \
+	  "handoff-bad-abstract|VDDA has no port at the bump"; do \
+	  target=$${test%%|*}; reason=$${test#*|}; \
+	  if $(MAKE) --no-print-directory $$target > $(HANDOFF_BAD_DIR)/$$target.log 2>&1; then \
+	    echo "FAIL  $$target: passed, but the input is bad"; failed=1; \
+	  elif grep -qF -- "$$reason" $(HANDOFF_BAD_DIR)/$$target.log; then \
+	    echo "PASS  $$target: failed as it must: $$(grep -m 1 -F -- "$$reason" $(HANDOFF_BAD_DIR)/$$target.log | sed 's/^ *//')"; \
+	  else \
+	    echo "FAIL  $$target: failed, but not with \"$$reason\""; tail -n 5 $(HANDOFF_BAD_DIR)/$$target.log; failed=1; \
+	  fi; \
+	done; exit $$failed
