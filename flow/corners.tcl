@@ -60,14 +60,53 @@ proc read_modes {} {
 }
 
 # Estimates of clock wires take M5, where the tree is routed, instead of the
-# platform's mean of all layers (51 against 19 ohm/um).
-proc read_stage {name} {
+# platform's mean of all layers (51 against 19 ohm/um). A stage that times
+# extracted wires reads the constraints itself, after the parasitics.
+proc read_stage {name {with_modes 1}} {
   global build_dir platform_dir dont_use_cells
   read_db $build_dir/$name.odb
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
-  read_modes
+  if {$with_modes} {
+    read_modes
+  }
   set_dont_use $dont_use_cells
+}
+
+# EXTRACTED PARASITICS
+# Routed stages are timed on OpenROAD's extraction of their DEF, with the
+# rules model and via resistance that sign-off takes. The router's own
+# extraction reads 12 to 17% more capacitance a net (median), which put the
+# way's setup 9 ps below sign-off's.
+proc extract_def {name} {
+  global build_dir
+  set ::env(DEF_FILE) $build_dir/$name.def
+  set ::env(SPEF_FILE) $build_dir/$name.spef
+  file delete $build_dir/$name.spef
+  file mkdir $build_dir/logs
+  set log $build_dir/logs/${name}_extract.log
+  if {[catch {exec openroad -exit -no_init -no_splash -threads 1 flow/extract.tcl > $log 2>@1} message]
+      || ![file exists $build_dir/$name.spef]} {
+    fail "extraction of $name failed, see $log"
+  }
+  return $build_dir/$name.spef
+}
+
+# Every scene, shift ones included, reads the file for itself. One read for
+# all of them put the top's setup at SS 3 ps further from sign-off's.
+proc read_parasitics {spef_file} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef_file
+  }
+}
+
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints measure when they are read. They are therefore read once the
+# extracted wires are in, and the wires again after them, as sign-off does.
+proc read_extracted_timing {spef_file} {
+  read_parasitics $spef_file
+  read_modes
+  read_parasitics $spef_file
 }
 
 proc write_stage {name} {

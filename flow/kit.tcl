@@ -38,6 +38,11 @@ foreach vt $vt_flavours {
 }
 set macro_lefs [list $lef_dir/fakeram_256x128.lef]
 
+# EXTRACTION
+# One model serves every corner. Cut resistances are the kit's, in ohms.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # CELLS KEPT OUT
 # DFFHQx4 and DFFLQx4 have no scan twin, the set-reset flop and the latches
 # none at all. Scan flops and clock gates only come in by the scan swap and the

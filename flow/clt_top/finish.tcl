@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_stage 5_3_eco
+read_stage 5_3_eco 0
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -13,15 +13,12 @@ detailed_route -check_only -output_drc $report_dir/final_drc.rpt
 check_antennas -report_file $report_dir/final_antenna.rpt
 
 # FINAL DATABASE
-# Written before extraction, which drops the router's patches.
 write_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+read_extracted_timing [extract_def 6_final]
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.rpt
 foreach scene [sta::scenes] {
