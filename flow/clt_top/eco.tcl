@@ -1,15 +1,13 @@
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_stage 5_2_detail_route
+read_stage 5_2_detail_route 0
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # TIMING ON EXTRACTED WIRES
-# Sign-off read the routed top a few ps worse than the flow's estimates, on
-# input paths that carry hold buffers, so the last misses are repaired here
-# on extracted parasitics, with a margin for the difference.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_def $build_dir/5_2_detail_route.def
+read_extracted_timing [extract_def 5_2_detail_route]
 report_worst_slack -max -digits 1
 
 # REPAIR
@@ -40,6 +38,7 @@ global_connect
 check_placement -verbose
 
 write_stage 5_3_eco
+write_def $build_dir/5_3_eco.def
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_parasitics [extract_def 5_3_eco]
 write_summary eco

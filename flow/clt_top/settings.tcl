@@ -151,8 +151,11 @@ set hold_margin 15                    ;# ps
 set hold_buffer_percent 40
 
 # ECO
-# Sign-off read setup 10 ps worse than the flow's own extraction in top-r7.
-set eco_setup_margin 20               ;# ps
+# Repair reads sign-off's extraction. One session of both corners still
+# read setup 1.8 ps better than sign-off on top-r8, because its port budgets
+# count from a register that suits SS and FF together, so the margin covers
+# that and the nets that the ECO routes anew.
+set eco_setup_margin 5                ;# ps
 set eco_hold_margin 10                ;# ps
 
 # ROUTING
