@@ -241,6 +241,16 @@ the cells, and utilization is that area over the core.
      - 46,972
      - 63,688.8
      - 57.1%
+   * - top-r9
+     - ``clt_top``
+     - ECO, 0 DRC
+     - +11.7
+     - 0
+     - +10.3
+     - 10 tracks
+     - 47,707
+     - not kept
+     - not kept
    * - way-r3
      - ``clt_way``
      - sign-off, SIGNOFF PASS
@@ -266,6 +276,90 @@ The two sign-off rows give the sign-off command's own area and utilization,
 whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
 way), so their utilization reads higher than the flow's rows above.
 
+From top-r9 on, and in the partitions' final stage, routed figures are
+timed on OpenROAD's extraction of the stage's DEF, as at sign-off, with the
+constraints read after the parasitics (``timing_correlation.rst``). Earlier
+routed rows used the router's own extraction.
+
+Correlation with sign-off
+-------------------------
+
+The last stage of each level (the ECO at the top, the final stage at the
+partitions) against the sign-off command on the same layout. Setup is at
+SS and hold at FF. The top's sign-off figures are from ``signoff run
+signoff/clt_top.toml --only slack`` on top-r9. The partitions' are from
+their whole runs way-r3 and front-r3, whose layouts the final stage rebuilt
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - flow (ps)
+     - sign-off (ps)
+     - difference (ps)
+   * - ``clt_top``
+     - func setup
+     - +11.7
+     - +14.6
+     - -2.9
+   * - ``clt_top``
+     - func hold
+     - +10.3
+     - +10.3
+     - 0.0
+   * - ``clt_top``
+     - shift setup
+     - +669.4
+     - +667.9
+     - +1.5
+   * - ``clt_top``
+     - shift hold
+     - +10.3
+     - +10.3
+     - 0.0
+   * - ``clt_way``
+     - func setup
+     - +42.7
+     - +43.1
+     - -0.4
+   * - ``clt_way``
+     - func hold
+     - +12.0
+     - +12.0
+     - 0.0
+   * - ``clt_way``
+     - shift setup
+     - +2,760.9
+     - +2,781.6
+     - -20.7 (an output port)
+   * - ``clt_way``
+     - shift hold
+     - +12.0
+     - +12.0
+     - 0.0
+   * - ``clt_front``
+     - func setup
+     - +49.9
+     - +49.5
+     - +0.4
+   * - ``clt_front``
+     - func hold
+     - +12.0
+     - +12.0
+     - +0.1
+   * - ``clt_front``
+     - shift setup
+     - +2,767.9
+     - +2,767.5
+     - +0.4
+   * - ``clt_front``
+     - shift hold
+     - +12.0
+     - +12.0
+     - +0.1
+
 Records:
 
 - ``clt_way_place.rst``: the way's outline and SRAM pairs, the scan enable
@@ -280,5 +374,8 @@ Records:
 - ``clt_top_route.rst``: the top's clock trees, routing and ECO (top-r1 to
   top-r8), with the skew between levels.
 - ``clt_top_signoff.rst``: the whole sign-off of top-r8.
+- ``timing_correlation.rst``: the flow's reading against sign-off's, what
+  differed (the port budgets' reference register, the extractor, the SPEF
+  read for each scene) and the fix, with top-r9.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.
