@@ -6,6 +6,7 @@ PNR     ?= laypnr
 SIM     ?= poppy
 EQUIV   ?= eqcheck
 VIEWER  ?= openroad
+EXTRACTOR ?= openroad
 THREADS ?= 4
 
 # HOW EACH IS CALLED
@@ -13,8 +14,9 @@ THREADS ?= 4
 synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(THREADS)
 
 # $(call pnr_run,SCRIPT,LOG): the stage script reads LEVEL, BUILD_DIR and
-# SDC_FILE from the environment.
-pnr_run = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+# SDC_FILE from the environment. Routed stages start EXTRACTOR themselves on
+# their DEF (flow/extract.tcl), for the parasitics that sign-off extracts.
+pnr_run = EXTRACTOR=$(EXTRACTOR) $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 # $(call view_run,SCRIPT,LOG): pictures, from DEF.
 view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash $(1) > $(2) 2>&1
