@@ -74,18 +74,21 @@ proc read_stage {name {with_modes 1}} {
 }
 
 # EXTRACTED PARASITICS
-# Routed stages are timed on OpenROAD's extraction of their DEF, with the
-# rules model and via resistance that sign-off takes. The router's own
-# extraction reads 12 to 17% more capacitance a net (median), which put the
-# way's setup 9 ps below sign-off's.
+# Routed stages are timed on the extraction that sign-off runs, of their DEF,
+# with its rules model and via resistance. The router's own extraction reads
+# 12 to 17% more capacitance a net (median), which put the way's setup 9 ps
+# below sign-off's. EXTRACTOR names the tool that runs flow/extract.tcl.
 proc extract_def {name} {
   global build_dir
+  if {![info exists ::env(EXTRACTOR)]} {
+    fail "EXTRACTOR is not set"
+  }
   set ::env(DEF_FILE) $build_dir/$name.def
   set ::env(SPEF_FILE) $build_dir/$name.spef
   file delete $build_dir/$name.spef
   file mkdir $build_dir/logs
   set log $build_dir/logs/${name}_extract.log
-  if {[catch {exec openroad -exit -no_init -no_splash -threads 1 flow/extract.tcl > $log 2>@1} message]
+  if {[catch {exec $::env(EXTRACTOR) -exit -no_init -no_splash -threads 1 flow/extract.tcl > $log 2>@1} message]
       || ![file exists $build_dir/$name.spef]} {
     fail "extraction of $name failed, see $log"
   }
