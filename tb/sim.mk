@@ -8,7 +8,7 @@ TB_FILES := $(TB_RTL) model/clt_model_pkg.sv tb/clt_tb_if.sv tb/clt_bench_pkg.sv
 TB_MODEL_FILES := rtl/clt_pkg.sv model/clt_model_pkg.sv tb/clt_model_tb.sv
 TB_SEED ?= 1
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                      --build-jobs 4
+                      --build-jobs $(THREADS)
 
 # Runs, in the order that sign-off takes them; the workload comes first.
 TB_RUNS := workload backpressure commands stash ecc parse core_reset apb resets counter_reset review
