@@ -936,6 +936,10 @@ package clt_bench_pkg;
         quiesce();
         push_lookup(key);
         push_lookup(key);
+
+        // The DELETEs wait for both descriptors. A DELETE of slot 0 that could overtake a
+        // lookup would make slot 1's entry an allowed outcome and hide a wrong slot choice.
+        quiesce();
         send_command(make_command(CMD_DELETE, table_location(way, 0), 5'd0, entry));
         send_command(make_command(CMD_DELETE, table_location(way, 1), 5'd0, entry));
         quiesce();
@@ -1311,6 +1315,27 @@ package clt_bench_pkg;
     endtask
 
     // PARSE ERRORS
+    // Every HLEN with either T, for a key in the table. A header whose MAC would end past the
+    // window is built at HLEN 2 and then given its HLEN, so that the MAC position is its only
+    // fault. Built at its own HLEN, its MAC bytes past byte 63 would wrap into the first bytes.
+    task automatic check_hlen_limits();
+      header_t header;
+      logic [63:0] key;
+      int last_fit;
+      for (int t_bit = 0; t_bit < 2; t_bit++) begin
+        last_fit = t_bit == 1 ? 12 : 13;
+        for (int hlen = 0; hlen < 32; hlen++) begin
+          key = clients[$urandom_range(clients.size() - 1)].key;
+          header = lookup_header(key);
+          header.window = build_header(key, 5'(hlen >= 2 && hlen <= last_fit ? hlen : 2), 1'(t_bit),
+                                       random_window());
+          header.window[503 -: 5] = 5'(hlen);
+          header_queue.push_back(header);
+        end
+      end
+      quiesce();
+    endtask
+
     task automatic test_parse();
       header_t header;
       logic [63:0] key;
@@ -1355,6 +1380,7 @@ package clt_bench_pkg;
         header_queue.push_back(header);
       end
       quiesce();
+      check_hlen_limits();
       check_counters();
     endtask
 
