@@ -1864,6 +1864,32 @@ package clt_bench_pkg;
       quiesce();
     endtask
 
+    // COUNTER CARRIES
+    // LOOKUPS is taken past 2^26 by headers with a bad preamble, which the model answers without
+    // a table lookup. The run takes some 67 million cycles, so it stays out of sign-off.
+    task automatic test_counter_carry();
+      header_t header;
+      int carry_bit;
+      longint total;
+      longint queued;
+      if (!$value$plusargs("carry_bit=%d", carry_bit)) carry_bit = 26;
+      total = (longint'(1) << carry_bit) + 64;
+      queued = 0;
+      scramble_idle = 1'b0;
+      valid_percent = 100;
+      ready_percent = 100;
+      header = lookup_header(random_key());
+      header.window[511 -: 8] = 8'hA5;
+      while (queued < total) begin
+        while (header_queue.size() < 64 && queued < total) begin
+          header_queue.push_back(header);
+          queued++;
+        end
+        @(posedge vif.clk);
+      end
+      check_counters();
+    endtask
+
     function automatic void finish_bench();
       if (vif.scan_out !== '0) fail("scan", $sformatf("scan_out %h in functional mode", vif.scan_out));
       $display("%0d headers, %0d descriptors, %0d commands, %0d core resets, %0d credits returned",
@@ -1893,6 +1919,7 @@ package clt_bench_pkg;
         "resets": test_resets();
         "counter_reset": test_counter_reset();
         "review": test_review();
+        "counter_carry": test_counter_carry();
         default: fail("bench", $sformatf("unknown test %s", test));
       endcase
       quiesce();

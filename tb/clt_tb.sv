@@ -130,7 +130,9 @@ module clt_tb;
 
   // WATCHDOG
   initial begin
-    #(3ms);
+    int watchdog_ms;
+    if (!$value$plusargs("watchdog_ms=%d", watchdog_ms)) watchdog_ms = 3;
+    #(watchdog_ms * 1ms);
     bench.fail("watchdog", "the run did not finish in time");
     bench.finish_bench();
   end
