@@ -8,4 +8,5 @@ Yenisei-CLT documents
    interface
    floorplan
    design_review
+   verification
    integration

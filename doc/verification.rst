@@ -1,0 +1,330 @@
+Verification notes
+==================
+
+``clt_top`` is verified at the top level by one self-checking testbench,
+``clt_tb``, written from the interface specification. It drives the header
+link, the update link and APB, and takes every descriptor off the result link.
+The partitions have no testbench of their own. Sign-off runs the top's
+testbench for them too, with the mutants in the partition's module.
+
+Testbench
+---------
+
+Every descriptor is compared with the reference model (``clt_model_pkg``).
+The specification leaves free where a command falls among the headers accepted
+while it waits in the FIFO, so each header is compared with the table after
+every prefix of the commands still pending. A later header must never see an
+older table than an earlier one did. The model commits each command 96
+core cycles after it was sent. Besides the descriptors, the scoreboard checks
+that:
+
+- ``res_data`` holds while ``res_valid`` is high and ``res_ready`` low;
+- no header is accepted while 24 descriptors are outstanding, and the sender
+  never holds more than 16 credits;
+- ``hdr_ready``, ``res_valid``, ``upd_ready`` and ``upd_credit`` are low from
+  the fifth ``clk`` edge of a core reset, and ``apb_pready`` is low in
+  ``presetn``;
+- ``apb_prdata`` is zero outside a read's last cycle;
+- every counter matches the model at the end of each run.
+
+The reference model has a self-test of its own against fixed hash vectors and
+the code's rules (``make sim-model``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it drives
+   * - workload
+     - 700 clients, then 8,192 lookups at full rate with one roaming move
+       (eight relocations, an ADD and a DELETE) per 512 lookups. It prints the
+       lookups per clock and the worst latency, and fails below 0.95 or above 16
+       cycles.
+   * - backpressure
+     - random header and ready rates, long stalls of ``res_ready`` and random
+       commands in flight
+   * - commands
+     - rejected commands, a colliding pair for every key bit in every way, both
+       slots of a bucket holding the key, copies in several ways and the stash,
+       and bursts that use every credit
+   * - stash
+     - keys one bit away from held keys, STASH_ADD and moves to and from the
+       stash under lookups in every cycle, several stash hits
+   * - ecc
+     - single and double errors from ECC_INJECT at every codeword position, in
+       both slots of every way, with the key field last
+   * - parse
+     - 600 headers with each parse error, then every HLEN with either T bit
+   * - core_reset
+     - reads during a core reset, core resets of three lengths in traffic, and
+       a sender that breaks the credit rule while the ways clear
+   * - apb
+     - the register map, the monitor, the alarm and ``presetn`` in traffic
+   * - resets
+     - either reset or both at random points, from a random start state
+   * - counter_reset
+     - a core reset in each core cycle of a counter read
+   * - review
+     - the review's cases: an ADD on the first credit after a reset, both
+       slots, fragments and keep-alives, counter reads around a core reset
+
+We run them with ``make THREADS=1 sim``. Sign-off runs the same plusargs from
+each level's design file. All runs together take about 3 s of simulation, well
+inside the 40 s that sign-off allows, and no more than twelve runs may be
+listed.
+
+One more run, counter_carry, is too long for sign-off and is started by
+``make sim-long``. It sends 2^26 + 64 headers with a bad preamble at full rate
+and then reads every counter, so LOOKUPS carries into bit 26. The most any
+other run sends is the workload's 8,256 headers, which takes no counter past
+bit 13.
+
+Mutants
+-------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and passes a level when at least 85% and 70% of them make some
+run fail or hang. The draw is taken from each expression's own text with a fixed
+seed, so a run on the frozen RTL gives the same set every time. The top's whole
+sign-off run and our run ``mut_0`` gave the same nine survivors. Sign-off lists
+survivors only in its notes and ``mutants.csv``, so they are recorded here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - before
+     - after
+   * - ``clt_top``
+     - all
+     - 26 of 30 (run ``mut_0``)
+     - 26 of 30 (run ``mut_1``)
+   * - ``clt_top``
+     - control
+     - 15 of 20 (run ``mut_0``)
+     - 15 of 20 (run ``mut_1``)
+   * - ``clt_front``
+     - all
+     - 27 of 30 (whole sign-off run at the RTL freeze)
+     - 28 of 30 (run ``mut_front_1``)
+   * - ``clt_front``
+     - control
+     - 20 of 20 (whole sign-off run at the RTL freeze)
+     - 20 of 20 (run ``mut_front_1``)
+   * - ``clt_way``
+     - all
+     - 29 of 30, 1 set aside (whole sign-off run at the RTL freeze)
+     - 29 of 30, 1 set aside (run ``mut_way_1``)
+   * - ``clt_way``
+     - control
+     - 16 of 20 (whole sign-off run at the RTL freeze)
+     - 18 of 20 (run ``mut_way_1``)
+
+The runs are ``signoff run signoff/LEVEL.toml --only mutants -j 2`` with their
+output in ``build/signoff/RUN``. With the new checks in place the bench and
+coverage checks pass at every level (runs ``bench_1``, ``bench_front_1`` and
+``bench_way_1``).
+
+Sign-off still lists 14 survivors after the new checks. Eight of them are
+equivalent by the arguments below (top 9, 24, 25, 92 and 97, front 1 and 12,
+way 95), which sign-off's own proof cannot reach. Six are not equivalent and no
+sign-off run catches them (top 21, 90, 102 and 108, way 16 and 105). Every
+level stays above both bars.
+
+Survivors
+~~~~~~~~~
+
+Numbers are sign-off's own, from ``mutants.csv``. Lines are in the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 5 22 34 30
+
+   * - level
+     - #
+     - module, line
+     - change
+     - outcome
+   * - front
+     - 0
+     - ``clt_front``, 162
+     - the MAC limit for T = 1 becomes HLEN > 14 instead of HLEN > 12
+     - caught by parse (every HLEN with either T bit)
+   * - way
+     - 93
+     - ``clt_way``, 240
+     - ``choose_slot1`` becomes ``hit1``: slot 1 wins whenever it hits
+     - caught by commands and review (both slots)
+   * - way
+     - 108
+     - ``clt_way``, 239
+     - ``slot1_newer`` stuck at 1, with the same effect as 93
+     - caught by commands and review (both slots)
+   * - top
+     - 9
+     - ``clt_front_hash`` in ``u_hash3``, 40
+     - one bucket bit inverted (a zero tap of the parity set to 1)
+     - equivalent, see hash bucket bits
+   * - top
+     - 24, 25
+     - ``clt_front_hash`` in ``u_hash1`` and ``u_hash0``, 40
+     - one bucket bit inverted
+     - equivalent, see hash bucket bits
+   * - front
+     - 1, 12
+     - ``clt_front_hash`` in ``u_hash1`` and ``u_hash3``, 40
+     - one bucket bit inverted
+     - equivalent, see hash bucket bits
+   * - top
+     - 92, 97
+     - ``clt_result_fifo``, 52, and ``clt_clock_gate`` in entry 21, 12
+     - the gate of result FIFO entry 4 or 21 stays shut in reset
+     - equivalent, see result FIFO entries
+   * - way
+     - 95
+     - ``clt_way``, 81
+     - a lookup request is decoded while the way clears its SRAMs
+     - equivalent in the top, see lookups during the clear
+   * - way
+     - 16, 105
+     - ``clt_way``, 152 and 151
+     - ``checked_lookup`` is 1 in every cycle out of reset
+     - not caught, see idle way outputs
+   * - top
+     - 90
+     - ``clt_core_bridge``, 79
+     - the ECC_INJECT copy is taken in every cycle in which the synchronized
+       toggle does not change
+     - not caught, see crossings
+   * - top
+     - 108
+     - ``clt_apb_regs``, 172
+     - ``core_in_reset_before`` stuck at 1: the toggle flips in every ``pclk``
+       cycle while the core runs
+     - not caught, see crossings
+   * - top
+     - 102
+     - ``clt_core_bridge``, 34
+     - the counter is captured in every cycle of the request, not once
+     - not caught, see crossings
+   * - top
+     - 21
+     - ``clt_counters``, 38
+     - bit 26 of LOOKUPS stuck at 0
+     - caught only by counter_carry, outside sign-off, see counter carries
+
+Sign-off also set aside way mutant 27 by its own rule for RAM pins (chip enable
+held high in lookups), without a proof.
+
+Why the parse and both-slot runs missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parse run built its MAC-limit headers with the model's ``build_header``
+at their own HLEN. For HLEN 13 and 14 the MAC bytes that fall past byte 63
+wrap into the first bytes of the window in the simulator, so every such header
+also had a bad preamble or WBID and failed to parse whatever the limit was. The
+parse run now sweeps every HLEN with either T bit for a key in the table, and
+builds a header whose MAC lies past the window at HLEN 2 before setting its
+HLEN, so that the MAC position is its only fault.
+
+In the both-slot check the DELETEs of the two slots were sent while the two
+lookups were still queued. A DELETE of slot 0 that overtakes a lookup leaves
+slot 1's entry as an allowed outcome, so a way that always takes slot 1 passed.
+The DELETEs now wait until both descriptors are out.
+
+Hash bucket bits
+~~~~~~~~~~~~~~~~
+
+Each of these mutants inverts one bit of one way's bucket for every key. The
+bucket goes nowhere but to its way, where it is the SRAM row and bank of every
+write, clear and lookup of that way. Writes and lookups are hashed by the same
+instance in the front, from the clean key. The mutant therefore maps every
+access to bucket b onto bucket b with one bit inverted, a one-to-one map that
+is the same for every access. After a reset the way clears all 512 buckets, so
+both designs start from the same empty table, and by induction over the
+accesses the mutant's bucket b' holds exactly what the RTL's bucket b holds.
+Every lookup reads the same two words and every way output is the same in
+every cycle. Two keys collide in the mutant exactly when they collide in the
+RTL, so the CPU's placement by the specified hash stays right. Idle cycles
+differ only in which bank's held read data is registered, and ``lkp_*`` are
+zero in those cycles.
+
+Sign-off's proof cannot show this because it cuts out the SRAMs, whose address
+pins then differ.
+
+Result FIFO entries
+~~~~~~~~~~~~~~~~~~~
+
+In reset the gate of each result FIFO entry opens and the entry loads whatever
+the merge presents. The mutant leaves entry 4 (or 21) as it was instead. After
+the reset the count is zero and both pointers are zero. The output register
+takes an entry only when the count is not zero, and then the one at the read
+pointer. The entries from the read pointer up to the count have all been
+pushed since the reset, and a push opens the entry's gate in both designs. The
+value loaded in reset is therefore never read, and no output changes.
+
+Lookups during the clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant lets a way decode a lookup that reaches its pins while it still
+clears its SRAMs. In the top that never happens. The front and the ways take
+the core reset through the same number of flops, so the front's opcodes are
+idle when the clear starts, and ``hdr_ready`` stays low until all four ways
+report ``init_done``. The interface specification states this for the way's
+ports. Only a top that broke it could tell the two apart.
+
+Idle way outputs
+~~~~~~~~~~~~~~~~
+
+With ``checked_lookup`` always 1 the way drives its compare of whatever it last
+read onto ``lkp_*`` in cycles without a lookup. The interface specification
+says these outputs carry no meaning to the top, which times them by its own
+pipeline. The merge forms a descriptor from them in idle cycles, but
+``desc_valid`` is low, so nothing is counted or pushed. The result's output
+register still loads that descriptor while it is empty, so the mutant changes
+``res_data`` while ``res_valid`` is low. The specification does not define
+``res_data`` there, so no test may judge it. The mutant is not equivalent at the
+ports and stays as a survivor.
+
+Crossings
+~~~~~~~~~
+
+Mutants 90, 102 and 108 break the held-data rule of a clock-domain crossing but
+keep every value that crosses correct in a zero-delay simulation.
+
+- 90 copies ECC_INJECT into the core one core cycle after the ``pclk`` edge that
+  changes it, where the RTL waits for the toggle, some three or four cycles.
+- 108 makes the core copy ECC_INJECT again after every ``pclk`` edge. A write's
+  new value arrives in the same cycle as in the RTL, because the write flips
+  the toggle in both. When ``presetn`` clears ECC_INJECT, the mutant may take the
+  cleared value during the reset. The RTL takes it during the reset only when
+  the toggle stood at 1, and otherwise after the reset ends.
+- 102 keeps capturing the counter while the request is up, so a read returns
+  the counter as it stood a few cycles later, still during the read.
+
+The interface specification fixes only that a change of ECC_INJECT applies
+from 32 core cycles after its write, and that a counter read returns a value
+held at one instant during the read. Each mutant stays inside that, so no test
+written from the specification can catch it in simulation. In silicon each
+samples a multi-bit value while it changes. They are not equivalent and stay
+as survivors. The crossing check of sign-off judges the real RTL's schemes.
+
+Counter carries
+~~~~~~~~~~~~~~~
+
+Mutant 21 shows only once LOOKUPS reaches 2^26 = 67,108,864 descriptors, which
+is 63 ms of traffic at one lookup per clock. The counter_carry run reaches it.
+It passes on the RTL in 724 s of simulation. We built sign-off's mutated
+netlist of run ``mut_1`` into the testbench with sign-off's own build command
+and ran counter_carry with mutant 21 on, which failed as it should:
+
+.. code-block:: text
+
+   ERROR cycle 67109348 register: counter at 040: seen 00000040 error 0, expected 04000040
+   BENCH FAIL
+
+A run of that length is far past the 40 s that sign-off's runs share, so
+counter_carry is not among the sign-off runs, and mutant 21 stays a survivor of
+sign-off's check.
