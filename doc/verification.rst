@@ -223,8 +223,9 @@ Why the parse and both-slot runs missed
 
 The parse run built its MAC-limit headers with the model's ``build_header``
 at their own HLEN. For HLEN 13 and 14 the MAC bytes that fall past byte 63
-wrap into the first bytes of the window in the simulator, so every such header
-also had a bad preamble or WBID and failed to parse whatever the limit was. The
+wrap into the first bytes of the window in the simulator, so nearly every such
+header also had a bad preamble, WBID or flag and failed to parse whatever the
+limit was. The
 parse run now sweeps every HLEN with either T bit for a key in the table, and
 builds a header whose MAC lies past the window at HLEN 2 before setting its
 HLEN, so that the MAC position is its only fault.
@@ -244,7 +245,8 @@ instance in the front, from the clean key. The mutant therefore maps every
 access to bucket b onto bucket b with one bit inverted, a one-to-one map that
 is the same for every access. After a reset the way clears all 512 buckets, so
 both designs start from the same empty table, and by induction over the
-accesses the mutant's bucket b' holds exactly what the RTL's bucket b holds.
+accesses the mutant's bucket with the inverted bit holds exactly what the
+RTL's bucket b holds.
 Every lookup reads the same two words and every way output is the same in
 every cycle. Two keys collide in the mutant exactly when they collide in the
 RTL, so the CPU's placement by the specified hash stays right. Idle cycles
