@@ -330,3 +330,5 @@ and ran counter_carry with mutant 21 on, which failed as it should:
 A run of that length is far past the 40 s that sign-off's runs share, so
 counter_carry is not among the sign-off runs, and mutant 21 stays a survivor of
 sign-off's check.
+
+.. include:: assertions.rst
