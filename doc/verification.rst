@@ -222,13 +222,15 @@ Why the parse and both-slot runs missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The parse run built its MAC-limit headers with the model's ``build_header``
-at their own HLEN. For HLEN 13 and 14 the MAC bytes that fall past byte 63
-wrap into the first bytes of the window in the simulator, so nearly every such
-header also had a bad preamble, WBID or flag and failed to parse whatever the
-limit was. The
-parse run now sweeps every HLEN with either T bit for a key in the table, and
-builds a header whose MAC lies past the window at HLEN 2 before setting its
-HLEN, so that the MAC position is its only fault.
+at their own HLEN. The model wrote the MAC bytes that fall past byte 63
+through a negative part-select, which the simulator wraps into the first bytes
+of the window. From HLEN 13 (T = 1) or 14 (T = 0) up, nearly every such header
+also had a bad preamble, WBID or flag and failed to parse whatever the limit
+was. The model now drops those bytes, and its self-test checks every byte of a
+header built at each HLEN with either T bit. The parse run also sweeps every
+HLEN with either T bit for a key in the table. A front whose T = 0 limit is two
+HLEN too high now gives six wrong descriptors among the random headers and two
+in the sweep.
 
 In the both-slot check the DELETEs of the two slots were sent while the two
 lookups were still queued. A DELETE of slot 0 that overtakes a lookup leaves

@@ -247,8 +247,11 @@ package clt_model_pkg;
       window[495 -: 8] = {key[1:0], 5'd1, t_bit};
       window[487 -: 8] = window[487 -: 8] & 8'h77;
       mac_start = 4 * hlen + (t_bit ? 10 : 6);
+
+      // MAC bytes past byte 63 are dropped. A negative part-select base wraps in some
+      // simulators and would overwrite the first bytes of the header.
       for (int i = 0; i < 6; i++) begin
-        window[511 - 8 * (mac_start + i) -: 8] = key[63 - 8 * i -: 8];
+        if (mac_start + i < 64) window[511 - 8 * (mac_start + i) -: 8] = key[63 - 8 * i -: 8];
       end
       return window;
     endfunction

@@ -1315,21 +1315,15 @@ package clt_bench_pkg;
     endtask
 
     // PARSE ERRORS
-    // Every HLEN with either T, for a key in the table. A header whose MAC would end past the
-    // window is built at HLEN 2 and then given its HLEN, so that the MAC position is its only
-    // fault. Built at its own HLEN, its MAC bytes past byte 63 would wrap into the first bytes.
+    // Every HLEN with either T, for a key in the table
     task automatic check_hlen_limits();
       header_t header;
       logic [63:0] key;
-      int last_fit;
       for (int t_bit = 0; t_bit < 2; t_bit++) begin
-        last_fit = t_bit == 1 ? 12 : 13;
         for (int hlen = 0; hlen < 32; hlen++) begin
           key = clients[$urandom_range(clients.size() - 1)].key;
           header = lookup_header(key);
-          header.window = build_header(key, 5'(hlen >= 2 && hlen <= last_fit ? hlen : 2), 1'(t_bit),
-                                       random_window());
-          header.window[503 -: 5] = 5'(hlen);
+          header.window = build_header(key, 5'(hlen), 1'(t_bit), random_window());
           header_queue.push_back(header);
         end
       end

@@ -108,6 +108,8 @@ module clt_model_tb;
     logic [511:0] filler;
     logic [63:0] key;
     logic [63:0] meta;
+    logic [7:0] expected;
+    int mac_start;
     parsed_header_t parsed;
 
     for (int trial = 0; trial < 200; trial++) begin
@@ -144,6 +146,25 @@ module clt_model_tb;
     expect_equal("keep-alive", 128'(parse_header(window, meta).parse_error), 128'd1);
     window = build_header(key, 5'd1, 1'b1, filler);
     expect_equal("HLEN 1", 128'(parse_header(window, meta).parse_error), 128'd1);
+
+    // Every HLEN with either T
+    for (int t_bit = 0; t_bit < 2; t_bit++) begin
+      for (int hlen = 2; hlen < 32; hlen++) begin
+        for (int i = 0; i < 16; i++) filler[32 * i +: 32] = $urandom;
+        window = build_header(key, 5'(hlen), 1'(t_bit), filler);
+        mac_start = 4 * hlen + (t_bit == 1 ? 10 : 6);
+        expect_equal($sformatf("HLEN %0d T %0d, first word", hlen, t_bit), 128'(window[511 -: 32]),
+                     128'({8'h00, 5'(hlen), key[4:2], key[1:0], 5'd1, 1'(t_bit), filler[487 -: 8] & 8'h77}));
+        for (int index = 4; index < 64; index++) begin
+          expected = index >= mac_start && index < mac_start + 6 ? key[63 - 8 * (index - mac_start) -: 8]
+                                                                 : filler[511 - 8 * index -: 8];
+          expect_equal($sformatf("HLEN %0d T %0d, byte %0d", hlen, t_bit, index),
+                       128'(window[511 - 8 * index -: 8]), 128'(expected));
+        end
+        expect_equal($sformatf("HLEN %0d T %0d, parse error", hlen, t_bit),
+                     128'(parse_header(window, meta).parse_error), 128'(mac_start + 6 > 64));
+      end
+    end
   endtask
 
   // MERGE RULES
