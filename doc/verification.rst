@@ -80,6 +80,76 @@ and then reads every counter, so LOOKUPS carries into bit 26. The most any
 other run sends is the workload's 8,256 headers, which takes no counter past
 bit 13.
 
+Known misses
+------------
+
+One run, inject_reset, fails on the frozen RTL. It is kept outside ``make sim``
+and sign-off, and ``make sim-misses`` runs it and fails while it does.
+
+The run reads the clear of ECC_INJECT in ``presetn`` as a write made when
+``presetn`` falls, so every entry added from 32 core cycles into the reset must
+be written clean, whatever came before. Each trial sets one flipped bit with one
+to four ECC_INJECT writes, adds four entries under it and looks them up. It then
+holds ``presetn`` for 40 ns or 2 us, adds eight entries 32 core cycles after the
+fall, and on the long reset eight more 1 us in. The entries are looked up during
+the long reset and again after either reset, and deleted at the end of the
+trial. Entries are timed by when their ADD is sent on the update link, so the
+few cycles that a command takes to reach its write are allowed.
+
+The trials fail after an odd number of writes and pass after an even number
+(seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - writes
+     - ``presetn``
+     - wrong descriptors
+   * - 1
+     - 40 ns
+     - 8
+   * - 1
+     - 2 us
+     - 37
+   * - 2
+     - 40 ns, 2 us
+     - 0, 0
+   * - 3
+     - 40 ns
+     - 8
+   * - 3
+     - 2 us
+     - 40
+   * - 4
+     - 40 ns, 2 us
+     - 0, 0
+
+Every wrong descriptor has the corrected flag (bit 71) set where the model has
+it clear:
+
+.. code-block:: text
+
+   cycle 599: 1 ECC_INJECT writes, last 00f2, then presetn for 40 ns
+   ERROR cycle 885 result: header accepted at cycle 871: seen 820f4d6958c5e0801889a0c3e06eced6, expected 820f4d6958c5e0001889a0c3e06eced6
+   cycle 1034: 8 errors after 1 writes and presetn for 40 ns
+   FAILED result: 93
+   BENCH FAIL
+
+The cause is in the ECC_INJECT announcement of ``clt_apb_regs``. Each new value
+is announced by flipping ``inject_toggle``, and ``clt_core_bridge`` copies the
+value on every change of the toggle that it sees. The APB reset forces the
+toggle to 0 instead of flipping it. The toggle is flipped once when
+``presetn`` ends, and again by every write and by every end of a core reset that
+``pclk`` sees, so its level at the next reset depends on what came before. When
+it stands at 0 as ``presetn`` falls, the core sees no change and keeps the old
+flips until the announcement after the reset.
+
+The smallest fix is one line in the reset branch of the announcement,
+``inject_toggle <= started && !inject_toggle;``, which flips the toggle once in
+the first reset cycle and holds it at 0 after that. On a copy of the RTL with
+this line, inject_reset passes at seeds 1 to 3 and so does every run of
+``make sim``. The frozen RTL is unchanged.
+
 Mutants
 -------
 

@@ -1665,6 +1665,80 @@ package clt_bench_pkg;
       apb_write(REG_MON_CTRL, 32'h0);
     endtask
 
+    // ECC_INJECT IN PRESETN
+    // The reset's clear counts as a write at the fall of presetn, so entries added from 32 core
+    // cycles into the reset must be written clean. The number of writes before it is varied
+    // because the core's copy follows a toggle whose parity depends on it.
+    task automatic inject_reset_trial(input int writes, input int length_ps);
+      logic [15:0] value;
+      int trial_start;
+      int first_client;
+      int errors_before;
+
+      // Setting from the given number of writes
+      quiesce();
+      trial_start = clients.size();
+      for (int n = 1; n < writes; n++) begin
+        apb_write(REG_ECC_INJECT, {16'h0, 8'h00, 1'b1, 7'(outside_key_field())});
+      end
+      value = {8'h00, 1'b1, 7'(outside_key_field())};
+      apb_write(REG_ECC_INJECT, {16'h0, value});
+      wait_cycles(40);
+      shadow.inject = value;
+      $display("cycle %0d: %0d ECC_INJECT writes, last %h, then presetn for %0d ns", cycle, writes, value,
+               length_ps / 1000);
+      errors_before = errors;
+
+      // Entries under the setting
+      first_client = clients.size();
+      add_random_clients(4);
+      quiesce();
+      for (int n = first_client; n < clients.size(); n++) push_lookup(clients[n].key);
+      quiesce();
+
+      // Entries added during presetn
+      first_client = clients.size();
+      fork
+        pulse_apb_reset(length_ps);
+        begin
+          @(negedge vif.presetn);
+          wait_cycles(32);
+          shadow.inject = 16'h0000;
+          add_random_clients(8);
+          if (length_ps > 1000000) begin
+            while (command_queue.size() > 0 || pending.size() > 0) @(posedge vif.clk);
+            for (int n = first_client; n < clients.size(); n++) push_lookup(clients[n].key);
+            wait_cycles(900);
+            add_random_clients(8);
+            while (command_queue.size() > 0 || pending.size() > 0) @(posedge vif.clk);
+            for (int n = first_client; n < clients.size(); n++) push_lookup(clients[n].key);
+            wait_headers_sent();
+            if (vif.presetn) fail("inject_reset", "presetn ended before the lookups were sent");
+          end
+        end
+      join
+      quiesce();
+      for (int n = first_client; n < clients.size(); n++) push_lookup(clients[n].key);
+      quiesce();
+      apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT after presetn");
+
+      // A stale flip left in a bucket would mark the next trial's lookups as corrected
+      while (clients.size() > trial_start) delete_client(clients.size() - 1);
+      quiesce();
+      $display("cycle %0d: %0d errors after %0d writes and presetn for %0d ns", cycle, errors - errors_before,
+               writes, length_ps / 1000);
+    endtask
+
+    task automatic test_inject_reset();
+      add_random_clients(100);
+      quiesce();
+      for (int writes = 1; writes <= 4; writes++) begin
+        inject_reset_trial(writes, 40000);
+        inject_reset_trial(writes, 2000000);
+      end
+      check_counters();
+    endtask
+
     // RESETS AT RANDOM POINTS
     task automatic test_resets();
       int kind;
@@ -1913,6 +1987,7 @@ package clt_bench_pkg;
         "resets": test_resets();
         "counter_reset": test_counter_reset();
         "review": test_review();
+        "inject_reset": test_inject_reset();
         "counter_carry": test_counter_carry();
         default: fail("bench", $sformatf("unknown test %s", test));
       endcase
