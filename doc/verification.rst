@@ -124,8 +124,9 @@ The trials fail after an odd number of writes and pass after an even number
      - 40 ns, 2 us
      - 0, 0
 
-Every wrong descriptor has the corrected flag (bit 71) set where the model has
-it clear:
+The four-state simulator gives the same pattern at seed 1 (8, 40, 0, 0, 8, 40,
+0 and 0). Every wrong descriptor has the corrected flag (bit 71) set where the
+model has it clear:
 
 .. code-block:: text
 
