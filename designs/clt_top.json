@@ -75,7 +75,8 @@
       "+test=apb +seed=1",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=counter_reset +seed=1",
-      "+test=review +seed=1"
+      "+test=review +seed=1",
+      "+test=inject_reset +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -614,8 +614,10 @@ Resets
    * - ``presetn`` alone
      - 40 ns
      - clears MON_CTRL, ECC_INJECT and ALARM and ends any APB transfer;
-       ``apb_pready`` is low while it lasts. Lookups and commands go on; the
-       cleared ECC_INJECT reaches the core as any write does.
+       ``apb_pready`` is low while it lasts. Lookups and commands go on. The
+       clear of ECC_INJECT counts as a write made when ``presetn`` falls, so
+       entries injected from 32 core cycles into the reset are written clean,
+       whatever ECC_INJECT held before.
    * - both
      - 40 ns
      - both of the above

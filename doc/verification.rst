@@ -80,11 +80,11 @@ and then reads every counter, so LOOKUPS carries into bit 26. The most any
 other run sends is the workload's 8,256 headers, which takes no counter past
 bit 13.
 
-Known misses
-------------
+ECC_INJECT across the APB reset
+-------------------------------
 
-One run, inject_reset, fails on the frozen RTL. It is kept outside ``make sim``
-and sign-off, and ``make sim-misses`` runs it and fails while it does.
+The run inject_reset found a fault of the frozen RTL, which was then fixed
+under the freeze. It is now one of the runs of ``make sim`` and sign-off.
 
 The run reads the clear of ECC_INJECT in ``presetn`` as a write made when
 ``presetn`` falls, so every entry added from 32 core cycles into the reset must
@@ -96,8 +96,8 @@ the long reset and again after either reset, and deleted at the end of the
 trial. Entries are timed by when their ADD is sent on the update link, so the
 few cycles that a command takes to reach its write are allowed.
 
-The trials fail after an odd number of writes and pass after an even number
-(seed 1):
+On the frozen RTL the trials failed after an odd number of writes and passed
+after an even number (seed 1):
 
 .. list-table::
    :header-rows: 1
@@ -145,11 +145,10 @@ toggle to 0 instead of flipping it. The toggle is flipped once when
 it stands at 0 as ``presetn`` falls, the core sees no change and keeps the old
 flips until the announcement after the reset.
 
-The smallest fix is one line in the reset branch of the announcement,
+The fix is one line in the reset branch of the announcement,
 ``inject_toggle <= started && !inject_toggle;``, which flips the toggle once in
-the first reset cycle and holds it at 0 after that. On a copy of the RTL with
-this line, inject_reset passes at seeds 1 to 3 and so does every run of
-``make sim``. The frozen RTL is unchanged.
+the first reset cycle and holds it at 0 after that. With it, inject_reset
+passes at seeds 1 to 3 and so does every run of ``make sim``.
 
 Mutants
 -------

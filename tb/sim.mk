@@ -11,16 +11,13 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
                       --build-jobs $(THREADS)
 
 # Runs, in the order that sign-off takes them; the workload comes first.
-TB_RUNS := workload backpressure commands stash ecc parse core_reset apb resets counter_reset review
+TB_RUNS := workload backpressure commands stash ecc parse core_reset apb resets counter_reset review inject_reset
 TB_ARGS_resets := +verilator+rand+reset+2 +verilator+seed+7
 tb_plusargs = +test=$(1) +seed=$(TB_SEED) $(TB_ARGS_$(1))
 
 # Runs too long for the bench budget of sign-off. counter_carry simulates 63 ms in about 12 minutes.
 TB_LONG_RUNS := counter_carry
 TB_ARGS_counter_carry := +watchdog_ms=80
-
-# Runs that the frozen RTL fails, kept as listed misses outside sim and sign-off.
-TB_MISS_RUNS := inject_reset
 
 $(TB_DIR)/verilator/Vclt_tb: $(TB_FILES)
 	@mkdir -p $(TB_DIR)
@@ -32,7 +29,7 @@ $(TB_DIR)/model/Vclt_model_tb: $(TB_MODEL_FILES)
 	verilator $(TB_VERILATOR_FLAGS) --top-module clt_model_tb -Mdir $(TB_DIR)/model $(TB_MODEL_FILES) \
 	  > $(TB_DIR)/build_model.log 2>&1 || { tail -20 $(TB_DIR)/build_model.log; exit 1; }
 
-.PHONY: sim sim-model sim-long sim-misses
+.PHONY: sim sim-model sim-long
 sim-model: $(TB_DIR)/model/Vclt_model_tb
 	$(TB_DIR)/model/Vclt_model_tb > $(TB_DIR)/model.log 2>&1; tail -1 $(TB_DIR)/model.log
 
@@ -60,15 +57,4 @@ sim-long: $(TB_DIR)/verilator/Vclt_tb
 	   ! grep -q '^BENCH FAIL' $(TB_DIR)/$(run).log; then \
 	  echo "PASS $(run)"; \
 	else failed=$$((failed + 1)); echo "FAIL $(run)"; fi; ) \
-	[ $$failed -eq 0 ]
-
-sim-misses: $(TB_DIR)/verilator/Vclt_tb
-	@passed=0; failed=0; \
-	$(foreach run,$(TB_MISS_RUNS), \
-	if timeout 300 $(TB_DIR)/verilator/Vclt_tb $(call tb_plusargs,$(run)) > $(TB_DIR)/$(run).log 2>&1 && \
-	   [ "$$(grep -E '^BENCH (PASS|FAIL)' $(TB_DIR)/$(run).log | tail -1)" = "BENCH PASS" ] && \
-	   ! grep -q '^BENCH FAIL' $(TB_DIR)/$(run).log; then \
-	  passed=$$((passed + 1)); echo "PASS $(run)"; \
-	else failed=$$((failed + 1)); echo "FAIL $(run)"; fi; ) \
-	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

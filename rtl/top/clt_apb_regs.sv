@@ -166,14 +166,16 @@ module clt_apb_regs (
 
   // ECC_INJECT ANNOUNCEMENT
   // The toggle also flips after either reset, so the core copies the value
-  // again once both domains run
+  // again once both domains run. It flips once more in the first cycle of the
+  // APB reset, so that the cleared setting reaches the core whatever the
+  // toggle's phase was, and then rests at 0.
   assign announce = (write_done && (word == ECC_INJECT)) || !started || (core_in_reset_before && !core_in_reset);
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       started <= 1'b0;
       core_in_reset_before <= 1'b0;
-      inject_toggle <= 1'b0;
+      inject_toggle <= started && !inject_toggle;
     end else begin
       started <= 1'b1;
       core_in_reset_before <= core_in_reset;
