@@ -39,8 +39,8 @@ module clt_result_fifo (
   assign desc_kept = {desc_flags, desc_meta};
   assign output_free = !res_valid || res_ready;
   assign stored = count != '0;
-  assign take_stored = output_free && stored;
-  assign push = desc_valid && !(output_free && !stored);
+  assign take_stored = output_free && (stored || desc_valid);
+  assign push = desc_valid;
 
   // STORE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
