@@ -39,6 +39,172 @@ set monitor_clock [[[ord::get_db_block] findInst $monitor_instance] findITerm cl
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# PARTITION FEED
+# A partition's registers see its clock pin's arrival plus the insertion
+# delay that its view gives, and should meet the top's registers' mean at
+# SS. The builder's own feed missed that by 20 to 40 ps either way. Fed
+# early, the header link lost its setup budget into the front. Fed late, the
+# header's 577 inputs, whose minimum delay is 0 at the mean, took 1,700 hold
+# buffers. Each pin is therefore moved to the tree where it lies within the
+# tolerance of its target.
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no rising clk arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Insertion delay of a block's clock pin at a slew, read from its view: the
+# mean of the earliest and latest clock tree path of a rising edge.
+proc view_insertion {library pin_name slew} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  if {![regexp {index_1\("([^"]+)"\)} [string range $text [string first "lu_table_template(template_2)" $text] end] -> index]} {
+    fail "no slew index in $library"
+  }
+  set index [split $index ,]
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    fail "no pin $pin_name in $library"
+  }
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp {cell_rise\([^)]*\) \{\s*values\("([^"]+)"\)} [string range $text $at end] -> values]} {
+      fail "no $kind on $pin_name in $library"
+    }
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      if {$slew <= $x1 || $i == [llength $index] - 1} {
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  expr {$total / 2.0}
+}
+
+# A buffer of the tree that clk reaches through buffers alone.
+proc free_branch {inst} {
+  global clock_net
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {$net eq $clock_net} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# A partition fed late moves to an earlier free branch within reach, through
+# a buffer of its own beside that branch. Branches are tried, the latest
+# first of those that the estimate puts before the target, until the pin is
+# no longer late. A buffer left driving nothing goes.
+proc feed_from_branch {name target} {
+  global block dbu clock_buffers partition_feed_buffer partition_feed_reach partition_feed_tries \
+    partition_feed_delay partition_feed_wire_delay partition_feed_tolerance
+  set iterm [[$block findInst $name] findITerm clk]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0 || ![free_branch $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $partition_feed_reach} {
+      continue
+    }
+    set arrival [clock_arrival_at [$inst getName]/Y SS]
+    set estimate [expr {$arrival + $partition_feed_delay + $partition_feed_wire_delay * $distance}]
+    if {$estimate <= $target} {
+      lappend candidates [list $estimate $inst $arrival $distance]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts "Partition feed $name: no free branch within $partition_feed_reach um arrives early enough"
+    return
+  }
+
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  set loads 0
+  foreach other [$old_net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    set driver [[$old_net getFirstOutput] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+  }
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $partition_feed_buffer] ${name}_clock_feed]
+  set feed_net [odb::dbNet_create $block ${name}_clock_feed]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  $iterm connect $feed_net
+  $feed setPlacementStatus PLACED
+  set tries 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate estimate branch arrival distance
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect [[$branch findITerm Y] getNet]
+    $feed setLocation {*}[$branch getLocation]
+    estimate_parasitics -placement
+    incr tries
+    if {[clock_arrival_at $name/clk SS] <= $target + $partition_feed_tolerance || $tries == $partition_feed_tries} {
+      break
+    }
+  }
+  puts [format "Partition feed %s: from %s at %.1f ps, %.1f um away, after %d tries" \
+    $name [$branch getName] $arrival $distance $tries]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set mean_arrival [mean_clock_arrival clk SS]
+foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == clk"] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set master [get_property [get_cells $name] ref_name]
+  set library [lindex [level_corner_libraries SS] [lsearch $partitions $master]]
+  set target [expr {$mean_arrival - [view_insertion $library clk $partition_clock_slew]}]
+  set before [clock_arrival_at $pin SS]
+  if {$before > $target + $partition_feed_tolerance} {
+    feed_from_branch $name $target
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  for {set added 0} {$added < $partition_delay_limit} {incr added} {
+    if {$target - [clock_arrival_at $pin SS] < $partition_feed_tolerance} {
+      break
+    }
+    insert_buffer -buffer_cell $partition_delay_buffer -load_pins [list $pin] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "Partition feed %s: clock pin at %.1f ps, then %.1f with %d delay buffers, against %.1f" \
+    $name $before [clock_arrival_at $pin SS] $added $target]
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

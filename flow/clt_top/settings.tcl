@@ -145,6 +145,19 @@ set clock_cluster_size 40
 set clock_max_skew 90                 ;# ps
 set clock_max_slew 60                 ;# ps at the slow corner, under the 60 ps limit at typical
 
+# Each partition's registers should meet the top's mean arrival at SS. One
+# fed late moves to an earlier branch of the tree through a feed buffer, and
+# one fed early gets delay buffers at its clock pin.
+set partition_feed_buffer BUFx4_ASAP7_75t_L
+set partition_feed_delay 45           ;# ps, of that buffer and its load, from the branch
+set partition_feed_wire_delay 0.4     ;# ps per um from the branch to the pin
+set partition_feed_reach 100          ;# um
+set partition_feed_tries 6
+set partition_delay_buffer BUFx2_ASAP7_75t_L
+set partition_delay_limit 4
+set partition_feed_tolerance 10       ;# ps
+set partition_clock_slew 30           ;# ps at the pin, for the views' insertion delay
+
 # TIMING REPAIR
 set setup_margin 10                   ;# ps
 set hold_margin 15                    ;# ps
