@@ -33,6 +33,124 @@ clock_tree_synthesis {*}$tree_options
 set monitor_clock [[[ord::get_db_block] findInst $monitor_instance] findITerm clk]
 [$monitor_clock getNet] setNonDefaultRule NULL
 
+# SCAN ORDER BY LEAF
+# Chains are stitched by clock gate before the tree exists. Within a gate's
+# subtree the flops of one leaf net now follow each other, since a step
+# between two leaves still carried their skew onto a path without logic. The
+# chains keep their flops, ends and ports. Buffers that repair put on a scan
+# net are passed through, and go once they drive nothing.
+proc clock_leaf {inst} {
+  [[[$inst findITerm CLK] getNet] getFirstOutput] getInst
+}
+
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set found [scan_successor [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc remove_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# True where a net reaches a pin through buffers alone.
+proc reaches {net target} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$iterm eq $target} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [reaches [[$inst findITerm Y] getNet] $target]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set reordered 0
+foreach chain_number [dict get $scan_chains clk] {
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$chain_number\]"] getNet]
+  while {[set si [scan_successor $net]] ne ""} {
+    lappend flops [$si getInst]
+    set net [[[$si getInst] findITerm QN] getNet]
+  }
+  set gate [$block findInst scan_out_gate_$chain_number]
+  if {[llength $flops] < 3 || $gate eq "NULL" || ![reaches $net [$gate findITerm A]]} {
+    fail "scan chain $chain_number does not reach scan_out_gate_$chain_number"
+  }
+
+  # The first and last flops keep their place and their links to the ports.
+  # The others take a stable order by the first place of each leaf on the
+  # chain, so that subtrees and their walk over the die stay as stitched.
+  set first {}
+  set keyed {}
+  set position 0
+  foreach inst [lrange $flops 1 end-1] {
+    set leaf [[clock_leaf $inst] getName]
+    if {![dict exists $first $leaf]} {
+      dict set first $leaf $position
+    }
+    lappend keyed [list [dict get $first $leaf] $position $inst]
+    incr position
+  }
+  set order [list [lindex $flops 0]]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  lappend order [lindex $flops end]
+
+  set previous [[[lindex $order 0] findITerm QN] getNet]
+  foreach inst [lrange $order 1 end] {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    if {$old ne $previous} {
+      $si disconnect
+      $si connect $previous
+      remove_idle_buffers $old
+      incr reordered
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+}
+puts "Scan inputs moved by leaf: $reordered"
+
 # TIMING AGAINST THE TREE
 # Port delays count from the registers' mean clock arrival once the tree is
 # there, so the constraints are read again.
