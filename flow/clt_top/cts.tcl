@@ -45,11 +45,7 @@ proc clock_leaf {inst} {
 
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
       return $iterm
     }
   }
@@ -228,20 +224,23 @@ proc free_branch {inst} {
   return 0
 }
 
-# A partition fed late moves to an earlier free branch within reach, through
-# a buffer of its own beside that branch. Branches are tried, the latest
-# first of those that the estimate puts before the target, until the pin is
-# no longer late. A buffer left driving nothing goes.
-proc feed_from_branch {name target} {
+# An input of the tree that arrives late moves to an earlier free branch
+# within reach, through a feed buffer of its own beside that branch. The
+# time is measured at a pin at or behind that input. Branches are tried, the
+# latest first of those that the estimate puts before the target, until the
+# pin is neither late nor earlier than the lowest time, or the input stays
+# where it was. A buffer left driving nothing goes.
+proc feed_from_branch {iterm measured target lowest name} {
   global block dbu clock_buffers partition_feed_buffer partition_feed_reach partition_feed_tries \
     partition_feed_delay partition_feed_wire_delay partition_feed_tolerance
-  set iterm [[$block findInst $name] findITerm clk]
+  set moved_inst [$iterm getInst]
+  set offset [expr {[clock_arrival_at $measured SS] - [clock_arrival_at [$moved_inst getName]/[[$iterm getMTerm] getName] SS]}]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0 || ![free_branch $inst]} {
+    if {$inst eq $moved_inst || [lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0 || ![free_branch $inst]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -250,29 +249,18 @@ proc feed_from_branch {name target} {
       continue
     }
     set arrival [clock_arrival_at [$inst getName]/Y SS]
-    set estimate [expr {$arrival + $partition_feed_delay + $partition_feed_wire_delay * $distance}]
+    set estimate [expr {$arrival + $partition_feed_delay + $partition_feed_wire_delay * $distance + $offset}]
     if {$estimate <= $target} {
       lappend candidates [list $estimate $inst $arrival $distance]
     }
   }
   if {[llength $candidates] == 0} {
-    puts "Partition feed $name: no free branch within $partition_feed_reach um arrives early enough"
-    return
+    puts "Clock feed $name: no free branch within $partition_feed_reach um arrives early enough"
+    return 0
   }
 
   set old_net [$iterm getNet]
   $iterm disconnect
-  set loads 0
-  foreach other [$old_net getITerms] {
-    if {[$other isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    set driver [[$old_net getFirstOutput] getInst]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old_net
-  }
   set feed [odb::dbInst_create $block [[ord::get_db] findMaster $partition_feed_buffer] ${name}_clock_feed]
   set feed_net [odb::dbNet_create $block ${name}_clock_feed]
   $feed_net setSigType CLOCK
@@ -280,6 +268,7 @@ proc feed_from_branch {name target} {
   $iterm connect $feed_net
   $feed setPlacementStatus PLACED
   set tries 0
+  set placed 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate estimate branch arrival distance
     [$feed findITerm A] disconnect
@@ -287,18 +276,59 @@ proc feed_from_branch {name target} {
     $feed setLocation {*}[$branch getLocation]
     estimate_parasitics -placement
     incr tries
-    if {[clock_arrival_at $name/clk SS] <= $target + $partition_feed_tolerance || $tries == $partition_feed_tries} {
+    set time [clock_arrival_at $measured SS]
+    if {$time <= $target + $partition_feed_tolerance} {
+      set placed [expr {$time >= $lowest}]
+      break
+    }
+    if {$tries == $partition_feed_tries} {
       break
     }
   }
-  puts [format "Partition feed %s: from %s at %.1f ps, %.1f um away, after %d tries" \
-    $name [$branch getName] $arrival $distance $tries]
+  if {!$placed} {
+    $iterm disconnect
+    $iterm connect $old_net
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+    estimate_parasitics -placement
+    puts "Clock feed $name: left in place after $tries tries"
+    return 0
+  }
+  set loads 0
+  foreach other [$old_net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+    odb::dbNet_destroy $old_net
+  }
+  puts [format "Clock feed %s: from %s at %.1f ps, %.1f um away, after %d tries, %.1f ps against %.1f" \
+    $name [$branch getName] $arrival $distance $tries [clock_arrival_at $measured SS] $target]
+  return 1
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 set mean_arrival [mean_clock_arrival clk SS]
+# Delay buffers before a pin make up an early feed, as measured at a pin at
+# or behind it. Returns their count.
+proc delay_until {pin measured target name} {
+  global partition_delay_buffer partition_delay_limit partition_feed_tolerance
+  for {set added 0} {$added < $partition_delay_limit} {incr added} {
+    if {$target - [clock_arrival_at $measured SS] < $partition_feed_tolerance} {
+      break
+    }
+    insert_buffer -buffer_cell $partition_delay_buffer -load_pins [list [get_pins $pin]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
 foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == clk"] {
   set name [get_full_name [get_cells -of_objects $pin]]
   set master [get_property [get_cells $name] ref_name]
@@ -306,22 +336,77 @@ foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == 
   set target [expr {$mean_arrival - [view_insertion $library clk $partition_clock_slew]}]
   set before [clock_arrival_at $pin SS]
   if {$before > $target + $partition_feed_tolerance} {
-    feed_from_branch $name $target
+    feed_from_branch [[$block findInst $name] findITerm clk] $name/clk $target \
+      [expr {$target - $partition_delay_limit * $partition_delay_step}] $name
     detailed_placement
     estimate_parasitics -placement
   }
-  for {set added 0} {$added < $partition_delay_limit} {incr added} {
-    if {$target - [clock_arrival_at $pin SS] < $partition_feed_tolerance} {
-      break
-    }
-    insert_buffer -buffer_cell $partition_delay_buffer -load_pins [list $pin] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-    detailed_placement
-    estimate_parasitics -placement
-  }
+  set added [delay_until $name/clk $name/clk $target $name]
   puts [format "Partition feed %s: clock pin at %.1f ps, then %.1f with %d delay buffers, against %.1f" \
     $name $before [clock_arrival_at $pin SS] $added $target]
 }
+
+# PORT REGISTER LEAVES
+# Input delays count from the registers' mean arrival with a minimum of 0,
+# so an input port register clocked after the mean needs that much more
+# delay on its input, and took up to eight hold buffers a bit on the update
+# link. A leaf of the tree whose input port registers lie later than the
+# tolerance after the mean at SS is fed from an earlier branch. The
+# partitions' outputs count as inputs here.
+proc port_register {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      return 1
+    }
+    if {![regexp {^BUF} [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaf_registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]] || ![port_register $inst]} {
+    continue
+  }
+  set leaf [clock_leaf $inst]
+  if {[lsearch -exact $clock_buffers [[$leaf getMaster] getName]] >= 0 && [free_branch $leaf]} {
+    dict lappend leaf_registers [$leaf getName] [$inst getName]
+  }
+}
+set mean_arrival [mean_clock_arrival clk SS]
+set fed 0
+dict for {leaf registers} $leaf_registers {
+  set latest [lindex $registers 0]
+  foreach register $registers {
+    if {[clock_arrival_at $register/CLK SS] > [clock_arrival_at $latest/CLK SS]} {
+      set latest $register
+    }
+  }
+  if {[clock_arrival_at $latest/CLK SS] > $mean_arrival + $partition_feed_tolerance} {
+    if {[feed_from_branch [[$block findInst $leaf] findITerm A] $latest/CLK $mean_arrival \
+        [expr {$mean_arrival - $partition_delay_limit * $partition_delay_step}] $leaf]} {
+      detailed_placement
+      estimate_parasitics -placement
+      delay_until $leaf/A $latest/CLK $mean_arrival $leaf
+      incr fed
+    }
+  }
+}
+puts "Port register leaves fed earlier: $fed of [dict size $leaf_registers]"
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -155,6 +155,7 @@ set partition_feed_reach 100          ;# um
 set partition_feed_tries 6
 set partition_delay_buffer BUFx2_ASAP7_75t_L
 set partition_delay_limit 4
+set partition_delay_step 25           ;# ps of one delay buffer at SS
 set partition_feed_tolerance 10       ;# ps
 set partition_clock_slew 30           ;# ps at the pin, for the views' insertion delay
 
