@@ -125,10 +125,10 @@ set apb_units {u_apb_regs.* u_monitor_if.* u_apb_reset.* u_core_bridge.*}
 set max_region_utilization 0.70
 
 # CLOCK TREE
-# The tree feeds each partition's clock pin early by the insertion delay
-# that its view gives, so paths between levels stay within the 30 ps of
-# skew that the partitions' budgets allow. Registers at the ports must lie
-# within 5% of the period (47 ps) of the mean arrival.
+# Each partition's clock pin is fed early by the insertion delay that its
+# view gives, so paths between levels stay within the 30 ps of skew that the
+# partitions' budgets allow. Registers at the ports must lie within 5% of the
+# period (47 ps) of the mean arrival.
 # The tree spans the whole die. In RVT its registers' mean arrival was
 # 751 ps at SS, and every clock gate, which stands a subtree ahead of its
 # registers, took that much out of its enable's port budget. LVT buffers and
@@ -138,16 +138,17 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_gate_pattern {^ICGx1_ASAP7_75t_[RL]$}
 set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_cluster_size 40
-# The builder counts the partitions' early feed as skew on purpose and keeps
-# about 80 ps back for it. Under a bound of 25 ps it gave up balancing and
-# left the registers 257 ps apart (top-r5), so the bound is one that it can
-# meet. At 90 ps they lie 247 ps apart, most of it the clock gates' subtrees.
+# At a bound of 90 ps the top's own registers lie 75 to 90 ps apart at SS.
+# A bound of 40 ps left them 98 ps apart, since the builder then keeps 54 ps
+# back for what legalizing and routing may add, and a bound of 25 ps gave up
+# balancing (top-r5).
 set clock_max_skew 90                 ;# ps
 set clock_max_slew 60                 ;# ps at the slow corner, under the 60 ps limit at typical
 
-# Each partition's registers should meet the top's mean arrival at SS. One
-# fed late moves to an earlier branch of the tree through a feed buffer, and
-# one fed early gets delay buffers at its clock pin.
+# Each partition's registers, and each leaf's input port registers, should
+# meet the top's mean arrival at SS. A clock input fed late moves to an
+# earlier branch of the tree through a feed buffer, and one fed early gets
+# delay buffers.
 set partition_feed_buffer BUFx4_ASAP7_75t_L
 set partition_feed_delay 45           ;# ps, of that buffer and its load, from the branch
 set partition_feed_wire_delay 0.4     ;# ps per um from the branch to the pin
