@@ -241,6 +241,26 @@ the cells, and utilization is that area over the core.
      - 46,972
      - 63,688.8
      - 57.1%
+   * - top-c0
+     - ``clt_top``
+     - global route
+     - +17.2
+     - 0
+     - +14.9
+     - not kept
+     - 47,009
+     - 63,675.8
+     - 57.1%
+   * - top-c8
+     - ``clt_top``
+     - ECO, 0 DRC; sign-off slack, clocks and electrical pass
+     - +19.4
+     - 0
+     - +15.5
+     - 14 tracks
+     - 38,782
+     - 63,009.7
+     - 56.5%
    * - way-r3
      - ``clt_way``
      - sign-off, SIGNOFF PASS
@@ -280,5 +300,8 @@ Records:
 - ``clt_top_route.rst``: the top's clock trees, routing and ECO (top-r1 to
   top-r8), with the skew between levels.
 - ``clt_top_signoff.rst``: the whole sign-off of top-r8.
+- ``clt_top_clock.rst``: the top's clock tree and hold repair (top-c0 to
+  top-c8): scan chains by clock-gate subtree and leaf, the result FIFO's
+  clock-gate enables, the partitions' feed, and the hold buffers that stay.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.
