@@ -211,12 +211,13 @@ straps of that bump's net under its 16 um pad.
      - (272.16, 72.84) and (272.16, 112.84) um
      - 2%
 
-The array has a 40 um pitch in both directions, 10 columns from x = 32.16 um
-and 6 rows from y = 32.84 um, with ``VDD`` and ``VSS`` alternating in both
-directions. Site (32.16, 32.84) is ``VDD``. The two sites nearest the monitor
-carry ``VDDA`` and must carry nothing else. The pitch and the pad size are
-assumptions of the chip's package, not kit data. If the chip's bumps differ,
-the block's grid and its IR analysis must be redone.
+The block assumes flip-chip bumps with 16 um pads in two arrays of a 40 um
+pitch in both directions, with ``VDD`` and ``VSS`` alternating, landing on its
+M9 mesh. The first array's first column lies at x = 32.16 um and its first row
+at y = 32.84 um in block coordinates, and the second array stands at the
+centres of its squares, from (52.16, 52.84) um. The two ``VDDA`` bumps are the array sites at (272.16, 72.84) and
+(272.16, 112.84) um, nearest the monitor, and must carry ``VDDA`` only. If the
+chip's bump pitch differs, the block's grid and IR analysis must be redone.
 
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
