@@ -1,14 +1,24 @@
 # BUMP ARRAY
 # Flip-chip bumps on a 40 um square pitch, VDD and VSS alternating in both
-# directions. The two sites nearest the monitor carry VDDA. The pitch and the
-# pad size are assumptions of the chip's package, not kit data.
+# directions, and a second array of the same kind at the centres of its
+# squares (28.3 um between neighbours). The two sites nearest the monitor
+# carry VDDA. The pitch and the pad size are assumptions of the chip's
+# package, not kit data. The centred array was added because the ways, which
+# have no top-level metal but M9 straps and the M8 between their supply bars,
+# dropped 2.1% at the top with the square array alone.
 set bump_pitch 40.0
 set bump_pad 16.0
 set bumps {
   {VDD 32.16 32.84} {VSS 72.16 32.84} {VDD 112.16 32.84} {VSS 152.16 32.84} {VDD 192.16 32.84} {VSS 232.16 32.84} {VDD 272.16 32.84} {VSS 312.16 32.84} {VDD 352.16 32.84} {VSS 392.16 32.84}
+  {VDD 52.16 52.84} {VSS 92.16 52.84} {VDD 132.16 52.84} {VSS 172.16 52.84} {VDD 212.16 52.84} {VSS 252.16 52.84} {VDD 292.16 52.84} {VSS 332.16 52.84} {VDD 372.16 52.84} {VSS 412.16 52.84}
   {VSS 32.16 72.84} {VDD 72.16 72.84} {VSS 112.16 72.84} {VDD 152.16 72.84} {VSS 192.16 72.84} {VDD 232.16 72.84} {VDDA 272.16 72.84} {VDD 312.16 72.84} {VSS 352.16 72.84} {VDD 392.16 72.84}
+  {VSS 52.16 92.84} {VDD 92.16 92.84} {VSS 132.16 92.84} {VDD 172.16 92.84} {VSS 212.16 92.84} {VDD 252.16 92.84} {VSS 292.16 92.84} {VDD 332.16 92.84} {VSS 372.16 92.84} {VDD 412.16 92.84}
   {VDD 32.16 112.84} {VSS 72.16 112.84} {VDD 112.16 112.84} {VSS 152.16 112.84} {VDD 192.16 112.84} {VSS 232.16 112.84} {VDDA 272.16 112.84} {VSS 312.16 112.84} {VDD 352.16 112.84} {VSS 392.16 112.84}
+  {VDD 52.16 132.84} {VSS 92.16 132.84} {VDD 132.16 132.84} {VSS 172.16 132.84} {VDD 212.16 132.84} {VSS 252.16 132.84} {VDD 292.16 132.84} {VSS 332.16 132.84} {VDD 372.16 132.84} {VSS 412.16 132.84}
   {VSS 32.16 152.84} {VDD 72.16 152.84} {VSS 112.16 152.84} {VDD 152.16 152.84} {VSS 192.16 152.84} {VDD 232.16 152.84} {VSS 272.16 152.84} {VDD 312.16 152.84} {VSS 352.16 152.84} {VDD 392.16 152.84}
+  {VSS 52.16 172.84} {VDD 92.16 172.84} {VSS 132.16 172.84} {VDD 172.16 172.84} {VSS 212.16 172.84} {VDD 252.16 172.84} {VSS 292.16 172.84} {VDD 332.16 172.84} {VSS 372.16 172.84} {VDD 412.16 172.84}
   {VDD 32.16 192.84} {VSS 72.16 192.84} {VDD 112.16 192.84} {VSS 152.16 192.84} {VDD 192.16 192.84} {VSS 232.16 192.84} {VDD 272.16 192.84} {VSS 312.16 192.84} {VDD 352.16 192.84} {VSS 392.16 192.84}
+  {VDD 52.16 212.84} {VSS 92.16 212.84} {VDD 132.16 212.84} {VSS 172.16 212.84} {VDD 212.16 212.84} {VSS 252.16 212.84} {VDD 292.16 212.84} {VSS 332.16 212.84} {VDD 372.16 212.84} {VSS 412.16 212.84}
   {VSS 32.16 232.84} {VDD 72.16 232.84} {VSS 112.16 232.84} {VDD 152.16 232.84} {VSS 192.16 232.84} {VDD 232.16 232.84} {VSS 272.16 232.84} {VDD 312.16 232.84} {VSS 352.16 232.84} {VDD 392.16 232.84}
+  {VSS 52.16 252.84} {VDD 92.16 252.84} {VSS 132.16 252.84} {VDD 172.16 252.84} {VSS 212.16 252.84} {VDD 252.16 252.84} {VSS 292.16 252.84} {VDD 332.16 252.84} {VSS 372.16 252.84} {VDD 412.16 252.84}
 }

@@ -36,14 +36,51 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spaci
   -offset $offset_m9 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows $rail_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 # PARTITION GRIDS
-# The partitions' supply pins are M6 bars across their width. Via stacks
-# from the M9 straps, which cross them, reach them through M7 and M8.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {clt_way clt_front} -halo 0
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $cut_pitch_v8
+# The partitions' supply pins are M6 bars across their width, in VSS and VDD
+# pairs. Via stacks from the M9 straps, which cross them, reach them through
+# M7 and M8, two cuts wide so that each M7 pad stays under 0.64 um. M8 straps
+# in the gaps between the pairs, VDD and VSS in turn, join the M9 straps over
+# the partitions, which have no other cross connection.
+set way_master [[ord::get_db] findMaster clt_way]
+foreach master [list $way_master [[ord::get_db] findMaster clt_front]] {
+  set bars {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend bars [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set bars [lsort -integer -index 0 $bars]
+  lassign [lindex $bars 0] pair_bottom
+  lassign [lindex $bars 1] - pair_top
+  set phase [expr {fmod(double($pair_bottom) / $dbu, $bar_pitch)}]
+  if {[info exists bar_phase] && abs($phase - $bar_phase) > 0.001} {
+    fail "[$master getName] has its supply bars at another phase than clt_way"
+  }
+  set bar_phase $phase
+  set pair_height [expr {double($pair_top - $pair_bottom) / $dbu}]
+}
+set gap_centre [expr {$bar_phase + $pair_height + ($bar_pitch - $pair_height) / 2}]
+set way_height [expr {double([$way_master getHeight]) / $dbu}]
+set partition_offsets [list R0 $gap_centre MX [expr {fmod($way_height - $gap_centre, $bar_pitch)}]]
+foreach {orient offset} $partition_offsets {
+  define_pdn_grid -name partitions_$orient -voltage_domains CORE -macro -cells {clt_way clt_front} \
+    -orient $orient -halo 0
+  add_pdn_stripe -grid partitions_$orient -layer M8 -width $partition_strap_width -pitch [expr {2 * $bar_pitch}] \
+    -spacing [expr {$bar_pitch - $partition_strap_width}] -offset $offset -nets {VDD VSS}
+  add_pdn_connect -grid partitions_$orient -layers {M6 M9} -cut_pitch $cut_pitch_bars -max_columns $bar_stack_columns
+  add_pdn_connect -grid partitions_$orient -layers {M8 M9} -cut_pitch $cut_pitch_v8
+}
 
 # VDDA
 # VDDA runs from its two bumps down one M9 strap in a gap of the mesh, then
@@ -98,32 +135,42 @@ add_pdn_stripe -grid monitor -layer M8 -nets VSS -width $mesh_width -pitch $mesh
 add_pdn_connect -grid monitor -layers {M7 M8} -cut_pitch $cut_pitch_v7
 add_pdn_connect -grid monitor -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
-pdngen
-
 # JOINTS WEST OF THE FRONT
-# The mesh is cut over the front, and pdngen joins the pieces left in the
-# column of rows west of it with two M9 straps 1 um wide and 0.52 um apart,
-# under the spacing that wide M9 needs. The column's M5 rail straps already
-# join those pieces to the mesh above and below the front, so the joints are
-# taken out. The layout check proves the grid connected without them.
+# The column of rows west of the front lies under no mesh strap, and the M8
+# straps over it are cut at the front. Two M9 joints, VDD at the core's edge
+# and VSS short of the front, join those pieces across the band from the
+# south ways to the north ways, 1 um apart as wide M9 needs. The VSS joint
+# stops short of the front so that the M8 pieces trimmed to it keep clear of
+# the front's own M8 straps.
 set front_box [[$block findInst $front_instance] getBBox]
 set front_x0 [expr {double([$front_box xMin]) / $dbu}]
-set removed 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
-        continue
-      }
-      set width [expr {double([$sbox xMax] - [$sbox xMin]) / $dbu}]
-      if {$width < $mesh_width && [$sbox xMax] / $dbu <= $front_x0} {
-        odb::dbSBox_destroy $sbox
-        incr removed
-      }
-    }
+set band_y0 0
+set band_y1 $die_height
+foreach way [concat $north_ways $south_ways] {
+  set box [[$block findInst $way] getBBox]
+  if {[$box xMin] / $dbu > $front_x0} {
+    continue
+  }
+  if {$way in $south_ways} {
+    set band_y0 [expr {max($band_y0, double([$box yMax]) / $dbu)}]
+  } else {
+    set band_y1 [expr {min($band_y1, double([$box yMin]) / $dbu)}]
   }
 }
-puts "M9 joints removed west of the front: $removed"
+set vss_joint_x1 [expr {$front_x0 - $joint_clearance}]
+set joints [list VDD $core_x0 [expr {$core_x0 + $vdd_joint_width}] \
+  VSS [expr {$vss_joint_x1 - $vss_joint_width}] $vss_joint_x1]
+if {[lindex $joints 4] - [lindex $joints 2] < $mesh_wide_spacing} {
+  fail "the joints west of the front are closer than $mesh_wide_spacing um"
+}
+foreach {net_name x0 x1} $joints {
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M9] [expr {round($x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($band_y1 * $dbu)}] STRIPE
+}
+define_pdn_grid -name joints -existing
+
+pdngen
 
 write_stage 2_3_pdn
 write_def $build_dir/2_3_pdn.def

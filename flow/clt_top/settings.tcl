@@ -83,22 +83,36 @@ set tied_block_pins {u_way*/way_index*}
 set mesh_pitch 10.0
 set mesh_width 2.0                    ;# M8 and M9 allow 2 um at most
 set mesh_spacing 3.0                  ;# room for a 1 um strap at the 1 um spacing of wide wires
+set mesh_wide_spacing 1.0
 set vdda_width 1.0
-set rail_strap_pitch 10.8             ;# M5 straps over the top's own rows
+
+# M5 rail straps over the top's own rows. At 10.8 um, the rows beside the
+# front's east edge were 10.6 um from a strap and drew their clock leaf
+# buffers' current through the 18 nm rails. The offset puts a pair in the
+# column west of the front, in the channel between the south ways and 0.35 um
+# from the front's east edge.
+set rail_strap_pitch 5.4
 set rail_strap_width 0.12
-set rail_strap_offset 0.3
+set rail_strap_offset 0.84
 set rail_strap_spacing 0.072
+set rail_stack_rows 7                 ;# M6 pads of the M5 to M8 stacks stay under 0.64 um
 
-# Supplies checked from the bumps, in volts. The platform gives M8 and M9 no
-# resistance, without which the grid cannot be solved, so the check sets the
-# sign-off's 0.01. The check judges connectivity, not the drop.
-set supply_volts {VDD 0.63 VSS 0.0 VDDA 0.7}
-array set mesh_resistance {M8 0.01 M9 0.01}
+# Partition supply bars and the M8 straps between their pairs
+set bar_pitch 5.4
+set partition_strap_width 2.0
+set bar_stack_columns 2               ;# 0.288 um V6 cuts at 0.34 um: M7 pads 0.628 um wide
 
-# The grid's default via arrays break the cut spacing of V6 to V8.
+# Joints west of the front
+set vdd_joint_width 1.2
+set vss_joint_width 1.8
+set joint_clearance 0.32
+
+# The grid's default via arrays break the cut spacing of V6 to V8. The bar
+# stacks take the wide V6 cuts at 0.34 um across and V8's pitch along.
 set cut_pitch_v6 0.078
 set cut_pitch_v7 0.078
 set cut_pitch_v8 0.114
+set cut_pitch_bars {0.34 0.114}
 
 # PLACEMENT
 # The placer raises each packed region to the density its cells need. The
