@@ -223,24 +223,174 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A level fed from bumps has no supply pins. Its grid is checked from the
-# bump pads instead, each a source over the M9 straps of its net.
+# A level fed from bumps has no supply pins. Its grid is solved from the
+# feed points that make sources-LEVEL writes, with the sign-off's layer
+# resistances and an equivalent of the workload's power, so that a grid can
+# be judged before routing. The worst drop at the top's own cells and at the
+# partitions' pins is held to the level's share.
 if {[file exists flow/$level/bumps.tcl]} {
-  source flow/$level/bumps.tcl
-  set_layer_rc -layer M8 -resistance $mesh_resistance(M8) -capacitance 0
-  set_layer_rc -layer M9 -resistance $mesh_resistance(M9) -capacitance 0
-  foreach net [dict keys $supply_volts] {
+  # The kit gives M8 and M9 no resistance, so the check takes the sign-off's
+  # sheet and cut resistances for every layer, and solves at the sign-off's
+  # power corner (TT, 0.7 V).
+  set grid_resistance {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+  }
+  set grid_volts 0.7
+  set grid_drop_limit 2.0                 ;# percent, the top's share
+
+  # The header link toggles 0.48 times a cycle in the workload. The timer
+  # gives a gated clock the whole clock's rate, where the workload opens
+  # the gates seldom: the cells behind them drew a tenth of that power in
+  # the workload's run on top-r8, and the others as much as a rate of 0.3.
+  set grid_input_activity 0.48
+  set grid_activity 0.3
+  set gated_share 0.1
+
+  set sources_file $build_dir/power_sources.toml
+  if {![file exists $sources_file] || [file mtime $sources_file] < [file mtime $build_dir/2_3_pdn.odb]} {
+    report_fault supply "$sources_file is missing or older than the grid: run make sources-$level"
+    set feed_points {}
+  } else {
+    set channel [open $sources_file]
+    set feed_points [read $channel]
+    close $channel
+  }
+  set tech [[ord::get_db] getTech]
+  foreach {layer ohms} $grid_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+
+  # PARTITION POWER
+  # Each partition takes the power of its own sign-off run.
+  set partition_power {}
+  set channel [open runs/signoff.csv]
+  foreach line [split [read $channel] "\n"] {
+    lassign [split $line ,] name figure value
+    if {$figure eq "power_mw"} {
+      dict set partition_power $name $value
+    }
+  }
+  close $channel
+  set partition_instances {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $partitions} {
+      continue
+    }
+    lappend partition_instances [$inst getName]
+    if {![dict exists $partition_power $master]} {
+      report_fault supply "runs/signoff.csv gives no power_mw for $master"
+      continue
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $partition_power $master] / 1000.0}]
+  }
+
+  # CELL POWER
+  set_power_activity -input -activity $grid_input_activity
+  set_power_activity -global -activity $grid_activity
+  set gated {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend gated [$inst getName]
+      if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set gated [lsort -unique $gated]
+  set power_file $build_dir/reports/gated_power.json
+  report_power -instances [get_cells $gated] -format json > $power_file
+  set channel [open $power_file]
+  set scaled 0
+  foreach {- name total} [regexp -all -inline {"name": "((?:[^"\\]|\\.)*)",[^\}]*"total": ([0-9.eE+-]+)} [read $channel]] {
+    set_pdnsim_inst_power -inst [string map {\\\\ \\} $name] -power [expr {$total * $gated_share}]
+    incr scaled
+  }
+  close $channel
+  if {$scaled != [llength $gated]} {
+    report_fault supply "$scaled of [llength $gated] cells behind clock gates have a power from the timer"
+  }
+
+  # DROP
+  foreach net {VDD VSS VDDA} {
+    set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VSS" ? 0 : $grid_volts}]
+  }
+  foreach net {VDD VSS VDDA} {
     set source_file $build_dir/reports/$net.vsrc
+    set voltage_file $build_dir/reports/$net.voltage.csv
     set channel [open $source_file w]
-    foreach bump $bumps {
-      lassign $bump bump_net x y
-      if {$bump_net eq $net} {
-        puts $channel "$x, $y, $bump_pad, [dict get $supply_volts $net]"
+    set count 0
+    if {[regexp "sources\\.$net = \\\[(\[^\n\]*)\\\]\n" $feed_points -> list]} {
+      foreach {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list] {
+        puts $channel "$x, $y, $mesh_width, $grid_volts"
+        incr count
       }
     }
     close $channel
-    if {[catch {analyze_power_grid -net $net -vsrc $source_file -error_file $build_dir/reports/$net.grid.rpt} message]} {
+    if {$count == 0} {
+      report_fault supply "$net: no feed points in $sources_file"
+      continue
+    }
+    file delete $voltage_file
+    if {[catch {analyze_power_grid -net $net -vsrc $source_file -error_file $build_dir/reports/$net.grid.rpt \
+        -voltage_file $voltage_file} message]} {
       report_fault supply "$net: $message"
+      continue
+    }
+
+    # The solver takes every source at the supply's voltage, so a ground
+    # net's drop is its rise above it.
+    set worst {cells {0 none} partitions {0 none}}
+    set channel [open $voltage_file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      lassign [split $line ,] name - - x y volts
+      if {![string is double -strict $volts]} {
+        report_fault supply "$net: unread line in $voltage_file: $line"
+        break
+      }
+      set percent [expr {abs($grid_volts - $volts) / $grid_volts * 100}]
+      set kind [expr {$name in $partition_instances ? "partitions" : "cells"}]
+      if {$percent > [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $percent "$name ($x, $y)"]
+      }
+    }
+    close $channel
+    if {$net eq "VDDA"} {
+      dict unset worst partitions
+    }
+    dict for {kind figure} $worst {
+      lassign $figure percent place
+      set text [format "%s drops %.2f%% at the %s, worst at %s, from %d feed points (at most %.1f%%)" \
+        $net $percent $kind $place $count $grid_drop_limit]
+      if {$place eq "none"} {
+        report_fault supply "$net: no $kind in $voltage_file"
+      } elseif {$percent > $grid_drop_limit} {
+        report_fault supply $text
+      } else {
+        report_note supply $text
+      }
     }
   }
 } else {

@@ -57,12 +57,15 @@ $(2)-$(1): build/$(1)/$(4).odb
 endef
 
 # CHECKS, PICTURE AND PROOF
+CHECK_STAGE ?= 3_4_detail_place
+
 define flow_checks
 .PHONY: place-$(1) check-$(1) picture-$(1) equiv-$(1) ci-$(1)
 place-$(1): build/$(1)/3_4_detail_place.odb
 
-check-$(1): build/$(1)/3_4_detail_place.odb
-	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) CHECK_STAGE=3_4_detail_place \
+# CHECK_STAGE=5_1_global_route checks the grid after the clock tree.
+check-$(1): build/$(1)/$(CHECK_STAGE).odb
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(call flow_sdc,$(1)) CHECK_STAGE=$(CHECK_STAGE) \
 	  $$(call pnr_run,flow/check.tcl,build/$(1)/logs/check.log) || { tail -n 30 build/$(1)/logs/check.log; exit 1; }
 	@grep -h "^CHECK" build/$(1)/logs/check.log
 
@@ -110,6 +113,19 @@ sources-clt_top: build/clt_top/power_sources.toml
 build/clt_top/power_sources.toml: build/clt_top/2_3_pdn.odb flow/clt_top/sources.tcl
 	LEVEL=clt_top BUILD_DIR=build/clt_top SDC_FILE=$(call flow_sdc,clt_top) \
 	  $(call pnr_run,flow/clt_top/sources.tcl,build/clt_top/logs/sources.log)
+
+# The grid check must fail on the routed top without its joints west of the
+# front.
+.PHONY: check-grid-selftest
+check-grid-selftest: build/clt_top/5_1_global_route.odb build/clt_top/power_sources.toml
+	LEVEL=clt_top BUILD_DIR=build/clt_top SDC_FILE=$(call flow_sdc,clt_top) \
+	  $(call pnr_run,flow/clt_top/grid_fault.tcl,build/clt_top/logs/grid_fault.log)
+	@if $(MAKE) --no-print-directory check-clt_top CHECK_STAGE=grid_fault > build/clt_top/logs/grid_fault_check.log 2>&1; then \
+	  echo "FAIL  the grid check passed the grid without its joints"; exit 1; \
+	else \
+	  grep "CHECK FAIL supply: V.* drops" build/clt_top/logs/grid_fault_check.log && \
+	  echo "PASS  the grid check fails on the grid without its joints"; \
+	fi
 
 # GROUPS
 .PHONY: ci-flow
