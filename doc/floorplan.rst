@@ -323,17 +323,30 @@ Power grid
 ----------
 
 The top's rows have M1 and M2 rails and M5 straps (0.12 um wide, pairs every
-10.8 um). VDD and VSS meshes on M8 (horizontal) and M9 (vertical) cover the die:
+5.4 um). VDD and VSS meshes on M8 (horizontal) and M9 (vertical) cover the die:
 straps 2 um wide, the widest that both layers allow, in VDD and VSS pairs every
 10 um with 3 um between them. The 3 um leaves room for a 1 um strap at the 1 um
 spacing that wide wires need. The M5 straps join the M8 mesh through via
 stacks, and the partitions' M6 supply bars join the M9 mesh through stacks from
-M6 to M9.
+M6 to M9. The M5 strap offset puts a pair in the column of rows west of the
+front, in the channel between the south ways and 0.35 um from the front's east
+edge, so that no row of the top is more than about 3.5 um from a strap.
 
-We assume a flip-chip bump array at a 40 um pitch in both directions, with
-16 um pads, VDD and VSS alternating in both directions. The first column lies at
-32.16 um and the first row at 32.84 um, centring the array on the die. Each bump
-column and row lies in the gap of a VDD and VSS pair, so every pad has two straps
+The mesh's M8 straps stop over the partitions. In their place, M8 straps of
+2 um run over each partition in the gaps between its bar pairs, VDD and VSS in
+turn every 5.4 um and 1.36 um from the bars' stack pads, and join the M9
+straps across the partition. The column west of the front lies under no mesh
+strap, and two M9 joints drawn by the grid stage feed it: VDD at the core's
+edge (1.2 um wide) and VSS 0.32 um short of the front (1.8 um wide), 1 um
+apart, from the south ways to the north ways.
+
+We assume flip-chip bumps with 16 um pads in two arrays of a 40 um pitch,
+VDD and VSS alternating in both directions. The first array's first column
+lies at 32.16 um and its first row at 32.84 um. The second array stands at the
+centres of the first one's squares, from (52.16, 52.84) um, so neighbours are
+28.3 um apart. It was added because the ways, fed by M9 alone, dropped over 2%
+at the top with the first array (run record "Top power grid"). Each bump
+column and row lies in the gap of a VDD and VSS pair, so every pad has straps
 of its own net under it. The bump list is data in ``flow/clt_top/bumps.tcl``.
 A bump feeds each M9 strap of its net under its pad at three points, and these
 points are the sign-off's sources.
@@ -346,19 +359,19 @@ VDDA straps. Over the monitor its own grid replaces the mesh's M8 with that
 strap and VSS straps in the mesh's places, which take the monitor's M7 VSS
 straps to the VSS mesh. VDDA touches nothing else.
 
-Via arrays use a cut pitch of 0.078 um on V6 and V7 and 0.114 um on V8, because
-the grid's default arrays break the kit's cut spacing there.
+The grid's default via arrays break the deck's cut spacing and the 0.64 um
+widest pad that M6 and M7 allow, so each connection has its own:
 
-The mesh's M8 straps stop over the partitions, whose grid the M9 straps feed
-through via stacks. In the 4.32 um column of rows west of the front, the grid
-builder joins the pieces of the M8 straps with two M9 straps 1 um wide and
-0.52 um apart, which breaks the spacing of wide M9 (one router marker in
-top-r3). The column's M5 rail straps already join those pieces to the mesh
-above and below the front, so the power grid stage takes the two joints out.
+- M5 to M8: cuts at 0.078 um, at most seven rows, so that the M6 pads are
+  0.5 um tall.
+- M6 bars to M9: the wide V6 cuts (0.288 um) at 0.34 um across and 0.114 um
+  along, two columns, so that the M7 pads are 0.628 um wide.
+- M7 to M8 over the monitor 0.078 um, and M8 to M9 0.114 um.
 
-The flow's layout check proves each supply connected from the bump pads: each
-pad is a source over the M9 straps of its net, and the grid is solved for
-VDD, VSS and VDDA with the default activity. The top has no supply pins.
+The flow's layout check solves VDD, VSS and VDDA from the same feed points
+with the sign-off's layer resistances, each partition at its own sign-off
+power and the top's cells at the workload's rates, and holds the top's cells
+and the partitions' pins to the top's 2.0% share. The top has no supply pins.
 
 Clock trees
 -----------
@@ -400,9 +413,3 @@ What is not checked yet
 -----------------------
 
 - Flat timing across the levels with each level's extracted parasitics.
-- Static IR drop of VDD, VSS and VDDA at the workload's activity, which the
-  sign-off computes once its configuration has the bump sources.
-- The grid's via stacks against the deck. The first sign-off run found M6
-  and M7 pads wider than 0.64 um where the M5 rail straps meet the M8 mesh,
-  and V6 cuts under 45 nm apart in the stacks onto the partitions' M6 bars
-  (run record "Top sign-off").

@@ -154,10 +154,11 @@ Power
      - two dedicated bumps
      - 2%
 
-The block assumes a flip-chip bump array at a 40 um pitch in both directions,
-with ``VDD`` and ``VSS`` alternating, landing on its M9 mesh. The first column
-lies at x = 32.16 um and the first row at y = 32.84 um in block coordinates.
-The two ``VDDA`` bumps are the array sites at (272.16, 72.84) and
+The block assumes flip-chip bumps with 16 um pads in two arrays of a 40 um
+pitch in both directions, with ``VDD`` and ``VSS`` alternating, landing on its
+M9 mesh. The first array's first column lies at x = 32.16 um and its first row
+at y = 32.84 um in block coordinates, and the second array stands at the
+centres of its squares, from (52.16, 52.84) um. The two ``VDDA`` bumps are the array sites at (272.16, 72.84) and
 (272.16, 112.84) um, nearest the monitor, and must carry ``VDDA`` only. If the
 chip's bump pitch differs, the block's grid and IR analysis must be redone.
 
