@@ -241,6 +241,16 @@ the cells, and utilization is that area over the core.
      - 46,972
      - 63,688.8
      - 57.1%
+   * - top-g1
+     - ``clt_top``
+     - ECO, 0 DRC
+     - +21.2
+     - 0
+     - +9.5
+     - 7 tracks
+     - not kept
+     - not kept
+     - not kept
    * - way-r3
      - ``clt_way``
      - sign-off, SIGNOFF PASS
@@ -280,5 +290,7 @@ Records:
 - ``clt_top_route.rst``: the top's clock trees, routing and ECO (top-r1 to
   top-r8), with the skew between levels.
 - ``clt_top_signoff.rst``: the whole sign-off of top-r8.
+- ``clt_top_grid.rst``: the top's power grid against the deck and the drop
+  (top-g1), with drop maps before and after.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.
