@@ -271,6 +271,16 @@ the cells, and utilization is that area over the core.
      - 38,782
      - 63,009.7
      - 56.5%
+   * - top-g1
+     - ``clt_top``
+     - ECO, 0 DRC
+     - +21.2
+     - 0
+     - +9.5
+     - 7 tracks
+     - not kept
+     - not kept
+     - not kept
    * - way-r3
      - ``clt_way``
      - sign-off, SIGNOFF PASS
@@ -400,5 +410,7 @@ Records:
 - ``clt_top_clock.rst``: the top's clock tree and hold repair (top-c0 to
   top-c8): scan chains by clock-gate subtree and leaf, the result FIFO's
   clock-gate enables, the partitions' feed, and the hold buffers that stay.
+- ``clt_top_grid.rst``: the top's power grid against the deck and the drop
+  (top-g1), with drop maps before and after.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.
