@@ -262,7 +262,7 @@ proc feed_from_branch {iterm measured target lowest name} {
   set old_net [$iterm getNet]
   $iterm disconnect
   set feed [odb::dbInst_create $block [[ord::get_db] findMaster $partition_feed_buffer] ${name}_clock_feed]
-  set feed_net [odb::dbNet_create $block ${name}_clock_feed]
+  set feed_net [odb::dbNet_create $block ${name}_clock_feed_net]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
   $iterm connect $feed_net
