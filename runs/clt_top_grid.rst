@@ -160,6 +160,10 @@ outside the rules that stock blocks break:
    pass deck: ran 258 rules; markers in .../drc_1/drc/violations.txt
    note: 86722 markers lie in 14 rules that stock blocks break too, and are not judged
 
+A second run with another draw of windows (``--seed 2``, out folder
+``build/signoff/drc_2``) passed too, with 86,729 markers in 18 stock rules
+and none outside them.
+
 The stock markers grew with the M5 rail straps, which doubled the via arrays
 onto them (V4.M5.AUX.2 29,465 against 15,784, V2.M3.AUX.2 14,140 against
 7,297). V6.M7.AUX.2 is gone with the narrower stacks.
@@ -185,6 +189,6 @@ What is left
   clock gates drive them whole, so it reads about 0.6% high there. The
   check's solver gives the partitions' pins 1.3% to 1.6% where the sign-off
   reads 0.01% or less, so the pins are held to the 2.0% apart from the cells.
-- DRC ran on the windows that the deck drew, not on the whole die.
+- DRC ran on two draws of 233 windows each, not on the whole die.
 - Timing and the rest of the sign-off were not run on top-g1; the setup and
   hold figures above are the flow's own extraction.
