@@ -200,11 +200,11 @@ straps of that bump's net under its 16 um pad.
      - static IR drop allowed inside the block
    * - ``VDD``
      - 0.63 V at SS
-     - 29 sites of the array
+     - 59 sites of the two arrays
      - 3% (1.0% in a partition, 2.0% at the top)
    * - ``VSS``
      - 0 V
-     - 29 sites of the array
+     - 59 sites of the two arrays
      - as ``VDD`` in the sign-off; shared by the core and the monitor
    * - ``VDDA``
      - 0.7 V

@@ -72,14 +72,28 @@ foreach master [list $way_master [[ord::get_db] findMaster clt_front]] {
 }
 set gap_centre [expr {$bar_phase + $pair_height + ($bar_pitch - $pair_height) / 2}]
 set way_height [expr {double([$way_master getHeight]) / $dbu}]
-set partition_offsets [list R0 $gap_centre MX [expr {fmod($way_height - $gap_centre, $bar_pitch)}]]
-foreach {orient offset} $partition_offsets {
-  define_pdn_grid -name partitions_$orient -voltage_domains CORE -macro -cells {clt_way clt_front} \
-    -orient $orient -halo 0
-  add_pdn_stripe -grid partitions_$orient -layer M8 -width $partition_strap_width -pitch [expr {2 * $bar_pitch}] \
-    -spacing [expr {$bar_pitch - $partition_strap_width}] -offset $offset -nets {VDD VSS}
-  add_pdn_connect -grid partitions_$orient -layers {M6 M9} -cut_pitch $cut_pitch_bars -max_columns $bar_stack_columns
-  add_pdn_connect -grid partitions_$orient -layers {M8 M9} -cut_pitch $cut_pitch_v8
+set partition_offsets [dict create R0 $gap_centre MX [expr {fmod($way_height - $gap_centre, $bar_pitch)}]]
+
+# The M7 straps stand in the gaps between the M9 straps, clear of the stacks
+# under them, so each partition takes its own offset.
+set m9_gap [expr {$core_x0 + $offset_m9 + $mesh_pitch / 2 - ($mesh_spacing + $mesh_width) / 2}]
+foreach inst_name [concat $front_instance $north_ways $south_ways] {
+  set inst [$block findInst $inst_name]
+  set inst_x0 [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  set m7_offset [expr {fmod(fmod($m9_gap - $inst_x0, $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
+  if {$m7_offset < $partition_m7_width} {
+    set m7_offset [expr {$m7_offset + $mesh_pitch / 2}]
+  }
+  define_pdn_grid -name partition_$inst_name -voltage_domains CORE -macro -instances "^${inst_name}\$" -halo 0
+  add_pdn_stripe -grid partition_$inst_name -layer M7 -width $partition_m7_width -pitch $mesh_pitch \
+    -spacing [expr {$mesh_pitch / 2 - $partition_m7_width}] -offset $m7_offset -nets {VDD VSS}
+  add_pdn_stripe -grid partition_$inst_name -layer M8 -width $partition_strap_width -pitch [expr {2 * $bar_pitch}] \
+    -spacing [expr {$bar_pitch - $partition_strap_width}] -offset [dict get $partition_offsets [$inst getOrient]] \
+    -nets {VDD VSS}
+  add_pdn_connect -grid partition_$inst_name -layers {M6 M9} -cut_pitch $cut_pitch_bars -max_columns $bar_stack_columns
+  add_pdn_connect -grid partition_$inst_name -layers {M6 M7} -cut_pitch $cut_pitch_bars -max_columns $bar_stack_columns
+  add_pdn_connect -grid partition_$inst_name -layers {M7 M8} -cut_pitch $cut_pitch_v7
+  add_pdn_connect -grid partition_$inst_name -layers {M8 M9} -cut_pitch $cut_pitch_v8
 }
 
 # VDDA

@@ -101,6 +101,11 @@ set rail_stack_rows 7                 ;# M6 pads of the M5 to M8 stacks stay und
 set bar_pitch 5.4
 set partition_strap_width 2.0
 set bar_stack_columns 2               ;# 0.288 um V6 cuts at 0.34 um: M7 pads 0.628 um wide
+# Sign-off draws each partition's current where its bars cross the partition's
+# centre line, and the bars alone carried it to stacks 5 um away (u_way1 2.12%
+# on VDD, u_way3 2.15% on VSS). M7 straps in every gap of the M9 mesh take the
+# bars up to the M8 straps every 5 um.
+set partition_m7_width 0.544
 
 # Joints west of the front
 set vdd_joint_width 1.2
