@@ -181,6 +181,35 @@ partition's box takes the colour of its own load point. They are drawn by
 
 .. image:: clt_top_grid_after.png
 
+Partitions' power (top-g2)
+--------------------------
+
+The figures of ``ir_1`` and ``ir_2`` above were made in a build folder that
+held no whole run of the partitions, so the sign-off gave each partition no
+power of its own (``u_way0`` to ``u_way3`` and ``u_front`` at 0 W in the
+check's script). Run with the partitions' whole runs in place (27.0 mW a way,
+7.2 mW for the front), the same grid, merged with the clock tree's and the
+correlation's changes, failed:
+
+::
+
+   fail drop/VDD: 2.1214 % (at most 2), 14.8 mV at u_way1 (76.464, 43.557)
+   fail drop/VSS: 2.1524 % (at most 2), 15.1 mV at u_way3 (229.392, 43.173)
+
+The sign-off draws a partition's current where its M6 bars cross the
+partition's centre line. The current file shows it reaching there along the
+bars from the stacks under the M9 straps, 4.6 um to either side, with about
+1.5 mA in each bar segment and 1.3 mA in each stack. The bars are 0.288 um
+tall, so those segments and the stacks' single row of V6 cuts set the drop.
+
+In top-g2 each partition has a grid of its own, with 0.544 um M7 straps in
+every gap of the M9 mesh (one every 5 um, VDD and VSS in turn, clear of the
+stacks under the M9 straps) joined to the bars below and to the M8 straps
+above. The offset of the straps follows each partition's place, because the
+partitions do not stand on the mesh's pitch. The top's ir check then passed
+(``--only ir`` on the rebuilt top, 3 of 3 items); its figures are those of
+the release run's whole sign-off.
+
 What is left
 ------------
 
