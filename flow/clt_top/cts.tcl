@@ -415,6 +415,8 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+# Feed and delay buffers added after the tree need their supplies too
+global_connect
 write_stage 4_cts
 
 # REPORTS
