@@ -143,9 +143,3 @@ scheme = "qualified"
 from = ["u_core_bridge.read_data"]
 to = ["u_apb_regs.apb_prdata"]
 reason = "the counter value is held in core flops with no reset behind a gate that stays shut in reset, and read only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "static"
-from = ["u_front.scan_out", "u_way*.scan_out"]
-to = ["scan_out"]
-reason = "in functional mode scan_en holds every chain's end at 0, and in shift mode each chain runs on its own clock"

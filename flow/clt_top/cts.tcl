@@ -33,6 +33,48 @@ clock_tree_synthesis {*}$tree_options
 set monitor_clock [[[ord::get_db_block] findInst $monitor_instance] findITerm clk]
 [$monitor_clock getNet] setNonDefaultRule NULL
 
+# PCLK LEAVES
+# The builder left the pclk leaf buffers at the foot of the channel under the
+# APB ports, 80 um below their registers, and one leaf net reached 77.6 ps of
+# clock slew at TT against 60. Each leaf buffer is moved to the centre of its
+# registers before the tree's legalization, in the group of the region that
+# it then stands in, since the legalizer keeps other cells out of a region.
+set region_boxes {}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match clknet_leaf_*_pclk [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  set centre_x [expr {round([::tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks]))}]
+  set centre_y [expr {round([::tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+  $driver setLocation $centre_x $centre_y
+  foreach box $region_boxes {
+    lassign $box x0 y0 x1 y1 group
+    if {$group ne "" && $centre_x >= $x0 && $centre_x < $x1 && $centre_y >= $y0 && $centre_y < $y1} {
+      $group addInst $driver
+      break
+    }
+  }
+  puts "pclk leaf [$driver getName] moved to ([expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}])"
+}
+
 # SCAN ORDER BY LEAF
 # Chains are stitched by clock gate before the tree exists. Within a gate's
 # subtree the flops of one leaf net now follow each other, since a step
@@ -315,29 +357,80 @@ set clock_net [[$block findBTerm clk] getNet]
 set mean_arrival [mean_clock_arrival clk SS]
 # Delay buffers before a pin make up an early feed, as measured at a pin at
 # or behind it. Returns their count.
+# A delay buffer that leaves the pin further from its target than before is
+# taken out again: one added 52 ps at the front, against the 25 of a step.
 proc delay_until {pin measured target name} {
-  global partition_delay_buffer partition_delay_limit partition_feed_tolerance
+  global partition_delay_buffer partition_delay_limit partition_feed_tolerance block
   for {set added 0} {$added < $partition_delay_limit} {incr added} {
-    if {$target - [clock_arrival_at $measured SS] < $partition_feed_tolerance} {
+    set before [clock_arrival_at $measured SS]
+    if {$target - $before < $partition_feed_tolerance} {
       break
     }
     insert_buffer -buffer_cell $partition_delay_buffer -load_pins [list [get_pins $pin]] \
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     detailed_placement
     estimate_parasitics -placement
+    set after [clock_arrival_at $measured SS]
+    if {abs($after - $target) > abs($before - $target)} {
+      set iterm [[$block findInst $name] findITerm clk]
+      set delay_net [$iterm getNet]
+      set buffer [[$delay_net getFirstOutput] getInst]
+      set feed_net [[$buffer findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $feed_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      break
+    }
   }
   return $added
+}
+
+# The registers that launch into a partition or capture from it must stay
+# within 30 ps of its own registers. Where they lie away from the mean, the
+# partition is fed toward them, to within partition_facing_window.
+proc facing_arrival {name} {
+  set registers {}
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach cell [concat \
+    [get_fanin -to $inputs -startpoints_only -flat -only_cells] \
+    [get_fanout -from $outputs -endpoints_only -flat -only_cells]] {
+    if {[regexp {^SDF} [get_property $cell ref_name]]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  if {[dict size $registers] == 0} {
+    fail "no register of the top faces $name"
+  }
+  set total 0.0
+  foreach register [dict keys $registers] {
+    set total [expr {$total + [clock_arrival_at $register/CLK SS]}]
+  }
+  expr {$total / [dict size $registers]}
 }
 
 foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == clk"] {
   set name [get_full_name [get_cells -of_objects $pin]]
   set master [get_property [get_cells $name] ref_name]
   set library [lindex [level_corner_libraries SS] [lsearch $partitions $master]]
-  set target [expr {$mean_arrival - [view_insertion $library clk $partition_clock_slew]}]
+  set facing [facing_arrival $name]
+  set registers_target [expr {min(max($mean_arrival, $facing - $partition_facing_window), $facing + $partition_facing_window)}]
+  puts [format "Partition feed %s: top registers' mean %.1f ps, facing registers' %.1f, target %.1f" \
+    $name $mean_arrival $facing $registers_target]
+  set target [expr {$registers_target - [view_insertion $library clk $partition_clock_slew]}]
   set before [clock_arrival_at $pin SS]
   if {$before > $target + $partition_feed_tolerance} {
     feed_from_branch [[$block findInst $name] findITerm clk] $name/clk $target \
       [expr {$target - $partition_delay_limit * $partition_delay_step}] $name
+    detailed_placement
+    estimate_parasitics -placement
+  } elseif {$before < $target - $partition_feed_tolerance} {
+    # An early pin first looks for a later branch, which comes closer than a
+    # whole delay buffer
+    feed_from_branch [[$block findInst $name] findITerm clk] $name/clk $target \
+      [expr {$before + $partition_feed_tolerance}] $name
     detailed_placement
     estimate_parasitics -placement
   }

@@ -177,6 +177,7 @@ set partition_delay_buffer BUFx2_ASAP7_75t_L
 set partition_delay_limit 4
 set partition_delay_step 25           ;# ps of one delay buffer at SS
 set partition_feed_tolerance 10       ;# ps
+set partition_facing_window 10        ;# ps, of the 30 that the levels allow, for the tolerance and the routed tree
 set partition_clock_slew 30           ;# ps at the pin, for the views' insertion delay
 
 # TIMING REPAIR
