@@ -10,10 +10,11 @@ the chip team needs to place, connect, power, time and test the block. Bit
 maps, registers and protocol rules are in the interface specification.
 
 Figures marked top-r8 come from the routed top of that run (see the run
-records). Every figure that depends on the final layout is also written by
-``make handoff`` into ``build/handoff/README.rst``, which reads it from the
-views it hands over. Those generated figures replace the top-r8 ones once the
-final run is built.
+records), and were not all measured again on the release layout. Every
+figure that depends on the final layout is written by ``make handoff`` into
+``build/handoff/README.rst``, which reads it from the views it hands over;
+for release 1.0 that is the build of the release run at commit 297e482, and
+its figures stand over the top-r8 ones below.
 
 Outline and pins
 ----------------
@@ -221,10 +222,10 @@ chip's bump pitch differs, the block's grid and IR analysis must be redone.
 
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
-and bump drop are its own. In top-r8 the block does not yet meet its share on
-``VDD``: the top dropped 4.21% (``VSS`` 4.18%) and a way 0.58%, 4.79% in all,
-against 3%. The worst point is the band's west end beside the front. This is
-an open sign-off item. ``VDDA`` dropped 0.005% of its 2%.
+and bump drop are its own. In the release run the top dropped 1.80% on
+``VDD`` (at ``u_way1``) and 1.66% on ``VSS`` (at ``u_way2``), each partition's
+own drop counting on top of that (way 0.58%, front 0.35%), and ``VDDA``
+dropped 0.005% of its 2%.
 
 Placement of the two instances
 ------------------------------

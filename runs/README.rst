@@ -281,6 +281,26 @@ the cells, and utilization is that area over the core.
      - not kept
      - not kept
      - not kept
+   * - top-g2
+     - ``clt_top``
+     - ECO, 0 DRC; sign-off ir passes with the partitions' power
+     - +34.1
+     - 0
+     - +11.7
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - release
+     - ``clt_top``
+     - sign-off, SIGNOFF PASS (``make signoff`` at 297e482)
+     - +19.9
+     - 0
+     - +12.6
+     - 0
+     - 38,649
+     - 6,660.3
+     - 56.4%
    * - way-r3
      - ``clt_way``
      - sign-off, SIGNOFF PASS
@@ -411,6 +431,8 @@ Records:
   top-c8): scan chains by clock-gate subtree and leaf, the result FIFO's
   clock-gate enables, the partitions' feed, and the hold buffers that stay.
 - ``clt_top_grid.rst``: the top's power grid against the deck and the drop
-  (top-g1), with drop maps before and after.
+  (top-g1, top-g2), with drop maps before and after.
+- ``release_signoff.rst``: the release run, ``make signoff`` from a clean
+  checkout, with every level's verdict and the project's scripts.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.

@@ -13,6 +13,21 @@ clt_front,setup_slack_ns,0.049508
 clt_front,synth_cells,5315
 clt_front,timed_endpoints,9544
 clt_front,wire_length_um,36261.2
+clt_top,bench_latency_cycles,14
+clt_top,bench_lookups_per_clock,0.966
+clt_top,cell_area_um2,6660.35
+clt_top,core_area_um2,111574
+clt_top,die_area_um2,112733
+clt_top,excepted_endpoints,350
+clt_top,exceptions,13
+clt_top,hold_slack_ns,0.012558
+clt_top,max_delays_ns,10.941
+clt_top,period_ns,0.941
+clt_top,power_mw,128.09
+clt_top,setup_slack_ns,0.019942
+clt_top,synth_cells,22565
+clt_top,timed_endpoints,47045
+clt_top,wire_length_um,715353
 clt_way,bench_latency_cycles,14
 clt_way,bench_lookups_per_clock,0.966
 clt_way,cell_area_um2,658.36
