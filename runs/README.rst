@@ -410,6 +410,9 @@ unchanged.
      - +12.0
      - +0.1
 
+On the release layout the top's ECO stage read +20.0 ps of setup at SS and
++13.2 ps of hold at FF, and the release run's sign-off +19.9 and +12.6 ps.
+
 Records:
 
 - ``clt_way_place.rst``: the way's outline and SRAM pairs, the scan enable
