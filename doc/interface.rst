@@ -517,9 +517,9 @@ APB registers
 APB is APB3: a transfer is a setup cycle with ``apb_psel`` high, then access
 cycles with ``apb_penable`` high until ``apb_pready`` is high. Core-domain
 registers (0x40 and up) take several ``pclk`` cycles to read, because each read
-crosses to ``clk`` and back. Writes to read-only registers and to unused
-addresses complete without error and change nothing; reads of unused addresses
-return zero.
+crosses to ``clk`` and back, and so does a write to COUNTER_CLEAR. Writes to
+read-only registers and to unused addresses complete without error and change
+nothing; reads of unused addresses return zero.
 
 .. list-table::
    :header-rows: 1
@@ -580,12 +580,83 @@ return zero.
      - CMD_REJECTED
      - RO, core
      - commands rejected
+   * - 0x05C
+     - COUNTER_CLEAR
+     - WO, core
+     - bit i clears the counter at 0x040 + 4i (bits 6:0); reads return zero; from release 1.1
 
-Counters are 32 bits, wrap, and are cleared only by the core reset. A read of a
-core-domain register while the core domain is in reset, or when the core domain
-enters reset during the read, completes with ``apb_pslverr`` high and
-``apb_prdata`` zero. A read that completes without an error returns a value that
-the counter held at one instant during the read.
+Counters are 32 bits and wrap. The core reset clears them all, and a write to
+COUNTER_CLEAR clears those whose bits are set. A read of a core-domain register
+while the core domain is in reset, or when the core domain enters reset during
+the read, completes with ``apb_pslverr`` high and ``apb_prdata`` zero. A read
+that completes without an error returns a value that the counter held at one
+instant during the read.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A write to COUNTER_CLEAR crosses to the core by the same request and
+acknowledge handshake as a counter read, and completes only once the core has
+taken the clear. The write data's bits 6:0 are held in ``pclk`` flops from the
+setup cycle until the next transfer to a core-domain register. The core copies
+them into a ``clk`` register in the cycle after it sees the synchronized
+request, and every counter whose bit is set loads zero at the next ``clk`` edge.
+All counters named in one write are cleared at the same edge. Bits 31:7 are
+ignored, and a write of zero completes the handshake and clears nothing.
+
+At the nominal clock periods the timing is as follows, counted from the
+``pclk`` edge that ends the setup cycle (edge 0):
+
+- the request leaves the ``pclk`` side at edge 1,
+- the counters are cleared at the fourth or fifth ``clk`` edge after ``pclk``
+  edge 1 (two synchronizer stages, the copy and the clear), so always before
+  ``pclk`` edge 2,
+- the acknowledge crosses back through two stages, and ``apb_pready`` is high
+  in the cycle after ``pclk`` edge 4, so the write completes at edge 5, in its
+  fifth access cycle, exactly as a counter read does.
+
+Where requests meet on a counter or on the handshake, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a counted event in the cycle of the clear
+     - the clear comes first, so the event is counted after it and the counter
+       reads 1 (2 for two rejections in CMD_REJECTED)
+   * - a read of a counter that a clear names
+     - APB carries one transfer at a time. A read that follows the write
+       returns a count taken after the clear, and a read that came before it
+       returns a count taken before. Each read returns a value that the counter
+       held at one instant.
+   * - two writes in a row
+     - the second write's setup cycle comes after the first has completed, and
+       the first has been taken by the core by then, so no clear is lost or
+       overtaken
+   * - a write while the core domain is in reset
+     - completes in its first access cycle with ``apb_pslverr`` high, as a
+       counter read does. The core reset has cleared every counter already.
+   * - the core domain enters reset during the write
+     - completes with ``apb_pslverr`` high. Whether or not the core took the
+       clear, every counter reads zero after the reset, because the request is
+       withdrawn before a core reset of the minimum length ends.
+   * - ``presetn`` falls during the write
+     - the transfer ends without ``apb_pready``. Either every counter that the
+       write names is cleared at one edge, or none is. The held bits have no
+       reset, so they never change under a request that the core may still see.
+   * - a write in the first ``pclk`` cycle after ``rst_n`` rises
+     - completes with ``apb_pslverr`` high, because the ``pclk`` side sees the
+       core domain leave reset through a two-flop synchronizer. A write whose
+       setup cycle starts four or more ``pclk`` cycles after ``rst_n`` rises is
+       taken. In between, either outcome may occur.
+   * - a write in the first ``pclk`` cycle after ``presetn`` rises
+     - the APB logic is still in its synchronized reset and misses the setup
+       cycle. It starts the transfer from the first access cycle that it sees,
+       so the write is taken and completes a few cycles later than usual.
+   * - both resets during the write
+     - as for the core reset: the transfer ends, and every counter reads zero
+       after the resets
 
 MON_CTRL bits go to the monitor's ``start`` and ``sel`` inputs from
 falling-edge flops. A measurement is started by writing start = 1 with the
@@ -610,7 +681,8 @@ Resets
        reset ends; ``hdr_ready`` stays low until the SRAMs are clear. A header,
        command or descriptor taken in those first edges is lost with the rest
        of the core state. APB keeps working, and
-       reads of core registers give ``apb_pslverr``.
+       reads of core registers and writes to COUNTER_CLEAR give
+       ``apb_pslverr``.
    * - ``presetn`` alone
      - 40 ns
      - clears MON_CTRL, ECC_INJECT and ALARM and ends any APB transfer;

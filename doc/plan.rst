@@ -291,7 +291,9 @@ Clocks
 
 The clocks are asynchronous to each other. Counters cross to ``pclk`` by a
 request and acknowledge handshake with held data, and single bits by two-flop
-synchronizers behind the ``clt_sync`` wrapper.
+synchronizers behind the ``clt_sync`` wrapper. From release 1.1 a counter clear
+rides the same handshake, with its seven bits held in ``pclk`` flops and copied
+into the core in the cycle after the synchronized request.
 
 .. list-table::
    :header-rows: 1
