@@ -585,8 +585,10 @@ nothing; reads of unused addresses return zero.
      - WO, core
      - bit i clears the counter at 0x040 + 4i (bits 6:0); reads return zero; from release 1.1
 
-Counters are 32 bits and wrap. The core reset clears them all, and a write to
-COUNTER_CLEAR clears those whose bits are set. A read of a core-domain register
+Counters are 32 bits and wrap. Each counts its events since the core reset or
+since the last write to COUNTER_CLEAR that named it, so after a partial clear a
+counter can exceed the one that it is a subset of (HITS above LOOKUPS, for
+example). A read of a core-domain register
 while the core domain is in reset, or when the core domain enters reset during
 the read, completes with ``apb_pslverr`` high and ``apb_prdata`` zero. A read
 that completes without an error returns a value that the counter held at one
@@ -598,11 +600,15 @@ Counter clear
 A write to COUNTER_CLEAR crosses to the core by the same request and
 acknowledge handshake as a counter read, and completes only once the core has
 taken the clear. The write data's bits 6:0 are held in ``pclk`` flops from the
-setup cycle until the next transfer to a core-domain register. The core copies
-them into a ``clk`` register in the cycle after it sees the synchronized
-request, and every counter whose bit is set loads zero at the next ``clk`` edge.
-All counters named in one write are cleared at the same edge. Bits 31:7 are
-ignored, and a write of zero completes the handshake and clears nothing.
+cycle that starts the transfer until the next counter read or clear starts. A
+counter read holds zero there, so a read never changes a counter. The core
+copies the held bits into a ``clk`` register in the cycle after it sees the
+synchronized request, and every counter whose bit is set loads zero at the
+next ``clk`` edge. All counters named in one write are cleared at the same
+edge. Bits 31:7 are ignored, and a write of zero completes the handshake and
+clears nothing. A read of COUNTER_CLEAR does not cross: it completes in its
+first access cycle with zero and no error, whether or not the core domain is in
+reset.
 
 At the nominal clock periods the timing is as follows, counted from the
 ``pclk`` edge that ends the setup cycle (edge 0):
@@ -634,26 +640,42 @@ Where requests meet on a counter or on the handshake, the outcome is:
      - the second write's setup cycle comes after the first has completed, and
        the first has been taken by the core by then, so no clear is lost or
        overtaken
-   * - a write while the core domain is in reset
+   * - a write whose setup cycle starts 24 ns or more after ``rst_n`` falls,
+       while the core domain is in reset
      - completes in its first access cycle with ``apb_pslverr`` high, as a
        counter read does. The core reset has cleared every counter already.
-   * - the core domain enters reset during the write
-     - completes with ``apb_pslverr`` high. Whether or not the core took the
-       clear, every counter reads zero after the reset, because the request is
-       withdrawn before a core reset of the minimum length ends.
+   * - ``rst_n`` falls less than 24 ns before the setup cycle, or during the
+       write
+     - the ``pclk`` side sees the core domain in reset two or three ``pclk``
+       edges late. If the core took the clear before its reset (``rst_n`` falls
+       after edge 2), the write completes without error at edge 5. If ``rst_n``
+       falls more than 4 ns before edge 2, the write completes with
+       ``apb_pslverr`` high, in its first access cycle or a later one. Within
+       the 4 ns before edge 2 either outcome may occur. In every case each
+       counter reads zero after the reset, because the request is withdrawn
+       before a core reset of the minimum length ends. Counter reads behave
+       the same way.
    * - ``presetn`` falls during the write
      - the transfer ends without ``apb_pready``. Either every counter that the
        write names is cleared at one edge, or none is. The held bits have no
        reset, so they never change under a request that the core may still see.
+       ``presetn`` resets the APB master as well, which drops ``apb_psel``
+       while it lasts. A master that holds the transfer through the reset has
+       it taken again afterwards, as in the next row, so its counters are
+       cleared a second time.
    * - a write in the first ``pclk`` cycle after ``rst_n`` rises
      - completes with ``apb_pslverr`` high, because the ``pclk`` side sees the
        core domain leave reset through a two-flop synchronizer. A write whose
        setup cycle starts four or more ``pclk`` cycles after ``rst_n`` rises is
        taken. In between, either outcome may occur.
-   * - a write in the first ``pclk`` cycle after ``presetn`` rises
+   * - a write in the first ``pclk`` cycle after ``presetn`` rises, with the
+       core domain out of reset
      - the APB logic is still in its synchronized reset and misses the setup
        cycle. It starts the transfer from the first access cycle that it sees,
-       so the write is taken and completes a few cycles later than usual.
+       so the write is taken and completes in its sixth or seventh access
+       cycle. The ``pclk`` side's view of the core reset comes through a
+       synchronizer without reset, so ``presetn`` does not change it: with the
+       core domain in reset the write gets ``apb_pslverr`` as above.
    * - both resets during the write
      - as for the core reset: the transfer ends, and every counter reads zero
        after the resets
