@@ -9,12 +9,18 @@ process monitor ``procmon`` on its own supply ``VDDA``. These notes give what
 the chip team needs to place, connect, power, time and test the block. Bit
 maps, registers and protocol rules are in the interface specification.
 
-Figures marked top-r8 come from the routed top of that run (see the run
-records), and were not all measured again on the release layout. Every
-figure that depends on the final layout is written by ``make handoff`` into
-``build/handoff/README.rst``, which reads it from the views it hands over;
-for release 1.0 that is the build of the release run at commit 297e482, and
-its figures stand over the top-r8 ones below.
+Release 1.1 adds one write-only APB register, ``COUNTER_CLEAR`` at 0x05C.
+Its bit i (6 to 0) clears the counter at 0x040 + 4i, and it reads as zero.
+A write completes only once the core has taken the clear, as a counter read
+does, and ends with ``apb_pslverr`` while the core domain is in reset. The
+interface specification, section APB registers, defines it. No port,
+partition or other register changes.
+
+Every figure below that depends on the final layout comes from the release
+1.0 sign-off run, the clean ``make signoff`` at commit 297e482 in which every
+level gave SIGNOFF PASS (run record "Release 1.0 sign-off run"). ``make
+handoff`` writes these figures into ``build/handoff/README.rst``, reading
+them from the views it hands over, so each build carries its own.
 
 Outline and pins
 ----------------
@@ -63,16 +69,19 @@ block on any layer.
      -
      -
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - mostly west and east, a few north and south
+     - 34 west, 6 east, 4 north, 4 south
      - all four
      - ``clk``, chain 23 on ``pclk``
      - 376 ps in ``func``, 4 ns in ``shift``
 
 The link and APB delays are the specification's, the scan delays the
-constraints'. All count from the mean clock arrival at the block's registers. In top-r8 the west edge carried 746 pins, the east edge
-136, the north edge 89 and the south edge 4 (scan ports only). The generated
-summary lists every port group by edge and layer for the layout it was built
-from.
+constraints'. All count from the mean clock arrival at the block's registers.
+
+In the release 1.0 sign-off run the west edge carries 746 pins, the east edge
+136, the north edge 89 and the south edge 4 (scan ports only), 975 in all.
+These are the sums of the generated summary's pins by edge and layer, and a
+count of the pins of the run's ``build/clt_top/6_final.def`` by their nearest
+edge gives the same. The summary lists every port group by edge and layer.
 
 Some ports have no timing arc, because nothing inside reads or drives them:
 
@@ -102,8 +111,8 @@ Clocks and insertion delay
 The block has its own clock trees, so the chip delivers each clock to its port
 and balances the block as one sink. The Liberty views carry the insertion
 delay from the clock port to the registers as ``min_clock_tree_path`` and
-``max_clock_tree_path``. At the rising edge and an ideal clock slew, top-r8
-gave:
+``max_clock_tree_path``. At the rising edge and an ideal clock slew, the
+views of the release 1.0 sign-off run give:
 
 .. list-table::
    :header-rows: 1
@@ -113,17 +122,17 @@ gave:
      - TT (ps)
      - FF (ps)
    * - ``clk``, earliest to latest register
-     - 333.3 to 432.9
-     - 254.1 to 342.6
-     - 209.0 to 291.8
+     - 313.4 to 402.3
+     - 237.2 to 318.8
+     - 194.4 to 272.9
    * - ``pclk``, earliest to latest register
-     - 104.1 to 122.5
-     - 81.2 to 93.1
-     - 67.0 to 76.8
+     - 127.6 to 142.4
+     - 98.1 to 107.0
+     - 81.0 to 86.7
    * - ``clk``, least period in the view
-     - 918.5
-     - 667.2
-     - 529.1
+     - 898.8
+     - 650.1
+     - 514.6
 
 Every port arc already counts from the edge at the clock port, with this
 insertion delay inside it. The block must therefore be timed with propagated
@@ -143,8 +152,9 @@ How the views' times are to be read:
 - Inputs were characterized with no driving cell, so the chip's own driver
   counts once.
 - An output's load tables count from the block's own net, whose capacitance
-  is the pin's ``capacitance``. ``scan_out[23]`` carries 35 fF of its own
-  wire.
+  is the pin's ``capacitance``. In the release 1.0 sign-off run the largest
+  are 28.4 fF on ``scan_out[18]`` and 28.2 fF on ``scan_out[23]``, read from
+  the pins of the three views.
 - ``scan_en`` and ``test_mode`` are free in the views, so the chains and the
   reset bypass keep their arcs. The chip holds both at 0 in functional mode.
 
@@ -222,10 +232,35 @@ chip's bump pitch differs, the block's grid and IR analysis must be redone.
 
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
-and bump drop are its own. In the release run the top dropped 1.80% on
-``VDD`` (at ``u_way1``) and 1.66% on ``VSS`` (at ``u_way2``), each partition's
-own drop counting on top of that (way 0.58%, front 0.35%), and ``VDDA``
-dropped 0.005% of its 2%.
+and bump drop are its own. The release 1.0 sign-off run gave these static
+drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - ``VDDA``
+   * - top
+     - 1.80% (at ``u_way1``)
+     - 1.66% (at ``u_way2``)
+     - 0.005%
+   * - way
+     - 0.58%
+     - 0.48%
+     -
+   * - front
+     - 0.31%
+     - 0.35%
+     -
+   * - top and way together
+     - 2.37%
+     - not summed
+     -
+
+A partition's drop counts on top of the top's. The project's level check sums
+``VDD`` only, against its 3%.
 
 Placement of the two instances
 ------------------------------
@@ -399,31 +434,37 @@ difference seen. The slew and load dependence of the tables is not checked.
    * - corner
      - arcs
      - largest difference
-     - layout
    * - SS
      - 1,816, and 96 pins without arcs
-     - +7.7 ps (``scan_en`` to ``scan_out[2]``, late)
-     - top-r8, timed on the committed functional constraints
-   * - SS, TT, FF
-     - 1,816 each, and 96 pins without arcs
-     - +6.5, +4.7, +4.2 ps, each on ``scan_en`` to a ``scan_out``
-     - a rebuild of the top at commit ef44db3, not in the run table
+     - +5.5 ps (``scan_en`` to ``scan_out[11]``, late)
+   * - TT
+     - 1,816, and 96 pins without arcs
+     - +4.9 ps (``scan_en`` to ``scan_out[0]``, late)
+   * - FF
+     - 1,816, and 96 pins without arcs
+     - +4.0 ps (``scan_en`` to ``scan_out[2]``, late)
 
-Only the slow view was checked on top-r8, before the check read the
-handed-over SDC. The typical and fast views of top-r8 were not checked.
+These are the release 1.0 sign-off run's, in which ``make handoff-check``
+compared every port arc of each corner's view on the handed-over SDC, and all
+three corners passed.
 
 The view check compares the ports of the abstract, of the three timing views
 and of the netlist. It checks that every signal pin lies on an edge, that the
 abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
 bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
 date, that the partitions have layout, and that the SRAMs and the monitor are
-placed by name. ``make handoff-selftest`` feeds the checks three bad inputs:
-the slow view with the setup arc of ``upd_valid`` 30 ps late, the way's SPEF
-without its first 100 nets, and the abstract without one ``VDDA`` site. All
-three failed as they must, on the rebuild above.
+placed by name. It passed in the release 1.0 sign-off run, with 975 signal
+pins in the abstract and in each view. ``make handoff-selftest`` feeds the
+checks three bad inputs: the slow view with the setup arc of ``upd_valid``
+30 ps late, the way's SPEF without its first 100 nets, and the abstract
+without one ``VDDA`` site. All three failed as they must on a rebuild of the
+layout at commit ef44db3. The sign-off run does not run the self-test.
 
-The abstract was read back by the router, which found 978 pins and the
-obstructions. It was not tried in a chip-level placement.
+The release abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
+``VDDA``), counted in the file. The router read back an abstract built before
+the release and found 978 pins and the obstructions. The release abstract was
+not read back by the router, and no abstract was tried in a chip-level
+placement.
 
 Estimates and open items
 ------------------------
@@ -433,8 +474,8 @@ Estimates and open items
 - The monitor's views are the sensor team's. They give the same times at
   every corner, and the constraints supply the early side of its outputs.
 - The bump pitch of 40 um and the 16 um pad are assumptions.
-- ``VDD`` and ``VSS`` drop more than their 3% (4.79% on ``VDD`` in top-r8), and
-  the top still fails DRC in its grid's via stacks. The block is not signed
-  off, and the sign-off's pending list holds both.
+- The DRC deck ran on 233 of the top's 1,161 windows of 10 um in the release
+  1.0 sign-off run. It found no marker outside the 15 rules that stock blocks
+  break too, and the 95,224 markers in those rules were not judged.
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
