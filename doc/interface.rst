@@ -519,7 +519,9 @@ cycles with ``apb_penable`` high until ``apb_pready`` is high. Core-domain
 registers (0x40 and up) take several ``pclk`` cycles to read, because each read
 crosses to ``clk`` and back, and so does a write to COUNTER_CLEAR. Writes to
 read-only registers and to unused addresses complete without error and change
-nothing; reads of unused addresses return zero.
+nothing; reads of unused addresses return zero. A transfer that the master
+drops before ``apb_pready``, as it does in its own reset, ends unanswered: no
+``apb_pready`` follows, and ``apb_prdata`` stays zero.
 
 .. list-table::
    :header-rows: 1

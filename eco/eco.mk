@@ -107,4 +107,4 @@ eco: gds-$(ECO_LEVEL)
 .PHONY: eco-frozen
 eco-frozen: $(ECO_DIR)/5_1_patch.odb
 	python3 scripts/eco/frozen_table.py --record $(ECO_DIR)/reports/eco_patch.txt \
-	  --start $(ECO_RELEASE)/6_final.odb --out signoff/$(ECO_LEVEL)_frozen.toml
+	  --start $(ECO_RELEASE)/6_final.def --out signoff/$(ECO_LEVEL)_frozen.toml

@@ -47,7 +47,20 @@ diff -ruN a/rtl/top/clt_apb_regs.sv b/rtl/top/clt_apb_regs.sv
    always_ff @(posedge pclk) begin
      if (!rst_n) begin
        apb_pready <= 1'b0;
-@@ -115,17 +122,17 @@
+@@ -108,24 +115,29 @@
+       apb_pslverr <= 1'b0;
+       apb_prdata <= 32'd0;
+       if (read_pending) begin
+-        if (core_in_reset) begin
++        // A master drops a transfer only in its own reset, which reaches
++        // this logic two or three edges later: the transfer ends unanswered
++        if (!apb_psel) begin
++          read_pending <= 1'b0;
++          read_request <= 1'b0;
++        end else if (core_in_reset) begin
+           apb_pready <= 1'b1;
+           apb_pslverr <= 1'b1;
+           read_pending <= 1'b0;
            read_request <= 1'b0;
          end else if (read_request && ack_seen) begin
            apb_pready <= 1'b1;
@@ -68,7 +81,7 @@ diff -ruN a/rtl/top/clt_apb_regs.sv b/rtl/top/clt_apb_regs.sv
            read_pending <= 1'b1;
          end else begin
            apb_pready <= 1'b1;
-@@ -145,6 +152,14 @@
+@@ -145,6 +157,14 @@
      end
    end
  

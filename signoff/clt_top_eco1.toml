@@ -155,3 +155,21 @@ from = ["u_apb_regs.clear_mask"]
 to = ["u_core_bridge.counter_clear"]
 reason = "the clear mask is held in pclk flops from the start of a counter transfer until the next one starts, and the core copies it only in the cycle after the synchronized request"
 
+
+# ECO GOALS
+# Bounds from the first trial of the ECO (runs/, "Release 1.1 ECO"). It added
+# 1,111 cells (893 of the new cones, 14 registers and 204 repair buffers) and
+# rerouted 2,487 nets. The bounds allow 10% more, for the repair's buffers and
+# their nets, which follow the extracted timing of each rebuild. No cell of
+# the release changes size.
+[[goal]]
+figure = "cells_added"
+max = 1230
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2750
+
+[[goal]]
+figure = "cells_resized"
+max = 0
