@@ -180,6 +180,82 @@ Bench runs are named as in the testbench. Model runs are ``make model`` and
      - A transfer also starts in an access cycle that has no answer pending.
      - apb, resets (an access in the first cycle after ``presetn``)
 
+Counter clear
+-------------
+
+Release 1.1 adds COUNTER_CLEAR, which changes the register map and adds a
+crossing, so its specification was reviewed in the same way before the RTL
+patch, from the statement of work and the changed sections alone. The last row
+was found by the new bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 21
+     - A counter read uses the clear's handshake, and the held bits are kept
+       until the next core transfer. Nothing said that a read clears nothing,
+       so a read after a clear could clear the same counters again. A read of
+       0x05C had no stated timing.
+     - serious
+     - A counter read holds an empty mask, so a read never changes a counter.
+       A read of COUNTER_CLEAR is local and answers in its first access cycle,
+       in or out of core reset.
+     - counter_clear (reads never clear, COUNTER_CLEAR read)
+   * - 22
+     - The ``pclk`` side sees a core reset two or three edges late. A write
+       whose clear the core took before ``rst_n`` fell completes without
+       error, and one that starts just after ``rst_n`` falls gets its error in
+       a later access cycle, against "an error in the first access cycle".
+     - minor
+     - The specification gives the windows measured from ``rst_n`` falling,
+       for clears and counter reads alike.
+     - clear_core_reset (``rst_n`` falling at 42 points from 66 ns before
+       edge 2 to edge 5)
+   * - 23
+     - A master that holds a transfer through ``presetn`` has it taken again
+       once the reset ends, so its counters are cleared twice, against "one
+       edge, or none". The restarted write completes in its sixth or seventh
+       access cycle, not "a few cycles later".
+     - minor
+     - The specification states that ``presetn`` resets the master as well,
+       and gives the double clear and the cycle count.
+     - clear_apb_reset (``presetn`` in each cycle, transfer dropped and held)
+   * - 24
+     - The pclk side's view of the core reset after ``presetn`` was unstated.
+     - minor
+     - Its synchronizer has no reset, so ``presetn`` does not change it. A
+       write after ``presetn`` with the core in reset gets an error.
+     - clear_apb_reset
+   * - 25
+     - After a partial clear HITS can exceed LOOKUPS, against "of those".
+     - minor
+     - Each counter counts since the core reset or the last clear that named
+       it, and the specification says so.
+     - counter_clear (HITS above LOOKUPS after clearing LOOKUPS)
+   * - 26
+     - Software cannot tell whether COUNTER_CLEAR exists, since ID is
+       unchanged and a write to 0x05C in release 1.0 completes and does
+       nothing.
+     - minor
+     - No fix. The change may touch no other register, so ID stays, and
+       software must know the release from outside the block.
+     - none
+   * - 27
+     - A counter read or clear that the master drops in its own reset
+       completed in ``presetn``'s synchronizer tail, with ``apb_pready`` high
+       and the counter value on ``apb_prdata`` while the bus was idle
+       (release 1.0 did the same for counter reads).
+     - minor
+     - A core-domain transfer whose ``apb_psel`` falls before it is answered
+       ends unanswered.
+     - clear_apb_reset
+
 Checked without a fault
 -----------------------
 

@@ -4,8 +4,10 @@
 Compares the release's synthesized netlist with that of the patched RTL,
 finds every register, clock gate, block pin and output whose logic changed,
 and writes the new cells of their fan-in cones as a Tcl file for the ECO
-stage. A cone is copied only down to nets that the release's netlist already
-has, gate for gate, and whose driver is still in the routed database.
+stage. A cone is copied down to registers, ports and block pins. It takes no
+gate of the release along the way, even one that matches gate for gate: in the
+routed database such a gate can stand far off, behind buffers that repair gave
+its other loads (a counter's hit input came through four of them).
 """
 
 import argparse
@@ -416,14 +418,6 @@ def main():
     release_values = Simulation(release)
     patched_values = Simulation(patched)
 
-    # Nets of the release that the database still drives, by signature
-    known = {}
-    for net, (instance, pin, index) in release.driver.items():
-        master = release.cells[instance][0]
-        if instance not in in_database or not is_library_cell(master) or SEQUENTIAL.match(master):
-            continue
-        known.setdefault(release_signatures.of(net), (instance, pin))
-
     # Changed and new endpoints
     release_points = endpoints(release)
     patched_points = endpoints(patched)
@@ -472,8 +466,6 @@ def main():
                 result = ("pin", signature[1], signature[2], signature[3])
             else:
                 raise SystemExit(f"net {net} has no driver in the patched netlist")
-        elif signature in known:
-            result = ("pin",) + known[signature]
         else:
             result = ("new", net)
         net_reference[net] = result
