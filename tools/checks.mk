@@ -9,4 +9,4 @@ build/checks/scan/%/sim.log: build/checks/scan/%/files.f
 
 # FOUR-STATE RESET
 build/checks/xreset/%/sim.log: build/checks/xreset/%/files.f
-	@$(SIM) sim $(if $(filter netlist,$*),-nospecify) $(check_sim_options) -f $< --top x_reset_tb > $@ 2>&1 || { tail -n 12 $@; exit 1; }
+	@$(SIM) sim $(if $(filter %netlist,$*),-nospecify) $(check_sim_options) -f $< --top x_reset_tb > $@ 2>&1 || { tail -n 12 $@; exit 1; }
