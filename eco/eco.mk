@@ -108,3 +108,27 @@ eco: gds-$(ECO_LEVEL)
 eco-frozen: $(ECO_DIR)/5_1_patch.odb
 	python3 scripts/eco/frozen_table.py --record $(ECO_DIR)/reports/eco_patch.txt \
 	  --start $(ECO_RELEASE)/6_final.odb --out signoff/$(ECO_LEVEL)_frozen.toml
+
+# PROJECT CHECKS
+# Scan shift, four-state reset and SLVT share, with the release's scripts, on
+# the ECO's final netlist, its synthesized netlist and the patched RTL. The
+# partitions are the release's.
+SCAN_BLOCKS_$(ECO_LEVEL) = $(SCAN_BLOCKS_clt_top)
+$(eval $(call scan_level,$(ECO_LEVEL)))
+$(eval $(call vt_level,$(ECO_LEVEL)))
+
+$(XRESET_DIR)/$(ECO_LEVEL)-rtl/files.f: $(ECO_SRC)/patched FORCE
+	@$(call xreset_rtl_files,$(call xreset_sources,$(ECO_SRC)/),$@)
+
+$(XRESET_DIR)/$(ECO_LEVEL)-netlist/files.f: FORCE
+	@$(call xreset_netlist_files,$(ECO_DIR)/$(XRESET_STAGE).v,$@)
+
+.PHONY: eco-checks eco-xreset eco-xreset-rtl eco-xreset-netlist
+eco-checks: scan-$(ECO_LEVEL) eco-xreset vt-$(ECO_LEVEL)
+eco-xreset: eco-xreset-rtl eco-xreset-netlist
+
+eco-xreset-rtl: $(XRESET_DIR)/$(ECO_LEVEL)-rtl/sim.log
+	@python3 scripts/x_reset/x_reset.py judge --log $< --label "patched RTL of $(ECO_LEVEL)"
+
+eco-xreset-netlist: $(XRESET_DIR)/$(ECO_LEVEL)-netlist/sim.log
+	@python3 scripts/x_reset/x_reset.py judge --log $< --label "$(XRESET_STAGE) netlists of $(ECO_LEVEL)"

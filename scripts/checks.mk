@@ -97,8 +97,11 @@ vt-selftest:
 # The top from power-on with every register unknown, in RTL and as the
 # synthesized netlists of its three levels.
 XRESET_DIR := $(CHECK_DIR)/xreset
-XRESET_RTL := rtl/clt_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/front/*.sv rtl/way/*.sv rtl/top/*.sv)) \
-              $(sort $(wildcard model/cells/*.sv)) tb/procmon_stim_pkg.sv views/procmon/procmon_model.sv
+# $(call xreset_sources,ROOT): the RTL of a copy of the checkout under ROOT
+xreset_sources = $(1)rtl/clt_pkg.sv \
+	$(sort $(wildcard $(addprefix $(1),rtl/common/*.sv rtl/front/*.sv rtl/way/*.sv rtl/top/*.sv))) \
+	$(sort $(wildcard $(1)model/cells/*.sv)) $(1)tb/procmon_stim_pkg.sv views/procmon/procmon_model.sv
+XRESET_RTL := $(call xreset_sources,)
 XRESET_MODELS := model/cells/fakeram_256x128.sv tb/procmon_stim_pkg.sv views/procmon/procmon_model.sv
 XRESET_TB := scripts/x_reset/x_reset_tb.sv
 XRESET_STAGE ?= 1_synth
@@ -107,23 +110,27 @@ XRESET_STAGE ?= 1_synth
 XRESET_BAD_FILE := rtl/top/clt_result_fifo.sv
 XRESET_BAD_COPY := $(XRESET_DIR)/bad/clt_result_fifo.sv
 
+# File lists of a run. $(call xreset_rtl_files,SOURCES,LIST) and
+# $(call xreset_netlist_files,TOP NETLIST,LIST), the partitions' netlists of
+# the same stage beside the top's.
+xreset_rtl_files = python3 scripts/x_reset/x_reset.py rtl-files $(addprefix --source ,$(1)) \
+	--testbench $(XRESET_TB) --out $(2)
+xreset_netlist_files = python3 scripts/x_reset/x_reset.py netlist-files --netlist $(1) \
+	--block build/clt_way/$(XRESET_STAGE).v --block build/clt_front/$(XRESET_STAGE).v \
+	--kit-dir $(CELL_MODEL_DIR) $(addprefix --model ,$(XRESET_MODELS)) --testbench $(XRESET_TB) --out $(2)
+
 .PRECIOUS: $(XRESET_DIR)/%/files.f
 
 $(XRESET_DIR)/rtl/files.f: FORCE
-	@python3 scripts/x_reset/x_reset.py rtl-files $(addprefix --source ,$(XRESET_RTL)) \
-	  --testbench $(XRESET_TB) --out $@
+	@$(call xreset_rtl_files,$(XRESET_RTL),$@)
 
 $(XRESET_DIR)/netlist/files.f: FORCE
-	@python3 scripts/x_reset/x_reset.py netlist-files --netlist build/clt_top/$(XRESET_STAGE).v \
-	  --block build/clt_way/$(XRESET_STAGE).v --block build/clt_front/$(XRESET_STAGE).v \
-	  --kit-dir $(CELL_MODEL_DIR) $(addprefix --model ,$(XRESET_MODELS)) --testbench $(XRESET_TB) --out $@
+	@$(call xreset_netlist_files,build/clt_top/$(XRESET_STAGE).v,$@)
 
 $(XRESET_DIR)/bad/files.f: FORCE
 	@mkdir -p $(dir $@)
 	@python3 tests/cases/bad_inputs.py reset --rtl $(XRESET_BAD_FILE) --register res_valid --out $(XRESET_BAD_COPY)
-	@python3 scripts/x_reset/x_reset.py rtl-files \
-	  $(addprefix --source ,$(patsubst $(XRESET_BAD_FILE),$(XRESET_BAD_COPY),$(XRESET_RTL))) \
-	  --testbench $(XRESET_TB) --out $@
+	@$(call xreset_rtl_files,$(patsubst $(XRESET_BAD_FILE),$(XRESET_BAD_COPY),$(XRESET_RTL)),$@)
 
 .PHONY: xreset xreset-rtl xreset-netlist xreset-bad xreset-selftest
 xreset: xreset-rtl xreset-netlist
