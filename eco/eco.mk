@@ -132,3 +132,15 @@ eco-xreset-rtl: $(XRESET_DIR)/$(ECO_LEVEL)-rtl/sim.log
 
 eco-xreset-netlist: $(XRESET_DIR)/$(ECO_LEVEL)-netlist/sim.log
 	@python3 scripts/x_reset/x_reset.py judge --log $< --label "$(XRESET_STAGE) netlists of $(ECO_LEVEL)"
+
+# LAYOUT CHECKS
+# The release's layout checks on the ECO's top, with the partitions as
+# released, in a folder of their own. The top's IR drop is its own sign-off
+# run's.
+ECO_LAYOUT_IR_TOP ?= build/signoff/$(ECO_LEVEL)
+ECO_LAYOUT_SETTINGS = LAYOUT_CHECK_DIR=build/checks/$(ECO_LEVEL)/layout LAYOUT_COPIES=clt_top=$(ECO_DIR) \
+	LAYOUT_TOP_DEF=$(ECO_DIR)/6_final.def LAYOUT_IR_TOP=$(ECO_LAYOUT_IR_TOP)
+
+.PHONY: eco-layout-checks
+eco-layout-checks:
+	@$(MAKE) --no-print-directory layout-checks $(ECO_LAYOUT_SETTINGS)

@@ -5,7 +5,8 @@
 LAYOUT_CHECK_DIR := build/checks/layout
 # LAYOUT_COPIES=clt_top=DIR reads a level's 6_final.v and 6_final.spef from DIR.
 LAYOUT_COPIES ?=
-LAYOUT_TIMING = python3 scripts/layout_checks/timing.py $(addprefix --layout ,$(LAYOUT_COPIES))
+LAYOUT_TIMING = python3 scripts/layout_checks/timing.py $(addprefix --layout ,$(LAYOUT_COPIES)) \
+	--out $(LAYOUT_CHECK_DIR)/timing
 LAYOUT_SUPPLY := python3 scripts/layout_checks/supply.py
 LAYOUT_BAD := python3 scripts/layout_checks/bad_inputs.py
 LAYOUT_TOP_DEF ?= build/clt_top/6_final.def
@@ -51,8 +52,12 @@ layout-clock-slew:
 layout-vdda:
 	@$(LAYOUT_SUPPLY) vdda $(LAYOUT_TOP_DEF) --bumps flow/clt_top/bumps.tcl --lef $(LAYOUT_LEFS)
 
+# The sign-off runs whose drop is added up over the levels.
+LAYOUT_IR_TOP ?= build/signoff/clt_top
+LAYOUT_IR_PARTITIONS ?= build/signoff/clt_way build/signoff/clt_front
+
 layout-ir:
-	@$(LAYOUT_SUPPLY) ir --top build/signoff/clt_top --partition build/signoff/clt_way build/signoff/clt_front
+	@$(LAYOUT_SUPPLY) ir --top $(LAYOUT_IR_TOP) --partition $(LAYOUT_IR_PARTITIONS)
 
 # SELF-TESTS
 # Each check must fail on its bad input, for the reason given. The inputs are

@@ -232,7 +232,9 @@ def drop(verdict, run, net):
         verdict.fail(f"{report} missing")
         return None
     data = json.loads(report.read_text())
-    level = data.get("top", Path(run).name)
+    # The run's name is its layout's folder under build/. The ECO keeps the
+    # top's cell name, which names the release's folder instead.
+    level = data.get("name", data.get("top", Path(run).name))
     final_def = Path("build") / level / "6_final.def"
     recorded = data.get("inputs", {}).get(str(final_def))
     if recorded is None or not final_def.exists() or recorded != sha256(final_def):
