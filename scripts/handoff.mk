@@ -1,13 +1,15 @@
 # HAND-OFF
 # The views that chip integration takes, built from every level's final
-# database into one folder, and their own check.
+# database into one folder, and their own check. The top is release 1.1's
+# ECO, and HANDOFF_TOP=build/clt_top hands off release 1.0 instead.
+HANDOFF_TOP ?= build/clt_top_eco1
 HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/clt_top/handoff
+HANDOFF_WORK := $(HANDOFF_TOP)/handoff
 HANDOFF_CHECK_DIR := build/checks/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS := clt_top clt_front clt_way
 HANDOFF_MONITOR := procmon.lef procmon_ss.lib procmon_tt.lib procmon_ff.lib procmon_model.sv
-HANDOFF_TOP_ENV := LEVEL=clt_top BUILD_DIR=build/clt_top SDC_FILE=constraints/clt_top/func.sdc
+HANDOFF_TOP_ENV := LEVEL=clt_top BUILD_DIR=$(HANDOFF_TOP) SDC_FILE=constraints/clt_top/func.sdc
 HANDOFF_TOP_SDC := $(wildcard constraints/clt_top/*.sdc)
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/clt_top.gds $(HANDOFF_DIR)/clt_top.lef \
@@ -20,48 +22,63 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/clt_top.gds $(HANDOFF_DIR)/clt_top.lef \
 .PHONY: handoff handoff-check handoff-selftest handoff-bad-arc handoff-bad-parasitics handoff-bad-abstract
 handoff: $(HANDOFF_DIR)/README.rst
 
+# SOURCE
+# The folder holds one release at a time. The stamp changes with HANDOFF_TOP
+# and renews every view of the top, whatever the dates of the two databases.
+HANDOFF_SOURCE := build/stamps/handoff_top.txt
+$(HANDOFF_SOURCE): FORCE
+	@mkdir -p $(@D) && echo $(HANDOFF_TOP) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # GDS
 # The top's GDS already holds the partitions' GDS. The SRAMs and the monitor
 # have no layout here and stay references by name, for the chip's merge.
-$(HANDOFF_DIR)/clt_top.gds: build/clt_top/6_final.gds
+$(HANDOFF_DIR)/clt_top.gds: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ABSTRACT
-$(HANDOFF_WORK)/abstract_raw.lef: build/clt_top/6_final.odb flow/handoff/abstract.tcl flow/clt_top/bumps.tcl \
+$(HANDOFF_WORK)/abstract_raw.lef: $(HANDOFF_TOP)/6_final.odb flow/handoff/abstract.tcl flow/clt_top/bumps.tcl \
 		flow/clt_top/settings.tcl
-	@mkdir -p $(@D) build/clt_top/logs
+	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
 	$(HANDOFF_TOP_ENV) WORK_DIR=$(HANDOFF_WORK) \
-	  $(call pnr_run,flow/handoff/abstract.tcl,build/clt_top/logs/handoff_abstract.log) \
-	  || { tail -n 20 build/clt_top/logs/handoff_abstract.log; exit 1; }
+	  $(call pnr_run,flow/handoff/abstract.tcl,$(HANDOFF_TOP)/logs/handoff_abstract.log) \
+	  || { tail -n 20 $(HANDOFF_TOP)/logs/handoff_abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/clt_top.lef: $(HANDOFF_WORK)/abstract_raw.lef scripts/handoff/abstract.py
+$(HANDOFF_DIR)/clt_top.lef: $(HANDOFF_WORK)/abstract_raw.lef scripts/handoff/abstract.py $(HANDOFF_SOURCE)
 	@mkdir -p $(@D)
 	python3 scripts/handoff/abstract.py $< --sites $(HANDOFF_WORK)/supply_sites.tsv \
 	  --keepout $(HANDOFF_WORK)/keepout.tsv --out $@
 
 # TIMING VIEWS
 # One corner a session, each against the partitions' views of that corner.
-$(HANDOFF_DIR)/clt_top_%.lib: build/clt_top/6_final.odb build/clt_top/6_final.spef flow/handoff/liberty.tcl \
+$(HANDOFF_DIR)/clt_top_%.lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef flow/handoff/liberty.tcl \
 		$(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) $(wildcard views/procmon/procmon_*.lib) \
-		$(foreach level,$(PARTITIONS),build/$(level)/$(level)_%.lib)
-	@mkdir -p $(@D) build/clt_top/logs
+		$(foreach level,$(PARTITIONS),build/$(level)/$(level)_%.lib) $(HANDOFF_SOURCE)
+	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
 	$(HANDOFF_TOP_ENV) SHIFT_SDC_FILE= CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(call pnr_run,flow/handoff/liberty.tcl,build/clt_top/logs/handoff_$*.log) \
-	  || { tail -n 20 build/clt_top/logs/handoff_$*.log; exit 1; }
+	  $(call pnr_run,flow/handoff/liberty.tcl,$(HANDOFF_TOP)/logs/handoff_$*.log) \
+	  || { tail -n 20 $(HANDOFF_TOP)/logs/handoff_$*.log; exit 1; }
 
 # CONSTRAINTS
-$(HANDOFF_DIR)/clt_top_func.sdc $(HANDOFF_DIR)/clt_top_shift.sdc &: build/clt_top/6_final.odb \
+$(HANDOFF_DIR)/clt_top_func.sdc $(HANDOFF_DIR)/clt_top_shift.sdc &: $(HANDOFF_TOP)/6_final.odb \
 		flow/handoff/constraints.tcl $(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) \
-		views/procmon/procmon_ss.lib $(foreach level,$(PARTITIONS),build/$(level)/$(level)_SS.lib)
-	@mkdir -p $(@D) build/clt_top/logs
+		views/procmon/procmon_ss.lib $(foreach level,$(PARTITIONS),build/$(level)/$(level)_SS.lib) $(HANDOFF_SOURCE)
+	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
 	$(HANDOFF_TOP_ENV) SHIFT_SDC_FILE=constraints/clt_top/shift.sdc CORNER=SS HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(call pnr_run,flow/handoff/constraints.tcl,build/clt_top/logs/handoff_sdc.log) \
-	  || { tail -n 20 build/clt_top/logs/handoff_sdc.log; exit 1; }
+	  $(call pnr_run,flow/handoff/constraints.tcl,$(HANDOFF_TOP)/logs/handoff_sdc.log) \
+	  || { tail -n 20 $(HANDOFF_TOP)/logs/handoff_sdc.log; exit 1; }
 
 # NETLISTS AND PARASITICS
 # The kit's extraction rules have one corner, so one SPEF a level serves SS,
 # TT and FF.
+$(HANDOFF_DIR)/clt_top.v: $(HANDOFF_TOP)/6_final.v $(HANDOFF_SOURCE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/clt_top.spef: $(HANDOFF_TOP)/6_final.spef $(HANDOFF_SOURCE)
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(HANDOFF_DIR)/%.v: build/%/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
@@ -81,8 +98,8 @@ $(HANDOFF_DIR)/budgets.rst: constraints/README.rst scripts/handoff/budgets.py
 
 # SUMMARY
 $(HANDOFF_DIR)/README.rst: $(HANDOFF_VIEWS) scripts/handoff/summary.py scripts/handoff/lef.py \
-		scripts/handoff/liberty.py
-	python3 scripts/handoff/summary.py $(HANDOFF_DIR) --def build/clt_top/6_final.def \
+		scripts/handoff/liberty.py $(HANDOFF_SOURCE)
+	python3 scripts/handoff/summary.py $(HANDOFF_DIR) --def $(HANDOFF_TOP)/6_final.def \
 	  --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS) --out $@
 
 # CHECK
