@@ -126,14 +126,17 @@ layout-checks-selftest:
 	done; exit $$failed
 
 # SIGN-OFF
-# Every level is brought up to date from the checkout to GDS, the sign-off
-# command runs on each, one at a time and partitions first, and then the
-# project's own checks. Every step runs and gets a line in the summary.
-SIGNOFF_LEVELS := clt_way clt_front clt_top
+# Every level is brought up to date from the checkout to GDS, and release
+# 1.1's ECO on the routed top after them. The sign-off command runs on each,
+# one at a time and partitions first, and then the project's own checks on
+# both releases and the hand-off of the ECO. Every step runs and gets a line
+# in the summary.
+SIGNOFF_LEVELS := clt_way clt_front clt_top clt_top_eco1
 SIGNOFF_DIR := build/checks/signoff
 SIGNOFF_BUILD_clt_way := backend-clt_way
 SIGNOFF_BUILD_clt_front := backend-clt_front
 SIGNOFF_BUILD_clt_top ?= gds-clt_top
+SIGNOFF_BUILD_clt_top_eco1 ?= eco
 # Each whole run renews the level's row of runs/signoff.csv, which is then
 # committed with the run's figures. SIGNOFF_RECORD= compares with it instead.
 SIGNOFF_RECORD ?= --record
@@ -151,13 +154,14 @@ signoff:
 	  name=$$1; shift; echo "== $$name: $$*"; \
 	  if "$$@" > $(SIGNOFF_DIR)/$$name.log 2>&1; then outcome=PASS; else outcome=FAIL; status=1; fi; \
 	  tail -n 4 $(SIGNOFF_DIR)/$$name.log; \
-	  echo "$$outcome  $$name" >> $(SIGNOFF_DIR)/summary.txt; \
+	  echo "$$outcome  $$name$${note:+ ($$note)}" >> $(SIGNOFF_DIR)/summary.txt; note=; \
 	}; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  case $$level in \
 	    clt_way) target=$(SIGNOFF_BUILD_clt_way) ;; \
 	    clt_front) target=$(SIGNOFF_BUILD_clt_front) ;; \
 	    clt_top) target=$(SIGNOFF_BUILD_clt_top) ;; \
+	    clt_top_eco1) target=$(SIGNOFF_BUILD_clt_top_eco1) ;; \
 	  esac; \
 	  $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
 	  if [ $$? -eq 2 ]; then \
@@ -174,12 +178,17 @@ signoff:
 	  step signoff-$$level signoff run signoff/$$level.toml -j 4 $(SIGNOFF_RECORD) --out build/signoff/$$level; \
 	done; \
 	step checks $(MAKE) --no-print-directory -k checks; \
-	for level in $(SIGNOFF_LEVELS); do \
+	step eco-checks $(MAKE) --no-print-directory -k eco-checks; \
+	for level in clt_way clt_front clt_top; do \
 	  lefs=""; [ $$level = clt_top ] && lefs="$(SIGNOFF_FLOORPLAN_LEFS_clt_top)"; \
 	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$lefs; \
 	done; \
+	note="no placement stage of its own, so the release's floorplan is checked on the ECO's final DEF"; \
+	step floorplan-clt_top_eco1 python3 scripts/check_floorplan.py clt_top build/clt_top_eco1/6_final.def \
+	  $(SIGNOFF_FLOORPLAN_LEFS_clt_top); \
 	step layout-checks $(MAKE) --no-print-directory layout-checks; \
-	step handoff $(MAKE) --no-print-directory handoff; \
-	step handoff-check $(MAKE) --no-print-directory handoff-check; \
+	step eco-layout-checks $(MAKE) --no-print-directory eco-layout-checks; \
+	note="from $(HANDOFF_TOP)"; step handoff $(MAKE) --no-print-directory handoff; \
+	note="from $(HANDOFF_TOP)"; step handoff-check $(MAKE) --no-print-directory handoff-check; \
 	echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_DIR)/summary.txt; \
 	exit $$status
