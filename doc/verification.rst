@@ -403,4 +403,66 @@ A run of that length is far past the 40 s that sign-off's runs share, so
 counter_carry is not among the sign-off runs, and mutant 21 stays a survivor of
 sign-off's check.
 
+Release 1.1: counter clear
+--------------------------
+
+Release 1.1 adds COUNTER_CLEAR. Its testbench change is a patch against release
+1.0 (``eco/tb.patch``), applied with the RTL patch to a copy under
+``build/clt_top_eco1/src``, so ``tb/`` still tests release 1.0. The patch
+teaches the reference model the register, makes the apb run read 0x05C as
+COUNTER_CLEAR and take 0x060 as its unused address, and adds four runs.
+``make eco-sim`` runs them with every release run. Sign-off allows twelve runs
+in a design file, so the ECO's design file lists the four after inject_reset in
+its last run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it drives
+   * - counter_clear
+     - each counter alone and all seven, random masks with bits 31:7 set, a
+       write of zero, read, clear and read again, HITS above LOOKUPS after a
+       partial clear, reads that never clear, clears back to back in traffic,
+       reads of COUNTER_CLEAR, and the fifth access cycle of a clear and of a
+       counter read
+   * - clear_events
+     - a lookup in every cycle across the clear for each descriptor counter,
+       command bursts for CMD_DONE and CMD_REJECTED, and dropped commands,
+       with the model clearing at the same edge as the RTL
+   * - clear_core_reset
+     - a write while the core is in reset, ``rst_n`` falling at 42 points from
+       66 ns before ``pclk`` edge 2 to edge 5 for clears and counter reads,
+       writes one to six ``pclk`` cycles after ``rst_n`` rises, and both resets
+       in each cycle
+   * - clear_apb_reset
+     - ``presetn`` in each cycle of a clear at three phases (all named counters
+       cleared at one edge, or none), a write in the first cycle after
+       ``presetn``, the same with the core in reset, and a transfer held
+       through ``presetn``, which clears twice
+
+Each run was seen to fail on a copy of the patched RTL with a planted fault:
+the clear ignored, applied to the wrong counter, applied after the event in its
+cycle, held for every cycle, sent by reads, taken without the handshake, taken
+from bits 7:1, or a COUNTER_CLEAR read crossing to the core. The runs also
+found a fault that release 1.0 shares. A counter read or clear that the master
+drops in its own reset completed in ``presetn``'s synchronizer tail, with the
+counter value on ``apb_prdata`` while the bus was idle. The RTL patch ends such
+a transfer unanswered (review table, row 27).
+
+What the runs take as given:
+
+- Two rejections in one core cycle cannot be made from the ports, because a
+  rejection counts in the cycle after its take-out, which frees a FIFO entry.
+  Drops and rejections are each tested at the clear's edge.
+- A simulated synchronizer never resolves late, so the clear lands on the
+  fourth ``clk`` edge after the request leaves, never the fifth that the
+  specification also allows. A design that clears on the fifth edge would fail
+  clear_events.
+- The command counters' edges come from release 1.0's engine, since the
+  specification gives none.
+- "Four or more ``pclk`` cycles after ``rst_n`` rises" is read as the fourth
+  cycle after the rise.
+
 .. include:: assertions.rst

@@ -53,13 +53,35 @@ def missing_site(args):
 
 
 def thinned_parasitics(args):
-    """The SPEF without its first nets."""
+    """The SPEF without its first nets inside the block.
+
+    Nets of the block's ports are kept: the top's own SPEF annotates them in
+    the flat timing, so dropping them would show nothing.
+    """
     lines = Path(args.spef).read_text().splitlines()
+    names = {}
+    ports = set()
+    section = None
+    for line in lines:
+        words = line.split()
+        if line.startswith("*NAME_MAP") or line.startswith("*PORTS"):
+            section = words[0]
+            continue
+        if not words or line.startswith("*D_NET"):
+            section = None if line.startswith("*D_NET") else section
+            continue
+        if section == "*NAME_MAP" and len(words) == 2 and words[0].startswith("*"):
+            names[words[0]] = words[1]
+        elif section == "*PORTS" and len(words) >= 2 and words[1] in ("I", "O", "B"):
+            ports.add(names.get(words[0], words[0]))
+    if not ports:
+        sys.exit(f"ERROR: {args.spef} names no ports")
     out = []
     dropped = 0
     skipping = False
     for line in lines:
-        if line.startswith("*D_NET") and dropped < args.nets:
+        if line.startswith("*D_NET") and dropped < args.nets and \
+                names.get(line.split()[1], line.split()[1]) not in ports:
             skipping = True
             dropped += 1
         if not skipping:
@@ -67,9 +89,9 @@ def thinned_parasitics(args):
         elif line.startswith("*END"):
             skipping = False
     if dropped < args.nets:
-        sys.exit(f"ERROR: {args.spef} has only {dropped} nets")
+        sys.exit(f"ERROR: {args.spef} has only {dropped} nets inside the block")
     Path(args.out).write_text("\n".join(out) + "\n")
-    print(f"wrote {args.out}: {args.spef} without its first {dropped} nets")
+    print(f"wrote {args.out}: {args.spef} without its first {dropped} nets inside the block")
     return 0
 
 
