@@ -451,6 +451,18 @@ drops in its own reset completed in ``presetn``'s synchronizer tail, with the
 counter value on ``apb_prdata`` while the bus was idle. The RTL patch ends such
 a transfer unanswered (review table, row 27).
 
+The mutants check of release 1.1's configuration draws from the patched RTL,
+so its set differs from release 1.0's. In the trial run of that configuration
+it passed both draws. Its survivors are release 1.0's mutants 9, 24, 25, 92 and
+97 (shown equivalent above), 21 (caught by ``make sim-long``) and 90 (a
+crossing, above), and one new one, 106, which holds ``core_in_reset_before`` of
+``clt_apb_regs`` at 1. The ECC_INJECT toggle then flips in every ``pclk``
+cycle while the core runs, and the core copies the same value again and
+again. A write still applies within the 32 core cycles that the specification
+gives, so no test from the specification can catch it in simulation. Like 90
+and 108 it breaks the held-data rule of the crossing and stays a survivor.
+Every mutant on the new lines of the patch was caught.
+
 What the runs take as given:
 
 - Two rejections in one core cycle cannot be made from the ports, because a
