@@ -17,8 +17,11 @@ interface specification, section APB registers, defines it. No port,
 partition or other register changes.
 
 Every figure below that depends on the final layout comes from the release
-1.0 sign-off run, the clean ``make signoff`` at commit 297e482 in which every
-level gave SIGNOFF PASS (run record "Release 1.0 sign-off run"). ``make
+1.1 sign-off run, the clean ``make signoff`` at commit 0966f37 in which every
+level and release 1.1's ECO gave SIGNOFF PASS (run record "Release 1.1
+sign-off run"). The views are built from the ECO's database. Release 1.0's
+views, from ``make handoff HANDOFF_TOP=build/clt_top``, differ only where a
+figure below says so. ``make
 handoff`` writes these figures into ``build/handoff/README.rst``, reading
 them from the views it hands over, so each build carries its own.
 
@@ -77,10 +80,10 @@ block on any layer.
 The link and APB delays are the specification's, the scan delays the
 constraints'. All count from the mean clock arrival at the block's registers.
 
-In the release 1.0 sign-off run the west edge carries 746 pins, the east edge
+In the release 1.1 sign-off run, as in release 1.0, the west edge carries 746 pins, the east edge
 136, the north edge 89 and the south edge 4 (scan ports only), 975 in all.
 These are the sums of the generated summary's pins by edge and layer, and a
-count of the pins of the run's ``build/clt_top/6_final.def`` by their nearest
+count of the pins of release 1.0's ``build/clt_top/6_final.def`` by their nearest
 edge gives the same. The summary lists every port group by edge and layer.
 
 Some ports have no timing arc, because nothing inside reads or drives them:
@@ -112,7 +115,7 @@ The block has its own clock trees, so the chip delivers each clock to its port
 and balances the block as one sink. The Liberty views carry the insertion
 delay from the clock port to the registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. At the rising edge and an ideal clock slew, the
-views of the release 1.0 sign-off run give:
+views of the release 1.1 sign-off run give:
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +125,21 @@ views of the release 1.0 sign-off run give:
      - TT (ps)
      - FF (ps)
    * - ``clk``, earliest to latest register
-     - 313.4 to 402.3
-     - 237.2 to 318.8
-     - 194.4 to 272.9
+     - 313.3 to 402.1
+     - 237.1 to 318.5
+     - 194.3 to 272.6
    * - ``pclk``, earliest to latest register
-     - 127.6 to 142.4
-     - 98.1 to 107.0
-     - 81.0 to 86.7
+     - 130.0 to 151.9
+     - 100.1 to 114.2
+     - 81.9 to 92.6
    * - ``clk``, least period in the view
-     - 898.8
-     - 650.1
+     - 923.9
+     - 650.0
      - 514.6
+
+The ECO's new ``pclk`` registers sit on later leaves, so ``pclk`` reaches its
+last register up to 9.5 ps later than in release 1.0 (142.4 ps at SS), and the
+new counter logic takes the least ``clk`` period at SS from 898.8 to 923.9 ps.
 
 Every port arc already counts from the edge at the clock port, with this
 insertion delay inside it. The block must therefore be timed with propagated
@@ -152,9 +159,9 @@ How the views' times are to be read:
 - Inputs were characterized with no driving cell, so the chip's own driver
   counts once.
 - An output's load tables count from the block's own net, whose capacitance
-  is the pin's ``capacitance``. In the release 1.0 sign-off run the largest
-  are 28.4 fF on ``scan_out[18]`` and 28.2 fF on ``scan_out[23]``, read from
-  the pins of the three views.
+  is the pin's ``capacitance``. In the release 1.1 sign-off run the largest
+  are 30.2 fF on ``scan_out[23]`` and 28.5 fF on ``scan_out[18]``, read from
+  the pins of the three views (release 1.0: 28.2 and 28.4 fF).
 - ``scan_en`` and ``test_mode`` are free in the views, so the chains and the
   reset bypass keep their arcs. The chip holds both at 0 in functional mode.
 
@@ -232,8 +239,8 @@ chip's bump pitch differs, the block's grid and IR analysis must be redone.
 
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
-and bump drop are its own. The release 1.0 sign-off run gave these static
-drops:
+and bump drop are its own. The release 1.1 sign-off run gave these static
+drops, the same as release 1.0's to the figures shown:
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +446,12 @@ difference seen. The slew and load dependence of the tables is not checked.
      - +5.5 ps (``scan_en`` to ``scan_out[11]``, late)
    * - TT
      - 1,816, and 96 pins without arcs
-     - +4.9 ps (``scan_en`` to ``scan_out[0]``, late)
+     - +4.8 ps (``scan_en`` to ``scan_out[0]``, late)
    * - FF
      - 1,816, and 96 pins without arcs
      - +4.0 ps (``scan_en`` to ``scan_out[2]``, late)
 
-These are the release 1.0 sign-off run's, in which ``make handoff-check``
+These are the release 1.1 sign-off run's, in which ``make handoff-check``
 compared every port arc of each corner's view on the handed-over SDC, and all
 three corners passed.
 
@@ -453,12 +460,14 @@ and of the netlist. It checks that every signal pin lies on an edge, that the
 abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
 bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
 date, that the partitions have layout, and that the SRAMs and the monitor are
-placed by name. It passed in the release 1.0 sign-off run, with 975 signal
+placed by name. It passed in the release 1.1 sign-off run, with 975 signal
 pins in the abstract and in each view. ``make handoff-selftest`` feeds the
 checks three bad inputs: the slow view with the setup arc of ``upd_valid``
 30 ps late, the way's SPEF without its first 100 nets, and the abstract
-without one ``VDDA`` site. All three failed as they must on a rebuild of the
-layout at commit ef44db3. The sign-off run does not run the self-test.
+without one ``VDDA`` site. All three failed as they must on the release 1.1
+layout at commit 65f839d, once the SPEF input dropped nets inside the way
+rather than its port nets, which the top's own SPEF annotates. The sign-off
+run does not run the self-test.
 
 The release abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
 ``VDDA``), counted in the file. The router read back an abstract built before

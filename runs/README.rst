@@ -301,6 +301,47 @@ the cells, and utilization is that area over the core.
      - 38,649
      - 6,660.3
      - 56.4%
+   * - eco1-t1
+     - ``clt_top_eco1``
+     - ECO to GDS, 0 DRC; sign-off of logic, timing and layout passes but for
+       ``frozen`` (start database unreadable)
+     - +20.0 (flow)
+     - 0
+     - +14.8 (flow)
+     - 0
+     - 38,977
+     - not kept
+     - not kept
+   * - eco1-t2
+     - ``clt_top_eco1``
+     - ECO to GDS with the RTL fix, 0 DRC; cones reuse release gates
+     - -73.6 (flow)
+     - -326.0
+     - +14.9 (flow)
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - eco1-t3
+     - ``clt_top_eco1``
+     - whole sign-off: 30 checks pass, ``record`` has no row yet
+     - +17.4
+     - 0
+     - +15.0
+     - 0
+     - 38,778
+     - 6,677.5
+     - 56.6%
+   * - release-1.1
+     - ``clt_top_eco1``
+     - sign-off, SIGNOFF PASS (``make signoff`` at 0966f37)
+     - +17.4
+     - 0
+     - +15.0
+     - 0
+     - 38,778
+     - 6,677.5
+     - 56.6%
    * - way-r3
      - ``clt_way``
      - sign-off, SIGNOFF PASS
@@ -437,5 +478,11 @@ Records:
   (top-g1, top-g2), with drop maps before and after.
 - ``release_signoff.rst``: the release run, ``make signoff`` from a clean
   checkout, with every level's verdict and the project's scripts.
+- ``clt_top_eco1.rst``: release 1.1's ECO (eco1-t1 to eco1-t3): how the
+  changed logic is found, the cone placement and repair, the frozen table,
+  timing before and after, and the scan chains.
+- ``release11_signoff.rst``: the release 1.1 run, ``make signoff`` from a
+  clean checkout, with the four configurations' verdicts and the project's
+  scripts on both releases.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.

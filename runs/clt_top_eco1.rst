@@ -45,8 +45,8 @@ enumeration of small cones was added for that reason.
 First trial
 -----------
 
-The first complete ECO (before the RTL fix of the review table's row 27)
-copied the new cones down to any net that the release had gate for gate.
+The first complete ECO (eco1-t1, before the RTL fix of the review table's
+row 27) copied the new cones down to any net that the release had gate for gate.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ copied the new cones down to any net that the release had gate for gate.
      - 0
    * - nets rerouted (sign-off ``frozen``)
      - 2,487
-     - see below
+     - 2,365
    * - setup at SS after the patch (flow, extracted)
      - -282.4 ps, then -138.8 ps
      - -45.1 ps
@@ -77,7 +77,7 @@ In the first trial, new cells first sat at the plain mean of their neighbours,
 between a cone's far sources, and the counters' carry chains missed by
 282 ps. Weighting loads four times as much as drivers gathers a cone at the
 register that it feeds, where its old cone was (-138.8 ps), and repair then
-closed it. A rebuild with the RTL fix missed by 73.6 ps after repair. Its
+closed it. A rebuild with the RTL fix (eco1-t2) missed by 73.6 ps after repair. Its
 worst path entered the new HITS counter through four buffers of the release
 and a reused inverter that stood at their far end, 170 ps from the flop that
 drives it. The final ECO takes no gate of the release into a cone, so every
@@ -89,6 +89,16 @@ passed every check but two. ``frozen`` could not read the release database,
 whose schema is newer than the sign-off's reader, so the table starts from
 the release's DEF. A second run then failed only on its own pattern for fill
 cells, which sign-off does not count; the pattern was dropped.
+
+A whole sign-off run of the final ECO (eco1-t3, at commit 686553b with the
+same layout) passed 30 checks and failed only ``record``, which wants the row
+that the release run writes with ``--record``:
+
+::
+
+   SIGNOFF FAIL clt_top_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+   figures: setup_slack_ns=0.017436 hold_slack_ns=0.014955 cells_added=946 cells_removed=817
+            cells_resized=0 cells_moved=0 nets_rerouted=2365 placed_cells=38778
 
 Timing before and after
 -----------------------
@@ -134,3 +144,18 @@ their clock: ``clear_mask`` on the ``pclk`` chain 23 (90 to 97 flops) and
 to 1,000 flops). Chain 21 reaches the floorplan check's limit of 1,000 flops
 exactly, which the check allows. ``make eco-checks`` shifts every chain of the
 final netlist (24 chains, 2,032 bits each, no error).
+
+Release run
+-----------
+
+The release 1.1 run rebuilt the ECO from a clean checkout of commit 0966f37
+to the same final DEF, byte for byte, and its whole sign-off run gave:
+
+::
+
+   SIGNOFF PASS clt_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with ``frozen`` and ``goals`` passing on cells_added 946 (at most 1,230),
+nets_rerouted 2,365 (at most 2,750) and cells_resized 0 (run record
+"Release 1.1 sign-off run").
+

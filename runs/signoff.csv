@@ -28,6 +28,21 @@ clt_top,setup_slack_ns,0.019942
 clt_top,synth_cells,22565
 clt_top,timed_endpoints,47045
 clt_top,wire_length_um,715353
+clt_top_eco1,bench_latency_cycles,14
+clt_top_eco1,bench_lookups_per_clock,0.966
+clt_top_eco1,cell_area_um2,6677.51
+clt_top_eco1,core_area_um2,111574
+clt_top_eco1,die_area_um2,112733
+clt_top_eco1,excepted_endpoints,378
+clt_top_eco1,exceptions,13
+clt_top_eco1,hold_slack_ns,0.014955
+clt_top_eco1,max_delays_ns,10.941
+clt_top_eco1,period_ns,0.941
+clt_top_eco1,power_mw,128.11
+clt_top_eco1,setup_slack_ns,0.017436
+clt_top_eco1,synth_cells,22502
+clt_top_eco1,timed_endpoints,47101
+clt_top_eco1,wire_length_um,726453
 clt_way,bench_latency_cycles,14
 clt_way,bench_lookups_per_clock,0.966
 clt_way,cell_area_um2,658.36
