@@ -25,6 +25,7 @@ package clt_model_pkg;
   localparam logic [11:0] REG_ECC_UNCORRECTABLE = 12'h050;
   localparam logic [11:0] REG_CMD_DONE = 12'h054;
   localparam logic [11:0] REG_CMD_REJECTED = 12'h058;
+  localparam logic [11:0] REG_COUNTER_CLEAR = 12'h05C;
   localparam logic [31:0] ID_VALUE = 32'h434C5401;
 
   // One write of the stream, as the engine injects it.
@@ -716,6 +717,17 @@ package clt_model_pkg;
       if (descriptor[DESC_UNCORRECTABLE]) ecc_uncorrectable++;
     endfunction
 
+    // Bit i of a COUNTER_CLEAR write names the counter at REG_LOOKUPS + 4i.
+    function void clear_counters(input logic [6:0] mask);
+      if (mask[0]) lookups = 0;
+      if (mask[1]) hits = 0;
+      if (mask[2]) stash_hits = 0;
+      if (mask[3]) ecc_corrected = 0;
+      if (mask[4]) ecc_uncorrectable = 0;
+      if (mask[5]) cmd_done = 0;
+      if (mask[6]) cmd_rejected = 0;
+    endfunction
+
     function int unsigned counter_value(input logic [11:0] address);
       case (address)
         REG_LOOKUPS: return lookups;
@@ -725,6 +737,7 @@ package clt_model_pkg;
         REG_ECC_UNCORRECTABLE: return ecc_uncorrectable;
         REG_CMD_DONE: return cmd_done;
         REG_CMD_REJECTED: return cmd_rejected;
+        REG_COUNTER_CLEAR: return 0;
         default: return 0;
       endcase
     endfunction

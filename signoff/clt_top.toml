@@ -143,3 +143,9 @@ scheme = "qualified"
 from = ["u_core_bridge.read_data"]
 to = ["u_apb_regs.apb_prdata"]
 reason = "the counter value is held in core flops with no reset behind a gate that stays shut in reset, and read only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.clear_mask"]
+to = ["u_core_bridge.counter_clear"]
+reason = "the clear mask is held in pclk flops from the start of a counter transfer until the next one starts, and the core copies it only in the cycle after the synchronized request"

@@ -217,11 +217,39 @@ module clt_model_tb;
     expect_equal("way 0 newer than the stash", descriptor[127:120], {1'b1, 3'd0, 1'b1, 3'd2});
   endtask
 
+  // COUNTERS
+  // A partial clear leaves a counter above the one that it is a subset of.
+  task automatic check_counter_clear();
+    clt_model model;
+    logic [127:0] hit;
+    logic [127:0] miss;
+    model = new();
+    hit = '0;
+    hit[DESC_HIT] = 1'b1;
+    hit[DESC_CORRECTED] = 1'b1;
+    miss = '0;
+    miss[DESC_UNCORRECTABLE] = 1'b1;
+    for (int i = 0; i < 3; i++) model.count_descriptor(hit);
+    model.count_descriptor(miss);
+    model.apply_command(make_command(3'd0, 5'd0, 5'd0, '0));
+    model.clear_counters(7'b1001001);
+    model.count_descriptor(hit);
+    expect_equal("LOOKUPS after its clear", 128'(model.counter_value(REG_LOOKUPS)), 128'd1);
+    expect_equal("HITS kept", 128'(model.counter_value(REG_HITS)), 128'd4);
+    expect_equal("ECC_CORRECTED after its clear", 128'(model.counter_value(REG_ECC_CORRECTED)), 128'd1);
+    expect_equal("ECC_UNCORRECTABLE kept", 128'(model.counter_value(REG_ECC_UNCORRECTABLE)), 128'd1);
+    expect_equal("CMD_REJECTED after its clear", 128'(model.counter_value(REG_CMD_REJECTED)), 128'd0);
+    expect_equal("COUNTER_CLEAR reads zero", 128'(model.counter_value(REG_COUNTER_CLEAR)), 128'd0);
+    model.clear_counters(7'h00);
+    expect_equal("write of zero", 128'(model.counter_value(REG_HITS)), 128'd4);
+  endtask
+
   initial begin
     check_hashes();
     check_code();
     check_parse();
     check_merge();
+    check_counter_clear();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -18,6 +18,7 @@ module clt_apb_regs (
   input  logic [31:0] read_data,
   output logic        read_request,
   output logic [2:0]  read_select,
+  output logic [6:0]  clear_mask,
   output logic        inject_toggle,
   output logic [15:0] inject_setting,
   input  logic        alarm_level,
@@ -36,6 +37,7 @@ module clt_apb_regs (
   localparam logic [9:0] ECC_INJECT = 10'h005;
   localparam logic [9:0] FIRST_COUNTER = 10'h010;
   localparam logic [9:0] LAST_COUNTER = 10'h016;
+  localparam logic [9:0] COUNTER_CLEAR = 10'h017;
 
   logic core_running;
   logic core_in_reset;
@@ -45,6 +47,8 @@ module clt_apb_regs (
   logic [9:0] word;
   logic transfer_start;
   logic counter_read;
+  logic clear_write;
+  logic core_access;
   logic write_done;
   logic [31:0] local_data;
   logic alarm_sticky;
@@ -79,6 +83,8 @@ module clt_apb_regs (
   // answer is pending for: one whose setup fell in the reset's synchronizer tail.
   assign transfer_start = apb_psel && !apb_pready && !read_pending;
   assign counter_read = !apb_pwrite && (word >= FIRST_COUNTER) && (word <= LAST_COUNTER);
+  assign clear_write = apb_pwrite && (word == COUNTER_CLEAR);
+  assign core_access = counter_read || clear_write;
   assign write_done = apb_psel && apb_penable && apb_pready && apb_pwrite;
 
   always_comb begin
@@ -94,8 +100,9 @@ module clt_apb_regs (
   end
 
   // TRANSFER CONTROL
-  // Local registers answer in the first access cycle. A counter read waits
-  // for the core handshake, and ends in an error if the core is or goes into reset.
+  // Local registers answer in the first access cycle. A counter read or a
+  // counter clear waits for the core handshake, and ends in an error if the
+  // core is or goes into reset.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       apb_pready <= 1'b0;
@@ -108,24 +115,29 @@ module clt_apb_regs (
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
       if (read_pending) begin
-        if (core_in_reset) begin
+        // A master drops a transfer only in its own reset, which reaches
+        // this logic two or three edges later: the transfer ends unanswered
+        if (!apb_psel) begin
+          read_pending <= 1'b0;
+          read_request <= 1'b0;
+        end else if (core_in_reset) begin
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
           read_pending <= 1'b0;
           read_request <= 1'b0;
         end else if (read_request && ack_seen) begin
           apb_pready <= 1'b1;
-          apb_prdata <= read_data;
+          apb_prdata <= apb_pwrite ? 32'd0 : read_data;
           read_pending <= 1'b0;
           read_request <= 1'b0;
         end else if (!read_request && !ack_seen) begin
           read_request <= 1'b1;
         end
       end else if (transfer_start) begin
-        if (counter_read && core_in_reset) begin
+        if (core_access && core_in_reset) begin
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
-        end else if (counter_read) begin
+        end else if (core_access) begin
           read_pending <= 1'b1;
         end else begin
           apb_pready <= 1'b1;
@@ -142,6 +154,14 @@ module clt_apb_regs (
       read_select <= 3'd0;
     end else if (transfer_start && counter_read) begin
       read_select <= word[2:0];
+    end
+  end
+
+  // The clear mask has no reset: it must not change under a request that the
+  // core may still see after an APB reset. A read sends an empty mask.
+  always_ff @(posedge pclk) begin
+    if (transfer_start && core_access && !core_in_reset) begin
+      clear_mask <= clear_write ? apb_pwdata[6:0] : 7'd0;
     end
   end
 

@@ -6,8 +6,10 @@ module clt_core_bridge (
   input  logic [6:0][31:0] counter,
   input  logic             read_request,
   input  logic [2:0]       read_select,
+  input  logic [6:0]       clear_mask,
   output logic             read_ack,
   output logic [31:0]      read_data,
+  output logic [6:0]       counter_clear,
   input  logic             inject_toggle,
   input  logic [15:0]      inject_setting,
   output logic [15:0]      ecc_inject
@@ -62,6 +64,13 @@ module clt_core_bridge (
 
   always_ff @(posedge capture_clk) begin
     read_data <= selected;
+  end
+
+  // COUNTER CLEAR
+  // The mask is held on pclk for the whole handshake and copied in the
+  // capture cycle only, so a clear lasts one cycle and resets keep it low.
+  always_ff @(posedge clk) begin
+    counter_clear <= capture ? clear_mask : 7'd0;
   end
 
   // ECC_INJECT COPY

@@ -10,6 +10,7 @@ module clt_counters (
   input  logic             command_done,
   input  logic             command_rejected,
   input  logic             command_dropped,
+  input  logic [6:0]       clear,
   output logic [6:0][31:0] counter
 );
 
@@ -39,10 +40,11 @@ module clt_counters (
     if (!rst_n) begin
       counter <= '0;
     end else begin
+      // A clear comes first, so an event in its cycle counts after it
       for (int i = 0; i < CMD_REJECTED; i++) begin
-        counter[i] <= counter[i] + {31'd0, increment[i]};
+        counter[i] <= (clear[i] ? 32'd0 : counter[i]) + {31'd0, increment[i]};
       end
-      counter[CMD_REJECTED] <= counter[CMD_REJECTED] + {30'd0, rejections};
+      counter[CMD_REJECTED] <= (clear[CMD_REJECTED] ? 32'd0 : counter[CMD_REJECTED]) + {30'd0, rejections};
     end
   end
 

@@ -112,8 +112,10 @@ module clt_top
   logic [6:0][31:0] counter;
   logic read_request;
   logic [2:0] read_select;
+  logic [6:0] clear_mask;
   logic read_ack;
   logic [31:0] read_data;
+  logic [6:0] counter_clear;
   logic inject_toggle;
   logic [15:0] inject_setting;
 
@@ -427,6 +429,7 @@ module clt_top
     .command_done      (command_done),
     .command_rejected  (command_rejected),
     .command_dropped   (command_dropped),
+    .clear             (counter_clear),
     .counter           (counter)
   );
 
@@ -437,8 +440,10 @@ module clt_top
     .counter       (counter),
     .read_request  (read_request),
     .read_select   (read_select),
+    .clear_mask    (clear_mask),
     .read_ack      (read_ack),
     .read_data     (read_data),
+    .counter_clear (counter_clear),
     .inject_toggle (inject_toggle),
     .inject_setting(inject_setting),
     .ecc_inject    (ecc_inject)
@@ -461,6 +466,7 @@ module clt_top
     .read_data     (read_data),
     .read_request  (read_request),
     .read_select   (read_select),
+    .clear_mask    (clear_mask),
     .inject_toggle (inject_toggle),
     .inject_setting(inject_setting),
     .alarm_level   (alarm_level),
