@@ -32,6 +32,11 @@ set strap_pitch_m6 5.4
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# Three columns by four rows over the whole core, about 2% of the front's cells.
+set spare_pitch {16 12}
+set spare_cover_distance 36.0
+
 # SCAN
 set scan_chains {clk {0 1 2 3}}
 set max_chain_length 1000

@@ -31,6 +31,14 @@ set strap_pitch_m6 5.4
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# One column of groups on each logic strip, three groups high, about 2% of
+# the way's cells. The aim of 36 um leaves room under the 40 um limit for
+# legalization.
+set spare_pitch {71.87 28.08}         ;# strip centres 71.87 um apart
+set spare_origin {38.1 16.2}          ;# centre of the west strip, one row of groups up
+set spare_cover_distance 36.0
+
 # SCAN
 # Chain numbers per clock; chain N uses scan_in[N] and scan_out[N].
 set scan_chains {clk {0 1}}

@@ -19,6 +19,9 @@ flow_sdc = $(firstword $(wildcard constraints/$(1)/func.sdc) build/$(1)/provisio
 
 FLOW_COMMON := flow/setup.tcl flow/kit.tcl
 
+# Scripts that one stage sources besides its own
+flow_sourced_global_place := flow/spares.tcl
+
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on a change of content and not on a fresh checkout's dates.
@@ -45,7 +48,7 @@ endef
 # $(1) level, $(2) stage script, $(3) database read, $(4) database written
 define flow_stage
 build/$(1)/stamps/$(2).sha: FORCE $$(flow_inputs_$(1))
-	@$$(call content_stamp,$$@,$$(call flow_script,$(1),$(2)) $$(FLOW_COMMON) flow/$(1).tcl $$(call flow_sdc,$(1)) $$(flow_inputs_$(1)))
+	@$$(call content_stamp,$$@,$$(call flow_script,$(1),$(2)) $$(flow_sourced_$(2)) $$(FLOW_COMMON) flow/$(1).tcl $$(call flow_sdc,$(1)) $$(flow_inputs_$(1)))
 
 build/$(1)/$(4).odb: build/$(1)/$(3) build/$(1)/stamps/$(2).sha
 	@mkdir -p build/$(1)/logs

@@ -7,4 +7,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+source flow/spares.tcl
+
 write_stage 3_1_global_place

@@ -7,7 +7,7 @@ set db [ord::get_db]
 set gate_master [$db findMaster $clock_gate_master]
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
+  if {[regexp $clock_gate_pattern [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     $inst swapMaster $gate_master
     incr resized
   }
@@ -397,7 +397,9 @@ proc facing_arrival {name} {
   foreach cell [concat \
     [get_fanin -to $inputs -startpoints_only -flat -only_cells] \
     [get_fanout -from $outputs -endpoints_only -flat -only_cells]] {
-    if {[regexp {^SDF} [get_property $cell ref_name]]} {
+    # Spare flops reach a partition only through its scan input, and
+    # their clock gate is shut in functional mode.
+    if {[regexp {^SDF} [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
       dict set registers [get_full_name $cell] 1
     }
   }

@@ -76,6 +76,7 @@ proc clock_gate_of {iterm} {
 
 # FLOPS BY CLOCK, EDGE AND CLOCK GATE
 array set subtrees {}
+array set spare_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master_name -> edge]} {
@@ -84,6 +85,10 @@ foreach inst [$block getInsts] {
   set clock [clock_port [$inst findITerm CLK]]
   if {$clock eq ""} {
     fail "no clock port found for [$inst getName]"
+  }
+  if {[string match spare_* [$inst getName]] && [dict exists $spare_chains $clock]} {
+    dict lappend spare_flops($clock) [clock_gate_of [$inst findITerm CLK]] $inst
+    continue
   }
   if {![dict exists $scan_chains $clock]} {
     fail "flop [$inst getName] on clock $clock, which has no scan chains"
@@ -392,6 +397,121 @@ dict for {clock chain_numbers} $scan_chains {
     incr stitched
   }
 }
+
+# The partition pin that a port reaches, through the buffers that timing-driven
+# placement may have put on the way
+proc partition_pin {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return $iterm
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# SPARE FLOPS ON THE PARTITIONS' CHAINS
+# The top's own clk chains are nearly full, so its spare flops join the
+# partitions' chains where those pass between their scan_in port and the
+# partition's pin. Each group goes whole to the chain whose pin is nearest
+# that has room, and each chain walks its groups from the port onwards
+# before it enters the partition.
+dict for {clock chain_numbers} $spare_chains {
+  if {![info exists spare_flops($clock)]} {
+    continue
+  }
+  set entries {}
+  foreach chain_number $chain_numbers {
+    set scan_in [$block findBTerm "scan_in\[$chain_number\]"]
+    set pin [partition_pin [$scan_in getNet]]
+    if {$pin eq ""} {
+      fail "scan_in\[$chain_number\] reaches no partition pin"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lappend entries [list $chain_number $scan_in $pin $pin_x $pin_y]
+  }
+  set groups [dict values $spare_flops($clock)]
+  set ranked {}
+  foreach group $groups {
+    lassign [[lindex $group 0] getLocation] x y
+    foreach entry $entries {
+      lassign $entry chain_number scan_in pin pin_x pin_y
+      lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain_number $group]
+    }
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+
+  # Every chain first takes its floor share of the nearest groups, then the
+  # rest go one more to a chain, so chains of a partition differ by a group.
+  array unset assigned
+  array unset taken
+  set floor_share [expr {[llength $groups] / [llength $entries]}]
+  foreach share [list $floor_share [expr {$floor_share + 1}]] {
+    foreach item $ranked {
+      lassign $item distance chain_number group
+      set key [lindex $group 0]
+      if {[info exists taken($key)]} {
+        continue
+      }
+      if {[info exists assigned($chain_number)] && [llength $assigned($chain_number)] >= $share} {
+        continue
+      }
+      lappend assigned($chain_number) $group
+      set taken($key) 1
+    }
+  }
+  foreach entry $entries {
+    lassign $entry chain_number scan_in pin pin_x pin_y
+    if {![info exists assigned($chain_number)]} {
+      continue
+    }
+    set remaining $assigned($chain_number)
+    set box [[lindex [$scan_in getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set walk {}
+    while {[llength $remaining] > 0} {
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < [llength $remaining]} {incr index} {
+        lassign [[lindex [lindex $remaining $index] 0] getLocation] group_x group_y
+        set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set group [lindex $remaining $best]
+      set remaining [lreplace $remaining $best $best]
+      lassign [[lindex $group 0] getLocation] x y
+      lappend walk {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group]
+    }
+    set previous [$pin getNet]
+    $pin disconnect
+    foreach inst $walk {
+      [$inst findITerm SI] connect $previous
+      set previous [net_of [$inst findITerm QN]]
+    }
+    $pin connect $previous
+    puts $report "chain $chain_number clock $clock spares [llength $walk] before [[$pin getInst] getName]"
+    foreach inst $walk {
+      puts $report "  [$inst getName]"
+    }
+    puts "Scan chain $chain_number: [llength $walk] spare flops ahead of [[$pin getInst] getName]"
+  }
+}
+
 close $report
 global_connect
 

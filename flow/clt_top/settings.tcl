@@ -193,6 +193,16 @@ set hold_buffer_percent 40
 set eco_setup_margin 5                ;# ps
 set eco_hold_margin 10                ;# ps
 
+# SPARE CELLS
+# A 40 um grid over the band, the east column and the north logic, and a
+# 20 um grid over the engine and merge registers, whose paths have the least
+# slack. Registers that the grid leaves beyond 36 um get groups of their own.
+set spare_pitch {40 44}
+set spare_origin {42.16 22.7}
+set spare_dense_pitch 20
+set spare_dense_patterns {u_engine.* u_merge.*}
+set spare_cover_distance 36.0
+
 # ROUTING
 # Signals stay under the power meshes on M8 and M9.
 set min_routing_layer M2
@@ -203,5 +213,6 @@ set routing_adjustment 0.25
 # The partitions' chains 0 to 11 pass through the top on their own ports.
 # The top's clk flops take chains 12 to 22 and its pclk flops chain 23.
 set scan_chains {clk {12 13 14 15 16 17 18 19 20 21 22} pclk {23}}
+set spare_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11}}  ;# spare flops on clk join the partitions' chains
 set max_chain_length 1000
 set scan_port_edges {left right}      ;# scan ports follow their chains' ends there
