@@ -533,7 +533,7 @@ drops before ``apb_pready``, as it does in its own reset, ends unanswered: no
    * - 0x000
      - ID
      - RO
-     - 0x434C5401
+     - 31:8: 0x434C54; 7:0: revision, 0x20 (section Revision field), so ID reads 0x434C5420
    * - 0x004
      - STATUS
      - RO
@@ -585,7 +585,7 @@ drops before ``apb_pready``, as it does in its own reset, ends unanswered: no
    * - 0x05C
      - COUNTER_CLEAR
      - WO, core
-     - bit i clears the counter at 0x040 + 4i (bits 6:0); reads return zero; from release 1.1
+     - bit i clears the counter at 0x040 + 4i (bits 6:0); reads return zero
 
 Counters are 32 bits and wrap. Each counts its events since the core reset or
 since the last write to COUNTER_CLEAR that named it, so after a partial clear a
@@ -595,6 +595,48 @@ while the core domain is in reset, or when the core domain enters reset during
 the read, completes with ``apb_pslverr`` high and ``apb_prdata`` zero. A read
 that completes without an error returns a value that the counter held at one
 instant during the read.
+
+MON_CTRL bits go to the monitor's ``start`` and ``sel`` inputs from
+falling-edge flops. A measurement is started by writing start = 1 with the
+select, waiting for done in MON_STATUS, and writing start = 0.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID bits 31:8 read 0x434C54 in every release. Bits 7:0 are the revision, with
+the base revision in bits 7:4 and the metal-only fix in bits 3:0. A new set of
+base layers raises bits 7:4 and starts bits 3:0 at zero, and each metal-only
+fix of those base layers raises bits 3:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits 7:0
+     - release
+   * - 0x01
+     - release 1.0 or release 1.1
+   * - 0x20
+     - release 2.0
+   * - 0x21 to 0x2F
+     - metal-only fixes of release 2.0
+
+Releases 1.0 and 1.1 both read 0x01, which stands for release 1.x as a whole.
+Base revision 0 is used for nothing else. Release 1.0 has no COUNTER_CLEAR and
+release 1.1 has it, so software cannot tell from the revision whether
+COUNTER_CLEAR exists on a part that reads 0x01. Every revision from 0x20 on
+has it.
+
+Revision tie cells
+~~~~~~~~~~~~~~~~~~
+
+Each revision bit has a pair of its own: a tie-high cell and a tie-low cell
+placed side by side, of which only one drives the bit. Synthesis keeps both
+cells, so the read logic takes every bit from a cell's output and never folds
+it into a constant. A metal-only fix changes a bit by moving its wire from one
+cell of the pair to the other, and no base layer changes. Bit i lies in
+``u_apb_regs.g_revision[i].u_bit``, with the cells ``u_tie_high`` (output
+``H``) and ``u_tie_low`` (output ``L``). Bits 31:8 are constants of the read
+logic and can change only with the base layers.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -681,10 +723,6 @@ Where requests meet on a counter or on the handshake, the outcome is:
    * - both resets during the write
      - as for the core reset: the transfer ends, and every counter reads zero
        after the resets
-
-MON_CTRL bits go to the monitor's ``start`` and ``sel`` inputs from
-falling-edge flops. A measurement is started by writing start = 1 with the
-select, waiting for done in MON_STATUS, and writing start = 0.
 
 Resets
 ------
