@@ -5,6 +5,7 @@
     "rtl/common/clt_sync.sv",
     "rtl/common/clt_reset_sync.sv",
     "rtl/common/clt_clock_gate.sv",
+    "rtl/common/clt_revision_bit.sv",
     "rtl/common/clt_sram_256x128.sv",
     "rtl/front/clt_front_hash.sv",
     "rtl/front/clt_front.sv",

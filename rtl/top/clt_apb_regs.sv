@@ -28,7 +28,8 @@ module clt_apb_regs (
   output logic [2:0]  mon_sel
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h434C5401;
+  localparam logic [23:0] ID_DEVICE = 24'h434C54;
+  localparam logic [7:0] REVISION = 8'h20;     // base revision 2, no metal fix
   localparam logic [9:0] ID = 10'h000;
   localparam logic [9:0] STATUS = 10'h001;
   localparam logic [9:0] ALARM = 10'h002;
@@ -55,6 +56,7 @@ module clt_apb_regs (
   logic started;
   logic read_pending;
   logic announce;
+  logic [7:0] revision;
 
   // CROSSINGS FROM THE CORE
   clt_sync u_reset_sync (
@@ -77,6 +79,17 @@ module clt_apb_regs (
 
   assign core_in_reset = !core_running;
 
+  // REVISION
+  // Every bit has a tie pair of its own, so the read logic cannot fold the
+  // value and a metal-only fix changes a bit with one wire.
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    clt_revision_bit #(
+      .VALUE(REVISION[i])
+    ) u_bit (
+      .value(revision[i])
+    );
+  end
+
   // DECODE
   assign word = apb_paddr[11:2];
   // A transfer starts in its setup cycle, or in an access cycle that no
@@ -89,7 +102,7 @@ module clt_apb_regs (
 
   always_comb begin
     case (word)
-      ID: local_data = ID_VALUE;
+      ID: local_data = {ID_DEVICE, revision};
       STATUS: local_data = {29'd0, alarm_level, core_in_reset, init_done};
       ALARM: local_data = {31'd0, alarm_sticky};
       MON_CTRL: local_data = {28'd0, mon_sel, mon_start};
