@@ -43,6 +43,13 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# The revision's tie pairs stay whole: without dont_touch the unused cell of
+# each pair goes, and a metal fix would have nothing to connect to.
+set revision_ties [get_cells -hierarchical -quiet {*u_tie_high *u_tie_low}]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+}
+
 # SYNTHESIS
 file delete -force $out_dir/synth_stages
 synthesize -stages $out_dir/synth_stages
