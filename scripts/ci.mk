@@ -2,7 +2,7 @@
 # Function checks on the RTL, the way through placement with its proof, the
 # early constraint checks of every level and the floorplan check.
 
-CI_LEVELS := clt_way clt_front clt_top clt_top_eco1
+CI_LEVELS := clt_way clt_front clt_top
 CI_JOBS ?= 4
 
 .PHONY: ci ci-function ci-early ci-floorplan ci-floorplan-selftest
@@ -17,10 +17,6 @@ ci-function-%:
 CI_FUNCTION_CHECKS_clt_top := lock,design,bench,coverage,mutants
 CI_FUNCTION_CHECKS_clt_way := lock,design,bench
 CI_FUNCTION_CHECKS_clt_front := lock,design,bench
-CI_FUNCTION_CHECKS_clt_top_eco1 := lock,design,bench
-
-# Release 1.1's design file names the patched copy of the RTL and testbench.
-ci-function-clt_top_eco1: eco-src
 
 # EARLY CONSTRAINT CHECKS
 # The way on its placed layout, the front and the top on their netlists.

@@ -1,8 +1,8 @@
 # HAND-OFF
 # The views that chip integration takes, built from every level's final
-# database into one folder, and their own check. The top is release 1.1's
-# ECO, and HANDOFF_TOP=build/clt_top hands off release 1.0 instead.
-HANDOFF_TOP ?= build/clt_top_eco1
+# database into one folder, and their own check. HANDOFF_TOP names another
+# build of the top, such as an ECO's.
+HANDOFF_TOP ?= build/clt_top
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_TOP)/handoff
 HANDOFF_CHECK_DIR := build/checks/handoff

@@ -126,17 +126,15 @@ layout-checks-selftest:
 	done; exit $$failed
 
 # SIGN-OFF
-# Every level is brought up to date from the checkout to GDS, and release
-# 1.1's ECO on the routed top after them. The sign-off command runs on each,
-# one at a time and partitions first, and then the project's own checks on
-# both releases and the hand-off of the ECO. Every step runs and gets a line
-# in the summary.
-SIGNOFF_LEVELS := clt_way clt_front clt_top clt_top_eco1
+# Every level is brought up to date from the checkout to GDS. The sign-off
+# command runs on each, one at a time and partitions first, and then the
+# project's own checks and the hand-off of the top. Every step runs and gets
+# a line in the summary.
+SIGNOFF_LEVELS := clt_way clt_front clt_top
 SIGNOFF_DIR := build/checks/signoff
 SIGNOFF_BUILD_clt_way := backend-clt_way
 SIGNOFF_BUILD_clt_front := backend-clt_front
 SIGNOFF_BUILD_clt_top ?= gds-clt_top
-SIGNOFF_BUILD_clt_top_eco1 ?= eco
 # Each whole run renews the level's row of runs/signoff.csv, which is then
 # committed with the run's figures. SIGNOFF_RECORD= compares with it instead.
 SIGNOFF_RECORD ?= --record
@@ -161,7 +159,6 @@ signoff:
 	    clt_way) target=$(SIGNOFF_BUILD_clt_way) ;; \
 	    clt_front) target=$(SIGNOFF_BUILD_clt_front) ;; \
 	    clt_top) target=$(SIGNOFF_BUILD_clt_top) ;; \
-	    clt_top_eco1) target=$(SIGNOFF_BUILD_clt_top_eco1) ;; \
 	  esac; \
 	  $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
 	  if [ $$? -eq 2 ]; then \
@@ -178,16 +175,11 @@ signoff:
 	  step signoff-$$level signoff run signoff/$$level.toml -j 4 $(SIGNOFF_RECORD) --out build/signoff/$$level; \
 	done; \
 	step checks $(MAKE) --no-print-directory -k checks; \
-	step eco-checks $(MAKE) --no-print-directory -k eco-checks; \
 	for level in clt_way clt_front clt_top; do \
 	  lefs=""; [ $$level = clt_top ] && lefs="$(SIGNOFF_FLOORPLAN_LEFS_clt_top)"; \
 	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$lefs; \
 	done; \
-	note="no placement stage of its own, so the release's floorplan is checked on the ECO's final DEF"; \
-	step floorplan-clt_top_eco1 python3 scripts/check_floorplan.py clt_top build/clt_top_eco1/6_final.def \
-	  $(SIGNOFF_FLOORPLAN_LEFS_clt_top); \
 	step layout-checks $(MAKE) --no-print-directory layout-checks; \
-	step eco-layout-checks $(MAKE) --no-print-directory eco-layout-checks; \
 	note="from $(HANDOFF_TOP)"; step handoff $(MAKE) --no-print-directory handoff; \
 	note="from $(HANDOFF_TOP)"; step handoff-check $(MAKE) --no-print-directory handoff-check; \
 	echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_DIR)/summary.txt; \
