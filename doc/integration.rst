@@ -19,11 +19,14 @@ partition or other register changes.
 Every figure below that depends on the final layout comes from the release
 1.1 sign-off run, the clean ``make signoff`` at commit 0966f37 in which every
 level and release 1.1's ECO gave SIGNOFF PASS (run record "Release 1.1
-sign-off run"). The views are built from the ECO's database. Release 1.0's
-views, from ``make handoff HANDOFF_TOP=build/clt_top``, differ only where a
-figure below says so. ``make
-handoff`` writes these figures into ``build/handoff/README.rst``, reading
-them from the views it hands over, so each build carries its own.
+sign-off run"). Those views were built from the ECO's database. Release
+1.0's views, from ``make handoff HANDOFF_TOP=build/clt_top`` at commit
+3bb8cc4, differ only where a figure below says so. ``make handoff`` writes
+these figures into ``build/handoff/README.rst``, reading them from the views
+it hands over, so each build carries its own. It now hands off
+``build/clt_top``, which is release 2.0 in progress and not signed off.
+Release 2.0 reads 0x434C5420 in the ID register, against 0x434C5401 in
+releases 1.0 and 1.1 (interface specification, section Revision field).
 
 Outline and pins
 ----------------

@@ -444,7 +444,9 @@ change to ``rtl/`` needs a reason from a sign-off report, a review or a failing
 test, and is given in its commit message.
 
 
-Release 1.0 froze ``rtl/`` once more, as signed off. Release 1.1 changes the
-design only as an ECO. Its RTL and testbench changes are patches in ``eco/``
-that make applies to a copy, and its layout is a scripted stage on the routed
-release 1.0 top, so the checkout still builds release 1.0 unchanged.
+Release 1.0 froze ``rtl/`` once more, as signed off. Release 1.1 changed the
+design only as an ECO. Its RTL and testbench changes were patches that make
+applied to a copy, and its layout a scripted stage on the routed release 1.0
+top, so that checkout (commit 3bb8cc4) still builds release 1.0 unchanged.
+Release 2.0 folds those changes into ``rtl/``, ``tb/`` and ``model/``, and is
+built from them with new base layers.

@@ -406,14 +406,13 @@ sign-off's check.
 Release 1.1: counter clear
 --------------------------
 
-Release 1.1 adds COUNTER_CLEAR. Its testbench change is a patch against release
-1.0 (``eco/tb.patch``), applied with the RTL patch to a copy under
-``build/clt_top_eco1/src``, so ``tb/`` still tests release 1.0. The patch
-teaches the reference model the register, makes the apb run read 0x05C as
-COUNTER_CLEAR and take 0x060 as its unused address, and adds four runs.
-``make eco-sim`` runs them with every release run. Sign-off allows twelve runs
-in a design file, so the ECO's design file lists the four after inject_reset in
-its last run.
+Release 1.1 added COUNTER_CLEAR. Its testbench change was a patch against
+release 1.0, applied with the RTL patch to a copy, and is part of ``tb/`` and
+the model from release 2.0 on. It teaches the reference model the register,
+makes the apb run read 0x05C as COUNTER_CLEAR and take 0x060 as its unused
+address, and adds four runs, which ``make sim`` runs with the others.
+Sign-off allows twelve runs in a design file, so the top's design file lists
+the four after inject_reset in its last run.
 
 .. list-table::
    :header-rows: 1
@@ -448,11 +447,11 @@ cycle, held for every cycle, sent by reads, taken without the handshake, taken
 from bits 7:1, or a COUNTER_CLEAR read crossing to the core. The runs also
 found a fault that release 1.0 shares. A counter read or clear that the master
 drops in its own reset completed in ``presetn``'s synchronizer tail, with the
-counter value on ``apb_prdata`` while the bus was idle. The RTL patch ends such
+counter value on ``apb_prdata`` while the bus was idle. The RTL now ends such
 a transfer unanswered (review table, row 27).
 
-The mutants check of release 1.1's configuration draws from the patched RTL,
-so its set differs from release 1.0's. In the trial run of that configuration
+The mutants check of release 1.1's configuration drew from the patched RTL,
+so its set differed from release 1.0's. In the trial run of that configuration
 it passed both draws. Its survivors are release 1.0's mutants 9, 24, 25, 92 and
 97 (shown equivalent above), 21 (caught by ``make sim-long``) and 90 (a
 crossing, above), and one new one, 106, which holds ``core_in_reset_before`` of
