@@ -15,11 +15,13 @@ rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 
 # SETTINGS FROM THE FLOW
+# Libraries get full paths, since the job runs in its own folder and the
+# top's partition views lie under build/.
 settings=$(tclsh <<TCL
 cd $repo
 source flow/kit.tcl
 source flow/$level.tcl
-puts [list [concat [corner_libraries SS] \$macro_libraries \$level_libraries] \$top_module \$black_boxes]
+puts [list [lmap library [concat [corner_libraries SS] \$macro_libraries \$level_libraries] {file normalize \$library}] \$top_module \$black_boxes]
 puts [join [lsort -unique [concat {*}[lmap pattern \$rtl_files {glob \$pattern}]]]]
 TCL
 )
