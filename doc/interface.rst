@@ -629,14 +629,16 @@ has it.
 Revision tie cells
 ~~~~~~~~~~~~~~~~~~
 
-Each revision bit has a pair of its own: a tie-high cell and a tie-low cell
-placed side by side, of which only one drives the bit. Synthesis keeps both
-cells, so the read logic takes every bit from a cell's output and never folds
-it into a constant. A metal-only fix changes a bit by moving its wire from one
-cell of the pair to the other, and no base layer changes. Bit i lies in
-``u_apb_regs.g_revision[i].u_bit``, with the cells ``u_tie_high`` (output
-``H``) and ``u_tie_low`` (output ``L``). Bits 31:8 are constants of the read
-logic and can change only with the base layers.
+Each revision bit has a pair of its own, a tie-high cell and a tie-low cell,
+of which only one drives the bit. Synthesis keeps both cells, so the read
+logic takes every bit from a cell's output and never folds it into a
+constant. A metal-only fix changes a bit by moving its wire from one cell of
+the pair to the other, and no base layer changes. The two cells of a pair
+must therefore stand side by side in the layout, so that the fix needs only
+a short wire. Bit i lies in ``u_apb_regs.g_revision[i].u_bit``, with the
+cells ``u_tie_high`` (output ``H``) and ``u_tie_low`` (output ``L``). Bits
+31:8 are constants of the read logic and can change only with the base
+layers.
 
 Counter clear
 ~~~~~~~~~~~~~
