@@ -7,12 +7,18 @@ BACKEND_LEVELS := clt_way clt_front clt_top
 BACKEND_COMMON := flow/corners.tcl flow/kit.tcl
 BACKEND_CORNERS := SS TT FF
 
+# Spare pictures in um a pixel, so that a spare cell is a few pixels wide
+spare_picture_resolution_clt_way := 0.1
+spare_picture_resolution_clt_front := 0.05
+spare_picture_resolution_clt_top := 0.25
+
 # LEVEL INPUTS
 # Inputs that every stage of a level reads besides its settings file. The
 # top reads the routed partitions' abstracts and slow-corner timing views,
 # which the back end below writes, and the monitor's views. This file is read
 # before flow.mk, whose rules use these lists.
 PARTITIONS := clt_way clt_front
+
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_SS.lib)
 flow_inputs_clt_top := flow/clt_top/settings.tcl flow/clt_top/bumps.tcl $(PARTITION_VIEWS) \
 	views/procmon/procmon.lef views/procmon/procmon_ss.lib
@@ -66,11 +72,17 @@ build/$(1)/reports/final.png: build/$(1)/6_final.def flow/route_picture.tcl
 	LEVEL=$(1) BUILD_DIR=build/$(1) $$(call view_run,flow/route_picture.tcl,build/$(1)/logs/route_picture.log)
 	$$(if $$(flow_picture_width_$(1)),convert $$@ -resize $$(flow_picture_width_$(1))x -colors 64 $$@)
 
-.PHONY: finish-$(1) gds-$(1) route-picture-$(1) backend-$(1) signoff-$(1)
+build/$(1)/reports/spares.png: build/$(1)/6_final.def flow/spare_picture.tcl flow/mark_spares.py
+	LEVEL=$(1) BUILD_DIR=build/$(1) PICTURE_RESOLUTION=$$(spare_picture_resolution_$(1)) \
+	  $$(call view_run,flow/spare_picture.tcl,build/$(1)/logs/spare_picture.log)
+	python3 flow/mark_spares.py build/$(1)/6_final.def $$@ --resolution $$(spare_picture_resolution_$(1)) --width 800
+
+.PHONY: finish-$(1) gds-$(1) route-picture-$(1) spare-picture-$(1) backend-$(1) signoff-$(1)
 finish-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 route-picture-$(1): build/$(1)/reports/final.png
-backend-$(1): gds-$(1) route-picture-$(1) $$(backend_views_$(1))
+spare-picture-$(1): build/$(1)/reports/spares.png
+backend-$(1): gds-$(1) route-picture-$(1) spare-picture-$(1) $$(backend_views_$(1))
 
 # One whole sign-off run at a time: it takes much of the machine's memory.
 signoff-$(1): build/$(1)/6_final.gds
