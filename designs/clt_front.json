@@ -25,6 +25,9 @@
   "bench": {
     "top": "clt_tb",
     "files": [
+      "rtl/common/clt_revision_bit.sv",
+      "model/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "model/cells/TIELOx1_ASAP7_75t_R.sv",
       "rtl/common/clt_sram_256x128.sv",
       "rtl/way/clt_secded_decode.sv",
       "rtl/way/clt_way.sv",

@@ -56,6 +56,8 @@
   "bench": {
     "top": "clt_tb",
     "files": [
+      "model/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "model/cells/TIELOx1_ASAP7_75t_R.sv",
       "tb/procmon_stim_pkg.sv",
       "model/clt_model_pkg.sv",
       "tb/clt_tb_if.sv",

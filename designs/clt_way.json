@@ -26,6 +26,9 @@
   "bench": {
     "top": "clt_tb",
     "files": [
+      "rtl/common/clt_revision_bit.sv",
+      "model/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "model/cells/TIELOx1_ASAP7_75t_R.sv",
       "rtl/front/clt_front_hash.sv",
       "rtl/front/clt_front.sv",
       "rtl/top/clt_apb_regs.sv",
