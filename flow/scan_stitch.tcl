@@ -47,6 +47,7 @@ proc net_of {term} {
 
 # FLOPS BY CLOCK AND EDGE
 array set flops {}
+array set spare_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master_name -> edge]} {
@@ -58,6 +59,10 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $scan_chains $clock]} {
     fail "flop [$inst getName] on clock $clock, which has no scan chains"
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops($clock) $inst
+    continue
   }
   lappend flops($clock,$edge) $inst
 }
@@ -243,10 +248,16 @@ dict for {clock chain_numbers} $scan_chains {
   }
   set total [llength $order]
   set chain_count [llength $chain_numbers]
-  if {$total > $chain_count * $max_chain_length} {
-    fail "$total flops on $clock need more than $chain_count chains of $max_chain_length"
+  set spare_order {}
+  if {[info exists spare_flops($clock)]} {
+    set spare_order [snake $spare_flops($clock)]
+  }
+  set spare_total [llength $spare_order]
+  if {$total + $spare_total > $chain_count * $max_chain_length} {
+    fail "$total flops and $spare_total spares on $clock need more than $chain_count chains of $max_chain_length"
   }
   set start 0
+  set spare_start 0
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain_number [lindex $chain_numbers $index]
     set end [expr {($index + 1) * $total / $chain_count}]
@@ -269,6 +280,13 @@ dict for {clock chain_numbers} $scan_chains {
     if {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
       fail "scan chain $chain_number ends on [[lindex $chain end] getName]"
     }
+
+    # Spare flops close each chain. Their clock is shut in functional mode,
+    # so a function flop after one would have an unclocked scan input, which
+    # timing leaves unconstrained and equivalence cannot decide.
+    set spare_end [expr {($index + 1) * $spare_total / $chain_count}]
+    lappend chain {*}[lrange $spare_order $spare_start [expr {$spare_end - 1}]]
+    set spare_start $spare_end
 
     set scan_in [$block findBTerm "scan_in\[$chain_number\]"]
     set scan_out [$block findBTerm "scan_out\[$chain_number\]"]

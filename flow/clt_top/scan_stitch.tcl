@@ -77,6 +77,7 @@ proc clock_gate_of {iterm} {
 # FLOPS BY CLOCK, EDGE AND CLOCK GATE
 array set subtrees {}
 array set spare_flops {}
+array set tail_spares {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master_name -> edge]} {
@@ -92,6 +93,10 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $scan_chains $clock]} {
     fail "flop [$inst getName] on clock $clock, which has no scan chains"
+  }
+  if {[string match spare_* [$inst getName]]} {
+    dict lappend tail_spares($clock) [clock_gate_of [$inst findITerm CLK]] $inst
+    continue
   }
   dict lappend subtrees($clock,$edge) [clock_gate_of [$inst findITerm CLK]] $inst
 }
@@ -305,10 +310,16 @@ dict for {clock chain_numbers} $scan_chains {
   }
   set total [llength $order]
   set chain_count [llength $chain_numbers]
-  if {$total > $chain_count * $max_chain_length} {
-    fail "$total flops on $clock need more than $chain_count chains of $max_chain_length"
+  set spare_order {}
+  if {[info exists tail_spares($clock)]} {
+    set spare_order [subtree_order $tail_spares($clock)]
+  }
+  set spare_total [llength $spare_order]
+  if {$total + $spare_total > $chain_count * $max_chain_length} {
+    fail "$total flops and $spare_total spares on $clock need more than $chain_count chains of $max_chain_length"
   }
   set start 0
+  set spare_start 0
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain_number [lindex $chain_numbers $index]
     set end [expr {($index + 1) * $total / $chain_count}]
@@ -331,6 +342,13 @@ dict for {clock chain_numbers} $scan_chains {
     if {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
       fail "scan chain $chain_number ends on [[lindex $chain end] getName]"
     }
+
+    # Spare flops close each chain. Their clock is shut in functional mode,
+    # so a function flop after one would have an unclocked scan input, which
+    # timing leaves unconstrained and equivalence cannot decide.
+    set spare_end [expr {($index + 1) * $spare_total / $chain_count}]
+    lappend chain {*}[lrange $spare_order $spare_start [expr {$spare_end - 1}]]
+    set spare_start $spare_end
 
     set scan_in [$block findBTerm "scan_in\[$chain_number\]"]
     set scan_out [$block findBTerm "scan_out\[$chain_number\]"]
@@ -398,62 +416,59 @@ dict for {clock chain_numbers} $scan_chains {
   }
 }
 
-# The partition pin that a port reaches, through the buffers that timing-driven
+# The partition pin that drives a port, through the buffers that timing-driven
 # placement may have put on the way
 proc partition_pin {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        return $iterm
-      }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
-        }
-      }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
     }
-    set net $next
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $driver
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
   }
   return ""
 }
 
 # SPARE FLOPS ON THE PARTITIONS' CHAINS
-# The top's own clk chains are nearly full, so its spare flops join the
-# partitions' chains where those pass between their scan_in port and the
-# partition's pin. Each group goes whole to the chain whose pin is nearest
-# that has room, and each chain walks its groups from the port onwards
-# before it enters the partition.
+# The top's own clk chains are nearly full, so its spare flops close the
+# partitions' chains, between the partition's scan_out pin and the port,
+# behind the same gate with scan_en as the top's chains. Each group goes
+# whole to the nearest chain that has room, so the chains of a partition
+# differ by at most one group, and each chain walks its groups from the pin.
 dict for {clock chain_numbers} $spare_chains {
   if {![info exists spare_flops($clock)]} {
     continue
   }
   set entries {}
   foreach chain_number $chain_numbers {
-    set scan_in [$block findBTerm "scan_in\[$chain_number\]"]
-    set pin [partition_pin [$scan_in getNet]]
+    set scan_out [$block findBTerm "scan_out\[$chain_number\]"]
+    set pin [partition_pin [$scan_out getNet]]
     if {$pin eq ""} {
-      fail "scan_in\[$chain_number\] reaches no partition pin"
+      fail "scan_out\[$chain_number\] is driven by no partition pin"
     }
     lassign [$pin getAvgXY] found pin_x pin_y
-    lappend entries [list $chain_number $scan_in $pin $pin_x $pin_y]
+    lappend entries [list $chain_number $scan_out $pin $pin_x $pin_y]
   }
   set groups [dict values $spare_flops($clock)]
   set ranked {}
   foreach group $groups {
     lassign [[lindex $group 0] getLocation] x y
     foreach entry $entries {
-      lassign $entry chain_number scan_in pin pin_x pin_y
+      lassign $entry chain_number scan_out pin pin_x pin_y
       lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain_number $group]
     }
   }
   set ranked [lsort -integer -index 0 $ranked]
 
   # Every chain first takes its floor share of the nearest groups, then the
-  # rest go one more to a chain, so chains of a partition differ by a group.
+  # rest go one more to a chain.
   array unset assigned
   array unset taken
   set floor_share [expr {[llength $groups] / [llength $entries]}]
@@ -471,15 +486,13 @@ dict for {clock chain_numbers} $spare_chains {
       set taken($key) 1
     }
   }
+
   foreach entry $entries {
-    lassign $entry chain_number scan_in pin pin_x pin_y
+    lassign $entry chain_number scan_out pin x y
     if {![info exists assigned($chain_number)]} {
       continue
     }
     set remaining $assigned($chain_number)
-    set box [[lindex [$scan_in getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set walk {}
     while {[llength $remaining] > 0} {
       set best 0
@@ -497,18 +510,34 @@ dict for {clock chain_numbers} $spare_chains {
       lassign [[lindex $group 0] getLocation] x y
       lappend walk {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group]
     }
-    set previous [$pin getNet]
-    $pin disconnect
+
+    set previous [$scan_out getNet]
+    $scan_out disconnect
     foreach inst $walk {
       [$inst findITerm SI] connect $previous
       set previous [net_of [$inst findITerm QN]]
     }
-    $pin connect $previous
-    puts $report "chain $chain_number clock $clock spares [llength $walk] before [[$pin getInst] getName]"
+    set last_flop [lindex $walk end]
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain_number]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    $gate setLocation {*}[$last_flop getLocation]
+    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block scan_out_gated_$chain_number]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] scan_out_buffer_$chain_number]
+    [$buffer findITerm A] connect $gated
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block scan_out_buffered_$chain_number]
+    [$buffer findITerm Y] connect $buffered
+    $scan_out connect $buffered
+
+    puts $report "chain $chain_number clock $clock spares [llength $walk] after [[$pin getInst] getName]"
     foreach inst $walk {
       puts $report "  [$inst getName]"
     }
-    puts "Scan chain $chain_number: [llength $walk] spare flops ahead of [[$pin getInst] getName]"
+    puts "Scan chain $chain_number: [llength $walk] spare flops after [[$pin getInst] getName]"
   }
 }
 
