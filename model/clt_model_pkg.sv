@@ -26,7 +26,12 @@ package clt_model_pkg;
   localparam logic [11:0] REG_CMD_DONE = 12'h054;
   localparam logic [11:0] REG_CMD_REJECTED = 12'h058;
   localparam logic [11:0] REG_COUNTER_CLEAR = 12'h05C;
-  localparam logic [31:0] ID_VALUE = 32'h434C5401;
+
+  // ID REGISTER
+  localparam logic [23:0] ID_CODE = 24'h434C54;          // bits 31:8
+  localparam logic [3:0] ID_BASE_REVISION = 4'h2;        // bits 7:4, release 2.0
+  localparam logic [3:0] ID_METAL_FIX = 4'h0;            // bits 3:0
+  localparam logic [31:0] ID_VALUE = {ID_CODE, ID_BASE_REVISION, ID_METAL_FIX};
 
   // One write of the stream, as the engine injects it.
   typedef struct packed {

@@ -521,6 +521,17 @@ package clt_bench_pkg;
       end
     endtask
 
+    // ID check
+    task automatic check_id(input string what);
+      logic [31:0] read_data;
+      bit error;
+      apb_read(REG_ID, read_data, error);
+      if (error || read_data !== ID_VALUE) begin
+        fail("id", $sformatf("%s: seen %h (base revision %h, metal fix %h) error %b, expected %h", what, read_data,
+                             read_data[7:4], read_data[3:0], error, ID_VALUE));
+      end
+    endtask
+
     // PLANNING ON THE SHADOW TABLE
 
     client clients [$];
@@ -1491,6 +1502,7 @@ package clt_bench_pkg;
       if (error || read_data[1:0] != 2'b10) begin
         fail("register", $sformatf("STATUS %h error %b during a core reset, expected bits 1:0 = 10", read_data, error));
       end
+      check_id("ID during a core reset");
       apb_read(REG_HITS, read_data, error);
       if (!error || read_data != 0) begin
         fail("register", $sformatf("HITS read during a core reset: data %h error %b, expected an error", read_data,
@@ -1519,10 +1531,12 @@ package clt_bench_pkg;
     task automatic check_register_map();
       logic [31:0] read_data;
       bit error;
-      apb_expect(REG_ID, ID_VALUE, "ID");
+      check_id("ID");
       apb_expect(REG_STATUS, 32'h1, "STATUS");
       apb_write(REG_ID, 32'hFFFFFFFF);
-      apb_expect(REG_ID, ID_VALUE, "ID after a write");
+      check_id("ID after a write of ones");
+      apb_write(REG_ID, 32'h00000000);
+      check_id("ID after a write of zeros");
       apb_expect(12'h018, 32'h0, "unused address");
       apb_expect(12'h03C, 32'h0, "unused address");
       apb_expect(REG_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
@@ -1667,9 +1681,9 @@ package clt_bench_pkg;
       join
       @(posedge vif.pclk);
       apb_access(1'b0, REG_ID, '0, read_data, error, aborted);
-      if (aborted || error || read_data != ID_VALUE) begin
-        fail("apb_reset", $sformatf("first access after presetn: data %h error %b aborted %b", read_data, error,
-                                    aborted));
+      if (aborted || error || read_data !== ID_VALUE) begin
+        fail("apb_reset", $sformatf("first access after presetn: ID %h error %b aborted %b, expected %h", read_data,
+                                    error, aborted, ID_VALUE));
       end
       apb_expect(REG_MON_CTRL, 32'h0, "MON_CTRL after presetn");
       apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT after presetn");
