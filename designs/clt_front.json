@@ -28,6 +28,9 @@
       "rtl/common/clt_sram_256x128.sv",
       "rtl/way/clt_secded_decode.sv",
       "rtl/way/clt_way.sv",
+      "rtl/common/clt_revision_bit.sv",
+      "model/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "model/cells/TIELOx1_ASAP7_75t_R.sv",
       "rtl/top/clt_apb_regs.sv",
       "rtl/top/clt_cmd_fifo.sv",
       "rtl/top/clt_core_bridge.sv",
