@@ -1215,6 +1215,36 @@ package clt_bench_pkg;
         send_command(make_command(CMD_STASH_DELETE, 5'(low), 5'd0, '0));
         send_command(make_command(CMD_STASH_DELETE, 5'(high), 5'd0, '0));
       end
+
+      // Equal versions at two indexes that differ in one bit: the lower index wins
+      // The lower index is written first, so a stash index bit that is inverted or stuck on its
+      // way to the stash returns the other copy.
+      for (int index = 0; index < STASH_DEPTH; index++) begin
+        send_command(make_command(CMD_STASH_DELETE, 5'(index), 5'd0, '0));
+      end
+      for (int index_bit = 0; (1 << index_bit) < STASH_DEPTH; index_bit++) begin
+        for (int trial = 0; trial < 2; trial++) begin
+          int low;
+          int high;
+          logic [114:0] lower_entry;
+          key = random_key();
+          low = $urandom_range(STASH_DEPTH - 1) & ~(1 << index_bit);
+          high = low | (1 << index_bit);
+          lower_entry = random_entry(key);
+          entry = random_entry(key);
+          entry[114:112] = lower_entry[114:112];
+          send_command(make_command(CMD_STASH_ADD, 5'(low), 5'd0, lower_entry));
+          send_command(make_command(CMD_STASH_ADD, 5'(high), 5'd0, entry));
+          quiesce();
+          push_lookup(key);
+          quiesce();
+          send_command(make_command(CMD_STASH_DELETE, 5'(low), 5'd0, '0));
+          quiesce();
+          push_lookup(key);
+          quiesce();
+          send_command(make_command(CMD_STASH_DELETE, 5'(high), 5'd0, '0));
+        end
+      end
       check_counters();
     endtask
 
