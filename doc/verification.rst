@@ -477,4 +477,254 @@ What the runs take as given:
 - "Four or more ``pclk`` cycles after ``rst_n`` rises" is read as the fourth
   cycle after the rise.
 
+Release 2.0
+-----------
+
+Release 2.0 folds release 1.1's counter clear into ``rtl/``, ``tb/`` and the
+model, and makes ID bits 7:0 the revision field (interface specification,
+section Revision field). ``tb/`` now tests the design as it stands. The four
+counter clear runs are part of ``make sim`` and of the top's design file, where
+they follow inject_reset in its last run as before, and the patches in ``eco/``
+no longer apply to ``rtl/``.
+
+ID check
+~~~~~~~~
+
+The reference model holds the ID as three fields: 0x434C54, base revision 2
+and metal-only fix 0. It therefore expects 0x434C5420. The testbench compares
+all 32 bits as four-state values, so an unknown bit fails as well as a wrong
+one. The ID is read:
+
+- in the apb run, first, then after a write of all ones and after a write of
+  zeros;
+- in the apb run, as the first access after each ``presetn``, where the compare
+  was a plain inequality before and let an unknown bit pass;
+- in the core_reset run, while the core domain is in reset.
+
+Both runs are among sign-off's runs. We ran the new check against the folded
+RTL at commit fef90d1, which still read 0x434C5401. The apb and core_reset runs
+failed on every ID read, and the other 14 runs and the model's self-test
+passed:
+
+.. code-block:: text
+
+   ERROR cycle 358 id: ID: seen 434c5401 (base revision 0, metal fix 1) error 0, expected 434c5420
+   ERROR cycle 4917 apb_reset: first access after presetn: ID 434c5401 error 0 aborted 0, expected 434c5420
+   FAILED apb_reset: 2
+   FAILED id: 3
+   BENCH FAIL
+
+With the revision field merged (commit 8186f3b) every run of ``make sim``
+passes. We then flipped each revision bit in turn in a copy of the RTL, by
+setting the ``REVISION`` value of ``clt_apb_regs`` to 0x21, 0x22, 0x24, 0x28,
+0x30, 0x00, 0x60 and 0xA0. The apb and core_reset runs failed for all eight,
+for example:
+
+.. code-block:: text
+
+   ERROR cycle 358 id: ID: seen 434c5421 (base revision 2, metal fix 1) error 0, expected 434c5420
+
+No mutant of sign-off's draw falls on the revision field, so these runs are
+what shows that a flipped revision bit is caught. The tie cells are simulated
+by the behavioural models in ``model/cells``, so the RTL runs check the value
+and not the cells' connections. Sign-off's gatesim runs the same bench on the
+synthesized and final netlists, with the cells from Liberty, and checks those.
+
+Partition benches
+~~~~~~~~~~~~~~~~~
+
+The way's and the front's design files run the top's testbench with the top's
+RTL among the bench files. The revision wrapper and its tie cell models were
+missing there, so their bench no longer built once the revision was merged:
+
+.. code-block:: text
+
+   error run: the bench does not build: %Error-MODMISSING: rtl/common/clt_revision_bit.sv:13:3:
+   Cannot find file containing module: 'TIEHIx1_ASAP7_75t_R'
+
+Both lists now name ``rtl/common/clt_revision_bit.sv`` and the two tie cell
+models. The partitions' RTL has not changed, but they share the bench and the
+APB registers, so their function checks were run as well.
+
+Stash indexes
+~~~~~~~~~~~~~
+
+Front mutant 7 inverts bit 3 of ``req_loc``, so every stash write and stash
+clear lands on the index with bit 3 inverted. Lookups compare every stash
+entry, so the stash's contents are only permuted. The permutation shows only
+where the index decides between copies of one key, as it does between two
+copies with equal versions. The stash run
+caught the mutant on release 1.1 (commit 3bb8cc4, run ``build/so_r11_front``)
+and no longer caught it on the folded RTL (commit d45e2ac, run
+``build/so_base_front``), although neither the front nor the stash run
+had changed. The run drew its stash indexes at random, and after the fold no
+draw placed two equal versions where the inverted bit changes their order.
+
+The stash run now ends with a sweep over the index bits. For each bit it writes
+one key twice with equal versions and different data, first at an index with
+the bit clear and then at the same index with the bit set, and looks the key
+up before and after the lower copy is deleted. The specification gives the
+lower index on equal versions. An inverted bit returns the upper copy, and a
+bit stuck at either value puts both writes on one index, where the later one
+wins. Mutant 7 now fails the stash run with two wrong descriptors.
+
+Run figures
+~~~~~~~~~~~
+
+The release 2.0 figures are from ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit 329bf32, with its output in
+``build/so_bench`` (top), ``build/so_bench_way`` and ``build/so_bench_front``.
+The folded column is the same run without lock on a copy of commit d45e2ac
+(``build/so_base`` and ``build/so_base_front``). Release 1.1's figures are
+those of its configuration ``clt_top_eco1`` in the release 1.1 sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - release 1.1 (``clt_top_eco1``)
+     - folded, d45e2ac
+     - release 2.0, 329bf32
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - lines covered
+     - 100%
+     - 100% (602 of 602)
+     - 100% (603 of 603)
+   * - branches covered
+     - 99.6%
+     - 99.6% (225 of 226)
+     - 99.6% (227 of 228)
+   * - mutants caught, all
+     - 86.7% (26 of 30)
+     - 86.7% (26 of 30)
+     - 86.7% (26 of 30)
+   * - mutants caught, control
+     - 80% (16 of 20)
+     - 80% (16 of 20)
+     - 85% (17 of 20, 1 set aside)
+   * - lookups per clock, latency
+     - 0.966, 14 cycles
+     - 0.966, 14 cycles
+     - 0.966, 14 cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - release 1.0 (runs ``mut_way_1``, ``mut_front_1``)
+     - folded, d45e2ac
+     - release 2.0, 329bf32
+   * - way, mutants all and control
+     - 29 of 30 (1 set aside), 18 of 20
+     - not run
+     - 29 of 30 (1 set aside), 18 of 20
+   * - way, lines and branches
+     - not recorded
+     - not run
+     - 100% (52 of 52), 100% (17 of 17)
+   * - front, mutants all and control
+     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - front, lines and branches
+     - not recorded
+     - 100% (130 of 130), 97.6% (41 of 42)
+     - 100% (130 of 130), 97.6% (41 of 42)
+
+The extra branches of release 2.0 are the two arms of the revision wrapper's
+choice of tie cell, both reached because bit 5 is high and the others low. The
+one branch that no run reaches at the top and in the front is the clamp of the
+front's credit count at 24 (``clt_front.sv``, line 145). The top returns one
+credit for each descriptor taken off the result link, and each of those came
+from a header that took a credit, so the count never exceeds 24 from any input.
+
+Sign-off set control mutant 92 of the top aside by its own rule, without a
+proof, and drew mutant 110 in its place, which the apb run catches. In the
+folded run 92 was drawn and survived. Either way it is the result FIFO entry
+shown equivalent above.
+
+Survivors
+~~~~~~~~~
+
+The top's survivors are release 1.1's, at their lines in the release 2.0 RTL.
+None of them could be given a test from the specification, so each stays
+listed with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 27 56
+
+   * - level
+     - #
+     - module, line
+     - outcome
+   * - top
+     - 9, 24, 25
+     - ``clt_front_hash``, 40
+     - equivalent, see hash bucket bits
+   * - top
+     - 97 (92)
+     - ``clt_clock_gate``, 12 (``clt_result_fifo``, 52)
+     - equivalent, see result FIFO entries
+   * - top
+     - 21
+     - ``clt_counters``, 39
+     - caught only by counter_carry, see counter carries
+   * - top
+     - 90
+     - ``clt_core_bridge``, 88
+     - not caught, see crossings
+   * - top
+     - 106
+     - ``clt_apb_regs``, 207
+     - not caught, see release 1.1 and crossings
+   * - way
+     - 95
+     - ``clt_way``, 81
+     - equivalent in the top, see lookups during the clear
+   * - way
+     - 16, 105
+     - ``clt_way``, 152 and 151
+     - not caught, see idle way outputs
+   * - front
+     - 1, 12
+     - ``clt_front_hash``, 40
+     - equivalent, see hash bucket bits
+
+``make sim-long`` passes counter_carry on the release 2.0 RTL in about 600 s. We ran
+counter_carry once more on the mutant bench that sign-off built for the top's
+run at commit 8186f3b, with mutant 21 on, and it failed as in release 1.0:
+
+.. code-block:: text
+
+   ERROR cycle 67109348 register: counter at 040: seen 00000040 error 0, expected 04000040
+   BENCH FAIL
+
+Open items
+~~~~~~~~~~
+
+What the runs take as given, and what they do not check:
+
+- The clear lands on the fourth ``clk`` edge after the request leaves, never
+  the fifth that the specification also allows, because a simulated
+  synchronizer never resolves late. A design that clears on the fifth edge
+  would fail clear_events.
+- Two rejections in one core cycle cannot be made from the ports. Drops and
+  rejections are each tested at the clear's edge.
+- The command counters' edges come from the engine, since the specification
+  gives none.
+- "Four or more ``pclk`` cycles after ``rst_n`` rises" is read as the fourth
+  cycle after the rise.
+- No run drives a master that holds a transfer into ``presetn`` and checks that
+  ``apb_pready`` stays low in the synchronizer's tail.
+- The model expects revision 0x20 exactly. A metal-only fix that changes the
+  revision fails the apb and core_reset runs on its own netlist unless the
+  model's ``ID_METAL_FIX`` is changed with it.
+- The partitions' design files end with inject_reset, as in release 1.1, so
+  the four counter clear runs count only for the top's checks.
+- Gatesim and ``make sim-four-state`` were not run on the release 2.0 bench.
+
 .. include:: assertions.rst
