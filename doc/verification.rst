@@ -484,8 +484,7 @@ Release 2.0 folds release 1.1's counter clear into ``rtl/``, ``tb/`` and the
 model, and makes ID bits 7:0 the revision field (interface specification,
 section Revision field). ``tb/`` now tests the design as it stands. The four
 counter clear runs are part of ``make sim`` and of the top's design file, where
-they follow inject_reset in its last run as before, and the patches in ``eco/``
-no longer apply to ``rtl/``.
+they follow inject_reset in its last run as before.
 
 ID check
 ~~~~~~~~
