@@ -140,23 +140,30 @@ if {![info exists spare_origin]} {
 }
 set targets [grid_points [$die xMin] [$die yMin] [$die xMax] [$die yMax] $spare_pitch $spare_origin $logic_points]
 
-# The engine and merge registers have the least slack, so a fix there
-# gets a second, finer grid over their own cells.
-if {[info exists spare_dense_patterns]} {
+# Stages with the least slack get finer grids over their own cells, each
+# given as a pitch and the instance patterns that it covers.
+if {![info exists spare_dense_grids]} {
+  set spare_dense_grids {}
+}
+foreach grid $spare_dense_grids {
+  lassign $grid dense_pitch patterns
   set dense {}
   foreach inst [$block getInsts] {
-    foreach pattern $spare_dense_patterns {
+    foreach pattern $patterns {
       if {[string match $pattern [$inst getName]] && ![$inst isFixed]} {
         lappend dense [$inst getLocation]
         break
       }
     }
   }
+  if {[llength $dense] == 0} {
+    fail "no cells match the dense spare grid $patterns"
+  }
   set xs [lmap point $dense {lindex $point 0}]
   set ys [lmap point $dense {lindex $point 1}]
-  set clearance [expr {$spare_dense_pitch * $dbu / 2.0}]
+  set clearance [expr {$dense_pitch * $dbu / 2.0}]
   foreach point [grid_points [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $spare_dense_pitch {} $dense] {
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $dense_pitch {} $dense] {
     lassign $point x y
     set near 0
     foreach target $targets {
@@ -307,7 +314,7 @@ proc nearest_register_clock {x y} {
   return [lindex $best 1]
 }
 
-proc add_group {x y} {
+proc add_group {x y {clock ""}} {
   global block db group_count spare_layout spare_groups blocked_at scan_enable spare_high_roles
   set places [find_slot $x $y $spare_layout]
   if {$places eq ""} {
@@ -315,7 +322,9 @@ proc add_group {x y} {
   }
   set name spare_$group_count
   incr group_count
-  set clock [nearest_register_clock $x $y]
+  if {$clock eq ""} {
+    set clock [nearest_register_clock $x $y]
+  }
   set clock_net [[$block findBTerm $clock] getNet]
   set high [odb::dbNet_create $block ${name}_high]
   set low [odb::dbNet_create $block ${name}_low]
@@ -329,8 +338,12 @@ proc add_group {x y} {
     block_box $cell_x $cell_y [expr {$cell_x + [$master getWidth]}] [expr {$cell_y + [$master getHeight]}]
     switch -glob $role {
       clock_gate {
+        # The enable sits on scan_en beside the test enable, not on the tie.
+        # The gate opens on either, so it is shut in functional mode all
+        # the same, but the timer takes a tied enable as a constant clock
+        # and leaves the flops untimed in shift mode as well.
         [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm ENA] connect $low
+        [$inst findITerm ENA] connect $scan_enable
         [$inst findITerm SE] connect $scan_enable
         [$inst findITerm GCLK] connect $gated
         $inst setDoNotTouch 1
@@ -370,8 +383,9 @@ foreach target $targets {
 }
 
 # COVER
-# Registers still farther than the aim from every group get a group of
-# their own, at the farthest first. The aim leaves room for legalization.
+# Registers still farther than the aim from every group of their own clock
+# get a group of their own, at the farthest first, so that a fix finds a
+# spare flop on the register's clock. The aim leaves room for legalization.
 set aim [expr {round($spare_cover_distance * $dbu)}]
 proc farthest_register {} {
   global registers spare_groups
@@ -383,24 +397,30 @@ proc farthest_register {} {
     }
     set nearest ""
     foreach group $spare_groups {
+      if {[lindex $group 2] ne $clock} {
+        continue
+      }
       set distance [expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
       }
     }
+    if {$nearest eq ""} {
+      set nearest 1000000000
+    }
     if {$worst eq "" || $nearest > [lindex $worst 0]} {
-      set worst [list $nearest $x $y $name]
+      set worst [list $nearest $x $y $name $clock]
     }
   }
   return $worst
 }
 while {1} {
-  lassign [farthest_register] distance x y name
+  lassign [farthest_register] distance x y name clock
   if {$distance <= $aim} {
     break
   }
-  puts "Spare group added for $name, [expr {$distance / double($dbu)}] um from the nearest"
-  add_group $x $y
+  puts "Spare group on $clock added for $name, [expr {$distance / double($dbu)}] um from the nearest"
+  add_group $x $y $clock
 }
 global_connect
 

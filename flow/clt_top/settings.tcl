@@ -194,13 +194,17 @@ set eco_setup_margin 5                ;# ps
 set eco_hold_margin 10                ;# ps
 
 # SPARE CELLS
-# A 40 um grid over the band, the east column and the north logic, and a
-# 20 um grid over the engine and merge registers, whose paths have the least
-# slack. Registers that the grid leaves beyond 36 um get groups of their own.
+# A 40 by 44 um grid over the band, the east column and the north logic, with
+# its rows centred on the two halves of the band. Finer grids cover the engine
+# and merge registers, and the stash and result FIFO, whose stages have the
+# least slack. Registers that the grids leave beyond 36 um from a group of
+# their own clock get groups of their own.
 set spare_pitch {40 44}
 set spare_origin {42.16 22.7}
-set spare_dense_pitch 20
-set spare_dense_patterns {u_engine.* u_merge.*}
+set spare_dense_grids {
+  {20 {u_engine.* u_merge.*}}
+  {30 {u_stash.* u_result_fifo.*}}
+}
 set spare_cover_distance 36.0
 
 # ROUTING
