@@ -362,10 +362,35 @@ the cells, and utilization is that area over the core.
      - 8,114
      - 1,335.4
      - 55.7%
+   * - metal-t1
+     - ``clt_top_metal1``
+     - metal-only fix to GDS, 0 DRC; ``frozen`` counts the open tie cell as
+       removed, ``equiv`` fails as the release top's own
+     - +31.2 (flow)
+     - 0
+     - +12.7 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - metal-t2
+     - ``clt_top_metal1``
+     - metal-only fix to GDS, 0 DRC, one net rerouted; sign-off lock,
+       design, bench, equiv, frozen, placement, goals and slack pass
+     - +29.0
+     - 0
+     - +14.5
+     - not kept
+     - 40,083
+     - 6,933.4
+     - 56.7%
 
 The two sign-off rows give the sign-off command's own area and utilization,
 whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
 way), so their utilization reads higher than the flow's rows above.
+The metal-only trial's row metal-t2 gives the sign-off's area, cell count
+and slack too, from its ``placement`` and ``slack`` groups (run record
+"Metal-only trial: revision 0x21").
 
 From top-r9 on, and in the partitions' final stage, routed figures are
 timed on OpenROAD's extraction of the stage's DEF, as at sign-off, with the
