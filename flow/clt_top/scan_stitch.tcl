@@ -511,8 +511,14 @@ dict for {clock chain_numbers} $spare_chains {
       lappend walk {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group]
     }
 
-    set previous [$scan_out getNet]
-    $scan_out disconnect
+    # The port keeps its net, which is named after it, so that the netlist
+    # and parasitics name no second driver of the port. The partition's
+    # driver moves to a net of its own at the head of the spares.
+    set port_net [$scan_out getNet]
+    set driver [$port_net getFirstOutput]
+    set previous [odb::dbNet_create $block scan_spare_head_$chain_number]
+    $driver disconnect
+    $driver connect $previous
     foreach inst $walk {
       [$inst findITerm SI] connect $previous
       set previous [net_of [$inst findITerm QN]]
@@ -529,9 +535,7 @@ dict for {clock chain_numbers} $spare_chains {
     [$buffer findITerm A] connect $gated
     $buffer setLocation {*}[$last_flop getLocation]
     $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block scan_out_buffered_$chain_number]
-    [$buffer findITerm Y] connect $buffered
-    $scan_out connect $buffered
+    [$buffer findITerm Y] connect $port_net
 
     puts $report "chain $chain_number clock $clock spares [llength $walk] after [[$pin getInst] getName]"
     foreach inst $walk {
