@@ -19,6 +19,27 @@ MONITOR_SIZE_UM = 24.0
 PIN_ACCESS_UM = 1.0                # opening beside the monitor's pins for their wires
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
+# Chains of one clock that a level stitches itself may differ by this share
+# of the longest, at least two flops.
+CHAIN_BALANCE = 0.01
+
+# SPARE CELLS
+SPARE_GROUP = {
+    "clock_gate": "ICGx1", "flop0": "SDFHx1", "flop1": "SDFHx1",
+    "nand0": "NAND2x2", "nand1": "NAND2x2", "nor0": "NOR2x2", "nor1": "NOR2x2",
+    "xor": "XOR2x2", "aoi": "AOI22x1", "oai": "OAI22x1", "inv0": "INVx2", "inv1": "INVx2",
+    "buf": "BUFx2", "tie_high": "TIEHIx1", "tie_low": "TIELOx1",
+}
+SPARE_CELL_SUFFIX = "_ASAP7_75t_R"
+SPARE_FLOPS = ("flop0", "flop1")
+SPARE_TIES = ("tie_high", "tie_low")
+SPARE_GATES = tuple(role for role in SPARE_GROUP if role not in SPARE_FLOPS + SPARE_TIES + ("clock_gate",))
+SPARE_NAME = re.compile(r"^spare_(.+)_(%s)$" % "|".join(sorted(SPARE_GROUP, key=len, reverse=True)))
+SPARE_SHARE = (0.015, 0.03)
+SPARE_REACH_UM = 40.0
+PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTER_CELL = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+
 # Pin sides by name pattern; the first pattern that matches binds.
 PIN_SIDES = {
     "clt_way": [(r"^(VDD|VSS)$", None), (r".*", "N")],
@@ -125,6 +146,16 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_directions(paths, masters):
+    directions = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            if name in masters:
+                directions[name] = dict(re.findall(r"^\s*PIN (\S+)\s.*?DIRECTION (\w+)", body, re.S | re.M))
+    return directions
+
+
 def flow_settings(level, path=None):
     path = path or ("flow/%s.tcl" % level if os.path.exists("flow/%s.tcl" % level) else "flow/%s/settings.tcl" % level)
     script = 'set ::env(LEVEL) %s\nsource %s\nforeach name [lsort [info vars]] { if {![array exists $name]} { puts "$name=[set $name]" } }\n' % (level, path)
@@ -190,7 +221,7 @@ class Report:
             self.failures += 1
 
 
-def trace_chains(components, pins, nets):
+def trace_chains(components, pins, nets, blocks=()):
     pin_net = {}
     for net, connections in nets.items():
         for instance, pin in connections:
@@ -204,6 +235,7 @@ def trace_chains(components, pins, nets):
         chain = []
         seen = set()
         end = False
+        passed = []
         while net and net not in seen:
             # Repair may split a flop's output into buffered branches, so every
             # branch through buffers, inverters and the final AND is searched.
@@ -231,6 +263,13 @@ def trace_chains(components, pins, nets):
                         output = pin_net.get((instance, "Y"))
                         if output:
                             frontier.append(output)
+                    # At the top a chain passes through a partition on its scan
+                    # ports of the same number.
+                    if instance in blocks and pin.startswith("scan_in["):
+                        output = pin_net.get((instance, "scan_out[" + pin[len("scan_in["):]))
+                        if output:
+                            passed.append((instance, int(pin[len("scan_in["):-1])))
+                            frontier.append(output)
             seen |= reached
             if following is None:
                 break
@@ -238,7 +277,7 @@ def trace_chains(components, pins, nets):
             chain.append(following)
             on_chain.add(following)
             net = pin_net.get((following, "QN")) or pin_net.get((following, "Q"))
-        chains.append((port, chain, end))
+        chains.append((port, chain, end, passed))
     return chains, scan_flops - on_chain, pin_net
 
 
@@ -260,14 +299,105 @@ def clock_root(instance, pin_net, nets, components, depth=0):
     return None
 
 
+def clock_sinks(net, pin_net, nets, components):
+    """Pins that a clock net reaches through buffers."""
+    sinks = set()
+    frontier = [net]
+    reached = set()
+    while frontier:
+        current = frontier.pop()
+        if current is None or current in reached:
+            continue
+        reached.add(current)
+        for instance, pin in nets.get(current, []):
+            master = components.get(instance, ("", None))[0]
+            if master.startswith("BUF") and pin == "A":
+                frontier.append(pin_net.get((instance, "Y")))
+            elif pin not in ("GCLK", "Y") or not master.startswith(("ICG", "BUF")):
+                sinks.add((instance, pin))
+    return sinks
+
+
+def from_port(net, port, pin_net, nets, components):
+    """True where the net comes from the port through buffers and an even number of inverters."""
+    inverters = 0
+    for _ in range(64):
+        if net is None:
+            return False
+        connections = nets.get(net, [])
+        if ("PIN", port) in connections:
+            return inverters % 2 == 0
+        drivers = [instance for instance, pin in connections
+                   if pin == "Y" and components.get(instance, ("", None))[0].startswith(("BUF", "INV"))]
+        if len(drivers) != 1:
+            return False
+        inverters += components[drivers[0]][0].startswith("INV")
+        net = pin_net.get((drivers[0], "A"))
+    return False
+
+
+def nearest_distances(points, targets, bin_um=10.0):
+    """Manhattan distance from each point to its nearest target."""
+    bins = {}
+    for x, y in targets:
+        bins.setdefault((int(x // bin_um), int(y // bin_um)), []).append((x, y))
+    distances = []
+    for x, y in points:
+        home = (int(x // bin_um), int(y // bin_um))
+        last = max((max(abs(i - home[0]), abs(j - home[1])) for i, j in bins), default=-1)
+        best = float("inf")
+        ring = 0
+        # A target in ring r lies at least (r - 1) bins away.
+        while ring <= last and (ring - 1) * bin_um < best:
+            for i in range(home[0] - ring, home[0] + ring + 1):
+                for j in range(home[1] - ring, home[1] + ring + 1):
+                    if max(abs(i - home[0]), abs(j - home[1])) != ring:
+                        continue
+                    for target_x, target_y in bins.get((i, j), ()):
+                        best = min(best, abs(target_x - x) + abs(target_y - y))
+            ring += 1
+        distances.append(best)
+    return distances
+
+
+def frozen_exceptions(path):
+    """The except list of the [frozen] table in a file or the files it includes."""
+    import tomllib
+    queue = [path]
+    while queue:
+        current = queue.pop(0)
+        if not os.path.exists(current):
+            raise SystemExit("cannot read %s" % current)
+        with open(current, "rb") as handle:
+            data = tomllib.load(handle)
+        if "frozen" in data:
+            names = data["frozen"].get("except", [])
+            if not all(isinstance(name, str) for name in names):
+                raise SystemExit("the except list of %s holds something other than names" % current)
+            return names, current
+        included = data.get("include", [])
+        queue += [included] if isinstance(included, str) else included
+    raise SystemExit("no [frozen] table in %s or the files it includes" % path)
+
+
+def matches_any(name, patterns):
+    return any(re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) for pattern in patterns)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(TOP_LAYER))
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files (monitor, partitions)")
     parser.add_argument("--settings", help="flow settings file to read instead of flow/LEVEL.tcl")
+    parser.add_argument("--final", action="store_true", help="the DEF is a final layout, with fillers and decaps")
+    parser.add_argument("--partition", action="append", default=[], metavar="LEVEL=DEF",
+                        help="a partition's DEF, for the length of the chains through it")
+    parser.add_argument("--frozen", help="sign-off configuration or frozen table whose except list names used spares")
     arguments = parser.parse_args()
 
+    if arguments.frozen:
+        patterns, source = frozen_exceptions(arguments.frozen)
     report = Report()
     level = arguments.level
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -301,14 +431,17 @@ def main():
         core = (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         used = sum(sizes[master][0] * sizes[master][1] for master, place in components.values() if master in sizes and place)
-        if level in UTILIZATION:
+        if level in UTILIZATION and arguments.final:
+            print("INFO  utilization %.1f%% of the core with fillers and decaps; the %.0f%% target is the placed design's"
+                  % (100 * used / core_area, 100 * UTILIZATION[level]))
+        elif level in UTILIZATION:
             target = UTILIZATION[level]
             setting = float(settings.get("target_utilization", "nan"))
             report.check(abs(setting - target) < 1e-6, "flow setting target_utilization is %.2f (%.2f)" % (target, setting))
             report.check(abs(used / core_area - target) <= UTILIZATION_TOLERANCE,
                          "placed utilization %.1f%% within %.0f points of %.0f%%" % (100 * used / core_area, 100 * UTILIZATION_TOLERANCE, 100 * target))
         else:
-            print("INFO  placed utilization %.1f%% of the core" % (100 * used / core_area))
+            print("INFO  %s utilization %.1f%% of the core" % ("final" if arguments.final else "placed", 100 * used / core_area))
 
     # PIN SIDES
     wrong = []
@@ -377,10 +510,12 @@ def main():
                 report.check(holes == 0, "routing blockage on %s over the monitor and its halo (%d open points)" % (layer, holes))
             south_top = max((footprint(place, sizes["clt_way"])[3] for name, place in ways.items() if name not in north), default=0)
             report.check(south_top <= 0.40 * height - 16.0 + 1e-3, "south ways end below 0.40 H - 16 um (%.1f)" % south_top)
-        # Channels between partitions: a gap wider than the limit must hold top logic.
+        # Channels between partitions: a gap wider than the limit must hold top
+        # logic. Spares, taps, fillers and decaps are not logic.
         blocks = [footprint(place, sizes[master]) for name, (master, place) in macros.items() if master in ("clt_way", "clt_front")]
         cells = [footprint(place, sizes[master]) for name, (master, place) in components.items()
-                 if place and master in sizes and sizes[master][2] == "CORE"]
+                 if place and master in sizes and sizes[master][2] == "CORE"
+                 and not PHYSICAL_CELL.match(master) and not name.startswith("spare_")]
         empty = []
         for a in blocks:
             for b in blocks:
@@ -394,20 +529,208 @@ def main():
         report.check(not empty, "no empty channel wider than 12 um between partitions (%s)" % ", ".join(empty))
 
     # SCAN CHAINS
-    chains, off_chain, pin_net = trace_chains(components, pins, nets)
-    expected = sum(len(numbers.split()) for numbers in re.findall(r"\{([\d ]+)\}", settings.get("scan_chains", "")))
-    stitched = [chain for chain in chains if chain[1]]
-    report.check(len(stitched) == expected and expected > 0, "%d chains stitched, as the flow's setting lists (%d)" % (len(stitched), expected))
-    report.check(all(end for _, chain, end in stitched), "every chain ends on a scan_out port")
-    report.check(max((len(chain) for _, chain, _ in stitched), default=0) <= MAX_CHAIN,
-                 "chains hold at most %d flops (longest %d)" % (MAX_CHAIN, max((len(chain) for _, chain, _ in stitched), default=0)))
+    # Chains that pass through a partition count the partition's own chain of
+    # the same number, traced in its DEF.
+    block_names = {name for name, (master, place) in macros.items()}
+    chains, off_chain, pin_net = trace_chains(components, pins, nets, block_names)
+    listed = {int(number): clock for clock, numbers in re.findall(r"(\S+) \{([\d ]+)\}", settings.get("scan_chains", ""))
+              for number in numbers.split()}
+    partition_chains = {}
+    for entry in arguments.partition:
+        name, path = entry.split("=", 1)
+        partition_sections, _, partition_units, _ = read_sections(path)
+        traced, _, _ = trace_chains(read_components(partition_sections["COMPONENTS"], partition_units),
+                                    read_pins(partition_sections["PINS"], partition_units), read_nets(partition_sections["NETS"]))
+        partition_chains[name] = {int(port[len("scan_in["):-1]): len(chain) for port, chain, _, _ in traced if chain}
+    number_of = {port: int(port[len("scan_in["):-1]) for port, _, _, _ in chains}
+    own = [chain for chain in chains if number_of[chain[0]] in listed]
+    through = [chain for chain in chains if chain[3]]
+    stray = [port for port, flops, _, passed in chains if flops and not passed and number_of[port] not in listed]
+    report.check(len(own) == len(listed) and all(flops for _, flops, _, _ in own) and listed,
+                 "%d chains stitched, as the flow's setting lists (%d)" % (len([chain for chain in own if chain[1]]), len(listed)))
+    if through or stray:
+        report.check(not stray, "chains outside the setting pass through partitions (%d do, %d with flops do not%s)"
+                     % (len(through), len(stray), ": " + ", ".join(stray[:4]) if stray else ""))
+    checked = own + [chain for chain in through if chain not in own]
+    report.check(all(end for _, _, end, _ in checked), "every chain ends on a scan_out port")
+
+    lengths = {}
+    unknown = []
+    for port, flops, _, passed in checked:
+        lengths[port] = len(flops)
+        for instance, number in passed:
+            master = components[instance][0]
+            if number not in partition_chains.get(master, {}):
+                unknown.append("%s through %s (%s)" % (port, instance, master))
+                continue
+            lengths[port] += partition_chains[master][number]
+    if through:
+        measured = [lengths[chain[0]] for chain in through if chain not in own]
+        report.check(not unknown, "chains through partitions are measured in their DEFs (%d unknown%s, %d to %d flops)"
+                     % (len(unknown), ": " + ", ".join(unknown[:3]) if unknown else "", min(measured), max(measured)))
+    longest = max(lengths, key=lambda port: lengths[port], default=None)
+    longest_length = lengths.get(longest, 0)
+    at_limit = sorted("chain %d" % number_of[port] for port, length in lengths.items() if length == MAX_CHAIN)
+    # The limit is at most 1,000 flops, but release 2.0 keeps every chain
+    # below it, so that a later fix which adds a register to a chain cannot
+    # break the limit.
+    report.check(longest_length < MAX_CHAIN,
+                 "chains hold at most %d flops and none is at the limit (longest %d, chain %s%s)"
+                 % (MAX_CHAIN, longest_length, number_of.get(longest),
+                    "; %s at the limit, which release 2.0 keeps every chain below" % ", ".join(at_limit) if at_limit else ""))
+    spreads = []
+    unbalanced = False
+    for clock in sorted(set(listed.values())):
+        group = [lengths[port] for port, _, _, _ in own if listed[number_of[port]] == clock and port in lengths]
+        if group:
+            spreads.append("%s %d to %d" % (clock, min(group), max(group)))
+            unbalanced |= max(group) - min(group) > max(2, CHAIN_BALANCE * max(group))
+    report.check(not unbalanced, "the level's own chains of each clock are balanced within %.0f%% (%s)"
+                 % (100 * CHAIN_BALANCE, "; ".join(spreads)))
     report.check(not off_chain, "every scan flop is on a chain (%d off)" % len(off_chain))
     mixed = []
-    for port, chain, _ in stitched:
-        roots = {clock_root(flop, pin_net, nets, components) for flop in chain}
+    for port, flops, _, _ in checked:
+        if not flops:
+            continue
+        roots = {clock_root(flop, pin_net, nets, components) for flop in flops}
         if len(roots) != 1 or None in roots:
             mixed.append("%s: %s" % (port, sorted(str(root) for root in roots)))
     report.check(not mixed, "each chain stays in one clock domain (%s)" % "; ".join(mixed[:3]))
+
+    # SPARE CELLS
+    groups = {}
+    strays = []
+    for name, (master, place) in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = name
+        elif name.startswith("spare_"):
+            strays.append(name)
+    spares = {name for group in groups.values() for name in group.values()}
+    kinds = {}
+    for name in spares:
+        kinds[components[name][0]] = kinds.get(components[name][0], 0) + 1
+    print("INFO  %d spare groups, %d cells" % (len(groups), len(spares)))
+    for base in dict.fromkeys(SPARE_GROUP.values()):
+        master = base + SPARE_CELL_SUFFIX
+        print("INFO    %-20s %5d  (%d a group)" % (master, kinds.pop(master, 0), list(SPARE_GROUP.values()).count(base)))
+    for master, count in sorted(kinds.items()):
+        print("INFO    %-20s %5d  (none in a group)" % (master, count))
+    incomplete = []
+    for group, members in sorted(groups.items()):
+        wrong = [role for role, base in SPARE_GROUP.items()
+                 if role not in members or components[members[role]][0] != base + SPARE_CELL_SUFFIX]
+        if wrong:
+            incomplete.append("%s without %s" % (group, " ".join(wrong)))
+    report.check(groups and not incomplete and not strays, "every spare group is complete (%s%s)"
+                 % ("%d of %d" % (len(groups) - len(incomplete), len(groups)) if groups else "no spare groups",
+                    ": " + "; ".join((incomplete + ["%s has no role" % name for name in strays])[:4]) if incomplete or strays else ""))
+
+    # Used spares
+    used = set()
+    if arguments.frozen:
+        used = {name for name in spares if matches_any(name, patterns)}
+        print("INFO  %d spare cells used, from the except list of %s%s"
+              % (len(used), source, ": " + ", ".join(sorted(used)[:12]) + (" ..." if len(used) > 12 else "") if used else ""))
+
+    # Share of function cells
+    function_cells = [name for name, (master, place) in components.items()
+                      if master in sizes and sizes[master][2] == "CORE" and not PHYSICAL_CELL.match(master)
+                      and name not in spares and name not in strays]
+    counted = [name for name in spares if SPARE_NAME.match(name).group(2) not in SPARE_TIES]
+    share = len(counted) / max(len(function_cells), 1)
+    unused = [name for name in counted if name not in used]
+    report.check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 "spare cells are %.1f%% to %.0f%% of the function cells (%.2f%%, %d of %d%s)"
+                 % (100 * SPARE_SHARE[0], 100 * SPARE_SHARE[1], 100 * share, len(counted), len(function_cells),
+                    "; %.2f%% unused, %d" % (100 * len(unused) / max(len(function_cells), 1), len(unused)) if arguments.frozen else ""))
+
+    # Reach from the function registers
+    def centre(name):
+        master, place = components[name]
+        box = footprint(place, sizes[master])
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    registers = sorted(name for name in function_cells if REGISTER_CELL.match(components[name][0]))
+    distances = nearest_distances([centre(name) for name in registers], [centre(name) for name in spares if components[name][1]])
+    worst = max(range(len(registers)), key=lambda index: distances[index], default=None)
+    if worst is None or distances[worst] == float("inf"):
+        report.check(False, "every function register is within %.0f um of a spare group (%d registers, %s)"
+                     % (SPARE_REACH_UM, len(registers), "no spare cells" if registers else "no registers"))
+    else:
+        report.check(distances[worst] <= SPARE_REACH_UM,
+                     "every function register is within %.0f um of a spare group (worst %s at %.1f um, of %d registers)"
+                     % (SPARE_REACH_UM, registers[worst], distances[worst], len(registers)))
+
+    # Ties and open outputs
+    directions = read_lef_directions(lefs, {components[name][0] for name in spares})
+    untied = []
+    loaded = []
+    for group, members in sorted(groups.items()):
+        high = pin_net.get((members.get("tie_high"), "H"))
+        low = pin_net.get((members.get("tie_low"), "L"))
+        for role, name in members.items():
+            if name in used or role in SPARE_TIES:
+                continue
+            pins_of = directions.get(components[name][0], {})
+            if role in SPARE_GATES:
+                for pin in (pin for pin, direction in pins_of.items() if direction == "INPUT"):
+                    if pin_net.get((name, pin)) is None or pin_net.get((name, pin)) not in (high, low):
+                        untied.append("%s/%s" % (name, pin))
+                for pin in (pin for pin, direction in pins_of.items() if direction == "OUTPUT"):
+                    net = pin_net.get((name, pin))
+                    if net is not None and len(nets[net]) > 1:
+                        loaded.append("%s/%s on %s" % (name, pin, net))
+            tied_low = {"clock_gate": "ENA", "flop0": "D", "flop1": "D"}.get(role)
+            if tied_low and (low is None or pin_net.get((name, tied_low)) != low):
+                untied.append("%s/%s not low" % (name, tied_low))
+    report.check(not untied, "spare gate inputs, flop D and clock gate ENA are tied by their own group (%d not%s)"
+                 % (len(untied), ": " + ", ".join(untied[:4]) if untied else ""))
+    report.check(not loaded, "spare gate outputs are open (%d drive a load%s)" % (len(loaded), ": " + ", ".join(loaded[:4]) if loaded else ""))
+
+    # Clock gates shut
+    open_gates = []
+    for group, members in sorted(groups.items()):
+        gate = members.get("clock_gate")
+        if gate is None or gate in used:
+            continue
+        if not from_port(pin_net.get((gate, "SE")), "scan_en", pin_net, nets, components):
+            open_gates.append("%s SE not from scan_en" % gate)
+        root = clock_root(gate, pin_net, nets, components)
+        if root not in set(listed.values()):
+            open_gates.append("%s CLK %s" % (gate, "from %s, which has no chains" % root if root else "from no clock port"))
+        sinks = clock_sinks(pin_net.get((gate, "GCLK")), pin_net, nets, components)
+        if sinks != {(members.get(flop), "CLK") for flop in SPARE_FLOPS}:
+            open_gates.append("%s GCLK to %d pins" % (gate, len(sinks)))
+    report.check(not open_gates, "spare clock gates are shut: ENA low as above, SE from scan_en, CLK on a clock, "
+                 "GCLK to the group's two flops alone (%d faults%s)" % (len(open_gates), ": " + ", ".join(open_gates[:4]) if open_gates else ""))
+
+    spare_flops = {members[role] for members in groups.values() for role in SPARE_FLOPS if role in members}
+    chained = {flop for _, flops, _, _ in checked for flop in flops}
+    missing = sorted(spare_flops - chained)
+    report.check(spare_flops and not missing, "every spare flop is on a scan chain (%d of %d off%s)"
+                 % (len(missing), len(spare_flops), ": " + ", ".join(missing[:4]) if missing else ""))
+
+    # Keep-outs: partitions, SRAMs and the monitor with their halos
+    keepouts = []
+    for name, (master, place) in macros.items():
+        box = footprint(place, sizes[master])
+        if master == "procmon":
+            halo_x = halo_y = float(settings.get("monitor_halo", MONITOR_HALO_UM))
+        else:
+            halo_x = float(settings.get("macro_pin_halo", 0.0))
+            halo_y = float(settings.get("row_halo_y", 0.0))
+        # Cells that abut the halo are outside it, whatever the rounding.
+        keepouts.append((name, (box[0] - halo_x + 1e-4, box[1] - halo_y + 1e-4, box[2] + halo_x - 1e-4, box[3] + halo_y - 1e-4)))
+    inside = []
+    for group, members in sorted(groups.items()):
+        for name in members.values():
+            master, place = components[name]
+            hit = [macro for macro, box in keepouts if place and overlaps(footprint(place, sizes[master]), box)]
+            if hit:
+                inside.append("group %s in %s" % (group, hit[0]))
+                break
+    report.check(not inside, "no spare group inside a partition, an SRAM or the monitor with their halos (%d%s)"
+                 % (len(inside), ": " + ", ".join(inside[:4]) if inside else ""))
 
     print("check_floorplan %s: %s" % (level, "PASS" if report.failures == 0 else "FAIL (%d)" % report.failures))
     return 1 if report.failures else 0
