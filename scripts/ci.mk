@@ -36,14 +36,36 @@ ci-early-clt_top: synth-clt_top views-clt_way views-clt_front
 ci-floorplan: place-clt_way
 	python3 scripts/check_floorplan.py clt_way build/clt_way/3_place.def
 
-# The check must fail on a copy of the way with one request pin moved to the
-# west edge and one SRAM turned to face away from its strip.
+# The check must fail on each faulty copy of the placed way for the reason
+# planted in it: a request pin on the west edge with an SRAM turned away from
+# its strip, one spare group removed, and a spare NAND2 driving a function net.
+FLOORPLAN_FAULT_DIR := build/checks/floorplan_faults
+FLOORPLAN_FAULTS := \
+	"edges|FAIL  signal pins on their edges|FAIL  SRAMs stand in facing pairs" \
+	"missing-group|FAIL  every function register is within 40 um" \
+	"spare-output|FAIL  spare gate outputs are open"
+
 ci-floorplan-selftest: place-clt_way
-	python3 scripts/floorplan_fault.py build/clt_way/3_place.def build/checks/floorplan_fault.def
-	@if python3 scripts/check_floorplan.py clt_way build/checks/floorplan_fault.def > build/checks/floorplan_fault.log; then \
-	  echo "FAIL  the floorplan check passed a faulty layout"; exit 1; \
-	else \
-	  grep -q "FAIL  signal pins on their edges" build/checks/floorplan_fault.log && \
-	  grep -q "FAIL  SRAMs stand in facing pairs" build/checks/floorplan_fault.log && \
-	  echo "PASS  the floorplan check fails on the faulty layout"; \
-	fi
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	@failed=0; \
+	for test in $(FLOORPLAN_FAULTS); do \
+	  fault=$${test%%|*}; reasons=$${test#*|}; \
+	  layout=$(FLOORPLAN_FAULT_DIR)/$$fault.def; log=$(FLOORPLAN_FAULT_DIR)/$$fault.log; \
+	  if ! python3 scripts/floorplan_fault.py $$fault build/clt_way/3_place.def $$layout > $$log 2>&1; then \
+	    echo "FAIL  $$fault: no faulty layout written"; tail -n 3 $$log; failed=1; continue; \
+	  fi; \
+	  if python3 scripts/check_floorplan.py clt_way $$layout >> $$log 2>&1; then \
+	    echo "FAIL  $$fault: the floorplan check passed a faulty layout"; failed=1; continue; \
+	  fi; \
+	  missing=; \
+	  while [ -n "$$reasons" ]; do \
+	    reason=$${reasons%%|*}; \
+	    grep -qF -- "$$reason" $$log || missing="$$missing \"$$reason\""; \
+	    case $$reasons in *"|"*) reasons=$${reasons#*|} ;; *) reasons= ;; esac; \
+	  done; \
+	  if [ -n "$$missing" ]; then \
+	    echo "FAIL  $$fault: the check failed, but not with$$missing"; failed=1; \
+	  else \
+	    echo "PASS  $$fault: the check fails as it must"; \
+	  fi; \
+	done; exit $$failed
