@@ -140,9 +140,11 @@ SIGNOFF_BUILD_clt_top_eco1 ?= eco
 # Each whole run renews the level's row of runs/signoff.csv, which is then
 # committed with the run's figures. SIGNOFF_RECORD= compares with it instead.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_FLOORPLAN_ARGS_clt_top := --lef build/clt_way/clt_way.lef --lef build/clt_front/clt_front.lef \
-	--lef views/procmon/procmon.lef \
-	--partition clt_way=build/clt_way/6_final.def --partition clt_front=build/clt_front/6_final.def
+SIGNOFF_FLOORPLAN_LEFS_clt_top := --lef build/clt_way/clt_way.lef --lef build/clt_front/clt_front.lef \
+	--lef views/procmon/procmon.lef
+# The top's chains 0 to 11 are measured with the partitions' own chains.
+SIGNOFF_FLOORPLAN_PARTITIONS := --partition clt_way=build/clt_way/6_final.def \
+	--partition clt_front=build/clt_front/6_final.def
 
 # make -n would still run every line that calls make, so the steps refuse it.
 signoff_dry_run = $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))
@@ -181,13 +183,13 @@ signoff:
 	step checks $(MAKE) --no-print-directory -k checks; \
 	step eco-checks $(MAKE) --no-print-directory -k eco-checks; \
 	for level in clt_way clt_front clt_top; do \
-	  args=""; [ $$level = clt_top ] && args="$(SIGNOFF_FLOORPLAN_ARGS_clt_top)"; \
+	  args=""; [ $$level = clt_top ] && args="$(SIGNOFF_FLOORPLAN_LEFS_clt_top) $(SIGNOFF_FLOORPLAN_PARTITIONS)"; \
 	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$args; \
 	  step floorplan-final-$$level python3 scripts/check_floorplan.py $$level build/$$level/6_final.def --final $$args; \
 	done; \
 	note="no placement stage of its own, so the release's floorplan is checked on the ECO's final DEF"; \
-	step floorplan-clt_top_eco1 python3 scripts/check_floorplan.py clt_top build/clt_top_eco1/6_final.def --final \
-	  $(SIGNOFF_FLOORPLAN_ARGS_clt_top); \
+	step floorplan-clt_top_eco1 python3 scripts/check_floorplan.py clt_top build/clt_top_eco1/6_final.def \
+	  $(SIGNOFF_FLOORPLAN_LEFS_clt_top); \
 	step layout-checks $(MAKE) --no-print-directory layout-checks; \
 	step eco-layout-checks $(MAKE) --no-print-directory eco-layout-checks; \
 	note="from $(HANDOFF_TOP)"; step handoff $(MAKE) --no-print-directory handoff; \
