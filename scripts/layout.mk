@@ -140,6 +140,9 @@ SIGNOFF_BUILD_clt_top ?= gds-clt_top
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FLOORPLAN_LEFS_clt_top := --lef build/clt_way/clt_way.lef --lef build/clt_front/clt_front.lef \
 	--lef views/procmon/procmon.lef
+# The top's chains 0 to 11 are measured with the partitions' own chains.
+SIGNOFF_FLOORPLAN_PARTITIONS := --partition clt_way=build/clt_way/6_final.def \
+	--partition clt_front=build/clt_front/6_final.def
 
 # make -n would still run every line that calls make, so the steps refuse it.
 signoff_dry_run = $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))
@@ -176,8 +179,9 @@ signoff:
 	done; \
 	step checks $(MAKE) --no-print-directory -k checks; \
 	for level in clt_way clt_front clt_top; do \
-	  lefs=""; [ $$level = clt_top ] && lefs="$(SIGNOFF_FLOORPLAN_LEFS_clt_top)"; \
-	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$lefs; \
+	  args=""; [ $$level = clt_top ] && args="$(SIGNOFF_FLOORPLAN_LEFS_clt_top) $(SIGNOFF_FLOORPLAN_PARTITIONS)"; \
+	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$args; \
+	  step floorplan-final-$$level python3 scripts/check_floorplan.py $$level build/$$level/6_final.def --final $$args; \
 	done; \
 	step layout-checks $(MAKE) --no-print-directory layout-checks; \
 	note="from $(HANDOFF_TOP)"; step handoff $(MAKE) --no-print-directory handoff; \
