@@ -23,6 +23,7 @@ set tree_options [list \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_slew $clock_max_slew]
 run_hook clock_tree
 clock_tree_synthesis {*}$tree_options

@@ -157,6 +157,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_gate_pattern {^ICGx1_ASAP7_75t_[RL]$}
 set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_cluster_size 40
+# The spare groups stand among the stash's registers, and a leaf of 40 sinks
+# spread over 36 by 39 um there reached 67 ps of slew at TT. A leaf is held to
+# a smaller span.
+set clock_cluster_diameter 35         ;# um
 # At a bound of 90 ps the top's own registers lie 75 to 90 ps apart at SS.
 # A bound of 40 ps left them 98 ps apart, since the builder then keeps 54 ps
 # back for what legalizing and routing may add, and a bound of 25 ps gave up
