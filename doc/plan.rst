@@ -457,16 +457,24 @@ Release 2.0: spare cells
 
 Release 2.0 places groups of spare cells at every level, so that a fix found
 after the base layers are made can be done in metal alone. The flow creates
-the groups at the end of global placement, on a regular grid over each level's
-standard-cell area, and fixes them there. Their instances are named
+the groups at the end of global placement (``flow/spares.tcl``), on a grid set
+for each level, and fixes them there, so that detailed placement, the clock
+tree, repair and fill work around them. Their instances are named
 ``spare_<group>_<role>``.
 
-The figures below are derived from the release 1.1 run (``make signoff`` at
-0966f37, run record "Release 1.1 sign-off run"): the routed ``clt_way`` and
-``clt_front``, the ECO's top ``clt_top_eco1`` (which is release 1.1's top),
-and their sign-off reports. Tables marked "generated" are the output of
-``python3 scripts/spare_plan.py BUILD``, with BUILD the release 1.1 run's
-build folder, unedited.
+The plan was derived from the release 1.1 run (``make signoff`` at 0966f37,
+run record "Release 1.1 sign-off run"), and we keep that derivation below
+where it still holds. The figures of the layout as built come from the
+release 2.0 build of commit ae64d1e: the placed and final DEFs of
+``clt_way``, ``clt_front`` and ``clt_top``, the top's sign-off of slack and
+clocks on that layout, and the partitions' last whole sign-off runs, which
+read the same final DEFs. Tables marked "generated" are the output of::
+
+   python3 scripts/spare_plan.py BUILD --signoff clt_top=TOP_RUN \
+     --signoff clt_way=WAY_RUN --signoff clt_front=FRONT_RUN
+
+with BUILD that build folder and each RUN the output folder of the sign-off
+run named above.
 
 Group
 ~~~~~
@@ -485,9 +493,9 @@ Group
    * - ``clock_gate``
      - ``ICGx1_ASAP7_75t_R``
      - CLK is on the level's clock net, so the pin is a sink of the tree from
-       the first build. ENA is tied low and SE is on ``scan_en``, so the flops
-       get no clock in functional mode and shift with their chain. A fix
-       rewires ENA, never a clock net.
+       the first build. ENA and SE are both on ``scan_en``, so the flops get
+       no clock in functional mode and shift with their chain. A fix rewires
+       ENA, never a clock net.
    * - ``nand0``, ``nand1``
      - ``NAND2x2_ASAP7_75t_R``
      - General logic. Two of them make an AND-OR or a gated term.
@@ -509,288 +517,329 @@ Group
      - A repeater for a slow net, or delay for a hold repair.
    * - ``tie_high``, ``tie_low``
      - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
-     - They hold the gates' inputs, so a fix lifts an input off its own
-       group's tie and touches no other group.
+     - They hold the gates' inputs and the flops' D, so a fix lifts an input
+       off its own group's tie and touches no other group.
 
 NAND2x2, NOR2x2, XOR2x2, INVx2 and BUFx2 are x2. The library has no x2 AOI22
-or OAI22: AOI22x1 and OAI22x1 are its strongest, so those two are x1. Every
-spare cell is RVT. A group counts 13 cells, ties not counted, and takes
-8.53 um of row (2.30 um2).
+or OAI22, so those two are x1, its strongest. Every spare cell is RVT. A
+group counts 13 cells, ties not counted, and takes 8.53 um of row (2.30 um2).
+
+The plan tied the clock gate's ENA low. The cell opens on ENA or SE, so with
+both on ``scan_en`` it behaves in silicon exactly as with a tied enable, shut
+outside shift. The timer, however, took the gated clock of a tied enable for
+a constant, which left the spare flops untimed in shift mode and the
+``scan_out`` ports behind them unconstrained. A fix still rewires ENA, from
+``scan_en`` to its own enable, together with the flop's data and output.
 
 Count
 ~~~~~
 
-The function cells of a level are its own standard cells in the release 1.1
-final DEF, other than taps, fillers and decaps.
+The function cells of a level are its own standard cells other than spare
+cells, taps, fillers and decaps. At 2% of release 1.1's function cells the
+way takes 6 groups (5 to 8 within 1.5 to 3%), the front 12 (10 to 18) and
+the top 60 (45 to 89). The way and the front are built with those counts.
+Every way instance holds its own six groups, 24 in the block.
 
-.. list-table:: Groups by level (generated)
+At the top the area sets the count, not the share. The statement of work
+estimates about 55 groups there, and the release 1.1
+derivation, which laid a 40 um grid over each standard-cell area (commit
+52e8488), needed 76. The built top holds 77: 33 on its base grid, 9 on the
+finer grid over the engine and merge, 22 on the finer grid over the stash and
+result FIFO, and 13 that the cover step adds (section Grid below). They are
+2.57% of the top's function cells in the final layout, under the 3% ceiling
+of 89 groups.
+
+.. list-table:: Spare groups by level (generated)
    :header-rows: 1
 
    * - level
-     - function cells
+     - function cells, placed
+     - function cells, final
      - function registers
-     - groups at 2% (1.5 to 3%)
-     - groups on the grid
+     - groups
      - spare cells
-     - share
+     - share, placed
+     - share, final
    * - ``clt_way``
-     - 3,871
+     - 3,446
+     - 3,882
      - 950
-     - 6 (5 to 8)
-     - 6
+     - 6 (6 ``clk``)
      - 78
+     - 2.26%
      - 2.01%
    * - ``clt_front``
-     - 8,114
+     - 6,402
+     - 8,024
      - 2,268
-     - 12 (10 to 18)
-     - 12
+     - 12 (12 ``clk``)
      - 156
-     - 1.92%
-   * - ``clt_top_eco1``
-     - 38,778
+     - 2.44%
+     - 1.94%
+   * - ``clt_top``
+     - 36,345
+     - 38,920
      - 11,034
-     - 60 (45 to 89)
-     - 76
-     - 988
-     - 2.55%
+     - 77 (75 ``clk``, 2 ``pclk``)
+     - 1001
+     - 2.75%
+     - 2.57%
 
-The way and the front take the count that 2% of their function cells gives.
-Every way instance holds its own six groups, 24 in the block. At the top the
-area sets the count, not the share: the 40 um grid over its standard-cell
-areas needs 57 groups, the north logic holds a second group at each of its
-three points, and the denser grid over the engine and merge adds 16. The 76
-groups are 2.55% of the top's function cells, within 1.5 to 3%. The share
-alone (60 groups at 2%) would not cover the top's area.
+The share is lower in the final layout because the clock tree, repair and
+hold buffers add function cells after the groups are placed.
 
 Grid
 ~~~~
 
-Each standard-cell area is split into nx by ny equal cells, none wider or
-taller than the level's pitch p, and a group stands at the centre of each. In
-an unobstructed area the farthest point of a cell is half a pitch away in each
-direction, so the worst Manhattan distance to a group is half the sum of the
-two pitches, at most p on a square grid of pitch p. The way and the top use
-p = 40 um, the reach that every register needs. The front's 12 groups set its
-pitch at 16 um.
-
-.. list-table:: Grid by standard-cell area (generated)
-   :header-rows: 1
-
-   * - level
-     - area
-     - size (um)
-     - grid
-     - pitch (um)
-     - groups
-     - worst, unobstructed (um)
-     - moved off a macro (um)
-   * - ``clt_way``
-     - logic strip 1
-     - 34.1 x 84.2
-     - 1 x 3
-     - 34.1 x 28.1
-     - 3
-     - 31.1
-     -
-   * - ``clt_way``
-     - logic strip 2
-     - 34.1 x 84.2
-     - 1 x 3
-     - 34.1 x 28.1
-     - 3
-     - 31.1
-     -
-   * - ``clt_front``
-     - core
-     - 45.8 x 52.9
-     - 3 x 4
-     - 15.3 x 13.2
-     - 12
-     - 14.2
-     -
-   * - ``clt_top_eco1``
-     - band
-     - 420.0 x 88.6
-     - 11 x 3
-     - 38.2 x 29.5
-     - 33
-     - 33.8
-     - 15.0, 3.6
-   * - ``clt_top_eco1``
-     - north logic
-     - 17.1 x 88.6
-     - 1 x 3
-     - 17.1 x 29.5
-     - 6
-     - 23.3
-     -
-   * - ``clt_top_eco1``
-     - south gap
-     - 4.1 x 88.6
-     - 1 x 3
-     - 4.1 x 29.5
-     - 3
-     - 16.8
-     -
-   * - ``clt_top_eco1``
-     - east column, south
-     - 118.3 x 88.6
-     - 3 x 3
-     - 39.4 x 29.5
-     - 9
-     - 34.5
-     -
-   * - ``clt_top_eco1``
-     - east column, north
-     - 105.4 x 88.6
-     - 3 x 3
-     - 35.1 x 29.5
-     - 9
-     - 32.3
-     -
-
-Macros change this in two ways:
-
-- Groups stand only on rows, so none lies in a partition, an SRAM's halo or
-  the monitor's keep-out. A grid point that falls on one of them moves to the
-  nearest row of its area. At the top one
-  band point moves 15.0 um off the front, to the column of rows west of it,
-  and one moves 3.6 um off the keep-out.
-- A wire to a group cannot cross the keep-out, nor a partition below M7, and
-  the way's SRAM pairs split its rows into two strips. Each strip therefore
-  has its own column of groups, and we count distance along the rows, around
-  the macros. A register beside a macro can then be farther from its group
-  than the unobstructed figure.
-
-The grid is denser among the update engine's and the merge's registers. Their
-boxes, from the instances under ``u_engine`` and ``u_merge`` in the release
-1.1 top DEF, get a grid of 15 um. Points that fall on the front, which the
-engine's box surrounds, are dropped.
-
-.. list-table:: Denser grid over the engine and merge registers (generated)
-   :header-rows: 1
-
-   * - unit
-     - instances
-     - x (um)
-     - y (um)
-     - dense grid
-     - groups
-   * - ``u_engine``
-     - 258
-     - 11.6 to 70.8
-     - 94.2 to 174.2
-     - 4 x 6 at 14.8 x 13.3
-     - 12
-   * - ``u_merge``
-     - 478
-     - 139.1 to 149.5
-     - 97.2 to 144.5
-     - 1 x 4 at 10.4 x 11.8
-     - 4
-
-The top's north logic holds the APB registers and the monitor interface on
-``pclk`` and the core side of the crossings on ``clk``, so each of its three
-points holds one group of each clock. Every other group is on ``clk``. On the
-release 1.1 placements the farthest registers are:
-
-.. list-table:: Farthest function register from a group, along the rows (generated)
-   :header-rows: 1
-
-   * - registers
-     - groups
-     - distance (um)
-     - register
-   * - ``clt_way``, every register
-     - 6
-     - 29.7
-     - ``lkp_entry[64]$_DFF_P_``
-   * - ``clt_front``, every register
-     - 12
-     - 13.8
-     - ``inj_word_q[81]$_DFF_P_``
-   * - ``clt_top_eco1``, every register
-     - 76
-     - 33.2
-     - ``u_stash.compare_match[28]$_DFF_P_``
-   * - ``clt_top_eco1``, registers under ``u_engine``
-     - 76
-     - 13.2
-     - ``u_engine.slot_entry[66]$_DFF_P_``
-   * - ``clt_top_eco1``, registers under ``u_merge``
-     - 76
-     - 10.3
-     - ``u_merge.desc_flags[0]$_DFF_P_``
-   * - ``clt_top_eco1``, ``clk`` registers to ``clk`` groups
-     - 73
-     - 33.2
-     - ``u_stash.compare_match[28]$_DFF_P_``
-   * - ``clt_top_eco1``, ``pclk`` registers to ``pclk`` groups
-     - 3
-     - 23.8
-     - ``u_apb_regs.clear_mask[6]$_DFFE_PP_``
-
-Release 2.0 is placed anew, so the floorplan check measures these distances
-again on its own placement.
-
-Scan chains
-~~~~~~~~~~~
-
-Spare flops are on the chains and count within the 1,000-flop limit. In
-release 1.1 the top's 10,937 ``clk`` registers fill chains 12 to 22 with 993
-to 1,000 flops (chain 21 reached 1,000 with the counter clear's registers).
-Restitched in release 2.0 they give 994 or 995 flops a chain, which leaves 63
-places under the limit against 146 ``clk`` spare flops at the top. The top's
-``clk`` spare flops therefore join the partitions' chains 0 to 11 on their
-stretch through the top, by location, 12 or 13 to a chain. The ``pclk``
-spare flops join chain 23, which holds 97 flops in release 1.1 (the scan
-check of the release 1.1 run).
+Each level has one grid over its core, set by ``spare_pitch`` and
+``spare_origin`` in its flow settings. A grid point is kept where it lies on
+a row and function cells stand within half a pitch of it, so groups follow
+the logic and leave the partitions, the SRAM halos, the monitor's keep-out and
+plain channels alone. A group takes the free slot nearest to its point, and
+the clock of the function register nearest to it. A finer grid over named
+units adds points, except within half its pitch of a point already taken.
+Last, the cover step gives every register that is still more than
+``spare_cover_distance`` (36 um) from a group of its own clock a group of its
+own, farthest first. The 4 um below the 40 um limit leaves room for
+legalization.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
-     - release 1.1 (flops)
-     - spare flops of the level
-     - spare flops of the top
-     - release 2.0 (flops)
-   * - 0 to 3 (``u_front``)
-     - 567
+   * - level
+     - base grid (um)
+     - finer grids
+     - groups on the grids
+     - groups from the cover step
+   * - ``clt_way``
+     - pitch 71.87 x 28.08 from (38.1, 16.2), one column on each logic strip
+     - none
      - 6
-     - 12 or 13
-     - 585 or 586
-   * - 4 to 11 (``u_way0`` to ``u_way3``)
+     - 0
+   * - ``clt_front``
+     - 16 x 12, half a pitch in from the corner of the core, 3 columns by 4
+       rows
+     - none
+     - 12
+     - 0
+   * - ``clt_top``
+     - 40 x 44 from (42.16, 22.7), with two rows on the centres of the band's
+       halves
+     - 20 um over ``u_engine`` and ``u_merge``, 30 um over ``u_stash`` and
+       ``u_result_fifo``
+     - 33 base, 9 and 22 finer
+     - 13
+
+The way's columns stand at x 38.1 and 109.97 um, the centres of its two logic
+strips, and its rows at y 16.2, 44.28 and 72.36 um. Of the top's 13 cover
+groups, seven went to the result FIFO, two to the core side of the crossings,
+two to the way result registers, and one each to the stash and the command
+FIFO.
+
+The build departs from the plan in three ways:
+
+- The plan split each standard-cell area into its own grid and moved a point
+  that fell on a macro to the nearest row. The flow lays one grid over the
+  core, drops such points, and leaves the gaps to the cover step, so the
+  distances below are measured, not modelled.
+- The plan's finer grid, 15 um over the engine and merge, stood where the
+  least slack was expected. Release 1.1's stage tables gave the top's least
+  slack to the stash (+45.5 ps) and the result FIFO (+39.4 ps), against
+  +150.4 ps in the engine. The top therefore has a 30 um grid over the stash
+  and result FIFO in addition to a 20 um grid over the engine and merge.
+- The plan gave each of the north logic's three points one group of each
+  clock, three on ``pclk``. The flow gives a point one group, on the clock of
+  the register nearest to it, and the two points in the north gap (x 162.16
+  um, y 198.7 and 242.7 um) take ``pclk``. The cover step measures each register
+  to a group of its own clock, so every ``pclk`` register lies within 36 um of
+  a ``pclk`` group, and the core side of the crossings on ``clk`` in the same
+  gap has ``clk`` groups of its own. The first of these was added for a
+  register 107 um from the nearest ``clk`` group.
+
+We measure distance as the floorplan check does, Manhattan from a register's
+centre to the centre of the nearest cell of a group on the register's clock.
+The placed and final layouts give the same worst figures.
+
+.. list-table:: Farthest function register from a group of its own clock (generated)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - registers
+     - groups
+     - placed (um)
+     - final (um)
+     - register, final
+   * - ``clt_way``
+     - ``clk``
+     - 950
+     - 6
+     - 29.9
+     - 29.9
+     - ``checked_key[33]$_DFF_P_``
+   * - ``clt_front``
+     - ``clk``
+     - 2,268
+     - 12
+     - 17.3
+     - 17.3
+     - ``in_tail[157]$_DFF_P_``
+   * - ``clt_top``
+     - ``clk``
+     - 10,937
+     - 75
+     - 34.9
+     - 34.9
+     - ``u_result_fifo.g_entry[15].entry_q[100]$_DFF_P_``
+   * - ``clt_top``
+     - ``pclk``
+     - 97
+     - 2
+     - 31.9
+     - 31.9
+     - ``u_apb_regs.inject_setting[15]$_DFFE_PP_``
+
+The floorplan check (``scripts/check_floorplan.py``) passes on the placed
+and final layout of every level of this build, and measures to a group of any
+clock. It finds the same worst registers, at 29.9 um (way), 17.3 um (front)
+and 34.9 um (top).
+
+Scan chains
+~~~~~~~~~~~
+
+Spare flops are on the chains and count within the 1,000-flop limit. The
+top's 10,937 ``clk`` registers fill chains 12 to 22 with 994 or 995 flops
+each, 63 places under the limit in all, against 150 ``clk`` spare flops at
+the top. The top's ``clk`` spare flops therefore go on the partitions' chains
+0 to 11, and its ``pclk`` spare flops on chain 23. As built:
+
+- At the way and the front each chain ends with its share of the level's
+  spare flops, in front of its ``scan_out`` gate.
+- At the top the ``clk`` spare flops close chains 0 to 11 between the
+  partition's ``scan_out`` pin and the port, a whole group at a time, so 12 or
+  14 flops to a chain, behind an AND with ``scan_en`` like every chain end.
+  The ``pclk`` spare flops close chain 23.
+
+The plan put the top's spare flops ahead of the partition's ``scan_in`` pin.
+There the partition's first function flop took its scan input from a spare
+flop without a functional clock, which left that input unconstrained and gave
+equivalence a point that it could not decide.
+
+.. list-table:: Scan chains of the final layouts (generated)
+   :header-rows: 1
+
+   * - level
+     - chains
+     - function flops
+     - spare flops of the partition or level
+     - spare flops of the top
+     - flops on the chain
+   * - ``clt_way``, ``clk``
+     - 0, 1
      - 475
      - 6
-     - 12 or 13
-     - 493 or 494
-   * - 12 to 22 (top, ``clk``)
-     - 993 to 1,000
      -
-     -
-     - 994 or 995
-   * - 23 (top, ``pclk``)
-     - 97
+     - 481
+   * - ``clt_front``, ``clk``
+     - 0 to 3
+     - 567
      - 6
      -
-     - 103
+     - 573
+   * - ``clt_top`` through ``clt_front``
+     - 0 to 3
+     - 567
+     - 6
+     - 12
+     - 585
+   * - ``clt_top`` through ``clt_way``
+     - 4 to 7, 11
+     - 475
+     - 6
+     - 12
+     - 493
+   * - ``clt_top`` through ``clt_way``
+     - 8 to 10
+     - 475
+     - 6
+     - 14
+     - 495
+   * - ``clt_top``, ``clk``
+     - 12 to 22
+     - 994 or 995
+     - 0
+     - 0
+     - 994 or 995
+   * - ``clt_top``, ``pclk``
+     - 23
+     - 97
+     - 0
+     - 4
+     - 101
 
-If the top keeps release 1.1's register count, the longest chain falls from
-1,000 to 995 flops.
+The longest chain holds 995 flops, and none is at the limit.
+
+Clock tree
+~~~~~~~~~~
+
+Each group adds one ICGx1 clock pin (2.06 fF at SS) to the tree of its clock
+from the first build: 6 in the way, 12 in the front and 77 at the top (75 on
+``clk``, 2 on ``pclk``). The tree is built and signed off with that load,
+and a fix that uses the flops rewires only ENA, D and QN, which are data nets
+and cost as in the tables below. No clock net changes in metal.
+
+The top's spare groups stand densest among the stash's registers. In the
+build before commit ae64d1e a leaf of 40 sinks spread over 36 by 39 um there
+reached 67 ps of clock slew at TT, against a limit of 60 ps. The top's tree
+now holds each leaf to a span of 35 um (``clock_cluster_diameter``), and the
+top's sign-off of slack and clocks on the build of that commit gives 52.0 ps,
+with +38.25 ps setup at SS and +15.3 ps hold at FF.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix lifts a spare gate's inputs off its group's ties onto the nets that it
+needs, and connects the gate's output. A fix that needs state uses a spare
+flop. ENA moves from ``scan_en`` to the enable, D from the tie-low to the
+data, and QN drives the load. SE stays on ``scan_en`` and CLK stays where it
+is, so the flop keeps its place on its chain.
+
+Spare flops have no reset, and their clock gate does not open in reset as
+the design's wrapper ``clt_clock_gate`` does. A used spare flop that needs a
+reset takes the synchronized active-low reset of its domain (``core_rst_n``
+or ``apb_rst_n`` at the top, ``reset_n`` in the way, ``rst_n_q`` in the
+front). Below, reset means that reset asserted:
+
+- ENA is the enable OR reset, so that the gate opens in reset. A NAND2x2 of
+  the inverted enable (an INVx2) and the active-low net makes it.
+- D is the data AND NOT reset, so that the flop loads 0 in reset. A NAND2x2
+  of the data and the active-low net, followed by an INVx2, makes it. A flop
+  that resets to 1 takes the data OR reset, from the same two cells.
+
+The first bit takes four of the group's ten gates. The second flop of the
+group shares the clock gate, and with the same enable needs only its D
+term. A fix that uses a spare flop runs the four-state reset simulation and
+the testbench's ``core_reset`` run on its netlist.
+
+Every metal fix also changes the revision field (Yenisei-CLT interface,
+section Revision tie cells). The metal-only trial on the routed release 2.0
+top changed only the V1 and M2 masks for one revision bit, because the via
+landing pads lie inside the tie cells' M1 pins (run record "Metal-only trial:
+revision 0x21"). A metal fix therefore includes V1 and M2, besides the
+layers of its own change.
 
 Cost of one spare gate
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We take wire resistance and capacitance per um from the sign-off's extraction
-of the release 1.1 top (its SS parasitics of ``clt_top_eco1``, which the
-sign-off extracts once for all corners). Each routed signal net's length on
-each layer comes from the top's DEF, its total resistance and capacitance from
-the SPEF, and the vias are taken at the extraction's cut resistances (17.2 ohm
+We take wire resistance and capacitance per um from the sign-off's
+extraction of the release 2.0 top (its SS parasitics, which the sign-off
+extracts once for all corners). Each routed signal net's length on each
+layer comes from the top's DEF, its total resistance and capacitance from the
+SPEF, and the vias are taken at the extraction's cut resistances (17.2 ohm
 for V1 to V3, 11.8 ohm for V4 and V5). A least-squares fit over the nets then
 gives the figures per layer.
 
-.. list-table:: Wire per um at the top, fitted over 28,200 nets (generated)
+.. list-table:: Wire per um at the top, fitted over 27,986 nets (generated)
    :header-rows: 1
 
    * - layer
@@ -799,32 +848,32 @@ gives the figures per layer.
      - share of signal wire
    * - M2
      - 29.9
-     - 0.149
+     - 0.147
      - 15%
    * - M3
      - 31.5
-     - 0.121
+     - 0.119
      - 21%
    * - M4
      - 18.2
-     - 0.130
+     - 0.127
      - 26%
    * - M5
      - 19.1
-     - 0.141
+     - 0.140
      - 17%
    * - M6
      - 12.0
-     - 0.150
-     - 12%
+     - 0.140
+     - 14%
    * - M7
      - 12.6
-     - 0.167
+     - 0.158
      - 8%
 
 A net to a spare gate is routed like any other short net, mostly on M2 to M5.
-We cost it half on M2 and half on M3 (30.7 ohm and 0.135 fF per um, with V1
-and V2 at each pin), and half on M4 and half on M5 (18.7 ohm and 0.136 fF per
+We cost it half on M2 and half on M3 (30.7 ohm and 0.133 fF per um, with V1
+and V2 at each pin), and half on M4 and half on M5 (18.7 ohm and 0.134 fF per
 um, with V1 to V4).
 
 The delays come from OpenSTA (``sta``) with the SS RVT Liberty of the
@@ -851,47 +900,47 @@ at the receiver's output, at the worst edge.
      - 19 (19)
      - 23 (23)
      - 31 (31)
-     - 39 (39)
+     - 39 (38)
      - 47 (46)
-     - 63 (61)
-     - 79 (76)
+     - 62 (60)
+     - 78 (75)
    * - ``NOR2x2``
      - 20 (20)
      - 25 (25)
      - 34 (33)
-     - 43 (42)
-     - 52 (51)
+     - 42 (42)
+     - 51 (50)
      - 69 (67)
-     - 88 (84)
+     - 87 (84)
    * - ``XOR2x2``
      - 48 (48)
-     - 53 (53)
-     - 61 (60)
-     - 69 (68)
+     - 53 (52)
+     - 60 (60)
+     - 68 (68)
      - 76 (75)
-     - 91 (90)
-     - 106 (104)
+     - 91 (89)
+     - 106 (103)
    * - ``AOI22x1``
      - 25 (25)
      - 31 (31)
      - 41 (41)
-     - 52 (51)
-     - 62 (61)
-     - 82 (80)
-     - 102 (99)
+     - 51 (51)
+     - 61 (61)
+     - 81 (80)
+     - 101 (98)
    * - ``OAI22x1``
      - 23 (23)
      - 29 (29)
      - 39 (39)
-     - 50 (49)
+     - 49 (49)
      - 60 (59)
-     - 81 (80)
-     - 103 (101)
+     - 81 (79)
+     - 103 (100)
    * - ``INVx2``
      - 9 (9)
      - 14 (14)
      - 22 (22)
-     - 31 (31)
+     - 31 (30)
      - 40 (39)
      - 58 (56)
      - 76 (73)
@@ -900,17 +949,17 @@ at the receiver's output, at the worst edge.
      - 35 (35)
      - 43 (43)
      - 51 (50)
-     - 58 (58)
+     - 58 (57)
      - 74 (72)
-     - 89 (87)
+     - 89 (86)
    * - ``NAND2xp5``
-     - 25 (25)
+     - 24 (24)
      - 34 (34)
-     - 49 (48)
+     - 48 (48)
      - 63 (63)
-     - 78 (78)
-     - 106 (105)
-     - 134 (132)
+     - 78 (77)
+     - 105 (104)
+     - 133 (130)
 
 .. list-table:: Parts of the cost on M2 and M3 (ps) (generated)
    :header-rows: 1
@@ -933,44 +982,44 @@ at the receiver's output, at the worst edge.
      - 18.9
    * - ``NAND2x2``
      - 40 um
-     - 14.9
-     - 6.1
-     - 49.5
-     - 5.3
-     - 3.4
-     - 79.1
+     - 14.7
+     - 6.0
+     - 49.2
+     - 5.2
+     - 3.3
+     - 78.5
    * - ``INVx2``
      - 2 um
      - -2.5
-     - 0.0
+     - 0.1
      - 12.7
      - 0.2
      - -1.2
      - 9.2
    * - ``INVx2``
      - 40 um
-     - 13.7
-     - 5.3
-     - 39.4
+     - 13.5
      - 5.2
-     - 12.8
-     - 76.4
+     - 39.1
+     - 5.1
+     - 12.6
+     - 75.6
    * - ``BUFx2``
      - 2 um
      - -1.3
      - -0.1
-     - 31.9
+     - 31.8
      - 0.2
      - -0.1
-     - 30.7
+     - 30.6
    * - ``BUFx2``
      - 40 um
-     - 12.4
+     - 12.3
      - 4.4
-     - 56.0
-     - 5.2
-     - 11.3
-     - 89.4
+     - 55.8
+     - 5.1
+     - 11.2
+     - 88.8
 
 The driver and receiver columns are changes against the path without the
 spare. They can be negative, since an inverting spare changes which edge is
@@ -982,304 +1031,292 @@ the worst and the slew that the receiver sees.
    * - case
      - 2 um
      - 40 um
-   * - BUFx2 driver, 0.135 fF per um
+   * - BUFx2 driver, 0.133 fF per um
      - 18.9
-     - 79.1
-   * - INVx1 driver, 0.135 fF per um
-     - 26.6
-     - 110.5
-   * - BUFx2 driver, 0.198 fF per um (90th percentile of nets 30 to 90 um long)
-     - 20.2
-     - 105.0
+     - 78.5
+   * - INVx1 driver, 0.133 fF per um
+     - 26.5
+     - 109.6
+   * - BUFx2 driver, 0.192 fF per um (90th percentile of nets 30 to 90 um long)
+     - 20.1
+     - 102.6
 
-Beside its path an x2 NAND2 costs 19 ps, an INVx2 9 ps and a BUFx2 31 ps,
-which confirms the design review's estimate of 20 ps. At 40 um the x2 NAND2
-costs 79 ps, about twice the review's 40 ps, which is its cost at about
-15 um. The wire's own delay is only
-5 to 6 ps on each 42 um leg. The rest is the 5.7 fF of wire that the driver
-(15 ps) and the spare (50 ps against 21) must charge. M4 and M5 save 3 ps.
-An xp5 NAND2 would cost 134 ps at 40 um. A weaker driver (INVx1) or crowded
-wires (the 90th percentile of capacitance) raise the x2 NAND2's 40 um cost to
-about 105 to 111 ps.
+Beside its path an x2 NAND2 costs 19 ps, an INVx2 9 ps and a BUFx2 31 ps. At
+40 um the x2 NAND2 costs 78.5 ps. The wire's own delay is only 5 to 6 ps on
+each 42 um leg. The rest is the 5.6 fF of wire that the driver (15 ps) and
+the spare (49 ps against 21) must charge. M4 and M5 save 3 ps, an xp5 NAND2
+would cost 133 ps at 40 um, and a weaker driver (INVx1) or crowded wires (the
+90th percentile of capacitance) raise the x2 NAND2's 40 um cost to about 103
+to 110 ps. The release 2.0 extraction has a little less capacitance per um
+than release 1.1's, so every cost is up to 2 ps lower than in release 1.1
+(2.4 ps in the crowded case).
 
 Timing room by stage
 ~~~~~~~~~~~~~~~~~~~~
 
 Each row is the worst setup slack at SS, functional mode, of the paths that
-end in one stage. The figures are read from the sign-off's timing of the
-release 1.1 run at each level (``clt_front``, ``clt_way`` and
-``clt_top_eco1``, where the top times the partitions by their views). A path
+end in one stage. The top's figures come from its sign-off of slack and
+clocks on this build, whose verdict is PARTIAL because only the structure,
+slack and clocks groups ran. The top times the partitions by their views. The
+partitions' figures come from their whole sign-off runs on the same final
+DEFs. Both runs fail only their record check, on cell area (way 673.76 um2
+against 658.36 recorded, front 1,364.8 against 1,335.4), because the
+recorded figures predate the spare cells. Their slack checks pass. A path
 belongs to the stage of the register or pin that captures it, and the edge is
 the one at which that register is loaded (section Pipeline). Scan shift paths
-are left out. Each table's lowest row equals the setup slack of that level's
-sign-off report, which the script checks.
+are left out. Each table's lowest row equals the setup slack of the run's
+report, and the script fails unless the run read this build's final DEF.
 
-A metal fix has room "at 40 um" where the slack exceeds one x2 NAND2's cost at
-40 um (79 ps), room "beside the path" where it exceeds the cost beside it
-(19 ps), and needs "base layers" below that. The next column gives the
-farthest that one x2 NAND2 may stand from the path, from the cost table, and
-the last the farthest capture register of the stage from a group on the grid
-above.
+The fit column gives the farthest whole um, rounded down, at which one x2
+NAND2 on M2 and M3 still costs less than the stage's worst slack, from the
+cost at every um from 2 to 40. "None" would mean a slack below the cost
+beside the path (19 ps). The next column gives the farthest capture register
+of the stage from a group of its own clock. A metal fix with one x2 NAND2 has
+room at a register where the register lies within the distance that its own
+worst path allows, and the last column says whether every capture register of
+the stage has that room.
 
-.. list-table:: ``clt_front``: worst +49.5 ps, sign-off +49.5 ps, 2,268 scan endpoints left out (generated)
+.. list-table:: ``clt_way``: worst +61.3 ps, sign-off +61.3 ps, 950 scan endpoints left out (generated)
    :header-rows: 1
 
    * - stage
      - endpoints
      - worst setup slack (ps)
-     - metal fix with one x2 NAND2
      - one x2 NAND2 fits within (um)
-     - farthest register from a group (um)
+     - farthest capture register from a group of its clock (um)
+     - metal fix with one x2 NAND2
+   * - request register (edge 6)
+     - 142
+     - +87.1
+     - 40 or more
+     - 27.6
+     - every register
+   * - SRAM access and read register (edges 7, 8)
+     - 915
+     - +275.7
+     - 40 or more
+     - 29.1
+     - every register
+   * - SEC-DED correction (edge 9)
+     - 300
+     - +61.3
+     - 29
+     - 29.9
+     - every register
+   * - compare and result register (edge 10)
+     - 120
+     - +184.7
+     - 40 or more
+     - 29.5
+     - every register
+   * - result bus out (port budget)
+     - 121
+     - +72.5
+     - 36
+     - no register
+     - where a group is within 36 um of the path
+   * - SRAM clear after reset
+     - 9
+     - +353.1
+     - 40 or more
+     - 24.5
+     - every register
+
+.. list-table:: ``clt_front``: worst +34.6 ps, sign-off +34.6 ps, 2,268 scan endpoints left out (generated)
+   :header-rows: 1
+
+   * - stage
+     - endpoints
+     - worst setup slack (ps)
+     - one x2 NAND2 fits within (um)
+     - farthest capture register from a group of its clock (um)
+     - metal fix with one x2 NAND2
    * - input register (edge 0)
      - 504
-     - +322.3
-     - at 40 um
-     - over 40
-     - 13
+     - +325.2
+     - 40 or more
+     - 17.3
+     - every register
    * - parser (edge 1)
      - 499
-     - +328.0
-     - at 40 um
-     - over 40
-     - 14
+     - +318.4
+     - 40 or more
+     - 14.1
+     - every register
    * - tunnel strip (edges 2, 3)
      - 512
      - +346.9
-     - at 40 um
-     - over 40
-     - 13
+     - 40 or more
+     - 11.8
+     - every register
    * - key (edge 4)
      - 213
-     - +334.2
-     - at 40 um
-     - over 40
-     - 12
+     - +333.9
+     - 40 or more
+     - 10.6
+     - every register
    * - hashes and request register (edge 5)
      - 233
-     - +83.1
-     - at 40 um
-     - over 40
-     - 13
+     - +86.7
+     - 40 or more
+     - 11.1
+     - every register
    * - request bus out (port budget)
      - 233
-     - +102.9
-     - at 40 um
-     - over 40
+     - +96.6
+     - 40 or more
      - no register
+     - where a group is within 40 um of the path
    * - pin registers, injection, credits
      - 308
-     - +49.5
-     - beside the path
-     - 21
-     - 14
+     - +34.6
+     - 12
+     - 14.7
+     - every register
 
-.. list-table:: ``clt_way``: worst +43.1 ps, sign-off +43.1 ps, 950 scan endpoints left out (generated)
+.. list-table:: ``clt_top``: worst +38.2 ps, sign-off +38.2 ps, 11,046 scan endpoints left out (generated)
    :header-rows: 1
 
    * - stage
      - endpoints
      - worst setup slack (ps)
-     - metal fix with one x2 NAND2
      - one x2 NAND2 fits within (um)
-     - farthest register from a group (um)
-   * - request register (edge 6)
-     - 142
-     - +77.8
-     - beside the path
-     - 39
-     - 28
-   * - SRAM access and read register (edges 7, 8)
-     - 915
-     - +288.2
-     - at 40 um
-     - over 40
-     - 29
-   * - SEC-DED correction (edge 9)
-     - 300
-     - +43.1
-     - beside the path
-     - 17
-     - 29
-   * - compare and result register (edge 10)
-     - 120
-     - +130.8
-     - at 40 um
-     - over 40
-     - 30
-   * - result bus out (port budget)
-     - 121
-     - +63.6
-     - beside the path
-     - 31
-     - no register
-   * - SRAM clear after reset
-     - 9
-     - +354.3
-     - at 40 um
-     - over 40
-     - 25
-
-.. list-table:: ``clt_top_eco1``: worst +17.4 ps, sign-off +17.4 ps, 11,058 scan endpoints left out (generated)
-   :header-rows: 1
-
-   * - stage
-     - endpoints
-     - worst setup slack (ps)
+     - farthest capture register from a group of its clock (um)
      - metal fix with one x2 NAND2
-     - one x2 NAND2 fits within (um)
-     - farthest register from a group (um)
    * - header link into the front (edge 0)
      - 505
-     - +33.3
-     - beside the path
-     - 11
+     - +41.1
+     - 16
      - no register
+     - where a group is within 16 um of the path
    * - route, front to ways (edge 6)
      - 560
-     - +155.0
-     - at 40 um
-     - over 40
+     - +174.9
+     - 40 or more
      - no register
+     - where a group is within 40 um of the path
    * - top request register (edge 6)
      - 189
-     - +468.0
-     - at 40 um
-     - over 40
-     - 16
+     - +419.0
+     - 40 or more
+     - 28.1
+     - every register
    * - stash compare (edge 7)
      - 3960
-     - +45.5
-     - beside the path
-     - 19
-     - 33
+     - +38.2
+     - 14
+     - 31.2
+     - all but 2 of 3,928 registers
    * - route, ways to top result registers (edge 11)
      - 224
-     - +418.5
-     - at 40 um
-     - over 40
-     - 32
+     - +535.0
+     - 40 or more
+     - 27.9
+     - every register
    * - merge (edge 12)
      - 478
-     - +72.5
-     - beside the path
-     - 36
-     - 10
+     - +108.2
+     - 40 or more
+     - 13.4
+     - every register
    * - result FIFO and result link (edge 13)
      - 3116
-     - +39.4
-     - beside the path
+     - +40.4
      - 15
-     - 32
+     - 34.9
+     - every register
    * - command FIFO and update link
      - 2215
-     - +20.6
-     - beside the path
-     - 3
-     - 28
+     - +70.7
+     - 35
+     - 19.5
+     - every register
    * - update engine
      - 258
-     - +150.4
-     - at 40 um
-     - over 40
-     - 13
+     - +133.7
+     - 40 or more
+     - 19.4
+     - every register
    * - ECC encoder and injection stage
      - 400
-     - +78.6
-     - beside the path
-     - 40
-     - 14
+     - +75.4
+     - 38
+     - 14.8
+     - every register
    * - injection and credits into the front
      - 154
-     - +345.7
-     - at 40 um
-     - over 40
-     - 7
+     - +318.4
+     - 40 or more
+     - 15.6
+     - every register
    * - statistics counters and their clear
      - 224
-     - +17.4
-     - base layers
-     - none
-     - 20
+     - +102.0
+     - 40 or more
+     - 23.4
+     - every register
    * - core side of the crossings
      - 63
-     - +278.1
-     - at 40 um
-     - over 40
-     - 22
+     - +268.1
+     - 40 or more
+     - 29.2
+     - every register
    * - APB registers
      - 110
-     - +572.3
-     - at 40 um
-     - over 40
-     - 24
+     - +648.2
+     - 40 or more
+     - 31.9
+     - every register
    * - monitor interface
      - 24
-     - +3047.0
-     - at 40 um
-     - over 40
-     - 21
+     - +3081.6
+     - 40 or more
+     - 21.2
+     - every register
    * - reset synchronizers
      - 10
-     - +369.9
-     - at 40 um
-     - over 40
-     - 24
+     - +346.8
+     - 40 or more
+     - 31.7
+     - every register
 
 Reading the tables:
 
-- One x2 NAND2 at 40 um fits in the front's data stages and request outputs,
-  the way's SRAM access, compare and clear, and at the top in the request
-  register, both route stages, the update engine, the crossings, the APB
-  registers, the monitor interface and the reset synchronizers.
-- The statistics counters need a base-layer change. Their worst path, from the
-  counter clear's register ``counter_clear[3]`` to ``counter[127]``
-  (+17.4 ps), has less slack than an x2 NAND2 costs beside it. Only an INVx2
-  beside it (9 ps) would fit.
-- The grid gives room where a stage allows a spare farther away than its
-  farthest register: the front's pin registers and credits (21 um allowed,
-  14 um to the farthest register), the way's request register (39 and 28 um),
-  and, through the denser grid, the merge (36 and 10 um) and the injection
-  stage (40 and 14 um).
-- The stash (+45.5 ps), the result FIFO (+39.4 ps from ``res_ready``), the
-  command FIFO (+20.6 ps from ``upd_data``) and the way's SEC-DED correction
-  (+43.1 ps) allow a spare within 19, 15, 3 and 17 um of their worst paths,
-  but their registers lie up to 33, 32, 28 and 29 um from a group. A fix on
-  those paths needs base layers unless a group happens to stand near it. The
-  header link into the front (+33.3 ps) allows 11 um.
-- The denser grid stands among the engine and merge registers on the
-  expectation that their paths have the least slack. In release 1.1 that is
-  not so: the update engine's own registers have
-  +150.4 ps, and the tightest stages of the top are the counters, the command
-  FIFO, the header link, the result FIFO and the stash.
-
-Review findings
-~~~~~~~~~~~~~~~
-
-Two findings of the design review of this section rest on these figures.
-
-- A spare flop whose clock pin was tied would be tapped onto the nearest
-  leaf, which was put at 6 fF for 40 um. The fitted wire gives 40 x 0.135 =
-  5.4 fF plus the flop's 0.45 fF clock pin, which confirms it. With the spare
-  clock gate each group adds one ICGx1 clock pin (2.06 fF at SS) to the tree
-  from its first build: 6 sinks in the way, 12 in the front and 76 at the top
-  (73 on ``clk``, 3 on ``pclk``). The tree is built and its slew and skew
-  signed off with that load, and a fix that uses the flops rewires only ENA,
-  D and Q, which are data nets and cost as in the tables above. No clock net
-  changes in metal.
-- A gate-only fix near the worst slack was put at about 20 ps beside its path
-  and 40 ps at 40 um. The cost table confirms 19 ps beside the path and
-  corrects the far figure to 79 ps (134 ps for an xp5). With the top at
-  +17.4 ps no x2 NAND2 fits on its worst path at any distance (an INVx2
-  beside it would), and in the way (+43.1 ps) one fits within 17 um. The stage tables give, stage by stage,
-  where a metal fix has room and where it needs a base-layer change.
+- No stage's worst slack is below the cost of one x2 NAND2 beside its path,
+  so no stage as a whole needs base layers. The least room is in the top's
+  stash compare (+38.25 ps), which allows 14 um.
+- The stash's two tightest registers, ``u_stash.stash_fields[0]`` (+38.25 ps)
+  and ``u_stash.stash_fields[10]`` (+39.1 ps), lie 15.8 and 17.1 um from a
+  group, where one x2 NAND2 costs about 40 and 42 ps. A gate on their worst
+  paths needs base layers. Every other stash register has room at its own
+  slack.
+- The result FIFO's worst path (+40.4 ps, from ``res_ready``) allows 15 um,
+  and every register of the result FIFO has room at its own slack, although
+  its farthest register lies 34.9 um from a group.
+- The way's SEC-DED correction (+61.3 ps) allows 29 um against a farthest
+  register at 29.9 um, and the front's pin registers and credits (+34.6 ps)
+  allow 12 um against 14.7 um. In both the registers beyond that distance have
+  more slack of their own, so every register has room.
+- The statistics counters, which needed base layers in release 1.1 at
+  +17.4 ps, have +102.0 ps in this build and room at 40 um. The command FIFO
+  has +70.7 ps and allows 35 um.
+- The header link into the front (+41.1 ps) and the way's result bus
+  (+72.5 ps) end on pins. A fix there has room where a group stands within
+  16 um and 36 um of the path.
 
 Not derived
 ~~~~~~~~~~~
 
-- The distances rest on release 1.1's placement, not on release 2.0's, and
-  the chain lengths on release 1.1's register counts.
+- Distances are Manhattan, centre to centre. A wire around a partition, an
+  SRAM or the keep-out is longer, and a fix's net runs from its path, which
+  can lie away from the capture register.
 - The costs are those of a model net (BUFx2 to NAND2x1) through the spare's
   first input, not of each path, and not through its other inputs.
 - Paths through the SRAM rest on its typical-only view, so the way's SRAM
   access row is an estimate.
 - Shift mode and hold are not tabulated. A spare only adds delay to its path.
+- The whole sign-off of the release 2.0 top has not been run on this build,
+  and the partitions' runs fail their record check. The stage tables hold
+  until a whole sign-off of release 2.0 moves the slack.
+- The release 1.1 derivation's grid by standard-cell area and its distances
+  are kept at commit 52e8488 and no longer describe the build.

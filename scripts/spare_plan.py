@@ -1,38 +1,30 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import hashlib
 import json
-import math
 import os
 import re
 import subprocess
 import sys
-from collections import deque
 
 import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan as floorplan
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 
-GROUP_CELLS = 13            # gates, clock gate and flops; ties not counted
+LEVELS = ("clt_way", "clt_front", "clt_top")
+LAYOUTS = (("placed", "3_place.def"), ("final", "6_final.def"))
+SPARE_TIES = ("tie_high", "tie_low")
 SHARE_LOW, SHARE_HIGH = 0.015, 0.030
-REACH = 40.0                # um, Manhattan, register to nearest group
-RASTER = 0.27               # um, one row
-
+REACH = 40.0                # um, Manhattan, register to the nearest group of its clock
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-REGISTER = re.compile(r"^(SDF|DFF)")
-STD_CELL = re.compile(r"^(.+)_ASAP7_75t_(R|L|SL)$")
-
-# GRID BY LEVEL
-# Base pitch over every standard-cell area, and a denser pitch over the boxes
-# of the named units' registers.
-GRID = {
-    "clt_way": {"pitch": 40.0, "dense": {}},
-    "clt_front": {"pitch": 16.0, "dense": {}},
-    "clt_top_eco1": {"pitch": 40.0, "dense": {"u_engine": 15.0, "u_merge": 15.0}},
-}
-PCLK_AREA = "north logic"   # top groups on pclk; every other group is on clk
+REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 
 
 class Failure(Exception):
@@ -45,215 +37,78 @@ def need(path):
     return path
 
 
-# LEF AND DEF
+def plain(name):
+    return name.replace("\\", "")
 
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in open(need(path)):
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
+# SPARE GROUPS IN A LAYOUT
 
 class Layout:
     def __init__(self, path, sizes):
-        self.rows = []            # (x0, y, x1) in um
-        self.cells = {}           # name -> (master, x, y, width, height)
-        self.blockages = []
-        section = None
-        for line in open(need(path)):
-            text = line.strip()
-            if text.startswith("DIEAREA"):
-                numbers = [int(n) for n in re.findall(r"-?\d+", text)]
-                self.width, self.height = numbers[2] / 1000, numbers[3] / 1000
-            elif text.startswith("ROW "):
-                words = text.split()
-                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
-                self.rows.append((x / 1000, y / 1000, (x + count * step) / 1000))
-            elif text.startswith(("COMPONENTS", "BLOCKAGES")):
-                section = text.split()[0]
-            elif text in ("END COMPONENTS", "END BLOCKAGES"):
-                section = None
-            elif text.startswith(("NETS", "SPECIALNETS")) and self.cells:
-                break
-            elif section == "COMPONENTS" and text.startswith("- "):
-                words = text.split()
-                match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
-                if not match:
-                    raise Failure(f"{path}: unplaced component {words[1]}")
-                if words[2] not in sizes:
-                    raise Failure(f"{path}: no size for {words[2]}")
-                width, height = sizes[words[2]]
-                if match.group(4) in ("E", "W", "FE", "FW"):
-                    width, height = height, width
-                name = words[1].replace("\\", "")
-                self.cells[name] = (words[2], int(match.group(2)) / 1000, int(match.group(3)) / 1000, width, height)
-            elif section == "BLOCKAGES" and text.startswith("- PLACEMENT"):
-                numbers = [int(n) / 1000 for n in re.findall(r"-?\d+", text)]
-                self.blockages.append(tuple(numbers))
-        if not self.rows or not self.cells:
-            raise Failure(f"{path}: no rows or no components")
+        sections, _, units, _ = floorplan.read_sections(need(path))
+        components = floorplan.read_components(sections["COMPONENTS"], units)
+        nets = floorplan.read_nets(sections["NETS"])
+        pin_net = {(instance, pin): net for net, connections in nets.items() for instance, pin in connections}
+        unknown = sorted({master for master, _ in components.values() if master not in sizes})
+        if unknown:
+            raise Failure(f"{path}: no LEF size for {', '.join(unknown[:4])}")
 
-    def own(self):
-        return {name: cell for name, cell in self.cells.items() if STD_CELL.match(cell[0])}
+        def centre(name):
+            master, place = components[name]
+            if place is None:
+                raise Failure(f"{path}: {name} is not placed")
+            box = floorplan.footprint(place, sizes[master])
+            return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
-    def function_cells(self):
-        return {name: cell for name, cell in self.own().items() if not PHYSICAL.match(cell[0])}
+        def clock_of(name):
+            root = floorplan.clock_root(name, pin_net, nets, components)
+            if root is None:
+                raise Failure(f"{path}: no clock port reaches {name}")
+            return root
 
-    def registers(self):
+        members = collections.defaultdict(dict)
+        for name in components:
+            match = floorplan.SPARE_NAME.match(name)
+            if match:
+                members[match.group(1)][match.group(2)] = name
+            elif name.startswith("spare_"):
+                raise Failure(f"{path}: {name} has no spare role")
+        if not members:
+            raise Failure(f"{path}: no spare cells")
+        self.groups = {}          # group -> (clock, spare cell centres)
+        for group, cells in members.items():
+            if "clock_gate" not in cells:
+                raise Failure(f"{path}: group {group} has no clock gate")
+            self.groups[group] = (clock_of(cells["clock_gate"]), [centre(name) for name in cells.values()])
+        spares = {name for cells in members.values() for name in cells.values()}
+        self.spare_cells = sum(1 for cells in members.values() for role in cells if role not in SPARE_TIES)
+        function = [name for name, (master, _) in components.items()
+                    if sizes[master][2] == "CORE" and not PHYSICAL.match(master) and name not in spares]
+        self.function_cells = len(function)
+        self.registers = {plain(name): (clock_of(name), centre(name))
+                          for name in function if REGISTER.match(components[name][0])}
+
+    def share(self):
+        return self.spare_cells / self.function_cells
+
+    def distances(self):
+        # Manhattan, centre to centre, to the nearest spare cell of a group on the register's clock
         found = {}
-        for name, cell in self.function_cells().items():
-            if REGISTER.match(cell[0]):
-                found[name] = (cell[1] + cell[3] / 2, cell[2] + cell[4] / 2)
+        for clock in sorted({clock for clock, _ in self.registers.values()}):
+            names = [name for name, (register_clock, _) in self.registers.items() if register_clock == clock]
+            targets = [point for group_clock, points in self.groups.values() if group_clock == clock for point in points]
+            if not targets:
+                raise Failure(f"no spare group on {clock}")
+            found.update(zip(names, floorplan.nearest_distances([self.registers[n][1] for n in names], targets)))
         return found
 
-    def macros(self):
-        return {name: cell for name, cell in self.cells.items() if not STD_CELL.match(cell[0])}
 
-    def mask(self):
-        columns = math.ceil(self.width / RASTER)
-        lines = math.ceil(self.height / RASTER)
-        mask = np.zeros((lines, columns), bool)
-        for x0, y, x1 in self.rows:
-            mask[round(y / RASTER), round(x0 / RASTER):round(x1 / RASTER)] = True
-        for x0, y0, x1, y1 in self.blockages:
-            mask[int(y0 / RASTER):math.ceil(y1 / RASTER), int(x0 / RASTER):math.ceil(x1 / RASTER)] = False
-        return mask
-
-
-# STANDARD-CELL AREAS
-
-def span_areas(layout):
-    spans = collections.defaultdict(list)
-    for x0, y, x1 in layout.rows:
-        spans[(x0, x1)].append(y)
-    return [(x0, min(ys), x1, max(ys) + RASTER) for (x0, x1), ys in sorted(spans.items())]
-
-
-def top_areas(layout):
-    ways = [cell for cell in layout.macros().values() if cell[0] == "clt_way"]
-    if len(ways) != 4:
-        raise Failure("the top does not hold four ways")
-    south = [way for way in ways if way[2] < layout.height / 2]
-    north = [way for way in ways if way[2] >= layout.height / 2]
-    band_low = max(way[2] + way[4] for way in south)
-    band_high = min(way[2] for way in north)
-
-    pieces = collections.defaultdict(list)
-    for x0, y, x1 in layout.rows:
-        if band_low <= y < band_high:
-            pieces["band"].append((x0, y, x1))
-            continue
-        row = south if y < band_low else north
-        side = "south" if row is south else "north"
-        east_edges = sorted(way[1] + way[3] for way in row)
-        if x0 >= east_edges[-1]:
-            pieces[f"east column, {side}"].append((x0, y, x1))
-        elif side == "north":
-            pieces["north logic"].append((x0, y, x1))
-        else:
-            pieces["south gap"].append((x0, y, x1))
-    areas = []
-    for name in ("band", "north logic", "south gap", "east column, south", "east column, north"):
-        found = pieces.get(name)
-        if not found:
-            raise Failure(f"the top has no rows in its {name}")
-        areas.append((name, (min(p[0] for p in found), min(p[1] for p in found),
-                             max(p[2] for p in found), max(p[1] for p in found) + RASTER)))
-    return areas
-
-
-def level_areas(level, layout):
-    if level == "clt_top_eco1":
-        return top_areas(layout)
-    rectangles = span_areas(layout)
-    if level == "clt_way":
-        return [(f"logic strip {n + 1}", box) for n, box in enumerate(rectangles)]
-    if len(rectangles) != 1:
-        raise Failure(f"{level}: expected one block of rows")
-    return [("core", rectangles[0])]
-
-
-# GRID
-
-class RowPoints:
-    def __init__(self, mask):
-        self.mask = mask
-        lines, columns = np.nonzero(mask)
-        self.x = columns * RASTER + RASTER / 2
-        self.y = lines * RASTER + RASTER / 2
-
-    def on_row(self, x, y):
-        return bool(self.mask[int(y / RASTER), int(x / RASTER)])
-
-    def nearest(self, x, y, box):
-        inside = (self.x >= box[0]) & (self.x <= box[2]) & (self.y >= box[1]) & (self.y <= box[3])
-        distance = np.abs(self.x[inside] - x) + np.abs(self.y[inside] - y)
-        k = int(np.argmin(distance))
-        return self.x[inside][k], self.y[inside][k], float(distance[k])
-
-
-def grid(points, box, pitch, keep_off_row):
-    # A node that falls on a macro moves to the nearest row of the box, or is dropped.
-    width, height = box[2] - box[0], box[3] - box[1]
-    columns = max(1, math.ceil(width / pitch - 1e-9))
-    lines = max(1, math.ceil(height / pitch - 1e-9))
-    nodes, moved = [], []
-    for a in range(columns):
-        for b in range(lines):
-            x = box[0] + width / columns * (a + 0.5)
-            y = box[1] + height / lines * (b + 0.5)
-            if points.on_row(x, y):
-                nodes.append((x, y))
-            elif keep_off_row:
-                nx, ny, distance = points.nearest(x, y, box)
-                nodes.append((nx, ny))
-                moved.append(distance)
-    return nodes, columns, lines, width / columns, height / lines, moved
-
-
-def route_distance(mask, nodes):
-    # Counted along the rows, so a path goes around partitions, SRAMs and the keep-out.
-    lines, columns = mask.shape
-    distance = np.full(mask.shape, -1, np.int32)
-    queue = deque()
-    for x, y in nodes:
-        j, i = int(y / RASTER), int(x / RASTER)
-        if distance[j, i] < 0:
-            distance[j, i] = 0
-            queue.append((j, i))
-    while queue:
-        j, i = queue.popleft()
-        step = distance[j, i] + 1
-        for jj, ii in ((j + 1, i), (j - 1, i), (j, i + 1), (j, i - 1)):
-            if 0 <= jj < lines and 0 <= ii < columns and mask[jj, ii] and distance[jj, ii] < 0:
-                distance[jj, ii] = step
-                queue.append((jj, ii))
-    return distance
-
-
-def worst(distance, places):
-    found = (-1.0, None)
-    for name, (x, y) in places.items():
-        value = distance[int(y / RASTER), int(x / RASTER)]
-        if value < 0:
-            raise Failure(f"no group reaches {name} along the rows")
-        if value * RASTER > found[0]:
-            found = (value * RASTER, name)
-    return found
-
-
-def unit_box(layout, unit):
-    cells = [cell for name, cell in layout.cells.items() if name.startswith(unit + ".")]
-    if not cells:
-        raise Failure(f"no instance under {unit}")
-    return (min(c[1] for c in cells), min(c[2] for c in cells),
-            max(c[1] + c[3] for c in cells), max(c[2] + c[4] for c in cells)), len(cells)
+def farthest(distances, names):
+    names = [name for name in names if name in distances]
+    if not names:
+        return None, None
+    name = max(names, key=lambda n: distances[n])
+    return distances[name], name
 
 
 # SIGN-OFF TIMING
@@ -297,7 +152,7 @@ STAGES = {
         ("result bus out (port budget)", r"^port:(lkp_|init_done)"),
         ("SRAM clear after reset", r"^(clear_row|init_done)"),
     ],
-    "clt_top_eco1": [
+    "clt_top": [
         ("header link into the front (edge 0)", r"^(u_front/hdr_|port:hdr_ready)"),
         ("route, front to ways (edge 6)", r"^u_way\d/"),
         ("top request register (edge 6)", r"^u_request_reg\."),
@@ -320,7 +175,7 @@ SCAN = re.compile(r"(/SI$|/SE$|/scan_in\[|^port:scan_out)")
 
 
 def stage_table(level, slack):
-    rows = collections.OrderedDict((stage, [None, 0, None, set()]) for stage, _ in STAGES[level])
+    rows = collections.OrderedDict((stage, [None, 0, None, {}]) for stage, _ in STAGES[level])
     skipped = 0
     for (pin, is_port), (value, start) in slack.items():
         name = ("port:" if is_port else "") + pin
@@ -332,7 +187,8 @@ def stage_table(level, slack):
                 row = rows[stage]
                 row[1] += 1
                 if not is_port and "/" in pin:
-                    row[3].add(pin.rsplit("/", 1)[0])
+                    captured = plain(pin.rsplit("/", 1)[0])
+                    row[3][captured] = min(value, row[3].get(captured, value))
                 if row[0] is None or value < row[0]:
                     row[0], row[2] = value, (start, pin)
                 break
@@ -341,11 +197,16 @@ def stage_table(level, slack):
     return rows, skipped
 
 
-def report_figure(signoff, level):
-    report = json.load(open(need(os.path.join(signoff, level, "report.json"))))
-    if report.get("verdict") != "PASS":
-        raise Failure(f"{level}: sign-off verdict {report.get('verdict')}")
-    return report["figures"]["setup_slack_func_SS_ns"] * 1000
+def signoff_run(run, level, build):
+    # The run must have timed this build's final layout, and its slack check must have passed.
+    report = json.load(open(need(os.path.join(run, "report.json"))))
+    layout = os.path.join(build, level, "6_final.def")
+    digest = hashlib.sha256(open(need(layout), "rb").read()).hexdigest()
+    if report.get("inputs", {}).get(f"build/{level}/6_final.def") != digest:
+        raise Failure(f"{run} did not time {layout}")
+    if report.get("checks", {}).get("slack", {}).get("status") != "pass":
+        raise Failure(f"{run}: the slack check did not pass")
+    return report["figures"]["setup_slack_func_SS_ns"] * 1000, report.get("verdict")
 
 
 # WIRE PARASITICS
@@ -541,118 +402,162 @@ def ps(value):
     return f"{value:+.1f}"
 
 
-def within(cost, slack):
-    known = sorted((d, value) for (wire, spare, d), value in cost.items() if wire == "M2/M3" and spare == "NAND2x2")
-    if slack <= known[0][1]:
-        return "none"
-    for (d0, v0), (d1, v1) in zip(known, known[1:]):
-        if slack <= v1:
-            return f"{d0 + (d1 - d0) * (slack - v0) / (v1 - v0):.0f}"
-    return f"over {known[-1][0]}"
+def span(values):
+    low, high = min(values), max(values)
+    if low == high:
+        return f"{low:,}"
+    return f"{low:,} or {high:,}" if high == low + 1 else f"{low:,} to {high:,}"
 
 
-def register_clocks(path):
-    clocks = {}
-    for line in open(need(path)):
-        words = line.rstrip("\n").split("\t")
-        if words[0] == "sink" and len(words) == 4 and "/" in words[2]:
-            clocks[words[2].rsplit("/", 1)[0].replace("\\", "")] = words[1]
-    if not clocks:
-        raise Failure(f"{path}: no clock sinks")
-    return clocks
+def numbers(values):
+    runs = []
+    for value in sorted(values):
+        if runs and value == runs[-1][1] + 1:
+            runs[-1][1] = value
+        else:
+            runs.append([value, value])
+    return ", ".join(f"{a}" if a == b else f"{a}, {b}" if b == a + 1 else f"{a} to {b}" for a, b in runs)
+
+
+# SCAN CHAINS
+
+def chains_of(path, sizes):
+    sections, _, units, _ = floorplan.read_sections(need(path))
+    components = floorplan.read_components(sections["COMPONENTS"], units)
+    blocks = {name for name, (master, _) in components.items() if sizes.get(master, (0, 0, ""))[2] == "BLOCK"}
+    nets = floorplan.read_nets(sections["NETS"])
+    traced, off, pin_net = floorplan.trace_chains(components, floorplan.read_pins(sections["PINS"], units), nets, blocks)
+    if off:
+        raise Failure(f"{path}: {len(off)} scan flops on no chain")
+    found = {}
+    for port, flops, end, passed in traced:
+        if not end:
+            raise Failure(f"{path}: {port} ends on no scan_out port")
+        spare = sum(1 for flop in flops if re.match(r"^spare_.*_flop\d$", flop))
+        clock = floorplan.clock_root(flops[0], pin_net, nets, components) if flops else None
+        found[int(port[len("scan_in["):-1])] = (len(flops) - spare, spare,
+                                                [(components[i][0], n) for i, n in passed], clock)
+    return found
+
+
+def chain_rows(build, sizes):
+    rows = {}
+    own = {level: chains_of(os.path.join(build, level, "6_final.def"), sizes) for level in LEVELS}
+    for level in ("clt_way", "clt_front"):
+        for number, (flops, spare, _, clock) in own[level].items():
+            rows.setdefault((level, "", clock, 0), []).append((number, flops, spare, flops + spare))
+    for number, (flops, spare, passed, clock) in own["clt_top"].items():
+        if len(passed) > 1:
+            raise Failure(f"top chain {number} passes more than one partition")
+        if passed:
+            master, inner = passed[0]
+            inner_flops, inner_spare, _, _ = own[master][inner]
+            rows.setdefault(("clt_top", master, clock, spare), []).append(
+                (number, inner_flops + flops, inner_spare, inner_flops + inner_spare + flops + spare))
+        else:
+            rows.setdefault(("clt_top", "", clock, spare), []).append((number, flops, 0, flops + spare))
+    printed = []
+    for (level, master, clock, top_spare), found in sorted(rows.items(),
+                                                           key=lambda item: (LEVELS.index(item[0][0]),
+                                                                             min(row[0] for row in item[1]))):
+        where = f"``{level}``" + (f" through ``{master}``" if master else f", ``{clock}``")
+        printed.append([where, numbers([row[0] for row in found]), span([row[1] for row in found]),
+                        span([row[2] for row in found]), top_spare if level == "clt_top" else "",
+                        span([row[3] for row in found])])
+    longest = max(row[3] for found in rows.values() for row in found)
+    if longest >= 1000:
+        raise Failure(f"a chain holds {longest} flops")
+    return printed
+
+
+# STAGE ROOM
+
+def fit_distance(reach, slack):
+    # Farthest whole um at which one x2 NAND2 still costs less than the slack
+    fitting = [d for d, value in sorted(reach.items()) if value < slack]
+    if not fitting or fitting[0] != min(reach):
+        return None
+    last = fitting[0]
+    for d in fitting[1:]:
+        if d != last + 1:
+            break
+        last = d
+    return last
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("build", help="release 1.1 build folder")
+    parser.add_argument("build", help="release 2.0 build folder")
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=RUN",
+                        help="a level's sign-off run, if not BUILD/signoff/LEVEL")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "spare_plan"))
     args = parser.parse_args()
     build = os.path.abspath(args.build)
-    signoff = os.path.join(build, "signoff")
+    runs = {level: os.path.join(build, "signoff", level) for level in LEVELS}
+    for entry in args.signoff:
+        level, _, run = entry.partition("=")
+        if level not in runs or not run:
+            raise Failure(f"--signoff {entry}: expected LEVEL=RUN with LEVEL one of {', '.join(LEVELS)}")
+        runs[level] = os.path.abspath(run)
 
     lefs = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(PLATFORM, "lef", "fakeram_256x128.lef"),
              os.path.join(ROOT, "views", "procmon", "procmon.lef"),
              os.path.join(build, "clt_way", "clt_way.lef"),
              os.path.join(build, "clt_front", "clt_front.lef")]
-    sizes = lef_sizes(lefs)
-    layouts = {level: Layout(os.path.join(build, level, "6_final.def"), sizes) for level in GRID}
+    sizes = floorplan.read_lef_sizes([need(path) for path in lefs])
+    layouts = {(level, kind): Layout(os.path.join(build, level, name), sizes)
+               for level in LEVELS for kind, name in LAYOUTS}
 
-    # COUNT
-    counts = {level: len(layout.function_cells()) for level, layout in layouts.items()}
-    planned = {}
-
-    # GRID
-    grid_rows, reach_rows, box_rows = [], [], []
-    reach = {}
-    for level, layout in layouts.items():
-        mask = layout.mask()
-        points = RowPoints(mask)
-        settings = GRID[level]
-        nodes = []                # (x, y, clock)
-        for name, box in level_areas(level, layout):
-            found, columns, lines, dx, dy, moved = grid(points, box, settings["pitch"], True)
-            clocks = ("clk", "pclk") if level == "clt_top_eco1" and name == PCLK_AREA else ("clk",)
-            nodes += [(x, y, clock) for x, y in found for clock in clocks]
-            note = ", ".join(f"{d:.1f}" for d in moved)
-            grid_rows.append([f"``{level}``", name, f"{box[2] - box[0]:.1f} x {box[3] - box[1]:.1f}",
-                              f"{columns} x {lines}", f"{dx:.1f} x {dy:.1f}", len(found) * len(clocks),
-                              f"{(dx + dy) / 2:.1f}", note])
-        registers = layout.registers()
-        for unit, pitch in settings["dense"].items():
-            box, count = unit_box(layout, unit)
-            found, columns, lines, dx, dy, _ = grid(points, box, pitch, False)
-            nodes += [(x, y, "clk") for x, y in found]
-            box_rows.append([f"``{unit}``", count, f"{box[0]:.1f} to {box[2]:.1f}", f"{box[1]:.1f} to {box[3]:.1f}",
-                             f"{columns} x {lines} at {dx:.1f} x {dy:.1f}", len(found)])
-        distance = route_distance(mask, [(x, y) for x, y, _ in nodes])
-        reach[level] = (distance, registers)
-        far, where = worst(distance, registers)
-        groups = len(nodes)
-        planned[level] = groups
-        share = groups * GROUP_CELLS / counts[level]
-        reach_rows.append([f"``{level}``, every register", groups, f"{far:.1f}", f"``{where}``"])
-        if level == "clt_top_eco1":
-            for unit in settings["dense"]:
-                unit_far, unit_where = worst(distance, {n: p for n, p in registers.items() if n.startswith(unit + ".")})
-                reach_rows.append([f"``{level}``, registers under ``{unit}``", groups, f"{unit_far:.1f}",
-                                   f"``{unit_where}``"])
-            clocks = register_clocks(os.path.join(signoff, level, "timing", "func", "SS", "sta.tsv"))
-            for clock in ("clk", "pclk"):
-                own = [(x, y) for x, y, c in nodes if c == clock]
-                own_far, own_where = worst(route_distance(mask, own),
-                                           {n: p for n, p in registers.items() if clocks.get(n) == clock})
-                reach_rows.append([f"``{level}``, ``{clock}`` registers to ``{clock}`` groups", len(own),
-                                   f"{own_far:.1f}", f"``{own_where}``"])
-        if far > REACH:
-            raise Failure(f"{level}: a register lies {far:.1f} um from the nearest group")
-        if not SHARE_LOW <= share <= SHARE_HIGH:
-            raise Failure(f"{level}: spare share {100 * share:.2f}% outside 1.5 to 3%")
+    # COUNT AND REACH
     print("COUNT\n")
     rows = []
-    for level, layout in layouts.items():
-        function = counts[level]
-        low, high = math.ceil(SHARE_LOW * function / GROUP_CELLS), math.floor(SHARE_HIGH * function / GROUP_CELLS)
-        rows.append([f"``{level}``", f"{function:,}", f"{len(layout.registers()):,}",
-                     f"{round(0.02 * function / GROUP_CELLS)} ({low} to {high})", planned[level],
-                     planned[level] * GROUP_CELLS, f"{100 * planned[level] * GROUP_CELLS / function:.2f}%"])
-    table("Groups by level (generated)",
-          ["level", "function cells", "function registers", "groups at 2% (1.5 to 3%)", "groups on the grid",
-           "spare cells", "share"], rows)
-    print("GRID\n")
-    table("Grid by standard-cell area (generated)",
-          ["level", "area", "size (um)", "grid", "pitch (um)", "groups", "worst, unobstructed (um)",
-           "moved off a macro (um)"], grid_rows)
-    table("Denser grid over the engine and merge registers (generated)",
-          ["unit", "instances", "x (um)", "y (um)", "dense grid", "groups"], box_rows)
-    table("Farthest function register from a group, along the rows (generated)",
-          ["registers", "groups", "distance (um)", "register"], reach_rows)
+    for level in LEVELS:
+        placed, final = layouts[(level, "placed")], layouts[(level, "final")]
+        if sorted(placed.groups) != sorted(final.groups):
+            raise Failure(f"{level}: the placed and final layouts hold different spare groups")
+        by_clock = collections.Counter(clock for clock, _ in final.groups.values())
+        for layout in (placed, final):
+            if not SHARE_LOW <= layout.share() <= SHARE_HIGH:
+                raise Failure(f"{level}: spare share {100 * layout.share():.2f}% outside 1.5 to 3%")
+        rows.append([f"``{level}``", f"{placed.function_cells:,}", f"{final.function_cells:,}",
+                     f"{len(final.registers):,}",
+                     f"{len(final.groups)} (" + ", ".join(f"{by_clock[c]} ``{c}``" for c in sorted(by_clock)) + ")",
+                     final.spare_cells, f"{100 * placed.share():.2f}%", f"{100 * final.share():.2f}%"])
+    table("Spare groups by level (generated)",
+          ["level", "function cells, placed", "function cells, final", "function registers", "groups",
+           "spare cells", "share, placed", "share, final"], rows)
+
+    rows = []
+    reach = {}
+    for level in LEVELS:
+        placed, final = layouts[(level, "placed")], layouts[(level, "final")]
+        measured = {kind: layouts[(level, kind)].distances() for kind, _ in LAYOUTS}
+        reach[level] = (measured["final"], final)
+        clocks = sorted({clock for clock, _ in final.registers.values()})
+        for clock in clocks:
+            names = [n for n, (c, _) in final.registers.items() if c == clock]
+            groups = sum(1 for c, _ in final.groups.values() if c == clock)
+            far = {kind: farthest(measured[kind], names) for kind in measured}
+            for kind, (value, name) in far.items():
+                if value > REACH:
+                    raise Failure(f"{level}: {name} lies {value:.1f} um from a group on {clock} ({kind})")
+            rows.append([f"``{level}``", f"``{clock}``", f"{len(names):,}", groups,
+                         f"{far['placed'][0]:.1f}", f"{far['final'][0]:.1f}", f"``{far['final'][1]}``"])
+    table("Farthest function register from a group of its own clock (generated)",
+          ["level", "clock", "registers", "groups", "placed (um)", "final (um)", "register, final"], rows)
+
+    print("CHAINS\n")
+    table("Scan chains of the final layouts (generated)",
+          ["level", "chains", "function flops", "spare flops of the partition or level", "spare flops of the top",
+           "flops on the chain"], chain_rows(build, sizes))
 
     # WIRES
     print("WIRES\n")
+    top_run = runs["clt_top"]
     cut_ohms = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2}
-    rc, fitted, dense_c = layer_rc(os.path.join(signoff, "clt_top_eco1", "layout", "final.def"),
-                          os.path.join(signoff, "clt_top_eco1", "parasitics", "SS.spef"), cut_ohms)
+    rc, fitted, dense_c = layer_rc(os.path.join(top_run, "layout", "final.def"),
+                                   os.path.join(top_run, "parasitics", "SS.spef"), cut_ohms)
     total = sum(value[2] for value in rc.values())
     table(f"Wire per um at the top, fitted over {fitted:,} nets (generated)",
           ["layer", "ohm per um", "fF per um", "share of signal wire"],
@@ -662,6 +567,9 @@ def main():
         "M4/M5": ((rc["M4"][0] + rc["M5"][0]) / 2, (rc["M4"][1] + rc["M5"][1]) / 2,
                   sum(cut_ohms[c] for c in ("V1", "V2", "V3", "V4"))),
     }
+    for name, (ohms, farads, _) in wires.items():
+        print(f"{name}: {ohms:.1f} ohm and {farads:.3f} fF per um")
+    print()
 
     # COST
     print("COST\n")
@@ -714,31 +622,57 @@ def main():
           [[label, f"{arrival[3 * k + 1] - arrival[3 * k]:.1f}", f"{arrival[3 * k + 2] - arrival[3 * k]:.1f}"]
            for k, label in enumerate(labels)])
 
+    # Reach of one x2 NAND2, every whole um
+    steps = list(range(2, 41))
+    cases = [(None, NET_LENGTH, 0, wire, DRIVER)]
+    cases += [("NAND2x2", d + NET_LENGTH / 2, d + NET_LENGTH / 2, wire, DRIVER) for d in steps]
+    arrival, _ = spare_delays(os.path.join(args.work, "reach"), cases)
+    nand_reach = {d: arrival[k + 1] - arrival[0] for k, d in enumerate(steps)}
+    print("x2 NAND2 on M2 and M3 by um (ps): " + ", ".join(f"{d} {value:.1f}" for d, value in nand_reach.items()))
+    print()
+    for d in distances:
+        if abs(nand_reach[d] - cost[("M2/M3", "NAND2x2", d)]) > 0.05:
+            raise Failure(f"the reach run gives {nand_reach[d]:.1f} ps at {d} um, the cost table "
+                          f"{cost[('M2/M3', 'NAND2x2', d)]:.1f} ps")
+
     # STAGES
     print("STAGES\n")
-    beside, far = cost[("M2/M3", "NAND2x2", 2)], cost[("M2/M3", "NAND2x2", 40)]
-    for level in ("clt_front", "clt_way", "clt_top_eco1"):
-        slack = endpoints(os.path.join(signoff, level, "timing", "func", "SS", "sta.tsv"))
+    for level in LEVELS:
+        recorded, verdict = signoff_run(runs[level], level, build)
+        print(f"{level}: sign-off run {runs[level]}, verdict {verdict}, setup {recorded:+.1f} ps at SS\n")
+        slack = endpoints(os.path.join(runs[level], "timing", "func", "SS", "sta.tsv"))
         stages, skipped = stage_table(level, slack)
         lowest = min(row[0] for row in stages.values() if row[0] is not None)
-        recorded = report_figure(signoff, level)
         if abs(lowest - recorded) > 0.05:
             raise Failure(f"{level}: stages give {lowest:.1f} ps, the sign-off report {recorded:.1f} ps")
-        distance, registers = reach[level]
+        distance, final = reach[level]
         rows, paths = [], []
         for stage, (value, count, path, captured) in stages.items():
             if value is None:
                 raise Failure(f"{level}: no endpoint in stage {stage}")
-            fix = "at 40 um" if value > far else ("beside the path" if value > beside else "base layers")
-            fits = within(cost, value)
-            placed = {n: registers[n] for n in captured if n in registers}
-            spread = f"{worst(distance, placed)[0]:.0f}" if placed else "no register"
-            rows.append([stage, count, ps(value), fix, fits, spread])
+            fits = fit_distance(nand_reach, value)
+            placed = [n for n in captured if n in final.registers]
+            far, _ = farthest(distance, placed)
+            # Each register is held to the reach that its own worst path allows.
+            short = [n for n in placed if (fit_distance(nand_reach, captured[n]) or 0) < distance[n]]
+            if fits is None:
+                room = "base layers"
+            elif not placed:
+                room = f"where a group is within {fits} um of the path"
+            elif not short:
+                room = "every register"
+            else:
+                room = f"all but {len(short)} of {len(placed):,} registers"
+                print(f"{level}, {stage}: " + ", ".join(
+                    f"{n} ({captured[n]:+.1f} ps, {distance[n]:.1f} um)" for n in sorted(short, key=captured.get)[:5])
+                    + (" ..." if len(short) > 5 else ""), file=sys.stderr)
+            shown = "none" if fits is None else (f"{fits} or more" if fits == steps[-1] else f"{fits}")
+            rows.append([stage, count, ps(value), shown, "no register" if far is None else f"{far:.1f}", room])
             paths.append(f"{stage}: {path[0]} to {path[1]}")
         table(f"``{level}``: worst {lowest:+.1f} ps, sign-off {recorded:+.1f} ps, {skipped:,} scan endpoints left out "
               "(generated)",
-              ["stage", "endpoints", "worst setup slack (ps)", "metal fix with one x2 NAND2",
-               "one x2 NAND2 fits within (um)", "farthest register from a group (um)"], rows)
+              ["stage", "endpoints", "worst setup slack (ps)", "one x2 NAND2 fits within (um)",
+               "farthest capture register from a group of its clock (um)", "metal fix with one x2 NAND2"], rows)
         for line in paths:
             print(line)
         print()
