@@ -9,24 +9,27 @@ process monitor ``procmon`` on its own supply ``VDDA``. These notes give what
 the chip team needs to place, connect, power, time and test the block. Bit
 maps, registers and protocol rules are in the interface specification.
 
-Release 1.1 adds one write-only APB register, ``COUNTER_CLEAR`` at 0x05C.
-Its bit i (6 to 0) clears the counter at 0x040 + 4i, and it reads as zero.
-A write completes only once the core has taken the clear, as a counter read
-does, and ends with ``apb_pslverr`` while the core domain is in reset. The
-interface specification, section APB registers, defines it. No port,
-partition or other register changes.
+This is release 2.0, a new set of base layers for the design of release 1.1.
+Its function, apart from the ID value, its ports and its outline are those of
+release 1.1, and it is built so that a later fault can be fixed in metal
+alone. Every level holds groups of spare cells, and ID bits 7:0 carry a
+revision whose bits come from tie cells, so that ID reads 0x434C5420 (against
+0x434C5401 in releases 1.0 and 1.1, see the interface specification, section
+Revision field). COUNTER_CLEAR at 0x05C, which release 1.1 added as an ECO on
+the routed release 1.0 top, is part of the design. Its bit i (6 to 0) clears
+the counter at 0x040 + 4i, and the interface specification, section APB
+registers, defines it.
 
-Every figure below that depends on the final layout comes from the release
-1.1 sign-off run, the clean ``make signoff`` at commit 0966f37 in which every
-level and release 1.1's ECO gave SIGNOFF PASS (run record "Release 1.1
-sign-off run"). Those views were built from the ECO's database. Release
-1.0's views, from ``make handoff HANDOFF_TOP=build/clt_top`` at commit
-3bb8cc4, differ only where a figure below says so. ``make handoff`` writes
-these figures into ``build/handoff/README.rst``, reading them from the views
-it hands over, so each build carries its own. It now hands off
-``build/clt_top``, which is release 2.0 in progress and not signed off.
-Release 2.0 reads 0x434C5420 in the ID register, against 0x434C5401 in
-releases 1.0 and 1.1 (interface specification, section Revision field).
+Release 2.0 is not yet signed off. ``make handoff`` hands off
+``build/clt_top``, which is release 2.0, and writes the figures that it reads
+from the views it hands over into ``build/handoff/README.rst``, so each build
+carries its own. Figures below that name release 2.0 were measured on the
+final layouts of commit ae64d1e. Every other figure that depends on the final
+layout is still the release 1.1 sign-off run's, the clean ``make signoff`` at
+commit 0966f37 in which every level and release 1.1's ECO gave SIGNOFF PASS
+(run record "Release 1.1 sign-off run"), with the top's views built from the
+ECO's database. Those of the release 2.0 sign-off run (run record "Release
+2.0 sign-off run") will replace them.
 
 Outline and pins
 ----------------
@@ -54,11 +57,16 @@ block on any layer.
      - M4, M6
      - ``clk``
      - 515 ps
-   * - ``clk``, ``rst_n``, ``scan_en``
+   * - ``clk``, ``rst_n``
      - west
      - M4, M6
-     - 
-     - 
+     -
+     -
+   * - ``scan_en``
+     - east
+     - M4, M6
+     -
+     -
    * - ``res_valid``, ``res_data[127:0]``, ``res_ready``
      - east
      - M4, M6
@@ -75,7 +83,7 @@ block on any layer.
      -
      -
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - 34 west, 6 east, 4 north, 4 south
+     - 36 west, 6 east, 4 north, 2 south
      - all four
      - ``clk``, chain 23 on ``pclk``
      - 376 ps in ``func``, 4 ns in ``shift``
@@ -83,11 +91,14 @@ block on any layer.
 The link and APB delays are the specification's, the scan delays the
 constraints'. All count from the mean clock arrival at the block's registers.
 
-In the release 1.1 sign-off run, as in release 1.0, the west edge carries 746 pins, the east edge
-136, the north edge 89 and the south edge 4 (scan ports only), 975 in all.
-These are the sums of the generated summary's pins by edge and layer, and a
-count of the pins of release 1.0's ``build/clt_top/6_final.def`` by their nearest
-edge gives the same. The summary lists every port group by edge and layer.
+In release 2.0 the west edge carries 747 signal pins, the east edge 137, the
+north edge 89 and the south edge 2 (scan ports only), 975 in all, counted by
+their nearest edge in the final DEF of commit ae64d1e. The ports and their
+edges are release 1.1's, except for the scan ports, which the flow places by
+their loads and the ends of their chains. ``scan_en`` has moved from the west
+edge to the east, and two more scan ports stand on the west edge and two fewer
+on the south. The summary that ``make handoff`` generates lists every port
+group by edge and layer.
 
 Some ports have no timing arc, because nothing inside reads or drives them:
 
@@ -140,10 +151,6 @@ views of the release 1.1 sign-off run give:
      - 650.0
      - 514.6
 
-The ECO's new ``pclk`` registers sit on later leaves, so ``pclk`` reaches its
-last register up to 9.5 ps later than in release 1.0 (142.4 ps at SS), and the
-new counter logic takes the least ``clk`` period at SS from 898.8 to 923.9 ps.
-
 Every port arc already counts from the edge at the clock port, with this
 insertion delay inside it. The block must therefore be timed with propagated
 clocks at the chip. With an ideal clock the timer takes the view's clock tree
@@ -164,7 +171,7 @@ How the views' times are to be read:
 - An output's load tables count from the block's own net, whose capacitance
   is the pin's ``capacitance``. In the release 1.1 sign-off run the largest
   are 30.2 fF on ``scan_out[23]`` and 28.5 fF on ``scan_out[18]``, read from
-  the pins of the three views (release 1.0: 28.2 and 28.4 fF).
+  the pins of the three views.
 - ``scan_en`` and ``test_mode`` are free in the views, so the chains and the
   reset bypass keep their arcs. The chip holds both at 0 in functional mode.
 
@@ -243,7 +250,7 @@ chip's bump pitch differs, the block's grid and IR analysis must be redone.
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
 and bump drop are its own. The release 1.1 sign-off run gave these static
-drops, the same as release 1.0's to the figures shown:
+drops:
 
 .. list-table::
    :header-rows: 1
@@ -333,11 +340,37 @@ monitor carry the block's ``VDDA`` and ground straps.
 Scan and test
 -------------
 
-The block has 24 chains of at most 1,000 flops each. Chains 0 to 3 belong to
-``u_front``, chains 4 + 2N and 5 + 2N to ``u_wayN``, and chains 12 to 23 to the
-top's own flops. Chain 23 holds the ``pclk`` flops and the others the ``clk``
-flops. Every flop is a scan flop, and resets are synchronous after their
-synchronizers.
+The block has 24 chains of at most 1,000 flops each. Chains 0 to 3 run through
+``u_front`` and chains 4 + 2N and 5 + 2N through ``u_wayN``, and each of them
+ends in the top, where the top's ``clk`` spare flops close it. Chains 12 to 23
+hold the top's own flops, chain 23 the ``pclk`` flops and the others the
+``clk`` flops. Every flop is a scan flop, the spare flops included, and resets
+are synchronous after their synchronizers. In release 2.0 the chains hold, by
+the floorplan check on the final layouts of commit ae64d1e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - of which spare flops
+   * - 0 to 3
+     - 585 (573 in ``u_front``, 12 in the top)
+     - 6 of ``u_front``, 12 of the top
+   * - 4 to 7 and 11
+     - 493 (481 in the way, 12 in the top)
+     - 6 of the way, 12 of the top
+   * - 8 to 10
+     - 495 (481 in the way, 14 in the top)
+     - 6 of the way, 14 of the top
+   * - 12 to 22
+     - 994 or 995
+     - none
+   * - 23
+     - 101
+     - 4
+
+The longest chain, 995 flops, sets the length of a shift.
 
 .. list-table::
    :header-rows: 1
@@ -359,6 +392,185 @@ synchronizers.
 interrupted by a reset flop. Clock gates pass the clock while ``scan_en`` is
 high. Each ``scan_out`` leaves an AND gate with ``scan_en``, so it is low in
 functional mode.
+
+Spare cells and revision field
+------------------------------
+
+Every level of release 2.0 holds groups of spare cells, fixed in place and
+tied off, and every bit of the revision in ID comes from a pair of tie cells.
+A fault found after the base layers are made can then be fixed in metal alone.
+The block team makes such a fix on the routed database, and the chip team
+receives new views of the same abstract.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds 13 cells and its own pair of tie cells, all RVT
+(``_ASAP7_75t_R``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - connected as built
+   * - ``clock_gate``
+     - ICGx1
+     - CLK on a leaf of the level's clock tree, ENA and SE on ``scan_en``,
+       GCLK to the group's two flops
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - D on the tie-low net, SE on ``scan_en``, SI and QN on a scan chain
+   * - ``nand0``, ``nand1``, ``xor``, ``aoi``
+     - NAND2x2, XOR2x2, AOI22x1
+     - every input on the tie-high net, output open
+   * - ``nor0``, ``nor1``, ``oai``, ``inv0``, ``inv1``, ``buf``
+     - NOR2x2, OAI22x1, INVx2, BUFx2
+     - every input on the tie-low net, output open
+   * - ``tie_high``, ``tie_low``
+     - TIEHIx1, TIELOx1
+     - the group's two tie nets
+
+Instances are named ``spare_<group>_<role>``, with the groups numbered within
+their level, so a partition's spares are reached through its instance (for
+example ``u_way2/spare_3_nand0``). A group's nets are ``spare_<group>_high``,
+``spare_<group>_low`` and ``spare_<group>_gated_clock``. Every spare cell is
+fixed in place, and the gates and tie cells are dont_touch.
+
+The clock gate's CLK is a sink of the tree, so the tree is built and timed
+with its load. ENA and SE are both on ``scan_en``, and the gate opens on
+either, so it is shut outside shift exactly as with a tied enable. The timer,
+however, still sees a clock and times the spare flops in shift mode, which it
+did not with ENA tied low (design review, row 41). The spare flops close the
+scan chains. In a partition they are the last flops of each chain before its
+``scan_out`` gate. At the top the ``pclk`` groups close chain 23, and the
+``clk`` groups close chains 0 to 11 between the partition's ``scan_out`` pin
+and the port, behind the AND with ``scan_en``.
+
+.. list-table:: Spare groups by level (floorplan check, commit ae64d1e)
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells, ties not counted
+     - share of the function cells
+     - farthest function register
+   * - ``clt_way``, in each of the four instances
+     - 6
+     - 78
+     - 2.01% of 3,882
+     - 29.9 um
+   * - ``clt_front``
+     - 12
+     - 156
+     - 1.94% of 8,024
+     - 17.3 um
+   * - ``clt_top``
+     - 77 (75 on ``clk``, 2 on ``pclk``)
+     - 1,001
+     - 2.57% of 38,920
+     - 34.9 um
+
+A register's distance is Manhattan, centre to centre, to the nearest spare
+cell. In the way the six groups stand in two columns of three, one column to
+each logic strip, and in the front on a grid of three by four. At the top they
+stand on a 40 by 44 um grid over the band, the east column and the north
+logic, on a 20 um grid over the engine and merge registers and a 30 um grid
+over the stash and result FIFO, and singly beside any register that the grids
+leave more than 36 um from a group of its own clock. The two ``pclk`` groups
+stand in the north logic beside the APB registers, near (162, 198) and
+(162, 242) um. No group stands in a partition, an SRAM's halo or the
+monitor's keep-out.
+
+What a metal-only fix may use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The spare gates. An input is lifted off its group's tie net, and the open
+  output drives the new load. A NAND2 or NOR2 used as an inverter keeps its
+  other input where it is.
+- The spare flops with their clock gate. ENA moves from ``scan_en`` to the
+  register's enable, D from the tie-low net to its data, and QN, the flop's
+  only output, drives the logic inverted. CLK, SE and the chain stay as they
+  are, so the clock tree and the chains do not change. The two flops of a
+  group share one enable. A register takes a group on its own clock, and on
+  ``pclk`` only the two groups in the north logic serve.
+- The revision pairs, which every fix moves (below).
+
+Nothing else may change: no cell is added, removed, resized or moved, no clock
+net is rewired, and the ports, pins and outline stay. The four way instances
+share one layout, so a fix inside ``clt_way`` changes all four. The design
+plan, section Release 2.0: spare cells, gives by pipeline stage where one
+spare gate fits the timing and where a fix needs new base layers.
+
+Reset of a spare register
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop has no reset, and its clock gate does not open in reset as the
+design's own clock gates do. Left so, a register built from it keeps its value
+through a reset and is unknown from power-up until it is first loaded. A
+register that its domain's reset must clear is therefore built as follows:
+
+- the clock gate's ENA takes the enable OR reset, so that the gate opens while
+  the domain is in reset;
+- the flop's D takes the data AND NOT reset, so that the flop loads zero in
+  reset (the data OR reset for a register that resets to one).
+
+Reset is the domain's synchronized reset, the one that its own clock gates take
+(at the top the outputs of ``u_core_reset`` for ``clk`` and of ``u_apb_reset``
+for ``pclk``). From its active-low net, ENA is a NAND2 of the inverted enable
+and the reset net, and D an inverted NAND2 of the data and the reset net, so
+the first bit takes both NAND2 and both INVx2 cells of its group. Every fix
+that uses a spare flop runs the four-state reset simulation and the core_reset
+run on its netlist.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID bits 7:0 read 0x20 in release 2.0. Bit i comes from
+``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high`` (output
+H) and tie-low cell ``u_tie_low`` (output L) the flow places side by side and
+fixes. All eight pairs stand in the top's north logic, at x 156 to 163 um and y
+218 to 239 um in the final layout of commit ae64d1e. Bit 5 is read from its
+tie-high cell and the other seven from their tie-low cells.
+
+Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x21 for
+the first, 0x2F at most) by moving the read nets of the bits that change to the
+other cell of their pairs. Bits 7:4 change only with new base layers. The
+metal-only trial on the routed release 2.0 top moved bit 0 from its tie-low to
+its tie-high cell. It rerouted one net, changed no cell, and changed the V1 and
+M2 masks only, because the vias land inside the cells' M1 pins (run record
+"Metal-only trial: revision 0x21"). Every metal fix therefore changes at least
+V1 and M2 of the top, wherever its own change lies, and the top's GDS changes
+even for a fix inside a partition. The trial started from the top of commit
+8461866, before the last changes to the top's scan stitching and clock tree,
+and is not released.
+
+Asking for a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip team that needs a metal-only fix gives the block team the fault and
+asks for:
+
+- the RTL change, as a patch on release 2.0's ``rtl/`` that make applies to a
+  copy, with the testbench change that tests it;
+- the revision value of the fix, which the same patch sets in the RTL and in
+  the reference model;
+- the frozen table of the fix's sign-off configuration, which starts from
+  release 2.0's final top DEF, keeps ``base_layers``, ``ports``, ``pins``,
+  ``pin_order`` and ``outline``, and lists the spare cells that the fix uses
+  under ``except``;
+- a re-run of the trial's flow stage and sign-off configuration as a model
+  for the fix (``make metal`` and ``signoff/clt_top_metal1.toml``), with the
+  whole sign-off, which the trial itself has not had;
+- the new GDS of the block;
+- the abstract, unchanged, since the ports, pins and outline are frozen;
+- the Liberty views at SS, TT and FF, the SPEF and the netlists, updated from
+  the fix's database by ``make handoff`` with ``HANDOFF_TOP`` naming the
+  fix's build.
+
+The trial's stage rewires a revision bit of the top only. A fix inside a
+partition needs such a stage on that partition's database as well, and
+``make handoff`` has not been run on the trial's build.
 
 Views handed over
 -----------------
@@ -472,9 +684,9 @@ layout at commit 65f839d, once the SPEF input dropped nets inside the way
 rather than its port nets, which the top's own SPEF annotates. The sign-off
 run does not run the self-test.
 
-The release abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
+Release 1.1's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
 ``VDDA``), counted in the file. The router read back an abstract built before
-the release and found 978 pins and the obstructions. The release abstract was
+the release and found 978 pins and the obstructions. The released abstract was
 not read back by the router, and no abstract was tried in a chip-level
 placement.
 
@@ -491,3 +703,5 @@ Estimates and open items
   break too, and the 95,224 markers in those rules were not judged.
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
+- A metal-only fix has been tried on a revision bit only. No fix has yet used
+  a spare gate or flop, and the trial has not had the whole sign-off.
