@@ -289,20 +289,16 @@ and those sections alone. Rows 28 to 32 came from the review of the plan
 section. Rows 33 to 40 came from a second pass, which also worked its cases
 through the spare step as built: the spare groups made at the end of global
 placement, their settings at each level, the top's stitching of its spare flops
-and the revision bit's RTL.
+and the revision bit's RTL. Rows 41 to 43 were found by sign-off's checks on
+the first release 2.0 layouts.
 
-A fix marked "open" is proposed and not yet made, and a run marked "planned"
-has not been run.
+A run marked "planned" has not been run. A row covered by the release 2.0
+sign-off run is covered once that run passes.
 
 .. list-table::
    :header-rows: 1
    :widths: 3 40 8 30 19
 
-   * - #
-     - failing case
-     - severity
-     - fix, or reason for none
-     - covered by
    * - 28
      - A fix takes a spare flop whose clock pin was tied and taps it onto the
        nearest leaf. About 6 fF at 40 um takes a leaf at release 1.1's 58.9 ps
@@ -311,29 +307,35 @@ has not been run.
        Metal alone cannot add a tree buffer.
      - serious
      - Each group's two flops hang on a spare ICGx1 whose CLK is a sink of the
-       level's clock from global placement on (2.06 fF at SS), with ENA tied
-       low and SE on ``scan_en``. The tree is built and signed off with that
-       load, and a fix rewires ENA, D and Q, never a clock net. Built in the
-       spare step. The top keeps its spare clock gates at ICGx1 when it
-       resizes its other clock gates.
-     - clock slew at every tree pin and skew in the release 2.0 sign-off run
-       (planned), the metal-only trial on the routed top (planned, no trial
-       exists yet)
+       level's clock tree (2.06 fF at SS), with ENA and SE on ``scan_en`` (row
+       41). The tree is built and signed off with that load, and a fix rewires
+       ENA, D and QN, never a clock net. The spare step builds it at every
+       level, and the top keeps its spare clock gates at ICGx1 when it resizes
+       its other clock gates. The floorplan check fails a spare clock gate
+       whose CLK is on no clock with chains or whose gated clock reaches more
+       than its two flops.
+     - clock slew at every pin of the tree and skew with the spares in place,
+       in the run record "Release 2.0 sign-off run" (row 43 gives the top's
+       slew). No fix has used a spare flop yet, so a rewired ENA has not been
+       tried.
    * - 29
      - A spare flop used in a fix must join a chain. Beside the longest chain,
        at exactly 1,000 flops, it makes 1,001. Left off, it is a clocked flop
        on no chain, against full scan. The chain check fails either way.
      - serious
-     - Spare flops are on the chains from the first build, with data tied low,
-       and count within the limit. Each partition stitches its own with its
-       other flops. The top's 10,937 ``clk`` registers give chains 12 to 22
-       994 or 995 flops each, 63 places short of the limit against 146 spare
-       flops, so the top's ``clk`` spare flops join chains 0 to 11 between
-       their ``scan_in`` port and the partition's pin, a whole group at a time.
-       Its ``pclk`` spare flops join chain 23.
-     - scan shift through every chain of the release 2.0 netlists (planned),
-       the floorplan and scan check (planned, fails at the top as built, row
-       35)
+     - Spare flops are on the chains from the first build, with D on the
+       group's tie-low net, and count within the limit. They close the chains
+       (row 42). A partition's stand last on each of its chains, before the
+       ``scan_out`` gate. The top's ``pclk`` spare flops close chain 23, and
+       its ``clk`` spare flops, 12 or 14 to a chain, close chains 0 to 11
+       between the partition's ``scan_out`` pin and the port, behind the AND
+       with ``scan_en``. The top's own ``clk`` chains 12 to 22 hold 994 or 995
+       flops.
+     - scan shift through every chain of the final netlists and the floorplan
+       check with the spares, both in the run record "Release 2.0 sign-off
+       run". On the final layouts of commit ae64d1e the floorplan check finds
+       every spare flop on a chain, chains 0 to 11 at 493 to 585 flops and the
+       longest chain at 995.
    * - 30
      - A gate-only fix near the worst slack. At SS an x2 NAND2 was put at
        about 40 ps at a 40 um load and about 20 ps beside its path, and an xp5
@@ -343,10 +345,10 @@ has not been run.
      - The spare gates are x2, except AOI22 and OAI22, whose strongest cells in
        the library are x1. The plan derives a gate's cost from the sign-off's
        extraction (an x2 NAND2 costs 19 ps beside its path and 79 ps at 40 um,
-       an xp5 134 ps) and lists by pipeline stage where one gate fits and
-       where a fix needs base layers, the counters' clear path among the
-       latter. A denser grid stands among the engine and merge registers,
-       which row 34 finds to be the wrong place.
+       an xp5 134 ps) and lists by pipeline stage where one gate fits and where
+       a fix needs base layers, the counters' clear path among the latter. The
+       engine and merge registers have a 20 um grid, and the stash and result
+       FIFO, which row 34 finds to need one, a 30 um grid.
      - the plan's timing room by stage, made again from the release 2.0
        sign-off run and held to its slack by the plan's script (planned)
    * - 31
@@ -354,15 +356,19 @@ has not been run.
        used spares are no longer tied, and the way's share falls under 1.5% if
        they are simply left out.
      - minor
-     - The check reads the used spares from the fix's frozen table and counts
-       the rest, and the share floor holds for the base revision. Open. No
-       spare check exists yet. The floorplan check has no spare part, and the
-       spare step only prints its counts at global placement. The check is to
-       measure on each level's final placement the share (1.5 to 3%), each
-       register's distance along the rows to a group of its own clock (40 um
-       at most), and the spares that a fix has used.
-     - the spare check on release 2.0's layouts and on the metal-only trial's,
-       seen to fail once on a layout with one group removed (planned)
+     - The floorplan check measures the spares of every level on its placed and
+       final layout: complete groups, the share (1.5 to 3%), each function
+       register's Manhattan distance to the nearest spare cell (40 um at most),
+       ties, open outputs, shut clock gates and spare flops on chains. With
+       ``--frozen`` it reads the used spares from the ``except`` list of a
+       fix's frozen table, leaves them out of the tie, open-output and
+       clock-gate checks, and still counts them in the share, which holds for
+       the base revision. The unused share is printed beside it.
+     - the floorplan check on every level in the run record "Release 2.0 sign-
+       off run", and CI's floorplan self-test, which rejects the placed way
+       without the group whose loss leaves a register farthest away. The trial
+       uses no spare cell, so ``--frozen`` has not yet read a fix that uses
+       one.
    * - 32
      - Releases 1.0 and 1.1 both read revision 0x01, which decodes as base 0,
        fix 1, although only release 1.1 has COUNTER_CLEAR.
@@ -371,8 +377,8 @@ has not been run.
        stands for release 1.x as a whole, that base revision 0 means nothing
        else, and that software cannot tell from it whether COUNTER_CLEAR
        exists.
-     - the register table, the bench's ID check (planned, fails as built, row
-       33)
+     - the register table, the exact ID check of the apb and core_reset runs
+       (row 33)
    * - 33
      - Release 2.0's RTL reads ID as 0x434C5420, but the reference model still
        expects 0x434C5401, and so does the top's smoke test. The apb run
@@ -380,14 +386,19 @@ has not been run.
        the first access after ``presetn``, so the top's bench check fails from
        the revision field on.
      - serious
-     - Open. The model's ID value and the smoke test become 0x434C5420. A
-       metal fix's RTL patch changes REVISION and that value together, so
-       equivalence and the bench follow the moved wire. The spare step fails
-       where neither cell of a revision pair drives a load, which would mean
-       that the read logic has folded the bit into a constant.
-     - apb on the RTL and on the final netlist, the top's smoke test, and the
-       metal-only trial, whose netlist moves one revision wire and reads the
-       new ID (planned)
+     - The reference model expects 0x434C5420, and the testbench compares ID on
+       all 32 bits in the apb and core_reset runs. A metal fix's patches change
+       REVISION and the model's value together, as the trial's do, so
+       equivalence and the bench follow the moved wire. The top's smoke test,
+       which no make target runs, still expects 0x434C5401. The trial's stage
+       fails where the read net of the bit that it moves has no load, but no
+       step checks the base layers for a revision bit that the read logic has
+       folded into a constant.
+     - apb and core_reset on the RTL and on the netlists, in the run record
+       "Release 2.0 sign-off run", the ID check seen to fail on the folded RTL
+       (verification notes, section ID check), and the trial's bench, which
+       fails both runs without the model's change (run record "Metal-only
+       trial: revision 0x21")
    * - 34
      - The plan's stage table gives the top's least room to the counters
        (+17.4 ps), the command FIFO (+20.6 ps), the header link (+33.3 ps), the
@@ -400,17 +411,17 @@ has not been run.
        Both need base layers, and a fix that needs a spare flop there finds
        one only 32 to 33 um away.
      - serious
-     - Open. The dense grid moves to the stash region (x 66.1 to 120.1 um,
-       y 97.2 to 168.5 um) at 18 um, 12 groups with a worst distance of about
-       18 um against 19 um allowed, and to the result FIFO's output stage
-       against the east edge (x 410 to 422 um) at 15 um, 5 groups. The engine
-       (over 40 um allowed) and the merge (35 um) keep the base grid alone.
-       The top then holds about 77 groups, 2.6% of its function cells, within
-       the 3% ceiling of 89. The command FIFO (3 um allowed) and the counters
-       stay base-layer fixes, and the plan says so.
+     - A 30 um grid now also covers the stash and result FIFO registers, beside
+       the 20 um grid over the engine and merge, and a register that the grids
+       leave more than 36 um from a group of its own clock gets a group of its
+       own. The top holds 77 groups, 2.57% of its function cells, within the 3%
+       ceiling, and its farthest function register lies 34.9 um from a spare
+       cell (floorplan check, final layout of commit ae64d1e). The command FIFO
+       and the counters stay base-layer fixes.
      - the plan's stage table made again on release 2.0, with the farthest
-       capture register of the stash and result FIFO stages within the
-       distance that each allows (planned)
+       capture register of the stash and result FIFO stages within the distance
+       that each allows (planned, on the slack of the run record "Release 2.0
+       sign-off run")
    * - 35
      - In release 2.0 each of the top's chains 0 to 11 starts with its share
        of the top's ``clk`` spare flops (12 or 14 with 73 groups) ahead of the
@@ -422,13 +433,17 @@ has not been run.
        level adds the top's segment to the partition's chain, so the
        1,000-flop limit on chains 0 to 11 is checked nowhere.
      - serious
-     - Open. The check counts the chains of both settings lists
-       (``scan_chains`` and ``spare_chains``), follows a chain into the
-       partition pin of the same index, adds that partition's chain length
-       from its placed layout and requires the whole chain to end on a
-       ``scan_out`` port.
-     - the floorplan and scan check of ``clt_top`` on release 2.0, and a
-       faulty copy whose chain 0 reaches 1,001 flops, seen to fail (planned)
+     - The floorplan check takes the chains that the settings list and every
+       chain that passes through a partition, and fails a chain outside the
+       list that holds flops and passes through none. It follows chains 0 to 11
+       through the partition pin of the same index, adds that partition's chain
+       from its own final DEF (``--partition``), and requires each whole chain
+       to end on a ``scan_out`` port below 1,000 flops.
+     - the floorplan check of ``clt_top`` on its placed and final layouts in
+       the run record "Release 2.0 sign-off run". On the final layout of commit
+       ae64d1e it traces 12 chains through the partitions at 493 to 585 flops.
+       No faulty copy with a chain of 1,001 flops was made, so the limit on a
+       chain through a partition has not been seen to fail.
    * - 36
      - The plan puts one group of each clock at each of the north logic's
        three points, three ``pclk`` groups with six flops on chain 23. The
@@ -442,13 +457,17 @@ has not been run.
        spare clock gate's CLK to ``pclk`` is a clock net change in metal,
        which row 28 rules out.
      - serious
-     - Open. Each north logic point gets one group on each clock that has
-       registers within half a pitch of it. The cover step measures each
-       register to a group of its own clock, and the step prints the farthest
-       register by clock.
-     - the spare step's groups by clock and the spare check (row 31) on
-       release 2.0, with three ``pclk`` groups and every ``pclk`` register
-       within 40 um of one (planned)
+     - The spare step's cover gives every register a group of its own clock
+       within 36 um at global placement, and prints the groups by clock and the
+       farthest register from a group of its own clock. At the top it makes 75
+       groups on ``clk`` and 2 on ``pclk``. The ``pclk`` groups stand on the
+       two points of the north gap, beside the APB registers, and their four
+       flops close chain 23.
+     - the spare step's summary (at the top's global placement of commit
+       ae64d1e the farthest register lies 35.2 um from a group of its own
+       clock) and the floorplan check in the run record "Release 2.0 sign-off
+       run". The floorplan check measures a register to a spare cell of any
+       clock, so only the spare step holds it to its own clock.
    * - 37
      - The plan splits each standard-cell area into its own grid, at most
        40 um a side at the top, and moves a point that falls on a macro to the
@@ -463,11 +482,14 @@ has not been run.
        of the plan's tables. Those also give 12 or 13 top spare flops to a
        chain, where whole groups give 12 or 14.
      - minor
-     - Open. The spare step makes one grid per standard-cell area with the
-       plan's pitches, or the plan's tables are made from the flow's settings.
-       The spare check (row 31) then holds the built figures to the plan.
-     - the spare step's summary and the spare check on release 2.0, against
-       the plan's count table (planned)
+     - The plan's section Release 2.0: spare cells is rewritten to the grid as
+       built: the 40 by 44 um grid, the 20 um grid over the engine and merge,
+       the 30 um grid over the stash and result FIFO, and the cover groups,
+       with the built count, share and chain lengths (12 or 14 top spare flops
+       to a chain).
+     - the plan's tables against the spare step's summary and the floorplan
+       check on release 2.0 (77 groups at the top, 2.57% of its function cells,
+       commit ae64d1e)
    * - 38
      - The stage tables round the allowed distance up in places. The ECC
        encoder and injection stage (+78.6 ps) lists 40 um, where an x2 NAND2
@@ -479,9 +501,9 @@ has not been run.
        7 um, and the counters' registers lie up to 20 um from a group, where
        it costs about 40 ps.
      - minor
-     - Open. The allowed distance is rounded down, and the counters' row gives
-       the inverter's reach of about 7 um.
-     - the plan's stage tables made again on release 2.0 (planned)
+     - The stage tables are generated again with every allowed distance rounded
+       down.
+     - the plan's stage tables as generated
    * - 39
      - The spare flops have no reset, and their clock gate does not open in
        reset as the design's wrapper does (row 4). A fix that makes a sticky
@@ -491,12 +513,14 @@ has not been run.
        set. The four-state run finds it wherever it reaches a control output.
        The plan's Group section gives a fix no way to reset a spare flop.
      - minor
-     - Open. The plan states that a spare register with a reset needs ENA
-       high in reset (enable OR reset) and D at its reset value in reset
-       (data AND NOT reset), two cells each, four of the group's ten gates for
-       the first bit, and that every metal fix runs the four-state simulation
-       and the core_reset run on its netlist.
-     - the metal-only trial's four-state and core_reset runs (planned)
+     - The integration notes, section Reset of a spare register, give the
+       recipe: the clock gate's ENA takes the enable OR the domain's
+       synchronized reset, and D the data AND NOT reset, two cells each, four
+       of the group's ten gates for the first bit. Every fix that uses a spare
+       flop runs the four-state reset simulation and the core_reset run on its
+       netlist.
+     - the four-state reset and core_reset runs of the first fix that uses a
+       spare flop (planned, the trial uses none)
    * - 40
      - A revision bit changes when its wire moves from one tie cell's M1 pin
        to its twin's, so every metal fix changes M1, V1 and M2, wherever its
@@ -504,11 +528,46 @@ has not been run.
        top then needs three more masks, of the finest pitch, for the revision
        alone.
      - minor
-     - Open. Each revision bit gets a connection from both tie pins up to M7
-       with a break on every layer, so that the bit can change on a layer that
-       the fix already uses. Otherwise the interface specification states that
-       every metal fix includes M1 to M2.
-     - the layers changed by the metal-only trial (planned)
+     - No change to the pairs. The trial measured what a revision bit costs: it
+       moved bit 0 and changed V1 and M2 only, with one net and no cell, since
+       the vias land inside the cells' M1 pins. Every metal fix therefore
+       includes the top's V1 and M2, and the integration notes state it.
+     - the layers changed by the metal-only trial, from a comparison of the two
+       GDS around the pair (run record "Metal-only trial: revision 0x21")
+   * - 41
+     - The spare clock gate's ENA was tied low. The timer took the gated clock
+       as a constant and left the spare flops untimed in shift mode, so
+       sign-off's constrained check on ``clt_way`` found ``scan_out[0]`` and
+       ``scan_out[1]`` unconstrained in shift mode.
+     - serious
+     - ENA joins SE on ``scan_en``. The gate opens on either, so it is shut
+       outside shift exactly as with a tied enable, and the timer sees a clock
+       in shift mode. A fix moves ENA off ``scan_en``. The floorplan check
+       fails a spare clock gate whose ENA or SE is not from ``scan_en``.
+     - sign-off ``constrained`` and ``clocks`` with the spares, in the run
+       record "Release 2.0 sign-off run"
+   * - 42
+     - The spare flops once stood mid-chain, each driving the next function
+       flop's SI, and their clock was shut in functional mode. On ``clt_way``
+       six function flops' SI were unconstrained in functional mode, and
+       equivalence left six spare flops undecided.
+     - serious
+     - The spare flops close the chains. A partition's stand last before the
+       ``scan_out`` gate, the top's ``pclk`` spare flops close chain 23, and
+       its ``clk`` spare flops close chains 0 to 11 behind the AND with
+       ``scan_en``. A spare flop then drives only another spare flop's SI or
+       that gate.
+     - sign-off ``equiv`` and ``constrained`` in the run record "Release 2.0
+       sign-off run", and equivalence of the trial's top, spares included (run
+       record "Metal-only trial: revision 0x21")
+   * - 43
+     - The top's clock slew reached 67.4 ps at TT, against the 60 ps limit, at
+       ``u_stash.compare_meta[28]``, with 70 pins over. There a leaf of 40
+       sinks was spread over 36 by 39 um among the stash's spare groups.
+     - serious
+     - Each leaf of the top's clock tree spans at most 35 um.
+     - sign-off ``clocks`` on the top rebuilt with the fix (52.0 ps at TT,
+       commit ae64d1e), and in the run record "Release 2.0 sign-off run"
 
 Checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,29 +585,31 @@ These cases were worked through the release 2.0 sections without a fault:
   fix cannot glitch the gated clock. SE stays on ``scan_en`` for shift, and
   the ENA setup to CLK is the cell's own timing check.
 - In the four-state run the spare flops stay unknown, since they have no
-  reset and no clock in functional mode. Each drives only the next flop's SI,
-  which ``scan_en`` = 0 deselects, and every chain ends in an AND with
-  ``scan_en``, so no control output becomes unknown.
+  reset and no clock in functional mode. Each drives only another spare flop's
+  SI, which ``scan_en`` = 0 deselects, or the AND with ``scan_en`` that ends
+  its chain, so no control output becomes unknown.
 - The scan shift check follows chains 0 to 11 from the top's port through the
-  spare flops into the partition and counts their inversions. Whole groups
-  add an even number of inverting flops to a chain.
-- A group's tie-high drives 10 inputs (about 13 fF) and its tie-low 14 (about
-  16 fF). Neither the library nor the constraints limit a tie output, and
-  every spare input is held by a tie cell, ``scan_en`` or its chain, none by a
-  rail.
+  partition and out through the top's spare flops, and counts their
+  inversions. Whole groups add an even number of inverting flops to a chain.
+- A group's tie-high drives 10 inputs (about 13 fF) and its tie-low 13, one
+  fewer than planned since ENA moved to ``scan_en``. Neither the library nor
+  the constraints limit a tie output, and every spare input is held by a tie
+  cell, ``scan_en`` or its chain, none by a rail.
 - A spare clock gate's clock pin (2.19 fF at TT), its internal power with ENA
-  low and its wire come to about 2.5 uW at 1.0625 GHz, about 0.3 mW for the
-  109 ``clk`` spare clock gates of one block, under 1% of the 48 mW that its
-  SRAMs take.
+  low and its wire come to about 2.5 uW at 1.0625 GHz, about 0.3 mW for the 111
+  ``clk`` spare clock gates of one block (75 at the top, 12 in the front and 6
+  in each way), under 1% of the 48 mW that its SRAMs take.
 - The counters' clear path (+17.4 ps) needs base layers, since an x2 NAND2
   beside it costs 19 ps, and the plan says so.
 
-Not run yet
-~~~~~~~~~~~
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
 
-No release 2.0 build has been run, so every run named in rows 28 to 40 is
-planned, and each row is covered only once its run passes. Equivalence has not
-been proved on a netlist that holds the spare cells, whose flops and gates have
-no counterpart in the RTL. Hold and shift timing from the top's spare flops
-into the partitions' scan inputs were not worked through. The figures of rows
-34, 37 and 38 rest on release 1.1's placement and the plan's cost table.
+The release 2.0 sign-off run has not been run, so rows 28, 29, 31, 33, 35, 36
+and 41 to 43 are covered only once it passes. The stage tables of rows 30 and
+34 wait for its slack. No fix has used a spare cell yet, so the rewired clock
+gate of row 28, the used spares of row 31 and the reset recipe of row 39 have
+not been tried. Equivalence compares with ``scan_en`` at 0 only, so the spare
+flops' shift is covered by the scan shift check and sign-off's shift-mode
+timing, not by equivalence. The failing cases of rows 34, 37 and 38 were worked
+on release 1.1's placement and the plan's cost table.
