@@ -540,8 +540,8 @@ way takes 6 groups (5 to 8 within 1.5 to 3%), the front 12 (10 to 18) and
 the top 60 (45 to 89). The way and the front are built with those counts.
 Every way instance holds its own six groups, 24 in the block.
 
-At the top the area sets the count, not the share. The statement of work
-estimates about 55 groups there, and the release 1.1
+At the top the area sets the count, not the share. A first estimate from
+the counts alone gave about 55 groups there, and the release 1.1
 derivation, which laid a 40 um grid over each standard-cell area (commit
 52e8488), needed 76. The built top holds 77: 33 on its base grid, 9 on the
 finer grid over the engine and merge, 22 on the finer grid over the stash and
