@@ -504,7 +504,7 @@ dict for {leaf registers} $leaf_registers {
 }
 puts "Port register leaves fed earlier: $fed of [dict size $leaf_registers]"
 
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

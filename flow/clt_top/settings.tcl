@@ -185,6 +185,10 @@ set partition_facing_window 10        ;# ps, of the 30 that the levels allow, fo
 set partition_clock_slew 30           ;# ps at the pin, for the views' insertion delay
 
 # TIMING REPAIR
+# The sign-off's extraction read 356 ps of slew on a scan_en branch 140 um
+# long, where the flow's read under the 320 ps limit. Slew is repaired to
+# 15% under the limit after the tree and on global routes.
+set repair_slew_margin 15             ;# percent
 set setup_margin 10                   ;# ps
 set hold_margin 15                    ;# ps
 set hold_buffer_percent 40
