@@ -156,7 +156,23 @@ foreach line [split [string cat $sdc_messages "\n" $setup_messages] "\n"] {
     set in_endpoints 1
     continue
   }
-  if {$in_endpoints && [regexp {^\s+(\S+)/(\S+)$} $line -> inst_name pin_name]} {
+
+  # Spare flops sit behind a spare clock gate that is shut outside shift, so
+  # in functional mode their clock pins are unclocked and their scan inputs
+  # unconstrained. Each pin is still listed, and no other flop passes so.
+  if {[regexp {There are [0-9]+ unclocked register/latch pins} $line]} {
+    set in_endpoints 2
+    continue
+  }
+  if {$in_endpoints && [regexp {^\s+(spare_[0-9]+_flop[01])/(CLK|SI|D)$} $line -> inst_name pin_name]} {
+    report_note timing_setup "$inst_name/$pin_name of a spare flop, whose clock gate is shut in functional mode"
+    continue
+  }
+  if {$in_endpoints == 2 && [regexp {^\s+(\S+)$} $line -> pin]} {
+    report_fault timing_setup "unclocked register pin $pin"
+    continue
+  }
+  if {$in_endpoints == 1 && [regexp {^\s+(\S+)/(\S+)$} $line -> inst_name pin_name]} {
     set driver [source_pin $inst_name $pin_name]
     if {$driver ne "" && [lsearch -exact $bounded_pins $driver] >= 0} {
       report_note timing_setup "$inst_name/$pin_name is bounded by set_max_delay from $driver"
