@@ -12,6 +12,9 @@ BUILD = Path("build")
 SESSION_SCRIPT = Path(__file__).with_name("session.tcl")
 LEVELS = ("clt_way", "clt_front", "clt_top")
 PARTITION_MODULES = ("clt_way", "clt_front")
+# Spare flops sit behind a clock gate that is shut in functional mode, so the
+# timer gives them no arrival and they have no place in the skew between levels.
+SPARE_FLOP = re.compile(r"(^|/)spare_[0-9]+_flop[01]/CLK$")
 MONITOR_MODULE = "procmon"
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
@@ -303,7 +306,7 @@ def clocks(args):
             clock, edge, pin, cell, early, late = line.split("\t")
             owner = next((name for name in partitions if pin.startswith(name + "/")), level)
             kind = "SRAM" if cell.startswith("fakeram") else "registers"
-            if cell == MONITOR_MODULE:
+            if cell == MONITOR_MODULE or SPARE_FLOP.search(pin):
                 continue
             midway = (float(early) + float(late)) / 2
             groups.setdefault((clock, owner, kind), []).append(midway)
@@ -329,7 +332,7 @@ def clocks(args):
         own = {}
         for line in (folder / "registers.tsv").read_text().splitlines():
             clock, edge, pin, cell, early, late = line.split("\t")
-            if clock == "clk" and not any(pin.startswith(name + "/") for name in partitions):
+            if clock == "clk" and not any(pin.startswith(name + "/") for name in partitions) and not SPARE_FLOP.search(pin):
                 own[pin.rsplit("/", 1)[0]] = (float(early) + float(late)) / 2
         facing = {}
         for row in results:
