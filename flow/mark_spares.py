@@ -35,8 +35,10 @@ def main():
     die, boxes = groups_of(args.def_file)
     if not any(kind == "spare" for kind, _ in boxes):
         raise SystemExit("no spare groups in %s" % args.def_file)
+    width = (die[2] - die[0]) / args.resolution
     height = (die[3] - die[1]) / args.resolution
-    margin = 4.0 / args.resolution
+    margin = 1.0 / args.resolution
+    stroke = max(2, round(3 * width / (args.width or width)))
     draw = []
     for (kind, _), (x0, y0, x1, y1) in sorted(boxes.items()):
         colour = "red" if kind == "spare" else "blue"
@@ -45,7 +47,7 @@ def main():
         top = height - (y1 - die[1]) / args.resolution - margin
         bottom = height - (y0 - die[1]) / args.resolution + margin
         draw += ["-stroke", colour, "-draw", "rectangle %d,%d %d,%d" % (left, top, right, bottom)]
-    command = ["convert", args.picture, "-fill", "none", "-strokewidth", str(max(2, int(margin / 3)))] + draw
+    command = ["convert", args.picture, "-fill", "none", "-strokewidth", str(stroke)] + draw
     if args.width:
         command += ["-resize", "%dx" % args.width, "-colors", "64"]
     subprocess.run(command + [args.picture], check=True)

@@ -384,6 +384,48 @@ the cells, and utilization is that area over the core.
      - 40,083
      - 6,933.4
      - 56.7%
+   * - metal-t3
+     - ``clt_top_metal1``
+     - whole sign-off on the release 2.0 top: design checks pass, ``levels``
+       and ``record`` fail (no partition runs in that folder, no row)
+     - +33.7
+     - 0
+     - +12.6
+     - 0
+     - 40,006
+     - 6,838.8
+     - 56.6%
+   * - release-2.0
+     - ``clt_top``
+     - sign-off, SIGNOFF PASS (``make signoff`` at 945508f); layout check of
+       the skew between levels fails at ``u_way3``
+     - +33.7
+     - 0
+     - +12.6
+     - 0
+     - 40,006
+     - 6,838.8
+     - 56.6%
+   * - release-2.0
+     - ``clt_way``
+     - sign-off, SIGNOFF PASS
+     - +61.3
+     - 0
+     - +12.9
+     - 0
+     - 3,972
+     - 673.8
+     - 71.0%
+   * - release-2.0
+     - ``clt_front``
+     - sign-off, SIGNOFF PASS
+     - +34.6
+     - 0
+     - +10.9
+     - 0
+     - 8,204
+     - 1,364.8
+     - 56.9%
 
 The two sign-off rows give the sign-off command's own area and utilization,
 whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
@@ -509,5 +551,11 @@ Records:
 - ``release11_signoff.rst``: the release 1.1 run, ``make signoff`` from a
   clean checkout, with the four configurations' verdicts and the project's
   scripts on both releases.
+- ``release2_spares.rst``: release 2.0's spare step, the causes and fixes
+  on the way to its sign-off, and release 1.1 against release 2.0.
+- ``release20_signoff.rst``: the release 2.0 run, ``make signoff`` from a
+  clean checkout, with every level's verdict and the project's steps.
+- ``clt_top_metal1.rst``: the metal-only trial of revision 0x21 and its
+  whole sign-off.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.

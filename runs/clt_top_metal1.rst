@@ -158,14 +158,33 @@ Without ``eco/revision_tb.patch``, the testbench on the patched RTL fails
 ``apb`` and ``core_reset`` on every ID read (``seen 434c5421 ... expected
 434c5420``).
 
+Whole sign-off
+--------------
+
+The trial was made again (row metal-t3) on a routed top identical, DEF for
+DEF, to the release 2.0 run's (commit 945508f), and the sign-off command's
+whole run of ``clt_top_metal1`` took 37 minutes:
+
+::
+
+   SIGNOFF FAIL clt_top_metal1 (not signed off): 29 passed; failed: levels, record
+
+Every check of the design passed: ``frozen`` (base layers, ports, pins, pin
+order and outline unchanged), the goals (0 cells added, removed, resized or
+moved; 1 net rerouted), ``equiv`` against the RTL with revision 0x21 (11,034
+registers), DRC with no marker outside the stock rules, setup +33.7 ps and
+hold +12.6 ps, as the release. ``levels`` failed because that build folder
+held no sign-off run of the partitions' own GDS, and ``record`` because the
+trial was not run with ``--record``; neither is a fault of the layout, and
+neither was run again.
+
 Not run or not checked
 ----------------------
 
-- The whole sign-off of ``clt_top_metal1`` (about 45 minutes) is not run, so
-  ``gatesim``, ``rtl``, ``structure``, ``crossings``, ``routing``, ``drc``,
-  ``lvs``, ``ir`` and the rest are open for the trial.
+- ``levels`` and ``record`` of the trial's configuration, as above.
 - The stage's check of the router's violation report was not seen to fail.
-- The spare check of the floorplan script was not run on the trial's layout.
-  The trial uses no spare cell, since the revision pair is not a spare group.
+- The floorplan check with ``--frozen signoff/clt_top_metal1.toml`` ran on
+  an earlier trial's layout and passed with no spare used; it is not part of
+  a recorded run.
 - The router moved no neighbour here, so the hold of other wires from a DEF
   session was not needed and is not in the stage.
