@@ -15,7 +15,11 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/cong
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design {*}[expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
+set repair_options {}
+if {[info exists repair_slew_margin]} {
+  lappend repair_options -slew_margin $repair_slew_margin -case_ports
+}
+repair_design {*}$repair_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 

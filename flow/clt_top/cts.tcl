@@ -371,8 +371,12 @@ proc delay_until {pin measured target name} {
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     detailed_placement
     estimate_parasitics -placement
+    # A buffer that overshoots the target by more than the tolerance comes
+    # off again. The routed tree adds 10 to 28 ps at the partitions' pins,
+    # and u_way3, fed 11 ps late here, ended 39 ps after its facing
+    # registers in the first release 2.0 run.
     set after [clock_arrival_at $measured SS]
-    if {abs($after - $target) > abs($before - $target)} {
+    if {abs($after - $target) > abs($before - $target) || $after - $target > $partition_feed_tolerance} {
       set iterm [[$block findInst $name] findITerm clk]
       set delay_net [$iterm getNet]
       set buffer [[$delay_net getFirstOutput] getInst]
@@ -504,7 +508,7 @@ dict for {leaf registers} $leaf_registers {
 }
 puts "Port register leaves fed earlier: $fed of [dict size $leaf_registers]"
 
-repair_design -slew_margin $repair_slew_margin
+repair_design -slew_margin $repair_slew_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -15,6 +15,85 @@ report_worst_slack -max -digits 1
 # goes back once the changed nets are routed again.
 remove_fillers
 global_route -start_incremental
+
+# SCAN ENABLE BRANCHES
+# Case analysis holds scan_en in both modes, so the repairs read its nets'
+# slew far under the sign-off's: one branch of 21 loads over 138 um read
+# 339 ps at sign-off against 320. The driver of a branch wider than
+# scan_enable_span takes the strongest buffer in its place. Splitting the
+# branch at placement moved the whole top's tree instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set branches [list [[$block findBTerm scan_en] getNet]]
+set seen {}
+set resized 0
+while {[llength $branches] > 0} {
+  set net [lindex $branches 0]
+  set branches [lrange $branches 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set xs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend branches [[$inst findITerm Y] getNet]
+    }
+    lappend xs [lindex [$inst getLocation] 0]
+  }
+  set driver [$net getFirstOutput]
+  if {[llength $xs] < 2 || $driver eq "NULL" || [$driver getInst] eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $scan_enable_span * $dbu
+      && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $scan_enable_buffer]
+    incr resized
+  }
+}
+puts "Scan enable branch drivers resized: $resized"
+
+# Nets that case analysis or the revision ties hold constant get no slew
+# from the timer, and repair passes them by. A driver of size 1 with loads
+# spread wider than scan_enable_span takes a stronger twin: the sign-off read
+# 321 ps on a revision net that an INVx1 drove over 138 um.
+set upsized 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]
+      || ![regexp {^(INV|BUF)x1_ASAP7_75t_([RL])$} [[$inst getMaster] getName] -> kind vt]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set reach [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$reach > $scan_enable_span * $dbu} {
+    set twin [[ord::get_db] findMaster [expr {$kind eq "INV" ? "INVx4_ASAP7_75t_$vt" : "BUFx4_ASAP7_75t_$vt"}]]
+    $inst swapMaster $twin
+    incr upsized
+  }
+}
+puts "Long nets with drivers of size 1 upsized: $upsized"
+
+# Slew on the extracted wires, with a wider margin than the earlier
+# repairs, since the sign-off read three pins 1 ps over the limit on a net
+# that the flow read under 85% of it.
+repair_design -slew_margin $eco_slew_margin -case_ports
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -185,10 +185,14 @@ set partition_facing_window 10        ;# ps, of the 30 that the levels allow, fo
 set partition_clock_slew 30           ;# ps at the pin, for the views' insertion delay
 
 # TIMING REPAIR
-# The sign-off's extraction read 356 ps of slew on a scan_en branch 140 um
-# long, where the flow's read under the 320 ps limit. Slew is repaired to
-# 15% under the limit after the tree and on global routes.
+# The sign-off read 356 ps of slew on a scan_en branch 140 um long, which
+# the flow's repairs after placement never saw, since case analysis holds
+# scan_en in both modes. After the tree and on global routes, slew is
+# repaired to 15% under the limit and on the held nets as well.
 set repair_slew_margin 15             ;# percent
+set eco_slew_margin 30                ;# percent, on the routed top's extracted wires
+set scan_enable_span 100.0            ;# um, widest branch of scan_en left on its own driver
+set scan_enable_buffer BUFx12f_ASAP7_75t_R
 set setup_margin 10                   ;# ps
 set hold_margin 15                    ;# ps
 set hold_buffer_percent 40
