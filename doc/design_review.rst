@@ -568,6 +568,28 @@ sign-off run is covered once that run passes.
      - Each leaf of the top's clock tree spans at most 35 um.
      - sign-off ``clocks`` on the top rebuilt with the fix (52.0 ps at TT,
        commit ae64d1e), and in the run record "Release 2.0 sign-off run"
+   * - 44
+     - The registers of ``u_way3`` ended 39.0 ps after the top registers that
+       face it at SS, against 30. The clock feed gave its pin a delay buffer
+       that took it from 21 ps early to 11 ps late at the tree, and the routed
+       tree added 28 ps. The layout check had also counted the unclocked spare
+       flops as 0 ps and read +34.1 ps.
+     - serious
+     - A delay buffer that overshoots the feed target by more than the
+       tolerance comes off. The layout check leaves the spare flops out.
+     - ``make layout-clocks`` on the top rebuilt with the fix (+1.9 ps), and
+       the run record "Release 2.0 sign-off run"
+   * - 45
+     - Nets that case analysis or the revision ties hold constant get no slew
+       from the flow's timer, so repair never buffers them. The sign-off read
+       339 ps on a ``scan_en`` branch of 21 loads over 138 um and 321 ps on a
+       revision net that an INVx1 drove over 138 um, against 320.
+     - serious
+     - The routed top's ECO stage gives the strongest buffer to ``scan_en``
+       branches wider than 100 um and a size-4 twin to size-1 drivers of nets
+       that reach further.
+     - sign-off ``electrical`` on the top rebuilt with the fix, and the run
+       record "Release 2.0 sign-off run"
 
 Checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~
