@@ -627,9 +627,10 @@ These cases were worked through the release 2.0 sections without a fault:
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release 2.0 sign-off run has not been run, so rows 28, 29, 31, 33, 35, 36
-and 41 to 43 are covered only once it passes. The stage tables of rows 30 and
-34 wait for its slack. No fix has used a spare cell yet, so the rewired clock
+Rows 28, 29, 33, 35, 36 and 41 to 45 are covered by the run record
+"Release 2.0 sign-off run" (``make signoff`` at 18c3616). The stage tables of
+rows 30 and 34 were regenerated on a layout of the release's spare grid, not
+on the release run's own slack. No fix has used a spare cell yet, so the rewired clock
 gate of row 28, the used spares of row 31 and the reset recipe of row 39 have
 not been tried. Equivalence compares with ``scan_en`` at 0 only, so the spare
 flops' shift is covered by the scan shift check and sign-off's shift-mode

@@ -20,16 +20,16 @@ the routed release 1.0 top, is part of the design. Its bit i (6 to 0) clears
 the counter at 0x040 + 4i, and the interface specification, section APB
 registers, defines it.
 
-Release 2.0 is not yet signed off. ``make handoff`` hands off
-``build/clt_top``, which is release 2.0, and writes the figures that it reads
-from the views it hands over into ``build/handoff/README.rst``, so each build
-carries its own. Figures below that name release 2.0 were measured on the
-final layouts of commit ae64d1e. Every other figure that depends on the final
-layout is still the release 1.1 sign-off run's, the clean ``make signoff`` at
-commit 0966f37 in which every level and release 1.1's ECO gave SIGNOFF PASS
-(run record "Release 1.1 sign-off run"), with the top's views built from the
-ECO's database. Those of the release 2.0 sign-off run (run record "Release
-2.0 sign-off run") will replace them.
+Release 2.0 is signed off at commit 18c3616 (run record "Release 2.0
+sign-off run"). ``make handoff`` hands off ``build/clt_top``, which is
+release 2.0, and writes the figures that it reads from the views it hands
+over into ``build/handoff/README.rst``, so each build carries its own. The
+figures below that name release 2.0 were measured on the final layouts of
+commit ae64d1e, whose spare groups and pins stand as the release's, and its
+clock insertion, loads and drop differ from the release's by a few percent.
+Every other figure that depends on the final layout is still the release 1.1
+sign-off run's (run record "Release 1.1 sign-off run"), and has not been
+measured again on release 2.0; the hand-off's own README gives release 2.0's.
 
 Outline and pins
 ----------------

@@ -395,7 +395,7 @@ the cells, and utilization is that area over the core.
      - 40,006
      - 6,838.8
      - 56.6%
-   * - release-2.0
+   * - release-2.0a
      - ``clt_top``
      - sign-off, SIGNOFF PASS (``make signoff`` at 945508f); layout check of
        the skew between levels fails at ``u_way3``
@@ -405,6 +405,17 @@ the cells, and utilization is that area over the core.
      - 0
      - 40,006
      - 6,838.8
+     - 56.6%
+   * - release-2.0
+     - ``clt_top``
+     - sign-off, SIGNOFF PASS, every project step passes (``make signoff``
+       at 18c3616)
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - 40,103
+     - 6,840.5
      - 56.6%
    * - release-2.0
      - ``clt_way``

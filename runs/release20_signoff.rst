@@ -1,12 +1,11 @@
 Release 2.0 sign-off run
 ========================
 
-One ``make signoff`` from a clean checkout of commit 945508f, with
-``build/`` linked to an empty folder and 4 threads, took 61 minutes. It
-rebuilt every level, ran the sign-off command's whole run on ``clt_way``,
-``clt_front`` and ``clt_top`` in turn with ``--record``, then the project's
-checks, the floorplan and scan check on every placed and final layout, the
-layout checks and the hand-off.
+Release 2.0 rests on ``make signoff`` at commit 18c3616, with 4 threads. It
+ran the sign-off command's whole run on ``clt_way``, ``clt_front`` and
+``clt_top`` in turn with ``--record``, then the project's checks, the
+floorplan and scan check on every placed and final layout, the layout checks
+and the hand-off with its check.
 
 ::
 
@@ -14,41 +13,79 @@ layout checks and the hand-off.
    SIGNOFF PASS clt_front: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS clt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Every step passed: the checks (scan shift of 24 chains, SLVT share,
+four-state reset, assertions), the floorplan and scan check of each level,
+the layout checks (flat timing, clocks and the skew between levels, monitor
+interface, VDDA, IR; clock path slew N/A, since no SDC sets a clock-path
+limit of its own and sign-off ``clocks`` measures it) and the hand-off.
+
+Three runs led there:
+
 .. list-table::
    :header-rows: 1
 
-   * - step
+   * - commit
+     - build
      - outcome
-   * - build and sign-off of every level
-     - pass
-   * - ``checks`` (scan shift of 24 chains, SLVT share, four-state reset,
-       assertions)
-     - pass
-   * - floorplan and scan check, placed and final, every level
-     - pass
-   * - ``layout-checks``
-     - **fail**: ``layout-clocks``; flat timing, monitor, VDDA and IR pass,
-       clock path slew N/A (no SDC sets a clock-path slew limit)
-   * - ``handoff``, ``handoff-check``
-     - pass
+   * - 945508f
+     - clean checkout, empty ``build/``, 61 minutes
+     - SIGNOFF PASS at every level; ``layout-clocks`` failed on the skew
+       between levels (``u_way3`` +34.1 ps as the check then read it, +39.0
+       ps with the spare flops left out)
+   * - b718616
+     - clean checkout, empty ``build/``
+     - the top's sign-off stopped at once (SIGNOFF ERROR): a row of
+       ``signoff/pending`` named a check that the sign-off command does not
+       have; the partitions passed
+   * - 18c3616
+     - the checkout of the b718616 run, its ``build/`` kept
+     - the release run above
 
-``layout-clocks`` failed on the skew between levels: ``u_way3``'s registers
-at +34.1 ps from the top registers that face them at SS, against 30. The
-check then counted the spare flops, which have no clock arrival in
-functional mode, as 0 ps. With them left out, on the same layout:
+The last two commits differ only in ``signoff/pending``, which no build
+stage reads, so every level's content stamp was unchanged and no level was
+rebuilt; the layouts are those that the clean run of b718616 built. That
+top is the same, DEF for DEF, as the one on which the fixes were judged.
 
-::
+From the reports of 18c3616:
 
-   clt_top SS: u_way0 -4.2 ps, u_way1 +4.5, u_way2 +16.0, u_way3 +39.0, u_front -5.0
-   clt_top FF: u_way0 -4.5 ps, u_way1 -0.9, u_way2 +1.4, u_way3 +15.9, u_front -6.2
+.. list-table::
+   :header-rows: 1
 
-The cause and the fix that came after the run are in the run record
-"Release 2.0: spare cells and re-closure". The release is not signed off on
-this target, and ``signoff/pending`` names it.
+   * - figure
+     - ``clt_way``
+     - ``clt_front``
+     - ``clt_top``
+   * - setup at SS, hold at FF (ps)
+     - +61.3, +12.9
+     - +34.6, +10.9
+     - +23.5, +14.7
+   * - clock slew at TT (ps)
+     - 38.4
+     - 39.6
+     - 54.5
+   * - worst slew at SS (ps, limit 320)
+     - 221.5
+     - 179.9
+     - 307.7 (a ``scan_en`` pin)
+   * - VDD drop
+     - 0.58%
+     - 0.30%
+     - 1.80% (2.37% over the levels); VDDA 0.005%
+   * - DRC outside the stock rules (stock markers)
+     - 0 (10,475)
+     - 0 (11,425)
+     - 0 (94,877)
+   * - power at the workload, TT
+     - 27.06 mW
+     - 7.29 mW
+     - 128.72 mW
 
-From the top's report: setup +33.7 ps at SS (``res_ready`` to
-``u_result_fifo.count[2]``), hold +12.6 ps at FF, clock slew 52.6 ps at TT,
-worst slew 315.6 ps against 320 on a ``scan_en`` pin, VDD drop 1.80%, VDDA
-0.005%, no DRC marker outside the 15 stock rules (95,436 inside them, on 233
-of 1,161 windows), 40,006 placed cells, 128.7 mW at the workload. Mutants
-86.7% (control 85%), coverage 100% of lines and 99.6% of branches.
+Flat timing: +23.5 ps setup at SS and +13.0 ps hold at FF, +31.2 and +16.3
+ps across a boundary. Skew between levels: -4.6 to +16.3 ps at SS and -6.0
+to +1.4 ps at FF. Monitor interface: +3,095.4 ps setup and +95.2 ps hold at
+their worst. Mutants 86.7% (control 85%), coverage 100% of lines and 99.6%
+of branches.
+
+Not run: the metal-only trial's whole sign-off on this top (its fast groups
+passed on it, and its whole run on the top of 945508f; see the run record
+"Metal-only trial: revision 0x21").

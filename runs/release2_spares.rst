@@ -82,14 +82,14 @@ Causes and fixes
   which gives +1.9 ps, but it moved the top's placement enough that two
   constant nets went over the slew limit at sign-off (a ``scan_en`` branch
   at 339 ps and a revision net at 321 ps, which the flow cannot time), and
-  the routed top's ECO stage resizes their drivers. These fixes are on the
-  commits after the release and have not had a clean ``make signoff``.
+  the routed top's ECO stage resizes their drivers (307.7 ps worst). The
+  release run at 18c3616 carries these fixes.
 
 Release 1.1 against release 2.0
 -------------------------------
 
 Release 1.1 figures are from its run (``make signoff`` at 0966f37, with the
-ECO's top), release 2.0 figures from the release 2.0 run at 945508f. Function
+ECO's top), release 2.0 figures from the release 2.0 run at 18c3616. Function
 cells are a level's own standard cells other than spares, taps, fillers and
 decaps, and spare cells the 13 of each group other than its ties, both as
 ``scripts/check_floorplan.py`` counts them in the final layout.
@@ -104,7 +104,7 @@ decaps, and spare cells the 13 of each group other than its ties, both as
    * - function cells
      - 3,871 / 3,882
      - 8,114 / 8,024
-     - 38,778 / 38,920
+     - 38,778 / 38,948
    * - spare cells (groups)
      - 0 / 78 (6)
      - 0 / 156 (12)
@@ -116,19 +116,19 @@ decaps, and spare cells the 13 of each group other than its ties, both as
    * - setup at SS, sign-off (ps)
      - +43.1 / +61.3
      - +49.5 / +34.6
-     - +17.4 / +33.7
+     - +17.4 / +23.5
    * - hold at FF, sign-off (ps)
      - +12.0 / +12.9
      - +12.0 / +10.9
-     - +15.0 / +12.6
+     - +15.0 / +14.7
    * - hold buffers
      - 375 / 360
      - 1,650 / 1,556
-     - 2,313 / 1,621
+     - 2,313 / 1,782
    * - power at the workload, TT (mW)
      - 27.04 / 27.06
      - 7.21 / 7.29
-     - 128.11 / 128.69
+     - 128.11 / 128.72
    * - static IR drop, VDD
      - 0.58% / 0.58%
      - 0.31% / 0.30%
@@ -140,17 +140,20 @@ decaps, and spare cells the 13 of each group other than its ties, both as
    * - DRC markers outside the stock rules (stock)
      - 0 (10,397) / 0 (10,475)
      - 0 (11,262) / 0 (11,425)
-     - 0 (95,850) / 0 (95,436)
+     - 0 (95,850) / 0 (94,877)
 
 Flat timing over the levels went from +17.4 ps setup and +13.6 ps hold to
-+30.3 and +12.6 ps, the drop over the levels stayed at 2.37%, and the
++23.5 and +13.0 ps, the skew between levels from +5.6..+28.6 ps to
+-4.6..+16.3 ps at SS, the drop over the levels stayed at 2.37%, and the
 partitions' chains, which the top's spare flops now close, hold 585 (front)
 and 493 or 495 (ways) flops end to end. The front's setup fell by 14.9 ps,
 to a path from ``rst_n`` to ``hdr_ready``; its groups stand among the header
 registers, and the front still has 34.6 ps.
 
-Not checked: the spare pictures are drawn from the release layouts with the
-marking script as of the commit after the release, whose frames are thinner.
+Not checked: the pictures were drawn, with the thinner frames of the
+marking script as of 64add6b, from the layouts of 945508f; the release's
+groups stand in the same places, since the grid step comes before every
+change since, but its other cells differ slightly.
 The exemption of the spare flops in the placed design's check
 (``make check-LEVEL``) was seen to fail only on the spare flops themselves,
 before the exemption, and not on a planted unclocked function flop.

@@ -15,19 +15,19 @@ clt_front,timed_endpoints,9568
 clt_front,wire_length_um,36747.1
 clt_top,bench_latency_cycles,14
 clt_top,bench_lookups_per_clock,0.966
-clt_top,cell_area_um2,6838.79
+clt_top,cell_area_um2,6840.53
 clt_top,core_area_um2,111574
 clt_top,die_area_um2,112733
 clt_top,excepted_endpoints,378
 clt_top,exceptions,13
-clt_top,hold_slack_ns,0.01264
+clt_top,hold_slack_ns,0.014676
 clt_top,max_delays_ns,10.941
 clt_top,period_ns,0.941
-clt_top,power_mw,128.688
-clt_top,setup_slack_ns,0.033738
+clt_top,power_mw,128.717
+clt_top,setup_slack_ns,0.023485
 clt_top,synth_cells,22862
 clt_top,timed_endpoints,47243
-clt_top,wire_length_um,742194
+clt_top,wire_length_um,741140
 clt_way,bench_latency_cycles,14
 clt_way,bench_lookups_per_clock,0.966
 clt_way,cell_area_um2,673.756
