@@ -178,10 +178,16 @@ held no sign-off run of the partitions' own GDS, and ``record`` because the
 trial was not run with ``--record``; neither is a fault of the layout, and
 neither was run again.
 
+On the release top (commit 18c3616), in the release run's build folder with
+the partitions' own sign-off runs, the whole run with ``--record`` passed:
+
+::
+
+   SIGNOFF PASS clt_top_metal1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Not run or not checked
 ----------------------
 
-- ``levels`` and ``record`` of the trial's configuration, as above.
 - The stage's check of the router's violation report was not seen to fail.
 - The floorplan check with ``--frozen signoff/clt_top_metal1.toml`` ran on
   an earlier trial's layout and passed with no spare used; it is not part of

@@ -86,6 +86,6 @@ to +1.4 ps at FF. Monitor interface: +3,095.4 ps setup and +95.2 ps hold at
 their worst. Mutants 86.7% (control 85%), coverage 100% of lines and 99.6%
 of branches.
 
-Not run: the metal-only trial's whole sign-off on this top (its fast groups
-passed on it, and its whole run on the top of 945508f; see the run record
-"Metal-only trial: revision 0x21").
+After the run, the metal-only trial's whole sign-off on this top, in the same
+build folder with ``--record``, gave SIGNOFF PASS clt_top_metal1 (30 checks;
+run record "Metal-only trial: revision 0x21").
