@@ -7,6 +7,7 @@ module clt_top_tb;
   localparam int CLK_PERIOD = 941;
   localparam int PCLK_PERIOD = 10000;
   localparam int LATENCY = 13;
+  localparam logic [31:0] ID_VALUE = 32'h434C5420;
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -376,8 +377,11 @@ module clt_top_tb;
   int stash_hits = 0;
   int rejected = 0;
   int init_cycle = 0;
+  logic [31:0] id_expected = ID_VALUE;
 
   initial begin
+    // +id=HEX replaces the expected ID, so that a run can be made to fail on purpose
+    void'($value$plusargs("id=%h", id_expected));
     entry_a = payload_of(3'd2, key_of(MAC_A, TUNNEL, RID), 4'd5, 12'h123, 20'hABCDE, 12'h456);
     entry_b = payload_of(3'd6, key_of(MAC_B, TUNNEL, RID), 4'd9, 12'h0FE, 20'h13579, 12'h9AB);
     entry_c = payload_of(3'd0, key_of(MAC_C, TUNNEL, RID), 4'd1, 12'h001, 20'h00042, 12'h777);
@@ -391,7 +395,7 @@ module clt_top_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (3) @(posedge pclk);
-    apb_expect(12'h000, 32'h434C5401);
+    apb_expect(12'h000, id_expected);
     while (!hdr_ready && cycle < 2000) begin
       @(posedge clk);
     end
