@@ -10,7 +10,7 @@ ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-selftest
 
 # FUNCTION
 # Each level runs the top's testbench; the partitions are tested where they stand.
-ci-function: $(addprefix ci-function-,$(CI_LEVELS))
+ci-function: $(addprefix ci-function-,$(CI_LEVELS)) unit unit-selftest
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS_$*) -j $(CI_JOBS) --out build/signoff/ci-$*
 
