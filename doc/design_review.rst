@@ -389,16 +389,17 @@ sign-off run is covered once that run passes.
      - The reference model expects 0x434C5420, and the testbench compares ID on
        all 32 bits in the apb and core_reset runs. A metal fix's patches change
        REVISION and the model's value together, as the trial's do, so
-       equivalence and the bench follow the moved wire. The top's smoke test,
-       which no make target runs, still expects 0x434C5401. The trial's stage
-       fails where the read net of the bit that it moves has no load, but no
-       step checks the base layers for a revision bit that the read logic has
-       folded into a constant.
+       equivalence and the bench follow the moved wire. The top's smoke test
+       expects 0x434C5420 as well, and ``make unit`` runs it in CI. The
+       trial's stage fails where the read net of the bit that it moves has no
+       load, but no step checks the base layers for a revision bit that the
+       read logic has folded into a constant.
      - apb and core_reset on the RTL and on the netlists, in the run record
        "Release 2.0 sign-off run", the ID check seen to fail on the folded RTL
        (verification notes, section ID check), and the trial's bench, which
        fails both runs without the model's change (run record "Metal-only
-       trial: revision 0x21")
+       trial: revision 0x21"), and ``make unit-selftest``, which fails the
+       top's smoke test when it expects 0x434C5401
    * - 34
      - The plan's stage table gives the top's least room to the counters
        (+17.4 ps), the command FIFO (+20.6 ps), the header link (+33.3 ps), the

@@ -4,8 +4,9 @@ Verification notes
 ``clt_top`` is verified at the top level by one self-checking testbench,
 ``clt_tb``, written from the interface specification. It drives the header
 link, the update link and APB, and takes every descriptor off the result link.
-The partitions have no testbench of their own. Sign-off runs the top's
-testbench for them too, with the mutants in the partition's module.
+Sign-off runs the top's testbench for the partitions too, with the mutants in
+the partition's module. Each level also has a short smoke test of its own
+(section Smoke tests).
 
 Testbench
 ---------
@@ -79,6 +80,47 @@ One more run, counter_carry, is too long for sign-off and is started by
 and then reads every counter, so LOOKUPS carries into bit 26. The most any
 other run sends is the workload's 8,256 headers, which takes no counter past
 bit 13.
+
+Smoke tests
+-----------
+
+The smoke tests in ``tests/unit`` are directed testbenches of one level each,
+checked against models of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - testbench
+     - what it checks
+   * - ``clt_front_tb``
+     - hash vectors, headers of every length, each parse error, writes in
+       header traffic, result-slot credits held and freed, and a header taken
+       in the first cycle after a mid-traffic reset
+   * - ``clt_way_tb``
+     - slot choice with version wrap, single and double errors, clears,
+       resets, and requests during the clear, against its own encoder and
+       table model
+   * - ``clt_top_tb``
+     - init, table and stash commands, rejected commands, an injected error,
+       a parse error, the version merge, a stash entry rewritten under
+       back-to-back lookups, ID and counters over APB, a core reset alone, and
+       the isolated latency
+
+``make unit`` runs the three in the four-state simulator with a 300 s timeout
+each. A test passes when the simulator exits 0, the test prints its own pass
+line, and no line starts with FAIL or ERROR. CI runs them with the function
+checks, since ``make unit`` took 0.39 s for all three at commit 0658212.
+
+The top's test expects ID 0x434C5420. ``make unit-selftest`` runs it with
+``+id=434C5401``, release 1.x's value, and passes only when the test then fails
+on its ID read.
+
+The top's test measures the isolated latency to the edge that loads the output
+register, which is the 13th edge after the accepting edge. The specification
+counts the latency to the next edge, at which ``res_valid`` is first sampled,
+so its 14 cycles read as 13 here. The test prints both figures (isolated
+latency 13, worst accept-to-pop 14).
 
 ECC_INJECT across the APB reset
 -------------------------------
