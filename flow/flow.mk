@@ -130,6 +130,36 @@ check-grid-selftest: build/clt_top/5_1_global_route.odb build/clt_top/power_sour
 	  echo "PASS  the grid check fails on the grid without its joints"; \
 	fi
 
+# The placed-design check lets the spare flops pass unclocked, and must still
+# fail on a function flop of the way whose clock pin is cut. The clean check
+# runs last, so that logs/check.log is the placed way's own.
+.PHONY: check-spare-selftest
+check-spare-selftest: build/clt_way/3_4_detail_place.odb
+	LEVEL=clt_way BUILD_DIR=build/clt_way SDC_FILE=$(call flow_sdc,clt_way) \
+	  $(call pnr_run,flow/clt_way/unclocked_flop.tcl,build/clt_way/logs/unclocked_flop.log)
+	@pin=$$(sed -n 's/^Clock pin disconnected: \([^ ]*\) .*/\1/p' build/clt_way/logs/unclocked_flop.log); \
+	if [ -z "$$pin" ]; then \
+	  echo "FAIL  no clock pin was disconnected"; exit 1; \
+	fi; \
+	echo "Planted: $$pin unconnected"; \
+	if $(MAKE) --no-print-directory check-clt_way CHECK_STAGE=unclocked_flop > build/clt_way/logs/unclocked_flop_make.log 2>&1; then \
+	  echo "FAIL  the check passed the way with $$pin unclocked"; exit 1; \
+	fi; \
+	cp build/clt_way/logs/check.log build/clt_way/logs/unclocked_flop_check.log; \
+	if ! grep -xF "CHECK FAIL timing_setup: unclocked register pin $$pin" build/clt_way/logs/unclocked_flop_check.log; then \
+	  echo "FAIL  the check failed, but not on $$pin"; tail -n 5 build/clt_way/logs/unclocked_flop_check.log; exit 1; \
+	fi; \
+	notes=$$(grep -c "^CHECK NOTE timing_setup: spare_[0-9]*_flop[01]/CLK " build/clt_way/logs/unclocked_flop_check.log); \
+	if [ "$$notes" -eq 0 ]; then \
+	  echo "FAIL  the check noted no spare flop clock pin beside $$pin"; exit 1; \
+	fi; \
+	echo "PASS  the check fails on $$pin and notes $$notes spare flop clock pins"; \
+	if ! $(MAKE) --no-print-directory check-clt_way > build/clt_way/logs/unclocked_flop_clean.log 2>&1; then \
+	  echo "FAIL  the check fails on the placed way itself"; tail -n 5 build/clt_way/logs/unclocked_flop_clean.log; exit 1; \
+	fi; \
+	grep -h "^CHECK PASS" build/clt_way/logs/unclocked_flop_clean.log; \
+	echo "PASS  the check passes the placed way"
+
 # GROUPS
 .PHONY: ci-flow
 synth: $(addprefix synth-,$(FLOW_LEVELS))
