@@ -1,12 +1,13 @@
 # CONTINUOUS INTEGRATION
 # Function checks on the RTL, the way through placement with its proof, the
-# early constraint checks of every level and the floorplan check.
+# early constraint checks of every level, the floorplan check, and the
+# self-tests of the floorplan check and the placed-design check.
 
 CI_LEVELS := clt_way clt_front clt_top
 CI_JOBS ?= 4
 
 .PHONY: ci ci-function ci-early ci-floorplan ci-floorplan-selftest
-ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-selftest
+ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-selftest check-spare-selftest
 
 # FUNCTION
 # Each level runs the top's testbench; the partitions are tested where they stand.
