@@ -154,6 +154,8 @@ Not checked: the pictures were drawn, with the thinner frames of the
 marking script as of 64add6b, from the layouts of 945508f; the release's
 groups stand in the same places, since the grid step comes before every
 change since, but its other cells differ slightly.
-The exemption of the spare flops in the placed design's check
-(``make check-LEVEL``) was seen to fail only on the spare flops themselves,
-before the exemption, and not on a planted unclocked function flop.
+
+On the placed way of 18c3616, ``make check-spare-selftest`` shows that the
+placed-design check still fails on a function flop with its clock pin
+disconnected (``CHECK FAIL timing_setup: unclocked register pin
+access_bank$_DFF_P_/CLK``) while the 12 spare flops pass as notes.
