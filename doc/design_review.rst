@@ -629,7 +629,8 @@ Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Rows 28, 29, 33, 35, 36 and 41 to 45 are covered by the run record
-"Release 2.0 sign-off run" (``make signoff`` at 18c3616). The stage tables of
+"Release 2.0 sign-off run" (``make signoff`` at 7d99297, from an empty
+build folder). The stage tables of
 rows 30 and 34 were regenerated on a layout of the release's spare grid, not
 on the release run's own slack. No fix has used a spare cell yet, so the rewired clock
 gate of row 28, the used spares of row 31 and the reset recipe of row 39 have

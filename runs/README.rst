@@ -409,7 +409,7 @@ the cells, and utilization is that area over the core.
    * - release-2.0
      - ``clt_top``
      - sign-off, SIGNOFF PASS, every project step passes (``make signoff``
-       at 18c3616)
+       at 7d99297 from an empty build folder; the same layouts as at 18c3616)
      - +23.5
      - 0
      - +14.7

@@ -1,11 +1,14 @@
 Release 2.0 sign-off run
 ========================
 
-Release 2.0 rests on ``make signoff`` at commit 18c3616, with 4 threads. It
-ran the sign-off command's whole run on ``clt_way``, ``clt_front`` and
-``clt_top`` in turn with ``--record``, then the project's checks, the
-floorplan and scan check on every placed and final layout, the layout checks
-and the hand-off with its check.
+Release 2.0 is commit 18c3616. Its sign-off run is ``make signoff`` at
+commit 7d99297, which adds only documents, run records and recorded figures
+to 18c3616, in a fresh clone with ``build/`` linked to an empty folder and an
+empty ``HOME``, with 4 threads. It built every level from the RTL, ran the
+sign-off command's whole run on ``clt_way``, ``clt_front`` and ``clt_top`` in
+turn with ``--record``, then the project's checks, the floorplan and scan
+check on every placed and final layout, the layout checks and the hand-off
+with its check. It took 64 minutes.
 
 ::
 
@@ -13,13 +16,36 @@ and the hand-off with its check.
    SIGNOFF PASS clt_front: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS clt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+   SIGN-OFF SUMMARY
+   PASS  build-clt_way
+   PASS  signoff-clt_way
+   PASS  build-clt_front
+   PASS  signoff-clt_front
+   PASS  build-clt_top
+   PASS  signoff-clt_top
+   PASS  checks
+   PASS  floorplan-clt_way
+   PASS  floorplan-final-clt_way
+   PASS  floorplan-clt_front
+   PASS  floorplan-final-clt_front
+   PASS  floorplan-clt_top
+   PASS  floorplan-final-clt_top
+   PASS  layout-checks
+   PASS  handoff (from build/clt_top)
+   PASS  handoff-check (from build/clt_top)
+
 Every step passed: the checks (scan shift of 24 chains, SLVT share,
 four-state reset, assertions), the floorplan and scan check of each level,
 the layout checks (flat timing, clocks and the skew between levels, monitor
 interface, VDDA, IR; clock path slew N/A, since no SDC sets a clock-path
-limit of its own and sign-off ``clocks`` measures it) and the hand-off.
+limit of its own and sign-off ``clocks`` measures it) and the hand-off. The
+recorded figures in ``runs/signoff.csv`` came out unchanged.
 
-Three runs led there:
+The synthesized netlist, the final netlist and the final DEF of every level
+are byte for byte those of the earlier run below at 18c3616 (compared with
+``cmp``), so the figures of both runs are the same.
+
+Four runs led there:
 
 .. list-table::
    :header-rows: 1
@@ -38,15 +64,15 @@ Three runs led there:
        ``signoff/pending`` named a check that the sign-off command does not
        have; the partitions passed
    * - 18c3616
-     - the checkout of the b718616 run, its ``build/`` kept
+     - the checkout of the b718616 run, its ``build/`` kept, 57 minutes
+     - every level and step passed; the two commits differ only in
+       ``signoff/pending``, which no build stage reads, so no level was
+       rebuilt
+   * - 7d99297
+     - fresh clone, empty ``build/``, 64 minutes
      - the release run above
 
-The last two commits differ only in ``signoff/pending``, which no build
-stage reads, so every level's content stamp was unchanged and no level was
-rebuilt; the layouts are those that the clean run of b718616 built. That
-top is the same, DEF for DEF, as the one on which the fixes were judged.
-
-From the reports of 18c3616:
+From the reports of the release run (7d99297):
 
 .. list-table::
    :header-rows: 1
