@@ -20,16 +20,17 @@ the routed release 1.0 top, is part of the design. Its bit i (6 to 0) clears
 the counter at 0x040 + 4i, and the interface specification, section APB
 registers, defines it.
 
-Release 2.0 is signed off at commit 18c3616 (run record "Release 2.0
-sign-off run"). ``make handoff`` hands off ``build/clt_top``, which is
-release 2.0, and writes the figures that it reads from the views it hands
-over into ``build/handoff/README.rst``, so each build carries its own. The
-figures below that name release 2.0 were measured on the final layouts of
-commit ae64d1e, whose spare groups and pins stand as the release's, and its
-clock insertion, loads and drop differ from the release's by a few percent.
-Every other figure that depends on the final layout is still the release 1.1
-sign-off run's (run record "Release 1.1 sign-off run"), and has not been
-measured again on release 2.0; the hand-off's own README gives release 2.0's.
+Release 2.0 is commit 18c3616. Its sign-off run is ``make signoff`` at
+commit 7d99297 from a fresh clone with an empty build folder, which gave
+SIGNOFF PASS at every level and passed every project step (run record
+"Release 2.0 sign-off run"). Commit 7d99297 differs from 18c3616 only in
+documents and run records. Every figure below that depends on the final
+layout is from that run, read from its sign-off reports, its floorplan and
+layout checks, and the views that its ``make handoff`` built and ``make
+handoff-check`` checked. Where a figure comes from another run, the text
+names that run. ``make handoff`` writes the figures that it reads from the
+views it hands over into ``build/handoff/README.rst``, so each build carries
+its own.
 
 Outline and pins
 ----------------
@@ -93,12 +94,12 @@ constraints'. All count from the mean clock arrival at the block's registers.
 
 In release 2.0 the west edge carries 747 signal pins, the east edge 137, the
 north edge 89 and the south edge 2 (scan ports only), 975 in all, counted by
-their nearest edge in the final DEF of commit ae64d1e. The ports and their
-edges are release 1.1's, except for the scan ports, which the flow places by
-their loads and the ends of their chains. ``scan_en`` has moved from the west
-edge to the east, and two more scan ports stand on the west edge and two fewer
-on the south. The summary that ``make handoff`` generates lists every port
-group by edge and layer.
+their nearest edge in the final DEF of the release 2.0 sign-off run. The
+ports and their edges are release 1.1's, except for the scan ports, which the
+flow places by their loads and the ends of their chains. ``scan_en`` has moved
+from the west edge to the east, and two more scan ports stand on the west edge
+and two fewer on the south. The summary that ``make handoff`` generates lists
+every port group by edge and layer.
 
 Some ports have no timing arc, because nothing inside reads or drives them:
 
@@ -129,7 +130,7 @@ The block has its own clock trees, so the chip delivers each clock to its port
 and balances the block as one sink. The Liberty views carry the insertion
 delay from the clock port to the registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. At the rising edge and an ideal clock slew, the
-views of the release 1.1 sign-off run give:
+views of the release 2.0 sign-off run give:
 
 .. list-table::
    :header-rows: 1
@@ -139,17 +140,17 @@ views of the release 1.1 sign-off run give:
      - TT (ps)
      - FF (ps)
    * - ``clk``, earliest to latest register
-     - 313.3 to 402.1
-     - 237.1 to 318.5
-     - 194.3 to 272.6
+     - 304.2 to 384.4
+     - 227.7 to 293.4
+     - 184.4 to 243.5
    * - ``pclk``, earliest to latest register
-     - 130.0 to 151.9
-     - 100.1 to 114.2
-     - 81.9 to 92.6
+     - 128.9 to 168.5
+     - 97.1 to 128.6
+     - 78.8 to 105.3
    * - ``clk``, least period in the view
-     - 923.9
-     - 650.0
-     - 514.6
+     - 921.8
+     - 658.3
+     - 518.9
 
 Every port arc already counts from the edge at the clock port, with this
 insertion delay inside it. The block must therefore be timed with propagated
@@ -169,8 +170,8 @@ How the views' times are to be read:
 - Inputs were characterized with no driving cell, so the chip's own driver
   counts once.
 - An output's load tables count from the block's own net, whose capacitance
-  is the pin's ``capacitance``. In the release 1.1 sign-off run the largest
-  are 30.2 fF on ``scan_out[23]`` and 28.5 fF on ``scan_out[18]``, read from
+  is the pin's ``capacitance``. In the release 2.0 sign-off run the largest
+  are 82.2 fF on ``scan_out[10]`` and 65.9 fF on ``scan_out[7]``, read from
   the pins of the three views.
 - ``scan_en`` and ``test_mode`` are free in the views, so the chains and the
   reset bypass keep their arcs. The chip holds both at 0 in functional mode.
@@ -249,7 +250,7 @@ chip's bump pitch differs, the block's grid and IR analysis must be redone.
 
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
-and bump drop are its own. The release 1.1 sign-off run gave these static
+and bump drop are its own. The release 2.0 sign-off run gave these static
 drops:
 
 .. list-table::
@@ -265,11 +266,11 @@ drops:
      - 0.005%
    * - way
      - 0.58%
-     - 0.48%
+     - 0.62%
      -
    * - front
-     - 0.31%
-     - 0.35%
+     - 0.30%
+     - 0.30%
      -
    * - top and way together
      - 2.37%
@@ -345,8 +346,9 @@ The block has 24 chains of at most 1,000 flops each. Chains 0 to 3 run through
 ends in the top, where the top's ``clk`` spare flops close it. Chains 12 to 23
 hold the top's own flops, chain 23 the ``pclk`` flops and the others the
 ``clk`` flops. Every flop is a scan flop, the spare flops included, and resets
-are synchronous after their synchronizers. In release 2.0 the chains hold, by
-the floorplan check on the final layouts of commit ae64d1e:
+are synchronous after their synchronizers. In release 2.0 the chains hold,
+as the floorplan check traces them in the final layouts of the release 2.0
+sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +449,7 @@ scan chains. In a partition they are the last flops of each chain before its
 ``clk`` groups close chains 0 to 11 between the partition's ``scan_out`` pin
 and the port, behind the AND with ``scan_en``.
 
-.. list-table:: Spare groups by level (floorplan check, commit ae64d1e)
+.. list-table:: Spare groups by level (floorplan check, release 2.0 sign-off run)
    :header-rows: 1
 
    * - level
@@ -468,8 +470,8 @@ and the port, behind the AND with ``scan_en``.
    * - ``clt_top``
      - 77 (75 on ``clk``, 2 on ``pclk``)
      - 1,001
-     - 2.57% of 38,920
-     - 34.9 um
+     - 2.57% of 38,948
+     - 33.2 um
 
 A register's distance is Manhattan, centre to centre, to the nearest spare
 cell. In the way the six groups stand in two columns of three, one column to
@@ -530,8 +532,8 @@ ID bits 7:0 read 0x20 in release 2.0. Bit i comes from
 ``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high`` (output
 H) and tie-low cell ``u_tie_low`` (output L) the flow places side by side and
 fixes. All eight pairs stand in the top's north logic, at x 156 to 163 um and y
-218 to 239 um in the final layout of commit ae64d1e. Bit 5 is read from its
-tie-high cell and the other seven from their tie-low cells.
+218 to 239 um in the final layout of the release 2.0 sign-off run. Bit 5 is
+read from its tie-high cell and the other seven from their tie-low cells.
 
 Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x21 for
 the first, 0x2F at most) by moving the read nets of the bits that change to the
@@ -645,10 +647,11 @@ an arc that the view lacks on a port that has others.
 
 The tolerance is 10 ps. The view times the paths inside the partitions by
 their own views, while the flat session reads their netlists and parasitics.
-The two differ by a few picoseconds on the longest paths through the
-partitions' scan chains and on ``scan_en`` into every flop. The 10 ps is about
-1% of the period, a third of the setup uncertainty, and above the largest
-difference seen. The slew and load dependence of the tables is not checked.
+The two differ by a few picoseconds on paths that start or end inside a
+partition, such as ``scan_en`` into the ways' flops and ``hdr_ready`` from
+``u_front``. The 10 ps is about 1% of the period, a third of the setup
+uncertainty, and above the largest difference seen. The slew and load
+dependence of the tables is not checked.
 
 .. list-table::
    :header-rows: 1
@@ -658,15 +661,15 @@ difference seen. The slew and load dependence of the tables is not checked.
      - largest difference
    * - SS
      - 1,816, and 96 pins without arcs
-     - +5.5 ps (``scan_en`` to ``scan_out[11]``, late)
+     - +2.1 ps (``scan_en`` to ``clk``, setup)
    * - TT
      - 1,816, and 96 pins without arcs
-     - +4.8 ps (``scan_en`` to ``scan_out[0]``, late)
+     - +1.6 ps (``clk`` to ``hdr_ready``, late)
    * - FF
      - 1,816, and 96 pins without arcs
-     - +4.0 ps (``scan_en`` to ``scan_out[2]``, late)
+     - +1.2 ps (``clk`` to ``hdr_ready``, late)
 
-These are the release 1.1 sign-off run's, in which ``make handoff-check``
+These are the release 2.0 sign-off run's, in which ``make handoff-check``
 compared every port arc of each corner's view on the handed-over SDC, and all
 three corners passed.
 
@@ -675,20 +678,21 @@ and of the netlist. It checks that every signal pin lies on an edge, that the
 abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
 bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
 date, that the partitions have layout, and that the SRAMs and the monitor are
-placed by name. It passed in the release 1.1 sign-off run, with 975 signal
+placed by name. It passed in the release 2.0 sign-off run, with 975 signal
 pins in the abstract and in each view. ``make handoff-selftest`` feeds the
 checks three bad inputs: the slow view with the setup arc of ``upd_valid``
 30 ps late, the way's SPEF without its first 100 nets, and the abstract
 without one ``VDDA`` site. All three failed as they must on the release 1.1
 layout at commit 65f839d, once the SPEF input dropped nets inside the way
-rather than its port nets, which the top's own SPEF annotates. The sign-off
-run does not run the self-test.
+rather than its port nets, which the top's own SPEF annotates. The release
+2.0 sign-off run does not run the self-test, so these outcomes are from the
+release 1.1 layout.
 
-Release 1.1's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
-``VDDA``), counted in the file. The router read back an abstract built before
-the release and found 978 pins and the obstructions. The released abstract was
-not read back by the router, and no abstract was tried in a chip-level
-placement.
+Release 2.0's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
+``VDDA``), counted in the file that the release 2.0 sign-off run handed off.
+The router read back an abstract built before release 1.0 and found 978 pins
+and the obstructions. No released abstract was read back by the router, and
+no abstract was tried in a chip-level placement.
 
 Estimates and open items
 ------------------------
@@ -699,8 +703,8 @@ Estimates and open items
   every corner, and the constraints supply the early side of its outputs.
 - The bump pitch of 40 um and the 16 um pad are assumptions.
 - The DRC deck ran on 233 of the top's 1,161 windows of 10 um in the release
-  1.0 sign-off run. It found no marker outside the 15 rules that stock blocks
-  break too, and the 95,224 markers in those rules were not judged.
+  2.0 sign-off run. It found no marker outside the 15 rules that stock blocks
+  break too, and the 94,877 markers in those rules were not judged.
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
 - A metal-only fix has been tried on a revision bit only. No fix has yet used
