@@ -543,9 +543,11 @@ its tie-high cell. It rerouted one net, changed no cell, and changed the V1 and
 M2 masks only, because the vias land inside the cells' M1 pins (run record
 "Metal-only trial: revision 0x21"). Every metal fix therefore changes at least
 V1 and M2 of the top, wherever its own change lies, and the top's GDS changes
-even for a fix inside a partition. The trial started from the top of commit
-8461866, before the last changes to the top's scan stitching and clock tree,
-and is not released.
+even for a fix inside a partition. The masks were compared on the trial made
+from the top of commit 8461866, before the last changes to the top's scan
+stitching and clock tree. Made again on the release 2.0 top, the trial passed
+the sign-off command's whole run (30 checks) with 0 cells changed and 1 net
+rerouted. It is not released.
 
 Asking for a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,7 +565,7 @@ asks for:
   under ``except``;
 - a re-run of the trial's flow stage and sign-off configuration as a model
   for the fix (``make metal`` and ``signoff/clt_top_metal1.toml``), with the
-  whole sign-off, which the trial itself has not had;
+  whole sign-off, as the trial had on the release 2.0 top;
 - the new GDS of the block;
 - the abstract, unchanged, since the ports, pins and outline are frozen;
 - the Liberty views at SS, TT and FF, the SPEF and the netlists, updated from
@@ -581,7 +583,11 @@ Views handed over
 levels into ``build/handoff``, and ``make handoff-check`` checks them. ``make
 signoff`` runs both after the layout checks. The same databases give the same
 bytes twice: two builds of the folder were compared file by file, and the
-GDS merge run twice on one DEF gave the same file.
+GDS merge run twice on one DEF gave the same file. Each SPEF holds the date of
+its extraction, so a rebuild of the same layouts differs there. The hand-off
+of the release 2.0 sign-off run and that of an earlier build of release 2.0
+differ only in that line of the three SPEF files and in their hashes in the
+README.
 
 .. list-table::
    :header-rows: 1
@@ -708,4 +714,4 @@ Estimates and open items
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
 - A metal-only fix has been tried on a revision bit only. No fix has yet used
-  a spare gate or flop, and the trial has not had the whole sign-off.
+  a spare gate or flop.
