@@ -88,7 +88,13 @@ endef
 # tie-low cell to its tie-high cell.
 $(eval $(call metal_trial,clt_top_metal1,build/clt_top,eco/revision.patch $(wildcard eco/revision_tb.patch)))
 
-.PHONY: metal metal-src metal-synth
+# Revision 0x22 on the first trial's database, and mon_alarm held until
+# software clears ALARM, built from spare gates of the top.
+$(eval $(call metal_trial,clt_top_metal2,build/clt_top_metal1,eco/revision.patch eco/revision_tb.patch \
+	eco/alarm.patch eco/alarm_tb.patch))
+
+.PHONY: metal metal-src metal-synth metal2
 metal-src: src-clt_top_metal1
 metal-synth: synth-clt_top_metal1
 metal: synth-clt_top_metal1 gds-clt_top_metal1
+metal2: synth-clt_top_metal2 gds-clt_top_metal2

@@ -142,13 +142,13 @@ proc swap_tie_pair {old_pin new_pin read_net open_net} {
 # DETAILED ROUTE
 # The changed nets have lost their wires and are routed again, with the
 # router's check and the antenna check after it.
-proc route_changed_nets {report_dir} {
+proc route_changed_nets {report_dir args} {
   global min_routing_layer max_routing_layer
   detailed_route \
     -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer \
     -output_drc $report_dir/rewire_drc.rpt \
-    -verbose 1
+    -verbose 1 {*}$args
   if {[file size $report_dir/rewire_drc.rpt] > 0} {
     fail "routing left violations, see $report_dir/rewire_drc.rpt"
   }
