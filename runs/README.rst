@@ -395,6 +395,38 @@ the cells, and utilization is that area over the core.
      - 40,006
      - 6,838.8
      - 56.6%
+   * - metal2-t1
+     - ``clt_top_metal2``
+     - metal-only fix with two spare gates, router clean; the stage's check
+       failed, since the router moved a via of ``net7600``
+     - not reached
+     - not reached
+     - not reached
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - metal2-t2
+     - ``clt_top_metal2``
+     - metal-only fix to GDS, 0 cells changed, 6 nets rerouted against the
+       release; every sign-off group passes in ``--only`` runs
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - 40,103
+     - 6,840.5
+     - 56.6%
+   * - metal2-t3
+     - ``clt_top_metal2``
+     - whole sign-off of metal2-t2 with ``--record``, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - 40,103
+     - 6,840.5
+     - 56.6%
    * - release-2.0a
      - ``clt_top``
      - sign-off, SIGNOFF PASS (``make signoff`` at 945508f); layout check of
@@ -443,7 +475,9 @@ whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
 way), so their utilization reads higher than the flow's rows above.
 The metal-only trial's row metal-t2 gives the sign-off's area, cell count
 and slack too, from its ``placement`` and ``slack`` groups (run record
-"Metal-only trial: revision 0x21").
+"Metal-only trial: revision 0x21"), and so do the second trial's rows
+metal2-t2 and metal2-t3 (run record "Metal-only trial 2: revision 0x22 and a
+held alarm").
 
 From top-r9 on, and in the partitions' final stage, routed figures are
 timed on OpenROAD's extraction of the stage's DEF, as at sign-off, with the
@@ -568,5 +602,8 @@ Records:
   clean checkout, with every level's verdict and the project's steps.
 - ``clt_top_metal1.rst``: the metal-only trial of revision 0x21 and its
   whole sign-off.
+- ``clt_top_metal2.rst``: the second metal-only trial, revision 0x22 and
+  ``mon_alarm`` held from a spare NOR2 and inverter of group ``spare_9``,
+  with its whole sign-off.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.
