@@ -366,9 +366,10 @@ sign-off run is covered once that run passes.
        the base revision. The unused share is printed beside it.
      - the floorplan check on every level in the run record "Release 2.0 sign-
        off run", and CI's floorplan self-test, which rejects the placed way
-       without the group whose loss leaves a register farthest away. The trial
-       uses no spare cell, so ``--frozen`` has not yet read a fix that uses
-       one.
+       without the group whose loss leaves a register farthest away. The
+       second metal-only trial uses a spare NOR2 and inverter, and the check
+       with ``--frozen`` on its final layout counts them as used (run record
+       "Metal-only trial 2: revision 0x22 and a held alarm").
    * - 32
      - Releases 1.0 and 1.1 both read revision 0x01, which decodes as base 0,
        fix 1, although only release 1.1 has COUNTER_CLEAR.
@@ -630,9 +631,9 @@ Not run or not checked
 Rows 28, 29, 33, 35, 36 and 41 to 45 are covered by the run record
 "Release 2.0 sign-off run" (``make signoff`` at 18c3616). The stage tables of
 rows 30 and 34 were regenerated on a layout of the release's spare grid, not
-on the release run's own slack. No fix has used a spare cell yet, so the rewired clock
-gate of row 28, the used spares of row 31 and the reset recipe of row 39 have
-not been tried. Equivalence compares with ``scan_en`` at 0 only, so the spare
+on the release run's own slack. The second metal-only trial used two spare
+gates (row 31). No fix has used a spare flop yet, so the rewired clock gate of
+row 28 and the reset recipe of row 39 have not been tried. Equivalence compares with ``scan_en`` at 0 only, so the spare
 flops' shift is covered by the scan shift check and sign-off's shift-mode
 timing, not by equivalence. The failing cases of rows 34, 37 and 38 were worked
 on release 1.1's placement and the plan's cost table.

@@ -557,11 +557,13 @@ asks for:
   the reference model;
 - the frozen table of the fix's sign-off configuration, which starts from
   release 2.0's final top DEF, keeps ``base_layers``, ``ports``, ``pins``,
-  ``pin_order`` and ``outline``, and lists the spare cells that the fix uses
-  under ``except``;
-- a re-run of the trial's flow stage and sign-off configuration as a model
-  for the fix (``make metal`` and ``signoff/clt_top_metal1.toml``), with the
-  whole sign-off, which the trial itself has not had;
+  ``pin_order``, ``outline`` and ``netlist``, and lists under ``except`` the
+  cells and ports whose connections the fix changes, the used spare cells
+  among them. The sign-off command fails a name under ``except`` that
+  matches no change, and without ``netlist`` a used spare shows none;
+- a re-run of a trial's flow stage and sign-off configuration as a model
+  for the fix, with the whole sign-off (``make metal2`` and
+  ``signoff/clt_top_metal2.toml`` for a fix with spare gates);
 - the new GDS of the block;
 - the abstract, unchanged, since the ports, pins and outline are frozen;
 - the Liberty views at SS, TT and FF, the SPEF and the netlists, updated from
@@ -703,5 +705,7 @@ Estimates and open items
   break too, and the 95,224 markers in those rules were not judged.
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
-- A metal-only fix has been tried on a revision bit only. No fix has yet used
-  a spare gate or flop, and the trial has not had the whole sign-off.
+- Two metal-only fixes have been tried on the routed top: a revision bit, and
+  a held ``mon_alarm`` built from a spare NOR2 and inverter with revision
+  0x22 (run record "Metal-only trial 2: revision 0x22 and a held alarm"). No
+  fix has yet used a spare flop or spare clock gate.

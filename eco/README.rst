@@ -7,14 +7,28 @@ changes are kept here as patches, which make applies to a copy of the
 checkout under ``build/``, beside the make rules of the ECO stage
 (``eco/*.mk``, which the Makefile includes).
 
-The metal-only trial on the routed release 2.0 top is open and will not be
-released. ``revision.patch`` sets the revision to 0x21, and
-``revision_tb.patch`` makes the model expect it (ID 0x434C5421).
-``metal.mk`` applies both to ``build/clt_top_metal1/src``, synthesizes that
-copy for the equivalence proof, and runs ``flow/clt_top_metal1/rewire.tcl``
-on ``build/clt_top/6_final.odb``, which moves revision bit 0 from its tie-low
-cell to its tie-high cell and routes that one net again (``make metal``; run
-record "Metal-only trial: revision 0x21").
+The metal-only trials on the routed release 2.0 top are open and will not be
+released. ``metal.mk`` defines the rules of a trial once and names each
+trial with its start database and its patches, applied in order. For each it
+builds the patched copy under ``build/LEVEL/src``, runs the testbench on it
+(``make sim-LEVEL``), synthesizes it for the equivalence proof, and runs the
+trial's stage ``flow/LEVEL/rewire.tcl``, whose tables, tie pair move, route,
+checks and final files are shared in ``flow/metal_fix.tcl``.
+
+- ``clt_top_metal1`` (``make metal``): ``revision.patch`` sets the revision
+  to 0x21, and ``revision_tb.patch`` makes the model expect it (ID
+  0x434C5421). The stage moves revision bit 0 of ``build/clt_top/6_final.odb``
+  from its tie-low cell to its tie-high cell and routes that one net again
+  (run record "Metal-only trial: revision 0x21").
+- ``clt_top_metal2`` (``make metal2``): ``alarm.patch`` follows
+  ``revision.patch``, sets the revision to 0x22 and holds ``mon_alarm`` high
+  until software clears ALARM (``alarm_level | alarm_sticky``).
+  ``alarm_tb.patch`` follows ``revision_tb.patch``, makes the model expect ID
+  0x434C5422 and checks the held alarm. The stage starts from the first
+  trial's final database, moves revision bits 0 and 1, and builds the OR from
+  the NOR2 and the inverter of the top's spare group nearest the alarm nets
+  and the port (run record "Metal-only trial 2: revision 0x22 and a held
+  alarm").
 
 Release 1.1's counter clear was a functional ECO of this kind. Its
 patches are part of ``rtl/``, ``tb/`` and ``model/`` since release 2.0, and
