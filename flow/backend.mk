@@ -61,18 +61,29 @@ define backend_final
 build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb
 	@test -f $$@
 
-build/$(1)/6_final.gds: build/$(1)/6_final.def flow/stream_gds.py $$(backend_blocks_$(1))
+# The GDS and the pictures wait on stamps of their committed inputs, as the
+# stages do. A block's abstract and GDS under build/ stay plain prerequisites.
+build/$(1)/stamps/gds.sha: FORCE
+	@$$(call content_stamp,$$@,flow/stream_gds.py $$(filter-out build/%,$$(backend_blocks_$(1))))
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/stamps/gds.sha $$(filter build/%,$$(backend_blocks_$(1)))
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $$(addprefix --lef ,$$(backend_block_lefs_$(1))) \
 	  $(addprefix --gds ,$(GDS_CELLS)) $$(addprefix --block-gds ,$$(backend_block_gds_$(1))) \
 	  --allow-empty '$$(or $$(backend_empty_$(1)),fakeram.*)' --top $(1) $$< $$@ > build/$(1)/logs/6_final_gds.log 2>&1 \
 	  || { cat build/$(1)/logs/6_final_gds.log; exit 1; }
 
-build/$(1)/reports/final.png: build/$(1)/6_final.def flow/route_picture.tcl
+build/$(1)/stamps/route_picture.sha: FORCE
+	@$$(call content_stamp,$$@,flow/route_picture.tcl)
+
+build/$(1)/reports/final.png: build/$(1)/6_final.def build/$(1)/stamps/route_picture.sha
 	LEVEL=$(1) BUILD_DIR=build/$(1) $$(call view_run,flow/route_picture.tcl,build/$(1)/logs/route_picture.log)
 	$$(if $$(flow_picture_width_$(1)),convert $$@ -resize $$(flow_picture_width_$(1))x -colors 64 $$@)
 
-build/$(1)/reports/spares.png: build/$(1)/6_final.def flow/spare_picture.tcl flow/mark_spares.py
+build/$(1)/stamps/spare_picture.sha: FORCE
+	@$$(call content_stamp,$$@,flow/spare_picture.tcl flow/mark_spares.py)
+
+build/$(1)/reports/spares.png: build/$(1)/6_final.def build/$(1)/stamps/spare_picture.sha
 	LEVEL=$(1) BUILD_DIR=build/$(1) PICTURE_RESOLUTION=$$(spare_picture_resolution_$(1)) \
 	  $$(call view_run,flow/spare_picture.tcl,build/$(1)/logs/spare_picture.log)
 	python3 flow/mark_spares.py build/$(1)/6_final.def $$@ --resolution $$(spare_picture_resolution_$(1)) --width 800
