@@ -66,7 +66,10 @@ build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/
 
 # GDS
 # As for the top, whose cell name the trial keeps.
-build/$(1)/6_final.gds: build/$(1)/6_final.def flow/stream_gds.py $$(backend_blocks_clt_top)
+build/$(1)/stamps/gds.sha: FORCE
+	@$$(call content_stamp,$$@,flow/stream_gds.py $$(filter-out build/%,$$(backend_blocks_clt_top)))
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/stamps/gds.sha $$(filter build/%,$$(backend_blocks_clt_top))
 	$$(KLAYOUT_PYTHON) flow/stream_gds.py --tech $$(ASAP7_DIR)/KLayout/asap7.lyt \
 	  $$(addprefix --lef ,$$(GDS_LEFS)) $$(addprefix --lef ,$$(backend_block_lefs_clt_top)) \
 	  $$(addprefix --gds ,$$(GDS_CELLS)) $$(addprefix --block-gds ,$$(backend_block_gds_clt_top)) \
