@@ -73,7 +73,11 @@ check-$(1): build/$(1)/$(CHECK_STAGE).odb
 	@grep -h "^CHECK" build/$(1)/logs/check.log
 
 picture-$(1): build/$(1)/reports/place.png
-build/$(1)/reports/place.png: build/$(1)/3_4_detail_place.odb $$(call flow_script,$(1),picture)
+
+build/$(1)/stamps/picture.sha: FORCE
+	@$$(call content_stamp,$$@,$$(call flow_script,$(1),picture))
+
+build/$(1)/reports/place.png: build/$(1)/3_4_detail_place.odb build/$(1)/stamps/picture.sha
 	LEVEL=$(1) BUILD_DIR=build/$(1) PICTURE_DEF=build/$(1)/3_place.def PICTURE_PNG=$$@ \
 	  $$(call view_run,$$(call flow_script,$(1),picture),build/$(1)/logs/picture.log)
 	$$(if $$(flow_picture_width_$(1)),convert $$@ -resize $$(flow_picture_width_$(1))x -colors 64 $$@)
@@ -113,7 +117,11 @@ views-clt_top: $(addprefix views-,$(PARTITIONS))
 # Feed points of the bumps on the M9 straps, for the static IR drop.
 .PHONY: sources-clt_top
 sources-clt_top: build/clt_top/power_sources.toml
-build/clt_top/power_sources.toml: build/clt_top/2_3_pdn.odb flow/clt_top/sources.tcl
+
+build/clt_top/stamps/sources.sha: FORCE
+	@$(call content_stamp,$@,flow/clt_top/sources.tcl)
+
+build/clt_top/power_sources.toml: build/clt_top/2_3_pdn.odb build/clt_top/stamps/sources.sha
 	LEVEL=clt_top BUILD_DIR=build/clt_top SDC_FILE=$(call flow_sdc,clt_top) \
 	  $(call pnr_run,flow/clt_top/sources.tcl,build/clt_top/logs/sources.log)
 
