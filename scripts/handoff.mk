@@ -29,6 +29,10 @@ HANDOFF_SOURCE := build/stamps/handoff_top.txt
 $(HANDOFF_SOURCE): FORCE
 	@mkdir -p $(@D) && echo $(HANDOFF_TOP) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Content stamps of the committed scripts, constraints and monitor views that
+# each view is made from, as for the flow's stages.
+HANDOFF_STAMPS := build/stamps/handoff
+
 # GDS
 # The top's GDS already holds the partitions' GDS. The SRAMs and the monitor
 # have no layout here and stay references by name, for the chip's merge.
@@ -37,22 +41,30 @@ $(HANDOFF_DIR)/clt_top.gds: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_SOURCE)
 	cp $< $@
 
 # ABSTRACT
-$(HANDOFF_WORK)/abstract_raw.lef: $(HANDOFF_TOP)/6_final.odb flow/handoff/abstract.tcl flow/clt_top/bumps.tcl \
-		flow/clt_top/settings.tcl
+$(HANDOFF_STAMPS)/raw_abstract.sha: FORCE
+	@$(call content_stamp,$@,flow/handoff/abstract.tcl flow/clt_top/bumps.tcl flow/clt_top/settings.tcl)
+
+$(HANDOFF_WORK)/abstract_raw.lef: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_STAMPS)/raw_abstract.sha
 	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
 	$(HANDOFF_TOP_ENV) WORK_DIR=$(HANDOFF_WORK) \
 	  $(call pnr_run,flow/handoff/abstract.tcl,$(HANDOFF_TOP)/logs/handoff_abstract.log) \
 	  || { tail -n 20 $(HANDOFF_TOP)/logs/handoff_abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/clt_top.lef: $(HANDOFF_WORK)/abstract_raw.lef scripts/handoff/abstract.py $(HANDOFF_SOURCE)
+$(HANDOFF_STAMPS)/abstract.sha: FORCE
+	@$(call content_stamp,$@,scripts/handoff/abstract.py)
+
+$(HANDOFF_DIR)/clt_top.lef: $(HANDOFF_WORK)/abstract_raw.lef $(HANDOFF_STAMPS)/abstract.sha $(HANDOFF_SOURCE)
 	@mkdir -p $(@D)
 	python3 scripts/handoff/abstract.py $< --sites $(HANDOFF_WORK)/supply_sites.tsv \
 	  --keepout $(HANDOFF_WORK)/keepout.tsv --out $@
 
 # TIMING VIEWS
 # One corner a session, each against the partitions' views of that corner.
-$(HANDOFF_DIR)/clt_top_%.lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef flow/handoff/liberty.tcl \
-		$(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) $(wildcard views/procmon/procmon_*.lib) \
+$(HANDOFF_STAMPS)/liberty.sha: FORCE
+	@$(call content_stamp,$@,flow/handoff/liberty.tcl $(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) \
+	  $(wildcard views/procmon/procmon_*.lib))
+
+$(HANDOFF_DIR)/clt_top_%.lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_STAMPS)/liberty.sha \
 		$(foreach level,$(PARTITIONS),build/$(level)/$(level)_%.lib) $(HANDOFF_SOURCE)
 	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
 	$(HANDOFF_TOP_ENV) SHIFT_SDC_FILE= CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -60,9 +72,12 @@ $(HANDOFF_DIR)/clt_top_%.lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.
 	  || { tail -n 20 $(HANDOFF_TOP)/logs/handoff_$*.log; exit 1; }
 
 # CONSTRAINTS
+$(HANDOFF_STAMPS)/constraints.sha: FORCE
+	@$(call content_stamp,$@,flow/handoff/constraints.tcl $(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) \
+	  views/procmon/procmon_ss.lib)
+
 $(HANDOFF_DIR)/clt_top_func.sdc $(HANDOFF_DIR)/clt_top_shift.sdc &: $(HANDOFF_TOP)/6_final.odb \
-		flow/handoff/constraints.tcl $(BACKEND_COMMON) flow/clt_top.tcl $(HANDOFF_TOP_SDC) \
-		views/procmon/procmon_ss.lib $(foreach level,$(PARTITIONS),build/$(level)/$(level)_SS.lib) $(HANDOFF_SOURCE)
+		$(HANDOFF_STAMPS)/constraints.sha $(foreach level,$(PARTITIONS),build/$(level)/$(level)_SS.lib) $(HANDOFF_SOURCE)
 	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
 	$(HANDOFF_TOP_ENV) SHIFT_SDC_FILE=constraints/clt_top/shift.sdc CORNER=SS HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(call pnr_run,flow/handoff/constraints.tcl,$(HANDOFF_TOP)/logs/handoff_sdc.log) \
@@ -88,17 +103,26 @@ $(HANDOFF_DIR)/%.spef: build/%/6_final.spef
 	cp $< $@
 
 # MONITOR AND BUDGETS
-$(HANDOFF_DIR)/procmon/%: views/procmon/%
-	@mkdir -p $(@D)
-	cp $< $@
+# The stamp takes the place of the source file, so the recipes name it.
+$(HANDOFF_STAMPS)/monitor.sha: FORCE
+	@$(call content_stamp,$@,$(addprefix views/procmon/,$(HANDOFF_MONITOR)))
 
-$(HANDOFF_DIR)/budgets.rst: constraints/README.rst scripts/handoff/budgets.py
+$(HANDOFF_DIR)/procmon/%: $(HANDOFF_STAMPS)/monitor.sha
 	@mkdir -p $(@D)
-	python3 scripts/handoff/budgets.py $< --out $@
+	cp views/procmon/$* $@
+
+$(HANDOFF_STAMPS)/budgets.sha: FORCE
+	@$(call content_stamp,$@,constraints/README.rst scripts/handoff/budgets.py)
+
+$(HANDOFF_DIR)/budgets.rst: $(HANDOFF_STAMPS)/budgets.sha
+	@mkdir -p $(@D)
+	python3 scripts/handoff/budgets.py constraints/README.rst --out $@
 
 # SUMMARY
-$(HANDOFF_DIR)/README.rst: $(HANDOFF_VIEWS) scripts/handoff/summary.py scripts/handoff/lef.py \
-		scripts/handoff/liberty.py $(HANDOFF_SOURCE)
+$(HANDOFF_STAMPS)/summary.sha: FORCE
+	@$(call content_stamp,$@,scripts/handoff/summary.py scripts/handoff/lef.py scripts/handoff/liberty.py)
+
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_VIEWS) $(HANDOFF_STAMPS)/summary.sha $(HANDOFF_SOURCE)
 	python3 scripts/handoff/summary.py $(HANDOFF_DIR) --def $(HANDOFF_TOP)/6_final.def \
 	  --keepout $(HANDOFF_WORK)/keepout.tsv --corners $(HANDOFF_CORNERS) --out $@
 
@@ -111,10 +135,16 @@ HANDOFF_FLAT_ENV = TOP=clt_top SDC=$(HANDOFF_DIR)/clt_top_func.sdc \
 	PARTITION_SPEFS="$(foreach level,$(PARTITIONS),$(level) $(HANDOFF_DIR)/$(level).spef)"
 
 .PRECIOUS: $(HANDOFF_CHECK_DIR)/%/requests.tsv $(HANDOFF_CHECK_DIR)/%/arcs.tsv
-$(HANDOFF_CHECK_DIR)/%/requests.tsv: $(HANDOFF_DIR)/clt_top_%.lib scripts/handoff/check_arcs.py scripts/handoff/liberty.py
+$(HANDOFF_STAMPS)/requests.sha: FORCE
+	@$(call content_stamp,$@,scripts/handoff/check_arcs.py scripts/handoff/liberty.py)
+
+$(HANDOFF_CHECK_DIR)/%/requests.tsv: $(HANDOFF_DIR)/clt_top_%.lib $(HANDOFF_STAMPS)/requests.sha
 	python3 scripts/handoff/check_arcs.py requests $< --out $@
 
-$(HANDOFF_CHECK_DIR)/%/arcs.tsv: $(HANDOFF_CHECK_DIR)/%/requests.tsv flow/handoff/port_arcs.tcl flow/kit.tcl \
+$(HANDOFF_STAMPS)/arcs.sha: FORCE
+	@$(call content_stamp,$@,flow/handoff/port_arcs.tcl flow/kit.tcl)
+
+$(HANDOFF_CHECK_DIR)/%/arcs.tsv: $(HANDOFF_CHECK_DIR)/%/requests.tsv $(HANDOFF_STAMPS)/arcs.sha \
 		$(HANDOFF_DIR)/clt_top_func.sdc $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef)
 	@rm -f $@
 	OUT_DIR=$(@D) CORNER=$* REQUESTS=$< $(HANDOFF_FLAT_ENV) \
