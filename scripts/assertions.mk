@@ -21,7 +21,11 @@ assert_judge = timeout 300 $(1) $(call tb_plusargs,$(ASSERT_RUN)) > $(3) 2>&1; \
 
 .PRECIOUS: $(ASSERT_DIR)/%/verilator/Vclt_tb
 
-$(ASSERT_DIR)/%/verilator/Vclt_tb: tests/cases/assertion_faults.py $(TB_FILES)
+# Both faults' builds read the same sources, so they share one content stamp.
+$(ASSERT_DIR)/stamps/testbench.sha: FORCE
+	@$(call content_stamp,$@,tests/cases/assertion_faults.py $(TB_FILES))
+
+$(ASSERT_DIR)/%/verilator/Vclt_tb: $(ASSERT_DIR)/stamps/testbench.sha
 	@rm -rf $(ASSERT_DIR)/$* && mkdir -p $(ASSERT_DIR)/$*
 	@python3 tests/cases/assertion_faults.py $* --rtl rtl --out $(ASSERT_DIR)/$*/rtl
 	@verilator $(TB_VERILATOR_FLAGS) --build-jobs $(THREADS) --top-module clt_tb -Mdir $(ASSERT_DIR)/$*/verilator \
