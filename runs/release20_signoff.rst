@@ -45,6 +45,14 @@ The synthesized netlist, the final netlist and the final DEF of every level
 are byte for byte those of the earlier run below at 18c3616 (compared with
 ``cmp``), so the figures of both runs are the same.
 
+A second ``make signoff``, at commit 73242b8 in a fresh clone with an empty
+build folder, checked the later make rules (content stamps for the GDS,
+pictures, hand-off views and planted-fault builds, the smoke tests and the
+placed-design check's self-test) against the same release. It gave the same
+three verdicts and passed every step in 64 minutes, and the synthesized
+netlist, final netlist, final DEF and GDS of every level are byte for byte
+those of the release run.
+
 Four runs led there:
 
 .. list-table::
