@@ -76,6 +76,65 @@ proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# CELL PINS AND PLACES
+# Signal pins of a cell in one direction, ordered by pin name
+proc signal_pins {inst direction} {
+  set test [expr {$direction eq "in" ? "isInputSignal" : "isOutputSignal"}]
+  return [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
+    [lmap iterm [$inst getITerms] {expr {[$iterm $test] ? $iterm : [continue]}}]]
+}
+
+# Box of a net's cell and port pins, as x and y minimum and maximum
+proc box_of_net {net} {
+  set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+  lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
+  set box [lindex $boxes 0]
+  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach box $boxes {
+    lassign $edges x_min y_min x_max y_max
+    set edges [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
+      [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}]]
+  }
+  return $edges
+}
+
+# Manhattan distance from a cell's centre to such a box
+proc distance_to {inst edges} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign $edges x_min y_min x_max y_max
+  return [expr {max($x_min - $x, 0, $x - $x_max) + max($y_min - $y, 0, $y - $y_max)}]
+}
+
+# SPARE CELLS
+# A spare cell is free while every input is on a tie cell of its own group
+# and every output is open.
+proc spare_is_free {block group gate} {
+  set ties [list [$block findInst ${group}_tie_high] [$block findInst ${group}_tie_low]]
+  foreach iterm [signal_pins $gate in] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] in $ties && [$pin isOutputSignal]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  foreach iterm [signal_pins $gate out] {
+    if {[$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # TIE PAIR
 # The pins of a revision bit's pair that a fix to value moves: the read net
 # must hang on the cell of the old value, and the other cell must drive an

@@ -23,12 +23,6 @@ foreach {bit value} $revision_moves {
 }
 
 # ALARM NETS
-proc signal_pins {inst direction} {
-  set test [expr {$direction eq "in" ? "isInputSignal" : "isOutputSignal"}]
-  return [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
-    [lmap iterm [$inst getITerms] {expr {[$iterm $test] ? $iterm : [continue]}}]]
-}
-
 # The port's driver is its output buffer, whose input net carries alarm_level.
 set port [$block findBTerm $alarm_port]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -72,52 +66,6 @@ puts "alarm_level on [$level_net getName], alarm_sticky on [$sticky_net getName]
 # group's own tie cells, outputs open), the one whose NOR2 lies nearest the
 # two alarm nets and whose inverter lies nearest the port, in Manhattan
 # distance to the boxes of the nets' pins.
-proc box_of_net {net} {
-  set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
-  lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
-  set box [lindex $boxes 0]
-  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  foreach box $boxes {
-    lassign $edges x_min y_min x_max y_max
-    set edges [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
-      [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}]]
-  }
-  return $edges
-}
-
-proc distance_to {inst edges} {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign $edges x_min y_min x_max y_max
-  return [expr {max($x_min - $x, 0, $x - $x_max) + max($y_min - $y, 0, $y - $y_max)}]
-}
-
-proc spare_is_free {block group gate} {
-  set ties [list [$block findInst ${group}_tie_high] [$block findInst ${group}_tie_low]]
-  foreach iterm [signal_pins $gate in] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set tied 0
-    foreach pin [$net getITerms] {
-      if {[$pin getInst] in $ties && [$pin isOutputSignal]} {
-        set tied 1
-      }
-    }
-    if {!$tied} {
-      return 0
-    }
-  }
-  foreach iterm [signal_pins $gate out] {
-    if {[$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
-
 set level_box [box_of_net $level_net]
 set sticky_box [box_of_net $sticky_net]
 set port_box [box_of_net $port_net]
