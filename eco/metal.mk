@@ -96,8 +96,14 @@ $(eval $(call metal_trial,clt_top_metal1,build/clt_top,eco/revision.patch $(wild
 $(eval $(call metal_trial,clt_top_metal2,build/clt_top_metal1,eco/revision.patch eco/revision_tb.patch \
 	eco/alarm.patch eco/alarm_tb.patch))
 
-.PHONY: metal metal-src metal-synth metal2
+# Revision 0x23 on the second trial's database, and mon_alarm registered on
+# pclk in a spare flop of the top, whose clock gate is opened for good.
+$(eval $(call metal_trial,clt_top_metal3,build/clt_top_metal2,eco/revision.patch eco/revision_tb.patch \
+	eco/alarm.patch eco/alarm_tb.patch eco/retime.patch eco/retime_tb.patch))
+
+.PHONY: metal metal-src metal-synth metal2 metal3
 metal-src: src-clt_top_metal1
 metal-synth: synth-clt_top_metal1
 metal: synth-clt_top_metal1 gds-clt_top_metal1
 metal2: synth-clt_top_metal2 gds-clt_top_metal2
+metal3: synth-clt_top_metal3 gds-clt_top_metal3
