@@ -15,9 +15,10 @@ set revision_moves {
   {u_apb_regs.g_revision\[0\].u_bit} 1
 }
 
-# mon_alarm comes from a spare flop of a pclk group, whose clock gate is
-# enabled for good. D is the NAND2 of the held alarm and the APB domain's
-# reset, so that QN reads the held alarm one pclk later and 0 after reset.
+# mon_alarm comes from a spare flop of a pclk group through the port's own
+# output buffer, and the flop's clock gate is enabled for good. D is the NAND2
+# of the held alarm and the APB domain's reset, so that QN reads the held
+# alarm one pclk later and 0 after reset.
 set alarm_port mon_alarm
 set held_driver spare_9_inv0
 set apb_reset_register {u_apb_reset.u_sync.sync_out*}

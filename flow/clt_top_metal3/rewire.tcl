@@ -24,18 +24,32 @@ foreach {bit value} $revision_moves {
 
 # PORT AND HELD ALARM
 # The second trial drives the port from a spare inverter, whose output is the
-# held alarm.
+# held alarm, and leaves the port's own output buffer on an open net.
 set port [$block findBTerm $alarm_port]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   fail "no port $alarm_port with a net"
 }
-set held_net [$port getNet]
-set drivers [lmap iterm [$held_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+set port_net [$port getNet]
+set drivers [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
 if {[llength $drivers] != 1 || [[lindex $drivers 0] getInst] ne [$block findInst $held_driver]
-    || [llength [$held_net getITerms]] != 1} {
-  fail "net [$held_net getName] of $alarm_port is not driven by $held_driver alone"
+    || [llength [$port_net getITerms]] != 1} {
+  fail "net [$port_net getName] of $alarm_port is not driven by $held_driver alone"
 }
 set held_output [lindex $drivers 0]
+
+set open_net [$block findNet ${alarm_port}_open]
+if {$open_net eq "NULL" || [llength [$open_net getITerms]] != 1 || [llength [$open_net getBTerms]] > 0
+    || [$open_net getWire] ne "NULL"} {
+  fail "no open net ${alarm_port}_open with one pin and no wire"
+}
+set buffer_output [lindex [$open_net getITerms] 0]
+set buffer [$buffer_output getInst]
+set buffer_inputs [signal_pins $buffer in]
+if {![string match BUF* [[$buffer getMaster] getName]] || [llength $buffer_inputs] != 1} {
+  fail "[pin_name $buffer_output] on ${alarm_port}_open is not a buffer's output"
+}
+set buffer_input [lindex $buffer_inputs 0]
+set level_net [$buffer_input getNet]
 
 # APB RESET
 # QN of the synchronizer's last flop is the inverted synchronized reset, and
@@ -66,8 +80,8 @@ set queue [lmap inverter [loads_of_kind $in_reset_net INV*] {[lindex [signal_pin
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
   lappend reset_nets $net
-  foreach buffer [loads_of_kind $net BUF*] {
-    lappend queue [[lindex [signal_pins $buffer out] 0] getNet]
+  foreach repeater [loads_of_kind $net BUF*] {
+    lappend queue [[lindex [signal_pins $repeater out] 0] getNet]
   }
 }
 if {[llength $reset_nets] == 0} {
@@ -77,8 +91,11 @@ if {[llength $reset_nets] == 0} {
 # SPARE GROUP
 # A group serves if its clock gate's CLK comes from pclk, ENA and SE share the
 # scan_en net, a NAND2 is free, and a flop's D is on the group's tie-low net
-# while its QN feeds one scan input and nothing else. Of those, the flop
-# nearest the port and the NAND2 nearest the held alarm's driver are taken.
+# while its QN feeds one scan input and nothing else. The flop's own scan
+# input must not come from another spare flop: that flop would stand unmatched
+# in the fan-in of a live register, and the equivalence check leaves it
+# undecided. Of those, the flop nearest the port and the NAND2 nearest the
+# held alarm's driver are taken.
 proc clock_root {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -109,11 +126,19 @@ proc chain_load {flop} {
   return [lindex $loads 0]
 }
 
+proc chain_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  return [$net getFirstOutput]
+}
+
 proc box_edges {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-set port_box [box_edges [$port getBBox]]
+set port_box [box_edges [$buffer getBBox]]
 set held_box [box_edges [[$held_output getInst] getBBox]]
 set candidates {}
 foreach gate [$block getInsts] {
@@ -128,7 +153,8 @@ foreach gate [$block getInsts] {
   set low_net [[[$block findInst ${group}_tie_low] findITerm L] getNet]
   foreach role $spare_flops {
     set flop [$block findInst ${group}_$role]
-    if {$flop eq "NULL" || [[$flop findITerm D] getNet] ne $low_net || [chain_load $flop] eq ""} {
+    if {$flop eq "NULL" || [[$flop findITerm D] getNet] ne $low_net || [chain_load $flop] eq ""
+        || [chain_source $flop] eq "" || [string match spare_* [[[chain_source $flop] getInst] getName]]} {
       continue
     }
     foreach nand_role $spare_nands {
@@ -147,7 +173,7 @@ if {[llength $candidates] == 0} {
 set candidates [lsort -real -index 0 $candidates]
 lassign [lindex $candidates 0] group_distance group clock_gate flop nand
 set next [lsearch -inline -not -index 1 $candidates $group]
-puts "Spare group $group: [$flop getName] and [$nand getName], [format %.1f $group_distance] um from the port and the held alarm"
+puts "Spare group $group: [$flop getName] and [$nand getName], [format %.1f $group_distance] um from the port's buffer and the held alarm"
 
 set scan_enable_net [[$clock_gate findITerm ENA] getNet]
 set high_net [[[$block findInst ${group}_tie_high] findITerm H] getNet]
@@ -170,27 +196,29 @@ puts "APB reset from [$reset_net getName], [format %.1f $reset_distance] um from
 # loses the clock gate's ENA, so the stage leaves its wire alone. The
 # incremental global route still takes off the wires of every net whose pins
 # change, and the router then wires it again from the parts that it kept.
-set routed_nets [concat [lmap pair $pairs {lindex $pair 2}] [list $held_net $chain_net $high_net $low_net $reset_net]]
+set routed_nets [concat [lmap pair $pairs {lindex $pair 2}] \
+  [list $port_net $chain_net $level_net $high_net $low_net $reset_net]]
 set before [dict create]
 foreach net [concat $routed_nets [list $scan_enable_net]] {
   dict set before $net [list [wire_um $block $net] [wire_layers $net]]
 }
 set scan_enable_wire [lindex [dict get $nets_before [$scan_enable_net getName]] 1]
-set held_name [$held_net getName]
-set chain_name [$chain_net getName]
+set open_name [$open_net getName]
 
 # REWIRE
 # The clock gate's ENA goes to the group's tie-high net. The NAND2 takes the
-# held alarm and rst_n and drives the flop's D on a new net. The port leaves
-# the held alarm's net for the flop's QN, whose net keeps the next scan input
-# and takes the port's name. Spare cells and their tie nets are dont_touch,
-# which holds for edits too, so that is lifted meanwhile.
+# held alarm, now on a net of its own, and rst_n, and drives the flop's D on a
+# new net. The port's output buffer leaves alarm_level for the flop's QN and
+# drives the port again, as in the release, and the open net goes. Spare
+# cells and their tie nets are dont_touch, which holds for edits too, so that
+# is lifted meanwhile.
 global_route -start_incremental
 foreach pair $pairs {
   swap_tie_pair {*}$pair
 }
 
-set edited [list $clock_gate $flop $nand $held_net $chain_net $high_net $low_net $reset_net $scan_enable_net]
+set edited [list $clock_gate $flop $nand $buffer [$held_output getInst] \
+  $port_net $chain_net $level_net $high_net $low_net $reset_net $scan_enable_net]
 set held [lmap object $edited {$object isDoNotTouch}]
 foreach object $edited {
   $object setDoNotTouch 0
@@ -198,6 +226,10 @@ foreach object $edited {
 set enable_pin [$clock_gate findITerm ENA]
 $enable_pin disconnect
 $enable_pin connect $high_net
+set held_net [odb::dbNet_create $block ${alarm_port}_held]
+dict set before $held_net {0.000 {}}
+$held_output disconnect
+$held_output connect $held_net
 foreach iterm $nand_inputs net [list $held_net $reset_net] {
   $iterm disconnect
   $iterm connect $net
@@ -208,10 +240,11 @@ $nand_output connect $data_net
 set data_pin [$flop findITerm D]
 $data_pin disconnect
 $data_pin connect $data_net
-$port disconnect
-$port connect $chain_net
-$held_net rename ${alarm_port}_held
-$chain_net rename $alarm_port
+$buffer_input disconnect
+$buffer_input connect $chain_net
+$buffer_output disconnect
+$buffer_output connect $port_net
+odb::dbNet_destroy $open_net
 foreach object $edited dont_touch $held {
   $object setDoNotTouch $dont_touch
 }
@@ -225,7 +258,7 @@ global_route -end_incremental
 
 # The changed nets are routed first, so that the router keeps off their
 # neighbours.
-lappend routed_nets $data_net $scan_enable_net
+lappend routed_nets $held_net $data_net $scan_enable_net
 route_changed_nets $report_dir -first_nets [lmap net $routed_nets {$net getName}]
 
 # CHECK
@@ -245,7 +278,8 @@ proc net_pins {net} {
   return [lsort [concat [lmap iterm [$net getITerms] {pin_name $iterm}] [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
 set expected [list \
-  $chain_net [lsort [list [pin_name [$flop findITerm QN]] [pin_name $next_scan_input] $alarm_port]] \
+  $port_net [lsort [list [pin_name $buffer_output] $alarm_port]] \
+  $chain_net [lsort [list [pin_name [$flop findITerm QN]] [pin_name $next_scan_input] [pin_name $buffer_input]]] \
   $held_net [lsort [list [pin_name $held_output] [pin_name [lindex $nand_inputs 0]]]] \
   $data_net [lsort [list [pin_name $nand_output] [pin_name $data_pin]]]]
 foreach {net pins} $expected {
@@ -261,7 +295,7 @@ if {[$enable_pin getNet] ne $high_net || [[lindex $nand_inputs 1] getNet] ne $re
 set scan_enable_kept [expr {[lindex [dict get [net_table $block] [$scan_enable_net getName]] 1] eq $scan_enable_wire}]
 
 set changed_nets [concat [lmap net $routed_nets {$net getName}] [lmap pair $pairs {[lindex $pair 3] getName}] \
-  [list $held_name $chain_name]]
+  [list $open_name]]
 lassign [check_unchanged $block $cells_before $nets_before $changed_nets] cells_changed nets_changed
 
 write_final $report_dir
@@ -284,9 +318,10 @@ if {$next ne ""} {
   puts $record "next_group [lindex $next 1] [format %.1f [lindex $next 0]]"
 }
 puts $record "spare_cells [$clock_gate getName] [$flop getName] [$nand getName]"
+puts $record "scan_input_from [pin_name [chain_source $flop]]"
 puts $record "next_scan_input [pin_name $next_scan_input]"
 puts $record "apb_reset [$reset_net getName] [format %.1f $reset_distance]"
-puts $record "renamed $held_name ${alarm_port}_held $chain_name $alarm_port"
+puts $record "port_buffer [$buffer getName] from [$level_net getName] to [$chain_net getName]"
 foreach net $routed_nets {
   lassign [dict get $before $net] length layers
   puts $record "net [$net getName] wire_um $length [wire_um $block $net] layers [join $layers ,] [join [wire_layers $net] ,]"
