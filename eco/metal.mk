@@ -76,6 +76,17 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/stamps/gds.sha $$(filt
 	  --allow-empty '$$(backend_empty_clt_top)' --top clt_top $$< $$@ > build/$(1)/logs/6_final_gds.log 2>&1 \
 	  || { cat build/$(1)/logs/6_final_gds.log; exit 1; }
 
+# FOUR-STATE RESET OF THE FINAL NETLIST
+# As make xreset-netlist, on the trial's final netlist with the partitions'
+# final netlists. A fix that uses a spare flop must pass it.
+$(XRESET_DIR)/$(1)_netlist/files.f: XRESET_STAGE := 6_final
+$(XRESET_DIR)/$(1)_netlist/files.f: build/$(1)/6_final.v FORCE
+	@$$(call xreset_netlist_files,build/$(1)/6_final.v,$$@)
+
+.PHONY: xreset-$(1)
+xreset-$(1): $(XRESET_DIR)/$(1)_netlist/sim.log
+	@python3 scripts/x_reset/x_reset.py judge --log $$< --label "$(1) final netlists"
+
 # TARGETS
 # One whole sign-off run at a time, as for every level.
 .PHONY: src-$(1) synth-$(1) gds-$(1) signoff-$(1)
