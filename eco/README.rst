@@ -29,6 +29,19 @@ checks and final files are shared in ``flow/metal_fix.tcl``.
   the NOR2 and the inverter of the top's spare group nearest the alarm nets
   and the port (run record "Metal-only trial 2: revision 0x22 and a held
   alarm").
+- ``clt_top_metal3`` (``make metal3``): ``retime.patch`` follows
+  ``alarm.patch``, sets the revision to 0x23 and registers the held alarm on
+  ``pclk``, cleared by the APB domain's synchronized reset, so that
+  ``mon_alarm`` comes from a flop. ``retime_tb.patch`` follows
+  ``alarm_tb.patch``, makes the model expect ID 0x434C5423 and checks that
+  the port follows an alarm at the third ``pclk`` edge and stays low in and
+  after ``presetn``. The stage starts from the second trial's final database,
+  moves revision bit 0, opens the clock gate of a top ``pclk`` spare group
+  for good, feeds a spare flop of the group from a spare NAND2 of the held
+  alarm and ``rst_n``, and gives the flop's QN to the port's own output
+  buffer (run record "Metal-only trial 3: revision 0x23 and a registered
+  alarm"). ``make xreset-clt_top_metal3`` runs the four-state reset
+  simulation on its final netlist.
 
 Release 1.1's counter clear was a functional ECO of this kind. Its
 patches are part of ``rtl/``, ``tb/`` and ``model/`` since release 2.0, and
