@@ -427,6 +427,52 @@ the cells, and utilization is that area over the core.
      - 40,103
      - 6,840.5
      - 56.6%
+   * - metal3-t1
+     - ``clt_top_metal3``
+     - metal-only fix with a spare flop and clock gate of ``spare_9``; the
+       stage's check failed, since the incremental global route took the
+       wire off the ``scan_en`` branch that lost ENA
+     - not reached
+     - not reached
+     - not reached
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - metal3-t2
+     - ``clt_top_metal3``
+     - stage passed with ``spare_9``; in ``--only`` runs ``equiv`` left
+       ``spare_8_flop1`` undecided and ``electrical`` found no buffer at
+       ``mon_alarm``
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - metal3-t3
+     - ``clt_top_metal3``
+     - metal-only fix with ``spare_8``'s flop, clock gate and NAND2 and the
+       port's own buffer, 0 cells changed, 14 nets rerouted against the
+       release; logic and timing pass in ``--only`` runs
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - not run
+     - not run
+     - not run
+   * - metal3-t4
+     - ``clt_top_metal3``
+     - whole sign-off of metal3-t3 with ``--record``, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - 40,103
+     - 6,840.5
+     - 56.6%
    * - release-2.0a
      - ``clt_top``
      - sign-off, SIGNOFF PASS (``make signoff`` at 945508f); layout check of
@@ -477,7 +523,8 @@ The metal-only trial's row metal-t2 gives the sign-off's area, cell count
 and slack too, from its ``placement`` and ``slack`` groups (run record
 "Metal-only trial: revision 0x21"), and so do the second trial's rows
 metal2-t2 and metal2-t3 (run record "Metal-only trial 2: revision 0x22 and a
-held alarm").
+held alarm") and the third trial's rows metal3-t2 to metal3-t4 (run record
+"Metal-only trial 3: revision 0x23 and a registered alarm").
 
 From top-r9 on, and in the partitions' final stage, routed figures are
 timed on OpenROAD's extraction of the stage's DEF, as at sign-off, with the
@@ -605,5 +652,8 @@ Records:
 - ``clt_top_metal2.rst``: the second metal-only trial, revision 0x22 and
   ``mon_alarm`` held from a spare NOR2 and inverter of group ``spare_9``,
   with its whole sign-off.
+- ``clt_top_metal3.rst``: the third metal-only trial, revision 0x23 and
+  ``mon_alarm`` registered on ``pclk`` in a spare flop of group ``spare_8``
+  behind its opened clock gate, with its whole sign-off.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.
