@@ -491,11 +491,19 @@ What a metal-only fix may use
   output drives the new load. A NAND2 or NOR2 used as an inverter keeps its
   other input where it is.
 - The spare flops with their clock gate. ENA moves from ``scan_en`` to the
-  register's enable, D from the tie-low net to its data, and QN, the flop's
-  only output, drives the logic inverted. CLK, SE and the chain stay as they
-  are, so the clock tree and the chains do not change. The two flops of a
-  group share one enable. A register takes a group on its own clock, and on
-  ``pclk`` only the two groups in the north logic serve.
+  register's enable, or to the group's tie-high net for a register without
+  one, D from the tie-low net to its data, and QN, the flop's only output,
+  drives the logic. CLK, SE and the chain stay as they are, so the clock tree
+  and the chains do not change. The two flops of a group share one enable. A
+  register takes a group on its own clock, and on ``pclk`` only the two
+  groups in the north logic serve.
+- A used flop's scan input must not come from another spare flop. That flop
+  has no counterpart in the synthesized netlist and stands in the fan-in of
+  the used flop, so the sign-off's equivalence check leaves it undecided,
+  although ``scan_en`` holds it off in functional mode. On ``pclk`` this
+  leaves ``spare_8_flop0`` alone, since chain 23 ends on ``spare_8_flop0``,
+  ``spare_8_flop1``, ``spare_9_flop0`` and ``spare_9_flop1`` in that order
+  (run record "Metal-only trial 3: revision 0x23 and a registered alarm").
 - The revision pairs, which every fix moves (below).
 
 Nothing else may change: no cell is added, removed, resized or moved, no clock
@@ -513,17 +521,24 @@ through a reset and is unknown from power-up until it is first loaded. A
 register that its domain's reset must clear is therefore built as follows:
 
 - the clock gate's ENA takes the enable OR reset, so that the gate opens while
-  the domain is in reset;
-- the flop's D takes the data AND NOT reset, so that the flop loads zero in
-  reset (the data OR reset for a register that resets to one).
+  the domain is in reset. A register without an enable takes the group's
+  tie-high net, and the gate then passes every edge;
+- the flop's QN gives the data AND NOT reset, so that the register reads zero
+  after a reset edge (the data OR reset for a register that resets to one).
 
 Reset is the domain's synchronized reset, the one that its own clock gates take
 (at the top the outputs of ``u_core_reset`` for ``clk`` and of ``u_apb_reset``
-for ``pclk``). From its active-low net, ENA is a NAND2 of the inverted enable
-and the reset net, and D an inverted NAND2 of the data and the reset net, so
-the first bit takes both NAND2 and both INVx2 cells of its group. Every fix
-that uses a spare flop runs the four-state reset simulation and the core_reset
-run on its netlist.
+for ``pclk``). The flop may hold the complement, since the logic reads QN and
+the sign-off's equivalence check matches a register held inverted. From the
+active-low reset net, D is then a NAND2 of the data and the reset net, and QN
+gives the register itself. ENA is a NAND2 of the inverted enable and the reset
+net. A register without an enable takes one NAND2 of its group, and one with
+an enable two NAND2 and an inverter where the inverted enable is not at hand.
+Every fix that uses a spare flop runs the four-state reset simulation (``make
+xreset-LEVEL`` for a trial's build) and the core_reset run on its netlist,
+which the sign-off's gatesim check includes. The third metal-only trial
+built ``mon_alarm`` so and passed both (run record "Metal-only trial 3:
+revision 0x23 and a registered alarm").
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -567,7 +582,8 @@ asks for:
   matches no change, and without ``netlist`` a used spare shows none;
 - a re-run of a trial's flow stage and sign-off configuration as a model
   for the fix, with the whole sign-off (``make metal2`` and
-  ``signoff/clt_top_metal2.toml`` for a fix with spare gates);
+  ``signoff/clt_top_metal2.toml`` for a fix with spare gates, ``make metal3``
+  and ``signoff/clt_top_metal3.toml`` for one with a spare flop);
 - the new GDS of the block;
 - the abstract, unchanged, since the ports, pins and outline are frozen;
 - the Liberty views at SS, TT and FF, the SPEF and the netlists, updated from
@@ -715,7 +731,10 @@ Estimates and open items
   break too, and the 94,877 markers in those rules were not judged.
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
-- Two metal-only fixes have been tried on the routed top: a revision bit, and
+- Three metal-only fixes have been tried on the routed top: a revision bit,
   a held ``mon_alarm`` built from a spare NOR2 and inverter with revision
-  0x22 (run record "Metal-only trial 2: revision 0x22 and a held alarm"). No
-  fix has yet used a spare flop or spare clock gate.
+  0x22 (run record "Metal-only trial 2: revision 0x22 and a held alarm"), and
+  that alarm registered on ``pclk`` in a spare flop behind its opened clock
+  gate with revision 0x23 (run record "Metal-only trial 3: revision 0x23 and
+  a registered alarm"). All three passed the whole sign-off. No fix has used
+  a ``clk`` spare flop or a spare register with an enable.
