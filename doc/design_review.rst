@@ -316,8 +316,10 @@ sign-off run is covered once that run passes.
        than its two flops.
      - clock slew at every pin of the tree and skew with the spares in place,
        in the run record "Release 2.0 sign-off run" (row 43 gives the top's
-       slew). No fix has used a spare flop yet, so a rewired ENA has not been
-       tried.
+       slew). The third metal-only trial moved ``spare_8_clock_gate`` ENA to
+       its group's tie-high net and passed the whole sign-off, clocks
+       included (run record "Metal-only trial 3: revision 0x23 and a
+       registered alarm").
    * - 29
      - A spare flop used in a fix must join a chain. Beside the longest chain,
        at exactly 1,000 flops, it makes 1,001. Left off, it is a clocked flop
@@ -520,9 +522,11 @@ sign-off run is covered once that run passes.
        synchronized reset, and D the data AND NOT reset, two cells each, four
        of the group's ten gates for the first bit. Every fix that uses a spare
        flop runs the four-state reset simulation and the core_reset run on its
-       netlist.
-     - the four-state reset and core_reset runs of the first fix that uses a
-       spare flop (planned, the trial uses none)
+       netlist. A register without an enable takes the short form: ENA on the
+       tie-high net and D as one NAND2, with the flop holding the complement.
+     - ``make xreset-clt_top_metal3`` and sign-off's gatesim, core_reset
+       among its runs, on the third metal-only trial's final netlist (run
+       record "Metal-only trial 3: revision 0x23 and a registered alarm")
    * - 40
      - A revision bit changes when its wire moves from one tie cell's M1 pin
        to its twin's, so every metal fix changes M1, V1 and M2, wherever its
@@ -634,8 +638,8 @@ Rows 28, 29, 33, 35, 36 and 41 to 45 are covered by the run record
 build folder). The stage tables of
 rows 30 and 34 were regenerated on a layout of the release's spare grid, not
 on the release run's own slack. The second metal-only trial used two spare
-gates (row 31). No fix has used a spare flop yet, so the rewired clock gate of
-row 28 and the reset recipe of row 39 have not been tried. Equivalence compares with ``scan_en`` at 0 only, so the spare
+gates (row 31), and the third a spare flop behind its rewired clock gate with
+the short form of the reset recipe (rows 28 and 39). Equivalence compares with ``scan_en`` at 0 only, so the spare
 flops' shift is covered by the scan shift check and sign-off's shift-mode
 timing, not by equivalence. The failing cases of rows 34, 37 and 38 were worked
 on release 1.1's placement and the plan's cost table.
