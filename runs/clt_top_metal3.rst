@@ -129,8 +129,8 @@ final files.
 
 The ``scan_en`` branch ``net13387`` only loses the clock gate's ENA, so the
 stage leaves its wire alone. The incremental global route takes the wires off
-every net whose pins change, however (``GRT-1278``), and the router wires it
-again from the parts that it kept (``DRT-9862``). The branch keeps its layers
+every net whose pins change, however, and the router wires it again from the
+parts that it kept. The branch keeps its layers
 and changes by 0.3 um, and it is counted among the rerouted nets.
 
 Nets routed again on the second trial's database, from the stage's record
@@ -207,11 +207,11 @@ Runs
 ----
 
 metal3-t1 (``spare_9_flop0``, QN on the port's net) stopped at the stage's
-own check:
+own check, because the incremental global route had taken the wire off the
+``scan_en`` branch ``net13388``, whose pins changed:
 
 ::
 
-   [WARNING GRT-1278] This incremental session removed the detailed wires of 1 net(s) whose global routes it kept (first: net13388).
    ERROR: the router changed the wire of net13388
 
 The stage now leaves the ``scan_en`` branch to the router and counts it.
