@@ -1,12 +1,11 @@
-# METAL-ONLY TRIALS
-# Each trial is a metal fix on a routed top database: no cell is added,
-# removed, moved or resized, and only the changed nets are routed again. The
-# trials are not released. Their RTL and testbench changes are patches,
-# applied in order to a copy under build/.
+# METAL-ONLY FIXES
+# A fix on a routed top database adds, removes, moves and resizes no cell,
+# and routes only the nets that it changes. Its RTL and testbench changes are
+# patches, applied in order to a copy under build/.
 METAL_COPIED := rtl tb model
 
-# $(call metal_trial,LEVEL,START_DIR,PATCHES)
-define metal_trial
+# $(call metal_fix,LEVEL,START_DIR,PATCHES,RUNS)
+define metal_fix
 # PATCHED COPY
 build/$(1)/stamps/src.sha: FORCE
 	@$$(call content_stamp,$$@,$(3) $$(shell find $(METAL_COPIED) -type f | sort))
@@ -18,7 +17,6 @@ build/$(1)/src/patched: build/$(1)/stamps/src.sha
 	@touch $$@
 
 # TESTBENCH ON THE PATCHED COPY
-# The testbench's runs as make sim takes them, a log each under build/LEVEL/tb.
 build/$(1)/tb/verilator/Vclt_tb: build/$(1)/src/patched
 	@mkdir -p build/$(1)/tb
 	verilator $(TB_VERILATOR_FLAGS) --top-module clt_tb -Mdir build/$(1)/tb/verilator \
@@ -28,16 +26,17 @@ build/$(1)/tb/verilator/Vclt_tb: build/$(1)/src/patched
 .PHONY: sim-$(1)
 sim-$(1): build/$(1)/tb/verilator/Vclt_tb
 	@failed=0; \
-	$(foreach run,$(TB_RUNS), \
-	if timeout 300 build/$(1)/tb/verilator/Vclt_tb $(call tb_plusargs,$(run)) > build/$(1)/tb/$(run).log 2>&1 && \
-	   [ "$$$$(grep -E '^BENCH (PASS|FAIL)' build/$(1)/tb/$(run).log | tail -1)" = "BENCH PASS" ]; then \
-	  echo "PASS $(run)"; \
-	else failed=$$$$((failed + 1)); echo "FAIL $(run)"; fi; ) \
+	$$(foreach run,$(4), \
+	if timeout 300 build/$(1)/tb/verilator/Vclt_tb $$(call tb_plusargs,$$(run)) > build/$(1)/tb/$$(run).log 2>&1 && \
+	   [ "$$$$(grep -E '^BENCH (PASS|FAIL)' build/$(1)/tb/$$(run).log | tail -1)" = "BENCH PASS" ] && \
+	   ! grep -q '^BENCH FAIL' build/$(1)/tb/$$(run).log; then \
+	  echo "PASS $$(run)"; \
+	else failed=$$$$((failed + 1)); echo "FAIL $$(run)"; fi; ) \
 	[ $$$$failed -eq 0 ]
 
 # SYNTHESIS OF THE PATCHED RTL
 # The release's synthesis script and settings on the patched copy. Its
-# netlist is what the trial's final netlist is proved equal to.
+# netlist is what the fix's final netlist is proved equal to.
 build/$(1)/stamps/synth.sha: FORCE $$(flow_inputs_clt_top)
 	@$$(call content_stamp,$$@,tools/synth.tcl flow/kit.tcl flow/clt_top.tcl flow/$(1).tcl \
 	  $(3) $$(flow_rtl_clt_top) $$(call flow_sdc,clt_top) $$(flow_inputs_clt_top))
@@ -48,7 +47,7 @@ build/$(1)/1_synth.v: build/$(1)/src/patched build/$(1)/stamps/synth.sha
 	  || { tail -n 20 build/$(1)/logs/1_synth.log; exit 1; }
 
 # REWIRE
-# One stage on the start database writes the trial's final files.
+# One stage on the start database writes the fix's final files.
 build/$(1)/stamps/rewire.sha: FORCE $$(backend_inputs_clt_top)
 	@$$(call content_stamp,$$@,flow/$(1)/rewire.tcl flow/metal_fix.tcl flow/$(1).tcl flow/clt_top.tcl \
 	  $(BACKEND_COMMON) flow/extract.tcl $$(call backend_sdc_files,clt_top) $$(backend_inputs_clt_top))
@@ -65,7 +64,7 @@ build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/
 	@test -f $$@
 
 # GDS
-# As for the top, whose cell name the trial keeps.
+# As for the top, whose cell name the fix keeps.
 build/$(1)/stamps/gds.sha: FORCE
 	@$$(call content_stamp,$$@,flow/stream_gds.py $$(filter-out build/%,$$(backend_blocks_clt_top)))
 
@@ -77,8 +76,8 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/stamps/gds.sha $$(filt
 	  || { cat build/$(1)/logs/6_final_gds.log; exit 1; }
 
 # FOUR-STATE RESET OF THE FINAL NETLIST
-# As make xreset-netlist, on the trial's final netlist with the partitions'
-# final netlists. A fix that uses a spare flop must pass it.
+# As make xreset-netlist, on the fix's final netlist with the partitions'
+# final netlists.
 $(XRESET_DIR)/$(1)_netlist/files.f: XRESET_STAGE := 6_final
 $(XRESET_DIR)/$(1)_netlist/files.f: build/$(1)/6_final.v FORCE
 	@$$(call xreset_netlist_files,build/$(1)/6_final.v,$$@)
@@ -98,23 +97,29 @@ signoff-$(1): synth-$(1) gds-$(1)
 	signoff run signoff/$(1).toml -j 4 --out build/signoff/$(1)
 endef
 
-# Revision 0x21 on the routed release 2.0 top: revision bit 0 moves from its
-# tie-low cell to its tie-high cell.
-$(eval $(call metal_trial,clt_top_metal1,build/clt_top,eco/revision.patch $(wildcard eco/revision_tb.patch)))
+# RELEASE 2.1
+# Revision 0x21 on the routed release 2.0 top, and apb_pready and upd_ready
+# held low by the synchronized reset of the logic behind each.
+ECO2_PATCHES := eco/revision.patch eco/ready.patch eco/revision_tb.patch $(wildcard eco/ready_tb.patch)
+$(eval $(call metal_fix,clt_top_eco2,build/clt_top,$(ECO2_PATCHES),$(or $(ECO_TB_RUNS),$(TB_RUNS))))
 
-# Revision 0x22 on the first trial's database, and mon_alarm held until
-# software clears ALARM, built from spare gates of the top.
-$(eval $(call metal_trial,clt_top_metal2,build/clt_top_metal1,eco/revision.patch eco/revision_tb.patch \
-	eco/alarm.patch eco/alarm_tb.patch))
+.PHONY: eco2
+eco2: synth-clt_top_eco2 gds-clt_top_eco2
 
-# Revision 0x23 on the second trial's database, and mon_alarm registered on
-# pclk in a spare flop of the top, whose clock gate is opened for good.
-$(eval $(call metal_trial,clt_top_metal3,build/clt_top_metal2,eco/revision.patch eco/revision_tb.patch \
-	eco/alarm.patch eco/alarm_tb.patch eco/retime.patch eco/retime_tb.patch))
+# PROJECT CHECKS OF THE FIX
+# Scan shift, SLVT share and the four-state reset on the fix's final netlist,
+# the four-state reset of the patched RTL, and the testbench on the patched
+# copy. The planted assertion faults sit in the front and the result FIFO,
+# which the fix leaves alone, so they run on the release only.
+SCAN_BLOCKS_clt_top_eco2 = $(SCAN_BLOCKS_clt_top)
+$(eval $(call scan_level,clt_top_eco2))
+$(eval $(call vt_level,clt_top_eco2))
 
-.PHONY: metal metal-src metal-synth metal2 metal3
-metal-src: src-clt_top_metal1
-metal-synth: synth-clt_top_metal1
-metal: synth-clt_top_metal1 gds-clt_top_metal1
-metal2: synth-clt_top_metal2 gds-clt_top_metal2
-metal3: synth-clt_top_metal3 gds-clt_top_metal3
+$(XRESET_DIR)/clt_top_eco2_rtl/files.f: build/clt_top_eco2/src/patched FORCE
+	@$(call xreset_rtl_files,$(call xreset_sources,build/clt_top_eco2/src/),$@)
+
+.PHONY: xreset-rtl-clt_top_eco2 checks-clt_top_eco2
+xreset-rtl-clt_top_eco2: $(XRESET_DIR)/clt_top_eco2_rtl/sim.log
+	@python3 scripts/x_reset/x_reset.py judge --log $< --label "RTL of clt_top_eco2"
+
+checks-clt_top_eco2: scan-clt_top_eco2 vt-clt_top_eco2 xreset-rtl-clt_top_eco2 xreset-clt_top_eco2 sim-clt_top_eco2
