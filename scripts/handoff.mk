@@ -1,8 +1,8 @@
 # HAND-OFF
 # The views that chip integration takes, built from every level's final
-# database into one folder, and their own check. HANDOFF_TOP names another
-# build of the top, such as an ECO's.
-HANDOFF_TOP ?= build/clt_top
+# database into one folder, and their own check. HANDOFF_TOP names the build
+# of the top: release 2.1 hands off its metal fix.
+HANDOFF_TOP ?= build/clt_top_eco2
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_TOP)/handoff
 HANDOFF_CHECK_DIR := build/checks/handoff
@@ -19,7 +19,8 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/clt_top.gds $(HANDOFF_DIR)/clt_top.lef \
 	$(addprefix $(HANDOFF_DIR)/procmon/,$(HANDOFF_MONITOR)) \
 	$(HANDOFF_DIR)/budgets.rst
 
-.PHONY: handoff handoff-check handoff-selftest handoff-bad-arc handoff-bad-parasitics handoff-bad-abstract
+.PHONY: handoff handoff-check handoff-selftest handoff-bad-arc handoff-bad-parasitics handoff-bad-abstract \
+	handoff-bad-reset-arc
 handoff: $(HANDOFF_DIR)/README.rst
 
 # SOURCE
@@ -151,7 +152,15 @@ $(HANDOFF_CHECK_DIR)/%/arcs.tsv: $(HANDOFF_CHECK_DIR)/%/requests.tsv $(HANDOFF_S
 	  MONITOR_LIBERTY=$(HANDOFF_DIR)/procmon/procmon_$$(echo $* | tr A-Z a-z).lib \
 	  $(call pnr_run,flow/handoff/port_arcs.tcl,$(@D)/session.log) || { tail -n 20 $(@D)/session.log; exit 1; }
 
-HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-arcs-$(corner)) handoff-views
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-arcs-$(corner) handoff-resets-$(corner)) handoff-views
+
+# No output has an arc from a reset port.
+define handoff_resets
+.PHONY: handoff-resets-$(1)
+handoff-resets-$(1): handoff
+	@python3 scripts/handoff/check_arcs.py reset-arcs $(HANDOFF_DIR)/clt_top_$(1).lib --resets presetn rst_n
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_resets,$(corner))))
 .PHONY: $(HANDOFF_CHECKS)
 
 define handoff_arcs
@@ -177,8 +186,9 @@ handoff-check:
 
 # SELF-TESTS
 # The slow view with the setup arc of upd_valid 30 ps late, the way's SPEF
-# without its first 100 nets, and the abstract without one of the VDDA bump
-# sites. Each must fail for the reason given.
+# without its first 100 nets, the abstract without one of the VDDA bump
+# sites, and the slow view with an arc from presetn to apb_pready. Each must
+# fail for the reason given.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 
 handoff-bad-arc: $(HANDOFF_CHECK_DIR)/SS/arcs.tsv
@@ -199,6 +209,12 @@ handoff-bad-parasitics: $(HANDOFF_CHECK_DIR)/SS/requests.tsv handoff
 	@python3 scripts/handoff/check_arcs.py compare $(HANDOFF_DIR)/clt_top_SS.lib \
 	  $(HANDOFF_BAD_DIR)/parasitics/arcs.tsv --corner SS
 
+handoff-bad-reset-arc: handoff
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@python3 scripts/handoff/bad_views.py reset-arc $(HANDOFF_DIR)/clt_top_SS.lib --pin apb_pready --reset presetn \
+	  --out $(HANDOFF_BAD_DIR)/clt_top_reset_SS.lib
+	@python3 scripts/handoff/check_arcs.py reset-arcs $(HANDOFF_BAD_DIR)/clt_top_reset_SS.lib --resets presetn rst_n
+
 handoff-bad-abstract: handoff
 	@mkdir -p $(HANDOFF_BAD_DIR)/views
 	@cp -r $(HANDOFF_DIR)/. $(HANDOFF_BAD_DIR)/views
@@ -212,7 +228,8 @@ handoff-selftest:
 	@failed=0; \
 	for test in "handoff-bad-arc|upd_valid to clk (setup_rising): view" \
 	  "handoff-bad-parasitics|loaded drivers have no parasitics" \
-	  "handoff-bad-abstract|VDDA has no port at the bump"; do \
+	  "handoff-bad-abstract|VDDA has no port at the bump" \
+	  "handoff-bad-reset-arc|apb_pready has a combinational arc from presetn"; do \
 	  target=$${test%%|*}; reason=$${test#*|}; \
 	  if $(MAKE) --no-print-directory $$target > $(HANDOFF_BAD_DIR)/$$target.log 2>&1; then \
 	    echo "FAIL  $$target: passed, but the input is bad"; failed=1; \

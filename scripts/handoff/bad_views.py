@@ -41,6 +41,20 @@ def shifted_arc(args):
     sys.exit(f"ERROR: pin {args.pin} has no {args.type} arc")
 
 
+def reset_arc(args):
+    """The view with a combinational arc from a reset port added to an output."""
+    text = Path(args.view).read_text()
+    pin_start = text.find(f'pin("{args.pin}")')
+    if pin_start < 0:
+        sys.exit(f"ERROR: {args.view} has no pin {args.pin}")
+    pin_end = block_end(text, pin_start)
+    arc = (f'\n      timing() {{\n        related_pin : "{args.reset}";\n        timing_sense : positive_unate;\n'
+           f'        timing_type : combinational;\n      }}\n    ')
+    Path(args.out).write_text(text[:pin_end - 1] + arc + text[pin_end - 1:])
+    print(f"wrote {args.out}: {args.pin} with an arc from {args.reset}")
+    return 0
+
+
 def missing_site(args):
     """The abstract without the first port of one supply pin."""
     lines = Path(args.abstract).read_text().splitlines()
@@ -104,6 +118,11 @@ def main():
     arc.add_argument("--type", required=True)
     arc.add_argument("--shift", type=float, required=True)
     arc.add_argument("--out", required=True)
+    reset = commands.add_parser("reset-arc")
+    reset.add_argument("view")
+    reset.add_argument("--pin", required=True)
+    reset.add_argument("--reset", required=True)
+    reset.add_argument("--out", required=True)
     site = commands.add_parser("site")
     site.add_argument("abstract")
     site.add_argument("--net", required=True)
@@ -113,7 +132,7 @@ def main():
     parasitics.add_argument("--nets", type=int, required=True)
     parasitics.add_argument("--out", required=True)
     args = parser.parse_args()
-    return {"arc": shifted_arc, "site": missing_site, "parasitics": thinned_parasitics}[args.command](args)
+    return {"arc": shifted_arc, "reset-arc": reset_arc, "site": missing_site, "parasitics": thinned_parasitics}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -191,6 +191,26 @@ def compare(args):
     return 1 if failures else 0
 
 
+# RESET ARCS
+# An output that a reset port reaches without a register between would fall
+# at any phase of its clock, so no output may have an arc from one.
+def reset_arcs(args):
+    pins, found = load_view(args.view, args.cell)
+    for name in args.resets:
+        if name not in pins:
+            raise CannotRun(f"{args.view}: no pin {name}")
+    outputs = {name for name, pin in pins.items() if pin.attributes.get("direction") == "output"}
+    if not outputs:
+        raise CannotRun(f"{args.view}: no output pins")
+    failures = [f"{arc.pin} has a {arc.kind or 'combinational'} arc from {arc.related}"
+                for arc in found if arc.pin in outputs and arc.related in args.resets]
+    print(f"{len(outputs)} outputs checked for arcs from {', '.join(args.resets)}")
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    print(f"reset arcs {Path(args.view).name}: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -204,9 +224,13 @@ def main():
     check.add_argument("--cell", default="clt_top")
     check.add_argument("--corner", required=True)
     check.add_argument("--tolerance", type=float, default=TOLERANCE)
+    resets = commands.add_parser("reset-arcs")
+    resets.add_argument("view")
+    resets.add_argument("--cell", default="clt_top")
+    resets.add_argument("--resets", nargs="+", required=True)
     args = parser.parse_args()
     try:
-        return requests(args) if args.command == "requests" else compare(args)
+        return {"requests": requests, "compare": compare, "reset-arcs": reset_arcs}[args.command](args)
     except CannotRun as error:
         print(f"FAIL  {error}")
         return 1
