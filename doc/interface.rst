@@ -533,7 +533,7 @@ drops before ``apb_pready``, as it does in its own reset, ends unanswered: no
    * - 0x000
      - ID
      - RO
-     - 31:8: 0x434C54; 7:0: revision, 0x20 (section Revision field), so ID reads 0x434C5420
+     - 31:8: 0x434C54; 7:0: revision, 0x21 in release 2.1 (section Revision field), so ID reads 0x434C5421
    * - 0x004
      - STATUS
      - RO
@@ -617,14 +617,23 @@ fix of those base layers raises bits 3:0.
      - release 1.0 or release 1.1
    * - 0x20
      - release 2.0
-   * - 0x21 to 0x2F
-     - metal-only fixes of release 2.0
+   * - 0x21
+     - release 2.1
+   * - 0x22 to 0x2F
+     - later metal-only fixes of release 2.0
 
 Releases 1.0 and 1.1 both read 0x01, which stands for release 1.x as a whole.
 Base revision 0 is used for nothing else. Release 1.0 has no COUNTER_CLEAR and
 release 1.1 has it, so software cannot tell from the revision whether
 COUNTER_CLEAR exists on a part that reads 0x01. Every revision from 0x20 on
 has it.
+
+Release 2.1 is the first metal-only fix of release 2.0, so it keeps base
+revision 2 and reads 0x21, with revision bit 0 moved to its tie-high cell. It
+gates ``apb_pready`` and ``upd_ready`` with the synchronized reset of the logic
+behind each port. A part that reads 0x21 has the ready ports described in
+section Resets, and a part that reads 0x20 or 0x01 has those of section
+Release 2.0 and earlier.
 
 Revision tie cells
 ~~~~~~~~~~~~~~~~~~
