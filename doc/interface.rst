@@ -7,7 +7,8 @@ acceptance. The table is a four-way cuckoo hash of 4 x 1,024 slots with a stash
 of 32 entries in flops. The management CPU edits the table with 128-bit commands
 on a credit link and reads status and counters over APB. This page gives what is
 seen at the ports and registers of ``clt_top`` and at the ports of its two
-partitions, ``clt_front`` and ``clt_way``.
+partitions, ``clt_front`` and ``clt_way``, in release 2.1. Release 2.0 and
+earlier differ in the revision and in the ready ports around a reset.
 
 Byte and bit order
 ------------------
@@ -88,7 +89,7 @@ All ports but ``pclk``, ``presetn``, the APB group and ``mon_alarm`` belong to
    * - ``upd_ready``
      - out
      - 1
-     - high while the core domain is out of reset and the link is open
+     - high while the link is open; low while the top's core logic is in its synchronized reset (section Resets)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -104,15 +105,15 @@ All ports but ``pclk``, ``presetn``, the APB group and ``mon_alarm`` belong to
    * - ``apb_prdata``
      - out
      - 32
-     - read data, zero outside a read's last cycle
+     - read data, zero outside a read's last cycle, except in the first cycle of the APB logic's synchronized reset, where it can hold the data of a read that the reset cut off, with ``apb_pready`` low (section Resets)
    * - ``apb_pready``
      - out
      - 1
-     - transfer complete
+     - transfer complete; low while the APB logic is in its synchronized reset (section Resets)
    * - ``apb_pslverr``
      - out
      - 1
-     - transfer error, valid with ``apb_pready``
+     - transfer error, valid only while ``apb_pready`` is high
    * - ``mon_alarm``
      - out
      - 1
