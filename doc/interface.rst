@@ -739,6 +739,15 @@ Where requests meet on a counter or on the handshake, the outcome is:
 Resets
 ------
 
+Each reset pin passes through a two-flop synchronizer on its own clock, and the
+synchronized reset then clears the flops of its domain. Edges in this section
+are counted in the domain's own clock from edge 1, the first edge after the
+reset pin changes. The counts assume that the synchronizer's first stage takes
+the change at edge 1. When the pin changes so close to edge 1 that the first
+stage resolves to the old value, it takes the change at edge 2 and every count
+is one higher. A port that falls at edge N is still high when sampled at edge N,
+so a transfer can complete at that edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -748,22 +757,21 @@ Resets
    * - ``rst_n`` alone
      - 40 ns
      - clears the core pipeline, the result FIFO, the command FIFO, the stash and
-       the counters; the ways clear their SRAMs afterwards, in 256 cycles.
-       ``hdr_ready``, ``res_valid``, ``upd_ready`` and ``upd_credit`` are low
-       from the fifth ``clk`` edge after ``rst_n`` falls (two synchronizer
-       stages and the reset registers of the top and the partition) until the
-       reset ends; ``hdr_ready`` stays low until the SRAMs are clear. A header,
-       command or descriptor taken in those first edges is lost with the rest
-       of the core state. APB keeps working, and
-       reads of core registers and writes to COUNTER_CLEAR give
-       ``apb_pslverr``.
+       the counters; the ways clear their SRAMs afterwards, in 256 cycles. The
+       top's core logic reset, which is the synchronizer's output registered
+       once, falls at edge 3, and ``upd_ready`` falls with it. ``hdr_ready``,
+       ``res_valid`` and ``upd_credit`` fall at edge 4. After ``rst_n`` rises,
+       ``upd_ready`` rises at edge 4, and ``hdr_ready`` rises once the SRAMs
+       are clear. APB keeps working, and reads of core registers and writes to
+       COUNTER_CLEAR give ``apb_pslverr``.
    * - ``presetn`` alone
      - 40 ns
-     - clears MON_CTRL, ECC_INJECT and ALARM and ends any APB transfer;
-       ``apb_pready`` is low while it lasts. Lookups and commands go on. The
-       clear of ECC_INJECT counts as a write made when ``presetn`` falls, so
-       entries injected from 32 core cycles into the reset are written clean,
-       whatever ECC_INJECT held before.
+     - clears MON_CTRL, ECC_INJECT and ALARM and ends any APB transfer. The APB
+       logic's synchronized reset falls at edge 2, and ``apb_pready`` falls with
+       it, so a transfer can still complete at edges 1 and 2. The registers are
+       cleared at edge 3. After ``presetn`` rises, the APB logic runs again from
+       edge 3, which is the earliest edge at which ``apb_pready`` can rise.
+       Lookups and commands go on.
    * - both
      - 40 ns
      - both of the above
@@ -773,6 +781,85 @@ into the partitions with margin, in each domain: 40 ns is 42 core cycles and fou
 ``pclk`` cycles. The ``mon_alarm`` synchronizer has no reset, so an alarm reaches
 the port during either reset. An alarm pulse must be at least two ``pclk``
 periods wide to be seen.
+
+Transfers around a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_pready`` and ``upd_ready`` are each a ready register ANDed with the
+synchronized reset of the logic behind the port. Each port therefore falls at
+the edge at which that reset falls, one edge before the reset clears the
+register, and is low in every cycle in which its logic is in reset. A transfer
+that completes at or before that edge is taken normally, and the reset then
+clears its effects with the rest of the domain:
+
+- An APB read that completes by edge 2 of ``presetn`` returns its data and
+  error as usual. A write to MON_CTRL, ECC_INJECT or ALARM that completes then
+  takes effect and is cleared at edge 3.
+- The monitor's ``start`` and ``sel`` flops take the reset at the falling edge
+  after edge 2, so a MON_CTRL write that completes at edge 2 never reaches the
+  monitor. One that completes earlier can start a measurement, which ends when
+  ``start`` falls with the reset.
+- An ECC_INJECT write that completes by edge 2 reaches the core, and the
+  reset's clear follows it one ``pclk`` cycle later (section Error injection
+  under presetn).
+- A COUNTER_CLEAR that completes by edge 2 has been taken by the core. Section
+  Counter clear gives the clears of one that the reset cuts off.
+- An update command taken by edge 3 of ``rst_n`` is lost with the core state.
+  The last one is still in the link's pin register when the command FIFO is
+  cleared at edge 4. Earlier ones are discarded from the FIFO, or were
+  executed into a table and stash that the reset clears. The sender sets its
+  credits to zero when ``upd_ready`` falls, so a pulse on ``upd_credit`` in the
+  cycle after edge 3 is not counted.
+- A descriptor taken by edge 4 of ``rst_n`` is whole. A header accepted before
+  the reset whose descriptor has not been taken by then gives none.
+
+A transfer that has not completed when its ready port falls ends unanswered. A
+master that drops ``apb_psel`` in its own reset sees no ``apb_pready``. A master
+that holds the transfer through ``presetn`` has it taken again as a new
+transfer once the APB logic runs, as for a transfer that starts in the first
+``pclk`` cycle after ``presetn`` rises (section Counter clear).
+
+In the cycle after edge 2 of ``presetn``, the ready register of a transfer that
+the reset cut off can be high behind the gate. ``apb_pslverr`` can then be high,
+and ``apb_prdata`` can hold the read's data, while ``apb_pready`` is low. Edge 3
+clears both. ``apb_prdata`` is not gated, because gating its 32 bits as well
+would take 33 more spare gates at the north edge.
+
+Error injection under presetn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset's clear of ECC_INJECT at edge 3 reaches the core as a write does,
+through the toggle that announces each new value. Edge 3 comes at most 30 ns
+after ``presetn`` falls. With a late first stage the clear comes at edge 4,
+which is also about 30 ns after the fall, because that outcome needs
+``presetn`` to fall just before edge 1. The core copies the cleared value at the
+third ``clk`` edge after the toggle changes, or the fourth when its own
+synchronizer's first stage resolves late, and the injection register passes it
+to the front at the next edge. That is at most 30 ns and five ``clk`` cycles,
+34.7 ns or 36.9 cycles. Table writes injected from the 37th ``clk`` edge after
+``presetn`` falls are therefore written clean, whatever ECC_INJECT held before.
+A write to ECC_INJECT that completed at edge 2 applies to the table writes
+injected in the ``pclk`` cycle before the clear reaches the core.
+
+Release 2.0 and earlier
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 and earlier, ``apb_pready`` and ``upd_ready`` are the ready
+registers themselves. Each register takes the synchronized reset at the same
+edge as the logic behind it. At the edge where that reset falls, it still
+samples the old reset and can rise or stay high, so the port shows ready for
+one cycle while its logic is in reset. ``apb_pready`` falls at edge 3 of
+``presetn`` and ``upd_ready`` at edge 4 of ``rst_n``, one edge later than in
+release 2.1, and ``apb_pready`` can be high at edges 1 to 3 of ``presetn``.
+
+A transfer that completes at that last edge is taken by logic that is already
+in reset. A write to MON_CTRL, ECC_INJECT or ALARM there takes no effect, and
+an update command there never reaches the FIFO. A read there returns its data,
+and a COUNTER_CLEAR there has already been taken by the core.
+``apb_pslverr`` falls with ``apb_pready``, ``apb_prdata`` is zero outside a
+read's last cycle, and ``upd_credit`` falls with ``upd_ready``. The other edge
+counts of this section, the clears of a held COUNTER_CLEAR and the figure for
+ECC_INJECT hold for these releases too.
 
 Partition ports
 ---------------
