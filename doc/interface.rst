@@ -712,13 +712,24 @@ Where requests meet on a counter or on the handshake, the outcome is:
        before a core reset of the minimum length ends. Counter reads behave
        the same way.
    * - ``presetn`` falls during the write
-     - the transfer ends without ``apb_pready``. Either every counter that the
-       write names is cleared at one edge, or none is. The held bits have no
-       reset, so they never change under a request that the core may still see.
-       ``presetn`` resets the APB master as well, which drops ``apb_psel``
-       while it lasts. A master that holds the transfer through the reset has
-       it taken again afterwards, as in the next row, so its counters are
-       cleared a second time.
+     - a write that completes by the edge at which ``apb_pready`` falls
+       (section Resets) completes normally. Any other write ends without
+       ``apb_pready``. Either every counter that the write names is cleared at
+       one edge, or none is. The held bits have no reset, so they never change
+       under a request that the core may still see. ``presetn`` resets the APB
+       master as well, which drops ``apb_psel`` while it lasts. A master that
+       holds the transfer through the reset has it taken again afterwards, as
+       a write in the first ``pclk`` cycle after ``presetn`` rises (below), so
+       its counters are cleared once or twice.
+       They are cleared twice when the request left the ``pclk`` side (one
+       edge after the setup cycle) by the edge at which the APB logic's
+       synchronized reset falls, and the write had not completed by the edge
+       at which ``apb_pready`` falls. This includes a write whose acknowledge
+       arrives just as the reset falls: its ready register rises in the first
+       cycle of the reset, where the gate hides it. No third clear can occur,
+       because a ready that the gate hides comes only when the APB logic is
+       already in reset, and the next edge clears that logic before it can
+       take the transfer again.
    * - a write in the first ``pclk`` cycle after ``rst_n`` rises
      - completes with ``apb_pslverr`` high, because the ``pclk`` side sees the
        core domain leave reset through a two-flop synchronizer. A write whose
