@@ -7,8 +7,9 @@ acceptance. The table is a four-way cuckoo hash of 4 x 1,024 slots with a stash
 of 32 entries in flops. The management CPU edits the table with 128-bit commands
 on a credit link and reads status and counters over APB. This page gives what is
 seen at the ports and registers of ``clt_top`` and at the ports of its two
-partitions, ``clt_front`` and ``clt_way``, in release 2.1. Release 2.0 and
-earlier differ in the revision and in the ready ports around a reset.
+partitions, ``clt_front`` and ``clt_way``, in release 2.1. Section Resets
+says how release 2.0 and earlier differ at the ready ports, and section
+Revision field how the releases are told apart.
 
 Byte and bit order
 ------------------
@@ -811,8 +812,8 @@ clears its effects with the rest of the domain:
   monitor. One that completes earlier can start a measurement, which ends when
   ``start`` falls with the reset.
 - An ECC_INJECT write that completes by edge 2 reaches the core, and the
-  reset's clear follows it one ``pclk`` cycle later (section Error injection
-  under presetn).
+  reset's clear follows it from edge 3 (section Error injection under
+  presetn).
 - A COUNTER_CLEAR that completes by edge 2 has been taken by the core. Section
   Counter clear gives the clears of one that the reset cuts off.
 - An update command taken by edge 3 of ``rst_n`` is lost with the core state.
@@ -869,8 +870,9 @@ an update command there never reaches the FIFO. A read there returns its data,
 and a COUNTER_CLEAR there has already been taken by the core.
 ``apb_pslverr`` falls with ``apb_pready``, ``apb_prdata`` is zero outside a
 read's last cycle, and ``upd_credit`` falls with ``upd_ready``. The other edge
-counts of this section, the clears of a held COUNTER_CLEAR and the figure for
-ECC_INJECT hold for these releases too.
+counts of this section and the figure for ECC_INJECT hold for these releases
+too, and so does the number of clears of a held COUNTER_CLEAR where that
+register exists.
 
 Partition ports
 ---------------
