@@ -825,11 +825,11 @@ clears its effects with the rest of the domain:
 - A descriptor taken by edge 4 of ``rst_n`` is whole. A header accepted before
   the reset whose descriptor has not been taken by then gives none.
 
-A transfer that has not completed when its ready port falls ends unanswered. A
-master that drops ``apb_psel`` in its own reset sees no ``apb_pready``. A master
-that holds the transfer through ``presetn`` has it taken again as a new
-transfer once the APB logic runs, as for a transfer that starts in the first
-``pclk`` cycle after ``presetn`` rises (section Counter clear).
+An APB transfer that has not completed when ``apb_pready`` falls ends
+unanswered if the master drops it (section APB registers). A master that holds
+the transfer through ``presetn`` has it taken again as a new transfer once the
+APB logic runs, as for a transfer that starts in the first ``pclk`` cycle after
+``presetn`` rises (section Counter clear).
 
 In the cycle after edge 2 of ``presetn``, the ready register of a transfer that
 the reset cut off can be high behind the gate. ``apb_pslverr`` can then be high,
