@@ -336,6 +336,28 @@ def from_port(net, port, pin_net, nets, components):
     return False
 
 
+def scan_source(flop, pin_net, nets, components, directions):
+    """The cell pin, partition pin or port that drives a flop's SI, through buffers and inverters."""
+    net = pin_net.get((flop, "SI"))
+    for _ in range(64):
+        if net is None:
+            return None
+        connections = nets.get(net, [])
+        drivers = [(instance, pin) for instance, pin in connections if instance != "PIN"
+                   and directions.get(components.get(instance, ("", None))[0], {}).get(pin) == "OUTPUT"]
+        if not drivers:
+            ports = [pin for instance, pin in connections if instance == "PIN"]
+            return ("PIN", ports[0]) if len(ports) == 1 else None
+        if len(drivers) > 1:
+            return None
+        instance, pin = drivers[0]
+        if pin == "Y" and components[instance][0].startswith(("BUF", "INV")):
+            net = pin_net.get((instance, "A"))
+            continue
+        return instance, pin
+    return None
+
+
 def nearest_distances(points, targets, bin_um=10.0):
     """Manhattan distance from each point to its nearest target."""
     bins = {}
@@ -712,6 +734,53 @@ def main():
     missing = sorted(spare_flops - chained)
     report.check(spare_flops and not missing, "every spare flop is on a scan chain (%d of %d off%s)"
                  % (len(missing), len(spare_flops), ": " + ", ".join(missing[:4]) if missing else ""))
+
+    # Spare flops that can serve a fix
+    # A used flop whose SI comes from another unused spare flop leaves that
+    # flop unmatched in its fan-in, and equivalence cannot decide it. A spare
+    # flop that a fix has used is a function register of the fixed design.
+    masters = {master for master, _ in components.values()}
+    directions = read_lef_directions(lefs, masters)
+    usable = {}
+    serving = {}
+    blocked = []
+    for flop in sorted(spare_flops, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]):
+        clock = clock_root(flop, pin_net, nets, components) or "no clock"
+        source = scan_source(flop, pin_net, nets, components, directions)
+        master = components.get(source[0], ("", None))[0] if source else ""
+        if source is None:
+            reason = "SI undriven or driven twice"
+        elif source[0] == "PIN" or sizes.get(master, (0, 0, ""))[2] == "BLOCK":
+            reason = None
+        elif REGISTER_CELL.match(master):
+            reason = "SI from spare flop %s" % source[0] if source[0] in spare_flops and source[0] not in used else None
+        else:
+            reason = "SI from %s/%s (%s)" % (source[0], source[1], master)
+        total, served = usable.get(clock, (0, 0))
+        usable[clock] = (total + 1, served + (reason is None))
+        if reason:
+            blocked.append("%s (%s): %s" % (flop, clock, reason))
+        else:
+            serving.setdefault(clock, []).append(flop)
+    figures = ", ".join("%s %d of %d" % (clock, served, total) for clock, (total, served) in sorted(usable.items()))
+    print("INFO  spare flops that can serve a fix, by clock: %s%s"
+          % (figures or "none", "; %d used" % len(spare_flops & used) if arguments.frozen else ""))
+    for clock in sorted(serving):
+        print("INFO    %s serves: %s" % (clock, ", ".join(serving[clock])))
+        # Reach to these alone, printed only: the 40 um reach above holds to any spare cell.
+        own = [name for name in registers if clock_root(name, pin_net, nets, components) == clock]
+        reach = nearest_distances([centre(name) for name in own], [centre(name) for name in serving[clock]])
+        if own:
+            far = max(range(len(own)), key=lambda index: reach[index])
+            print("INFO    %s function register farthest from one: %s at %.1f um (of %d)" % (clock, own[far], reach[far], len(own)))
+    for line in blocked:
+        print("INFO    %s" % line)
+    # The figure is reported. Only a clock whose groups offer no such flop
+    # fails, since a fix on that clock would have no register to use.
+    empty = sorted(clock for clock, (total, served) in usable.items() if served == 0)
+    report.check(usable and not empty, "every clock with spare groups has a spare flop whose SI comes from a function "
+                 "register, a port or a partition pin (%s%s)" % (figures or "no spare flops",
+                                                                "; none on " + ", ".join(empty) if empty else ""))
 
     # Keep-outs: partitions, SRAMs and the monitor with their halos
     keepouts = []
