@@ -35,14 +35,24 @@ ci-floorplan: place-clt_way
 
 # The check must fail on each faulty copy of the placed way for the reason
 # planted in it: a request pin on the west edge with an SRAM turned away from
-# its strip, one spare group removed, and a spare NAND2 driving a function net.
+# its strip, one spare group removed, a spare NAND2 driving a function net, and
+# every spare flop fed by another spare flop.
 FLOORPLAN_FAULT_DIR := build/checks/floorplan_faults
 FLOORPLAN_FAULTS := \
 	"edges|FAIL  signal pins on their edges|FAIL  SRAMs stand in facing pairs" \
 	"missing-group|FAIL  every function register is within 40 um" \
-	"spare-output|FAIL  spare gate outputs are open"
+	"spare-output|FAIL  spare gate outputs are open" \
+	"spare-ring|FAIL  every clock with spare groups has a spare flop whose SI comes from a function register"
 
-ci-floorplan-selftest: place-clt_way
+# CI places no top, so the chain through a partition is tested on a cut-down
+# top that holds the front and two flops of chain 0, against the front's
+# placed DEF. The case fails other top checks, so the faulty copy must add
+# the chain limit and no other failure.
+FLOORPLAN_CHAIN_TOP := tests/cases/floorplan_top.def
+FLOORPLAN_CHAIN_ARGS := --lef build/clt_front/clt_front.lef --partition clt_front=build/clt_front/3_place.def
+FLOORPLAN_CHAIN_LIMIT := FAIL  chains hold at most 1000 flops and none is at the limit
+
+ci-floorplan-selftest: place-clt_way place-clt_front views-clt_front
 	@mkdir -p $(FLOORPLAN_FAULT_DIR)
 	@failed=0; \
 	for test in $(FLOORPLAN_FAULTS); do \
@@ -65,4 +75,25 @@ ci-floorplan-selftest: place-clt_way
 	  else \
 	    echo "PASS  $$fault: the check fails as it must"; \
 	  fi; \
-	done; exit $$failed
+	done; \
+	base=$(FLOORPLAN_FAULT_DIR)/long-chain-base.log; log=$(FLOORPLAN_FAULT_DIR)/long-chain.log; \
+	python3 scripts/check_floorplan.py clt_top $(FLOORPLAN_CHAIN_TOP) $(FLOORPLAN_CHAIN_ARGS) > $$base 2>&1; \
+	if ! grep -q "^check_floorplan clt_top" $$base; then \
+	  echo "FAIL  long-chain: the check did not run on $(FLOORPLAN_CHAIN_TOP)"; tail -n 3 $$base; failed=1; \
+	elif ! python3 scripts/floorplan_fault.py long-chain $(FLOORPLAN_CHAIN_TOP) $(FLOORPLAN_FAULT_DIR)/long-chain.def \
+	     $(FLOORPLAN_CHAIN_ARGS) > $$log 2>&1; then \
+	  echo "FAIL  long-chain: no faulty layout written"; tail -n 3 $$log; failed=1; \
+	elif python3 scripts/check_floorplan.py clt_top $(FLOORPLAN_FAULT_DIR)/long-chain.def $(FLOORPLAN_CHAIN_ARGS) >> $$log 2>&1; then \
+	  echo "FAIL  long-chain: the floorplan check passed a faulty layout"; failed=1; \
+	else \
+	  grep "^FAIL" $$base | sed 's/ (.*//' | sort -u > $$base.fail; \
+	  grep "^FAIL" $$log | sed 's/ (.*//' | sort -u > $$log.fail; \
+	  added=$$(comm -13 $$base.fail $$log.fail); \
+	  if [ "$$added" = "$(FLOORPLAN_CHAIN_LIMIT)" ] && grep -qF "$(FLOORPLAN_CHAIN_LIMIT) (longest 1001," $$log; then \
+	    echo "PASS  long-chain: the check fails as it must"; \
+	  else \
+	    echo "FAIL  long-chain: the faulty top should fail the chain limit at 1001 flops and nothing else, it added:"; \
+	    echo "$$added"; failed=1; \
+	  fi; \
+	fi; \
+	exit $$failed

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed way with a planted floorplan fault."""
+"""Write a copy of a placed layout with a planted floorplan fault."""
 
 import argparse
 import glob
@@ -46,6 +46,17 @@ def remove_components(text, names):
             if entry.strip() and entry.split()[1] not in names]
     return text[:match.start()] + "COMPONENTS %d ;\n" % len(kept) + "\n".join(kept) + "\n" + \
         text[match.end() - len("END COMPONENTS"):]
+
+
+def partitions(nets):
+    return {instance for pairs in nets.values() for instance, pin in pairs if instance != "PIN" and pin.startswith("scan_in[")}
+
+
+def insert_entries(text, section, entries):
+    match = re.search(r"^%s (\d+) ;\n(.*?)^END %s" % (section, section), text, re.S | re.M)
+    count = int(match.group(1)) + len(entries)
+    return text[:match.start()] + "%s %d ;\n" % (section, count) + match.group(2) + "\n".join(entries) + "\n" + \
+        text[match.end() - len("END %s" % section):]
 
 
 # PIN AND SRAM
@@ -131,27 +142,149 @@ def spare_output(text, design):
     return write_nets(text, match, entries, connections, dropped)
 
 
-FAULTS = {"edges": edges, "missing-group": missing_group, "spare-output": spare_output}
+# SPARE FLOPS IN RINGS
+# On every chain of one clock the run of spare flops is closed on itself, and
+# the flop ahead of the run drives what the run's last flop drove. Every spare
+# flop of that clock then takes its SI from another spare flop. Only a ring
+# gives that, since the first spare flop on a chain follows a function flop,
+# a port or a partition pin, so the flops also leave the chains.
+def spare_ring(text, design):
+    components, nets, groups, sizes = design
+    spare_flops = {members[role] for members in groups.values() for role in floorplan.SPARE_FLOPS if role in members}
+    pin_net = {pair: net for net, pairs in nets.items() for pair in pairs}
+    clocks = {flop: floorplan.clock_root(flop, pin_net, nets, components) for flop in spare_flops}
+    clock = sorted(str(root) for root in clocks.values())[0]
+    chains, _, _ = floorplan.trace_chains(components, pins, nets, partitions(nets))
+    connections = {}
+    rings = []
+    for port, flops, _, _ in chains:
+        index = 0
+        while index < len(flops):
+            if flops[index] not in spare_flops or str(clocks[flops[index]]) != clock:
+                index += 1
+                continue
+            end = index
+            while end + 1 < len(flops) and flops[end + 1] in spare_flops:
+                end += 1
+            first, last = flops[index], flops[end]
+            into = pin_net[(first, "SI")]
+            output = pin_net.get((last, "QN")) or pin_net[(last, "Q")]
+            driver = (last, "QN") if (last, "QN") in pin_net else (last, "Q")
+            ahead = [pair for pair in connections.get(into, nets[into]) if pair != (first, "SI")]
+            onward = [pair for pair in connections.get(output, nets[output]) if pair != driver]
+            connections[into] = ahead + onward
+            connections[output] = [driver, (first, "SI")]
+            rings.append("%s: %s to %s, %d flops" % (port, first, last, end - index + 1))
+            index = end + 1
+    if not rings:
+        raise SystemExit("no spare flops on the chains of %s" % clock)
+    print("closing the spare flops of %s into rings:\n  %s" % (clock, "\n  ".join(rings)))
+    match, entries = net_entries(text)
+    return write_nets(text, match, entries, connections, set())
+
+
+# CHAIN OF 1,001 FLOPS THROUGH A PARTITION
+# The longest chain through a partition gets scan flops of its own clock
+# after its last flop at the top, until the top's flops and the partition's
+# chain make 1,001. Each new flop stands on its predecessor's site and takes
+# the clock net of the nearest function register of that clock, so that only
+# the chain's length is wrong.
+def long_chain(text, design):
+    components, nets, groups, sizes = design
+    blocks = partitions(nets)
+    chains, _, pin_net = floorplan.trace_chains(components, pins, nets, blocks)
+    lengths = {}
+    for port, flops, end, passed in chains:
+        if passed and end:
+            inside = [partition_chains.get(components[instance][0], {}).get(number) for instance, number in passed]
+            if None in inside:
+                raise SystemExit("%s passes %s, whose chains were not given" % (port, ", ".join(instance for instance, _ in passed)))
+            lengths[port] = len(flops) + sum(inside)
+    if not lengths:
+        raise SystemExit("no chain passes through a partition")
+    port = max(sorted(lengths), key=lambda name: lengths[name])
+    port, flops, _, passed = next(chain for chain in chains if chain[0] == port)
+    extra = floorplan.MAX_CHAIN + 1 - lengths[port]
+    if extra <= 0 or not flops:
+        raise SystemExit("%s holds %d flops with %d at the top" % (port, lengths[port], len(flops)))
+
+    last = flops[-1]
+    clock = floorplan.clock_root(last, pin_net, nets, components)
+    spare = {name for members in groups.values() for name in members.values()}
+    x, y = components[last][1][:2]
+    registers = [name for name, (master, place) in components.items()
+                 if floorplan.REGISTER_CELL.match(master) and name not in spare and place
+                 and floorplan.clock_root(name, pin_net, nets, components) == clock]
+    if not registers:
+        raise SystemExit("no function register on %s" % clock)
+    nearest = min(registers, key=lambda name: abs(components[name][1][0] - x) + abs(components[name][1][1] - y))
+    clock_net = pin_net[(nearest, "CLK")]
+    enable_net = pin_net.get((last, "SE"))
+    driver = (last, "QN") if (last, "QN") in pin_net else (last, "Q")
+    output = pin_net[driver]
+
+    new_components = []
+    new_nets = []
+    connections = {clock_net: list(nets[clock_net]), output: [driver]}
+    if enable_net:
+        connections[enable_net] = list(nets[enable_net])
+    place = "PLACED ( %d %d ) %s" % (round(x * units), round(y * units), components[last][1][2])
+    for index in range(extra):
+        flop = "chain_extra_%d" % index
+        new_components.append("    - %s SDFHx1_ASAP7_75t_R + %s ;" % (flop, place))
+        connections[clock_net].append((flop, "CLK"))
+        if enable_net:
+            connections[enable_net].append((flop, "SE"))
+        if new_nets:
+            new_nets[-1] += " ( %s SI ) + USE SIGNAL ;" % flop
+        else:
+            connections[output].append((flop, "SI"))
+        new_nets.append("    - %s_scan ( %s QN )" % (flop, flop))
+    onward = [pair for pair in nets[output] if pair != driver]
+    new_nets[-1] += " " + " ".join("( %s %s )" % pair for pair in onward) + " + USE SIGNAL ;"
+    print("adding %d flops to the %d of %s through %s, after %s, clocked from the net of %s on %s"
+          % (extra, lengths[port], port, ", ".join(instance for instance, _ in passed), last, nearest, clock))
+
+    match, entries = net_entries(text)
+    text = write_nets(text, match, entries, connections, set())
+    text = insert_entries(text, "COMPONENTS", new_components)
+    return insert_entries(text, "NETS", new_nets)
+
+
+FAULTS = {"edges": edges, "missing-group": missing_group, "spare-output": spare_output, "spare-ring": spare_ring,
+          "long-chain": long_chain}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=sorted(FAULTS))
 parser.add_argument("source")
 parser.add_argument("target")
+parser.add_argument("--lef", action="append", default=[], help="extra LEF files (partitions)")
+parser.add_argument("--partition", action="append", default=[], metavar="LEVEL=DEF",
+                    help="a partition's DEF, for the length of the chains through it")
 arguments = parser.parse_args()
 
 text = open(arguments.source).read()
 sections, die, units, rows = floorplan.read_sections(arguments.source)
 components = floorplan.read_components(sections["COMPONENTS"], units)
 nets = floorplan.read_nets(sections["NETS"])
+pins = floorplan.read_pins(sections["PINS"], units)
 groups = {}
 for name in components:
     match = floorplan.SPARE_NAME.match(name)
     if match:
         groups.setdefault(match.group(1), {})[match.group(2)] = name
-if arguments.fault != "edges" and not groups:
+if arguments.fault not in ("edges", "long-chain") and not groups:
     raise SystemExit("no spare groups in %s" % arguments.source)
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-sizes = floorplan.read_lef_sizes(sorted(glob.glob(os.path.join(platform, "*.lef"))))
+sizes = floorplan.read_lef_sizes(sorted(glob.glob(os.path.join(platform, "*.lef"))) + arguments.lef)
+partition_chains = {}
+for entry in arguments.partition:
+    level, path = entry.split("=", 1)
+    partition_sections, _, partition_units, _ = floorplan.read_sections(path)
+    traced, _, _ = floorplan.trace_chains(floorplan.read_components(partition_sections["COMPONENTS"], partition_units),
+                                          floorplan.read_pins(partition_sections["PINS"], partition_units),
+                                          floorplan.read_nets(partition_sections["NETS"]))
+    partition_chains[level] = {int(port[len("scan_in["):-1]): len(chain) for port, chain, _, _ in traced if chain}
 
 text = FAULTS[arguments.fault](text, (components, nets, groups, sizes))
 os.makedirs(os.path.dirname(arguments.target) or ".", exist_ok=True)
