@@ -500,11 +500,62 @@ What a metal-only fix may use
 - A used flop's scan input must not come from another spare flop. That flop
   has no counterpart in the synthesized netlist and stands in the fan-in of
   the used flop, so the sign-off's equivalence check leaves it undecided,
-  although ``scan_en`` holds it off in functional mode. On ``pclk`` this
-  leaves ``spare_8_flop0`` alone, since chain 23 ends on ``spare_8_flop0``,
-  ``spare_8_flop1``, ``spare_9_flop0`` and ``spare_9_flop1`` in that order
-  (run record "Metal-only trial 3: revision 0x23 and a registered alarm").
+  although ``scan_en`` holds it off in functional mode (run record
+  "Metal-only trial 3: revision 0x23 and a registered alarm"). The table
+  below gives the flops that can serve.
 - The revision pairs, which every fix moves (below).
+
+The spare flops close the chains back to back, so on each chain only the
+first of them takes its scan input from a function register or, at the top,
+from the partition's ``scan_out`` pin. Every other spare flop takes it from
+the spare flop ahead of it on its chain and cannot serve. The floorplan check
+counts them on the release 2.0 final layouts (run record "Release 2.0
+sign-off run"), and the placed layouts give the same counts:
+
+.. list-table:: Spare flops that can serve a fix
+   :header-rows: 1
+
+   * - level
+     - clock
+     - can serve
+     - flops that can serve
+     - scan input from
+     - farthest function register of the clock
+   * - ``clt_way``, in each instance
+     - ``clk``
+     - 2 of 12
+     - ``spare_3_flop1``, ``spare_4_flop0``
+     - last function flop of chains 0 and 1
+     - 102.3 um
+   * - ``clt_front``
+     - ``clk``
+     - 4 of 24
+     - ``spare_3_flop0``, ``spare_8_flop1``, ``spare_9_flop1``,
+       ``spare_10_flop1``
+     - last function flop of chains 0 to 3
+     - 47.5 um
+   * - ``clt_top``
+     - ``clk``
+     - 12 of 150
+     - the first top spare flop of each of chains 0 to 11
+     - the partition's ``scan_out`` pin
+     - 181.0 um
+   * - ``clt_top``
+     - ``pclk``
+     - 1 of 4
+     - ``spare_8_flop0``
+     - last function flop of chain 23
+     - 77.5 um
+
+The last column is the Manhattan distance from the farthest function register
+of that clock to the nearest flop that can serve it. The 40 um reach of the
+groups holds to any spare cell, so a fix that needs state far from these
+flops pays for the longer wires (design plan, section Release 2.0: spare
+cells) or needs new base layers. In the way both flops that can serve stand
+in the east logic strip. Once a fix has used a flop, that flop is a function
+register of the fixed design, and the spare flop after it on its chain can
+serve the next fix. The floorplan check treats the flops under ``except`` in
+a fix's frozen table so.
 
 Nothing else may change: no cell is added, removed, resized or moved, no clock
 net is rewired, and the ports, pins and outline stay. The four way instances
