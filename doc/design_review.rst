@@ -361,17 +361,24 @@ sign-off run is covered once that run passes.
      - The floorplan check measures the spares of every level on its placed and
        final layout: complete groups, the share (1.5 to 3%), each function
        register's Manhattan distance to the nearest spare cell (40 um at most),
-       ties, open outputs, shut clock gates and spare flops on chains. With
-       ``--frozen`` it reads the used spares from the ``except`` list of a
-       fix's frozen table, leaves them out of the tie, open-output and
-       clock-gate checks, and still counts them in the share, which holds for
-       the base revision. The unused share is printed beside it.
+       ties, open outputs, shut clock gates and spare flops on chains. It
+       also counts per clock the spare flops that can serve a fix, whose scan
+       input comes from a function register, a port or a partition pin, and
+       fails a clock with spare groups and none. With ``--frozen`` it reads
+       the used spares from the ``except`` list of a fix's frozen table,
+       leaves them out of the tie, open-output and clock-gate checks, and
+       still counts them in the share, which holds for the base revision. The
+       unused share is printed beside it, and a used spare flop counts as a
+       function register.
      - the floorplan check on every level in the run record "Release 2.0 sign-
        off run", and CI's floorplan self-test, which rejects the placed way
-       without the group whose loss leaves a register farthest away. The
-       second metal-only trial uses a spare NOR2 and inverter, and the check
-       with ``--frozen`` on its final layout counts them as used (run record
-       "Metal-only trial 2: revision 0x22 and a held alarm").
+       without the group whose loss leaves a register farthest away, and the
+       placed way whose spare flops all take their scan input from another
+       spare flop. The count of spare flops that can serve came after that
+       run and was made on its DEFs. The second metal-only trial uses a spare
+       NOR2 and inverter, and the check with ``--frozen`` on its final layout
+       counts them as used (run record "Metal-only trial 2: revision 0x22 and
+       a held alarm").
    * - 32
      - Releases 1.0 and 1.1 both read revision 0x01, which decodes as base 0,
        fix 1, although only release 1.1 has COUNTER_CLEAR.
@@ -446,8 +453,10 @@ sign-off run is covered once that run passes.
      - the floorplan check of ``clt_top`` on its placed and final layouts in
        the run record "Release 2.0 sign-off run". On the final layout of commit
        ae64d1e it traces 12 chains through the partitions at 493 to 585 flops.
-       No faulty copy with a chain of 1,001 flops was made, so the limit on a
-       chain through a partition has not been seen to fail.
+       CI's floorplan self-test rejects a cut-down top whose chain 0 holds
+       1,001 flops with the front's placed chain, and the chain limit is its
+       only new failure. The same fault on the release 2.0 placed top (416
+       flops added to chain 0) fails the check on the chain limit alone.
    * - 36
      - The plan puts one group of each clock at each of the north logic's
        three points, three ``pclk`` groups with six flops on chain 23. The
