@@ -194,19 +194,33 @@ block's own constraints do.
    * - ``rst_n``
      - 40 ns (42 ``clk`` cycles)
      - ``hdr_ready``, ``res_valid``, ``upd_ready`` and ``upd_credit`` fall at
-       the fifth ``clk`` edge after ``rst_n`` falls. After release the ways
-       clear their SRAMs in 256 cycles, and ``hdr_ready`` stays low until they
-       are done.
+       the fourth ``clk`` edge after ``rst_n`` falls, or the fifth when the
+       synchronizer's first stage resolves late. After release the ways clear
+       their SRAMs in 256 cycles, and ``hdr_ready`` stays low until they are
+       done.
    * - ``presetn``
      - 40 ns (4 ``pclk`` cycles)
-     - APB transfers end and ``apb_pready`` is low. Lookups and commands go on.
+     - ``apb_pready`` falls at the second ``pclk`` edge after ``presetn``
+       falls (the third with a late first stage), with the APB logic's
+       synchronized reset, and stays low until that logic runs again. APB
+       transfers end. Lookups and commands go on.
 
 The lengths hold with both clocks running. Either reset may be asserted alone
 or with the other.
 
 The update link's sender must clear its credit count whenever ``upd_ready``
 is low, send nothing while it is low, and rebuild the table from its shadow
-copy after a core reset. The interface specification gives the full rules.
+copy after a core reset. The interface specification gives the full rules,
+counting edges from the first after the reset pin changes.
+
+Release 2.1 keeps ``apb_pready`` low in every cycle in which the APB logic is
+in reset. ``upd_ready`` still shows ready in the first cycle of the core logic
+reset, as in release 2.0, so a command sent in that cycle is lost with the rest
+of the core state. A sender that rebuilds the table after every core reset, as
+above, loses nothing by it, but it must not count such a command as taken.
+``apb_prdata`` and ``apb_pslverr`` are not gated: in the first cycle of the APB
+logic's reset they can hold a cut-off transfer's data and error while
+``apb_pready`` is low, so the master must read them only with ``apb_pready``.
 
 The monitor's over-temperature alarm passes a two-flop synchronizer on
 ``pclk`` without reset and leaves on ``mon_alarm``, so it is seen during
@@ -586,34 +600,66 @@ gives the register itself. ENA is a NAND2 of the inverted enable and the reset
 net. A register without an enable takes one NAND2 of its group, and one with
 an enable two NAND2 and an inverter where the inverted enable is not at hand.
 Every fix that uses a spare flop runs the four-state reset simulation (``make
-xreset-LEVEL`` for a trial's build) and the core_reset run on its netlist,
-which the sign-off's gatesim check includes. The third metal-only trial
+xreset-LEVEL`` for the fix's build) and the core_reset run on its netlist,
+which the sign-off's gatesim check includes. A metal-only trial of release 2.0, which was not released,
 built ``mon_alarm`` so and passed both (run record "Metal-only trial 3:
 revision 0x23 and a registered alarm").
 
 Revision field
 ~~~~~~~~~~~~~~
 
-ID bits 7:0 read 0x20 in release 2.0. Bit i comes from
-``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high`` (output
-H) and tie-low cell ``u_tie_low`` (output L) the flow places side by side and
-fixes. All eight pairs stand in the top's north logic, at x 156 to 163 um and y
-218 to 239 um in the final layout of the release 2.0 sign-off run. Bit 5 is
-read from its tie-high cell and the other seven from their tie-low cells.
+ID bits 7:0 read 0x21 in release 2.1 and 0x20 in release 2.0. Bit i comes
+from ``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high``
+(output H) and tie-low cell ``u_tie_low`` (output L) the flow places side by
+side and fixes. All eight pairs stand in the top's north logic, at x 156 to 163
+um and y 218 to 239 um. In release 2.0 bit 5 is read from its tie-high cell and
+the other seven from their tie-low cells; release 2.1 moves bit 0 to its
+tie-high cell.
 
-Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x21 for
-the first, 0x2F at most) by moving the read nets of the bits that change to the
-other cell of their pairs. Bits 7:4 change only with new base layers. The
-metal-only trial on the routed release 2.0 top moved bit 0 from its tie-low to
-its tie-high cell. It rerouted one net, changed no cell, and changed the V1 and
-M2 masks only, because the vias land inside the cells' M1 pins (run record
-"Metal-only trial: revision 0x21"). Every metal fix therefore changes at least
+Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x22
+for the next, 0x2F at most) by moving the read nets of the bits that change to
+the other cell of their pairs. Bits 7:4 change only with new base layers. The
+vias of a moved bit land inside the cells' M1 pins, so a fix changes at least
 V1 and M2 of the top, wherever its own change lies, and the top's GDS changes
-even for a fix inside a partition. The masks were compared on the trial made
-from the top of commit 8461866, before the last changes to the top's scan
-stitching and clock tree. Made again on the release 2.0 top, the trial passed
-the sign-off command's whole run (30 checks) with 0 cells changed and 1 net
-rerouted. It is not released.
+even for a fix inside a partition.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is the first metal-only fix of release 2.0. Its layout is the
+routed release 2.0 top with two changes made by ``flow/clt_top_eco2/rewire.tcl``
+(``make eco2``), and its partitions are release 2.0's:
+
+- revision bit 0 is read from its tie-high cell (ID 0x434C5421);
+- ``apb_pready`` is the APB ready register ANDed with the output of
+  ``u_apb_reset``, built from the NAND2 and inverter of the top's spare group
+  ``spare_64`` (12.5 um from the port's output buffer) between the register's
+  net and the output buffer. The NAND2's second input is ``net9238``, the
+  branch of the APB reset nearest to it.
+
+No cell was added, removed, resized or moved, and the fill is release 2.0's.
+Seven nets were routed again: the read net of bit 0, the ready net, the reset
+branch, the two tie nets of ``spare_64`` and the two new nets to the output
+buffer. Their wires lie on M1 to M7 and V1 to V6, so those masks of the top
+change. Every mask below M1, and every mask of ``clt_front`` and ``clt_way``,
+is release 2.0's. The sign-off command's frozen check compared the base layers,
+ports, pins, outline and netlist with the release 2.0 DEF (run record "Release
+2.1: the APB ready gate in metal").
+
+The chip team must know:
+
+- ``upd_ready`` is not fixed in release 2.1. Its gate cannot meet the port's
+  515 ps output budget in metal, because the core reset tree reaches the west
+  edge 750 to 820 ps after the clock edge. The nearest branch left the port at
+  -204.4 ps and the earliest branch within reach at -71.0 ps at SS. The next
+  base layers gate it in the RTL.
+- The hand-off views of release 2.1 are made from the fix's database. The
+  abstract is unchanged, the Liberty views differ only in the arcs of
+  ``apb_pready``, and no output has an arc from ``presetn`` or ``rst_n``
+  (``make handoff-check``).
+- ``apb_pready``'s hold arc now starts at the APB reset synchronizer as well
+  as at the ready register. Both are ``pclk`` registers, so the port stays
+  synchronous to ``pclk`` and no new crossing appears.
 
 Asking for a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,7 +668,7 @@ A chip team that needs a metal-only fix gives the block team the fault and
 asks for:
 
 - the RTL change, as a patch on release 2.0's ``rtl/`` that make applies to a
-  copy, with the testbench change that tests it;
+  copy after release 2.1's patches, with the testbench change that tests it;
 - the revision value of the fix, which the same patch sets in the RTL and in
   the reference model;
 - the frozen table of the fix's sign-off configuration, which starts from
@@ -631,19 +677,17 @@ asks for:
   cells and ports whose connections the fix changes, the used spare cells
   among them. The sign-off command fails a name under ``except`` that
   matches no change, and without ``netlist`` a used spare shows none;
-- a re-run of a trial's flow stage and sign-off configuration as a model
-  for the fix, with the whole sign-off (``make metal2`` and
-  ``signoff/clt_top_metal2.toml`` for a fix with spare gates, ``make metal3``
-  and ``signoff/clt_top_metal3.toml`` for one with a spare flop);
+- a stage of its own, on release 2.1's database, after the model of
+  ``flow/clt_top_eco2/rewire.tcl`` and ``signoff/clt_top_eco2.toml``, with the
+  whole sign-off;
 - the new GDS of the block;
 - the abstract, unchanged, since the ports, pins and outline are frozen;
 - the Liberty views at SS, TT and FF, the SPEF and the netlists, updated from
-  the fix's database by ``make handoff`` with ``HANDOFF_TOP`` naming the
-  fix's build.
+  the fix's database by ``make handoff``, which takes the fix's build from
+  ``HANDOFF_TOP``.
 
-The trial's stage rewires a revision bit of the top only. A fix inside a
-partition needs such a stage on that partition's database as well, and
-``make handoff`` has not been run on the trial's build.
+A fix inside a partition needs such a stage on that partition's database as
+well.
 
 Views handed over
 -----------------
@@ -782,10 +826,11 @@ Estimates and open items
   break too, and the 94,877 markers in those rules were not judged.
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
-- Three metal-only fixes have been tried on the routed top: a revision bit,
-  a held ``mon_alarm`` built from a spare NOR2 and inverter with revision
-  0x22 (run record "Metal-only trial 2: revision 0x22 and a held alarm"), and
-  that alarm registered on ``pclk`` in a spare flop behind its opened clock
-  gate with revision 0x23 (run record "Metal-only trial 3: revision 0x23 and
-  a registered alarm"). All three passed the whole sign-off. No fix has used
-  a ``clk`` spare flop or a spare register with an enable.
+- Release 2.1 is the only released metal-only fix, and it uses spare gates
+  alone. Three earlier trials on the routed release 2.0 top, which were not
+  released, moved a revision bit, built a held ``mon_alarm`` from a spare
+  NOR2 and inverter (run record "Metal-only trial 2: revision 0x22 and a held
+  alarm"), and registered that alarm on ``pclk`` in a spare flop behind its
+  opened clock gate (run record "Metal-only trial 3: revision 0x23 and a
+  registered alarm"). All three passed the whole sign-off. No fix has used a
+  ``clk`` spare flop or a spare register with an enable.
