@@ -465,16 +465,18 @@ tree, repair and fill work around them. Their instances are named
 The plan was derived from the release 1.1 run (``make signoff`` at 0966f37,
 run record "Release 1.1 sign-off run"), and we keep that derivation below
 where it still holds. The figures of the layout as built come from the
-release 2.0 build of commit ae64d1e: the placed and final DEFs of
-``clt_way``, ``clt_front`` and ``clt_top``, the top's sign-off of slack and
-clocks on that layout, and the partitions' last whole sign-off runs, which
-read the same final DEFs. Tables marked "generated" are the output of::
+release 2.0 sign-off run (run record "Release 2.0 sign-off run"), whose
+layout is also the base of release 2.1. Its build folder holds the placed and
+final DEFs of ``clt_way``, ``clt_front`` and ``clt_top``, and under
+``signoff/`` the sign-off command's whole run on each level, which gave
+SIGNOFF PASS at all three. Tables marked "generated" are written into this
+note by ``scripts/spare_plan.py`` from that folder::
 
-   python3 scripts/spare_plan.py BUILD --signoff clt_top=TOP_RUN \
-     --signoff clt_way=WAY_RUN --signoff clt_front=FRONT_RUN
+   make spare-plan SPARE_PLAN_BUILD=BUILD
 
-with BUILD that build folder and each RUN the output folder of the sign-off
-run named above.
+``make spare-plan-check SPARE_PLAN_BUILD=BUILD`` writes nothing and fails
+unless every generated table here is what the script makes from BUILD.
+BUILD is ``build`` when not given.
 
 Group
 ~~~~~
@@ -578,7 +580,7 @@ of 89 groups.
      - 1.94%
    * - ``clt_top``
      - 36,345
-     - 38,920
+     - 38,948
      - 11,034
      - 77 (75 ``clk``, 2 ``pclk``)
      - 1001
@@ -658,7 +660,9 @@ The build departs from the plan in three ways:
 
 We measure distance as the floorplan check does, Manhattan from a register's
 centre to the centre of the nearest cell of a group on the register's clock.
-The placed and final layouts give the same worst figures.
+The placed and final layouts give the same worst figures, except at the top,
+where the final layout's worst register lies 33.2 um from a group against
+34.9 um when placed.
 
 .. list-table:: Farthest function register from a group of its own clock (generated)
    :header-rows: 1
@@ -689,8 +693,8 @@ The placed and final layouts give the same worst figures.
      - 10,937
      - 75
      - 34.9
-     - 34.9
-     - ``u_result_fifo.g_entry[15].entry_q[100]$_DFF_P_``
+     - 33.2
+     - ``u_result_fifo.g_entry[4].entry_q[120]$_DFF_P_``
    * - ``clt_top``
      - ``pclk``
      - 97
@@ -700,9 +704,9 @@ The placed and final layouts give the same worst figures.
      - ``u_apb_regs.inject_setting[15]$_DFFE_PP_``
 
 The floorplan check (``scripts/check_floorplan.py``) passes on the placed
-and final layout of every level of this build, and measures to a group of any
-clock. It finds the same worst registers, at 29.9 um (way), 17.3 um (front)
-and 34.9 um (top).
+and final layout of every level in the release 2.0 sign-off run, and measures
+to a group of any clock. On the final layouts it finds the same worst
+registers, at 29.9 um (way), 17.3 um (front) and 33.2 um (top).
 
 Scan chains
 ~~~~~~~~~~~
@@ -793,7 +797,8 @@ build before commit ae64d1e a leaf of 40 sinks spread over 36 by 39 um there
 reached 67 ps of clock slew at TT, against a limit of 60 ps. The top's tree
 now holds each leaf to a span of 35 um (``clock_cluster_diameter``), and the
 top's sign-off of slack and clocks on the build of that commit gives 52.0 ps,
-with +38.25 ps setup at SS and +15.3 ps hold at FF.
+with +38.25 ps setup at SS and +15.3 ps hold at FF. The release 2.0 sign-off
+run gives 54.5 ps, with +23.5 ps setup at SS and +14.7 ps hold at FF.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -839,7 +844,7 @@ SPEF, and the vias are taken at the extraction's cut resistances (17.2 ohm
 for V1 to V3, 11.8 ohm for V4 and V5). A least-squares fit over the nets then
 gives the figures per layer.
 
-.. list-table:: Wire per um at the top, fitted over 27,986 nets (generated)
+.. list-table:: Wire per um at the top, fitted over 28,089 nets (generated)
    :header-rows: 1
 
    * - layer
@@ -848,32 +853,32 @@ gives the figures per layer.
      - share of signal wire
    * - M2
      - 29.9
-     - 0.147
+     - 0.148
      - 15%
    * - M3
      - 31.5
-     - 0.119
+     - 0.118
      - 21%
    * - M4
      - 18.2
-     - 0.127
-     - 26%
+     - 0.132
+     - 25%
    * - M5
      - 19.1
      - 0.140
      - 17%
    * - M6
      - 12.0
-     - 0.140
+     - 0.136
      - 14%
    * - M7
      - 12.6
-     - 0.158
+     - 0.160
      - 8%
 
 A net to a spare gate is routed like any other short net, mostly on M2 to M5.
 We cost it half on M2 and half on M3 (30.7 ohm and 0.133 fF per um, with V1
-and V2 at each pin), and half on M4 and half on M5 (18.7 ohm and 0.134 fF per
+and V2 at each pin), and half on M4 and half on M5 (18.7 ohm and 0.136 fF per
 um, with V1 to V4).
 
 The delays come from OpenSTA (``sta``) with the SS RVT Liberty of the
@@ -900,26 +905,26 @@ at the receiver's output, at the worst edge.
      - 19 (19)
      - 23 (23)
      - 31 (31)
-     - 39 (38)
+     - 39 (39)
      - 47 (46)
-     - 62 (60)
-     - 78 (75)
+     - 62 (61)
+     - 78 (76)
    * - ``NOR2x2``
      - 20 (20)
      - 25 (25)
-     - 34 (33)
+     - 34 (34)
      - 42 (42)
-     - 51 (50)
-     - 69 (67)
-     - 87 (84)
+     - 51 (51)
+     - 69 (68)
+     - 87 (85)
    * - ``XOR2x2``
      - 48 (48)
-     - 53 (52)
+     - 53 (53)
      - 60 (60)
      - 68 (68)
-     - 76 (75)
-     - 91 (89)
-     - 106 (103)
+     - 76 (76)
+     - 91 (90)
+     - 106 (104)
    * - ``AOI22x1``
      - 25 (25)
      - 31 (31)
@@ -927,39 +932,39 @@ at the receiver's output, at the worst edge.
      - 51 (51)
      - 61 (61)
      - 81 (80)
-     - 101 (98)
+     - 101 (100)
    * - ``OAI22x1``
      - 23 (23)
      - 29 (29)
      - 39 (39)
      - 49 (49)
-     - 60 (59)
-     - 81 (79)
-     - 103 (100)
+     - 59 (59)
+     - 81 (80)
+     - 102 (101)
    * - ``INVx2``
      - 9 (9)
      - 14 (14)
      - 22 (22)
-     - 31 (30)
+     - 31 (31)
      - 40 (39)
-     - 58 (56)
-     - 76 (73)
+     - 58 (57)
+     - 75 (74)
    * - ``BUFx2``
      - 31 (31)
      - 35 (35)
      - 43 (43)
-     - 51 (50)
-     - 58 (57)
-     - 74 (72)
-     - 89 (86)
+     - 50 (50)
+     - 58 (58)
+     - 74 (73)
+     - 89 (87)
    * - ``NAND2xp5``
-     - 24 (24)
+     - 24 (25)
      - 34 (34)
-     - 48 (48)
+     - 48 (49)
      - 63 (63)
-     - 78 (77)
-     - 105 (104)
-     - 133 (130)
+     - 77 (78)
+     - 105 (105)
+     - 132 (132)
 
 .. list-table:: Parts of the cost on M2 and M3 (ps) (generated)
    :header-rows: 1
@@ -974,7 +979,7 @@ at the receiver's output, at the worst edge.
      - cost
    * - ``NAND2x2``
      - 2 um
-     - 2.7
+     - 2.8
      - 0.2
      - 21.0
      - 0.2
@@ -984,15 +989,15 @@ at the receiver's output, at the worst edge.
      - 40 um
      - 14.7
      - 6.0
-     - 49.2
+     - 49.1
      - 5.2
      - 3.3
-     - 78.5
+     - 78.3
    * - ``INVx2``
      - 2 um
      - -2.5
-     - 0.1
-     - 12.7
+     - 0.0
+     - 12.6
      - 0.2
      - -1.2
      - 9.2
@@ -1000,10 +1005,10 @@ at the receiver's output, at the worst edge.
      - 40 um
      - 13.5
      - 5.2
-     - 39.1
+     - 39.0
      - 5.1
      - 12.6
-     - 75.6
+     - 75.4
    * - ``BUFx2``
      - 2 um
      - -1.3
@@ -1015,11 +1020,11 @@ at the receiver's output, at the worst edge.
    * - ``BUFx2``
      - 40 um
      - 12.3
-     - 4.4
-     - 55.8
+     - 4.3
+     - 55.7
      - 5.1
      - 11.2
-     - 88.8
+     - 88.6
 
 The driver and receiver columns are changes against the path without the
 spare. They can be negative, since an inverting spare changes which edge is
@@ -1033,39 +1038,104 @@ the worst and the slew that the receiver sees.
      - 40 um
    * - BUFx2 driver, 0.133 fF per um
      - 18.9
-     - 78.5
+     - 78.3
    * - INVx1 driver, 0.133 fF per um
      - 26.5
-     - 109.6
-   * - BUFx2 driver, 0.192 fF per um (90th percentile of nets 30 to 90 um long)
+     - 109.4
+   * - BUFx2 driver, 0.193 fF per um (90th percentile of nets 30 to 90 um long)
      - 20.1
-     - 102.6
+     - 103.2
 
 Beside its path an x2 NAND2 costs 19 ps, an INVx2 9 ps and a BUFx2 31 ps. At
-40 um the x2 NAND2 costs 78.5 ps. The wire's own delay is only 5 to 6 ps on
+40 um the x2 NAND2 costs 78.3 ps. The wire's own delay is only 5 to 6 ps on
 each 42 um leg. The rest is the 5.6 fF of wire that the driver (15 ps) and
-the spare (49 ps against 21) must charge. M4 and M5 save 3 ps, an xp5 NAND2
-would cost 133 ps at 40 um, and a weaker driver (INVx1) or crowded wires (the
+the spare (49 ps against 21) must charge. M4 and M5 save 2 ps, an xp5 NAND2
+would cost 132 ps at 40 um, and a weaker driver (INVx1) or crowded wires (the
 90th percentile of capacitance) raise the x2 NAND2's 40 um cost to about 103
-to 110 ps. The release 2.0 extraction has a little less capacitance per um
-than release 1.1's, so every cost is up to 2 ps lower than in release 1.1
-(2.4 ps in the crowded case).
+to 109 ps. Every cost lies within 2 ps of release 1.1's, most of them a
+little lower (1.8 ps in the crowded case).
 
 Timing room by stage
 ~~~~~~~~~~~~~~~~~~~~
 
-Each row is the worst setup slack at SS, functional mode, of the paths that
-end in one stage. The top's figures come from its sign-off of slack and
-clocks on this build, whose verdict is PARTIAL because only the structure,
-slack and clocks groups ran. The top times the partitions by their views. The
-partitions' figures come from their whole sign-off runs on the same final
-DEFs. Both runs fail only their record check, on cell area (way 673.76 um2
-against 658.36 recorded, front 1,364.8 against 1,335.4), because the
-recorded figures predate the spare cells. Their slack checks pass. A path
-belongs to the stage of the register or pin that captures it, and the edge is
-the one at which that register is loaded (section Pipeline). Scan shift paths
-are left out. Each table's lowest row equals the setup slack of the run's
-report, and the script fails unless the run read this build's final DEF.
+The slack is the sign-off command's own, from the timing tables (``sta.tsv``)
+that the release 2.0 sign-off run wrote for each level, mode and corner. The
+script fails unless the worst setup and hold of every such file equal the
+run's report, and unless the run timed the build's final DEF. The top times
+the partitions by their views.
+
+.. list-table:: Worst slack of the sign-off runs (ps) (generated)
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``clt_way``
+     - PASS
+     - func
+     - +61.3
+     - +130.0
+     - +157.2
+     - +34.6
+     - +21.0
+     - +12.9
+   * - ``clt_way``
+     - PASS
+     - shift
+     - +2790.5
+     - +2847.5
+     - +2875.2
+     - +34.6
+     - +21.5
+     - +12.9
+   * - ``clt_front``
+     - PASS
+     - func
+     - +34.6
+     - +101.6
+     - +138.9
+     - +29.9
+     - +18.7
+     - +10.9
+   * - ``clt_front``
+     - PASS
+     - shift
+     - +2752.5
+     - +2819.8
+     - +2857.0
+     - +29.8
+     - +18.9
+     - +11.0
+   * - ``clt_top``
+     - PASS
+     - func
+     - +23.5
+     - +170.3
+     - +230.5
+     - +33.3
+     - +22.8
+     - +14.7
+   * - ``clt_top``
+     - PASS
+     - shift
+     - +744.3
+     - +807.0
+     - +843.3
+     - +33.3
+     - +22.8
+     - +14.7
+
+Each row below is the worst setup slack at SS, functional mode, of the paths
+that end in one stage. A path belongs to the stage of the register or pin
+that captures it, and the edge is the one at which that register is loaded
+(section Pipeline). Scan shift paths are left out. Each table's lowest row
+equals the setup slack at SS of the run's report.
 
 The fit column gives the farthest whole um, rounded down, at which one x2
 NAND2 on M2 and M3 still costs less than the stage's worst slack, from the
@@ -1174,7 +1244,7 @@ the stage has that room.
      - 14.7
      - every register
 
-.. list-table:: ``clt_top``: worst +38.2 ps, sign-off +38.2 ps, 11,046 scan endpoints left out (generated)
+.. list-table:: ``clt_top``: worst +23.5 ps, sign-off +23.5 ps, 11,046 scan endpoints left out (generated)
    :header-rows: 1
 
    * - stage
@@ -1185,124 +1255,158 @@ the stage has that room.
      - metal fix with one x2 NAND2
    * - header link into the front (edge 0)
      - 505
-     - +41.1
-     - 16
+     - +35.0
+     - 12
      - no register
-     - where a group is within 16 um of the path
+     - where a group is within 12 um of the path
    * - route, front to ways (edge 6)
      - 560
-     - +174.9
+     - +151.2
      - 40 or more
      - no register
      - where a group is within 40 um of the path
    * - top request register (edge 6)
      - 189
-     - +419.0
+     - +499.7
      - 40 or more
-     - 28.1
+     - 28.4
      - every register
    * - stash compare (edge 7)
      - 3960
-     - +38.2
-     - 14
+     - +23.5
+     - 5
      - 31.2
-     - all but 2 of 3,928 registers
+     - all but 26 of 3,928 registers
    * - route, ways to top result registers (edge 11)
      - 224
-     - +535.0
+     - +528.8
      - 40 or more
      - 27.9
      - every register
    * - merge (edge 12)
      - 478
-     - +108.2
+     - +114.0
      - 40 or more
      - 13.4
      - every register
    * - result FIFO and result link (edge 13)
      - 3116
-     - +40.4
-     - 15
-     - 34.9
+     - +53.1
+     - 24
+     - 33.2
      - every register
    * - command FIFO and update link
      - 2215
-     - +70.7
-     - 35
+     - +50.6
+     - 22
      - 19.5
      - every register
    * - update engine
      - 258
-     - +133.7
+     - +117.2
      - 40 or more
-     - 19.4
+     - 19.3
      - every register
    * - ECC encoder and injection stage
      - 400
-     - +75.4
-     - 38
+     - +36.4
+     - 13
      - 14.8
      - every register
    * - injection and credits into the front
      - 154
-     - +318.4
+     - +319.3
      - 40 or more
      - 15.6
      - every register
    * - statistics counters and their clear
      - 224
-     - +102.0
+     - +91.1
      - 40 or more
-     - 23.4
+     - 23.3
      - every register
    * - core side of the crossings
      - 63
-     - +268.1
+     - +312.8
      - 40 or more
      - 29.2
      - every register
    * - APB registers
      - 110
-     - +648.2
+     - +637.4
      - 40 or more
      - 31.9
      - every register
    * - monitor interface
      - 24
-     - +3081.6
+     - +3095.4
      - 40 or more
-     - 21.2
+     - 21.4
      - every register
    * - reset synchronizers
      - 10
-     - +346.8
+     - +363.0
      - 40 or more
      - 31.7
      - every register
+
+.. list-table:: Ready outputs at the top, functional mode (generated)
+   :header-rows: 1
+
+   * - port
+     - launched by
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - one x2 NAND2 fits within (um)
+   * - ``upd_ready``
+     - ``u_cmd_fifo.upd_ready$_DFF_P_``
+     - +123.1
+     - +261.1
+     - +217.3
+     - +108.4
+     - 40 or more
+   * - ``apb_pready``
+     - ``u_apb_regs.apb_pready$_SDFF_PP0_``
+     - +5287.5
+     - +5648.3
+     - +581.1
+     - +276.6
+     - 40 or more
 
 Reading the tables:
 
 - No stage's worst slack is below the cost of one x2 NAND2 beside its path,
   so no stage as a whole needs base layers. The least room is in the top's
-  stash compare (+38.25 ps), which allows 14 um.
-- The stash's two tightest registers, ``u_stash.stash_fields[0]`` (+38.25 ps)
-  and ``u_stash.stash_fields[10]`` (+39.1 ps), lie 15.8 and 17.1 um from a
-  group, where one x2 NAND2 costs about 40 and 42 ps. A gate on their worst
-  paths needs base layers. Every other stash register has room at its own
-  slack.
-- The result FIFO's worst path (+40.4 ps, from ``res_ready``) allows 15 um,
+  stash compare (+23.5 ps), which allows 5 um.
+- In the stash, 26 of the 3,928 capture registers have no room for one x2
+  NAND2 on their own worst path. All are ``u_stash.stash_fields`` bits, with
+  +23.5 to +38.4 ps at 9.2 to 18.8 um from a group. The tightest,
+  ``u_stash.stash_fields[25]`` and ``u_stash.stash_fields[0]`` (+23.5 ps),
+  lie 16.9 and 15.0 um away, where one x2 NAND2 costs about 42 and 39 ps. A
+  gate on these paths needs base layers. The other stash registers have room
+  at their own slack, although the farthest lies 31.2 um from a group.
+- The result FIFO's worst path (+53.1 ps, from ``res_ready``) allows 24 um,
   and every register of the result FIFO has room at its own slack, although
-  its farthest register lies 34.9 um from a group.
+  its farthest register lies 33.2 um from a group.
 - The way's SEC-DED correction (+61.3 ps) allows 29 um against a farthest
-  register at 29.9 um, and the front's pin registers and credits (+34.6 ps)
-  allow 12 um against 14.7 um. In both the registers beyond that distance have
-  more slack of their own, so every register has room.
+  register at 29.9 um, the front's pin registers and credits (+34.6 ps) allow
+  12 um against 14.7 um, and the top's ECC encoder (+36.4 ps) allows 13 um
+  against 14.8 um. In all three the registers beyond that distance have more
+  slack of their own, so every register has room.
 - The statistics counters, which needed base layers in release 1.1 at
-  +17.4 ps, have +102.0 ps in this build and room at 40 um. The command FIFO
-  has +70.7 ps and allows 35 um.
-- The header link into the front (+41.1 ps) and the way's result bus
+  +17.4 ps, have +91.1 ps and room at 40 um. The command FIFO and update link
+  have +50.6 ps (an ``upd_data`` input path) and allow 22 um against a
+  farthest register at 19.5 um.
+- The header link into the front (+35.0 ps) and the way's result bus
   (+72.5 ps) end on pins. A fix there has room where a group stands within
-  16 um and 36 um of the path.
+  12 um and 36 um of the path.
+- Release 2.1 puts a spare NAND2 and a spare inverter on each ready output.
+  ``upd_ready`` has +123.1 ps against its 515 ps output delay at SS, where
+  one x2 NAND2 fits at 40 um and the two gates beside the path cost about
+  28 ps (19 and 9 ps). ``apb_pready`` is timed against ``pclk`` and has more
+  than 5 ns.
 
 Not derived
 ~~~~~~~~~~~
@@ -1315,8 +1419,7 @@ Not derived
 - Paths through the SRAM rest on its typical-only view, so the way's SRAM
   access row is an estimate.
 - Shift mode and hold are not tabulated. A spare only adds delay to its path.
-- The whole sign-off of the release 2.0 top has not been run on this build,
-  and the partitions' runs fail their record check. The stage tables hold
-  until a whole sign-off of release 2.0 moves the slack.
+- The tables describe the release 2.0 layout. After a metal fix they hold
+  only for the paths that the fix does not touch.
 - The release 1.1 derivation's grid by standard-cell area and its distances
   are kept at commit 52e8488 and no longer describe the build.

@@ -2,6 +2,7 @@
 import argparse
 import collections
 import hashlib
+import itertools
 import json
 import os
 import re
@@ -114,22 +115,32 @@ def farthest(distances, names):
 # SIGN-OFF TIMING
 
 def endpoints(path):
-    slack = {}
+    # Worst slack of each endpoint, setup (max) and hold (min), in ps
+    slack = {"max": {}, "min": {}}
+    worst = {}
     ended = False
     for line in open(need(path)):
         words = line.rstrip("\n").split("\t")
         if words[0] == "end":
             ended = True
-        if words[0] != "slack" or words[1] != "max":
-            continue
-        if len(words) != 7:
-            raise Failure(f"{path}: cannot read {line.strip()}")
-        key = (words[5], words[3] == "1")
-        value = float(words[4]) * 1000
-        if key not in slack or value < slack[key][0]:
-            slack[key] = (value, words[6])
-    if not ended or not slack:
+        elif words[0] == "worst":
+            if len(words) != 3 or words[1] not in slack:
+                raise Failure(f"{path}: cannot read {line.strip()}")
+            worst[words[1]] = float(words[2]) * 1000
+        elif words[0] == "slack":
+            if len(words) != 7 or words[1] not in slack:
+                raise Failure(f"{path}: cannot read {line.strip()}")
+            found = slack[words[1]]
+            key = (words[5], words[3] == "1")
+            value = float(words[4]) * 1000
+            if key not in found or value < found[key][0]:
+                found[key] = (value, words[6])
+    if not ended or not slack["max"] or not slack["min"] or sorted(worst) != ["max", "min"]:
         raise Failure(f"{path}: incomplete")
+    for kind, found in slack.items():
+        lowest = min(value for value, _ in found.values())
+        if abs(lowest - worst[kind]) > 0.0005:
+            raise Failure(f"{path}: worst {kind} line {worst[kind]:+.3f} ps, endpoints {lowest:+.3f} ps")
     return slack
 
 
@@ -173,6 +184,9 @@ STAGES = {
 }
 SCAN = re.compile(r"(/SI$|/SE$|/scan_in\[|^port:scan_out)")
 
+# Ports that release 2.1 gates with the reset of the logic behind them
+READY_PORTS = ("upd_ready", "apb_pready")
+
 
 def stage_table(level, slack):
     rows = collections.OrderedDict((stage, [None, 0, None, {}]) for stage, _ in STAGES[level])
@@ -197,6 +211,10 @@ def stage_table(level, slack):
     return rows, skipped
 
 
+MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
+
+
 def signoff_run(run, level, build):
     # The run must have timed this build's final layout, and its slack check must have passed.
     report = json.load(open(need(os.path.join(run, "report.json"))))
@@ -206,7 +224,23 @@ def signoff_run(run, level, build):
         raise Failure(f"{run} did not time {layout}")
     if report.get("checks", {}).get("slack", {}).get("status") != "pass":
         raise Failure(f"{run}: the slack check did not pass")
-    return report["figures"]["setup_slack_func_SS_ns"] * 1000, report.get("verdict")
+
+    # Every mode and corner's endpoints must give the report's figures.
+    figures = report.get("figures", {})
+    timing = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            slack = endpoints(os.path.join(run, "timing", mode, corner, "sta.tsv"))
+            for kind, check in (("max", "setup"), ("min", "hold")):
+                name = f"{check}_slack_{mode}_{corner}_ns"
+                if name not in figures:
+                    raise Failure(f"{run}: report.json has no {name}")
+                lowest = min(value for value, _ in slack[kind].values())
+                if abs(lowest - figures[name] * 1000) > 0.0005:
+                    raise Failure(f"{run}: {mode} {corner} {check} {lowest:+.3f} ps in sta.tsv, "
+                                  f"{figures[name] * 1000:+.3f} ps in report.json")
+            timing[(mode, corner)] = slack
+    return timing, report.get("verdict")
 
 
 # WIRE PARASITICS
@@ -389,13 +423,62 @@ def spare_delays(work, cases):
 
 # OUTPUT
 
+GENERATED = []
+
+
 def table(title, header, rows):
-    print(f".. list-table:: {title}" if title else ".. list-table::")
-    print("   :header-rows: 1\n")
+    lines = [f".. list-table:: {title}" if title else ".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for k, cell in enumerate(row):
-            print((("   * - " if k == 0 else "     - ") + str(cell)).rstrip())
-    print()
+            lines.append((("   * - " if k == 0 else "     - ") + str(cell)).rstrip())
+    if title.endswith("(generated)"):
+        GENERATED.append(lines)
+    print("\n".join(lines) + "\n")
+
+
+def document_tables(path):
+    lines = open(need(path)).read().split("\n")
+    found = []
+    k = 0
+    while k < len(lines):
+        if not (lines[k].startswith(".. list-table::") and lines[k].rstrip().endswith("(generated)")):
+            k += 1
+            continue
+        end = k + 1
+        while end < len(lines) and (not lines[end].strip() or lines[end].startswith("   ")):
+            end += 1
+        while not lines[end - 1].strip():
+            end -= 1
+        found.append((k, end))
+        k = end
+    return lines, found
+
+
+def update_document(path):
+    lines, found = document_tables(path)
+    if len(found) != len(GENERATED):
+        raise Failure(f"{path} holds {len(found)} generated tables, the script writes {len(GENERATED)}")
+    for (start, end), block in reversed(list(zip(found, GENERATED))):
+        lines[start:end] = block
+    with open(path, "w") as out:
+        out.write("\n".join(lines))
+
+
+def check_document(path):
+    lines, found = document_tables(path)
+    if len(found) != len(GENERATED):
+        raise Failure(f"{path} holds {len(found)} generated tables, the script writes {len(GENERATED)}")
+    differences = []
+    for (start, end), block in zip(found, GENERATED):
+        written = lines[start:end]
+        for k, (old, new) in enumerate(itertools.zip_longest(written, block, fillvalue="")):
+            if old != new:
+                differences.append(f"{path}:{start + k + 1}: reads '{old.strip()}', the input gives '{new.strip()}'")
+    for line in differences:
+        print(line, file=sys.stderr)
+    if differences:
+        raise Failure(f"{path}: the generated tables differ from the input ({len(differences)} of their lines)")
+    print(f"{path}: {len(found)} generated tables agree with the input")
 
 
 def ps(value):
@@ -485,12 +568,21 @@ def fit_distance(reach, slack):
     return last
 
 
+def fit_text(fits, steps):
+    if fits is None:
+        return "none"
+    return f"{fits} or more" if fits == steps[-1] else f"{fits}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", help="release 2.0 build folder")
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=RUN",
                         help="a level's sign-off run, if not BUILD/signoff/LEVEL")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "spare_plan"))
+    document = parser.add_mutually_exclusive_group()
+    document.add_argument("--check", metavar="PLAN", help="fail unless PLAN's generated tables are these")
+    document.add_argument("--update", metavar="PLAN", help="write these tables over PLAN's generated tables")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     runs = {level: os.path.join(build, "signoff", level) for level in LEVELS}
@@ -637,10 +729,21 @@ def main():
 
     # STAGES
     print("STAGES\n")
+    timing, rows = {}, []
     for level in LEVELS:
-        recorded, verdict = signoff_run(runs[level], level, build)
-        print(f"{level}: sign-off run {runs[level]}, verdict {verdict}, setup {recorded:+.1f} ps at SS\n")
-        slack = endpoints(os.path.join(runs[level], "timing", "func", "SS", "sta.tsv"))
+        timing[level], verdict = signoff_run(runs[level], level, build)
+        print(f"{level}: sign-off run {runs[level]}, verdict {verdict}\n")
+        for mode in MODES:
+            worst = [min(value for value, _ in timing[level][(mode, corner)][kind].values())
+                     for kind in ("max", "min") for corner in CORNERS]
+            rows.append([f"``{level}``", verdict, mode] + [ps(value) for value in worst])
+    table("Worst slack of the sign-off runs (ps) (generated)",
+          ["level", "verdict", "mode"] + [f"{check} {corner}" for check in ("setup", "hold") for corner in CORNERS],
+          rows)
+
+    for level in LEVELS:
+        slack = timing[level][("func", "SS")]["max"]
+        recorded = min(value for value, _ in slack.values())
         stages, skipped = stage_table(level, slack)
         lowest = min(row[0] for row in stages.values() if row[0] is not None)
         if abs(lowest - recorded) > 0.05:
@@ -663,11 +766,10 @@ def main():
                 room = "every register"
             else:
                 room = f"all but {len(short)} of {len(placed):,} registers"
-                print(f"{level}, {stage}: " + ", ".join(
-                    f"{n} ({captured[n]:+.1f} ps, {distance[n]:.1f} um)" for n in sorted(short, key=captured.get)[:5])
-                    + (" ..." if len(short) > 5 else ""), file=sys.stderr)
-            shown = "none" if fits is None else (f"{fits} or more" if fits == steps[-1] else f"{fits}")
-            rows.append([stage, count, ps(value), shown, "no register" if far is None else f"{far:.1f}", room])
+                print(f"{level}, {stage}, no room for one x2 NAND2:", file=sys.stderr)
+                for n in sorted(short, key=captured.get):
+                    print(f"  {n} {captured[n]:+.1f} ps, {distance[n]:.1f} um", file=sys.stderr)
+            rows.append([stage, count, ps(value), fit_text(fits, steps), "no register" if far is None else f"{far:.1f}", room])
             paths.append(f"{stage}: {path[0]} to {path[1]}")
         table(f"``{level}``: worst {lowest:+.1f} ps, sign-off {recorded:+.1f} ps, {skipped:,} scan endpoints left out "
               "(generated)",
@@ -676,6 +778,30 @@ def main():
         for line in paths:
             print(line)
         print()
+
+    # READY OUTPUTS
+    rows = []
+    for port in READY_PORTS:
+        found = {}
+        for corner in ("SS", "FF"):
+            for kind in ("max", "min"):
+                found[(corner, kind)] = timing["clt_top"][("func", corner)][kind].get((port, True))
+                if found[(corner, kind)] is None:
+                    raise Failure(f"clt_top: no {kind} path to port {port} at {corner}")
+        start = found[("SS", "max")][1]
+        fits = fit_distance(nand_reach, found[("SS", "max")][0])
+        rows.append([f"``{port}``", f"``{plain(start.rsplit('/', 1)[0])}``"]
+                    + [ps(found[(corner, kind)][0]) for kind in ("max", "min") for corner in ("SS", "FF")]
+                    + [fit_text(fits, steps)])
+    table("Ready outputs at the top, functional mode (generated)",
+          ["port", "launched by", "setup SS (ps)", "setup FF (ps)", "hold SS (ps)", "hold FF (ps)",
+           "one x2 NAND2 fits within (um)"], rows)
+
+    if args.check:
+        check_document(args.check)
+    if args.update:
+        update_document(args.update)
+        print(f"{args.update}: {len(GENERATED)} generated tables written")
 
 
 if __name__ == "__main__":

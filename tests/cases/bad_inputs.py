@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -100,6 +101,48 @@ def vt_fragment(args):
     open(args.out, "w").write("\n".join(lines))
 
 
+# SLACK RAISED IN A SIGN-OFF RUN
+# A copy of the run's report, timing, layout and parasitics, linked file by
+# file, whose functional SS sta.tsv gives every setup path to the matching
+# endpoints more slack.
+def signoff_slack(args):
+    run = os.path.abspath(args.run)
+    changed = os.path.join("timing", "func", "SS", "sta.tsv")
+    os.makedirs(args.out, exist_ok=True)
+    for entry in ("report.json", "timing", "layout", "parasitics"):
+        source = os.path.join(run, entry)
+        if not os.path.exists(source):
+            sys.exit(f"{source} is missing")
+        if os.path.isfile(source):
+            os.symlink(source, os.path.join(args.out, entry))
+            continue
+        for folder, _, files in os.walk(source):
+            inner = os.path.relpath(folder, run)
+            os.makedirs(os.path.join(args.out, inner), exist_ok=True)
+            for name in files:
+                if os.path.join(inner, name) != changed:
+                    os.symlink(os.path.join(folder, name), os.path.join(args.out, inner, name))
+
+    # The edited table is a new file, never written through a link.
+    pattern = re.compile(args.endpoint)
+    raised = 0
+    lines = []
+    for line in open(os.path.join(run, changed)):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "slack" and words[1] == "max" and len(words) == 7 and pattern.search(words[5]):
+            words[4] = f"{float(words[4]) + args.add_ps / 1000:.6f}"
+            line = "\t".join(words) + "\n"
+            raised += 1
+        lines.append(line)
+    if not raised:
+        sys.exit(f"no setup path to {args.endpoint} in {run}")
+    target = os.path.join(args.out, changed)
+    if os.path.lexists(target):
+        sys.exit(f"{target} exists")
+    with open(target, "x") as out:
+        out.write("".join(lines))
+    print(f"{raised} setup paths to {args.endpoint} raised by {args.add_ps} ps")
+
 def main():
     parser = argparse.ArgumentParser()
     cases = parser.add_subparsers(dest="case", required=True)
@@ -114,8 +157,14 @@ def main():
     case.add_argument("--out", required=True)
     case = cases.add_parser("vt")
     case.add_argument("--out", required=True)
+    case = cases.add_parser("signoff-slack")
+    case.add_argument("--run", required=True)
+    case.add_argument("--endpoint", required=True)
+    case.add_argument("--add-ps", type=float, default=10.0)
+    case.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"scan-si": scan_si, "scan-clock": scan_clock, "reset": reset_removed, "vt": vt_fragment}[args.case](args)
+    {"scan-si": scan_si, "scan-clock": scan_clock, "reset": reset_removed, "vt": vt_fragment,
+     "signoff-slack": signoff_slack}[args.case](args)
 
 
 if __name__ == "__main__":
