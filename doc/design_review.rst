@@ -351,8 +351,21 @@ sign-off run is covered once that run passes.
        a fix needs base layers, the counters' clear path among the latter. The
        engine and merge registers have a 20 um grid, and the stash and result
        FIFO, which row 34 finds to need one, a 30 um grid.
-     - the plan's timing room by stage, made again from the release 2.0
-       sign-off run and held to its slack by the plan's script (planned)
+     - the plan's cost of one spare gate and timing room by stage, made again
+       on the extraction and slack of the release 2.0 sign-off run (run
+       record "Release 2.0 sign-off run") and held to them by ``make
+       spare-plan-check``, which fails on that run with 10 ps more on the
+       ECC encoder's paths. An x2 NAND2 costs 18.9 ps beside its path and
+       78.3 ps at 40 um, an xp5 132 ps. Every stage's worst slack is above the
+       cost beside the path, so no stage as a whole needs base layers. The
+       least room is in the top's stash compare (+23.5 ps, 5 um), header link
+       (+35.0 ps, 12 um) and ECC encoder (+36.4 ps, 13 um), the front's pin
+       registers (+34.6 ps, 12 um) and the way's SEC-DED correction (+61.3 ps,
+       29 um). The conclusion changed in two places. The counters' clear path,
+       which the fix puts among the base-layer fixes on release 1.1's
+       +17.4 ps, has +91.1 ps and room at 40 um. In the stash, 26 registers
+       have no room for one gate on their own worst path and need base layers
+       (row 34).
    * - 31
      - After a metal fix the spare check runs on the fixed layout, where the
        used spares are no longer tied, and the way's share falls under 1.5% if
@@ -422,10 +435,20 @@ sign-off run is covered once that run passes.
        ceiling, and its farthest function register lies 34.9 um from a spare
        cell (floorplan check, final layout of commit ae64d1e). The command FIFO
        and the counters stay base-layer fixes.
-     - the plan's stage table made again on release 2.0, with the farthest
-       capture register of the stash and result FIFO stages within the distance
-       that each allows (planned, on the slack of the run record "Release 2.0
-       sign-off run")
+     - the plan's stage table, made again on the slack of the release 2.0
+       sign-off run (run record "Release 2.0 sign-off run") and held to it by
+       ``make spare-plan-check``. The result FIFO is covered. Its worst path
+       (+53.1 ps, from ``res_ready``) allows 24 um against a farthest capture
+       register at 33.2 um, and every register has room at its own slack. The
+       stash is not covered in full. Its worst path (+23.5 ps) allows 5 um
+       against a farthest capture register at 31.2 um, and 26 of its 3,928
+       capture registers, all ``u_stash.stash_fields`` bits at +23.5 to
+       +38.4 ps and 9.2 to 18.8 um from a group, have no room for one x2 NAND2
+       on their own worst path. On the layout of commit ae64d1e (+38.25 ps)
+       two had none. A gate on those paths needs base layers. The fix's last
+       sentence no longer holds. The command FIFO (+50.6 ps, 22 um against a
+       farthest register at 19.5 um) and the counters (+91.1 ps, 40 um) have
+       room at every register.
    * - 35
      - In release 2.0 each of the top's chains 0 to 11 starts with its share
        of the top's ``clk`` spare flops (12 or 14 with 73 groups) ahead of the
