@@ -440,8 +440,10 @@ sign-off run is covered once that run passes.
        leave more than 36 um from a group of its own clock gets a group of its
        own. The top holds 77 groups, 2.57% of its function cells, within the 3%
        ceiling, and its farthest function register lies 34.9 um from a spare
-       cell (floorplan check, final layout of commit ae64d1e). The command FIFO
-       and the counters stay base-layer fixes.
+       cell (floorplan check, final layout of commit ae64d1e). On that layout
+       the command FIFO and the counters were base-layer fixes. On the release
+       2.0 sign-off run both have room for one gate at every register, and 26
+       stash registers have none, so a gate on those needs base layers.
      - the plan's stage table, made again on the slack of the release 2.0
        sign-off run (run record "Release 2.0 sign-off run") and held to it by
        ``make spare-plan-check``. The result FIFO is covered. Its worst path
@@ -452,8 +454,7 @@ sign-off run is covered once that run passes.
        capture registers, all ``u_stash.stash_fields`` bits at +23.5 to
        +38.4 ps and 9.2 to 18.8 um from a group, have no room for one x2 NAND2
        on their own worst path. On the layout of commit ae64d1e (+38.25 ps)
-       two had none. A gate on those paths needs base layers. The fix's last
-       sentence no longer holds. The command FIFO (+50.6 ps, 22 um against a
+       two had none. A gate on those paths needs base layers. The command FIFO (+50.6 ps, 22 um against a
        farthest register at 19.5 um) and the counters (+91.1 ps, 40 um) have
        room at every register.
    * - 35
