@@ -186,6 +186,7 @@ signoff:
 	  step signoff-$$level signoff run signoff/$$level.toml -j 4 $(SIGNOFF_RECORD) --out build/signoff/$$level; \
 	done; \
 	step checks $(MAKE) --no-print-directory -k checks; \
+	step spare-plan-check $(MAKE) --no-print-directory spare-plan-check; \
 	for level in clt_way clt_front clt_top; do \
 	  args=""; [ $$level = clt_top ] && args="$(SIGNOFF_FLOORPLAN_LEFS_clt_top) $(SIGNOFF_FLOORPLAN_PARTITIONS)"; \
 	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$args; \
