@@ -4,9 +4,9 @@ design = "designs/clt_top_eco2.json"
 patience = 3
 
 # The synthesized netlist is the patched RTL's, with revision 0x21 and
-# apb_pready held low by the APB logic's synchronized reset. The layout is the
-# release 2.0 top with revision bit 0 moved and the port's gate built from
-# spare cells in metal.
+# apb_pready and upd_ready held low by the synchronized resets of their logic.
+# The layout is the release 2.0 top with revision bit 0 moved and the ports'
+# gates built from spare cells in metal.
 [files]
 synth = "build/clt_top_eco2/1_synth.v"
 def = "build/clt_top_eco2/6_final.def"
@@ -159,20 +159,21 @@ reason = "the clear mask is held in pclk flops from the start of a counter trans
 # A metal-only fix: every cell of the release, fill included, stays in its
 # place, and the ports, their pins and the outline stay as they are. The
 # netlist is held too, so that the connections that the fix changes are
-# listed by name: the NAND2 and inverter of group spare_64, the port's output
-# buffer and the gate that reads revision bit 0. The floorplan check reads
-# the used spares from this list.
+# listed by name: the NAND2 and inverter of groups spare_64 and spare_38, the
+# two ports' output buffers and the gate that reads revision bit 0. The stage
+# fails unless it rewires exactly these, and the floorplan check reads the
+# used spares from this list.
 [frozen]
 start = "build/clt_top/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "netlist"]
-except = ["spare_64_nand0", "spare_64_inv0", "output13232", "_24444_"]
-reason = "the fix gates apb_pready with spare_64_nand0 of the ready register's net and the APB reset branch net9238, and spare_64_inv0 drives the port's output buffer output13232; _24444_ reads revision bit 0 from its tie-high cell"
+except = ["spare_64_nand0", "spare_64_inv0", "output13232", "spare_38_nand0", "spare_38_inv0", "output13361", "_24444_"]
+reason = "the fix gates apb_pready with spare_64_nand0 of the ready register's net and the APB reset branch net9238, and upd_ready with spare_38_nand0 of its ready net and front_rst_n's branch _11848_; each NAND2's inverter drives the port's output buffer (output13232, output13361), and _24444_ reads revision bit 0 from its tie-high cell"
 
 # METAL FIX GOALS
-# No cell of the release changes. Against the release, 7 nets are routed
-# again: the read net of revision bit 0, the ready net, the APB reset branch,
-# both tie nets of spare_64, and the two new nets between the NAND2, the
-# inverter and the output buffer.
+# No cell of the release changes. Against the release, 13 nets are routed
+# again: the read net of revision bit 0 and, for each port, the ready net, the
+# reset branch, both tie nets of the spare group, and the two new nets between
+# the NAND2, the inverter and the output buffer.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -191,4 +192,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7
+max = 13

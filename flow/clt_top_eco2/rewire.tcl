@@ -40,11 +40,39 @@ proc port_buffer {block port_name} {
   return [list $buffer [lindex $inputs 0]]
 }
 
+# Cell and inversion count behind a net, back through buffers and inverters
+proc trace_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list [[lindex [$net getBTerms] 0] getName] $inversions]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $inversions]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match BUF* $master]} {
+    } elseif {[string match INV* $master]} {
+      incr inversions
+    } else {
+      if {[$driver getMTerm] ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
+        incr inversions
+      }
+      return [list [$cell getName] $inversions]
+    }
+    set net [[lindex [signal_pins $cell in] 0] getNet]
+  }
+  return [list "" $inversions]
+}
+
 # RESET TREES
 # The walk starts on the net that is high in reset and follows buffers and
 # inverters. Nets of the other polarity are the logic's synchronized rst_n,
 # which a NAND2 can take as it is.
 proc reset_branches {block register_name gate_pattern} {
+  global test_mode_port
   set register [$block findInst $register_name]
   if {$register eq "NULL" || ![[$register getMaster] isSequential]} {
     fail "no register $register_name"
@@ -56,6 +84,10 @@ proc reset_branches {block register_name gate_pattern} {
     }]
     if {[llength $gates] != 1 || ![string match $gate_pattern [[[lindex $gates 0] getMaster] getName]]} {
       fail "QN of $register_name does not feed one $gate_pattern"
+    }
+    set others [lmap iterm [signal_pins [lindex $gates 0] in] {expr {[$iterm getNet] ne $start ? [$iterm getNet] : [continue]}}]
+    if {[llength $others] != 1 || [trace_source [lindex $others 0]] ne [list $test_mode_port 1]} {
+      fail "the $gate_pattern after $register_name does not take the inverted $test_mode_port"
     }
     set start [[lindex [signal_pins [lindex $gates 0] out] 0] getNet]
   }
@@ -109,14 +141,22 @@ proc distance_to_pins {inst net} {
 
 # SPARE GATES
 # For each port, the free NAND2 and inverter of the one group nearest the
-# port's output buffer, then the rst_n branch nearest that NAND2.
+# port's output buffer or its ready register, then the rst_n branch nearest
+# that NAND2.
+set test_mode_port test_mode
 set fixes {}
 set taken {}
-foreach {port_name register_name gate_pattern} $ready_ports {
+dict for {port_name setting} $ready_ports {
+  dict with setting {}
   lassign [port_buffer $block $port_name] buffer buffer_input
   set ready_net [$buffer_input getNet]
-  set buffer_bbox [$buffer getBBox]
-  set buffer_edges [list [$buffer_bbox xMin] [$buffer_bbox yMin] [$buffer_bbox xMax] [$buffer_bbox yMax]]
+  lassign [trace_source $ready_net] source inversions
+  if {$source ne $ready_register || $inversions % 2} {
+    fail "the input of [$buffer getName] is not the true output of $ready_register ($source, $inversions inversions)"
+  }
+  set target [expr {$near eq "buffer" ? $buffer : [$block findInst $ready_register]}]
+  set target_box [$target getBBox]
+  set target_edges [list [$target_box xMin] [$target_box yMin] [$target_box xMax] [$target_box yMax]]
 
   set candidates {}
   foreach inst [$block getInsts] {
@@ -142,7 +182,7 @@ foreach {port_name register_name gate_pattern} $ready_ports {
     if {$nand eq "" || $inverter eq ""} {
       continue
     }
-    lappend candidates [list [expr {[distance_to $nand $buffer_edges] / $units}] $group $nand $inverter]
+    lappend candidates [list [expr {[distance_to $nand $target_edges] / $units}] $group $nand $inverter]
   }
   if {[llength $candidates] == 0} {
     fail "no spare group has a free NAND2 and inverter for $port_name"
@@ -151,7 +191,7 @@ foreach {port_name register_name gate_pattern} $ready_ports {
   lassign [lindex $candidates 0] group_distance group nand inverter
   lappend taken $group
 
-  set branches [lsort -real -index 0 [lmap net [reset_branches $block $register_name $gate_pattern] {
+  set branches [lsort -real -index 0 [lmap net [reset_branches $block $reset_register $reset_gate] {
     list [expr {[distance_to_pins $nand $net] / $units}] $net
   }]]
   lassign [lindex $branches 0] reset_distance reset_net
@@ -160,14 +200,33 @@ foreach {port_name register_name gate_pattern} $ready_ports {
   }
 
   puts "$port_name: buffer [$buffer getName] on [$ready_net getName], spare group $group\
-    ([format %.1f $group_distance] um), reset [$reset_net getName] ([format %.1f $reset_distance] um,\
+    ([format %.1f $group_distance] um from the $near), reset [$reset_net getName] ([format %.1f $reset_distance] um,\
     [llength $branches] branches)"
   set high_net [[lindex [signal_pins $nand in] 0] getNet]
   set low_net [[lindex [signal_pins $inverter in] 0] getNet]
   dict set fixes $port_name [dict create buffer $buffer buffer_input $buffer_input ready_net $ready_net \
-    group $group group_distance $group_distance nand $nand inverter $inverter \
+    group $group group_distance $group_distance near $near nand $nand inverter $inverter \
     reset_net $reset_net reset_distance $reset_distance high_net $high_net low_net $low_net \
     next_group [lrange [lindex $candidates 1] 0 1]]
+}
+
+# FROZEN TABLE
+# The cells whose connections change are the spare gates, the output buffers
+# and the gates that read the moved revision bit. The sign-off's except list
+# must name exactly these, or its frozen check would miss or refuse them.
+set rewired [lmap iterm [[lindex $pair 2] getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+dict for {port_name fix} $fixes {
+  lappend rewired [[dict get $fix nand] getName] [[dict get $fix inverter] getName] [[dict get $fix buffer] getName]
+}
+set configuration [open $fix_configuration]
+set text [read $configuration]
+close $configuration
+if {![regexp {\nexcept = \[([^]]*)\]} $text -> listed]} {
+  fail "$fix_configuration has no except list"
+}
+set listed [lmap name [split $listed ,] {string trim $name " \""}]
+if {[lsort $listed] ne [lsort $rewired]} {
+  fail "the except list of $fix_configuration is [lsort $listed], the stage rewires [lsort $rewired]"
 }
 
 # Wires of the nets that change, before the fix
@@ -288,7 +347,7 @@ set record [open $report_dir/rewire.txt w]
 puts $record "revision_net [$read_net getName] [pin_name $old_pin] to [pin_name $new_pin]"
 dict for {port_name fix} $fixes {
   dict with fix {
-    puts $record "$port_name spare_group $group [format %.1f $group_distance] next $next_group"
+    puts $record "$port_name spare_group $group [format %.1f $group_distance] from the $near next $next_group"
     puts $record "$port_name spare_cells [$nand getName] [$inverter getName]"
     puts $record "$port_name port_buffer [$buffer getName] from [$ready_net getName] to [$gated_net getName]"
     puts $record "$port_name reset_branch [$reset_net getName] [format %.1f $reset_distance]"
