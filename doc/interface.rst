@@ -90,7 +90,7 @@ All ports but ``pclk``, ``presetn``, the APB group and ``mon_alarm`` belong to
    * - ``upd_ready``
      - out
      - 1
-     - high while the core domain is out of reset and the link is open; can stay high for one cycle after the core logic reset takes hold (section Resets)
+     - high while the link is open; low while the top's core logic is in its synchronized reset (section Resets)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -632,8 +632,8 @@ has it.
 
 Release 2.1 is the first metal-only fix of release 2.0, so it keeps base
 revision 2 and reads 0x21, with revision bit 0 moved to its tie-high cell. It
-gates ``apb_pready`` with the APB logic's synchronized reset. ``upd_ready`` is
-as in release 2.0. A part that reads 0x21 has the ready ports described in
+gates ``apb_pready`` and ``upd_ready`` with the synchronized reset of the logic
+behind each port. A part that reads 0x21 has the ready ports described in
 section Resets, and a part that reads 0x20 or 0x01 has those of section
 Release 2.0 and earlier.
 
@@ -771,9 +771,10 @@ so a transfer can complete at that edge.
      - clears the core pipeline, the result FIFO, the command FIFO, the stash and
        the counters; the ways clear their SRAMs afterwards, in 256 cycles. The
        top's core logic reset, which is the synchronizer's output registered
-       once, falls at edge 3. ``upd_ready``, ``hdr_ready``, ``res_valid`` and
-       ``upd_credit`` fall at edge 4. After ``rst_n`` rises, ``upd_ready``
-       rises at edge 4, and ``hdr_ready`` rises once the SRAMs are clear. APB keeps working, and reads of core registers and writes to
+       once, falls at edge 3, and ``upd_ready`` falls with it. ``hdr_ready``,
+       ``res_valid`` and ``upd_credit`` fall at edge 4. After ``rst_n`` rises,
+       ``upd_ready`` rises at edge 4, and ``hdr_ready`` rises once the SRAMs
+       are clear. APB keeps working, and reads of core registers and writes to
        COUNTER_CLEAR give ``apb_pslverr``.
    * - ``presetn`` alone
      - 40 ns
@@ -796,18 +797,12 @@ periods wide to be seen.
 Transfers around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``apb_pready`` is the APB logic's ready register ANDed with that logic's
-synchronized reset. The port therefore falls at the edge at which that reset
-falls, one edge before the reset clears the register, and is low in every
-cycle in which the APB logic is in reset. ``upd_ready`` is still the command
-FIFO's ready register alone, as in release 2.0, because a gate at its port
-cannot meet the port's output budget in a metal-only fix. It falls at edge 4 of
-``rst_n``, one edge after the core logic reset, so in release 2.1 the update
-link still breaks the rule that no port accepts a transfer while the logic
-behind it is in reset: a command taken at edge 4 reaches a FIFO that is
-already in reset and is dropped. The next base layers gate it in the RTL. A
-transfer that completes at or before the edge at which its port falls is taken
-normally, and the reset then clears its effects with the rest of the domain:
+``apb_pready`` and ``upd_ready`` are each a ready register ANDed with the
+synchronized reset of the logic behind the port. Each port therefore falls at
+the edge at which that reset falls, one edge before the reset clears the
+register, and is low in every cycle in which its logic is in reset. A transfer
+that completes at or before that edge is taken normally, and the reset then
+clears its effects with the rest of the domain:
 
 - An APB read that completes by edge 2 of ``presetn`` returns its data and
   error as usual. A write to MON_CTRL, ECC_INJECT or ALARM that completes then
@@ -821,12 +816,12 @@ normally, and the reset then clears its effects with the rest of the domain:
   presetn).
 - A COUNTER_CLEAR that completes by edge 2 has been taken by the core. Section
   Counter clear gives the clears of one that the reset cuts off.
-- An update command taken by edge 4 of ``rst_n`` is lost with the core state.
-  One taken at edge 3 is still in the link's pin register when the command
-  FIFO is cleared at edge 4, and one taken at edge 4 is never written.
-  Earlier ones are discarded from the FIFO, or were executed into a table and
-  stash that the reset clears. The sender sets its credits to zero when
-  ``upd_ready`` falls.
+- An update command taken by edge 3 of ``rst_n`` is lost with the core state.
+  The last one is still in the link's pin register when the command FIFO is
+  cleared at edge 4. Earlier ones are discarded from the FIFO, or were
+  executed into a table and stash that the reset clears. The sender sets its
+  credits to zero when ``upd_ready`` falls, so a pulse on ``upd_credit`` in the
+  cycle after edge 3 is not counted.
 - A descriptor taken by edge 4 of ``rst_n`` is whole. A header accepted before
   the reset whose descriptor has not been taken by then gives none.
 
@@ -862,13 +857,12 @@ Release 2.0 and earlier
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 2.0 and earlier, ``apb_pready`` and ``upd_ready`` are the ready
-registers themselves (``upd_ready`` is so in release 2.1 as well). Each
-register takes the synchronized reset at the same edge as the logic behind it.
-At the edge where that reset falls, it still samples the old reset and can rise
-or stay high, so the port shows ready for one cycle while its logic is in
-reset. ``apb_pready`` falls at edge 3 of ``presetn``, one edge later than in
-release 2.1, and can be high at edges 1 to 3 of ``presetn``. ``upd_ready``
-falls at edge 4 of ``rst_n``.
+registers themselves. Each register takes the synchronized reset at the same
+edge as the logic behind it. At the edge where that reset falls, it still
+samples the old reset and can rise or stay high, so the port shows ready for
+one cycle while its logic is in reset. ``apb_pready`` falls at edge 3 of
+``presetn`` and ``upd_ready`` at edge 4 of ``rst_n``, one edge later than in
+release 2.1, and ``apb_pready`` can be high at edges 1 to 3 of ``presetn``.
 
 A transfer that completes at that last edge is taken by logic that is already
 in reset. A write to MON_CTRL, ECC_INJECT or ALARM there takes no effect, and
