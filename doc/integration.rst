@@ -193,8 +193,9 @@ block's own constraints do.
      - effect seen at the ports
    * - ``rst_n``
      - 40 ns (42 ``clk`` cycles)
-     - ``hdr_ready``, ``res_valid``, ``upd_ready`` and ``upd_credit`` fall at
-       the fourth ``clk`` edge after ``rst_n`` falls, or the fifth when the
+     - ``upd_ready`` falls at the third ``clk`` edge after ``rst_n`` falls,
+       with the top's core logic reset, and ``hdr_ready``, ``res_valid`` and
+       ``upd_credit`` fall at the fourth. Each count is one higher when the
        synchronizer's first stage resolves late. After release the ways clear
        their SRAMs in 256 cycles, and ``hdr_ready`` stays low until they are
        done.
@@ -214,10 +215,8 @@ copy after a core reset. The interface specification gives the full rules,
 counting edges from the first after the reset pin changes.
 
 Release 2.1 keeps ``apb_pready`` low in every cycle in which the APB logic is
-in reset. ``upd_ready`` still shows ready in the first cycle of the core logic
-reset, as in release 2.0, so a command sent in that cycle is lost with the rest
-of the core state. A sender that rebuilds the table after every core reset, as
-above, loses nothing by it, but it must not count such a command as taken.
+in reset, and ``upd_ready`` in every cycle in which the core logic is. In
+release 2.0 each showed ready for one cycle after its logic's reset took hold.
 ``apb_prdata`` and ``apb_pslverr`` are not gated: in the first cycle of the APB
 logic's reset they can hold a cut-off transfer's data and error while
 ``apb_pready`` is low, so the master must read them only with ``apb_pready``.
@@ -635,31 +634,35 @@ routed release 2.0 top with two changes made by ``flow/clt_top_eco2/rewire.tcl``
   ``u_apb_reset``, built from the NAND2 and inverter of the top's spare group
   ``spare_64`` (12.5 um from the port's output buffer) between the register's
   net and the output buffer. The NAND2's second input is ``net9238``, the
-  branch of the APB reset nearest to it.
+  branch of the APB reset nearest to it;
+- ``upd_ready`` is the command FIFO's ready register ANDed with
+  ``front_rst_n``, built in the same way from ``spare_38`` (5.9 um from the
+  ready register). ``front_rst_n`` is registered from the same synchronizer
+  output at the same edge as the core logic reset, so the two are equal in
+  every cycle, and it sits at the front's reset pin near the port. The core
+  logic reset's own tree reaches the west edge 750 to 820 ps after the clock
+  edge, and a gate on its nearest branch left the port at -204.4 ps at SS.
 
 No cell was added, removed, resized or moved, and the fill is release 2.0's.
-Seven nets were routed again: the read net of bit 0, the ready net, the reset
-branch, the two tie nets of ``spare_64`` and the two new nets to the output
-buffer. Their wires lie on M1 to M7 and V1 to V6, so those masks of the top
-change. Every mask below M1, and every mask of ``clt_front`` and ``clt_way``,
+Thirteen nets were routed again: the read net of bit 0 and, for each port, the
+ready net, the reset branch, the two tie nets of the spare group and the two
+new nets to the output buffer. Their wires lie on M1 to M7 and V1 to V6, so
+those masks of the top change. Every mask below M1, and every mask of ``clt_front`` and ``clt_way``,
 is release 2.0's. The sign-off command's frozen check compared the base layers,
 ports, pins, outline and netlist with the release 2.0 DEF (run record "Release
 2.1: the APB ready gate in metal").
 
 The chip team must know:
 
-- ``upd_ready`` is not fixed in release 2.1. Its gate cannot meet the port's
-  515 ps output budget in metal, because the core reset tree reaches the west
-  edge 750 to 820 ps after the clock edge. The nearest branch left the port at
-  -204.4 ps and the earliest branch within reach at -71.0 ps at SS. The next
-  base layers gate it in the RTL.
+- Both ready ports now fall one ``clk`` or ``pclk`` edge earlier in a reset
+  than in release 2.0, and rise at the same edge after it.
 - The hand-off views of release 2.1 are made from the fix's database. The
-  abstract is unchanged, the Liberty views differ only in the arcs of
-  ``apb_pready``, and no output has an arc from ``presetn`` or ``rst_n``
-  (``make handoff-check``).
-- ``apb_pready``'s hold arc now starts at the APB reset synchronizer as well
-  as at the ready register. Both are ``pclk`` registers, so the port stays
-  synchronous to ``pclk`` and no new crossing appears.
+  abstract is unchanged, and no output has an arc from ``presetn`` or
+  ``rst_n`` (``make handoff-check``).
+- The paths to ``apb_pready`` and ``upd_ready`` now also start at a reset
+  register of their own clock, so both ports stay synchronous and no new
+  crossing appears. In test mode the APB reset is held released, so
+  ``test_mode`` reaches ``apb_pready`` through the gate as a constant.
 
 Asking for a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
