@@ -661,8 +661,10 @@ The chip team must know:
   ``rst_n`` (``make handoff-check``).
 - The paths to ``apb_pready`` and ``upd_ready`` now also start at a reset
   register of their own clock, so both ports stay synchronous and no new
-  crossing appears. In test mode the APB reset is held released, so
-  ``test_mode`` reaches ``apb_pready`` through the gate as a constant.
+  crossing appears. The APB reset passes an AND2 with the inverted
+  ``test_mode``, so the Liberty views now carry a combinational arc from
+  ``test_mode`` to ``apb_pready``. ``test_mode`` is static, so the arc times
+  no path in use, and the chip must not constrain it as one.
 
 Asking for a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
