@@ -20,19 +20,21 @@ four-state reset simulation on its final netlist.
 - ``revision.patch`` sets the revision to 0x21, and ``revision_tb.patch``
   makes the model expect it (ID 0x434C5421).
 - ``ready.patch`` holds ``apb_pready`` low while the APB logic's
-  synchronized reset is asserted: the port is the ready register ANDed with
-  the output of ``u_apb_reset``. ``upd_ready`` is left as it is in release
-  2.0, because no branch of the core reset tree reaches the west edge in
-  time for a gate there (run record "Release 2.1: the APB ready gate in
-  metal").
+  synchronized reset is asserted, and ``upd_ready`` while the core logic's
+  is: each port is its ready register ANDed with that reset. ``upd_ready``
+  takes ``front_rst_n``, which equals the core logic reset in every cycle and
+  sits near the port, because the core logic reset's own tree reaches the
+  west edge too late (run record "Release 2.1: the ready gates in metal").
 - ``ready_tb.patch`` adds the directed reset runs (verification notes,
   section Release 2.1 directed runs).
 
 The stage moves revision bit 0 of ``build/clt_top/6_final.odb`` from its
-tie-low cell to its tie-high cell, and puts the NAND2 and inverter of the
-top's spare group nearest the port's output buffer between the ready net and
-that buffer, with the NAND2's second input on the branch of the APB reset
-nearest to it.
+tie-low cell to its tie-high cell. For each port it puts the NAND2 and
+inverter of a top spare group between the ready net and the port's output
+buffer, with the NAND2's second input on the reset branch nearest to it. The
+group is the one nearest the output buffer for ``apb_pready`` and nearest the
+ready register for ``upd_ready``. The stage fails unless the sign-off
+configuration's frozen table names exactly the cells that it rewires.
 
 Release 2.0 had three metal-only trials on the same database, which were
 not released: revision 0x21 alone, a held alarm from spare gates (0x22), and
