@@ -400,11 +400,11 @@ diff --git a/tb/clt_bench_pkg.sv b/tb/clt_bench_pkg.sv
 +      check_counters();
 +    endtask
 +
-+    // A command offered on the update link at edge fall_edge of a core reset, counted from the
-+    // first edge after rst_n falls, and another offered without a credit at edge rise_edge of
-+    // upd_ready's rise, counted from the first edge that sees it high. The first stage of the core
-+    // reset synchronizer takes the fall at edge 0 or, with late, at edge 1, and the rise likewise
-+    // with rise_late.
++    // A command offered on the update link at edge fall_edge of a core reset, and another offered
++    // without a credit at edge rise_edge of upd_ready's rise, 0 being the first edge that sees it
++    // high. Edges of the reset are counted from 0 at the first edge after rst_n falls, which the
++    // first stage of the core reset synchronizer takes or, with late, misses, and are printed from
++    // 1. The rise of rst_n takes its outcome from rise_late.
 +    task automatic core_reset_around_command(input int fall_edge, input bit late, input int rise_edge, input bit rise_late);
 +      logic [63:0] fall_key;
 +      logic [63:0] rise_key;
@@ -424,7 +424,7 @@ diff --git a/tb/clt_bench_pkg.sv b/tb/clt_bench_pkg.sv
 +      string what;
 +
 +      what = $sformatf("rst_n with the %s-edge outcome, command at edge %0d", late ? string'("second") : string'("first"),
-+                       fall_edge);
++                       fall_edge + 1);
 +      push_random_lookups(30);
 +      quiesce();
 +      if (credits != COMMAND_SLOTS) begin
@@ -439,8 +439,8 @@ diff --git a/tb/clt_bench_pkg.sv b/tb/clt_bench_pkg.sv
 +      rise_command = make_command(CMD_ADD, location, 5'd0, random_entry(rise_key));
 +      push_random_lookups(20);
 +
-+      // Edges counted from the first edge after the fall. Edges hold_edge + 1 to open_edge - 1 see
-+      // upd_ready low, and the top's logic runs again from the edge before open_edge.
++      // Edges hold_edge + 1 to open_edge - 1 see upd_ready low, and the top's logic runs again
++      // from the edge before open_edge
 +      hold_edge = int'(late) + CORE_HOLD_EDGES;
 +      release_edge = 46 + $urandom_range(4);
 +      open_edge = release_edge + int'(rise_late) + CORE_HOLD_EDGES + 2;
@@ -475,7 +475,7 @@ diff --git a/tb/clt_bench_pkg.sv b/tb/clt_bench_pkg.sv
 +          expected = j + 1 <= hold_edge || j + 1 >= open_edge;
 +          if (vif.upd_ready !== expected) begin
 +            fail("ready_update", $sformatf("%s: upd_ready %b at edge %0d, expected %b (low from edge %0d to edge %0d)",
-+                                           what, vif.upd_ready, j + 1, expected, hold_edge + 1, open_edge - 1));
++                                           what, vif.upd_ready, j + 2, expected, hold_edge + 2, open_edge));
 +          end
 +        end
 +      join
