@@ -767,4 +767,330 @@ What the runs take as given, and what they do not check:
   the four counter clear runs count only for the top's checks.
 - Gatesim and ``make sim-four-state`` were not run on the release 2.0 bench.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only fix of the routed release 2.0 top. In release 2.0,
+``apb_pready`` and ``upd_ready`` are registers that take their synchronous
+reset at the same edge as the logic behind them. At the edge where that
+logic's synchronized reset takes hold, the register still samples the old
+reset, so for one cycle the port shows ready while the logic is in reset. The
+sender then completes a transfer that the logic drops (design review, rows 18
+to 23). Release 2.1 ANDs each port with the synchronized reset of its own
+logic: the APB reset synchronizer's output for ``apb_pready`` and the top's
+core logic reset for ``upd_ready``.
+
+``rtl/``, ``tb/`` and the model stay as release 2.0 has them. The testbench
+change is ``eco/ready_tb.patch``, applied after ``eco/revision_tb.patch``.
+``eco/bench.mk`` builds the patched testbench on two copies under
+``build/eco_bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - RTL patches
+     - passes when
+   * - ``make sim-eco-bench``
+     - ``revision.patch``, ``ready.patch``
+     - all twelve runs pass
+   * - ``make sim-eco-bench-release20``
+     - ``revision.patch``
+     - ready_apb and ready_update fail, each in its own category, and the
+       other runs pass
+
+Sign-off allows twelve runs, so the two new tests join existing runs. The run
+list is ``ECO_TB_RUNS`` in ``eco/bench.mk``. It is the release 2.0 list with
+core_reset run as ``core_reset,ready_update`` and apb as ``apb,ready_apb``.
+``TB_RUNS`` in ``tb/sim.mk`` stays as release 2.0 has it.
+
+Edges of the resets
+~~~~~~~~~~~~~~~~~~~
+
+Both reset synchronizers have two flops, and the top's core logic reset is one
+more register behind the core synchronizer. Counted from the edge at which the
+first stage takes the fall, the logic behind each port is in reset as follows,
+and the port must be low from that edge until the logic runs again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - logic in reset from
+     - first edge that must see the port low, after the reset falls
+   * - ``apb_pready``
+     - the next ``pclk`` edge
+     - the third, or the fourth with the second-edge outcome
+   * - ``upd_ready``
+     - the second ``clk`` edge after it
+     - the fourth, or the fifth with the second-edge outcome
+
+Here the first edge after the fall is edge 1. The port falls at the edge
+before the first one that must see it low, which is the second or third
+``pclk`` edge for ``apb_pready`` and the third or fourth ``clk`` edge for
+``upd_ready``. A transfer that completes before then completes normally, and
+the reset then clears its effects.
+
+A simulated first stage never resolves late. The sign-off rules for the
+testbench forbid forcing the synchronizer by its hierarchical name and DPI,
+and every run must also pass on the netlists. We therefore choose the outcome
+at the port. A first stage that resolves late to the old value behaves exactly
+as if the reset had fallen just after that edge. For the first-edge outcome
+the testbench drives the reset 20 ps before a clock edge (``SYNC_MARGIN_PS``),
+and for the second-edge outcome 20 ps after it, and the checker expects the
+reset to take hold one edge later in the second case. Gate-level simulation in
+sign-off has no cell delays, so the same 20 ps choose the same outcome on a
+netlist.
+
+APB transfers in presetn
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test ready_apb drives four kinds of transfer:
+
+- a read and a write of MON_CTRL, which are answered in the first access
+  cycle;
+- a read of CMD_REJECTED and a write to COUNTER_CLEAR that names the five
+  descriptor counters, which cross to the core and are answered in the fifth
+  access cycle.
+
+``presetn`` falls in cycle m of the transfer, 0 being the setup cycle, from
+two cycles before the setup cycle to the last access cycle, with each
+outcome. The cycles before the setup cycle are swept because the case of row
+23 is a transfer set up in the synchronizer's tail. ``presetn`` lasts 50 or
+60 ns, and its rise takes either outcome at random. The master holds the
+transfer until ``apb_pready``, which also covers release 2.0's open item of a
+master that holds a transfer into ``presetn``. Each COUNTER_CLEAR case is also run with a
+master that drops the transfer once the APB logic is in reset, as a master in
+its own reset does, because in the held case a later clear hides an earlier
+one. This gives 64 trials.
+
+At every ``pclk`` edge, from three cycles before the setup cycle to four
+cycles after the expected completion, the test checks that:
+
+- ``apb_pready`` is high in exactly one cycle. This is the last access cycle
+  if it comes before the cycle in which the APB logic's reset takes hold.
+  Otherwise it is the cycle in which the logic, running again, answers the
+  held transfer, which is the first cycle that the logic runs for MON_CTRL and
+  the fifth for a counter. A dropped transfer gets no ``apb_pready``;
+- ``apb_pslverr`` is low with ``apb_pready``, since the core runs;
+- ``apb_prdata`` is zero, except with ``apb_pready`` on a read, where it holds
+  MON_CTRL's value from before the reset (0x0E) or after it (zero), or the
+  counter. In the one cycle in which the reset cuts a read off while
+  ``apb_pready`` is low, it may hold zero or the read's data.
+
+After a MON_CTRL write, MON_CTRL must hold the written value if the write was
+taken after the reset, and zero if it completed before. A COUNTER_CLEAR trial
+looks up the counting key in every core cycle. Each named counter must then
+hold the number of descriptors counted from the last expected clear. A clear
+lands at the fourth ``clk`` edge after its request leaves the ``pclk`` side,
+which is at the edge that ends access cycle 1, or for a transfer taken again,
+at the edge after the logic starts it.
+
+The testbench's APB monitor, which watches every run, now also requires
+``apb_pready`` low from the third edge that it counts in ``presetn``
+(category ready_port), and it allows ``apb_prdata`` in a read's cut-off
+cycle.
+
+Update commands around rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test ready_update offers one command on the update link at each of the
+first six ``clk`` edges after ``rst_n`` falls, with each outcome, in 12
+trials. The sender holds all 16 credits, as it may. The
+fall of ``rst_n`` is placed against the command, so the command arrives
+before, at and after the edge at which the top's logic reset takes hold.
+``rst_n`` lasts 46 to 50 core periods and its rise takes either outcome. A
+second command is then offered without a credit at the edge before
+``upd_ready`` is first seen high, at that edge or at the next one.
+
+The test checks that:
+
+- ``upd_ready`` is high at every edge up to the one at which the top's logic
+  reset takes hold, low from the next edge up to the first edge at which that
+  logic runs again, where the register rises, and high after that. The first
+  edge that sees it high again is the fourth after the first stage takes the
+  rise;
+- the command at the fall is taken only at an edge that sees ``upd_ready``
+  high. The reset then discards it, as the specification says;
+- the command at the rise is ignored at the edge that sees ``upd_ready`` low
+  and taken at the others. Once the ways are clear and every command has taken
+  effect, both keys are looked up against the model;
+- the link returns 16 credits after the reset, and one more for a command
+  taken at the rise.
+
+The core monitor now also requires ``upd_ready`` low from the fourth edge that
+it counts in ``rst_n`` (category ready_port).
+
+We checked the command and credit checks on a copy of the release 2.1 RTL
+whose command FIFO drops a command that arrives before the first credit is
+returned. ready_update failed on each of the four trials with a command at the
+first edge that sees ``upd_ready`` high, in the lookup of its key and in the
+credits:
+
+.. code-block:: text
+
+   ERROR cycle 1778 result: header accepted at cycle 1764: seen 000000000000000003449f532b975b2b, expected 9350bc129f1ac70003449f532b975b2b
+   ERROR cycle 1792 ready_update: rst_n with the first-edge outcome, command at edge 2: 16 credits after the reset with a command at edge 0 of upd_ready, expected 17
+
+Outcomes on release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With h the cycle in which the APB logic's reset takes hold (h = m + 2 for the
+first-edge outcome and m + 3 for the second), release 2.1 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - completes before the reset
+     - taken again after the reset
+   * - MON_CTRL read or write
+     - h 2 or more
+     - h 0 or 1 (m = -2, or m = -1 with the first-edge outcome)
+   * - counter read or COUNTER_CLEAR
+     - h 6 or more
+     - h 5 or less (m up to 3, or up to 2 with the second-edge outcome)
+
+A MON_CTRL write that completes before the reset is then cleared by it, and
+one taken again holds its value afterwards. The number of clears that the
+core sees for a COUNTER_CLEAR held through ``presetn`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``presetn`` in cycle
+     - first-edge outcome
+     - second-edge outcome
+   * - -2
+     - 1
+     - 1
+   * - -1
+     - 1
+     - 2
+   * - 0, 1, 2
+     - 2
+     - 2
+   * - 3
+     - 2
+     - 1
+   * - 4, 5
+     - 1
+     - 1
+
+A write whose request left before the reset (h of 2 or more) is cleared once
+before the reset, and once more when it is taken again (h of 5 or less). With
+the dropped transfer the core sees no clear for h of 1 or less and one clear
+otherwise, and all named counters are cleared at one edge. On release 2.0 the
+cases with h = 5, which are cycle 3 with the first-edge outcome and cycle 2
+with the second, give one clear, since the master completes the write in the
+cycle in which the APB logic is in reset.
+
+Release 2.0 and release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 2.0 RTL, with only the revision raised so that the ID check
+passes, ready_apb failed in the 10 of its 64 trials in which the ready
+register rises at the edge where the APB logic's reset takes hold. These are
+MON_CTRL at h = 1 and the counter transfers at h = 5. ready_update failed in
+all 12 trials, since ``upd_ready`` is high one edge too long at every core
+reset:
+
+.. code-block:: text
+
+   ERROR cycle 1297 ready_apb: MON_CTRL read, presetn in cycle -2, second-edge outcome: apb_pready 1 in cycle 1, expected 0 (APB logic in reset in cycles 1 to 6)
+   ERROR cycle 3110 register: MON_CTRL write, presetn in cycle -2, second-edge outcome, MON_CTRL after at 00c: seen 00000000 error 0, expected 0000000a
+   ERROR cycle 27499 ready_apb: COUNTER_CLEAR write, presetn in cycle 2, second-edge outcome: counter at 040 read 352, expected 246 from a clear at edge 27183
+   FAILED ready_apb: 28
+   FAILED ready_port: 5
+   FAILED register: 2
+   BENCH FAIL
+
+   ERROR cycle 542 ready_update: rst_n with the first-edge outcome, command at edge 1: upd_ready 1 at edge 4, expected 0 (low from edge 4 to edge 53)
+   ERROR cycle 945 ready_update: rst_n with the second-edge outcome, command at edge 1: upd_ready 1 at edge 5, expected 0 (low from edge 5 to edge 55)
+   FAILED ready_port: 6
+   FAILED ready_update: 12
+   BENCH FAIL
+
+The other runs pass on release 2.0, except that the ready_port check of the
+core monitor also fails four times in clear_core_reset. That test lets
+``rst_n`` fall at ``pclk`` phases, some of them just after a ``clk`` edge, and
+release 2.0 then shows ``upd_ready`` at the fourth counted edge, which is the
+same fault. ``make sim-eco-bench-release20`` accepts that run only when
+ready_port is its one failing category.
+
+On the release 2.1 RTL all twelve runs pass, at seed 1 as sign-off runs them,
+and the joined runs also at seeds 2 to 4 and from random and all-ones starts
+of the simulator's variables. Run times on one thread each are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - release 2.0 testbench
+     - release 2.1 testbench
+   * - apb
+     - 0.07 s
+     - 0.49 s with ready_apb
+   * - core_reset
+     - 0.06 s
+     - 0.13 s with ready_update
+   * - all runs
+     - 3.9 s
+     - 4.2 to 4.8 s
+
+All runs together stay well inside the 40 s that sign-off allows. We also ran
+sign-off's design and bench checks (``signoff run --only design,bench``) on a
+configuration under ``build/eco_bench/signoff`` that takes the top's limits
+and names the release 2.1 copy and the twelve runs of ``ECO_TB_RUNS``. Both
+passed (design 14 of 14 items, bench 16 of 16), with the bench check taking
+30 s including its build. In the four-state simulator, the runs
+``core_reset,ready_update``, ``apb,ready_apb`` and the last run pass on the
+release 2.1 copy, and ready_apb and ready_update fail on the release 2.0 copy
+with the same counts as above.
+
+ECC_INJECT in presetn
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification said that entries injected from 32 core cycles into
+``presetn`` are written clean (design review, row 25). We derive the figure
+again from the RTL timing:
+
+- The APB reset's first stage takes the fall at the next ``pclk`` edge, the
+  second stage at the edge after, and the APB registers' reset branch flips
+  the ECC_INJECT toggle at the third edge. A fall just after a ``pclk`` edge
+  gives the latest flip, 30 ns after the fall. A late first stage matters only
+  for a fall just before an edge and then gives the same 30 ns.
+- 30 ns is 31.9 core periods of 941 ps, so the flip comes at or before the
+  32nd ``clk`` edge after the fall.
+- The core takes the toggle through two synchronizer stages and copies the
+  cleared setting at the third ``clk`` edge after the flip, so at the 35th
+  edge at the latest. A late first stage in the core adds one edge, which the
+  command's own path from the link covers.
+
+The inject_reset run therefore waits 35 core cycles (``INJECT_CLEAN_CYCLES``)
+before it queues the ADDs, and lets ``presetn`` fall 20 ps after a ``pclk``
+edge so that each trial meets the latest flip. The testbench times an entry by
+its ADD on the update link, so the few edges from the link to the write are
+margin on top. With that phase we measured the shortest wait that gives clean
+entries: a wait of 28 cycles gave 1 to 3 wrong descriptors per trial and a
+wait of 29 gave none, so 35 keeps six cycles of margin. The
+run passes with the new wait at seeds 1 to 4.
+
+Open items
+~~~~~~~~~~
+
+- Gate-level simulation was not run on the release 2.1 testbench, since no
+  netlist of the release 2.1 RTL was built here. The testbench reaches nothing
+  inside the design and drives the resets only at the ports, so the chosen
+  outcomes carry over to a netlist without delays, but a gatesim run must
+  still show it. The other nine runs were not run in the four-state
+  simulator.
+- The rise of each reset takes a random outcome per trial and is not swept.
+- In the held COUNTER_CLEAR case only the last clear shows in the counters.
+  The clear before the reset is counted in the dropped case, whose edges up to
+  the drop are the same.
+- ``apb_pslverr`` is not judged without ``apb_pready``, where the
+  specification gives it no meaning. ``hdr_ready`` keeps release 2.0's check
+  from the fifth edge of ``rst_n``.
+
 .. include:: assertions.rst

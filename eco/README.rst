@@ -43,6 +43,15 @@ checks and final files are shared in ``flow/metal_fix.tcl``.
   alarm"). ``make xreset-clt_top_metal3`` runs the four-state reset
   simulation on its final netlist.
 
+Release 2.1 gates ``apb_pready`` and ``upd_ready`` with the synchronized
+reset of the logic behind them (``ready.patch``, after ``revision.patch``).
+Its testbench patch ``ready_tb.patch`` follows ``revision_tb.patch`` and adds
+the tests ready_apb and ready_update. ``bench.mk`` runs the patched testbench
+on its own copies under ``build/eco_bench``: ``make sim-eco-bench`` on the
+release 2.1 RTL, where every run of ``ECO_TB_RUNS`` must pass, and ``make
+sim-eco-bench-release20`` on the release 2.0 RTL with only the revision
+raised, where both tests must fail (Verification notes, section Release 2.1).
+
 Release 1.1's counter clear was a functional ECO of this kind. Its
 patches are part of ``rtl/``, ``tb/`` and ``model/`` since release 2.0, and
 its stage can be seen at commit 3bb8cc4. ``scripts/eco/cone_patch.py`` stayed
