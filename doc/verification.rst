@@ -797,7 +797,7 @@ change is ``eco/ready_tb.patch``, applied after ``eco/revision_tb.patch``.
    * - ``make sim-eco-bench-release20``
      - ``revision.patch``
      - ready_apb and ready_update fail, each in its own category, and the
-       other runs pass
+       other runs pass or fail only in ready_port (below)
 
 Sign-off allows twelve runs, so the two new tests join existing runs. The run
 list is ``ECO_TB_RUNS`` in ``eco/bench.mk``. It is the release 2.0 list with

@@ -1,8 +1,7 @@
 # RELEASE 2.1 TESTBENCH
-# The release 2.1 testbench runs on two patched copies under build/eco_bench:
-# the release 2.1 RTL, on which every run must pass, and the release 2.0 RTL
-# with only its revision raised, on which the ready tests must fail. tb/,
-# model/ and TB_RUNS stay as release 2.0 has them.
+# tb/, model/ and TB_RUNS stay as release 2.0 has them. The patched testbench
+# runs on the release 2.1 RTL and on the release 2.0 RTL with only its
+# revision raised.
 ECO_BENCH_DIR := build/eco_bench
 ECO_TB_PATCHES := eco/revision_tb.patch eco/ready_tb.patch
 
