@@ -1036,7 +1036,7 @@ of the simulator's variables. Run times on one thread each are:
      - 0.13 s with ready_update
    * - all runs
      - 3.9 s
-     - 4.2 to 4.8 s
+     - 4.2 to 5.9 s, with the machine's load
 
 All runs together stay well inside the 40 s that sign-off allows. We also ran
 sign-off's design and bench checks (``signoff run --only design,bench``) on a
