@@ -100,16 +100,16 @@ endef
 # RELEASE 2.1
 # Revision 0x21 on the routed release 2.0 top, and apb_pready and upd_ready
 # held low by the synchronized reset of the logic behind each.
-ECO2_PATCHES := eco/revision.patch eco/ready.patch eco/revision_tb.patch $(wildcard eco/ready_tb.patch)
-$(eval $(call metal_fix,clt_top_eco2,build/clt_top,$(ECO2_PATCHES),$(or $(ECO_TB_RUNS),$(TB_RUNS))))
+ECO2_PATCHES := eco/revision.patch eco/ready.patch $(ECO_TB_PATCHES)
+$(eval $(call metal_fix,clt_top_eco2,build/clt_top,$(ECO2_PATCHES),$(ECO_TB_RUNS)))
 
 .PHONY: eco2
 eco2: synth-clt_top_eco2 gds-clt_top_eco2
 
 # PROJECT CHECKS OF THE FIX
 # Scan shift, SLVT share and the four-state reset on the fix's final netlist,
-# the four-state reset of the patched RTL, and the testbench on the patched
-# copy. The planted assertion faults sit in the front and the result FIFO,
+# the four-state reset of the patched RTL, the testbench on the patched copy,
+# and the ready tests seen to fail on the release 2.0 RTL. The planted assertion faults sit in the front and the result FIFO,
 # which the fix leaves alone, so they run on the release only.
 SCAN_BLOCKS_clt_top_eco2 = $(SCAN_BLOCKS_clt_top)
 $(eval $(call scan_level,clt_top_eco2))
@@ -122,4 +122,5 @@ $(XRESET_DIR)/clt_top_eco2_rtl/files.f: build/clt_top_eco2/src/patched FORCE
 xreset-rtl-clt_top_eco2: $(XRESET_DIR)/clt_top_eco2_rtl/sim.log
 	@python3 scripts/x_reset/x_reset.py judge --log $< --label "RTL of clt_top_eco2"
 
-checks-clt_top_eco2: scan-clt_top_eco2 vt-clt_top_eco2 xreset-rtl-clt_top_eco2 xreset-clt_top_eco2 sim-clt_top_eco2
+checks-clt_top_eco2: scan-clt_top_eco2 vt-clt_top_eco2 xreset-rtl-clt_top_eco2 xreset-clt_top_eco2 sim-clt_top_eco2 \
+	sim-eco-bench-release20
