@@ -108,8 +108,9 @@ eco2: synth-clt_top_eco2 gds-clt_top_eco2
 
 # PROJECT CHECKS OF THE FIX
 # Scan shift, SLVT share and the four-state reset on the fix's final netlist,
-# the four-state reset of the patched RTL, the testbench on the patched copy,
-# and the ready tests seen to fail on the release 2.0 RTL. The planted assertion faults sit in the front and the result FIFO,
+# the four-state reset of the patched RTL, the top's smoke test and the
+# testbench on the patched copy, and the ready tests seen to fail on the
+# release 2.0 RTL. The planted assertion faults sit in the front and the result FIFO,
 # which the fix leaves alone, so they run on the release only.
 SCAN_BLOCKS_clt_top_eco2 = $(SCAN_BLOCKS_clt_top)
 $(eval $(call scan_level,clt_top_eco2))
@@ -118,9 +119,19 @@ $(eval $(call vt_level,clt_top_eco2))
 $(XRESET_DIR)/clt_top_eco2_rtl/files.f: build/clt_top_eco2/src/patched FORCE
 	@$(call xreset_rtl_files,$(call xreset_sources,build/clt_top_eco2/src/),$@)
 
-.PHONY: xreset-rtl-clt_top_eco2 checks-clt_top_eco2
+.PHONY: xreset-rtl-clt_top_eco2 unit-clt_top_eco2 checks-clt_top_eco2
 xreset-rtl-clt_top_eco2: $(XRESET_DIR)/clt_top_eco2_rtl/sim.log
 	@python3 scripts/x_reset/x_reset.py judge --log $< --label "RTL of clt_top_eco2"
 
-checks-clt_top_eco2: scan-clt_top_eco2 vt-clt_top_eco2 xreset-rtl-clt_top_eco2 xreset-clt_top_eco2 sim-clt_top_eco2 \
+# The top's smoke test on the patched RTL, told to expect release 2.1's ID
+unit-clt_top_eco2: UNIT_DIR := build/clt_top_eco2/unit
+unit-clt_top_eco2: build/clt_top_eco2/src/patched
+	@mkdir -p $(UNIT_DIR)
+	@printf '%s\n' $(foreach file,$(TB_RTL),$(if $(filter rtl/% tb/% model/%,$(file)),build/clt_top_eco2/src/$(file),$(file))) \
+	  > $(UNIT_DIR)/files.f
+	@if $(call unit_run,clt_top_tb,$(UNIT_DIR)/clt_top_tb.log,+id=434C5421); then \
+	  echo "PASS clt_top_tb on the release 2.1 RTL (ID 0x434C5421)"; \
+	else echo "FAIL clt_top_tb on the release 2.1 RTL"; tail -n 5 $(UNIT_DIR)/clt_top_tb.log; exit 1; fi
+
+checks-clt_top_eco2: unit-clt_top_eco2 scan-clt_top_eco2 vt-clt_top_eco2 xreset-rtl-clt_top_eco2 xreset-clt_top_eco2 sim-clt_top_eco2 \
 	sim-eco-bench-release20
