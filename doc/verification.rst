@@ -778,7 +778,9 @@ reset, so for one cycle the port shows ready while the logic is in reset. The
 sender then completes a transfer that the logic drops (design review, rows 18
 to 23). Release 2.1 ANDs each port with the synchronized reset of its own
 logic: the APB reset synchronizer's output for ``apb_pready`` and the top's
-core logic reset for ``upd_ready``.
+core logic reset for ``upd_ready``. The gate of ``upd_ready`` takes
+``front_rst_n``, which is registered from the same synchronizer output at the
+same edge as the core logic reset, so the testbench sees no difference.
 
 ``rtl/``, ``tb/`` and the model stay as release 2.0 has them. The testbench
 change is ``eco/ready_tb.patch``, applied after ``eco/revision_tb.patch``.
@@ -1075,6 +1077,17 @@ margin on top. With that phase we measured the shortest wait that gives clean
 entries: a wait of 28 cycles gave 1 to 3 wrong descriptors per trial and a
 wait of 29 gave none, so 35 keeps six cycles of margin. The
 run passes with the new wait at seeds 1 to 4.
+
+The interface specification states the figure at the injection register: a
+table write injected from the 37th ``clk`` edge after the fall is clean, which
+adds the late outcome of the core's synchronizer and the injection register's
+own edge to the 35 edges above. An ADD queued after the testbench's wait
+reaches the injection register at least five edges later, so the run tests the
+specification's figure with margin. Both figures assume that the delays from
+``presetn``'s pin to its first stage and from the toggle to the core's first
+stage, less the ``clk`` insertion delay there, stay under about 110 ps. The
+constraints allow more (941 ps on the toggle's crossing), and these delays were
+not measured on the layout.
 
 Open items
 ~~~~~~~~~~
