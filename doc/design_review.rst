@@ -5,7 +5,10 @@ The plan was reviewed against the statement of work before design started, by
 working concrete cases through it: budgets, areas, pin counts, clock and power
 plans, resets and the table's own hazards. A second pass covered the update
 engine, parsing and the clock-domain crossings. The protocol models then added
-the last rows. Every row is fixed in the plan or the interface specification
+the last rows. Rows 46 to 55 come from the plan's review of release 2.1, and
+rows 56 to 63 from a review of the change as built, which worked concrete
+cases through the statement of work and the changed sections apart from the
+change itself. Every row is fixed in the plan or the interface specification
 unless its fix column says otherwise.
 
 Bench runs are named as in the testbench. Model runs are ``make model`` and
@@ -557,7 +560,7 @@ sign-off run is covered once that run passes.
        flop runs the four-state reset simulation and the core_reset run on its
        netlist. A register without an enable takes the short form: ENA on the
        tie-high net and D as one NAND2, with the flop holding the complement.
-     - ``make xreset-clt_top_metal3`` and sign-off's gatesim, core_reset
+     - ``make xreset-clt_top_metal3`` (commit f371924) and sign-off's gatesim, core_reset
        among its runs, on the third metal-only trial's final netlist (run
        record "Metal-only trial 3: revision 0x23 and a registered alarm")
    * - 40
@@ -630,6 +633,188 @@ sign-off run is covered once that run passes.
      - sign-off ``electrical`` on the top rebuilt with the fix, and the run
        record "Release 2.0 sign-off run"
 
+   * - 46
+     - A gate of ``apb_pready`` on the raw ``presetn``: a read of ID held by the
+       master with ``presetn`` falling in its setup cycle still starts at the
+       next edge and loads ``apb_prdata``, while the gated port keeps
+       ``apb_pready`` low, so ``apb_prdata`` is non-zero outside a read's last
+       cycle. Gating the data too takes 33 more spare gates at the north edge.
+     - serious
+     - The gate takes the synchronized reset, and the port table states the
+       one cycle in which ``apb_prdata`` can hold a cut-off read's data while
+       ``apb_pready`` is low.
+     - ready_apb, which checks ``apb_prdata`` at every edge, in the sign-off
+       bench and gatesim of ``clt_top_eco2`` (run record "Release 2.1 sign-off
+       run")
+   * - 47
+     - A gate on the raw ``presetn``, which may fall at any phase of ``pclk``:
+       ``apb_pready`` would fall 100 to 200 ps later, and a master whose own
+       reset is still in its synchronizer samples an asynchronous input. The
+       hold exception on ``presetn`` would also drop the new arc's hold check.
+     - serious
+     - The gate takes the synchronized reset, a ``pclk`` register, so the port
+       stays synchronous and no arc runs from ``presetn`` to an output.
+     - sign-off timing of ``clt_top_eco2`` in both modes at SS and FF; ``make
+       handoff-check`` finds no output arc from ``presetn`` or ``rst_n`` in the
+       release 2.1 views at any corner, and ``make handoff-selftest`` sees that
+       check fail on a slow view with an arc from ``presetn`` to ``apb_pready``
+   * - 48
+     - A gate on the ``presetn`` net adds a path from the raw reset to a port,
+       which the crossings entry for ``presetn`` (its synchronizer alone)
+       rejects without a new entry and its proof.
+     - serious
+     - The gate takes the synchronized reset, so the crossings are unchanged.
+     - sign-off ``crossings`` on ``clt_top_eco2``
+   * - 49
+     - Every port has its own input buffer, so the net named after a port runs
+       only from its pin to that buffer. A tap on it leaves the port meeting
+       logic with no buffer between, and the port-buffer check fails.
+     - minor
+     - The fix taps buffered internal nets only, and the stage fails if the
+       reset branch it finds is a port net.
+     - sign-off ``electrical`` on ``clt_top_eco2``
+   * - 50
+     - With a raw gate, a COUNTER_CLEAR held through ``presetn`` whose ready
+       register rises in the synchronizer's tail is not seen by the master,
+       starts again, can reach the core before the reset lands and is taken
+       again after it, so the counters are cleared up to three times, where the
+       specification said twice.
+     - minor
+     - The interface specification (section Counter clear) gives one or two
+       clears for the fix as built, with the case of each, and shows why a
+       third cannot occur.
+     - ready_apb, which counts the clears against the expected clear edges at
+       each cycle and outcome (verification notes, section Release 2.1)
+   * - 51
+     - ``presetn`` falls between edges 0 and 1 and the APB logic's
+       synchronized reset falls at edge 2, but the ready register, which
+       sampled the old reset, rises at edge 2 for a MON_CTRL write.
+       ``apb_pready`` is high from edge 2 to 3 while the APB logic is in
+       reset, the master completes the write at edge 3, and the logic drops
+       it. ``upd_ready`` has the same shape at the core logic reset.
+       ``hdr_ready`` takes the reset a register ahead and does not.
+     - serious
+     - Each port is gated in metal by the synchronized reset of its own logic
+       (release 2.1), and the specification states the edge at which each port
+       falls, for both synchronizer outcomes. ``upd_ready`` takes
+       ``front_rst_n``, which is registered from the same synchronizer output
+       at the same edge as the core logic reset (row 57).
+     - ready_apb and ready_update with both outcomes: they fail on release
+       2.0's RTL (``make sim-eco-bench-release20``, in ``make signoff``) and
+       pass in the sign-off bench and gatesim of ``clt_top_eco2``
+   * - 52
+     - Release 3.0: the RTL's revision moves to 0x30 while the model still
+       gives base revision 2, so the locked testbench's ID check fails in the
+       apb and core_reset runs, and so does the smoke test.
+     - serious
+     - Release 3.0 changes the RTL, the model and the smoke test's revision in
+       one commit.
+     - release 3.0, not yet made
+   * - 53
+     - ECC_INJECT under ``presetn``: the toggle flips up to 30 ns after
+       ``presetn`` falls, and the core copies it three ``clk`` edges later, so
+       entries are clean from about 35 core cycles at 941 ps, against the
+       specification's 32. The testbench waited 32 and passed only because a
+       simulated synchronizer never resolves late.
+     - minor
+     - The interface specification (section Error injection under presetn)
+       derives the figure again from the late outcomes: table writes injected
+       from the 37th ``clk`` edge are clean. The inject_reset run waits 35
+       core cycles at the link, with ``presetn`` placed for the latest flip.
+       The figure at 888 ps is release 3.0's.
+     - inject_reset with the corrected wait, in the sign-off bench of
+       ``clt_top_eco2``; the margin is row 60
+   * - 54
+     - Release 3.0: one x2 NAND2 beside its path costs 19 ps. The way's SEC-DED
+       stage goes from +61.3 to +8.3 ps and the top's command FIFO from +70.7
+       to +17.7 ps, so stages that had room for a metal fix lose it.
+     - minor
+     - Release 3.0 closes the stages that keep room with it, and its
+       timing-room tables say which become base-layer fixes.
+     - release 3.0, not yet made
+   * - 55
+     - Release 3.0: an SRAM accessed every cycle takes 3.18 mW at 888 ps, but
+       the grade's limits kept 3.0 mW, so IR under-counts 2.9 mW.
+     - minor
+     - The grade's limits take 3.18 mW per SRAM.
+     - release 3.0, not yet made
+   * - 56
+     - The directed runs that the fix needs did not exist when the change was
+       first made, and make took the testbench patch by wildcard, so the fix's
+       bench ran release 2.0's runs alone and passed. A COUNTER_CLEAR with
+       ``presetn`` about 3 ns after its second access edge gives one clear on
+       release 2.0 and two on release 2.1, and no run told them apart.
+     - serious
+     - ``eco/ready_tb.patch`` adds ready_apb and ready_update, make names it
+       explicitly, and the fix's sign-off bench runs both.
+     - ``make sim-eco-bench-release20`` and the sign-off bench of
+       ``clt_top_eco2``
+   * - 57
+     - ``upd_ready`` was first left ungated because the core logic reset's own
+       tree reaches the west edge 750 to 820 ps after the clock (-204.4 ps on
+       its nearest branch, -71.0 ps on the earliest within reach, at SS).
+       ``front_rst_n`` is registered from the same synchronizer output at the
+       same edge, sits at the front's reset pin beside the ``upd_*`` pins, and
+       had not been tried.
+     - serious
+     - ``upd_ready`` is gated by ``front_rst_n``. The gate of the group nearest
+       the output buffer moved 65 other nets when routed, so the stage takes
+       the group nearest the ready register (``spare_38``), which routes with
+       no other net touched and leaves the port at +48.5 ps at SS.
+     - the stage's record and sign-off timing of ``clt_top_eco2`` (run record
+       "Release 2.1: the ready gates in metal")
+   * - 58
+     - The upd_ready figures and the stage's routing had no record, and the
+       stage's comment compared an arrival with clock insertion to a
+       requirement without it.
+     - minor
+     - The run record "Release 2.1: the ready gates in metal" gives the
+       reports, and the comment quotes both at the port with insertion.
+     - the run record
+   * - 59
+     - The stage trusted its settings: it did not check that the output
+       buffer's input is the ready register's true output, that the APB
+       reset's AND2 takes the inverted ``test_mode``, or that the sign-off
+       configuration's frozen table lists the cells that it rewires. A rebuilt
+       start database with other names would fail sign-off's frozen check or
+       misread the used spares.
+     - minor
+     - The stage checks all three and fails otherwise. Each check was seen to
+       fail on a wrong name.
+     - the run record "Release 2.1: the ready gates in metal"
+   * - 60
+     - The ECC_INJECT figure of the 37th edge holds only while the delays from
+       ``presetn``'s pin to its first stage and from the toggle to the core's
+       first stage, less the ``clk`` insertion there, stay under about 112 ps.
+       The constraints allow the toggle's crossing 941 ps, under which the
+       figure is the 38th edge.
+     - minor
+     - No change. The specification and the verification notes state the
+       assumption. The delays were not measured on the layout.
+     - not covered
+   * - 61
+     - Release 2.1 adds a combinational arc from ``test_mode`` to
+       ``apb_pready`` in the Liberty views, through the APB reset's AND2 with
+       the inverted ``test_mode``.
+     - minor
+     - No change, since ``test_mode`` is static. The integration notes state
+       the arc and that it times no path in use.
+     - the release 2.1 views from ``make handoff``
+   * - 62
+     - The frozen table's except list had not been shown to match the way the
+       sign-off command compares the netlist: a moved tie pin could show as a
+       change of the tie cells rather than of the gate that reads the bit.
+     - minor
+     - The list names the gate that reads the bit, as for the trials.
+     - sign-off ``frozen`` on ``clt_top_eco2``
+   * - 63
+     - The top's smoke test expects 0x434C5420 and never ran on release 2.1's
+       RTL, so the smoke test did not follow the revision.
+     - minor
+     - ``make unit-clt_top_eco2`` runs the top's smoke test on the patched RTL,
+       expecting 0x434C5421, in the fix's project checks.
+     - ``make signoff``, step checks-clt_top_eco2
+
 Checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -660,19 +845,41 @@ These cases were worked through the release 2.0 sections without a fault:
   low and its wire come to about 2.5 uW at 1.0625 GHz, about 0.3 mW for the 111
   ``clk`` spare clock gates of one block (75 at the top, 12 in the front and 6
   in each way), under 1% of the 48 mW that its SRAMs take.
-- The counters' clear path (+17.4 ps) needs base layers, since an x2 NAND2
-  beside it costs 19 ps, and the plan says so.
+- The counters' clear path (+17.4 ps on release 1.1) needed base layers,
+  since an x2 NAND2 beside it costs 19 ps. On the release 2.0 run it has
+  +91.1 ps and room for one gate (row 30).
+
+These cases were worked through the release 2.1 change without a fault:
+
+- ``apb_pready`` falls at the second ``pclk`` edge of ``presetn`` (third with
+  a late first stage), with the APB logic's reset, and the registers clear at
+  the next edge. ``upd_ready`` falls at the third ``clk`` edge of ``rst_n``
+  and rises at the fourth after it. A command taken at the third edge is lost
+  in the link's pin register, and none can be taken at the fourth.
+- A write that completes at the edge where its port falls takes effect and is
+  cleared at the next. The monitor's falling-edge ``start`` and ``sel`` flops
+  take the reset half a cycle later, so such a MON_CTRL write never starts a
+  measurement.
+- The internal logic of both blocks keeps reading the ungated ready
+  registers, so the transfer control is unchanged.
+- In test mode both resets are held released, so the gates pass the ready
+  registers and scan capture is unchanged.
+- The four-state reset shows both ports at 0 two edges into their resets.
+- Revision 0x21 changes bit 0 alone against 0x20.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Rows 28, 29, 33, 35, 36 and 41 to 45 are covered by the run record
 "Release 2.0 sign-off run" (``make signoff`` at 7d99297, from an empty
-build folder). The stage tables of
-rows 30 and 34 were regenerated on a layout of the release's spare grid, not
-on the release run's own slack. The second metal-only trial used two spare
-gates (row 31), and the third a spare flop behind its rewired clock gate with
-the short form of the reset recipe (rows 28 and 39). Equivalence compares with ``scan_en`` at 0 only, so the spare
-flops' shift is covered by the scan shift check and sign-off's shift-mode
-timing, not by equivalence. The failing cases of rows 34, 37 and 38 were worked
-on release 1.1's placement and the plan's cost table.
+build folder), and rows 46 to 51, 53, 56, 57, 59, 62 and 63 by the run record
+"Release 2.1 sign-off run". The stage tables of rows 30 and 34 are made on the
+release 2.0 run's own slack, which is release 2.1's base. Rows 52, 54 and 55
+belong to release 3.0 and are not yet covered, and row 60's delays were not
+measured. The second and third metal-only trials of release 2.0, which used
+two spare gates and a spare flop (rows 28, 31 and 39), left the checkout with
+their stages, and commit f371924 rebuilds them. Equivalence compares with
+``scan_en`` at 0 only, so the spare flops' shift is covered by the scan shift
+check and sign-off's shift-mode timing, not by equivalence. The failing cases
+of rows 34, 37 and 38 were worked on release 1.1's placement and the plan's
+cost table.
