@@ -4,7 +4,8 @@
 # patches, applied in order to a copy under build/.
 METAL_COPIED := rtl tb model
 
-# $(call metal_fix,LEVEL,START_DIR,PATCHES,RUNS)
+# $(call metal_fix,LEVEL,START_DIR,PATCHES,RUNS), RUNS naming the variable
+# that lists the runs, since run names hold commas
 define metal_fix
 # PATCHED COPY
 build/$(1)/stamps/src.sha: FORCE
@@ -26,7 +27,7 @@ build/$(1)/tb/verilator/Vclt_tb: build/$(1)/src/patched
 .PHONY: sim-$(1)
 sim-$(1): build/$(1)/tb/verilator/Vclt_tb
 	@failed=0; \
-	$$(foreach run,$(4), \
+	$$(foreach run,$$($(4)), \
 	if timeout 300 build/$(1)/tb/verilator/Vclt_tb $$(call tb_plusargs,$$(run)) > build/$(1)/tb/$$(run).log 2>&1 && \
 	   [ "$$$$(grep -E '^BENCH (PASS|FAIL)' build/$(1)/tb/$$(run).log | tail -1)" = "BENCH PASS" ] && \
 	   ! grep -q '^BENCH FAIL' build/$(1)/tb/$$(run).log; then \
@@ -101,7 +102,7 @@ endef
 # Revision 0x21 on the routed release 2.0 top, and apb_pready and upd_ready
 # held low by the synchronized reset of the logic behind each.
 ECO2_PATCHES := eco/revision.patch eco/ready.patch $(ECO_TB_PATCHES)
-$(eval $(call metal_fix,clt_top_eco2,build/clt_top,$(ECO2_PATCHES),$(ECO_TB_RUNS)))
+$(eval $(call metal_fix,clt_top_eco2,build/clt_top,$(ECO2_PATCHES),ECO_TB_RUNS))
 
 .PHONY: eco2
 eco2: synth-clt_top_eco2 gds-clt_top_eco2
