@@ -28,51 +28,6 @@ clt_top,setup_slack_ns,0.023485
 clt_top,synth_cells,22862
 clt_top,timed_endpoints,47243
 clt_top,wire_length_um,741140
-clt_top_metal1,bench_latency_cycles,14
-clt_top_metal1,bench_lookups_per_clock,0.966
-clt_top_metal1,cell_area_um2,6840.53
-clt_top_metal1,core_area_um2,111574
-clt_top_metal1,die_area_um2,112733
-clt_top_metal1,excepted_endpoints,378
-clt_top_metal1,exceptions,13
-clt_top_metal1,hold_slack_ns,0.014676
-clt_top_metal1,max_delays_ns,10.941
-clt_top_metal1,period_ns,0.941
-clt_top_metal1,power_mw,128.717
-clt_top_metal1,setup_slack_ns,0.023485
-clt_top_metal1,synth_cells,22538
-clt_top_metal1,timed_endpoints,47243
-clt_top_metal1,wire_length_um,741140
-clt_top_metal2,bench_latency_cycles,14
-clt_top_metal2,bench_lookups_per_clock,0.966
-clt_top_metal2,cell_area_um2,6840.53
-clt_top_metal2,core_area_um2,111574
-clt_top_metal2,die_area_um2,112733
-clt_top_metal2,excepted_endpoints,378
-clt_top_metal2,exceptions,13
-clt_top_metal2,hold_slack_ns,0.014677
-clt_top_metal2,max_delays_ns,10.941
-clt_top_metal2,period_ns,0.941
-clt_top_metal2,power_mw,128.717
-clt_top_metal2,setup_slack_ns,0.023485
-clt_top_metal2,synth_cells,22524
-clt_top_metal2,timed_endpoints,47243
-clt_top_metal2,wire_length_um,741171
-clt_top_metal3,bench_latency_cycles,14
-clt_top_metal3,bench_lookups_per_clock,0.966
-clt_top_metal3,cell_area_um2,6840.53
-clt_top_metal3,core_area_um2,111574
-clt_top_metal3,die_area_um2,112733
-clt_top_metal3,excepted_endpoints,378
-clt_top_metal3,exceptions,13
-clt_top_metal3,hold_slack_ns,0.014674
-clt_top_metal3,max_delays_ns,10.941
-clt_top_metal3,period_ns,0.941
-clt_top_metal3,power_mw,128.718
-clt_top_metal3,setup_slack_ns,0.023485
-clt_top_metal3,synth_cells,22602
-clt_top_metal3,timed_endpoints,47247
-clt_top_metal3,wire_length_um,741239
 clt_way,bench_latency_cycles,14
 clt_way,bench_lookups_per_clock,0.966
 clt_way,cell_area_um2,673.756
