@@ -480,10 +480,10 @@ sign-off run is covered once that run passes.
      - the floorplan check of ``clt_top`` on its placed and final layouts in
        the run record "Release 2.0 sign-off run". On the final layout of commit
        ae64d1e it traces 12 chains through the partitions at 493 to 585 flops.
-       CI's floorplan self-test rejects a cut-down top whose chain 0 holds
-       1,001 flops with the front's placed chain, and the chain limit is its
-       only new failure. The same fault on the release 2.0 placed top (416
-       flops added to chain 0) fails the check on the chain limit alone.
+       CI's floorplan self-test places the top and rejects a faulty copy of
+       it whose chain 0 holds 1,001 flops with the front's placed chain (416
+       flops added after the top's spare flops), and the chain limit is its
+       only failure.
    * - 36
      - The plan puts one group of each clock at each of the north logic's
        three points, three ``pclk`` groups with six flops on chain 23. The

@@ -44,15 +44,15 @@ FLOORPLAN_FAULTS := \
 	"spare-output|FAIL  spare gate outputs are open" \
 	"spare-ring|FAIL  every clock with spare groups has a spare flop whose SI comes from a function register"
 
-# CI places no top, so the chain through a partition is tested on a cut-down
-# top that holds the front and two flops of chain 0, against the front's
-# placed DEF. The case fails other top checks, so the faulty copy must add
-# the chain limit and no other failure.
-FLOORPLAN_CHAIN_TOP := tests/cases/floorplan_top.def
-FLOORPLAN_CHAIN_ARGS := --lef build/clt_front/clt_front.lef --partition clt_front=build/clt_front/3_place.def
+# The chain through a partition is tested on a faulty copy of the placed top,
+# against the partitions' placed DEFs. The copy must add the chain limit to
+# the check's failures and nothing else.
+FLOORPLAN_CHAIN_TOP := build/clt_top/3_place.def
+FLOORPLAN_CHAIN_ARGS := --lef build/clt_way/clt_way.lef --lef build/clt_front/clt_front.lef --lef views/procmon/procmon.lef \
+	--partition clt_way=build/clt_way/3_place.def --partition clt_front=build/clt_front/3_place.def
 FLOORPLAN_CHAIN_LIMIT := FAIL  chains hold at most 1000 flops and none is at the limit
 
-ci-floorplan-selftest: place-clt_way place-clt_front views-clt_front
+ci-floorplan-selftest: place-clt_way place-clt_front place-clt_top views-clt_way views-clt_front
 	@mkdir -p $(FLOORPLAN_FAULT_DIR)
 	@failed=0; \
 	for test in $(FLOORPLAN_FAULTS); do \
