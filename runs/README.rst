@@ -515,6 +515,86 @@ the cells, and utilization is that area over the core.
      - 8,204
      - 1,364.8
      - 56.9%
+   * - eco2-s1
+     - ``clt_top_eco2``
+     - metal-only fix of ``apb_pready`` alone with ``spare_64`` (and revision 0x21), 7 nets routed, 0 cells changed, router clean; ``upd_ready`` left as it was
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - not run
+     - not run
+     - not run
+   * - eco2-t1
+     - ``clt_top_eco2``
+     - whole sign-off of eco2-s1 without ``--record``; every group that it reached passed, stopped for eco2-s2
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - 40,103
+     - 6,840.5
+     - 56.6%
+   * - eco2-p1
+     - ``clt_top_eco2``
+     - trial of ``upd_ready``'s gate on the core logic reset's nearest branch: -204.4 ps at the port
+     - -204.4
+     - -204.4
+     - +14.7
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - eco2-p2
+     - ``clt_top_eco2``
+     - the same on the earliest branch within reach: -71.0 ps at the port
+     - -71.0
+     - -71.0
+     - +14.7
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - eco2-p3
+     - ``clt_top_eco2``
+     - ``upd_ready`` on ``front_rst_n`` with ``spare_33``: +57.3 ps, but the router moved 65 other nets; the stage's check failed
+     - +19.2
+     - 0
+     - +14.7
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - eco2-p5
+     - ``clt_top_eco2``
+     - the same with ``spare_37``: 1 other net moved (p4 with ``spare_34`` moved 66)
+     - +16.9
+     - 0
+     - +14.7
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - eco2-s2
+     - ``clt_top_eco2``
+     - both ports gated, ``upd_ready`` with ``spare_38`` on ``front_rst_n``, 13 nets routed, 0 cells changed, no other net touched
+     - +19.2
+     - 0
+     - +14.7
+     - 0
+     - not run
+     - not run
+     - not run
+   * - eco2-t2
+     - ``clt_top_eco2``
+     - whole sign-off of eco2-s2 without ``--record``: 30 checks pass, record fails for want of a row
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - 40,103
+     - 6,840.5
+     - 56.6%
 
 The two sign-off rows give the sign-off command's own area and utilization,
 whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
@@ -647,8 +727,11 @@ Records:
   on the way to its sign-off, and release 1.1 against release 2.0.
 - ``release20_signoff.rst``: the release 2.0 run, ``make signoff`` from a
   clean checkout, with every level's verdict and the project's steps.
+- ``clt_top_eco2.rst``: release 2.1's metal-only fix (eco2-s1 to eco2-t2):
+  the ready gates, where ``upd_ready``'s gate can go, the stage's checks, the
+  nets routed again and the slack of the changed paths.
 - ``clt_top_metal1.rst``: the metal-only trial of revision 0x21 and its
-  whole sign-off.
+  whole sign-off (commit f371924 rebuilds the three trials).
 - ``clt_top_metal2.rst``: the second metal-only trial, revision 0x22 and
   ``mon_alarm`` held from a spare NOR2 and inverter of group ``spare_9``,
   with its whole sign-off.
