@@ -104,8 +104,19 @@ endef
 ECO2_PATCHES := eco/revision.patch eco/ready.patch $(ECO_TB_PATCHES)
 $(eval $(call metal_fix,clt_top_eco2,build/clt_top,$(ECO2_PATCHES),ECO_TB_RUNS))
 
-.PHONY: eco2
-eco2: synth-clt_top_eco2 gds-clt_top_eco2
+# The fix's layout with the spare groups that it used marked in lime green
+build/clt_top_eco2/reports/spares.png: build/clt_top_eco2/6_final.def build/clt_top_eco2/stamps/picture.sha
+	LEVEL=clt_top_eco2 BUILD_DIR=build/clt_top_eco2 PICTURE_RESOLUTION=$(spare_picture_resolution_clt_top) \
+	  $(call view_run,flow/spare_picture.tcl,build/clt_top_eco2/logs/spare_picture.log)
+	python3 flow/mark_spares.py build/clt_top_eco2/6_final.def $@ --resolution $(spare_picture_resolution_clt_top) \
+	  --width 800 --used spare_64 --used spare_38
+
+build/clt_top_eco2/stamps/picture.sha: FORCE
+	@$(call content_stamp,$@,flow/spare_picture.tcl flow/mark_spares.py eco/metal.mk)
+
+.PHONY: eco2 picture-clt_top_eco2
+picture-clt_top_eco2: build/clt_top_eco2/reports/spares.png
+eco2: synth-clt_top_eco2 gds-clt_top_eco2 picture-clt_top_eco2
 
 # PROJECT CHECKS OF THE FIX
 # Scan shift, SLVT share and the four-state reset on the fix's final netlist,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mark the spare groups and revision tie pairs on a picture of the whole die."""
+"""Mark the spare groups and revision tie pairs on a picture of the whole die, and the groups that a fix used."""
 
 import argparse
 import re
@@ -30,18 +30,24 @@ def main():
     parser.add_argument("picture")
     parser.add_argument("--resolution", type=float, required=True, help="um per pixel of the picture")
     parser.add_argument("--width", type=int, help="final width in pixels")
+    parser.add_argument("--used", action="append", default=[], metavar="GROUP",
+                        help="a spare group that a fix used, such as spare_38, marked in lime green")
     args = parser.parse_args()
 
     die, boxes = groups_of(args.def_file)
     if not any(kind == "spare" for kind, _ in boxes):
         raise SystemExit("no spare groups in %s" % args.def_file)
+    used = {group.replace("spare_", "") for group in args.used}
+    missing = sorted(used - {number for kind, number in boxes if kind == "spare"})
+    if missing:
+        raise SystemExit("no spare group %s in %s" % (", ".join("spare_" + number for number in missing), args.def_file))
     width = (die[2] - die[0]) / args.resolution
     height = (die[3] - die[1]) / args.resolution
     margin = 1.0 / args.resolution
     stroke = max(2, round(3 * width / (args.width or width)))
     draw = []
-    for (kind, _), (x0, y0, x1, y1) in sorted(boxes.items()):
-        colour = "red" if kind == "spare" else "blue"
+    for (kind, number), (x0, y0, x1, y1) in sorted(boxes.items(), key=lambda item: item[0][1] in used):
+        colour = "blue" if kind == "tie" else "lime" if number in used else "red"
         left = (x0 - die[0]) / args.resolution - margin
         right = (x1 - die[0]) / args.resolution + margin
         top = height - (y1 - die[1]) / args.resolution - margin
@@ -52,7 +58,8 @@ def main():
         command += ["-resize", "%dx" % args.width, "-colors", "64"]
     subprocess.run(command + [args.picture], check=True)
     spares = sum(1 for kind, _ in boxes if kind == "spare")
-    print("%s: %d spare groups and %d revision pairs marked" % (args.picture, spares, len(boxes) - spares))
+    print("%s: %d spare groups (%d used) and %d revision pairs marked" % (args.picture, spares, len(used),
+                                                                         len(boxes) - spares))
 
 
 if __name__ == "__main__":
