@@ -9,28 +9,30 @@ process monitor ``procmon`` on its own supply ``VDDA``. These notes give what
 the chip team needs to place, connect, power, time and test the block. Bit
 maps, registers and protocol rules are in the interface specification.
 
-This is release 2.0, a new set of base layers for the design of release 1.1.
-Its function, apart from the ID value, its ports and its outline are those of
-release 1.1, and it is built so that a later fault can be fixed in metal
-alone. Every level holds groups of spare cells, and ID bits 7:0 carry a
-revision whose bits come from tie cells, so that ID reads 0x434C5420 (against
-0x434C5401 in releases 1.0 and 1.1, see the interface specification, section
-Revision field). COUNTER_CLEAR at 0x05C, which release 1.1 added as an ECO on
-the routed release 1.0 top, is part of the design. Its bit i (6 to 0) clears
-the counter at 0x040 + 4i, and the interface specification, section APB
-registers, defines it.
+This is release 2.1, the first metal-only fix of release 2.0. Release 2.0 is
+a new set of base layers for the design of release 1.1: its function, apart
+from the ID value, its ports and its outline are those of release 1.1, and it
+is built so that a later fault can be fixed in metal alone. Every level holds
+groups of spare cells, and ID bits 7:0 carry a revision whose bits come from
+tie cells (interface specification, section Revision field). COUNTER_CLEAR at
+0x05C, which release 1.1 added as an ECO on the routed release 1.0 top, is
+part of the design. Its bit i (6 to 0) clears the counter at 0x040 + 4i, and
+the interface specification, section APB registers, defines it. Release 2.1
+keeps ``apb_pready`` and ``upd_ready`` low while the logic behind each port is
+in reset, and ID reads 0x434C5421 (section Release 2.1 below).
 
-Release 2.0 is commit 18c3616. Its sign-off run is ``make signoff`` at
-commit 7d99297 from a fresh clone with an empty build folder, which gave
-SIGNOFF PASS at every level and passed every project step (run record
-"Release 2.0 sign-off run"). Commit 7d99297 differs from 18c3616 only in
-documents and run records. Every figure below that depends on the final
-layout is from that run, read from its sign-off reports, its floorplan and
-layout checks, and the views that its ``make handoff`` built and ``make
-handoff-check`` checked. Where a figure comes from another run, the text
-names that run. ``make handoff`` writes the figures that it reads from the
-views it hands over into ``build/handoff/README.rst``, so each build carries
-its own.
+Release 2.1 is commit fc5cc4d. Its sign-off run is ``make signoff`` at that
+commit from a fresh clone with an empty build folder, which rebuilt release
+2.0's levels, applied the fix, gave SIGNOFF PASS at every level and at the fix,
+and passed every project step (run record "Release 2.1 sign-off run"). Its
+levels are byte for byte release 2.0's (commit 18c3616), so every figure
+below that depends on the final layout of a partition or of the release 2.0
+top holds for both releases. Figures of the top are read from the fix's
+sign-off report, its floorplan and layout checks, and the views that its
+``make handoff`` built and ``make handoff-check`` checked. Where a figure comes
+from another run, the text names that run. ``make handoff`` writes the figures
+that it reads from the views it hands over into ``build/handoff/README.rst``,
+so each build carries its own.
 
 Outline and pins
 ----------------
@@ -130,7 +132,7 @@ The block has its own clock trees, so the chip delivers each clock to its port
 and balances the block as one sink. The Liberty views carry the insertion
 delay from the clock port to the registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. At the rising edge and an ideal clock slew, the
-views of the release 2.0 sign-off run give:
+views of the release 2.1 sign-off run give:
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +146,9 @@ views of the release 2.0 sign-off run give:
      - 227.7 to 293.4
      - 184.4 to 243.5
    * - ``pclk``, earliest to latest register
-     - 128.9 to 168.5
-     - 97.1 to 128.6
-     - 78.8 to 105.3
+     - 129.2 to 168.8
+     - 97.4 to 128.9
+     - 79.1 to 105.6
    * - ``clk``, least period in the view
      - 921.8
      - 658.3
@@ -784,36 +786,40 @@ dependence of the tables is not checked.
      - arcs
      - largest difference
    * - SS
-     - 1,816, and 96 pins without arcs
+     - 1,818, and 96 pins without arcs
      - +2.1 ps (``scan_en`` to ``clk``, setup)
    * - TT
-     - 1,816, and 96 pins without arcs
+     - 1,818, and 96 pins without arcs
      - +1.6 ps (``clk`` to ``hdr_ready``, late)
    * - FF
-     - 1,816, and 96 pins without arcs
-     - +1.2 ps (``clk`` to ``hdr_ready``, late)
+     - 1,818, and 96 pins without arcs
+     - +1.3 ps (``clk`` to ``hdr_ready``, late)
 
-These are the release 2.0 sign-off run's, in which ``make handoff-check``
+These are the release 2.1 sign-off run's, in which ``make handoff-check``
 compared every port arc of each corner's view on the handed-over SDC, and all
-three corners passed.
+three corners passed. Release 2.0's views had 1,816 arcs at each corner. The
+two more are the early and late arcs from ``test_mode`` to ``apb_pready``.
+The same check found no output with an arc from ``presetn`` or ``rst_n`` at
+any corner.
 
 The view check compares the ports of the abstract, of the three timing views
 and of the netlist. It checks that every signal pin lies on an edge, that the
 abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
 bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
 date, that the partitions have layout, and that the SRAMs and the monitor are
-placed by name. It passed in the release 2.0 sign-off run, with 975 signal
+placed by name. It passed in the release 2.1 sign-off run, with 975 signal
 pins in the abstract and in each view. ``make handoff-selftest`` feeds the
-checks three bad inputs: the slow view with the setup arc of ``upd_valid``
-30 ps late, the way's SPEF without its first 100 nets, and the abstract
-without one ``VDDA`` site. All three failed as they must on the release 1.1
-layout at commit 65f839d, once the SPEF input dropped nets inside the way
-rather than its port nets, which the top's own SPEF annotates. The release
-2.0 sign-off run does not run the self-test, so these outcomes are from the
-release 1.1 layout.
+checks four bad inputs: the slow view with the setup arc of ``upd_valid``
+30 ps late, the way's SPEF without its first 100 nets, the abstract without
+one ``VDDA`` site, and the slow view with a combinational arc from
+``presetn`` to ``apb_pready``. ``make signoff`` does not run the self-test.
+Run afterwards on the build of the release 2.1 sign-off run, all four failed
+as they must.
 
-Release 2.0's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
-``VDDA``), counted in the file that the release 2.0 sign-off run handed off.
+Release 2.1's abstract is release 2.0's byte for byte, since the fix keeps
+the ports, pins and outline. It has 978 pins (the 975 signal pins, ``VDD``,
+``VSS`` and ``VDDA``), counted in the file that the release 2.1 sign-off run
+handed off.
 The router read back an abstract built before release 1.0 and found 978 pins
 and the obstructions. No released abstract was read back by the router, and
 no abstract was tried in a chip-level placement.

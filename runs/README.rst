@@ -595,6 +595,18 @@ the cells, and utilization is that area over the core.
      - 40,103
      - 6,840.5
      - 56.6%
+   * - release-2.1
+     - ``clt_top_eco2``
+     - sign-off, SIGNOFF PASS, every project step passes (``make signoff``
+       at fc5cc4d from an empty build folder); ``clt_way``, ``clt_front`` and
+       ``clt_top`` passed again, byte for byte as in the release-2.0 rows
+     - +23.5
+     - 0
+     - +14.7
+     - 0
+     - 40,103
+     - 6,840.5
+     - 56.6%
 
 The two sign-off rows give the sign-off command's own area and utilization,
 whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
@@ -727,6 +739,9 @@ Records:
   on the way to its sign-off, and release 1.1 against release 2.0.
 - ``release20_signoff.rst``: the release 2.0 run, ``make signoff`` from a
   clean checkout, with every level's verdict and the project's steps.
+- ``release21_signoff.rst``: the release 2.1 run, ``make signoff`` from a
+  clean checkout, with the four verdicts, the project's steps on both tops
+  and the fix's figures.
 - ``clt_top_eco2.rst``: release 2.1's metal-only fix (eco2-s1 to eco2-t2):
   the ready gates, where ``upd_ready``'s gate can go, the stage's checks, the
   nets routed again and the slack of the changed paths.

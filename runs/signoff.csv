@@ -28,6 +28,21 @@ clt_top,setup_slack_ns,0.023485
 clt_top,synth_cells,22862
 clt_top,timed_endpoints,47243
 clt_top,wire_length_um,741140
+clt_top_eco2,bench_latency_cycles,14
+clt_top_eco2,bench_lookups_per_clock,0.966
+clt_top_eco2,cell_area_um2,6840.53
+clt_top_eco2,core_area_um2,111574
+clt_top_eco2,die_area_um2,112733
+clt_top_eco2,excepted_endpoints,378
+clt_top_eco2,exceptions,13
+clt_top_eco2,hold_slack_ns,0.014671
+clt_top_eco2,max_delays_ns,10.941
+clt_top_eco2,period_ns,0.941
+clt_top_eco2,power_mw,128.717
+clt_top_eco2,setup_slack_ns,0.023479
+clt_top_eco2,synth_cells,22760
+clt_top_eco2,timed_endpoints,47243
+clt_top_eco2,wire_length_um,741208
 clt_way,bench_latency_cycles,14
 clt_way,bench_lookups_per_clock,0.966
 clt_way,cell_area_um2,673.756
