@@ -1092,11 +1092,10 @@ not measured on the layout.
 Open items
 ~~~~~~~~~~
 
-- Gate-level simulation was not run on the release 2.1 testbench, since no
-  netlist of the release 2.1 RTL was built here. The testbench reaches nothing
-  inside the design and drives the resets only at the ports, so the chosen
-  outcomes carry over to a netlist without delays, but a gatesim run must
-  still show it. The other nine runs were not run in the four-state
+- The release 2.1 testbench passed sign-off's gatesim on the synthesized
+  and final netlists of ``clt_top_eco2`` in the run record "Release 2.1
+  sign-off run" (24 of 24 items), so the outcomes chosen at the ports carry
+  over to the netlists. The other nine runs were not run in the four-state
   simulator.
 - The rise of each reset takes a random outcome per trial and is not swept.
 - In the held COUNTER_CLEAR case only the last clear shows in the counters.
