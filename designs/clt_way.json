@@ -67,8 +67,8 @@
       "+test=stash +seed=1",
       "+test=ecc +seed=1",
       "+test=parse +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=apb +seed=1",
+      "+test=core_reset,ready_update +seed=1",
+      "+test=apb,ready_apb +seed=1",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=counter_reset +seed=1",
       "+test=review +seed=1",

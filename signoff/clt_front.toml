@@ -1,59 +1,11 @@
-include = "signoff/clt_front.limits.toml"
+include = ["signoff/clt_front.limits.toml", "signoff/clt_front_layout.toml"]
 design = "designs/clt_front.json"
-
-[files]
-synth = "build/clt_front/1_synth.v"
-def = "build/clt_front/6_final.def"
-gds = "build/clt_front/6_final.gds"
-
-# The top's testbench, in which the front is tested, holds the ways' SRAMs.
-[[macro]]
-name = "fakeram_256x128"
-model = ["model/cells/fakeram_256x128.sv"]
-
-# The monitor stands in the top's testbench as its behavioural model.
-[[macro]]
-name = "procmon"
-lef = "views/procmon/procmon.lef"
-lib = { slow = "views/procmon/procmon_ss.lib", typical = "views/procmon/procmon_tt.lib", fast = "views/procmon/procmon_ff.lib" }
-model = ["views/procmon/procmon_model.sv"]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/clt_front/func.sdc"]
+vars = { CLK_PERIOD = "941" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/clt_front/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in layout; the RTL drives every scan output low"
-
-[[timing.port]]
-name = "hdr_*"
-input_ns = [0, 0.4]
-output_ns = [0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "scan_*"
-input_pct = [0, 50]
-output_pct = [0, 50]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "*"
-input_pct = [0, 70]
-output_pct = [0, 70]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[allow]]
-what = "unread_input"
-names = ["hdr_data"]
-reason = "window bytes 8 to 13, the fragment ID and the flag bits that decide nothing carry no field that the block uses, and no client MAC can start there, since the payload starts at byte 8 or later and the MAC at payload byte 6 or 10"
