@@ -39,6 +39,8 @@ module clt_top
   logic [WAYS-1:0] way_rst_n;
   logic core_rst_n;
   logic apb_rst_n;
+  logic upd_ready_q;
+  logic apb_pready_q;
 
   // REQUEST BUS
   logic [2:0] req_op;
@@ -147,6 +149,15 @@ module clt_top
     .test_mode  (test_mode),
     .rst_sync_n (apb_rst_n)
   );
+
+  // READY GATES
+  // A ready register samples the old reset at the edge where its logic's
+  // synchronized reset falls, so each port is also held low by that reset.
+  // upd_ready takes front_rst_n, which is registered from the same
+  // synchronizer output at the same edge as the core logic reset and sits at
+  // the front's pin near the port, so the gate meets the port's budget.
+  assign upd_ready = upd_ready_q & front_rst_n;
+  assign apb_pready = apb_pready_q & apb_rst_n;
 
   // FRONT BOUNDARY REGISTERS
   // The result FIFO and the init AND stand far from the front, so both
@@ -369,7 +380,7 @@ module clt_top
     .scan_en   (scan_en),
     .upd_valid (upd_valid),
     .upd_data  (upd_data),
-    .upd_ready (upd_ready),
+    .upd_ready (upd_ready_q),
     .upd_credit(upd_credit),
     .pop       (command_pop),
     .head_valid(command_head_valid),
@@ -458,7 +469,7 @@ module clt_top
     .apb_paddr     (apb_paddr),
     .apb_pwdata    (apb_pwdata),
     .apb_prdata    (apb_prdata),
-    .apb_pready    (apb_pready),
+    .apb_pready    (apb_pready_q),
     .apb_pslverr   (apb_pslverr),
     .core_rst_n    (core_rst_n),
     .core_init_done(init_done),
