@@ -98,52 +98,5 @@ signoff-$(1): synth-$(1) gds-$(1)
 	signoff run signoff/$(1).toml -j 4 --out build/signoff/$(1)
 endef
 
-# RELEASE 2.1
-# Revision 0x21 on the routed release 2.0 top, and apb_pready and upd_ready
-# held low by the synchronized reset of the logic behind each.
-ECO2_PATCHES := eco/revision.patch eco/ready.patch $(ECO_TB_PATCHES)
-$(eval $(call metal_fix,clt_top_eco2,build/clt_top,$(ECO2_PATCHES),ECO_TB_RUNS))
-
-# The fix's layout with the spare groups that it used marked in lime green
-build/clt_top_eco2/reports/spares.png: build/clt_top_eco2/6_final.def build/clt_top_eco2/stamps/picture.sha
-	LEVEL=clt_top_eco2 BUILD_DIR=build/clt_top_eco2 PICTURE_RESOLUTION=$(spare_picture_resolution_clt_top) \
-	  $(call view_run,flow/spare_picture.tcl,build/clt_top_eco2/logs/spare_picture.log)
-	python3 flow/mark_spares.py build/clt_top_eco2/6_final.def $@ --resolution $(spare_picture_resolution_clt_top) \
-	  --width 800 --used spare_64 --used spare_38
-
-build/clt_top_eco2/stamps/picture.sha: FORCE
-	@$(call content_stamp,$@,flow/spare_picture.tcl flow/mark_spares.py eco/metal.mk)
-
-.PHONY: eco2 picture-clt_top_eco2
-picture-clt_top_eco2: build/clt_top_eco2/reports/spares.png
-eco2: synth-clt_top_eco2 gds-clt_top_eco2 picture-clt_top_eco2
-
-# PROJECT CHECKS OF THE FIX
-# Scan shift, SLVT share and the four-state reset on the fix's final netlist,
-# the four-state reset of the patched RTL, the top's smoke test and the
-# testbench on the patched copy, and the ready tests seen to fail on the
-# release 2.0 RTL. The planted assertion faults sit in the front and the result FIFO,
-# which the fix leaves alone, so they run on the release only.
-SCAN_BLOCKS_clt_top_eco2 = $(SCAN_BLOCKS_clt_top)
-$(eval $(call scan_level,clt_top_eco2))
-$(eval $(call vt_level,clt_top_eco2))
-
-$(XRESET_DIR)/clt_top_eco2_rtl/files.f: build/clt_top_eco2/src/patched FORCE
-	@$(call xreset_rtl_files,$(call xreset_sources,build/clt_top_eco2/src/),$@)
-
-.PHONY: xreset-rtl-clt_top_eco2 unit-clt_top_eco2 checks-clt_top_eco2
-xreset-rtl-clt_top_eco2: $(XRESET_DIR)/clt_top_eco2_rtl/sim.log
-	@python3 scripts/x_reset/x_reset.py judge --log $< --label "RTL of clt_top_eco2"
-
-# The top's smoke test on the patched RTL, told to expect release 2.1's ID
-unit-clt_top_eco2: UNIT_DIR := build/clt_top_eco2/unit
-unit-clt_top_eco2: build/clt_top_eco2/src/patched
-	@mkdir -p $(UNIT_DIR)
-	@printf '%s\n' $(foreach file,$(TB_RTL),$(if $(filter rtl/% tb/% model/%,$(file)),build/clt_top_eco2/src/$(file),$(file))) \
-	  > $(UNIT_DIR)/files.f
-	@if $(call unit_run,clt_top_tb,$(UNIT_DIR)/clt_top_tb.log,+id=434C5421); then \
-	  echo "PASS clt_top_tb on the release 2.1 RTL (ID 0x434C5421)"; \
-	else echo "FAIL clt_top_tb on the release 2.1 RTL"; tail -n 5 $(UNIT_DIR)/clt_top_tb.log; exit 1; fi
-
-checks-clt_top_eco2: unit-clt_top_eco2 scan-clt_top_eco2 vt-clt_top_eco2 xreset-rtl-clt_top_eco2 xreset-clt_top_eco2 sim-clt_top_eco2 \
-	sim-eco-bench-release20
+# No metal-only fix is open. Release 2.1 was one, on the routed release 2.0
+# top (eco/README.rst); its instance of these rules can be seen at fc5cc4d.

@@ -10,8 +10,9 @@ CI_JOBS ?= 4
 ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-selftest check-spare-selftest
 
 # FUNCTION
-# Each level runs the top's testbench; the partitions are tested where they stand.
-ci-function: $(addprefix ci-function-,$(CI_LEVELS)) unit unit-selftest
+# Each level runs the top's testbench; the partitions are tested where they stand. The ready
+# tests must fail on copies of the RTL without a ready gate.
+ci-function: $(addprefix ci-function-,$(CI_LEVELS)) unit unit-selftest sim-ready-selftest
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS_$*) -j $(CI_JOBS) --out build/signoff/ci-$*
 

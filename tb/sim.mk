@@ -61,3 +61,59 @@ sim-long: $(TB_DIR)/verilator/Vclt_tb
 	  echo "PASS $(run)"; \
 	else failed=$$((failed + 1)); echo "FAIL $(run)"; fi; ) \
 	[ $$failed -eq 0 ]
+
+# READY GATES SELF-TEST
+# Each ready port is its register ANDed with its logic's synchronized reset. On a copy of the
+# RTL with one gate removed, the directed test of that port must fail in its own category, and
+# otherwise only in ready_port, the bench's check of both ports at every reset, or in register,
+# where a write was lost; the test of the other port must pass. Release 2.0's RTL, which had
+# neither gate, failed both tests in the same way.
+READY_SELFTEST_DIR := $(TB_DIR)/ungated
+READY_TESTS := ready_apb ready_update
+READY_GATE_apb := assign apb_pready = apb_pready_q & apb_rst_n;
+READY_UNGATED_apb := assign apb_pready = apb_pready_q;
+READY_GATE_upd := assign upd_ready = upd_ready_q & front_rst_n;
+READY_UNGATED_upd := assign upd_ready = upd_ready_q;
+READY_FAILS_apb := ready_apb
+READY_FAILS_upd := ready_update
+READY_MISSES_ready_apb := ready_apb ready_port register
+READY_MISSES_ready_update := ready_update ready_port
+
+# $(call ready_selftest_copy,PORT)
+define ready_selftest_copy
+$(READY_SELFTEST_DIR)/$(1)/rtl/top/clt_top.sv: rtl/top/clt_top.sv
+	@rm -rf $(READY_SELFTEST_DIR)/$(1)/rtl && mkdir -p $(READY_SELFTEST_DIR)/$(1) && cp -r rtl $(READY_SELFTEST_DIR)/$(1)/
+	@[ "$$$$(grep -cxF '  $(READY_GATE_$(1))' $$<)" = 1 ] || { echo "no single gate of the $(1) port in $$<"; exit 1; }
+	@sed -i 's/^  $(READY_GATE_$(1))$$$$/  $(READY_UNGATED_$(1))/' $$@
+	@! cmp -s $$< $$@ || { echo "the $(1) gate was not removed in $$@"; exit 1; }
+
+$(READY_SELFTEST_DIR)/$(1)/verilator/Vclt_tb: $(READY_SELFTEST_DIR)/$(1)/rtl/top/clt_top.sv $(TB_FILES)
+	verilator $(TB_VERILATOR_FLAGS) --top-module clt_tb -Mdir $(READY_SELFTEST_DIR)/$(1)/verilator \
+	  $(foreach file,$(TB_FILES),$(if $(filter rtl/%,$(file)),$(READY_SELFTEST_DIR)/$(1)/$(file),$(file))) \
+	  > $(READY_SELFTEST_DIR)/$(1)/build.log 2>&1 || { tail -20 $(READY_SELFTEST_DIR)/$(1)/build.log; exit 1; }
+endef
+$(foreach port,apb upd,$(eval $(call ready_selftest_copy,$(port))))
+
+# $(call ready_missed,LOG,CATEGORIES): the run went to its end and failed in the first category,
+# and in none outside the list.
+ready_missed = [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1)" = "BENCH FAIL" ] && \
+	grep -q '^FAILED $(firstword $(2)): ' $(1) && \
+	[ -z "$$(sed -n 's/^FAILED \([a-z_]*\): .*/\1/p' $(1) | grep -vxF $(addprefix -e ,$(2)))" ]
+
+.PHONY: sim-ready-selftest
+sim-ready-selftest: $(READY_SELFTEST_DIR)/apb/verilator/Vclt_tb $(READY_SELFTEST_DIR)/upd/verilator/Vclt_tb
+	@failed=0; \
+	$(foreach port,apb upd,$(foreach test,$(READY_TESTS), \
+	log=$(READY_SELFTEST_DIR)/$(port)/$(test).log; \
+	timeout 300 $(READY_SELFTEST_DIR)/$(port)/verilator/Vclt_tb $(call tb_plusargs,$(test)) > $$log 2>&1; status=$$?; \
+	$(if $(filter $(test),$(READY_FAILS_$(port))), \
+	if [ $$status -eq 0 ] && $(call ready_missed,$$log,$(READY_MISSES_$(test))); then \
+	  echo "PASS $(test) fails without the $(port) gate: $$(grep -m 1 '^ERROR' $$log | cut -c 1-150)"; \
+	else failed=$$((failed + 1)); echo "FAIL $(test) without the $(port) gate: not the expected failure"; \
+	  grep -E '^(FAILED|BENCH)' $$log | sed 's/^/  /'; fi;, \
+	if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && \
+	   ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "PASS $(test) passes without the $(port) gate"; \
+	else failed=$$((failed + 1)); echo "FAIL $(test) without the $(port) gate: it fails with its own port's gate in"; \
+	  grep -E '^(FAILED|BENCH)' $$log | sed 's/^/  /'; fi;))) \
+	[ $$failed -eq 0 ]
