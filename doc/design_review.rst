@@ -708,8 +708,12 @@ sign-off run is covered once that run passes.
        apb and core_reset runs, and so does the smoke test.
      - serious
      - Release 3.0 changes the RTL, the model and the smoke test's revision in
-       one commit.
-     - release 3.0, not yet made
+       one commit (f5c1611): 0x30, base revision 3, no metal fix.
+     - ``make sim`` (18 runs and the model's), the sign-off bench of ``clt_top`` and
+       ``clt_top_1125``, ``make unit`` and ``make unit-selftest`` on release
+       3.0's RTL; the smoke test fails when it expects 0x434C5420, and the apb
+       and core_reset runs fail on the ID with the model left at base revision
+       2
    * - 53
      - ECC_INJECT under ``presetn``: the toggle flips up to 30 ns after
        ``presetn`` falls, and the core copies it three ``clk`` edges later, so
@@ -821,10 +825,10 @@ Checked without a fault
 These cases were worked through the release 2.0 sections without a fault:
 
 - Software that reads ID sees 0x434C5401 on releases 1.0 and 1.1, 0x434C5420
-  on release 2.0 and 0x434C5421 to 0x434C542F on its metal fixes, with bits
-  31:8 the same in all of them. A bit changed twice, as from 0x21 to 0x22,
-  moves bit 0's wire back to its tie-low and bit 1's to its tie-high, which
-  each pair allows any number of times.
+  on release 2.0, 0x434C5421 to 0x434C542F on its metal fixes and 0x434C5430
+  on release 3.0, with bits 31:8 the same in all of them. A bit changed
+  twice, as from 0x21 to 0x22, moves bit 0's wire back to its tie-low and bit
+  1's to its tie-high, which each pair allows any number of times.
 - A spare flop holds its shifted value through scan capture, because ENA and
   ``scan_en`` are both low, and shifts with its chain while ``scan_en`` is
   high. Its clock gate latches ENA while CLK is low, so an enable rewired in a
@@ -874,10 +878,17 @@ Rows 28, 29, 33, 35, 36 and 41 to 45 are covered by the run record
 "Release 2.0 sign-off run" (``make signoff`` at 7d99297, from an empty
 build folder), and rows 46 to 51, 53, 56, 57, 59, 62 and 63 by the run record
 "Release 2.1 sign-off run". The stage tables of rows 30 and 34 are made on the
-release 2.0 run's own slack, which is release 2.1's base. Rows 52, 54 and 55
-belong to release 3.0 and are not yet covered, and row 60's delays were not
-measured. The second and third metal-only trials of release 2.0, which used
-two spare gates and a spare flop (rows 28, 31 and 39), left the checkout with
+release 2.0 run's own slack, which is release 2.1's base. Row 52 is covered on
+release 3.0's RTL, rows 54 and 55 belong to release 3.0 and are not yet
+covered, and row 60's delays were not measured. Release 3.0 folds release
+2.1's ready gates into ``rtl/``, and the fix's stage, testbench rules and
+configuration ``clt_top_eco2`` left the checkout with them; commit fc5cc4d
+rebuilds release 2.1 and its coverage of rows 46 to 51, 53, 56, 57, 59, 62
+and 63. ``make sim-ready-selftest``, in CI and ``make signoff``, keeps the
+failing case of rows 51 and 56 on release 3.0's RTL: each ready test fails on
+a copy without its port's gate and passes on one without the other port's.
+The second and third metal-only trials of release 2.0, which used two spare
+gates and a spare flop (rows 28, 31 and 39), left the checkout with
 their stages, and commit f371924 rebuilds them. Equivalence compares with
 ``scan_en`` at 0 only, so the spare flops' shift is covered by the scan shift
 check and sign-off's shift-mode timing, not by equivalence. The failing cases

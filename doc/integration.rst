@@ -34,6 +34,15 @@ from another run, the text names that run. ``make handoff`` writes the figures
 that it reads from the views it hands over into ``build/handoff/README.rst``,
 so each build carries its own.
 
+These notes stay those of release 2.1 until release 3.0 is signed off. The
+checkout now holds release 3.0's RTL, which builds release 2.1's ready gates
+into new base layers and reads ID 0x434C5430 (interface specification,
+section Revision field). Its ports behave as release 2.1's, but it has no
+layout yet, so no figure below is release 3.0's. Release 2.1's stage (``make
+eco2``) and its hand-off are rebuilt at commit fc5cc4d. In the checkout,
+``make handoff`` hands off ``build/clt_top`` unless ``HANDOFF_TOP`` names
+another build of the top.
+
 Outline and pins
 ----------------
 
@@ -609,7 +618,8 @@ revision 0x23 and a registered alarm").
 Revision field
 ~~~~~~~~~~~~~~
 
-ID bits 7:0 read 0x21 in release 2.1 and 0x20 in release 2.0. Bit i comes
+ID bits 7:0 read 0x21 in release 2.1 and 0x20 in release 2.0, and release
+3.0's RTL gives 0x30, with bits 4 and 5 on their tie-high cells. Bit i comes
 from ``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high``
 (output H) and tie-low cell ``u_tie_low`` (output L) the flow places side by
 side and fixes. All eight pairs stand in the top's north logic, at x 156 to 163
@@ -685,8 +695,8 @@ asks for:
   among them. The sign-off command fails a name under ``except`` that
   matches no change, and without ``netlist`` a used spare shows none;
 - a stage of its own, on release 2.1's database, after the model of
-  ``flow/clt_top_eco2/rewire.tcl`` and ``signoff/clt_top_eco2.toml``, with the
-  whole sign-off;
+  ``flow/clt_top_eco2/rewire.tcl`` and ``signoff/clt_top_eco2.toml`` (both at
+  commit fc5cc4d), with the whole sign-off;
 - the new GDS of the block;
 - the abstract, unchanged, since the ports, pins and outline are frozen;
 - the Liberty views at SS, TT and FF, the SPEF and the netlists, updated from

@@ -7,9 +7,12 @@ acceptance. The table is a four-way cuckoo hash of 4 x 1,024 slots with a stash
 of 32 entries in flops. The management CPU edits the table with 128-bit commands
 on a credit link and reads status and counters over APB. This page gives what is
 seen at the ports and registers of ``clt_top`` and at the ports of its two
-partitions, ``clt_front`` and ``clt_way``, in release 2.1. Section Resets
-says how release 2.0 and earlier differ at the ready ports, and section
-Revision field how the releases are told apart.
+partitions, ``clt_front`` and ``clt_way``, in release 2.1 and in release 3.0,
+which builds release 2.1's ready gates into its base layers and differs from
+release 2.1 at the ports and registers only in its revision. Figures that
+depend on the core clock are given at 941 ps. Section Resets says how release
+2.0 and earlier differ at the ready ports, and section Revision field how the
+releases are told apart.
 
 Byte and bit order
 ------------------
@@ -535,7 +538,7 @@ drops before ``apb_pready``, as it does in its own reset, ends unanswered: no
    * - 0x000
      - ID
      - RO
-     - 31:8: 0x434C54; 7:0: revision, 0x21 in release 2.1 (section Revision field), so ID reads 0x434C5421
+     - 31:8: 0x434C54; 7:0: revision, 0x30 in release 3.0 and 0x21 in release 2.1 (section Revision field), so ID reads 0x434C5430 or 0x434C5421
    * - 0x004
      - STATUS
      - RO
@@ -623,6 +626,10 @@ fix of those base layers raises bits 3:0.
      - release 2.1
    * - 0x22 to 0x2F
      - later metal-only fixes of release 2.0
+   * - 0x30
+     - release 3.0
+   * - 0x31 to 0x3F
+     - metal-only fixes of release 3.0
 
 Releases 1.0 and 1.1 both read 0x01, which stands for release 1.x as a whole.
 Base revision 0 is used for nothing else. Release 1.0 has no COUNTER_CLEAR and
@@ -633,9 +640,12 @@ has it.
 Release 2.1 is the first metal-only fix of release 2.0, so it keeps base
 revision 2 and reads 0x21, with revision bit 0 moved to its tie-high cell. It
 gates ``apb_pready`` and ``upd_ready`` with the synchronized reset of the logic
-behind each port. A part that reads 0x21 has the ready ports described in
-section Resets, and a part that reads 0x20 or 0x01 has those of section
-Release 2.0 and earlier.
+behind each port. Release 3.0 has new base layers, so it raises the base
+revision to 3 and reads 0x30, with revision bits 4 and 5 on their tie-high
+cells and the others on their tie-low cells. Its RTL holds release 2.1's ready
+gates. A part that reads 0x21 or 0x30 has the ready ports described in section
+Resets, and a part that reads 0x20 or 0x01 has those of section Release 2.0
+and earlier.
 
 Revision tie cells
 ~~~~~~~~~~~~~~~~~~
@@ -835,7 +845,8 @@ In the cycle after edge 2 of ``presetn``, the ready register of a transfer that
 the reset cut off can be high behind the gate. ``apb_pslverr`` can then be high,
 and ``apb_prdata`` can hold the read's data, while ``apb_pready`` is low. Edge 3
 clears both. ``apb_prdata`` is not gated, because gating its 32 bits as well
-would take 33 more spare gates at the north edge.
+would have taken 33 more spare gates at the north edge in release 2.1, and
+release 3.0 keeps release 2.1's ports.
 
 Error injection under presetn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -862,7 +873,8 @@ edge as the logic behind it. At the edge where that reset falls, it still
 samples the old reset and can rise or stay high, so the port shows ready for
 one cycle while its logic is in reset. ``apb_pready`` falls at edge 3 of
 ``presetn`` and ``upd_ready`` at edge 4 of ``rst_n``, one edge later than in
-release 2.1, and ``apb_pready`` can be high at edges 1 to 3 of ``presetn``.
+release 2.1 and 3.0, and ``apb_pready`` can be high at edges 1 to 3 of
+``presetn``.
 
 A transfer that completes at that last edge is taken by logic that is already
 in reset. A write to MON_CTRL, ECC_INJECT or ALARM there takes no effect, and

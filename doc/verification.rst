@@ -112,9 +112,9 @@ each. A test passes when the simulator exits 0, the test prints its own pass
 line, and no line starts with FAIL or ERROR. CI runs them with the function
 checks, since ``make unit`` took 0.39 s for all three at commit 0658212.
 
-The top's test expects ID 0x434C5420. ``make unit-selftest`` runs it with
-``+id=434C5401``, release 1.x's value, and passes only when the test then fails
-on its ID read.
+The top's test expects ID 0x434C5430, release 3.0's. ``make unit-selftest``
+runs it with ``+id=434C5401``, release 1.x's value, and passes only when the
+test then fails on its ID read.
 
 The top's test measures the isolated latency to the edge that loads the output
 register, which is the 13th edge after the accepting edge. The specification
@@ -1104,5 +1104,78 @@ Open items
 - ``apb_pslverr`` is not judged without ``apb_pready``, where the
   specification gives it no meaning. ``hdr_ready`` keeps release 2.0's check
   from the fifth edge of ``rst_n``.
+
+Release 3.0
+-----------
+
+Release 3.0 folds release 2.1's ready gates into ``rtl/`` and raises the
+revision to 0x30 (base revision 3, no metal fix). ``apb_pready`` is its ready
+register ANDed with ``u_apb_reset``'s output and ``upd_ready`` its register
+ANDed with ``front_rst_n``, as ``eco/ready.patch`` made them (commit 5779b98).
+The RTL, the model's ``ID_BASE_REVISION`` and the top's smoke test take the
+revision in one commit (f5c1611, design review row 52). ``rtl/`` then differs
+from release 2.1's patched copy, as the release 2.1 run left it in
+``build/clt_top_eco2/src``, only in the revision line of ``clt_apb_regs``. The
+locked ``tb/`` equals that copy's testbench file for file, and the model
+differs from it only in the two revision fields.
+
+``TB_RUNS`` in ``tb/sim.mk`` now holds ready_update after core_reset and
+ready_apb after apb, so ``make sim`` and ``make sim-four-state`` run them.
+Release 2.1's stage and testbench rules left ``eco/`` with the fold (commit
+fc5cc4d rebuilds them), and ``make sim-ready-selftest`` takes the place of
+``make sim-eco-bench-release20``. It builds the bench on two copies of the
+RTL, each without one port's gate, and passes when the test of that port fails
+in its own category, and otherwise only in ready_port or register, and the
+test of the other port passes.
+
+Function checks on release 3.0's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make sim``
+     - the model's run and all 18 runs pass
+   * - the twelve sign-off runs with ``+period_ns=0.888``
+     - all pass
+   * - ``make sim-four-state``
+     - all 18 runs pass
+   * - ``signoff run --only lock,design,bench,coverage,mutants`` on
+       ``clt_top``, and ``lock,design,bench`` on ``clt_way``, ``clt_front``
+       and ``clt_top_1125``
+     - every check passes (top bench 16 of 16 items at 941 ps and at 888 ps);
+       the top's survivors are release 2.0's eight (9, 21, 24, 25, 90, 92,
+       97 and 106)
+   * - ``make unit``, ``make unit-selftest``
+     - pass; the top's test reads 0x434C5430, and fails when told to expect
+       0x434C5420
+   * - ``make sim-ready-selftest``
+     - ready_apb fails without the ``apb_pready`` gate (first line below) and
+       passes without the ``upd_ready`` gate; ready_update fails without the
+       ``upd_ready`` gate and passes without the other
+   * - ``make xreset-rtl``
+     - no output unknown; ``upd_ready`` and ``apb_pready`` known in all 698
+       and 657 samples
+   * - the locked bench with the model left at base revision 2
+     - apb and core_reset fail on the ID reads, as row 52 says
+   * - ``make ci``
+     - passes in 7 min 46 s, with the top synthesized and placed from
+       release 3.0's RTL for its early check and floorplan self-test
+   * - ``make equiv-clt_top``, ``make check-clt_top``, ``make
+       xreset-netlist`` and ``scripts/check_floorplan.py`` on the placed top
+     - the placed top is EQUIVALENT to the RTL, and the placed-design check,
+       the four-state reset of the synthesized netlists and the floorplan
+       and scan check pass
+
+.. code-block:: text
+
+   PASS ready_apb fails without the apb gate: ERROR cycle 1297 ready_apb: MON_CTRL read, presetn in cycle -2, second-edge outcome: apb_pready 1 in cycle 1, expected 0 (APB logic in reset in cycles
+   PASS ready_update fails without the upd gate: ERROR cycle 542 ready_update: rst_n with the first-edge outcome, command at edge 1: upd_ready 1 at edge 4, expected 0 (low from edge 4 to edge 53)
+
+Not yet run on release 3.0: the back end, gatesim and the whole sign-off,
+since its layouts are not yet made at 888 ps. The bench's ECC_INJECT wait
+stays at 35 core cycles, which is release 2.1's figure at 941 ps; the figure
+at 888 ps is the grade's (design review, row 53).
 
 .. include:: assertions.rst
