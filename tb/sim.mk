@@ -70,7 +70,7 @@ sim-long: $(TB_DIR)/verilator/Vclt_tb
 # neither gate, failed both tests in the same way.
 READY_SELFTEST_DIR := $(TB_DIR)/ungated
 READY_TESTS := ready_apb ready_update
-READY_GATE_apb := assign apb_pready = apb_pready_q & apb_rst_n;
+READY_GATE_apb := assign apb_pready = apb_pready_q & apb_synced_n;
 READY_UNGATED_apb := assign apb_pready = apb_pready_q;
 READY_GATE_upd := assign upd_ready = upd_ready_q & front_rst_n;
 READY_UNGATED_upd := assign upd_ready = upd_ready_q;

@@ -3,17 +3,16 @@ module clt_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_synced_n             // ahead of the test-mode bypass
 );
-
-  logic synced_n;
 
   clt_sync u_sync (
     .clk     (clk),
     .async_in(rst_async_n),
-    .sync_out(synced_n)
+    .sync_out(rst_synced_n)
   );
 
-  assign rst_sync_n = synced_n | test_mode;
+  assign rst_sync_n = rst_synced_n | test_mode;
 
 endmodule

@@ -11,10 +11,11 @@ module clt_core_reset (
   logic synced_n;
 
   clt_reset_sync u_sync (
-    .clk        (clk),
-    .rst_async_n(rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (synced_n)
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (synced_n),
+    .rst_synced_n()
   );
 
   // One copy per partition, each placed at that partition's reset pin

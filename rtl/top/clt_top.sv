@@ -39,6 +39,7 @@ module clt_top
   logic [WAYS-1:0] way_rst_n;
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_synced_n;
   logic upd_ready_q;
   logic apb_pready_q;
 
@@ -144,20 +145,23 @@ module clt_top
   );
 
   clt_reset_sync u_apb_reset (
-    .clk        (pclk),
-    .rst_async_n(presetn),
-    .test_mode  (test_mode),
-    .rst_sync_n (apb_rst_n)
+    .clk         (pclk),
+    .rst_async_n (presetn),
+    .test_mode   (test_mode),
+    .rst_sync_n  (apb_rst_n),
+    .rst_synced_n(apb_synced_n)
   );
 
   // READY GATES
   // A ready register samples the old reset at the edge where its logic's
   // synchronized reset falls, so each port is also held low by that reset.
-  // upd_ready takes front_rst_n, which is registered from the same
-  // synchronizer output at the same edge as the core logic reset and sits at
-  // the front's pin near the port, so the gate meets the port's budget.
+  // Both gates take register outputs only. upd_ready takes front_rst_n, which
+  // is registered from the same synchronizer output at the same edge as the
+  // core logic reset and sits at the front's pin near the port. apb_pready
+  // takes the APB synchronizer's last stage ahead of its test-mode bypass, so
+  // that no path runs from test_mode to the port.
   assign upd_ready = upd_ready_q & front_rst_n;
-  assign apb_pready = apb_pready_q & apb_rst_n;
+  assign apb_pready = apb_pready_q & apb_synced_n;
 
   // FRONT BOUNDARY REGISTERS
   // The result FIFO and the init AND stand far from the front, so both
