@@ -71,7 +71,8 @@ set scan_twin_format {SDF%sx%s_ASAP7_75t_%s}
 # Register of the synchronizer wrapper that must not end a scan chain.
 set synchronizer_first_stage {*first_stage*}
 
-# Gate at the end of each chain, with scan_en on its B input.
+# Gate at the end of each chain and after each spare flop, with scan_en on
+# its B input.
 set scan_out_gate AND2x2_ASAP7_75t_R
 
 # SRAM SUPPLY STRAPS

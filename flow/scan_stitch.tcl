@@ -256,8 +256,10 @@ dict for {clock chain_numbers} $scan_chains {
   if {$total + $spare_total > $chain_count * $max_chain_length} {
     fail "$total flops and $spare_total spares on $clock need more than $chain_count chains of $max_chain_length"
   }
+
+  # Function flops by chain
+  array unset chain_flops
   set start 0
-  set spare_start 0
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain_number [lindex $chain_numbers $index]
     set end [expr {($index + 1) * $total / $chain_count}]
@@ -280,23 +282,77 @@ dict for {clock chain_numbers} $scan_chains {
     if {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
       fail "scan chain $chain_number ends on [[lindex $chain end] getName]"
     }
+    set chain_flops($index) $chain
+  }
 
-    # Spare flops close each chain. Their clock is shut in functional mode,
-    # so a function flop after one would have an unclocked scan input, which
-    # timing leaves unconstrained and equivalence cannot decide.
-    set spare_end [expr {($index + 1) * $spare_total / $chain_count}]
-    lappend chain {*}[lrange $spare_order $spare_start [expr {$spare_end - 1}]]
-    set spare_start $spare_end
+  # Spare flops after function flops
+  # A metal fix can use a spare flop only where its scan input comes from a
+  # register of the synthesized netlist or a port, so each spare flop goes
+  # behind the nearest function flop that no other spare follows. The
+  # chains take equal shares, and no spare follows a synchronizer's first
+  # stage.
+  array unset spare_after
+  array unset spare_count
+  set spare_share [expr {($spare_total + $chain_count - 1) / $chain_count}]
+  foreach spare $spare_order {
+    lassign [$spare getLocation] spare_x spare_y
+    set best ""
+    for {set index 0} {$index < $chain_count} {incr index} {
+      if {[info exists spare_count($index)] && $spare_count($index) >= $spare_share} {
+        continue
+      }
+      foreach inst $chain_flops($index) {
+        if {[info exists spare_after([$inst getName])] || [string match $synchronizer_first_stage [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $index [$inst getName]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      fail "no function flop on $clock left to feed [$spare getName]"
+    }
+    lassign $best distance index name
+    set spare_after($name) $spare
+    incr spare_count($index)
+  }
+
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain_number [lindex $chain_numbers $index]
+    set chain {}
+    foreach inst $chain_flops($index) {
+      lappend chain $inst
+      if {[info exists spare_after([$inst getName])]} {
+        lappend chain $spare_after([$inst getName])
+      }
+    }
 
     set scan_in [$block findBTerm "scan_in\[$chain_number\]"]
     set scan_out [$block findBTerm "scan_out\[$chain_number\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       fail "no scan ports for chain $chain_number"
     }
+
+    # A spare flop's clock is shut in functional mode. The flop after it
+    # takes its scan input through an AND with scan_en, which holds that
+    # input at 0 there, so timing has no unclocked start on it and
+    # equivalence never meets the spare flop in a register's fan-in.
     set previous [net_of $scan_in]
     foreach inst $chain {
       [$inst findITerm SI] connect $previous
       set previous [net_of [$inst findITerm QN]]
+      if {[string match spare_* [$inst getName]] && $inst ne [lindex $chain end]} {
+        set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_gate_[$inst getName]]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_enable
+        $gate setLocation {*}[$inst getLocation]
+        $gate setPlacementStatus PLACED
+        set previous [odb::dbNet_create $block scan_gated_[$inst getName]]
+        [$gate findITerm Y] connect $previous
+      }
     }
 
     # The last flop of a chain may hold data that reset never loads, which

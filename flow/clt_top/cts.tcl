@@ -150,6 +150,16 @@ foreach chain_number [dict get $scan_chains clk] {
     lappend flops [$si getInst]
     set net [[[$si getInst] findITerm QN] getNet]
   }
+
+  # Spare flops stand on the partitions' chains, each behind a function flop.
+  # Ordered by leaf here, the two flops of a group would follow each other,
+  # and the second could no longer serve a metal fix.
+  foreach inst $flops {
+    if {[string match spare_* [$inst getName]]} {
+      fail "spare flop [$inst getName] on scan chain $chain_number, which is ordered by leaf"
+    }
+  }
+
   set gate [$block findInst scan_out_gate_$chain_number]
   if {[llength $flops] < 3 || $gate eq "NULL" || ![reaches $net [$gate findITerm A]]} {
     fail "scan chain $chain_number does not reach scan_out_gate_$chain_number"

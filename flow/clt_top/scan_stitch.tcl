@@ -296,9 +296,180 @@ proc move_port_to {bterm x y} {
     -location [list [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]]
 }
 
+# The partition pin that drives a port, through the buffers that timing-driven
+# placement may have put on the way
+proc partition_pin {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $driver
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# SPARE FLOPS ON THE PARTITIONS' CHAINS
+# The top's own clk chains are nearly full, so its spare flops join the
+# partitions' chains, between the partition's scan_out pin and the port,
+# behind the same gate with scan_en as the top's chains. Each group goes
+# whole to the nearest chain that has room, so the chains of a partition
+# differ by at most one group, and each chain walks its groups from the pin.
+array unset spare_walk
+dict for {clock chain_numbers} $spare_chains {
+  if {![info exists spare_flops($clock)]} {
+    continue
+  }
+  set entries {}
+  foreach chain_number $chain_numbers {
+    set scan_out [$block findBTerm "scan_out\[$chain_number\]"]
+    set pin [partition_pin [$scan_out getNet]]
+    if {$pin eq ""} {
+      fail "scan_out\[$chain_number\] is driven by no partition pin"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lappend entries [list $chain_number $scan_out $pin $pin_x $pin_y]
+  }
+  set groups [dict values $spare_flops($clock)]
+  set ranked {}
+  foreach group $groups {
+    lassign [[lindex $group 0] getLocation] x y
+    foreach entry $entries {
+      lassign $entry chain_number scan_out pin pin_x pin_y
+      lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain_number $group]
+    }
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+
+  # Every chain first takes its floor share of the nearest groups, then the
+  # rest go one more to a chain.
+  array unset assigned
+  array unset taken
+  set floor_share [expr {[llength $groups] / [llength $entries]}]
+  foreach share [list $floor_share [expr {$floor_share + 1}]] {
+    foreach item $ranked {
+      lassign $item distance chain_number group
+      set key [lindex $group 0]
+      if {[info exists taken($key)]} {
+        continue
+      }
+      if {[info exists assigned($chain_number)] && [llength $assigned($chain_number)] >= $share} {
+        continue
+      }
+      lappend assigned($chain_number) $group
+      set taken($key) 1
+    }
+  }
+
+  # Function flops between spare flops
+  # A metal fix can use a spare flop only where its scan input comes from a
+  # register of the synthesized netlist, a port or a partition pin. After
+  # the first spare flop of a chain, each one therefore follows the
+  # rising-edge function flop nearest the spare flop ahead of it, which
+  # leaves the top's own chains for this one.
+  set candidates {}
+  if {[info exists subtrees($clock,H)]} {
+    foreach inst [concat {*}[dict values $subtrees($clock,H)]] {
+      if {![string match $synchronizer_first_stage [$inst getName]]} {
+        lappend candidates $inst
+      }
+    }
+  }
+  array unset interleaved
+  foreach entry $entries {
+    lassign $entry chain_number scan_out pin x y
+    if {![info exists assigned($chain_number)]} {
+      continue
+    }
+    set remaining $assigned($chain_number)
+    set walk {}
+    while {[llength $remaining] > 0} {
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < [llength $remaining]} {incr index} {
+        lassign [[lindex [lindex $remaining $index] 0] getLocation] group_x group_y
+        set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set group [lindex $remaining $best]
+      set remaining [lreplace $remaining $best $best]
+      lassign [[lindex $group 0] getLocation] x y
+      lappend walk {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group]
+    }
+
+    set sequence {}
+    foreach spare $walk {
+      if {[llength $sequence] > 0} {
+        lassign [[lindex $sequence end] getLocation] spare_x spare_y
+        set nearest ""
+        set nearest_distance ""
+        foreach inst $candidates {
+          if {[info exists interleaved([$inst getName])]} {
+            continue
+          }
+          lassign [$inst getLocation] flop_x flop_y
+          set distance [expr {abs($flop_x - $spare_x) + abs($flop_y - $spare_y)}]
+          if {$nearest_distance eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+          }
+        }
+        if {$nearest eq ""} {
+          fail "no function flop on $clock left to feed [$spare getName]"
+        }
+        set interleaved([$nearest getName]) 1
+        lappend sequence $nearest
+      }
+      lappend sequence $spare
+    }
+    set spare_walk($chain_number) [list $clock $scan_out $pin $sequence]
+  }
+
+  # The flops taken leave their subtrees, and a subtree left empty goes.
+  if {[info exists subtrees($clock,H)]} {
+    set kept {}
+    dict for {gate insts} $subtrees($clock,H) {
+      foreach inst $insts {
+        if {![info exists interleaved([$inst getName])]} {
+          dict lappend kept $gate $inst
+        }
+      }
+    }
+    set subtrees($clock,H) $kept
+  }
+  puts "Function flops of $clock between spare flops: [array size interleaved]"
+}
+
 # STITCH
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# A spare flop's clock is shut in functional mode. The flop after it takes
+# its scan input through an AND with scan_en, which holds that input at 0
+# there, so timing has no unclocked start on it and equivalence never meets
+# the spare flop in a register's fan-in.
+proc spare_gate {inst input} {
+  global block db scan_out_gate scan_enable
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_gate_[$inst getName]]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $scan_enable
+  $gate setLocation {*}[$inst getLocation]
+  $gate setPlacementStatus PLACED
+  set output [odb::dbNet_create $block scan_gated_[$inst getName]]
+  [$gate findITerm Y] connect $output
+  return $output
+}
+
 set stitched 0
 set report [open $build_dir/scan_chains.txt w]
 dict for {clock chain_numbers} $scan_chains {
@@ -318,8 +489,9 @@ dict for {clock chain_numbers} $scan_chains {
   if {$total + $spare_total > $chain_count * $max_chain_length} {
     fail "$total flops and $spare_total spares on $clock need more than $chain_count chains of $max_chain_length"
   }
+  # Function flops by chain
+  array unset chain_flops
   set start 0
-  set spare_start 0
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain_number [lindex $chain_numbers $index]
     set end [expr {($index + 1) * $total / $chain_count}]
@@ -342,23 +514,67 @@ dict for {clock chain_numbers} $scan_chains {
     if {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
       fail "scan chain $chain_number ends on [[lindex $chain end] getName]"
     }
+    set chain_flops($index) $chain
+  }
 
-    # Spare flops close each chain. Their clock is shut in functional mode,
-    # so a function flop after one would have an unclocked scan input, which
-    # timing leaves unconstrained and equivalence cannot decide.
-    set spare_end [expr {($index + 1) * $spare_total / $chain_count}]
-    lappend chain {*}[lrange $spare_order $spare_start [expr {$spare_end - 1}]]
-    set spare_start $spare_end
+  # Spare flops after function flops
+  # A metal fix can use a spare flop only where its scan input comes from a
+  # register of the synthesized netlist or a port, so each spare flop goes
+  # behind the nearest function flop that no other spare follows. The
+  # chains take equal shares, and no spare follows a synchronizer's first
+  # stage.
+  array unset spare_after
+  array unset spare_count
+  set spare_share [expr {($spare_total + $chain_count - 1) / $chain_count}]
+  foreach spare $spare_order {
+    lassign [$spare getLocation] spare_x spare_y
+    set best ""
+    for {set index 0} {$index < $chain_count} {incr index} {
+      if {[info exists spare_count($index)] && $spare_count($index) >= $spare_share} {
+        continue
+      }
+      foreach inst $chain_flops($index) {
+        if {[info exists spare_after([$inst getName])] || [string match $synchronizer_first_stage [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $index [$inst getName]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      fail "no function flop on $clock left to feed [$spare getName]"
+    }
+    lassign $best distance index name
+    set spare_after($name) $spare
+    incr spare_count($index)
+  }
+
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain_number [lindex $chain_numbers $index]
+    set chain {}
+    foreach inst $chain_flops($index) {
+      lappend chain $inst
+      if {[info exists spare_after([$inst getName])]} {
+        lappend chain $spare_after([$inst getName])
+      }
+    }
 
     set scan_in [$block findBTerm "scan_in\[$chain_number\]"]
     set scan_out [$block findBTerm "scan_out\[$chain_number\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       fail "no scan ports for chain $chain_number"
     }
+
     set previous [net_of $scan_in]
     foreach inst $chain {
       [$inst findITerm SI] connect $previous
       set previous [net_of [$inst findITerm QN]]
+      if {[string match spare_* [$inst getName]] && $inst ne [lindex $chain end]} {
+        set previous [spare_gate $inst $previous]
+      }
     }
 
     # The last flop of a chain may hold data that reset never loads, which
@@ -416,133 +632,45 @@ dict for {clock chain_numbers} $scan_chains {
   }
 }
 
-# The partition pin that drives a port, through the buffers that timing-driven
-# placement may have put on the way
-proc partition_pin {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return $driver
-    }
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
+# STITCH OF THE PARTITIONS' CHAINS
+foreach chain_number [lsort -integer [array names spare_walk]] {
+  lassign $spare_walk($chain_number) clock scan_out pin sequence
 
-# SPARE FLOPS ON THE PARTITIONS' CHAINS
-# The top's own clk chains are nearly full, so its spare flops close the
-# partitions' chains, between the partition's scan_out pin and the port,
-# behind the same gate with scan_en as the top's chains. Each group goes
-# whole to the nearest chain that has room, so the chains of a partition
-# differ by at most one group, and each chain walks its groups from the pin.
-dict for {clock chain_numbers} $spare_chains {
-  if {![info exists spare_flops($clock)]} {
-    continue
-  }
-  set entries {}
-  foreach chain_number $chain_numbers {
-    set scan_out [$block findBTerm "scan_out\[$chain_number\]"]
-    set pin [partition_pin [$scan_out getNet]]
-    if {$pin eq ""} {
-      fail "scan_out\[$chain_number\] is driven by no partition pin"
-    }
-    lassign [$pin getAvgXY] found pin_x pin_y
-    lappend entries [list $chain_number $scan_out $pin $pin_x $pin_y]
-  }
-  set groups [dict values $spare_flops($clock)]
-  set ranked {}
-  foreach group $groups {
-    lassign [[lindex $group 0] getLocation] x y
-    foreach entry $entries {
-      lassign $entry chain_number scan_out pin pin_x pin_y
-      lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $chain_number $group]
+  # The port keeps its net, which is named after it, so that the netlist
+  # and parasitics name no second driver of the port. The partition's
+  # driver moves to a net of its own at the head of the spares.
+  set port_net [$scan_out getNet]
+  set driver [$port_net getFirstOutput]
+  set previous [odb::dbNet_create $block scan_spare_head_$chain_number]
+  $driver disconnect
+  $driver connect $previous
+  foreach inst $sequence {
+    [$inst findITerm SI] connect $previous
+    set previous [net_of [$inst findITerm QN]]
+    if {[string match spare_* [$inst getName]] && $inst ne [lindex $sequence end]} {
+      set previous [spare_gate $inst $previous]
     }
   }
-  set ranked [lsort -integer -index 0 $ranked]
+  set last_flop [lindex $sequence end]
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain_number]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block scan_out_gated_$chain_number]
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] scan_out_buffer_$chain_number]
+  [$buffer findITerm A] connect $gated
+  $buffer setLocation {*}[$last_flop getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $port_net
 
-  # Every chain first takes its floor share of the nearest groups, then the
-  # rest go one more to a chain.
-  array unset assigned
-  array unset taken
-  set floor_share [expr {[llength $groups] / [llength $entries]}]
-  foreach share [list $floor_share [expr {$floor_share + 1}]] {
-    foreach item $ranked {
-      lassign $item distance chain_number group
-      set key [lindex $group 0]
-      if {[info exists taken($key)]} {
-        continue
-      }
-      if {[info exists assigned($chain_number)] && [llength $assigned($chain_number)] >= $share} {
-        continue
-      }
-      lappend assigned($chain_number) $group
-      set taken($key) 1
-    }
+  set spares_on_chain [llength [lsearch -all -glob [lmap inst $sequence {$inst getName}] spare_*]]
+  puts $report "chain $chain_number clock $clock spares $spares_on_chain after [[$pin getInst] getName]"
+  foreach inst $sequence {
+    puts $report "  [$inst getName]"
   }
-
-  foreach entry $entries {
-    lassign $entry chain_number scan_out pin x y
-    if {![info exists assigned($chain_number)]} {
-      continue
-    }
-    set remaining $assigned($chain_number)
-    set walk {}
-    while {[llength $remaining] > 0} {
-      set best 0
-      set best_distance ""
-      for {set index 0} {$index < [llength $remaining]} {incr index} {
-        lassign [[lindex [lindex $remaining $index] 0] getLocation] group_x group_y
-        set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-      }
-      set group [lindex $remaining $best]
-      set remaining [lreplace $remaining $best $best]
-      lassign [[lindex $group 0] getLocation] x y
-      lappend walk {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group]
-    }
-
-    # The port keeps its net, which is named after it, so that the netlist
-    # and parasitics name no second driver of the port. The partition's
-    # driver moves to a net of its own at the head of the spares.
-    set port_net [$scan_out getNet]
-    set driver [$port_net getFirstOutput]
-    set previous [odb::dbNet_create $block scan_spare_head_$chain_number]
-    $driver disconnect
-    $driver connect $previous
-    foreach inst $walk {
-      [$inst findITerm SI] connect $previous
-      set previous [net_of [$inst findITerm QN]]
-    }
-    set last_flop [lindex $walk end]
-    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain_number]
-    [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect $scan_enable
-    $gate setLocation {*}[$last_flop getLocation]
-    $gate setPlacementStatus PLACED
-    set gated [odb::dbNet_create $block scan_out_gated_$chain_number]
-    [$gate findITerm Y] connect $gated
-    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] scan_out_buffer_$chain_number]
-    [$buffer findITerm A] connect $gated
-    $buffer setLocation {*}[$last_flop getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $port_net
-
-    puts $report "chain $chain_number clock $clock spares [llength $walk] after [[$pin getInst] getName]"
-    foreach inst $walk {
-      puts $report "  [$inst getName]"
-    }
-    puts "Scan chain $chain_number: [llength $walk] spare flops after [[$pin getInst] getName]"
-  }
+  puts "Scan chain $chain_number: $spares_on_chain spare flops and [expr {[llength $sequence] - $spares_on_chain}] function flops after [[$pin getInst] getName]"
 }
 
 close $report
