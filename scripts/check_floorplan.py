@@ -354,6 +354,14 @@ def scan_source(flop, pin_net, nets, components, directions):
         if pin == "Y" and components[instance][0].startswith(("BUF", "INV")):
             net = pin_net.get((instance, "A"))
             continue
+        # The AND with scan_en behind a spare flop is passed, so that the
+        # flop ahead of it is found.
+        if pin == "Y" and components[instance][0].startswith("AND2"):
+            inputs = [pin_net.get((instance, name)) for name in ("A", "B")]
+            data = [net for net in inputs if not from_port(net, "scan_en", pin_net, nets, components)]
+            if len(data) == 1:
+                net = data[0]
+                continue
         return instance, pin
     return None
 
@@ -739,11 +747,13 @@ def main():
     # A used flop whose SI comes from another unused spare flop leaves that
     # flop unmatched in its fan-in, and equivalence cannot decide it. A spare
     # flop that a fix has used is a function register of the fixed design.
+    # A spare flop fed by another fails, since every spare flop must serve.
     masters = {master for master, _ in components.values()}
     directions = read_lef_directions(lefs, masters)
     usable = {}
     serving = {}
     blocked = []
+    fed_by_spare = []
     for flop in sorted(spare_flops, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]):
         clock = clock_root(flop, pin_net, nets, components) or "no clock"
         source = scan_source(flop, pin_net, nets, components, directions)
@@ -762,9 +772,13 @@ def main():
             blocked.append("%s (%s): %s" % (flop, clock, reason))
         else:
             serving.setdefault(clock, []).append(flop)
+        if reason and reason.startswith("SI from spare flop"):
+            fed_by_spare.append("%s from %s" % (flop, source[0]))
     figures = ", ".join("%s %d of %d" % (clock, served, total) for clock, (total, served) in sorted(usable.items()))
     print("INFO  spare flops that can serve a fix, by clock: %s%s"
           % (figures or "none", "; %d used" % len(spare_flops & used) if arguments.frozen else ""))
+    print("INFO  spare flops that can serve a fix: %d of %d%s"
+          % (len(spare_flops) - len(blocked), len(spare_flops), ", the others below with the reason" if blocked else ""))
     for clock in sorted(serving):
         print("INFO    %s serves: %s" % (clock, ", ".join(serving[clock])))
         # Reach to these alone, printed only: the 40 um reach above holds to any spare cell.
@@ -775,12 +789,14 @@ def main():
             print("INFO    %s function register farthest from one: %s at %.1f um (of %d)" % (clock, own[far], reach[far], len(own)))
     for line in blocked:
         print("INFO    %s" % line)
-    # The figure is reported. Only a clock whose groups offer no such flop
-    # fails, since a fix on that clock would have no register to use.
+    # A clock whose groups offer no such flop fails as well, since a fix on
+    # that clock would have no register to use.
     empty = sorted(clock for clock, (total, served) in usable.items() if served == 0)
     report.check(usable and not empty, "every clock with spare groups has a spare flop whose SI comes from a function "
                  "register, a port or a partition pin (%s%s)" % (figures or "no spare flops",
                                                                 "; none on " + ", ".join(empty) if empty else ""))
+    report.check(not fed_by_spare, "no spare flop takes its SI from another spare flop (%d do%s)"
+                 % (len(fed_by_spare), ": " + ", ".join(fed_by_spare[:4]) if fed_by_spare else ""))
 
     # Keep-outs: partitions, SRAMs and the monitor with their halos
     keepouts = []

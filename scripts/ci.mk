@@ -35,14 +35,16 @@ ci-floorplan: place-clt_way
 
 # The check must fail on each faulty copy of the placed way for the reason
 # planted in it: a request pin on the west edge with an SRAM turned away from
-# its strip, one spare group removed, a spare NAND2 driving a function net, and
-# every spare flop fed by another spare flop.
+# its strip, one spare group removed, a spare NAND2 driving a function net,
+# every spare flop fed by another spare flop, and one spare flop moved behind
+# another.
 FLOORPLAN_FAULT_DIR := build/checks/floorplan_faults
 FLOORPLAN_FAULTS := \
 	"edges|FAIL  signal pins on their edges|FAIL  SRAMs stand in facing pairs" \
 	"missing-group|FAIL  every function register is within 40 um" \
 	"spare-output|FAIL  spare gate outputs are open" \
-	"spare-ring|FAIL  every clock with spare groups has a spare flop whose SI comes from a function register"
+	"spare-ring|FAIL  every clock with spare groups has a spare flop whose SI comes from a function register" \
+	"spare-feed|FAIL  no spare flop takes its SI from another spare flop (1 do: "
 
 # The chain through a partition is tested on a faulty copy of the placed top,
 # against the partitions' placed DEFs. The copy must add the chain limit to

@@ -183,6 +183,34 @@ def spare_ring(text, design):
     return write_nets(text, match, entries, connections, set())
 
 
+# ONE SPARE FLOP FED BY ANOTHER
+# The second flop of the first group leaves its place on the chain, where the
+# flop ahead of it takes over its loads, and goes in right behind the group's
+# first flop. The chains stay whole and keep their flops.
+def spare_feed(text, design):
+    components, nets, groups, sizes = design
+    members = groups[sorted(groups, key=lambda name: [int(part) if part.isdigit() else part
+                                                     for part in re.split(r"(\d+)", name)])[0]]
+    feeder, fed = members["flop0"], members["flop1"]
+    pin_net = {pair: net for net, pairs in nets.items() for pair in pairs}
+    feeder_output = pin_net.get((feeder, "QN"))
+    fed_input, fed_output = pin_net.get((fed, "SI")), pin_net.get((fed, "QN"))
+    if None in (feeder_output, fed_input, fed_output):
+        raise SystemExit("%s or %s is not on a chain" % (feeder, fed))
+    if fed_input == feeder_output:
+        raise SystemExit("%s already takes its SI from %s" % (fed, feeder))
+    connections = {
+        fed_input: [pair for pair in nets[fed_input] if pair != (fed, "SI")] +
+                   [pair for pair in nets[fed_output] if pair != (fed, "QN")],
+        fed_output: [(fed, "QN")] + [pair for pair in nets[feeder_output] if pair != (feeder, "QN")],
+        feeder_output: [(feeder, "QN"), (fed, "SI")],
+    }
+    print("moving %s behind %s: its SI takes %s, and %s drives what %s drove"
+          % (fed, feeder, feeder_output, fed_input, fed_output))
+    match, entries = net_entries(text)
+    return write_nets(text, match, entries, connections, set())
+
+
 # CHAIN OF 1,001 FLOPS THROUGH A PARTITION
 # The longest chain through a partition gets scan flops of its own clock
 # after its last flop at the top, until the top's flops and the partition's
@@ -252,7 +280,7 @@ def long_chain(text, design):
 
 
 FAULTS = {"edges": edges, "missing-group": missing_group, "spare-output": spare_output, "spare-ring": spare_ring,
-          "long-chain": long_chain}
+          "spare-feed": spare_feed, "long-chain": long_chain}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=sorted(FAULTS))
