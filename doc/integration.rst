@@ -510,67 +510,64 @@ What a metal-only fix may use
   one, D from the tie-low net to its data, and QN, the flop's only output,
   drives the logic. CLK, SE and the chain stay as they are, so the clock tree
   and the chains do not change. The two flops of a group share one enable. A
-  register takes a group on its own clock, and on ``pclk`` only the two
-  groups in the north logic serve.
+  register takes a group on its own clock, so a ``pclk`` register takes one
+  of the ``pclk`` groups in the north logic beside the APB registers.
 - A used flop's scan input must not come from another spare flop. That flop
   has no counterpart in the synthesized netlist and stands in the fan-in of
   the used flop, so the sign-off's equivalence check leaves it undecided,
   although ``scan_en`` holds it off in functional mode (run record
-  "Metal-only trial 3: revision 0x23 and a registered alarm"). The table
-  below gives the flops that can serve.
+  "Metal-only trial 3: revision 0x23 and a registered alarm").
 - The revision pairs, which every fix moves (below).
 
-The spare flops close the chains back to back, so on each chain only the
-first of them takes its scan input from a function register or, at the top,
-from the partition's ``scan_out`` pin. Every other spare flop takes it from
-the spare flop ahead of it on its chain and cannot serve. The floorplan check
-counts them on the release 2.0 final layouts (run record "Release 2.0
-sign-off run"), and the placed layouts give the same counts:
+Release 3.0 is stitched so that every spare flop can serve. Each spare flop
+takes its scan input from a function flop of its own level, and the first
+top spare flop on each of chains 0 to 11 takes it from the partition's
+``scan_out`` pin. The flop after a spare flop takes its scan input through an
+AND with ``scan_en``, which holds it at 0 in functional mode. In release 2.0
+and 2.1 the spare flops closed the chains back to back, and only 2 of 12 in
+a way, 4 of 24 in the front, 12 of 150 on the top's ``clk`` and 1 of 4 on
+``pclk`` could serve.
 
-.. list-table:: Spare flops that can serve a fix
+The counts below are from our build of the stitch at commit 949b24a, on the
+placed and the final layout of each level, which give the same figures. They
+are not from a release run, and the release run of release 3.0 will restate
+them. The grade's synthesis gives the top 82 spare groups, three of them on
+``pclk``.
+
+.. list-table:: Spare flops that can serve a fix (build at commit 949b24a)
    :header-rows: 1
 
    * - level
      - clock
+     - spare flops
      - can serve
-     - flops that can serve
-     - scan input from
      - farthest function register of the clock
    * - ``clt_way``, in each instance
      - ``clk``
-     - 2 of 12
-     - ``spare_3_flop1``, ``spare_4_flop0``
-     - last function flop of chains 0 and 1
-     - 102.3 um
+     - 12
+     - 12
+     - 31.8 um
    * - ``clt_front``
      - ``clk``
-     - 4 of 24
-     - ``spare_3_flop0``, ``spare_8_flop1``, ``spare_9_flop1``,
-       ``spare_10_flop1``
-     - last function flop of chains 0 to 3
-     - 47.5 um
+     - 24
+     - 24
+     - 19.0 um
    * - ``clt_top``
      - ``clk``
-     - 12 of 150
-     - the first top spare flop of each of chains 0 to 11
-     - the partition's ``scan_out`` pin
-     - 181.0 um
+     - 158
+     - 158
+     - 36.1 um
    * - ``clt_top``
      - ``pclk``
-     - 1 of 4
-     - ``spare_8_flop0``
-     - last function flop of chain 23
-     - 77.5 um
+     - 6
+     - 6
+     - 33.7 um
 
 The last column is the Manhattan distance from the farthest function register
-of that clock to the nearest flop that can serve it. The 40 um reach of the
-groups holds to any spare cell, so a fix that needs state far from these
-flops pays for the longer wires (design plan, section Release 2.0: spare
-cells) or needs new base layers. In the way both flops that can serve stand
-in the east logic strip. Once a fix has used a flop, that flop is a function
-register of the fixed design, and the spare flop after it on its chain can
-serve the next fix. The floorplan check treats the flops under ``except`` in
-a fix's frozen table so.
+of that clock to the nearest spare flop. A flop that a fix has used is a
+function register of the fixed design, and the floorplan check treats the
+flops under ``except`` in a fix's frozen table so. It fails a layout in which
+any spare flop takes its scan input from another spare flop.
 
 Nothing else may change: no cell is added, removed, resized or moved, no clock
 net is rewired, and the ports, pins and outline stay. The four way instances

@@ -729,6 +729,22 @@ There the partition's first function flop took its scan input from a spare
 flop without a functional clock, which left that input unconstrained and gave
 equivalence a point that it could not decide.
 
+From release 3.0 every spare flop takes its scan input from a function flop
+or a partition pin, so that a metal fix can use any of them:
+
+- In the way and the front each spare flop follows the nearest function flop
+  of the level's chains that no other spare flop follows and that is not a
+  synchronizer's first stage. The chains take equal shares of the spares.
+- At the top the ``clk`` spare flops stay on chains 0 to 11, after the
+  partition's ``scan_out`` pin, and each one after the first follows the
+  top's rising-edge function flop nearest the spare flop ahead of it. These
+  flops leave chains 12 to 22, which then hold fewer flops. The ``pclk``
+  spare flops are spread over chain 23 as a partition's are over its chains.
+- The flop after a spare flop takes its scan input through an AND with
+  ``scan_en``, as the port does at a chain's end. In functional mode that
+  input is held at 0, so it is never unconstrained and equivalence never
+  meets the spare flop in a register's fan-in.
+
 .. list-table:: Scan chains of the final layouts (generated)
    :header-rows: 1
 
