@@ -13,18 +13,6 @@ lef = "views/procmon/procmon.lef"
 lib = { slow = "views/procmon/procmon_ss.lib", typical = "views/procmon/procmon_tt.lib", fast = "views/procmon/procmon_ff.lib" }
 model = ["views/procmon/procmon_model.sv"]
 
-[[macro]]
-name = "clt_way"
-lef = "build/clt_way/clt_way.lef"
-gds = "build/clt_way/6_final.gds"
-lib = { slow = "build/clt_way/clt_way_SS.lib", typical = "build/clt_way/clt_way_TT.lib", fast = "build/clt_way/clt_way_FF.lib" }
-
-[[macro]]
-name = "clt_front"
-lef = "build/clt_front/clt_front.lef"
-gds = "build/clt_front/6_final.gds"
-lib = { slow = "build/clt_front/clt_front_SS.lib", typical = "build/clt_front/clt_front_TT.lib", fast = "build/clt_front/clt_front_FF.lib" }
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
