@@ -1,8 +1,8 @@
 # HAND-OFF
 # The views that chip integration takes, built from every level's final
 # database into one folder, and their own check. HANDOFF_TOP names the build
-# of the top: release 2.1 hands off its metal fix.
-HANDOFF_TOP ?= build/clt_top_eco2
+# of the top, which a metal fix replaces with its own.
+HANDOFF_TOP ?= build/clt_top
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_TOP)/handoff
 HANDOFF_CHECK_DIR := build/checks/handoff

@@ -126,17 +126,15 @@ layout-checks-selftest:
 	done; exit $$failed
 
 # SIGN-OFF
-# Every level is brought up to date from the checkout to GDS, and the metal
-# fix of release 2.1 from the release 2.0 top. The sign-off command runs on
-# each, one at a time and partitions first, and then the project's own checks
-# on both tops and the hand-off of the fix. Every step runs and gets a line in
+# Every level is brought up to date from the checkout to GDS. The sign-off
+# command runs on each, one at a time and partitions first, and then the
+# project's own checks and the hand-off. Every step runs and gets a line in
 # the summary.
-SIGNOFF_LEVELS := clt_way clt_front clt_top clt_top_eco2
+SIGNOFF_LEVELS := clt_way clt_front clt_top
 SIGNOFF_DIR := build/checks/signoff
 SIGNOFF_BUILD_clt_way := backend-clt_way
 SIGNOFF_BUILD_clt_front := backend-clt_front
 SIGNOFF_BUILD_clt_top ?= gds-clt_top
-SIGNOFF_BUILD_clt_top_eco2 := eco2
 # Each whole run renews the level's row of runs/signoff.csv, which is then
 # committed with the run's figures. SIGNOFF_RECORD= compares with it instead.
 SIGNOFF_RECORD ?= --record
@@ -145,11 +143,6 @@ SIGNOFF_FLOORPLAN_LEFS_clt_top := --lef build/clt_way/clt_way.lef --lef build/cl
 # The top's chains 0 to 11 are measured with the partitions' own chains.
 SIGNOFF_FLOORPLAN_PARTITIONS := --partition clt_way=build/clt_way/6_final.def \
 	--partition clt_front=build/clt_front/6_final.def
-
-# The layout checks on the metal fix, with its netlist, parasitics, DEF and
-# sign-off run in place of the release top's.
-LAYOUT_ECO2 := LAYOUT_COPIES=clt_top=build/clt_top_eco2 LAYOUT_TOP_DEF=build/clt_top_eco2/6_final.def \
-	LAYOUT_IR_TOP=build/signoff/clt_top_eco2 LAYOUT_CHECK_DIR=build/checks/layout_eco2
 
 # make -n would still run every line that calls make, so the steps refuse it.
 signoff_dry_run = $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))
@@ -169,7 +162,6 @@ signoff:
 	    clt_way) target=$(SIGNOFF_BUILD_clt_way) ;; \
 	    clt_front) target=$(SIGNOFF_BUILD_clt_front) ;; \
 	    clt_top) target=$(SIGNOFF_BUILD_clt_top) ;; \
-	    clt_top_eco2) target=$(SIGNOFF_BUILD_clt_top_eco2) ;; \
 	  esac; \
 	  $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
 	  if [ $$? -eq 2 ]; then \
@@ -192,11 +184,7 @@ signoff:
 	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$args; \
 	  step floorplan-final-$$level python3 scripts/check_floorplan.py $$level build/$$level/6_final.def --final $$args; \
 	done; \
-	step floorplan-final-clt_top_eco2 python3 scripts/check_floorplan.py clt_top build/clt_top_eco2/6_final.def --final \
-	  --frozen signoff/clt_top_eco2.toml $(SIGNOFF_FLOORPLAN_LEFS_clt_top) $(SIGNOFF_FLOORPLAN_PARTITIONS); \
-	step checks-clt_top_eco2 $(MAKE) --no-print-directory -k checks-clt_top_eco2; \
 	step layout-checks $(MAKE) --no-print-directory layout-checks; \
-	step layout-checks-clt_top_eco2 $(MAKE) --no-print-directory layout-checks $(LAYOUT_ECO2); \
 	note="from $(HANDOFF_TOP)"; step handoff $(MAKE) --no-print-directory handoff; \
 	note="from $(HANDOFF_TOP)"; step handoff-check $(MAKE) --no-print-directory handoff-check; \
 	echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_DIR)/summary.txt; \

@@ -1,108 +1,0 @@
-{
-  "top": "clt_top",
-  "files": [
-    "build/clt_top_eco2/src/rtl/clt_pkg.sv",
-    "build/clt_top_eco2/src/rtl/common/clt_sync.sv",
-    "build/clt_top_eco2/src/rtl/common/clt_reset_sync.sv",
-    "build/clt_top_eco2/src/rtl/common/clt_clock_gate.sv",
-    "build/clt_top_eco2/src/rtl/common/clt_revision_bit.sv",
-    "build/clt_top_eco2/src/rtl/common/clt_sram_256x128.sv",
-    "build/clt_top_eco2/src/rtl/front/clt_front_hash.sv",
-    "build/clt_top_eco2/src/rtl/front/clt_front.sv",
-    "build/clt_top_eco2/src/rtl/way/clt_secded_decode.sv",
-    "build/clt_top_eco2/src/rtl/way/clt_way.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_apb_regs.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_cmd_fifo.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_core_bridge.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_core_reset.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_counters.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_ecc_encode.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_inject_stage.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_merge.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_monitor_if.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_request_reg.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_result_fifo.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_stash.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_update_engine.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_way_result_reg.sv",
-    "build/clt_top_eco2/src/rtl/top/clt_top.sv",
-    "build/clt_top_eco2/src/rtl/procmon.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "clt_tb",
-    "files": [
-      "build/clt_top_eco2/src/model/cells/TIEHIx1_ASAP7_75t_R.sv",
-      "build/clt_top_eco2/src/model/cells/TIELOx1_ASAP7_75t_R.sv",
-      "build/clt_top_eco2/src/tb/procmon_stim_pkg.sv",
-      "build/clt_top_eco2/src/model/clt_model_pkg.sv",
-      "build/clt_top_eco2/src/tb/clt_tb_if.sv",
-      "build/clt_top_eco2/src/tb/clt_bench_pkg.sv",
-      "build/clt_top_eco2/src/tb/clt_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=commands +seed=1",
-      "+test=stash +seed=1",
-      "+test=ecc +seed=1",
-      "+test=parse +seed=1",
-      "+test=core_reset,ready_update +seed=1",
-      "+test=apb,ready_apb +seed=1",
-      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=counter_reset +seed=1",
-      "+test=review +seed=1",
-      "+test=inject_reset,counter_clear,clear_events,clear_core_reset,clear_apb_reset +seed=1"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/clt_top_eco2/src/model/clt_model_pkg.sv",
-  "macros": [
-    "fakeram_256x128",
-    "procmon",
-    "clt_way",
-    "clt_front"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/clt_top/settings.tcl",
-    "sdc": [
-      "constraints/clt_top/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_lookups_per_clock",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
