@@ -1,12 +1,19 @@
 # LAYOUT CHECKS
 # Flat timing over the levels, clocks, the monitor's interface, the analog
 # supply and the IR budget, and clock path slew, on the routed layouts.
+# make layout-checks runs them at the statement's clock against the
+# statement's sign-off runs, and make layout-checks-1125 at the grade's clock
+# against the grade's runs, each into a folder of its own.
 
-LAYOUT_CHECK_DIR := build/checks/layout
+LAYOUT_PERIOD ?= 941
+LAYOUT_RUN_SUFFIX ?=
+LAYOUT_CHECK_DIR ?= build/checks/layout
+LAYOUT_GRADE_PERIOD := 888
+LAYOUT_GRADE := LAYOUT_PERIOD=$(LAYOUT_GRADE_PERIOD) LAYOUT_RUN_SUFFIX=_1125 LAYOUT_CHECK_DIR=build/checks/layout_1125
 # LAYOUT_COPIES=clt_top=DIR reads a level's 6_final.v and 6_final.spef from DIR.
 LAYOUT_COPIES ?=
 LAYOUT_TIMING = python3 scripts/layout_checks/timing.py $(addprefix --layout ,$(LAYOUT_COPIES)) \
-	--out $(LAYOUT_CHECK_DIR)/timing
+	$(if $(LAYOUT_RUN_SUFFIX),--run-suffix $(LAYOUT_RUN_SUFFIX)) --out $(LAYOUT_CHECK_DIR)/timing
 LAYOUT_SUPPLY := python3 scripts/layout_checks/supply.py
 LAYOUT_BAD := python3 scripts/layout_checks/bad_inputs.py
 LAYOUT_TOP_DEF ?= build/clt_top/6_final.def
@@ -18,7 +25,7 @@ LAYOUT_LEFS = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
 
 LAYOUT_CHECKS := layout-flat layout-clocks layout-monitor layout-vdda layout-ir layout-clock-slew
 
-.PHONY: layout-checks layout-checks-selftest $(LAYOUT_CHECKS)
+.PHONY: layout-checks layout-checks-1125 layout-checks-selftest $(LAYOUT_CHECKS)
 
 # Every check runs, and the summary names each one's outcome.
 layout-checks:
@@ -33,28 +40,33 @@ layout-checks:
 	echo; cat $(LAYOUT_CHECK_DIR)/summary.new; mv $(LAYOUT_CHECK_DIR)/summary.new $(LAYOUT_CHECK_DIR)/summary.txt; \
 	exit $$failed
 
+layout-checks-1125:
+	@$(MAKE) --no-print-directory layout-checks $(LAYOUT_GRADE)
+
 # TIMING
-# Sessions are kept under build/checks/layout/timing and rerun when a netlist,
-# parasitics file, constraint or the session script changes.
+# Sessions are kept under the check folder's timing/ and rerun when a
+# netlist, parasitics file, constraint, the session script or the period
+# changes.
 layout-flat:
-	@$(LAYOUT_TIMING) flat
+	@$(LAYOUT_TIMING) flat --period $(LAYOUT_PERIOD)
 
 layout-clocks:
-	@$(LAYOUT_TIMING) clocks
+	@$(LAYOUT_TIMING) clocks --period $(LAYOUT_PERIOD)
 
 layout-monitor:
-	@$(LAYOUT_TIMING) monitor --levels clt_top
+	@$(LAYOUT_TIMING) monitor --levels clt_top --period $(LAYOUT_PERIOD)
 
 layout-clock-slew:
-	@$(LAYOUT_TIMING) clock-slew
+	@$(LAYOUT_TIMING) clock-slew --period $(LAYOUT_PERIOD)
 
 # ANALOG SUPPLY AND IR BUDGET
 layout-vdda:
 	@$(LAYOUT_SUPPLY) vdda $(LAYOUT_TOP_DEF) --bumps flow/clt_top/bumps.tcl --lef $(LAYOUT_LEFS)
 
-# The sign-off runs whose drop is added up over the levels.
-LAYOUT_IR_TOP ?= build/signoff/clt_top
-LAYOUT_IR_PARTITIONS ?= build/signoff/clt_way build/signoff/clt_front
+# The sign-off runs whose drop is added up over the levels. The grade's runs
+# take more power per SRAM, so their drop is the larger.
+LAYOUT_IR_TOP ?= build/signoff/clt_top$(LAYOUT_RUN_SUFFIX)
+LAYOUT_IR_PARTITIONS ?= build/signoff/clt_way$(LAYOUT_RUN_SUFFIX) build/signoff/clt_front$(LAYOUT_RUN_SUFFIX)
 
 layout-ir:
 	@$(LAYOUT_SUPPLY) ir --top $(LAYOUT_IR_TOP) --partition $(LAYOUT_IR_PARTITIONS)
@@ -63,39 +75,45 @@ layout-ir:
 # Each check must fail on its bad input, for the reason given. The inputs are
 # generated under build/checks/layout/bad.
 LAYOUT_BAD_DIR := $(LAYOUT_CHECK_DIR)/bad
-LAYOUT_BAD_CHECKS := layout-bad-flat layout-bad-clocks layout-bad-clocks-top layout-bad-monitor \
-	layout-bad-vdda layout-bad-ir layout-bad-clock-slew
+LAYOUT_BAD_CHECKS := layout-bad-flat layout-bad-period layout-bad-clocks layout-bad-clocks-top \
+	layout-bad-monitor layout-bad-vdda layout-bad-ir layout-bad-clock-slew
 .PHONY: $(LAYOUT_BAD_CHECKS)
 
 # The way at a 600 ps clock.
 layout-bad-flat:
 	@$(LAYOUT_BAD) period --level clt_way --period 600 --out $(LAYOUT_BAD_DIR)/period
 	@$(LAYOUT_TIMING) flat --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/period \
-	  --out $(LAYOUT_BAD_DIR)/period/timing
+	  --period 600 --out $(LAYOUT_BAD_DIR)/period/timing
+
+# The same constraints, whose clock ignores the period that the check sets.
+layout-bad-period:
+	@$(LAYOUT_BAD) period --level clt_way --period 600 --out $(LAYOUT_BAD_DIR)/period
+	@$(LAYOUT_TIMING) flat --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/period \
+	  --period $(LAYOUT_PERIOD) --out $(LAYOUT_BAD_DIR)/period/timing_asked
 
 # The way's clock created on its reset port.
 layout-bad-clocks:
 	@$(LAYOUT_BAD) clock-port --level clt_way --out $(LAYOUT_BAD_DIR)/clock_port
 	@$(LAYOUT_TIMING) clocks --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/clock_port \
-	  --out $(LAYOUT_BAD_DIR)/clock_port/timing
+	  --period $(LAYOUT_PERIOD) --out $(LAYOUT_BAD_DIR)/clock_port/timing
 
 # The top with eight buffers before the clock pin of u_way0.
 layout-bad-clocks-top:
 	@$(LAYOUT_BAD) clock-delay --instance u_way0 --stages 8 --out $(LAYOUT_BAD_DIR)/clock_delay
 	@$(LAYOUT_TIMING) clocks --levels clt_top --corners SS --layout clt_top=$(LAYOUT_BAD_DIR)/clock_delay \
-	  --out $(LAYOUT_BAD_DIR)/clock_delay/timing
+	  --period $(LAYOUT_PERIOD) --out $(LAYOUT_BAD_DIR)/clock_delay/timing
 
 # The monitor's outputs without their early change at 0 ns.
 layout-bad-monitor:
 	@$(LAYOUT_BAD) monitor-window --out $(LAYOUT_BAD_DIR)/monitor
 	@$(LAYOUT_TIMING) monitor --levels clt_top --corners FF --constraints $(LAYOUT_BAD_DIR)/monitor \
-	  --out $(LAYOUT_BAD_DIR)/monitor/timing
+	  --period $(LAYOUT_PERIOD) --out $(LAYOUT_BAD_DIR)/monitor/timing
 
 # The way with a 20 ps limit on its clock paths.
 layout-bad-clock-slew:
 	@$(LAYOUT_BAD) slew-limit --level clt_way --limit 20 --out $(LAYOUT_BAD_DIR)/slew
 	@$(LAYOUT_TIMING) clock-slew --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/slew \
-	  --out $(LAYOUT_BAD_DIR)/slew/timing
+	  --period $(LAYOUT_PERIOD) --out $(LAYOUT_BAD_DIR)/slew/timing
 
 # The top with a VDDA wire run onto its neighbour.
 layout-bad-vdda:
@@ -111,7 +129,8 @@ layout-bad-ir:
 layout-checks-selftest:
 	@mkdir -p build/checks
 	@failed=0; \
-	for test in "layout-bad-flat|setup overall -" "layout-bad-clocks|registers have no clock arrival" \
+	for test in "layout-bad-flat|setup overall -" "layout-bad-period|ps in the session, not the" \
+	  "layout-bad-clocks|registers have no clock arrival" \
 	  "layout-bad-clocks-top|top registers that face it (under 30 ps required)" \
 	  "layout-bad-monitor|earliest change 3000" "layout-bad-vdda|VDDA touches net" \
 	  "layout-bad-ir|over the levels (at most 3%)" "layout-bad-clock-slew|over 20 ps"; do \

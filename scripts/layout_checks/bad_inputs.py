@@ -35,7 +35,7 @@ def replace(path, old, new):
 def period(args):
     """The functional clock at a period that the layout cannot meet."""
     target = copy_constraints(args.level, args.out)
-    replace(target / "func.sdc", r"^set clk_period \d+", f"set clk_period {args.period}")
+    replace(target / "func.sdc", r"^(create_clock -name clk -period )\S+", rf"\g<1>{args.period}")
 
 
 def clock_port(args):

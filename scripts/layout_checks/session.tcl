@@ -35,6 +35,14 @@ proc result {args} {
   puts $::results [join $args "\t"]
 }
 
+# CLOCK PERIODS
+# Written to the log as well, to show which period the SDC took.
+foreach clock [all_clocks] {
+  set period [format %.2f [get_property $clock period]]
+  puts "Clock [get_name $clock] period $period ps"
+  result clock [get_name $clock] $period
+}
+
 # A driver without parasitics counts only where its net has a load: unread
 # inputs and open outputs of the netlist have none.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

@@ -232,11 +232,14 @@ def drop(verdict, run, net):
         verdict.fail(f"{report} missing")
         return None
     data = json.loads(report.read_text())
-    # The run's name is its layout's folder under build/. The ECO keeps the
-    # top's cell name, which names the release's folder instead.
-    level = data.get("name", data.get("top", Path(run).name))
+    # The layout's folder under build/ is the run's name where the run read a
+    # DEF there (a metal fix), and else the top's cell name, which the grade's
+    # configuration shares with the statement's.
+    inputs = data.get("inputs", {})
+    names = [data[key] for key in ("name", "top") if key in data] + [Path(run).name]
+    level = next((name for name in names if f"build/{name}/6_final.def" in inputs), names[0])
     final_def = Path("build") / level / "6_final.def"
-    recorded = data.get("inputs", {}).get(str(final_def))
+    recorded = inputs.get(str(final_def))
     if recorded is None or not final_def.exists() or recorded != sha256(final_def):
         verdict.fail(f"{report} was not run on the current {final_def}")
         return None

@@ -36,6 +36,12 @@ class CannotRun(Exception):
 # LAYOUT FILES
 # A folder with 6_final.v and 6_final.spef that replaces a level's layout.
 LAYOUT_FOLDERS = {}
+# The grade's configurations share the statement's layouts, and their runs
+# stand under build/signoff/LEVEL_1125.
+RUN_SUFFIX = ""
+# The functional clock's period (ps) that every session is given, or None
+# to leave CLK_PERIOD as the environment has it.
+PERIOD = None
 
 
 def layout_files(level, corner):
@@ -47,7 +53,7 @@ def layout_files(level, corner):
         if missing:
             raise CannotRun(f"{', '.join(missing)} missing")
         return netlist, spef, f"layout copy {folder}"
-    run = BUILD / "signoff" / level
+    run = BUILD / "signoff" / f"{level}{RUN_SUFFIX}"
     netlist = run / "layout" / "final.v"
     spef = run / "parasitics" / f"{corner}.spef"
     final_def = BUILD / level / "6_final.def"
@@ -110,20 +116,24 @@ def run_session(level, mode, corner, out, constraints):
         monitor = monitors[0]
         liberty.append(f"views/procmon/procmon_{corner.lower()}.lib")
 
+    environment = dict(os.environ, OUT_DIR=str(folder), CORNER=corner, TOP=level, SDC=str(sdc),
+                       NETLISTS=" ".join(map(str, netlists)), SPEF=str(spef),
+                       PARTITIONS=" ".join(partitions), PARTITION_SPEFS=" ".join(partition_spefs),
+                       LIBERTY=" ".join(liberty), MONITOR=monitor)
+    if PERIOD is not None:
+        environment["CLK_PERIOD"] = f"{PERIOD:g}"
+
     constraint_files = sorted((Path(constraints) / level).glob("*.sdc")) + sorted(Path("constraints", level).glob("*.sdc"))
     watched = [SESSION_SCRIPT, Path("flow/kit.tcl"), *constraint_files, *netlists, spef,
                *[Path(path) for path in partition_spefs[1::2]], *[Path(path) for path in liberty]]
-    stamp = "\n".join(f"{path} {path.stat().st_size} {path.stat().st_mtime_ns}" for path in watched)
+    stamp = "\n".join([f"{path} {path.stat().st_size} {path.stat().st_mtime_ns}" for path in watched]
+                      + [f"CLK_PERIOD {environment.get('CLK_PERIOD', '')}"])
     results = folder / "results.txt"
     if (folder / "stamp").exists() and (folder / "stamp").read_text() == stamp and complete(results):
         return sources
     (folder / "stamp").unlink(missing_ok=True)
     results.unlink(missing_ok=True)
 
-    environment = dict(os.environ, OUT_DIR=str(folder), CORNER=corner, TOP=level, SDC=str(sdc),
-                       NETLISTS=" ".join(map(str, netlists)), SPEF=str(spef),
-                       PARTITIONS=" ".join(partitions), PARTITION_SPEFS=" ".join(partition_spefs),
-                       LIBERTY=" ".join(liberty), MONITOR=monitor)
     with open(folder / "session.log", "w") as log:
         run = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit", str(SESSION_SCRIPT)],
                              env=environment, stdout=log, stderr=subprocess.STDOUT)
@@ -154,9 +164,22 @@ def sessions(args, modes=MODES):
             for corner in args.corners:
                 try:
                     run_session(level, mode, corner, args.out, args.constraints)
-                    yield level, mode, corner, session_dir(args.out, level, mode, corner), ""
+                    folder = session_dir(args.out, level, mode, corner)
+                    if mode == "func":
+                        check_period(level, mode, corner, folder)
+                    yield level, mode, corner, folder, ""
                 except CannotRun as error:
                     yield level, mode, corner, None, str(error)
+
+
+def check_period(level, mode, corner, folder):
+    """The period that the session gave clk, against the one asked for."""
+    periods = [number(row[2]) for row in read_results(folder) if row[0] == "clock" and row[1] == "clk"]
+    if len(periods) != 1 or periods[0] is None:
+        raise CannotRun(f"the session reported no period of clk; see {folder}/session.log")
+    if PERIOD is not None and abs(periods[0] - PERIOD) > 0.01:
+        raise CannotRun(f"clk has a period of {periods[0]:g} ps in the session, not the {PERIOD:g} ps asked for")
+    print(f"      {level} {mode} {corner}: clk period {periods[0]:g} ps")
 
 
 def number(text):
@@ -487,7 +510,11 @@ def main():
     parser.add_argument("--out", default="build/checks/layout/timing")
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="read a level's 6_final.v and 6_final.spef from FOLDER")
+    parser.add_argument("--period", type=float, help="the functional clock's period in ps (CLK_PERIOD)")
+    parser.add_argument("--run-suffix", default="", help="read the sign-off runs build/signoff/LEVEL+SUFFIX")
     args = parser.parse_args()
+    global PERIOD, RUN_SUFFIX
+    PERIOD, RUN_SUFFIX = args.period, args.run_suffix
     for entry in args.layout:
         level, _, folder = entry.partition("=")
         LAYOUT_FOLDERS[level] = folder
