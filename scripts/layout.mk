@@ -145,17 +145,20 @@ layout-checks-selftest:
 	done; exit $$failed
 
 # SIGN-OFF
-# Every level is brought up to date from the checkout to GDS. The sign-off
-# command runs on each, one at a time and partitions first, and then the
-# project's own checks and the hand-off. Every step runs and gets a line in
-# the summary.
+# Every level is brought up to date from the checkout to GDS, partitions
+# first, and the sign-off command runs on it twice, one run at a time: the
+# statement's configuration at 941 ps and then the grade's at 888 ps, which
+# share the level's layout. The project's own checks and the hand-off follow.
+# Every step runs and gets a line in the summary.
 SIGNOFF_LEVELS := clt_way clt_front clt_top
+SIGNOFF_GRADE := _1125
 SIGNOFF_DIR := build/checks/signoff
 SIGNOFF_BUILD_clt_way := backend-clt_way
 SIGNOFF_BUILD_clt_front := backend-clt_front
 SIGNOFF_BUILD_clt_top ?= gds-clt_top
-# Each whole run renews the level's row of runs/signoff.csv, which is then
-# committed with the run's figures. SIGNOFF_RECORD= compares with it instead.
+# Each whole run renews its configuration's row of runs/signoff.csv, which is
+# then committed with the run's figures. SIGNOFF_RECORD= compares with it
+# instead.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FLOORPLAN_LEFS_clt_top := --lef build/clt_way/clt_way.lef --lef build/clt_front/clt_front.lef \
 	--lef views/procmon/procmon.lef
@@ -182,28 +185,35 @@ signoff:
 	    clt_front) target=$(SIGNOFF_BUILD_clt_front) ;; \
 	    clt_top) target=$(SIGNOFF_BUILD_clt_top) ;; \
 	  esac; \
+	  configurations="$$level $${level}$(SIGNOFF_GRADE)"; \
 	  $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
 	  if [ $$? -eq 2 ]; then \
 	    echo "ERROR: there is no make target $$target for the routed GDS of $$level"; \
 	    echo "FAIL  build-$$level (no target $$target)" >> $(SIGNOFF_DIR)/summary.txt; status=1; \
-	    echo "FAIL  signoff-$$level (not run, nothing was built)" >> $(SIGNOFF_DIR)/summary.txt; \
+	    for configuration in $$configurations; do \
+	      echo "FAIL  signoff-$$configuration (not run, nothing was built)" >> $(SIGNOFF_DIR)/summary.txt; \
+	    done; \
 	    continue; \
 	  fi; \
 	  step build-$$level $(MAKE) --no-print-directory $$target; \
-	  if [ ! -f build/$$level/6_final.gds ]; then \
-	    echo "FAIL  signoff-$$level (not run, build/$$level/6_final.gds missing)" >> $(SIGNOFF_DIR)/summary.txt; \
-	    status=1; continue; \
-	  fi; \
-	  step signoff-$$level signoff run signoff/$$level.toml -j 4 $(SIGNOFF_RECORD) --out build/signoff/$$level; \
+	  for configuration in $$configurations; do \
+	    if [ ! -f build/$$level/6_final.gds ]; then \
+	      echo "FAIL  signoff-$$configuration (not run, build/$$level/6_final.gds missing)" >> $(SIGNOFF_DIR)/summary.txt; \
+	      status=1; continue; \
+	    fi; \
+	    step signoff-$$configuration signoff run signoff/$$configuration.toml -j 4 $(SIGNOFF_RECORD) \
+	      --out build/signoff/$$configuration; \
+	  done; \
 	done; \
 	step checks $(MAKE) --no-print-directory -k checks; \
 	step spare-plan-check $(MAKE) --no-print-directory spare-plan-check; \
-	for level in clt_way clt_front clt_top; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  args=""; [ $$level = clt_top ] && args="$(SIGNOFF_FLOORPLAN_LEFS_clt_top) $(SIGNOFF_FLOORPLAN_PARTITIONS)"; \
 	  step floorplan-$$level python3 scripts/check_floorplan.py $$level build/$$level/3_place.def $$args; \
 	  step floorplan-final-$$level python3 scripts/check_floorplan.py $$level build/$$level/6_final.def --final $$args; \
 	done; \
-	step layout-checks $(MAKE) --no-print-directory layout-checks; \
+	note="$(LAYOUT_PERIOD) ps"; step layout-checks $(MAKE) --no-print-directory layout-checks; \
+	note="$(LAYOUT_GRADE_PERIOD) ps"; step layout-checks-1125 $(MAKE) --no-print-directory layout-checks-1125; \
 	note="from $(HANDOFF_TOP)"; step handoff $(MAKE) --no-print-directory handoff; \
 	note="from $(HANDOFF_TOP)"; step handoff-check $(MAKE) --no-print-directory handoff-check; \
 	echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_DIR)/summary.txt; \
