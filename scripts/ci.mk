@@ -1,33 +1,40 @@
 # CONTINUOUS INTEGRATION
 # Function checks on the RTL, the way through placement with its proof, the
-# early constraint checks of every level, the floorplan check, and the
+# early constraint checks of every configuration, the floorplan check, and the
 # self-tests of the floorplan check and the placed-design check.
 
 CI_LEVELS := clt_way clt_front clt_top
+# The statement's configuration of each level and the grade's
+CI_CONFIGURATIONS := $(foreach level,$(CI_LEVELS),$(level) $(level)_1125)
 CI_JOBS ?= 4
 
 .PHONY: ci ci-function ci-early ci-floorplan ci-floorplan-selftest
 ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-selftest check-spare-selftest
 
 # FUNCTION
-# Each level runs the top's testbench; the partitions are tested where they stand.
-ci-function: $(addprefix ci-function-,$(CI_LEVELS)) unit unit-selftest
+# Each configuration runs the top's testbench at its own clock; the partitions
+# are tested where they stand. Coverage and mutants run once, on the
+# statement's top, because the grade's runs the same RTL and testbench.
+ci-function: $(addprefix ci-function-,$(CI_CONFIGURATIONS)) unit unit-selftest
 ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS_$*) -j $(CI_JOBS) --out build/signoff/ci-$*
+	signoff run signoff/$*.toml --only $(or $(CI_FUNCTION_CHECKS_$*),$(CI_FUNCTION_CHECKS)) -j $(CI_JOBS) --out build/signoff/ci-$*
 
+CI_FUNCTION_CHECKS := lock,design,bench
 CI_FUNCTION_CHECKS_clt_top := lock,design,bench,coverage,mutants
-CI_FUNCTION_CHECKS_clt_way := lock,design,bench
-CI_FUNCTION_CHECKS_clt_front := lock,design,bench
 
 # EARLY CONSTRAINT CHECKS
-# The way on its placed layout, the front and the top on their netlists.
-ci-early: ci-early-clt_way ci-early-clt_front ci-early-clt_top
-ci-early-clt_way: place-clt_way
-	signoff run signoff/clt_way.toml --early build/clt_way/3_place.def -j $(CI_JOBS) --out build/signoff/ci-early-clt_way
-ci-early-clt_front: synth-clt_front
-	signoff run signoff/clt_front.toml --early build/clt_front/1_synth.v -j $(CI_JOBS) --out build/signoff/ci-early-clt_front
-ci-early-clt_top: synth-clt_top views-clt_way views-clt_front
-	signoff run signoff/clt_top.toml --early build/clt_top/1_synth.v -j $(CI_JOBS) --out build/signoff/ci-early-clt_top
+# The way on its placed layout, the front and the top on their netlists,
+# each at both clocks.
+ci-early: $(addprefix ci-early-,$(CI_CONFIGURATIONS))
+
+ci-early-clt_way ci-early-clt_way_1125: ci-early-%: place-clt_way
+	signoff run signoff/$*.toml --early build/clt_way/3_place.def -j $(CI_JOBS) --out build/signoff/ci-early-$*
+
+ci-early-clt_front ci-early-clt_front_1125: ci-early-%: synth-clt_front
+	signoff run signoff/$*.toml --early build/clt_front/1_synth.v -j $(CI_JOBS) --out build/signoff/ci-early-$*
+
+ci-early-clt_top ci-early-clt_top_1125: ci-early-%: synth-clt_top views-clt_way views-clt_front
+	signoff run signoff/$*.toml --early build/clt_top/1_synth.v -j $(CI_JOBS) --out build/signoff/ci-early-$*
 
 # FLOORPLAN AND SCAN TARGETS
 ci-floorplan: place-clt_way
