@@ -307,8 +307,9 @@ pair of M5 rail straps on the north and south edges, since the straps run to
 the edge and a pin beside them broke their end-of-line rule in top-r2. Pins use M4 and
 M6 on the west and east edges and M5 and M7 on the north and south edges. The
 top's own scan ports are moved once the chains are stitched, to the point of
-the west or east edge nearest the chain's end, because their 376 ps budget
-leaves no time for a route across the die.
+the west or east edge nearest the chain's end, because their budget of 40% of
+the period (355 ps at 888 ps, 376 ps at 941 ps) leaves no time for a route
+across the die.
 
 Scan chains
 -----------

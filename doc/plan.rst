@@ -346,12 +346,17 @@ Every signal between levels leaves a flop and enters a flop, each within
 10 um of the partition pin. Inside a partition the path from the pin to its
 flop is at most 10 um of wire and no logic, about 30% of the period with
 margin. The remaining 70% belongs to the top-level route and the far side's
-flop. So every partition port gets an input and output delay of
-0.70 x 941 = 659 ps.
+flop. So a partition port gets an input or output delay of 70% of the period,
+622 ps at 888 ps and 659 ps at 941 ps. The front's request bus takes 75%,
+because its far side is a way's pin register beyond the monitor. Partition
+scan ports take 65%, because the top's scan ports keep 40% and the route from
+them takes about 20%.
 
 The front's header ports face top-level ports directly, not another flop. They
-get the top's 375 ps plus 25 ps for the wire from the die edge to the front's
-pins, 400 ps.
+get the top's 375 ps plus the wire from the die edge to the front's pins:
+410 ps for ``hdr_valid``, 475 ps for the data and metadata, and 450 ps for
+``hdr_ready``. The constraints notes, section Port budgets, derive every
+budget at both clocks from the release 2.0 layout.
 
 Floorplan
 ---------

@@ -21,17 +21,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL drives every scan output low"
 
+# Header ports: the top's 375 ps and the wire from the west edge.
 [[timing.port]]
 name = "hdr_*"
-input_ns = [0, 0.4]
-output_ns = [0, 0.4]
+input_ns = [0, 0.41]
+output_ns = [0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan ports face the top's scan ports, 40% outside the top, across its route.
 [[timing.port]]
 name = "scan_*"
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The request bus reaches the ways' pin registers past the monitor.
+[[timing.port]]
+name = "req_*"
+input_pct = [0, 70]
+output_pct = [0, 75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -21,11 +21,12 @@ stage = "layout"
 reason = "scan chains are stitched in layout; the RTL drives every scan output low"
 
 # Partition budgets: each port is a flop near its pin on both sides, so 70% of
-# the period is left outside for the top-level route and the far side.
+# the period is left outside for the top-level route and the far side. Scan
+# ports face the top's scan ports, 40% outside the top, across its route.
 [[timing.port]]
 name = "scan_*"
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 65]
+output_pct = [0, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -33,8 +33,9 @@ set_output_delay {*}$outside -max $port_budget $result_ports
 set_output_delay {*}$outside -min 0 $result_ports
 
 # SCAN PORTS
-# They face the top's scan ports across the top-level route, so half the period is outside.
-set scan_budget [expr {round(0.5 * $clk_period)}]
+# They face the top's scan ports, which leave 40% of the period outside the top, across a route of
+# up to 174 ps at SS, so 65% of the period is outside.
+set scan_budget [expr {round(0.65 * $clk_period)}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
