@@ -194,7 +194,7 @@ block's own constraints do.
      - minimum length
      - effect seen at the ports
    * - ``rst_n``
-     - 40 ns (42 ``clk`` cycles)
+     - 40 ns (45 ``clk`` cycles at 888 ps, 42 at 941 ps)
      - ``upd_ready`` falls at the third ``clk`` edge after ``rst_n`` falls,
        with the top's core logic reset, and ``hdr_ready``, ``res_valid`` and
        ``upd_credit`` fall at the fourth. Each count is one higher when the

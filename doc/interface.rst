@@ -667,8 +667,9 @@ clears nothing. A read of COUNTER_CLEAR does not cross: it completes in its
 first access cycle with zero and no error, whether or not the core domain is in
 reset.
 
-At the nominal clock periods the timing is as follows, counted from the
-``pclk`` edge that ends the setup cycle (edge 0):
+At the nominal clock periods (``clk`` at 888 or 941 ps, ``pclk`` at 10 ns) the
+timing is as follows, counted from the ``pclk`` edge that ends the setup cycle
+(edge 0):
 
 - the request leaves the ``pclk`` side at edge 1,
 - the counters are cleared at the fourth or fifth ``clk`` edge after ``pclk``
@@ -789,10 +790,10 @@ so a transfer can complete at that edge.
      - both of the above
 
 A reset's minimum length covers the two-flop synchronizer and the reset pipeline
-into the partitions with margin, in each domain: 40 ns is 42 core cycles and four
-``pclk`` cycles. The ``mon_alarm`` synchronizer has no reset, so an alarm reaches
-the port during either reset. An alarm pulse must be at least two ``pclk``
-periods wide to be seen.
+into the partitions with margin, in each domain. 40 ns is 45 core cycles at
+888 ps, 42 at 941 ps, and four ``pclk`` cycles. The ``mon_alarm`` synchronizer
+has no reset, so an alarm reaches the port during either reset. An alarm pulse
+must be at least two ``pclk`` periods wide to be seen.
 
 Transfers around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -175,7 +175,8 @@ engine's RTL was final (``make model``, about 35 s). They settled these rules:
 - **Reset length.** In the link model every check holds for ``rst_n`` pulses
   of 2 core cycles or more. Two 1-cycle pulses closer than the reset path can
   let a command that the sender sent in good faith be discarded. The
-  specification's minimum of 40 ns (42 cycles) is far above both.
+  specification's minimum of 40 ns (45 cycles at 888 ps, 42 at 941 ps) is far
+  above both.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
