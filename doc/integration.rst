@@ -184,8 +184,11 @@ Resets
 ``rst_n`` and ``presetn`` are active low and may be asserted and released
 asynchronously to either clock. Each passes a two-flop synchronizer in its own
 domain. Their arcs in the views are setup arcs only: the chip must treat them
-as asynchronous and bound the wire to one period of their clock, as the
-block's own constraints do.
+as asynchronous and bound the wire to one period of their clock. Inside the
+block, ``rst_n`` is bounded to one ``clk`` period and ``presetn`` to 150 ps
+from its pin to its synchronizer, because the ECC_INJECT figure under
+``presetn`` in the interface specification counts that delay from the fall at
+the block's pin.
 
 .. list-table::
    :header-rows: 1

@@ -845,12 +845,26 @@ The reset's clear of ECC_INJECT at edge 3 reaches the core as a write does,
 through the toggle that announces each new value. Edge 3 comes at most 30 ns
 after ``presetn`` falls. With a late first stage the clear comes at edge 4,
 which is also about 30 ns after the fall, because that outcome needs
-``presetn`` to fall just before edge 1. The core copies the cleared value at the
-third ``clk`` edge after the toggle changes, or the fourth when its own
-synchronizer's first stage resolves late, and the injection register passes it
-to the front at the next edge. That is at most 30 ns and five ``clk`` cycles,
-34.7 ns or 36.9 cycles. Table writes injected from the 37th ``clk`` edge after
-``presetn`` falls are therefore written clean, whatever ECC_INJECT held before.
+``presetn`` to fall just before edge 1. The wire from ``presetn``'s pin to its
+synchronizer and the toggle's path to the core's synchronizer add at most
+450 ps, the sum of their bounds in the block's constraints. The core takes the
+change at the first ``clk`` edge after it arrives, copies the cleared value two
+edges later, or three when its synchronizer's first stage resolves late, and
+the injection register passes it to the front at the next edge. 30.45 ns holds
+at most 33 ``clk`` edges at 941 ps and 35 at 888 ps, so table writes injected
+from these edges after ``presetn`` falls are written clean, whatever ECC_INJECT
+held before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - table writes clean from
+   * - 888 ps
+     - the 40th ``clk`` edge
+   * - 941 ps
+     - the 38th ``clk`` edge
+
 A write to ECC_INJECT that completed at edge 2 applies to the table writes
 injected in the ``pclk`` cycle before the clear reaches the core.
 

@@ -1062,12 +1062,13 @@ again from the RTL timing:
   the ECC_INJECT toggle at the third edge. A fall just after a ``pclk`` edge
   gives the latest flip, 30 ns after the fall. A late first stage matters only
   for a fall just before an edge and then gives the same 30 ns.
-- 30 ns is 31.9 core periods of 941 ps, so the flip comes at or before the
-  32nd ``clk`` edge after the fall.
+- 30 ns is 31.9 core periods of 941 ps and 33.8 of 888 ps, so the flip comes
+  at or before the 32nd ``clk`` edge after the fall at 941 ps and the 34th at
+  888 ps.
 - The core takes the toggle through two synchronizer stages and copies the
   cleared setting at the third ``clk`` edge after the flip, so at the 35th
-  edge at the latest. A late first stage in the core adds one edge, which the
-  command's own path from the link covers.
+  edge at the latest at 941 ps and the 37th at 888 ps. A late first stage in
+  the core adds one edge, which the command's own path from the link covers.
 
 The inject_reset run therefore waits 35 core cycles (``INJECT_CLEAN_CYCLES``)
 before it queues the ADDs, and lets ``presetn`` fall 20 ps after a ``pclk``
@@ -1076,18 +1077,26 @@ its ADD on the update link, so the few edges from the link to the write are
 margin on top. With that phase we measured the shortest wait that gives clean
 entries: a wait of 28 cycles gave 1 to 3 wrong descriptors per trial and a
 wait of 29 gave none, so 35 keeps six cycles of margin. The
-run passes with the new wait at seeds 1 to 4.
+run passes with the new wait at seeds 1 to 4. At 888 ps the latest copy comes
+two edges later, so the same wait keeps about four cycles. We did not measure
+the shortest wait at 888 ps.
 
-The interface specification states the figure at the injection register: a
-table write injected from the 37th ``clk`` edge after the fall is clean, which
-adds the late outcome of the core's synchronizer and the injection register's
-own edge to the 35 edges above. An ADD queued after the testbench's wait
-reaches the injection register at least five edges later, so the run tests the
-specification's figure with margin. Both figures assume that the delays from
-``presetn``'s pin to its first stage and from the toggle to the core's first
-stage, less the ``clk`` insertion delay there, stay under about 110 ps. The
-constraints allow more (941 ps on the toggle's crossing), and these delays were
-not measured on the layout.
+The interface specification states the figure at the injection register. It
+adds the late outcome of the core's synchronizer, the injection register's own
+edge and the delay of two wires, from ``presetn``'s pin to its first stage and
+from the toggle to the core's first stage. The constraints bound these wires to
+150 and 300 ps, and the figure is derived from the bounds (constraints notes,
+section Bounds for ECC_INJECT under presetn): a table write injected from the
+38th ``clk`` edge after the fall is clean at 941 ps, and from the 40th at
+888 ps. Release 2.1 stated the 37th edge, which needs the two wires under
+112 ps less the ``clk`` insertion at the core's first stage. A bound without
+clock latency cannot count that insertion, and the wires alone take 239 ps at
+SS on the release 2.0 layout, so the figure now rests on the bounds. An ADD queued after the
+testbench's wait reaches the injection register at least five edges later, at
+the 40th edge or after, so the run meets the figure at 888 ps and passes it by
+two edges at 941 ps. A zero-delay simulation has neither the late outcomes
+nor the wires' delay, so the run cannot show the figure's margin. Sign-off
+times both bounds.
 
 Open items
 ~~~~~~~~~~

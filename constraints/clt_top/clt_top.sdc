@@ -85,15 +85,18 @@ set_output_delay {*}$apb_outside -max $pclk_scan_budget [get_ports {scan_out[23]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 
 # RESETS
-# rst_n and presetn are asynchronous and enter two-flop synchronizers only. Bound each wire to one
-# period of the clock it enters, so the release is seen within a known number of edges, and drop
-# hold, which has no meaning for an asynchronous edge. The input delays only give the bounds a start.
+# rst_n and presetn are asynchronous and enter two-flop synchronizers only. Bound each wire, so the
+# change is seen within a known number of edges, and drop hold, which has no meaning for an
+# asynchronous edge. The input delays only give the bounds a start.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+
+# presetn is bounded to 150 ps, not one pclk period, because the ECC_INJECT figure under presetn
+# counts this wire and the toggle's crossing below into its edges, in every mode.
+set_max_delay -ignore_clock_latency 150 -from [get_ports presetn] -to [get_cells {u_apb_reset.u_sync.first_stage*}]
+set_false_path -hold -from [get_ports presetn] -to [get_cells {u_apb_reset.u_sync.first_stage*}]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. Every crossing ends in a synchronizer, or in held data that a
@@ -104,3 +107,9 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ECC INJECT TOGGLE
+# Its crossing is bounded to 300 ps, well under the period, for the ECC_INJECT figure under presetn,
+# together with presetn's 150 ps. Hold is dropped as for every crossing.
+set_max_delay -ignore_clock_latency 300 -from [get_cells {u_apb_regs.inject_toggle*}] -to [get_cells {u_core_bridge.u_toggle_sync.first_stage*}]
+set_false_path -hold -from [get_cells {u_apb_regs.inject_toggle*}] -to [get_cells {u_core_bridge.u_toggle_sync.first_stage*}]
