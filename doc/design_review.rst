@@ -789,9 +789,20 @@ sign-off run is covered once that run passes.
        The constraints allow the toggle's crossing 941 ps, under which the
        figure is the 38th edge.
      - minor
-     - No change. The specification and the verification notes state the
-       assumption. The delays were not measured on the layout.
-     - not covered
+     - The top's constraints bound both wires with a max delay without clock
+       latency and drop their hold: ``presetn`` to ``u_apb_reset``'s first
+       stage at 150 ps (one ``pclk`` period before) and the toggle to the
+       core's first stage at 300 ps (the crossings' core period before), in
+       both modes.
+       Such a bound cannot count the ``clk`` insertion, and the toggle's clock
+       to output, inverter and setup alone take about 130 ps, so 112 ps cannot
+       be met. The interface specification (section Error injection under
+       presetn) derives the figure from the bounds instead: the 38th edge at
+       941 ps and the 40th at 888 ps, with the derivation in the constraints
+       notes, section Bounds for ECC_INJECT under presetn.
+     - sign-off slack of ``clt_top_1125`` on the release 2.0 layout (``signoff
+       run --only slack``): +88.4 and +122.6 ps at SS, +119.5 and +217.2 ps at
+       FF, the same in both modes; the release run rechecks
    * - 61
      - Release 2.1 adds a combinational arc from ``test_mode`` to
        ``apb_pready`` in the Liberty views, through the APB reset's AND2 with
