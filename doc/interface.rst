@@ -847,13 +847,13 @@ after ``presetn`` falls. With a late first stage the clear comes at edge 4,
 which is also about 30 ns after the fall, because that outcome needs
 ``presetn`` to fall just before edge 1. The wire from ``presetn``'s pin to its
 synchronizer and the toggle's path to the core's synchronizer add at most
-450 ps, the sum of their bounds in the block's constraints. The core takes the
-change at the first ``clk`` edge after it arrives, copies the cleared value two
-edges later, or three when its synchronizer's first stage resolves late, and
-the injection register passes it to the front at the next edge. 30.45 ns holds
-at most 33 ``clk`` edges at 941 ps and 35 at 888 ps, so table writes injected
-from these edges after ``presetn`` falls are written clean, whatever ECC_INJECT
-held before:
+450 ps, the sum of their bounds in the block's constraints. If N ``clk``
+edges fit into the 30.45 ns after the fall, the core's synchronizer takes the
+change at edge N + 1, the core copies the cleared value at edge N + 3, or
+N + 4 when its synchronizer's first stage resolves late, and the injection
+register passes it to the front at edge N + 5. N is at most 33 at 941 ps and
+35 at 888 ps, so table writes injected from these edges after ``presetn``
+falls are written clean, whatever ECC_INJECT held before:
 
 .. list-table::
    :header-rows: 1

@@ -1091,12 +1091,12 @@ section Bounds for ECC_INJECT under presetn): a table write injected from the
 888 ps. Release 2.1 stated the 37th edge, which needs the two wires under
 112 ps less the ``clk`` insertion at the core's first stage. A bound without
 clock latency cannot count that insertion, and the wires alone take 239 ps at
-SS on the release 2.0 layout, so the figure now rests on the bounds. An ADD queued after the
-testbench's wait reaches the injection register at least five edges later, at
-the 40th edge or after, so the run meets the figure at 888 ps and passes it by
-two edges at 941 ps. A zero-delay simulation has neither the late outcomes
-nor the wires' delay, so the run cannot show the figure's margin. Sign-off
-times both bounds.
+SS on the release 2.0 layout, so the figure now rests on the bounds. An ADD
+queued after the testbench's wait reaches the injection register at least five
+edges later, at the 40th edge or after, so the run meets the figure at 888 ps
+and passes it by two edges at 941 ps. A zero-delay simulation has neither the
+late outcomes nor the wires' delay, so the run cannot show the figure's
+margin. Sign-off times both bounds.
 
 Open items
 ~~~~~~~~~~
