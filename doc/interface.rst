@@ -677,8 +677,9 @@ clears nothing. A read of COUNTER_CLEAR does not cross: it completes in its
 first access cycle with zero and no error, whether or not the core domain is in
 reset.
 
-At the nominal clock periods the timing is as follows, counted from the
-``pclk`` edge that ends the setup cycle (edge 0):
+At the nominal clock periods (``clk`` at 888 or 941 ps, ``pclk`` at 10 ns) the
+timing is as follows, counted from the ``pclk`` edge that ends the setup cycle
+(edge 0):
 
 - the request leaves the ``pclk`` side at edge 1,
 - the counters are cleared at the fourth or fifth ``clk`` edge after ``pclk``
@@ -799,10 +800,10 @@ so a transfer can complete at that edge.
      - both of the above
 
 A reset's minimum length covers the two-flop synchronizer and the reset pipeline
-into the partitions with margin, in each domain: 40 ns is 42 core cycles and four
-``pclk`` cycles. The ``mon_alarm`` synchronizer has no reset, so an alarm reaches
-the port during either reset. An alarm pulse must be at least two ``pclk``
-periods wide to be seen.
+into the partitions with margin, in each domain. 40 ns is 45 core cycles at
+888 ps, 42 at 941 ps, and four ``pclk`` cycles. The ``mon_alarm`` synchronizer
+has no reset, so an alarm reaches the port during either reset. An alarm pulse
+must be at least two ``pclk`` periods wide to be seen.
 
 Transfers around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -855,12 +856,26 @@ The reset's clear of ECC_INJECT at edge 3 reaches the core as a write does,
 through the toggle that announces each new value. Edge 3 comes at most 30 ns
 after ``presetn`` falls. With a late first stage the clear comes at edge 4,
 which is also about 30 ns after the fall, because that outcome needs
-``presetn`` to fall just before edge 1. The core copies the cleared value at the
-third ``clk`` edge after the toggle changes, or the fourth when its own
-synchronizer's first stage resolves late, and the injection register passes it
-to the front at the next edge. That is at most 30 ns and five ``clk`` cycles,
-34.7 ns or 36.9 cycles. Table writes injected from the 37th ``clk`` edge after
-``presetn`` falls are therefore written clean, whatever ECC_INJECT held before.
+``presetn`` to fall just before edge 1. The wire from ``presetn``'s pin to its
+synchronizer and the toggle's path to the core's synchronizer add at most
+450 ps, the sum of their bounds in the block's constraints. If N ``clk``
+edges fit into the 30.45 ns after the fall, the core's synchronizer takes the
+change at edge N + 1, the core copies the cleared value at edge N + 3, or
+N + 4 when its synchronizer's first stage resolves late, and the injection
+register passes it to the front at edge N + 5. N is at most 33 at 941 ps and
+35 at 888 ps, so table writes injected from these edges after ``presetn``
+falls are written clean, whatever ECC_INJECT held before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - table writes clean from
+   * - 888 ps
+     - the 40th ``clk`` edge
+   * - 941 ps
+     - the 38th ``clk`` edge
+
 A write to ECC_INJECT that completed at edge 2 applies to the table writes
 injected in the ``pclk`` cycle before the clear reaches the core.
 
