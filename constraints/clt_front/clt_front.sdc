@@ -20,7 +20,7 @@ set outside [at_mean_arrival clk]
 
 # HEADER LINK
 # Wired straight to the top's ports, so each budget is the top's 375 ps plus the wire from the west
-# edge: hdr_valid's pin is nearest the port, the data, meta and ready pins reach 75 ps at SS.
+# edge, which takes up to 30 ps to hdr_valid and 75 ps to the other header pins at SS.
 set_input_delay {*}$outside -max 410 [get_ports hdr_valid]
 set_input_delay {*}$outside -max 475 [get_ports {hdr_data[*] hdr_meta[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hdr_valid hdr_data[*] hdr_meta[*]}]
