@@ -129,10 +129,11 @@ The run inject_reset found a fault of the frozen RTL, which was then fixed
 under the freeze. It is now one of the runs of ``make sim`` and sign-off.
 
 The run reads the clear of ECC_INJECT in ``presetn`` as a write made when
-``presetn`` falls, so every entry added from 32 core cycles into the reset must
-be written clean, whatever came before. Each trial sets one flipped bit with one
-to four ECC_INJECT writes, adds four entries under it and looks them up. It then
-holds ``presetn`` for 40 ns or 2 us, adds eight entries 32 core cycles after the
+``presetn`` falls, so every entry added from 35 core cycles into the reset
+(``INJECT_CLEAN_CYCLES``, section ECC_INJECT in presetn) must be written clean,
+whatever came before. Each trial sets one flipped bit with one to four
+ECC_INJECT writes, adds four entries under it and looks them up. It then holds
+``presetn`` for 40 ns or 2 us, adds eight entries 35 core cycles after the
 fall, and on the long reset eight more 1 us in. The entries are looked up during
 the long reset and again after either reset, and deleted at the end of the
 trial. Entries are timed by when their ADD is sent on the update link, so the
