@@ -14,8 +14,9 @@ ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-selftest check-spare-
 # FUNCTION
 # Each configuration runs the top's testbench at its own clock; the partitions
 # are tested where they stand. Coverage and mutants run once, on the
-# statement's top, because the grade's runs the same RTL and testbench.
-ci-function: $(addprefix ci-function-,$(CI_CONFIGURATIONS)) unit unit-selftest
+# statement's top, because the grade's runs the same RTL and testbench. The
+# ready tests must fail on copies of the RTL without a ready gate.
+ci-function: $(addprefix ci-function-,$(CI_CONFIGURATIONS)) unit unit-selftest sim-ready-selftest
 ci-function-%:
 	signoff run signoff/$*.toml --only $(or $(CI_FUNCTION_CHECKS_$*),$(CI_FUNCTION_CHECKS)) -j $(CI_JOBS) --out build/signoff/ci-$*
 

@@ -1,7 +1,7 @@
 # HAND-OFF
 # The views that chip integration takes, built from every level's final
-# database into one folder, and their own check. HANDOFF_TOP names the build
-# of the top, which a metal fix replaces with its own.
+# database into one folder, and their own check. HANDOFF_TOP names another
+# build of the top, such as a metal fix's.
 HANDOFF_TOP ?= build/clt_top
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_TOP)/handoff

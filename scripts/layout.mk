@@ -206,6 +206,7 @@ signoff:
 	  done; \
 	done; \
 	step checks $(MAKE) --no-print-directory -k checks; \
+	step sim-ready-selftest $(MAKE) --no-print-directory sim-ready-selftest; \
 	step spare-plan-check $(MAKE) --no-print-directory spare-plan-check; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  args=""; [ $$level = clt_top ] && args="$(SIGNOFF_FLOORPLAN_LEFS_clt_top) $(SIGNOFF_FLOORPLAN_PARTITIONS)"; \
