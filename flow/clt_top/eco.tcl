@@ -89,6 +89,49 @@ foreach net [$block getNets] {
 }
 puts "Long nets with drivers of size 1 upsized: $upsized"
 
+# HOLD BUFFER TRIM
+# Hold buffers that were placed at the tree and at global route, on estimated
+# wires, left the update link's inputs up to 59 ps over their hold margin at
+# FF on extracted wires (11 buffers on upd_data[44]) with under 5 ps of setup
+# at SS. On each end short of setup, buffers of its hold chain go, the
+# slowest first, while the end's hold slack less their delay at FF keeps the
+# margin and a guard. Hold repair below mends any end that then falls short.
+set trimmed {}
+foreach pin [get_pins -hierarchical */D] {
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack eq "" || $setup_slack > $hold_trim_setup_slack} {
+    continue
+  }
+  set hold_slack [get_property $pin slack_min]
+  set room [expr {$hold_slack - $eco_hold_margin - $hold_trim_guard}]
+  if {$room <= 0} {
+    continue
+  }
+  set chain {}
+  set previous ""
+  foreach point [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] points] {
+    set name [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if {[regexp {^(hold[0-9]+)/Y$} $name -> buffer] && $previous ne ""} {
+      lappend chain [list [expr {$arrival - $previous}] $buffer]
+    }
+    set previous $arrival
+  }
+  foreach link [lsort -real -decreasing -index 0 $chain] {
+    lassign $link delay buffer
+    set load_net [[[[ord::get_db_block] findInst $buffer] findITerm Y] getNet]
+    if {$delay > $room || [llength [$load_net getITerms]] != 2 || [lsearch -exact $trimmed $buffer] >= 0} {
+      continue
+    }
+    lappend trimmed $buffer
+    set room [expr {$room - $delay}]
+  }
+}
+puts "Hold buffers trimmed on ends short of setup: [llength $trimmed]"
+if {[llength $trimmed] > 0} {
+  remove_buffers {*}$trimmed
+}
+
 # Slew on the extracted wires, with a wider margin than the earlier
 # repairs, since the sign-off read three pins 1 ps over the limit on a net
 # that the flow read under 85% of it.

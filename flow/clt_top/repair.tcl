@@ -4,6 +4,62 @@ read_stage 3_2_scan_stitch
 # Every port gets its own buffer, and the nets of ports under case analysis
 # are repaired by name, as in the partitions.
 buffer_ports -buffer_cell $port_buffer_master
+
+# SCAN ENABLE TREE
+# The loads of scan_en behind its port buffer are grouped by tile, and each
+# group gets a buffer at its centre, a level for each tile size. The last
+# tile spans the die, so the port buffer, which takes the strongest buffer,
+# drives one load, and repair buffers that net by its length. The timer
+# gives the held nets below it no slew, so no repair would see them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+$port_buffer swapMaster [[ord::get_db] findMaster $scan_enable_buffer]
+set root_net [[$port_buffer findITerm Y] getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+set level 0
+foreach tile $scan_enable_tiles {
+  set master [[ord::get_db] findMaster [expr {$level == 0 ? $scan_enable_leaf_buffer : $scan_enable_buffer}]]
+  set groups {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend groups [expr {int($x / ($tile * $dbu))}],[expr {int($y / ($tile * $dbu))}] [list $iterm $x $y]
+  }
+  set next {}
+  set index 0
+  dict for {key members} $groups {
+    set name scan_enable_${level}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $root_net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend next [$buffer findITerm A]
+    incr index
+  }
+  puts "Scan enable level $level: [dict size $groups] buffers on $tile um tiles for [llength $sinks] loads"
+  set sinks $next
+  incr level
+}
+global_connect
+
 estimate_parasitics -placement
 repair_design -case_ports
 

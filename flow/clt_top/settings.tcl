@@ -193,6 +193,15 @@ set repair_slew_margin 15             ;# percent
 set eco_slew_margin 30                ;# percent, on the routed top's extracted wires
 set scan_enable_span 100.0            ;# um, widest branch of scan_en left on its own driver
 set scan_enable_buffer BUFx12f_ASAP7_75t_R
+
+# SCAN ENABLE TREE
+# scan_en reaches about 3,000 scan pins. Left to the repairs it became chains
+# of small buffers, one of which drove 310 um of wire and read 343 ps of slew
+# at sign-off (trial 2 at 888 ps). The tree is built at placement instead,
+# level by level over square tiles, each buffer at the centre of its loads,
+# so that no net of it spans much more than its tile.
+set scan_enable_tiles {25 75 150 300 600}  ;# um, leaf level first
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
 set setup_margin 10                   ;# ps
 set hold_margin 15                    ;# ps
 set hold_buffer_percent 40
@@ -204,6 +213,11 @@ set hold_buffer_percent 40
 # that and the nets that the ECO routes anew.
 set eco_setup_margin 5                ;# ps
 set eco_hold_margin 10                ;# ps
+
+# Hold buffers go from ends that are this short of setup at SS while their
+# hold at FF keeps the margin and the guard beyond the buffers' own delay.
+set hold_trim_setup_slack 40          ;# ps
+set hold_trim_guard 5                 ;# ps
 
 # SPARE CELLS
 # A 40 by 44 um grid over the band, the east column and the north logic, with
