@@ -103,13 +103,17 @@ foreach pin [get_pins -hierarchical */D] {
     continue
   }
   set hold_slack [get_property $pin slack_min]
+  set paths [find_timing_paths -to $pin -path_delay min]
+  if {$hold_slack eq "" || [llength $paths] == 0} {
+    continue
+  }
   set room [expr {$hold_slack - $eco_hold_margin - $hold_trim_guard}]
   if {$room <= 0} {
     continue
   }
   set chain {}
   set previous ""
-  foreach point [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] points] {
+  foreach point [get_property [lindex $paths 0] points] {
     set name [get_full_name [get_property $point pin]]
     set arrival [get_property $point arrival]
     if {[regexp {^(hold[0-9]+)/Y$} $name -> buffer] && $previous ne ""} {

@@ -6,22 +6,64 @@ read_stage 3_2_scan_stitch
 buffer_ports -buffer_cell $port_buffer_master
 
 # SCAN ENABLE TREE
-# The loads of scan_en behind its port buffer are grouped by tile, and each
-# group gets a buffer at its centre, a level for each tile size. The last
-# tile spans the die, so the port buffer, which takes the strongest buffer,
-# drives one load, and repair buffers that net by its length. The timer
-# gives the held nets below it no slew, so no repair would see them.
+# scan_en arrives here behind the placer's buffers, and the spare cells load
+# its port net directly. Every load is taken off those buffers, which go,
+# and grouped by tile, and each group gets a buffer at its centre, a level
+# for each tile size. The last tile spans the die, so the port buffer, which
+# takes the strongest buffer, drives one load, and repair buffers that net by
+# its length. The timer gives the held nets below it no slew, so no repair
+# would see them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-$port_buffer swapMaster [[ord::get_db] findMaster $scan_enable_buffer]
-set root_net [[$port_buffer findITerm Y] getNet]
+set port_net [[$block findBTerm scan_en] getNet]
 set sinks {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend sinks $iterm
+set old_buffers {}
+set nets [list $port_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend sinks $iterm
+    }
   }
 }
+# The spare cells are dont_touch, which also guards their pins. It is lifted
+# while their enable pins move, and restored after.
+set guarded {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend guarded $inst
+  }
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "Scan enable: [llength $old_buffers] buffers removed, [llength $sinks] loads"
+
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] scan_enable_port]
+set root_net [odb::dbNet_create $block scan_enable_root]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_net
+set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$port_buffer setLocation [$box xMin] [$box yMin]
+$port_buffer setPlacementStatus PLACED
+foreach iterm $sinks {
+  $iterm connect $root_net
+}
+
 set level 0
 foreach tile $scan_enable_tiles {
   set master [[ord::get_db] findMaster [expr {$level == 0 ? $scan_enable_leaf_buffer : $scan_enable_buffer}]]
@@ -57,6 +99,9 @@ foreach tile $scan_enable_tiles {
   puts "Scan enable level $level: [dict size $groups] buffers on $tile um tiles for [llength $sinks] loads"
   set sinks $next
   incr level
+}
+foreach inst $guarded {
+  $inst setDoNotTouch 1
 }
 global_connect
 

@@ -200,7 +200,7 @@ set scan_enable_buffer BUFx12f_ASAP7_75t_R
 # at sign-off (trial 2 at 888 ps). The tree is built at placement instead,
 # level by level over square tiles, each buffer at the centre of its loads,
 # so that no net of it spans much more than its tile.
-set scan_enable_tiles {25 75 150 300 600}  ;# um, leaf level first
+set scan_enable_tiles {12 36 108 324 648}  ;# um, leaf level first, about 26 scan pins a leaf
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
 set setup_margin 10                   ;# ps
 set hold_margin 15                    ;# ps
