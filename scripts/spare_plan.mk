@@ -1,10 +1,11 @@
 # SPARE PLAN TABLES
-# The plan's generated tables come from a routed build and its sign-off runs
-# under BUILD/signoff. Release 2.0's are those of its sign-off run.
+# The plan's generated tables come from a routed build and the grade's
+# sign-off runs under BUILD/signoff, since the timing room is least at 888 ps.
 SPARE_PLAN_BUILD ?= build
 SPARE_PLAN_DOC ?= doc/plan.rst
 SPARE_PLAN_DIR := build/spare_plan
-SPARE_PLAN = python3 scripts/spare_plan.py $(SPARE_PLAN_BUILD) --work $(SPARE_PLAN_DIR)
+SPARE_PLAN_RUNS = $(foreach level,clt_way clt_front clt_top,--signoff $(level)=$(SPARE_PLAN_BUILD)/signoff/$(level)_1125)
+SPARE_PLAN = python3 scripts/spare_plan.py $(SPARE_PLAN_BUILD) $(SPARE_PLAN_RUNS) --work $(SPARE_PLAN_DIR)
 
 .PHONY: spare-plan spare-plan-check spare-plan-selftest
 
@@ -25,7 +26,7 @@ SPARE_PLAN_BAD_DOC := $(SPARE_PLAN_DIR)/bad-plan.rst
 .PHONY: spare-plan-bad-slack spare-plan-bad-plan
 spare-plan-bad-slack:
 	@rm -rf $(SPARE_PLAN_BAD_RUN)
-	@python3 tests/cases/bad_inputs.py signoff-slack --run $(SPARE_PLAN_BUILD)/signoff/clt_top \
+	@python3 tests/cases/bad_inputs.py signoff-slack --run $(SPARE_PLAN_BUILD)/signoff/clt_top_1125 \
 	  --endpoint '^u_inject\.' --add-ps 10 --out $(SPARE_PLAN_BAD_RUN)
 	$(SPARE_PLAN) --signoff clt_top=$(SPARE_PLAN_BAD_RUN) --check $(SPARE_PLAN_DOC) \
 	  > $(SPARE_PLAN_DIR)/bad-slack.txt

@@ -240,7 +240,7 @@ def signoff_run(run, level, build):
                     raise Failure(f"{run}: {mode} {corner} {check} {lowest:+.3f} ps in sta.tsv, "
                                   f"{figures[name] * 1000:+.3f} ps in report.json")
             timing[(mode, corner)] = slack
-    return timing, report.get("verdict")
+    return timing
 
 
 # WIRE PARASITICS
@@ -576,7 +576,7 @@ def fit_text(fits, steps):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("build", help="release 2.0 build folder")
+    parser.add_argument("build", help="routed build folder")
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=RUN",
                         help="a level's sign-off run, if not BUILD/signoff/LEVEL")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "spare_plan"))
@@ -731,14 +731,14 @@ def main():
     print("STAGES\n")
     timing, rows = {}, []
     for level in LEVELS:
-        timing[level], verdict = signoff_run(runs[level], level, build)
-        print(f"{level}: sign-off run {runs[level]}, verdict {verdict}\n")
+        timing[level] = signoff_run(runs[level], level, build)
+        print(f"{level}: sign-off run {runs[level]}, slack check passed\n")
         for mode in MODES:
             worst = [min(value for value, _ in timing[level][(mode, corner)][kind].values())
                      for kind in ("max", "min") for corner in CORNERS]
-            rows.append([f"``{level}``", verdict, mode] + [ps(value) for value in worst])
+            rows.append([f"``{level}``", mode] + [ps(value) for value in worst])
     table("Worst slack of the sign-off runs (ps) (generated)",
-          ["level", "verdict", "mode"] + [f"{check} {corner}" for check in ("setup", "hold") for corner in CORNERS],
+          ["level", "mode"] + [f"{check} {corner}" for check in ("setup", "hold") for corner in CORNERS],
           rows)
 
     for level in LEVELS:
