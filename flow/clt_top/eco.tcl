@@ -93,11 +93,24 @@ puts "Long nets with drivers of size 1 upsized: $upsized"
 # Hold buffers that were placed at the tree and at global route, on estimated
 # wires, left the update link's inputs up to 59 ps over their hold margin at
 # FF on extracted wires (11 buffers on upd_data[44]) with under 5 ps of setup
-# at SS. On each end short of setup, buffers of its hold chain go, the
-# slowest first, while the end's hold slack less their delay at FF keeps the
-# margin and a guard. Hold repair below mends any end that then falls short.
+# at SS. On each register or partition input short of setup, buffers of its
+# hold chain go, the slowest first, while the end's hold slack at FF less
+# their delay keeps the guard. Hold repair below then pads only the ends that
+# miss its margin, with the least delay, since by default it also pads ends
+# that meet it (98 buffers back on trial 3, the update link at +10.6 ps).
+set ends [get_pins -hierarchical */D]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend ends [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
 set trimmed {}
-foreach pin [get_pins -hierarchical */D] {
+foreach pin $ends {
   set setup_slack [get_property $pin slack_max]
   if {$setup_slack eq "" || $setup_slack > $hold_trim_setup_slack} {
     continue
@@ -107,7 +120,7 @@ foreach pin [get_pins -hierarchical */D] {
   if {$hold_slack eq "" || [llength $paths] == 0} {
     continue
   }
-  set room [expr {$hold_slack - $eco_hold_margin - $hold_trim_guard}]
+  set room [expr {$hold_slack - $hold_trim_guard}]
   if {$room <= 0} {
     continue
   }
@@ -142,7 +155,7 @@ if {[llength $trimmed] > 0} {
 repair_design -slew_margin $eco_slew_margin -case_ports
 
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -215,7 +215,8 @@ set eco_setup_margin 5                ;# ps
 set eco_hold_margin 10                ;# ps
 
 # Hold buffers go from ends that are this short of setup at SS while their
-# hold at FF keeps the margin and the guard beyond the buffers' own delay.
+# hold at FF keeps the guard beyond the buffers' own delay. Hold repair
+# then brings any end under its margin back to it.
 set hold_trim_setup_slack 40          ;# ps
 set hold_trim_guard 5                 ;# ps
 
