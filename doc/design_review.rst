@@ -733,15 +733,21 @@ sign-off run is covered once that run passes.
        stage goes from +61.3 to +8.3 ps and the top's command FIFO from +70.7
        to +17.7 ps, so stages that had room for a metal fix lose it.
      - minor
-     - Release 3.0 closes the stages that keep room with it, and its
-       timing-room tables say which become base-layer fixes.
-     - release 3.0, not yet made
+     - The grade's timing-room tables are made on the grade's sign-off runs
+       (``make spare-plan``, held by ``make spare-plan-check``). The flat
+       53 ps loss of the case did not hold: at 888 ps the way's SEC-DED stage
+       keeps +53.3 ps. The stages left under 19 ps are base-layer fixes, as
+       the plan's section on timing room lists them.
+     - ``make spare-plan-check`` in the release 3.0 run
    * - 55
      - Release 3.0: an SRAM accessed every cycle takes 3.18 mW at 888 ps, but
        the grade's limits kept 3.0 mW, so IR under-counts 2.9 mW.
      - minor
-     - The grade's limits take 3.18 mW per SRAM.
-     - release 3.0, not yet made
+     - The grade's limits take 3.18 mW per SRAM, and the grade's top counts
+       each partition with the power of the partition's own run at 888 ps
+       (row 64).
+     - sign-off ``power`` and ``ir`` of ``clt_way_1125`` and ``clt_top_1125``
+       in the release 3.0 run
    * - 56
      - The directed runs that the fix needs did not exist when the change was
        first made, and make took the testbench patch by wildcard, so the fix's
@@ -829,6 +835,76 @@ sign-off run is covered once that run passes.
      - ``make unit-clt_top_eco2`` runs the top's smoke test on the patched RTL,
        expecting 0x434C5421, in the fix's project checks.
      - ``make signoff``, step checks-clt_top_eco2
+   * - 64
+     - Release 3.0: both top configurations took each partition's power from
+       ``build/signoff/clt_way`` and ``clt_front``, the runs at 941 ps with
+       3.0 mW an SRAM, and a trial of the grade's top without those runs read
+       14.2 mW and 1.11% of drop with the partitions left out. Scaled, the
+       grade's top draws about 136.6 mW, for about 1.91% on VDD against 2.0%.
+     - serious
+     - Each top configuration names its partitions' runs at its own clock
+       (``report`` of each block's entry).
+     - sign-off ``levels``, ``power`` and ``ir`` of ``clt_top_1125`` in the
+       release 3.0 run
+   * - 65
+     - Release 3.0: the update link's inputs carry 4 to 11 hold buffers a bit,
+       placed at the tree and at global route on estimated wires. On trial 2
+       ``upd_data[44]`` had 11, with +59.2 ps of hold at FF and +3.8 ps of
+       setup at SS, and the top had 2,387 hold buffers against release 2.0's
+       1,782.
+     - serious
+     - The routed top's ECO takes hold buffers off ends short of setup while
+       their FF hold keeps its margin and a guard, and hold repair mends any
+       end that falls short.
+     - sign-off ``slack`` of ``clt_top_1125`` in the release 3.0 run; the
+       run record "Release 3.0: closing at 888 ps" gives the buffer counts
+   * - 66
+     - Release 3.0: the repairs built ``scan_en`` into chains of small
+       buffers, one of which drove 310 um of wire from a BUFx2 and read 343 ps
+       of slew at sign-off on trial 2, against 320.
+     - serious
+     - The top builds a buffer tree for ``scan_en`` at placement, grouped by
+       tile (12, 36, 108, 324 and 648 um) with each buffer at the centre of
+       its loads.
+     - sign-off ``electrical`` of ``clt_top`` and ``clt_top_1125`` in the
+       release 3.0 run
+   * - 67
+     - Release 3.0: in test mode ``apb_pready`` follows the APB synchronizer
+       ahead of its bypass, so with ``test_mode`` high and ``presetn`` low the
+       port stays low while the APB logic runs. Release 2.1's gate took the
+       bypassed reset, and the port table still described that.
+     - minor
+     - No change to the logic, since the bypass is for scan and the port has
+       no path from ``test_mode`` in any mode. The interface specification's
+       port table and the integration notes say how the port behaves in test
+       mode.
+     - the interface specification, port table; ``make xreset-rtl``
+   * - 68
+     - Release 3.0: the spare stitch puts each function flop that it takes
+       next to the spare flop ahead of it, so the scan wire to the next spare
+       group (up to 432 um on the old placement) hangs on a function flop's
+       output and loads a functional path.
+     - minor
+     - Not changed in release 3.0. The functional paths are timed with those
+       loads in every sign-off run, and they meet. Taking the function flop
+       near the next group instead, so that the long wire hangs on the output
+       of the AND with ``scan_en``, is open for the next base layers.
+     - sign-off ``slack`` of every configuration in the release 3.0 run
+   * - 69
+     - Release 3.0: the stitch of chain 23 could put a rising-edge spare flop
+       between the monitor's falling-edge flops and break the shift.
+     - minor
+     - None in the current placement. The scan shift check flushes chain 23
+       through every flop, so such an order fails it.
+     - ``make checks`` (scan shift of 24 chains) in the release 3.0 run
+   * - 70
+     - Release 3.0: the front's header budget allowed 25 ps for the top's
+       wire, which takes 43.8 ps, so flat slack across the front was +22.5 ps
+       against +61.0 ps for the front alone.
+     - minor
+     - The front's header budgets are derived again from the measured wire
+       (constraints notes, section Port budgets).
+     - flat timing at 888 and 941 ps in the release 3.0 run
 
 Checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -882,6 +958,23 @@ These cases were worked through the release 2.1 change without a fault:
 - The four-state reset shows both ports at 0 two edges into their resets.
 - Revision 0x21 changes bit 0 alone against 0x20.
 
+These cases were worked through the release 3.0 change without a fault:
+
+- ``apb_pready`` and ``upd_ready`` fall and rise at the edges that the
+  interface specification gives, for both synchronizer outcomes; the
+  core_reset, apb and inject_reset runs with the ready tests pass at 888 ps
+  on release 3.0's RTL.
+- Neither ready port is unknown after reset in the four-state run, and no
+  path runs from ``test_mode`` to either port.
+- On the first trial at 888 ps the skew between levels stayed within
+  11.7 ps, and the partitions' 70% budgets fit the top's routes for every way
+  port and the front's engine inputs.
+- 40 ns is 45 core cycles at 888 ps and covers the two synchronizer stages,
+  the logic reset register and the partitions' reset registers. The counter
+  clear's thresholds hold at 888 ps as at 941 ps.
+- VDDA's drop stays at 0.005%, since the monitor's supply carries no core
+  current.
+
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -890,8 +983,9 @@ Rows 28, 29, 33, 35, 36 and 41 to 45 are covered by the run record
 build folder), and rows 46 to 51, 53, 56, 57, 59, 62 and 63 by the run record
 "Release 2.1 sign-off run". The stage tables of rows 30 and 34 are made on the
 release 2.0 run's own slack, which is release 2.1's base. Row 52 is covered on
-release 3.0's RTL, rows 54 and 55 belong to release 3.0 and are not yet
-covered, and row 60's delays were not measured. Release 3.0 folds release
+release 3.0's RTL. Rows 54, 55 and 64 to 70 belong to release 3.0 and are
+covered by its sign-off run, as each row names. Row 60's delays are bounds
+of the top's constraints since release 3.0. Release 3.0 folds release
 2.1's ready gates into ``rtl/``, and the fix's stage, testbench rules and
 configuration ``clt_top_eco2`` left the checkout with them; commit fc5cc4d
 rebuilds release 2.1 and its coverage of rows 46 to 51, 53, 56, 57, 59, 62

@@ -113,7 +113,7 @@ All ports but ``pclk``, ``presetn``, the APB group and ``mon_alarm`` belong to
    * - ``apb_pready``
      - out
      - 1
-     - transfer complete; low while the APB logic is in its synchronized reset (section Resets)
+     - transfer complete; low while the APB logic is in its synchronized reset (section Resets), and in test mode low while ``presetn``'s synchronizer holds the reset, although ``test_mode`` holds the APB logic released
    * - ``apb_pslverr``
      - out
      - 1
@@ -809,7 +809,11 @@ Transfers around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``apb_pready`` and ``upd_ready`` are each a ready register ANDed with the
-synchronized reset of the logic behind the port. Each port therefore falls at
+synchronized reset of the logic behind the port. Both inputs of each gate are
+register outputs. ``apb_pready`` takes the APB synchronizer's last stage
+ahead of its test-mode bypass, and ``upd_ready`` takes ``front_rst_n``, which
+is registered from the core synchronizer at the same edge as the core logic
+reset, so no path runs from ``test_mode`` to either port. Each port therefore falls at
 the edge at which that reset falls, one edge before the reset clears the
 register, and is low in every cycle in which its logic is in reset. A transfer
 that completes at or before that edge is taken normally, and the reset then
