@@ -428,41 +428,16 @@ proc facing_arrival {name} {
   expr {$total / [dict size $registers]}
 }
 
-foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == clk"] {
-  set name [get_full_name [get_cells -of_objects $pin]]
-  set master [get_property [get_cells $name] ref_name]
-  set library [lindex [level_corner_libraries SS] [lsearch $partitions $master]]
-  set facing [facing_arrival $name]
-  set registers_target [expr {min(max($mean_arrival, $facing - $partition_facing_window), $facing + $partition_facing_window)}]
-  puts [format "Partition feed %s: top registers' mean %.1f ps, facing registers' %.1f, target %.1f" \
-    $name $mean_arrival $facing $registers_target]
-  set target [expr {$registers_target - [view_insertion $library clk $partition_clock_slew]}]
-  set before [clock_arrival_at $pin SS]
-  if {$before > $target + $partition_feed_tolerance} {
-    feed_from_branch [[$block findInst $name] findITerm clk] $name/clk $target \
-      [expr {$target - $partition_delay_limit * $partition_delay_step}] $name
-    detailed_placement
-    estimate_parasitics -placement
-  } elseif {$before < $target - $partition_feed_tolerance} {
-    # An early pin first looks for a later branch, which comes closer than a
-    # whole delay buffer
-    feed_from_branch [[$block findInst $name] findITerm clk] $name/clk $target \
-      [expr {$before + $partition_feed_tolerance}] $name
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  set added [delay_until $name/clk $name/clk $target $name]
-  puts [format "Partition feed %s: clock pin at %.1f ps, then %.1f with %d delay buffers, against %.1f" \
-    $name $before [clock_arrival_at $pin SS] $added $target]
-}
-
 # PORT REGISTER LEAVES
 # Input delays count from the registers' mean arrival with a minimum of 0,
 # so an input port register clocked after the mean needs that much more
 # delay on its input, and took up to eight hold buffers a bit on the update
 # link. A leaf of the tree whose input port registers lie later than the
 # tolerance after the mean at SS is fed from an earlier branch. The
-# partitions' outputs count as inputs here.
+# partitions' outputs count as inputs here. This comes before the
+# partitions' own feed, which aims at the registers that face each
+# partition: done after it, it moved those registers 20 to 30 ps earlier and
+# left u_way2's registers 36.4 ps after them at SS (trial 4), against 30.
 proc port_register {inst} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
@@ -517,6 +492,36 @@ dict for {leaf registers} $leaf_registers {
   }
 }
 puts "Port register leaves fed earlier: $fed of [dict size $leaf_registers]"
+
+# The partitions then meet their facing registers where these now stand.
+set mean_arrival [mean_clock_arrival clk SS]
+foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == clk"] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set master [get_property [get_cells $name] ref_name]
+  set library [lindex [level_corner_libraries SS] [lsearch $partitions $master]]
+  set facing [facing_arrival $name]
+  set registers_target [expr {min(max($mean_arrival, $facing - $partition_facing_window), $facing + $partition_facing_window)}]
+  puts [format "Partition feed %s: top registers' mean %.1f ps, facing registers' %.1f, target %.1f" \
+    $name $mean_arrival $facing $registers_target]
+  set target [expr {$registers_target - [view_insertion $library clk $partition_clock_slew]}]
+  set before [clock_arrival_at $pin SS]
+  if {$before > $target + $partition_feed_tolerance} {
+    feed_from_branch [[$block findInst $name] findITerm clk] $name/clk $target \
+      [expr {$target - $partition_delay_limit * $partition_delay_step}] $name
+    detailed_placement
+    estimate_parasitics -placement
+  } elseif {$before < $target - $partition_feed_tolerance} {
+    # An early pin first looks for a later branch, which comes closer than a
+    # whole delay buffer
+    feed_from_branch [[$block findInst $name] findITerm clk] $name/clk $target \
+      [expr {$before + $partition_feed_tolerance}] $name
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set added [delay_until $name/clk $name/clk $target $name]
+  puts [format "Partition feed %s: clock pin at %.1f ps, then %.1f with %d delay buffers, against %.1f" \
+    $name $before [clock_arrival_at $pin SS] $added $target]
+}
 
 repair_design -slew_margin $repair_slew_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
