@@ -470,13 +470,13 @@ tree, repair and fill work around them. Their instances are named
 
 The plan was derived from the release 1.1 run (``make signoff`` at 0966f37,
 run record "Release 1.1 sign-off run"), and we keep that derivation below
-where it still holds. The figures of the layout as built come from the
-release 2.0 sign-off run (run record "Release 2.0 sign-off run"), whose
-layout is also the base of release 2.1. Its build folder holds the placed and
-final DEFs of ``clt_way``, ``clt_front`` and ``clt_top``, and under
-``signoff/`` the sign-off command's whole run on each level, which gave
-SIGNOFF PASS at all three. Tables marked "generated" are written into this
-note by ``scripts/spare_plan.py`` from that folder::
+where it still holds. Release 3.0 builds new base layers at the 1.125 GHz
+grade, and the figures of the layout as built come from its build folder:
+the placed and final DEFs of ``clt_way``, ``clt_front`` and ``clt_top``, and
+under ``signoff/`` the grade's sign-off runs (``clt_way_1125``,
+``clt_front_1125`` and ``clt_top_1125``, at 888 ps), since the timing room
+is least at the grade's clock. Tables marked "generated" are written into
+this note by ``scripts/spare_plan.py`` from that folder::
 
    make spare-plan SPARE_PLAN_BUILD=BUILD
 
@@ -569,29 +569,29 @@ of 89 groups.
      - share, placed
      - share, final
    * - ``clt_way``
-     - 3,446
-     - 3,882
+     - 3,478
+     - 3,894
      - 950
      - 6 (6 ``clk``)
      - 78
-     - 2.26%
-     - 2.01%
+     - 2.24%
+     - 2.00%
    * - ``clt_front``
-     - 6,402
-     - 8,024
+     - 6,422
+     - 8,485
      - 2,268
      - 12 (12 ``clk``)
      - 156
-     - 2.44%
-     - 1.94%
+     - 2.43%
+     - 1.84%
    * - ``clt_top``
-     - 36,345
-     - 38,948
+     - 35,889
+     - 40,406
      - 11,034
-     - 77 (75 ``clk``, 2 ``pclk``)
-     - 1001
-     - 2.75%
-     - 2.57%
+     - 78 (76 ``clk``, 2 ``pclk``)
+     - 1014
+     - 2.83%
+     - 2.51%
 
 The share is lower in the final layout because the clock tree, repair and
 hold buffers add function cells after the groups are placed.
@@ -684,30 +684,30 @@ where the final layout's worst register lies 33.2 um from a group against
      - ``clk``
      - 950
      - 6
-     - 29.9
-     - 29.9
-     - ``checked_key[33]$_DFF_P_``
+     - 30.2
+     - 30.2
+     - ``checked_key[15]$_DFF_P_``
    * - ``clt_front``
      - ``clk``
      - 2,268
      - 12
-     - 17.3
-     - 17.3
-     - ``in_tail[157]$_DFF_P_``
+     - 17.4
+     - 17.4
+     - ``in_preamble[3]$_DFF_P_``
    * - ``clt_top``
      - ``clk``
      - 10,937
-     - 75
-     - 34.9
-     - 33.2
-     - ``u_result_fifo.g_entry[4].entry_q[120]$_DFF_P_``
+     - 76
+     - 35.4
+     - 35.4
+     - ``u_result_fifo.g_entry[15].entry_q[50]$_DFF_P_``
    * - ``clt_top``
      - ``pclk``
      - 97
      - 2
-     - 31.9
-     - 31.9
-     - ``u_apb_regs.inject_setting[15]$_DFFE_PP_``
+     - 32.0
+     - 32.0
+     - ``u_apb_reset.u_sync.sync_out$_DFF_P_``
 
 The floorplan check (``scripts/check_floorplan.py``) passes on the placed
 and final layout of every level in the release 2.0 sign-off run, and measures
@@ -774,28 +774,28 @@ or a partition pin, so that a metal fix can use any of them:
      - 573
    * - ``clt_top`` through ``clt_front``
      - 0 to 3
-     - 567
+     - 578
      - 6
      - 12
-     - 585
+     - 596
    * - ``clt_top`` through ``clt_way``
-     - 4 to 7, 11
-     - 475
+     - 4 to 7
+     - 486
      - 6
      - 12
-     - 493
+     - 504
    * - ``clt_top`` through ``clt_way``
-     - 8 to 10
-     - 475
+     - 8 to 11
+     - 488
      - 6
      - 14
-     - 495
+     - 508
    * - ``clt_top``, ``clk``
      - 12 to 22
-     - 994 or 995
+     - 981 or 982
      - 0
      - 0
-     - 994 or 995
+     - 981 or 982
    * - ``clt_top``, ``pclk``
      - 23
      - 97
@@ -803,7 +803,7 @@ or a partition pin, so that a metal fix can use any of them:
      - 4
      - 101
 
-The longest chain holds 995 flops, and none is at the limit.
+The longest chain holds 982 flops, and none is at the limit.
 
 Clock tree
 ~~~~~~~~~~
@@ -866,7 +866,7 @@ SPEF, and the vias are taken at the extraction's cut resistances (17.2 ohm
 for V1 to V3, 11.8 ohm for V4 and V5). A least-squares fit over the nets then
 gives the figures per layer.
 
-.. list-table:: Wire per um at the top, fitted over 28,089 nets (generated)
+.. list-table:: Wire per um at the top, fitted over 28,654 nets (generated)
    :header-rows: 1
 
    * - layer
@@ -874,29 +874,29 @@ gives the figures per layer.
      - fF per um
      - share of signal wire
    * - M2
-     - 29.9
-     - 0.148
+     - 30.0
+     - 0.157
      - 15%
    * - M3
      - 31.5
-     - 0.118
+     - 0.132
      - 21%
    * - M4
      - 18.2
-     - 0.132
+     - 0.129
      - 25%
    * - M5
      - 19.1
      - 0.140
-     - 17%
+     - 16%
    * - M6
      - 12.0
      - 0.136
      - 14%
    * - M7
      - 12.6
-     - 0.160
-     - 8%
+     - 0.143
+     - 9%
 
 A net to a spare gate is routed like any other short net, mostly on M2 to M5.
 We cost it half on M2 and half on M3 (30.7 ohm and 0.133 fF per um, with V1
@@ -925,68 +925,68 @@ at the receiver's output, at the worst edge.
      - 40 um
    * - ``NAND2x2``
      - 19 (19)
-     - 23 (23)
-     - 31 (31)
-     - 39 (39)
-     - 47 (46)
-     - 62 (61)
-     - 78 (76)
+     - 24 (23)
+     - 32 (31)
+     - 41 (38)
+     - 49 (46)
+     - 66 (61)
+     - 83 (76)
    * - ``NOR2x2``
      - 20 (20)
-     - 25 (25)
-     - 34 (34)
-     - 42 (42)
-     - 51 (51)
-     - 69 (68)
-     - 87 (85)
+     - 26 (25)
+     - 35 (33)
+     - 45 (42)
+     - 54 (50)
+     - 73 (67)
+     - 93 (84)
    * - ``XOR2x2``
      - 48 (48)
      - 53 (53)
-     - 60 (60)
-     - 68 (68)
-     - 76 (76)
-     - 91 (90)
-     - 106 (104)
+     - 62 (60)
+     - 70 (68)
+     - 78 (75)
+     - 94 (90)
+     - 110 (104)
    * - ``AOI22x1``
      - 25 (25)
-     - 31 (31)
-     - 41 (41)
-     - 51 (51)
-     - 61 (61)
-     - 81 (80)
-     - 101 (100)
+     - 32 (31)
+     - 43 (41)
+     - 54 (51)
+     - 65 (61)
+     - 86 (80)
+     - 107 (99)
    * - ``OAI22x1``
-     - 23 (23)
-     - 29 (29)
-     - 39 (39)
-     - 49 (49)
-     - 59 (59)
-     - 81 (80)
-     - 102 (101)
+     - 24 (23)
+     - 30 (29)
+     - 41 (39)
+     - 52 (49)
+     - 63 (59)
+     - 86 (79)
+     - 109 (100)
    * - ``INVx2``
      - 9 (9)
-     - 14 (14)
-     - 22 (22)
-     - 31 (31)
-     - 40 (39)
-     - 58 (57)
-     - 75 (74)
+     - 15 (14)
+     - 24 (22)
+     - 33 (31)
+     - 43 (39)
+     - 62 (56)
+     - 81 (73)
    * - ``BUFx2``
      - 31 (31)
-     - 35 (35)
-     - 43 (43)
-     - 50 (50)
-     - 58 (58)
-     - 74 (73)
-     - 89 (87)
+     - 36 (35)
+     - 44 (43)
+     - 52 (50)
+     - 61 (58)
+     - 77 (72)
+     - 93 (86)
    * - ``NAND2xp5``
-     - 24 (25)
-     - 34 (34)
-     - 48 (49)
-     - 63 (63)
-     - 77 (78)
-     - 105 (105)
-     - 132 (132)
+     - 25 (25)
+     - 35 (34)
+     - 51 (48)
+     - 67 (63)
+     - 82 (77)
+     - 112 (104)
+     - 142 (131)
 
 .. list-table:: Parts of the cost on M2 and M3 (ps) (generated)
    :header-rows: 1
@@ -1003,50 +1003,50 @@ at the receiver's output, at the worst edge.
      - 2 um
      - 2.8
      - 0.2
-     - 21.0
+     - 21.2
      - 0.2
      - -5.3
-     - 18.9
+     - 19.1
    * - ``NAND2x2``
      - 40 um
-     - 14.7
-     - 6.0
-     - 49.1
-     - 5.2
-     - 3.3
-     - 78.3
+     - 15.7
+     - 6.3
+     - 51.8
+     - 5.6
+     - 3.9
+     - 83.3
    * - ``INVx2``
      - 2 um
      - -2.5
      - 0.0
-     - 12.6
+     - 12.9
      - 0.2
      - -1.2
-     - 9.2
+     - 9.5
    * - ``INVx2``
      - 40 um
-     - 13.5
-     - 5.2
-     - 39.0
-     - 5.1
-     - 12.6
-     - 75.4
+     - 14.9
+     - 5.6
+     - 41.5
+     - 5.5
+     - 13.8
+     - 81.1
    * - ``BUFx2``
      - 2 um
      - -1.3
      - -0.1
-     - 31.8
+     - 32.1
      - 0.2
      - -0.1
-     - 30.6
+     - 30.9
    * - ``BUFx2``
      - 40 um
-     - 12.3
-     - 4.3
-     - 55.7
-     - 5.1
-     - 11.2
-     - 88.6
+     - 13.3
+     - 4.7
+     - 57.7
+     - 5.5
+     - 12.0
+     - 93.2
 
 The driver and receiver columns are changes against the path without the
 spare. They can be negative, since an inverting spare changes which edge is
@@ -1058,15 +1058,15 @@ the worst and the slew that the receiver sees.
    * - case
      - 2 um
      - 40 um
-   * - BUFx2 driver, 0.133 fF per um
-     - 18.9
-     - 78.3
-   * - INVx1 driver, 0.133 fF per um
-     - 26.5
-     - 109.4
-   * - BUFx2 driver, 0.193 fF per um (90th percentile of nets 30 to 90 um long)
+   * - BUFx2 driver, 0.145 fF per um
+     - 19.1
+     - 83.3
+   * - INVx1 driver, 0.145 fF per um
+     - 26.7
+     - 116.6
+   * - BUFx2 driver, 0.192 fF per um (90th percentile of nets 30 to 90 um long)
      - 20.1
-     - 103.2
+     - 102.4
 
 Beside its path an x2 NAND2 costs 19 ps, an INVx2 9 ps and a BUFx2 31 ps. At
 40 um the x2 NAND2 costs 78.3 ps. The wire's own delay is only 5 to 6 ps on
@@ -1081,7 +1081,8 @@ Timing room by stage
 ~~~~~~~~~~~~~~~~~~~~
 
 The slack is the sign-off command's own, from the timing tables (``sta.tsv``)
-that the release 2.0 sign-off run wrote for each level, mode and corner. The
+that the grade's sign-off runs wrote for each level, mode and corner at
+888 ps. The
 script fails unless the worst setup and hold of every such file equal the
 run's report, and unless the run timed the build's final DEF. The top times
 the partitions by their views.
@@ -1090,7 +1091,6 @@ the partitions by their views.
    :header-rows: 1
 
    * - level
-     - verdict
      - mode
      - setup SS
      - setup TT
@@ -1099,59 +1099,53 @@ the partitions by their views.
      - hold TT
      - hold FF
    * - ``clt_way``
-     - PASS
      - func
-     - +61.3
-     - +130.0
-     - +157.2
-     - +34.6
-     - +21.0
-     - +12.9
+     - +53.3
+     - +116.4
+     - +145.9
+     - +22.1
+     - +15.6
+     - +10.3
    * - ``clt_way``
-     - PASS
      - shift
-     - +2790.5
-     - +2847.5
-     - +2875.2
-     - +34.6
-     - +21.5
-     - +12.9
+     - +2787.2
+     - +2850.4
+     - +2880.0
+     - +22.1
+     - +15.6
+     - +10.3
    * - ``clt_front``
-     - PASS
      - func
-     - +34.6
-     - +101.6
-     - +138.9
-     - +29.9
-     - +18.7
+     - +27.0
+     - +95.7
+     - +122.0
+     - +35.6
+     - +22.2
+     - +13.2
+   * - ``clt_front``
+     - shift
+     - +2327.3
+     - +2373.7
+     - +2400.0
+     - +35.6
+     - +22.2
+     - +13.2
+   * - ``clt_top``
+     - func
+     - +3.8
+     - +113.0
+     - +121.9
+     - +19.6
+     - +16.2
      - +10.9
-   * - ``clt_front``
-     - PASS
-     - shift
-     - +2752.5
-     - +2819.8
-     - +2857.0
-     - +29.8
-     - +18.9
-     - +11.0
    * - ``clt_top``
-     - PASS
-     - func
-     - +23.5
-     - +170.3
-     - +230.5
-     - +33.3
-     - +22.8
-     - +14.7
-   * - ``clt_top``
-     - PASS
      - shift
-     - +744.3
-     - +807.0
-     - +843.3
-     - +33.3
-     - +22.8
-     - +14.7
+     - +95.5
+     - +113.0
+     - +121.9
+     - +22.1
+     - +14.4
+     - +10.7
 
 Each row below is the worst setup slack at SS, functional mode, of the paths
 that end in one stage. A path belongs to the stage of the register or pin
@@ -1168,7 +1162,7 @@ room at a register where the register lies within the distance that its own
 worst path allows, and the last column says whether every capture register of
 the stage has that room.
 
-.. list-table:: ``clt_way``: worst +61.3 ps, sign-off +61.3 ps, 950 scan endpoints left out (generated)
+.. list-table:: ``clt_way``: worst +53.3 ps, sign-off +53.3 ps, 938 scan endpoints left out (generated)
    :header-rows: 1
 
    * - stage
@@ -1179,42 +1173,42 @@ the stage has that room.
      - metal fix with one x2 NAND2
    * - request register (edge 6)
      - 142
-     - +87.1
-     - 40 or more
-     - 27.6
+     - +53.3
+     - 22
+     - 27.4
      - every register
    * - SRAM access and read register (edges 7, 8)
      - 915
-     - +275.7
+     - +164.6
      - 40 or more
-     - 29.1
+     - 29.2
      - every register
    * - SEC-DED correction (edge 9)
      - 300
-     - +61.3
-     - 29
-     - 29.9
+     - +73.3
+     - 34
+     - 30.2
      - every register
    * - compare and result register (edge 10)
      - 120
-     - +184.7
+     - +112.8
      - 40 or more
-     - 29.5
+     - 29.8
      - every register
    * - result bus out (port budget)
      - 121
-     - +72.5
-     - 36
+     - +63.6
+     - 28
      - no register
-     - where a group is within 36 um of the path
+     - where a group is within 28 um of the path
    * - SRAM clear after reset
      - 9
-     - +353.1
+     - +306.3
      - 40 or more
-     - 24.5
+     - 17.2
      - every register
 
-.. list-table:: ``clt_front``: worst +34.6 ps, sign-off +34.6 ps, 2,268 scan endpoints left out (generated)
+.. list-table:: ``clt_front``: worst +27.0 ps, sign-off +27.0 ps, 2,244 scan endpoints left out (generated)
    :header-rows: 1
 
    * - stage
@@ -1225,48 +1219,48 @@ the stage has that room.
      - metal fix with one x2 NAND2
    * - input register (edge 0)
      - 504
-     - +325.2
+     - +179.0
      - 40 or more
-     - 17.3
+     - 17.4
      - every register
    * - parser (edge 1)
      - 499
-     - +318.4
+     - +334.9
      - 40 or more
-     - 14.1
+     - 12.7
      - every register
    * - tunnel strip (edges 2, 3)
      - 512
-     - +346.9
+     - +242.6
      - 40 or more
-     - 11.8
+     - 11.6
      - every register
    * - key (edge 4)
      - 213
-     - +333.9
+     - +288.4
      - 40 or more
-     - 10.6
+     - 10.9
      - every register
    * - hashes and request register (edge 5)
      - 233
-     - +86.7
+     - +90.2
      - 40 or more
-     - 11.1
+     - 10.8
      - every register
    * - request bus out (port budget)
      - 233
-     - +96.6
-     - 40 or more
+     - +49.1
+     - 19
      - no register
-     - where a group is within 40 um of the path
+     - where a group is within 19 um of the path
    * - pin registers, injection, credits
      - 308
-     - +34.6
-     - 12
-     - 14.7
+     - +27.0
+     - 6
+     - 13.5
      - every register
 
-.. list-table:: ``clt_top``: worst +23.5 ps, sign-off +23.5 ps, 11,046 scan endpoints left out (generated)
+.. list-table:: ``clt_top``: worst +3.8 ps, sign-off +3.8 ps, 10,902 scan endpoints left out (generated)
    :header-rows: 1
 
    * - stage
@@ -1277,99 +1271,99 @@ the stage has that room.
      - metal fix with one x2 NAND2
    * - header link into the front (edge 0)
      - 505
-     - +35.0
-     - 12
+     - +14.4
+     - none
      - no register
-     - where a group is within 12 um of the path
+     - base layers
    * - route, front to ways (edge 6)
      - 560
-     - +151.2
+     - +112.1
      - 40 or more
      - no register
      - where a group is within 40 um of the path
    * - top request register (edge 6)
      - 189
-     - +499.7
+     - +320.3
      - 40 or more
-     - 28.4
+     - 14.6
      - every register
    * - stash compare (edge 7)
      - 3960
-     - +23.5
-     - 5
-     - 31.2
-     - all but 26 of 3,928 registers
+     - +3.8
+     - none
+     - 31.4
+     - base layers
    * - route, ways to top result registers (edge 11)
      - 224
-     - +528.8
+     - +276.4
      - 40 or more
-     - 27.9
+     - 32.0
      - every register
    * - merge (edge 12)
      - 478
-     - +114.0
-     - 40 or more
-     - 13.4
+     - +54.9
+     - 23
+     - 13.8
      - every register
    * - result FIFO and result link (edge 13)
      - 3116
-     - +53.1
-     - 24
-     - 33.2
+     - +68.2
+     - 31
+     - 35.4
      - every register
    * - command FIFO and update link
      - 2215
-     - +50.6
-     - 22
-     - 19.5
-     - every register
+     - +39.7
+     - 14
+     - 24.9
+     - all but 5 of 2,197 registers
    * - update engine
      - 258
-     - +117.2
-     - 40 or more
-     - 19.3
+     - +57.0
+     - 24
+     - 18.8
      - every register
    * - ECC encoder and injection stage
      - 400
-     - +36.4
-     - 13
-     - 14.8
+     - +50.2
+     - 20
+     - 18.7
      - every register
    * - injection and credits into the front
      - 154
-     - +319.3
+     - +302.6
      - 40 or more
-     - 15.6
+     - 12.9
      - every register
    * - statistics counters and their clear
      - 224
-     - +91.1
-     - 40 or more
-     - 23.3
+     - +60.6
+     - 26
+     - 24.0
      - every register
    * - core side of the crossings
      - 63
-     - +312.8
+     - +155.4
      - 40 or more
-     - 29.2
+     - 31.5
      - every register
    * - APB registers
      - 110
-     - +637.4
+     - +623.5
      - 40 or more
-     - 31.9
+     - 30.5
      - every register
    * - monitor interface
      - 24
-     - +3095.4
+     - +3098.7
      - 40 or more
      - 21.4
      - every register
    * - reset synchronizers
      - 10
-     - +363.0
+     - +95.5
      - 40 or more
-     - 31.7
+     - 32.0
      - every register
 
 .. list-table:: Ready outputs at the top, functional mode (generated)
@@ -1384,51 +1378,40 @@ the stage has that room.
      - one x2 NAND2 fits within (um)
    * - ``upd_ready``
      - ``u_cmd_fifo.upd_ready$_DFF_P_``
-     - +123.1
-     - +261.1
-     - +217.3
-     - +108.4
+     - +134.2
+     - +229.1
+     - +165.8
+     - +83.1
      - 40 or more
    * - ``apb_pready``
-     - ``u_apb_regs.apb_pready$_SDFF_PP0_``
-     - +5287.5
-     - +5648.3
-     - +581.1
-     - +276.6
+     - ``u_apb_reset.u_sync.sync_out$_DFF_P_``
+     - +5615.7
+     - +5793.1
+     - +197.9
+     - +89.9
      - 40 or more
 
 Reading the tables:
 
-- No stage's worst slack is below the cost of one x2 NAND2 beside its path,
-  so no stage as a whole needs base layers. The least room is in the top's
-  stash compare (+23.5 ps), which allows 5 um.
-- In the stash, 26 of the 3,928 capture registers have no room for one x2
-  NAND2 on their own worst path. All are ``u_stash.stash_fields`` bits, with
-  +23.5 to +38.4 ps at 9.2 to 18.8 um from a group. The tightest,
-  ``u_stash.stash_fields[25]`` and ``u_stash.stash_fields[0]`` (+23.5 ps),
-  lie 16.9 and 15.0 um away, where one x2 NAND2 costs about 42 and 39 ps. A
-  gate on these paths needs base layers. The other stash registers have room
-  at their own slack, although the farthest lies 31.2 um from a group.
-- The result FIFO's worst path (+53.1 ps, from ``res_ready``) allows 24 um,
-  and every register of the result FIFO has room at its own slack, although
-  its farthest register lies 33.2 um from a group.
-- The way's SEC-DED correction (+61.3 ps) allows 29 um against a farthest
-  register at 29.9 um, the front's pin registers and credits (+34.6 ps) allow
-  12 um against 14.7 um, and the top's ECC encoder (+36.4 ps) allows 13 um
-  against 14.8 um. In all three the registers beyond that distance have more
-  slack of their own, so every register has room.
-- The statistics counters, which needed base layers in release 1.1 at
-  +17.4 ps, have +91.1 ps and room at 40 um. The command FIFO and update link
-  have +50.6 ps (an ``upd_data`` input path) and allow 22 um against a
-  farthest register at 19.5 um.
-- The header link into the front (+35.0 ps) and the way's result bus
-  (+72.5 ps) end on pins. A fix there has room where a group stands within
-  12 um and 36 um of the path.
-- Release 2.1 puts a spare NAND2 and a spare inverter on each ready output.
-  ``upd_ready`` has +123.1 ps against its 515 ps output delay at SS, where
-  one x2 NAND2 fits at 40 um and the two gates beside the path cost about
-  28 ps (19 and 9 ps). ``apb_pready`` is timed against ``pclk`` and has more
-  than 5 ns.
+- At 888 ps two stages of the top have no room for one x2 NAND2 beside their
+  path, so a fix there needs base layers. The stash compare has +3.8 ps over
+  3,960 endpoints, and the header link into the front +14.4 ps, on the
+  front's pins. The stash compare had +23.5 ps at 941 ps and moves with the
+  top's clock tree (+25.5 to +30.2 ps on the earlier layouts at 888 ps, run
+  record "Release 3.0: closing at 888 ps").
+- The command FIFO and update link have +39.7 ps and allow 14 um. All but 5
+  of its 2,197 capture registers have room at their own slack.
+- In the way, the SEC-DED correction has +73.3 ps and allows 34 um against a
+  farthest register at 30.2 um, and the request register +53.3 ps. The
+  front's pin registers, injection and credits have +27.0 ps and allow 6 um,
+  and every register there has room at its own slack.
+- The merge (+54.9 ps), the result FIFO and result link (+68.2 ps), the ECC
+  encoder and injection stage (+50.2 ps) and the statistics counters
+  (+60.6 ps) all keep room for one gate.
+- The ready outputs are gated in the base layers since release 3.0.
+  ``upd_ready`` has +134.2 ps against its 515 ps output delay at SS, where one
+  x2 NAND2 fits at 40 um, and ``apb_pready`` is timed against ``pclk`` with
+  more than 5 ns.
 
 Not derived
 ~~~~~~~~~~~
@@ -1441,7 +1424,7 @@ Not derived
 - Paths through the SRAM rest on its typical-only view, so the way's SRAM
   access row is an estimate.
 - Shift mode and hold are not tabulated. A spare only adds delay to its path.
-- The tables describe the release 2.0 layout. After a metal fix they hold
-  only for the paths that the fix does not touch.
+- The tables describe the release 3.0 layout at 888 ps. After a metal fix
+  they hold only for the paths that the fix does not touch.
 - The release 1.1 derivation's grid by standard-cell area and its distances
   are kept at commit 52e8488 and no longer describe the build.
