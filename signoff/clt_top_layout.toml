@@ -125,3 +125,11 @@ scheme = "qualified"
 from = ["u_apb_regs.clear_mask"]
 to = ["u_core_bridge.counter_clear"]
 reason = "the clear mask is held in pclk flops from the start of a counter transfer until the next one starts, and the core copies it only in the cycle after the synchronized request"
+
+# TEST MODE
+# The locked testbench holds test_mode low, so the bypass of the reset
+# synchronizers is exercised by a bench of its own.
+[[extra_bench]]
+top = "clt_test_mode_tb"
+files = ["tests/unit/clt_test_mode_tb.sv"]
+plusargs = ["+seed=1"]
