@@ -1119,9 +1119,12 @@ Release 3.0
 -----------
 
 Release 3.0 folds release 2.1's ready gates into ``rtl/`` and raises the
-revision to 0x30 (base revision 3, no metal fix). ``apb_pready`` is its ready
-register ANDed with ``u_apb_reset``'s output and ``upd_ready`` its register
-ANDed with ``front_rst_n``, as ``eco/ready.patch`` made them (commit 5779b98).
+revision to 0x30 (base revision 3, no metal fix). ``upd_ready`` is its ready
+register ANDed with ``front_rst_n``, as ``eco/ready.patch`` made it (commit
+5779b98). ``apb_pready`` is its ready register ANDed with the last stage of
+``u_apb_reset``'s synchronizer ahead of the test-mode bypass (commit f534006),
+so that no path runs from ``test_mode`` to the port; in functional mode the
+two are equal in every cycle.
 The RTL, the model's ``ID_BASE_REVISION`` and the top's smoke test take the
 revision in one commit (f5c1611, design review row 52). ``rtl/`` then differs
 from release 2.1's patched copy, as the release 2.1 run left it in
@@ -1155,8 +1158,8 @@ Function checks on release 3.0's RTL:
        ``clt_top``, and ``lock,design,bench`` on ``clt_way``, ``clt_front``
        and ``clt_top_1125``
      - every check passes (top bench 16 of 16 items at 941 ps and at 888 ps);
-       the top's survivors are release 2.0's eight (9, 21, 24, 25, 90, 92,
-       97 and 106)
+       with the fold alone the top's survivors were release 2.0's eight (9,
+       21, 24, 25, 90, 92, 97 and 106)
    * - ``make unit``, ``make unit-selftest``
      - pass; the top's test reads 0x434C5430, and fails when told to expect
        0x434C5420
@@ -1183,9 +1186,34 @@ Function checks on release 3.0's RTL:
    PASS ready_apb fails without the apb gate: ERROR cycle 1297 ready_apb: MON_CTRL read, presetn in cycle -2, second-edge outcome: apb_pready 1 in cycle 1, expected 0 (APB logic in reset in cycles
    PASS ready_update fails without the upd gate: ERROR cycle 542 ready_update: rst_n with the first-edge outcome, command at edge 1: upd_ready 1 at edge 4, expected 0 (low from edge 4 to edge 53)
 
-Not yet run on release 3.0: the back end, gatesim and the whole sign-off,
-since its layouts are not yet made at 888 ps. The bench's ECC_INJECT wait
-stays at 35 core cycles, which is release 2.1's figure at 941 ps; the figure
-at 888 ps is the grade's (design review, row 53).
+Test mode
+~~~~~~~~~
+
+Commit f534006 takes ``apb_pready``'s gate from the synchronizer's last stage
+ahead of the bypass, which the reset synchronizer now gives as
+``rst_synced_n``. That changed the text of the bypass's OR, and the mutant
+draw took a new mutant there: the core synchronizer's ``test_mode`` stuck at
+0 (mutant 22). The locked testbench never drives ``test_mode``, so the top's
+benches caught 25 of 30 drawn mutants, against the 26 needed. The test mode
+bench ``tests/unit/clt_test_mode_tb.sv``, an extra bench of both top
+configurations, holds ``rst_n`` and ``presetn`` low, checks that no ready port
+rises while ``test_mode`` is low, and then that the bypass releases the core
+(``hdr_ready`` and ``upd_ready`` high within 2,000 cycles) while
+``apb_pready`` stays low with ``presetn``'s synchronizer. On a copy of the RTL
+with the core synchronizer's ``test_mode`` tied to 0 it fails::
+
+   BENCH FAIL: hdr_ready 0 and upd_ready 0 2000 cycles after test_mode rose with rst_n low
+
+With it the mutants check of ``clt_top_1125`` passes, 26 of 30 and 16 of 20
+(survivors 9, 21, 24, 25, 90, 92, 97 and 106). The sign-off notes that the
+locked bench alone catches 83.3% of the first draw, which is what binds at a
+release (``signoff run --release``), so the design's own bench misses that
+bar by one mutant. The extra bench counts for the mutants check and is not
+part of the locked testbench.
+
+The bench's ECC_INJECT wait stays at 35 core cycles. At 888 ps the figure
+that the interface specification derives is the 40th ``clk`` edge, and the
+bench's ADD still reaches the injection register after it (design review,
+rows 53 and 60).
 
 .. include:: assertions.rst
