@@ -1213,7 +1213,7 @@ part of the locked testbench.
 
 The bench's ECC_INJECT wait stays at 35 core cycles. At 888 ps the figure
 that the interface specification derives is the 40th ``clk`` edge, and the
-bench's ADD still reaches the injection register after it (design review,
+bench's ADD reaches the injection register at that edge or later (design review,
 rows 53 and 60).
 
 .. include:: assertions.rst
