@@ -9,39 +9,31 @@ process monitor ``procmon`` on its own supply ``VDDA``. These notes give what
 the chip team needs to place, connect, power, time and test the block. Bit
 maps, registers and protocol rules are in the interface specification.
 
-This is release 2.1, the first metal-only fix of release 2.0. Release 2.0 is
-a new set of base layers for the design of release 1.1: its function, apart
-from the ID value, its ports and its outline are those of release 1.1, and it
-is built so that a later fault can be fixed in metal alone. Every level holds
-groups of spare cells, and ID bits 7:0 carry a revision whose bits come from
-tie cells (interface specification, section Revision field). COUNTER_CLEAR at
-0x05C, which release 1.1 added as an ECO on the routed release 1.0 top, is
-part of the design. Its bit i (6 to 0) clears the counter at 0x040 + 4i, and
-the interface specification, section APB registers, defines it. Release 2.1
-keeps ``apb_pready`` and ``upd_ready`` low while the logic behind each port is
-in reset, and ID reads 0x434C5421 (section Release 2.1 below).
+This is release 3.0, the 1.125 GHz grade of the block: the core clock is
+888 ps at SS, 0.63 V, 100 C, and every other target is the statement's. The
+same layouts also sign off at the statement's 941 ps, so release 3.0
+replaces release 2.x at either clock. It is a new set of base layers for
+release 2.1's function: ``apb_pready`` and ``upd_ready`` are low in every
+cycle in which the logic behind each port is in reset, now gated in the
+base layers, and ID reads 0x434C5430 (revision 0x30, base revision 3, no
+metal fix; interface specification, section Revision field). COUNTER_CLEAR
+at 0x05C, which release 1.1 added, is part of the design. Its bit i (6 to 0)
+clears the counter at 0x040 + 4i, and the interface specification, section
+APB registers, defines it. Every level holds groups of spare cells for a
+later metal-only fix.
 
-Release 2.1 is commit fc5cc4d. Its sign-off run is ``make signoff`` at that
-commit from a fresh clone with an empty build folder, which rebuilt release
-2.0's levels, applied the fix, gave SIGNOFF PASS at every level and at the fix,
-and passed every project step (run record "Release 2.1 sign-off run"). Its
-levels are byte for byte release 2.0's (commit 18c3616), so every figure
-below that depends on the final layout of a partition or of the release 2.0
-top holds for both releases. Figures of the top are read from the fix's
-sign-off report, its floorplan and layout checks, and the views that its
-``make handoff`` built and ``make handoff-check`` checked. Where a figure comes
-from another run, the text names that run. ``make handoff`` writes the figures
-that it reads from the views it hands over into ``build/handoff/README.rst``,
-so each build carries its own.
-
-These notes stay those of release 2.1 until release 3.0 is signed off. The
-checkout now holds release 3.0's RTL, which builds release 2.1's ready gates
-into new base layers and reads ID 0x434C5430 (interface specification,
-section Revision field). Its ports behave as release 2.1's, but it has no
-layout yet, so no figure below is release 3.0's. Release 2.1's stage (``make
-eco2``) and its hand-off are rebuilt at commit fc5cc4d. In the checkout,
-``make handoff`` hands off ``build/clt_top`` unless ``HANDOFF_TOP`` names
-another build of the top.
+Release 3.0 is commit RELEASE_COMMIT. Its sign-off run is ``make signoff`` at
+that commit from a fresh clone with an empty build folder, which built every
+level at the grade, signed off each level at 941 ps (``clt_way``,
+``clt_front``, ``clt_top``) and at 888 ps (``clt_way_1125``,
+``clt_front_1125``, ``clt_top_1125``) and ran the project's steps (run record
+"Release 3.0 sign-off run"). Figures below come from that run's sign-off
+reports, floorplan and layout checks, and the views that its ``make
+handoff`` built and ``make handoff-check`` checked, unless the text names
+another run. ``make handoff`` writes the figures that it reads from the views
+it hands over into ``build/handoff/README.rst``, so each build carries its
+own. Release 2.1 (commit fc5cc4d) and its metal-only stage are rebuilt from
+their own commit.
 
 Outline and pins
 ----------------
@@ -634,6 +626,40 @@ vias of a moved bit land inside the cells' M1 pins, so a fix changes at least
 V1 and M2 of the top, wherever its own change lies, and the top's GDS changes
 even for a fix inside a partition.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is the 1.125 GHz grade on new base layers. The chip team must
+know:
+
+- The core clock may run at 888 ps (1.125 GHz) or at the statement's 941 ps.
+  The block's port budgets stay in absolute terms at both (header link
+  375 ps, result link 425 ps, update link 515 ps, APB 4 ns), so the chip's
+  side keeps the same budgets, and lookups per second rise by 6% at the
+  grade, with the same cycle counts.
+- ID reads 0x434C5430. Revisions 0x31 to 0x3F are left for metal-only fixes
+  of these base layers.
+- ``apb_pready`` and ``upd_ready`` behave at the ports as in release 2.1.
+  Each is now a ready register ANDed with a register, built in the base
+  layers. ``apb_pready`` takes the APB synchronizer's last stage ahead of its
+  test-mode bypass, so the views have no arc from ``test_mode`` to
+  ``apb_pready``, and in test mode the port stays low while ``presetn``'s
+  synchronizer holds the reset.
+- The cells are RVT and LVT, with no SLVT at any level: VT_MIX.
+- The outline, pin edges and layers, partitions, monitor placement, halo and
+  bump grid are release 2.0's. The flow places the scan ports by their
+  chains' ends and ``scan_en`` by its loads, so their positions can differ
+  from release 2.x; the summary that ``make handoff`` writes gives every port
+  group by edge and layer.
+- The views are characterized from the release 3.0 layout with the
+  constraints at 888 ps. Their arcs do not depend on the period, and the
+  scan ports' budgets are 40% of the period (355 ps at 888 ps, 376 ps at
+  941 ps).
+- The top's ``scan_en`` is a buffer tree built at placement, and every spare
+  flop of every level now takes its scan input from a function register, a
+  port or a partition pin, so every spare flop can serve a metal-only fix
+  (section What a metal-only fix may use).
+
 Release 2.1
 ~~~~~~~~~~~
 
@@ -684,17 +710,18 @@ Asking for a metal-only fix
 A chip team that needs a metal-only fix gives the block team the fault and
 asks for:
 
-- the RTL change, as a patch on release 2.0's ``rtl/`` that make applies to a
-  copy after release 2.1's patches, with the testbench change that tests it;
+- the RTL change, as a patch on release 3.0's ``rtl/`` that make applies to a
+  copy, with the testbench change that tests it;
 - the revision value of the fix, which the same patch sets in the RTL and in
   the reference model;
 - the frozen table of the fix's sign-off configuration, which starts from
-  release 2.0's final top DEF, keeps ``base_layers``, ``ports``, ``pins``,
+  release 3.0's final top DEF, keeps ``base_layers``, ``ports``, ``pins``,
   ``pin_order``, ``outline`` and ``netlist``, and lists under ``except`` the
   cells and ports whose connections the fix changes, the used spare cells
   among them. The sign-off command fails a name under ``except`` that
   matches no change, and without ``netlist`` a used spare shows none;
-- a stage of its own, on release 2.1's database, after the model of
+- a stage of its own, on release 3.0's database, with the make rules of
+  ``eco/metal.mk``, after the model of
   ``flow/clt_top_eco2/rewire.tcl`` and ``signoff/clt_top_eco2.toml`` (both at
   commit fc5cc4d), with the whole sign-off;
 - the new GDS of the block;

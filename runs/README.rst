@@ -607,6 +607,61 @@ the cells, and utilization is that area over the core.
      - 40,103
      - 6,840.5
      - 56.6%
+   * - g-t1
+     - ``clt_top``
+     - first layout at 888 ps, release 2.0's RTL and flow with the SDC at 888 ps: partitions +50.0 / +10.3 (way) and +60.1 / +8.7 ps (front); worst class the update link
+     - +7.1
+     - 0
+     - +11.0
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - g-t2
+     - ``clt_top``
+     - the fold, the spare stitch and the partitions' budgets at 888 ps; ``electrical`` fails on ``scan_en`` (343 ps of slew against 320)
+     - +9.1
+     - 0
+     - +12.5
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - g-t3
+     - ``clt_top``
+     - ``scan_en`` tree at placement and the ECO's hold trim; hold repair put 98 buffers back
+     - +5.5
+     - 0
+     - +10.0
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - g-t4
+     - ``clt_top``
+     - hold trim on partition inputs too, ECO hold repair on missed ends only; skew between levels fails (+36.4 ps at ``u_way2``)
+     - +16.6
+     - 0
+     - +8.0
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - g-t5
+     - ``clt_top``
+     - port register leaves fed before the partitions; skew -11.5 to +14.7 ps; the release 3.0 layout
+     - +3.8
+     - 0
+     - +10.7
+     - 0
+     - 41,576
+     - not kept
+     - not kept
+
+Rows g-t1 to g-t5 are the closure at 888 ps (run record "Release 3.0:
+closing at 888 ps"). Their slack is the sign-off command's at 888 ps
+(``--only slack,clocks,electrical`` on ``clt_top_1125``), their cell count
+that of the final DEF without taps and fill.
 
 The two sign-off rows give the sign-off command's own area and utilization,
 whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
@@ -755,3 +810,6 @@ Records:
   behind its opened clock gate, with its whole sign-off.
 - ``clt_way_signoff.rst``, ``clt_front_signoff.rst``: the partitions' whole
   sign-off runs, the last of each at the RTL freeze with SIGNOFF PASS.
+- ``grade_closure.rst``: the closure at 888 ps (g-t1 to g-t5): the first
+  layout at the grade, the ``scan_en`` tree, the hold trim of the routed top
+  and the order of the clock feeds, with a table against release 2.0.
