@@ -22,7 +22,7 @@ clears the counter at 0x040 + 4i, and the interface specification, section
 APB registers, defines it. Every level holds groups of spare cells for a
 later metal-only fix.
 
-Release 3.0 is commit RELEASE_COMMIT. Its sign-off run is ``make signoff`` at
+Release 3.0 is commit 919f24f. Its sign-off run is ``make signoff`` at
 that commit from a fresh clone with an empty build folder, which built every
 level at the grade, signed off each level at 941 ps (``clt_way``,
 ``clt_front``, ``clt_top``) and at 888 ps (``clt_way_1125``,
@@ -90,19 +90,20 @@ block on any layer.
      - 36 west, 6 east, 4 north, 2 south
      - all four
      - ``clk``, chain 23 on ``pclk``
-     - 376 ps in ``func``, 4 ns in ``shift``
+     - 355 ps in ``func`` at 888 ps (376 ps at 941 ps), 4 ns in ``shift``
 
 The link and APB delays are the specification's, the scan delays the
 constraints'. All count from the mean clock arrival at the block's registers.
 
-In release 2.0 the west edge carries 747 signal pins, the east edge 137, the
-north edge 89 and the south edge 2 (scan ports only), 975 in all, counted by
-their nearest edge in the final DEF of the release 2.0 sign-off run. The
-ports and their edges are release 1.1's, except for the scan ports, which the
-flow places by their loads and the ends of their chains. ``scan_en`` has moved
-from the west edge to the east, and two more scan ports stand on the west edge
-and two fewer on the south. The summary that ``make handoff`` generates lists
-every port group by edge and layer.
+In release 3.0 the west edge carries 744 signal pins, the east edge 138, the
+north edge 89 and the south edge 4 (scan ports only), 975 in all, counted by
+their nearest edge in the abstract that the release 3.0 run handed off. Every
+port other than a scan port stands on release 1.1's edge. Since the base
+layers are new, the pins moved along their edges (11.5 um at the median,
+50.5 um at most, against release 2.1's abstract), and ``scan_out[10]`` and
+``scan_out[11]`` moved from the west edge to the south, ``scan_out[20]`` from
+the west to the east. The chip must take release 3.0's abstract. The summary
+that ``make handoff`` generates lists every port group by edge and layer.
 
 Some ports have no timing arc, because nothing inside reads or drives them:
 
@@ -121,7 +122,7 @@ Clocks and insertion delay
      - enters
      - relation
    * - ``clk``
-     - 941 ps in ``func``, 10 ns in ``shift``
+     - 888 ps (the grade) or 941 ps in ``func``, 10 ns in ``shift``
      - west edge
      - the ingress pipeline's core clock
    * - ``pclk``
@@ -133,7 +134,7 @@ The block has its own clock trees, so the chip delivers each clock to its port
 and balances the block as one sink. The Liberty views carry the insertion
 delay from the clock port to the registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. At the rising edge and an ideal clock slew, the
-views of the release 2.1 sign-off run give:
+views of the release 3.0 sign-off run give:
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +144,17 @@ views of the release 2.1 sign-off run give:
      - TT (ps)
      - FF (ps)
    * - ``clk``, earliest to latest register
-     - 304.2 to 384.4
-     - 227.7 to 293.4
-     - 184.4 to 243.5
+     - 345.0 to 434.3
+     - 262.9 to 343.4
+     - 215.2 to 292.1
    * - ``pclk``, earliest to latest register
-     - 129.2 to 168.8
-     - 97.4 to 128.9
-     - 79.1 to 105.6
+     - 115.3 to 144.8
+     - 86.7 to 110.7
+     - 70.3 to 90.2
    * - ``clk``, least period in the view
-     - 921.8
-     - 658.3
-     - 518.9
+     - 884.5
+     - 651.0
+     - 526.6
 
 Every port arc already counts from the edge at the clock port, with this
 insertion delay inside it. The block must therefore be timed with propagated
@@ -269,32 +270,42 @@ chip's bump pitch differs, the block's grid and IR analysis must be redone.
 
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
-and bump drop are its own. The release 2.0 sign-off run gave these static
-drops:
+and bump drop are its own. The release 3.0 sign-off run gave these static
+drops, at the grade's power (888 ps, 3.18 mW an SRAM) and at the statement's
+(941 ps, 3.0 mW):
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - ``VDD``
-     - ``VSS``
-     - ``VDDA``
+     - ``VDD`` at 888 ps
+     - ``VSS`` at 888 ps
+     - ``VDD`` at 941 ps
+     - ``VSS`` at 941 ps
    * - top
-     - 1.80% (at ``u_way1``)
-     - 1.66% (at ``u_way2``)
-     - 0.005%
+     - 1.91%
+     - 1.76%
+     - 1.80%
+     - 1.66%
    * - way
-     - 0.58%
+     - 0.66%
+     - 0.61%
      - 0.62%
-     -
+     - 0.58%
    * - front
+     - 0.31%
+     - 0.32%
      - 0.30%
      - 0.30%
-     -
    * - top and way together
-     - 2.37%
+     - 2.56%
      - not summed
-     -
+     - 2.42%
+     - not summed
+
+``VDDA`` drops 0.005% at either clock. The top draws 136.8 mW at 888 ps and
+129.1 mW at 941 ps, partitions included, by the sign-off's power check on the
+workload run.
 
 A partition's drop counts on top of the top's. The project's level check sums
 ``VDD`` only, against its 3%.
@@ -362,12 +373,12 @@ Scan and test
 
 The block has 24 chains of at most 1,000 flops each. Chains 0 to 3 run through
 ``u_front`` and chains 4 + 2N and 5 + 2N through ``u_wayN``, and each of them
-ends in the top, where the top's ``clk`` spare flops close it. Chains 12 to 23
-hold the top's own flops, chain 23 the ``pclk`` flops and the others the
-``clk`` flops. Every flop is a scan flop, the spare flops included, and resets
-are synchronous after their synchronizers. In release 2.0 the chains hold,
-as the floorplan check traces them in the final layouts of the release 2.0
-sign-off run:
+ends in the top, where it takes the top's ``clk`` spare flops, each behind a
+function flop of the top. Chains 12 to 23 hold the top's own flops, chain 23
+the ``pclk`` flops and the others the ``clk`` flops. Every flop is a scan
+flop, the spare flops included, and resets are synchronous after their
+synchronizers. In release 3.0 the chains hold, as the floorplan check traces
+them in the final layouts of the release 3.0 sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -376,22 +387,22 @@ sign-off run:
      - flops
      - of which spare flops
    * - 0 to 3
-     - 585 (573 in ``u_front``, 12 in the top)
+     - 596 (573 in ``u_front``, 23 in the top)
      - 6 of ``u_front``, 12 of the top
-   * - 4 to 7 and 11
-     - 493 (481 in the way, 12 in the top)
+   * - 4 to 7
+     - 504 (481 in the way, 23 in the top)
      - 6 of the way, 12 of the top
-   * - 8 to 10
-     - 495 (481 in the way, 14 in the top)
+   * - 8 to 11
+     - 508 (481 in the way, 27 in the top)
      - 6 of the way, 14 of the top
    * - 12 to 22
-     - 994 or 995
+     - 981 or 982
      - none
    * - 23
      - 101
      - 4
 
-The longest chain, 995 flops, sets the length of a shift.
+The longest chain, 982 flops, sets the length of a shift.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +414,7 @@ The longest chain, 995 flops, sets the length of a shift.
    * - ``func``
      - 0
      - 0
-     - ``clk`` 941 ps, ``pclk`` 10 ns
+     - ``clk`` 888 or 941 ps, ``pclk`` 10 ns
    * - ``shift``
      - 1
      - 1
@@ -462,13 +473,15 @@ The clock gate's CLK is a sink of the tree, so the tree is built and timed
 with its load. ENA and SE are both on ``scan_en``, and the gate opens on
 either, so it is shut outside shift exactly as with a tied enable. The timer,
 however, still sees a clock and times the spare flops in shift mode, which it
-did not with ENA tied low (design review, row 41). The spare flops close the
-scan chains. In a partition they are the last flops of each chain before its
-``scan_out`` gate. At the top the ``pclk`` groups close chain 23, and the
-``clk`` groups close chains 0 to 11 between the partition's ``scan_out`` pin
-and the port, behind the AND with ``scan_en``.
+did not with ENA tied low (design review, row 41). Since release 3.0 each
+spare flop stands on its chain behind a function flop of its own level, or
+behind the partition's ``scan_out`` pin for the first top spare flop of
+chains 0 to 11, and the flop after it takes its scan input through an AND
+with ``scan_en``. The top's ``pclk`` groups are on chain 23, and its ``clk``
+groups on chains 0 to 11 between the partition's ``scan_out`` pin and the
+port.
 
-.. list-table:: Spare groups by level (floorplan check, release 2.0 sign-off run)
+.. list-table:: Spare groups by level (floorplan check, release 3.0 sign-off run)
    :header-rows: 1
 
    * - level
@@ -479,18 +492,18 @@ and the port, behind the AND with ``scan_en``.
    * - ``clt_way``, in each of the four instances
      - 6
      - 78
-     - 2.01% of 3,882
-     - 29.9 um
+     - 2.00% of 3,894
+     - 30.2 um
    * - ``clt_front``
      - 12
      - 156
-     - 1.94% of 8,024
-     - 17.3 um
+     - 1.84% of 8,485
+     - 17.4 um
    * - ``clt_top``
-     - 77 (75 on ``clk``, 2 on ``pclk``)
-     - 1,001
-     - 2.57% of 38,948
-     - 33.2 um
+     - 78 (76 on ``clk``, 2 on ``pclk``)
+     - 1,014
+     - 2.51% of 40,406
+     - 35.4 um
 
 A register's distance is Manhattan, centre to centre, to the nearest spare
 cell. In the way the six groups stand in two columns of three, one column to
@@ -532,13 +545,11 @@ and 2.1 the spare flops closed the chains back to back, and only 2 of 12 in
 a way, 4 of 24 in the front, 12 of 150 on the top's ``clk`` and 1 of 4 on
 ``pclk`` could serve.
 
-The counts below are from our build of the stitch at commit 949b24a, on the
-placed and the final layout of each level, which give the same figures. They
-are not from a release run, and the release run of release 3.0 will restate
-them. The grade's synthesis gives the top 82 spare groups, three of them on
+The counts below are from the release 3.0 sign-off run's floorplan check of
+each level's final layout. The top has 78 spare groups, two of them on
 ``pclk``.
 
-.. list-table:: Spare flops that can serve a fix (build at commit 949b24a)
+.. list-table:: Spare flops that can serve a fix
    :header-rows: 1
 
    * - level
@@ -558,14 +569,14 @@ them. The grade's synthesis gives the top 82 spare groups, three of them on
      - 19.0 um
    * - ``clt_top``
      - ``clk``
-     - 158
-     - 158
-     - 36.1 um
+     - 152
+     - 152
+     - 36.6 um
    * - ``clt_top``
      - ``pclk``
-     - 6
-     - 6
-     - 33.7 um
+     - 4
+     - 4
+     - 33.6 um
 
 The last column is the Manhattan distance from the farthest function register
 of that clock to the nearest spare flop. A flop that a fix has used is a
@@ -610,17 +621,17 @@ revision 0x23 and a registered alarm").
 Revision field
 ~~~~~~~~~~~~~~
 
-ID bits 7:0 read 0x21 in release 2.1 and 0x20 in release 2.0, and release
-3.0's RTL gives 0x30, with bits 4 and 5 on their tie-high cells. Bit i comes
+ID bits 7:0 read 0x30 in release 3.0, with bits 4 and 5 on their tie-high
+cells, 0x21 in release 2.1 and 0x20 in release 2.0. Bit i comes
 from ``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high``
 (output H) and tie-low cell ``u_tie_low`` (output L) the flow places side by
-side and fixes. All eight pairs stand in the top's north logic, at x 156 to 163
-um and y 218 to 239 um. In release 2.0 bit 5 is read from its tie-high cell and
+side and fixes. All eight pairs stand in the top's north logic, at x 158 to 163
+um and y 213 to 241 um. In release 2.0 bit 5 is read from its tie-high cell and
 the other seven from their tie-low cells; release 2.1 moves bit 0 to its
 tie-high cell.
 
-Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x22
-for the next, 0x2F at most) by moving the read nets of the bits that change to
+Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x31
+for the first fix of release 3.0, 0x3F at most) by moving the read nets of the bits that change to
 the other cell of their pairs. Bits 7:4 change only with new base layers. The
 vias of a moved bit land inside the cells' M1 pins, so a fix changes at least
 V1 and M2 of the top, wherever its own change lies, and the top's GDS changes
@@ -645,16 +656,17 @@ know:
   test-mode bypass, so the views have no arc from ``test_mode`` to
   ``apb_pready``, and in test mode the port stays low while ``presetn``'s
   synchronizer holds the reset.
-- The cells are RVT and LVT, with no SLVT at any level: VT_MIX.
-- The outline, pin edges and layers, partitions, monitor placement, halo and
-  bump grid are release 2.0's. The flow places the scan ports by their
-  chains' ends and ``scan_en`` by its loads, so their positions can differ
-  from release 2.x; the summary that ``make handoff`` writes gives every port
-  group by edge and layer.
+- The cells are RVT and LVT, with no SLVT at any level. LVT is 20.4% of the top's cells, 14.4% of a
+  way's and 3.1% of the front's, the rest RVT.
+- The outline, partitions, monitor placement, halo and bump grid are release
+  2.0's, and every port other than a scan port keeps its edge and layers.
+  The pins moved along their edges with the new base layers, and three scan
+  outputs changed edge (section Outline and pins), so the chip must take
+  release 3.0's abstract.
 - The views are characterized from the release 3.0 layout with the
-  constraints at 888 ps. Their arcs do not depend on the period, and the
-  scan ports' budgets are 40% of the period (355 ps at 888 ps, 376 ps at
-  941 ps).
+  constraints at 888 ps, and have no arc from ``test_mode``. Their arcs do not
+  depend on the period, and the scan ports' budgets are 40% of the period
+  (355 ps at 888 ps, 376 ps at 941 ps).
 - The top's ``scan_en`` is a buffer tree built at placement, and every spare
   flop of every level now takes its scan input from a function register, a
   port or a partition pin, so every spare flop can serve a metal-only fix
@@ -823,19 +835,19 @@ dependence of the tables is not checked.
      - arcs
      - largest difference
    * - SS
-     - 1,818, and 96 pins without arcs
-     - +2.1 ps (``scan_en`` to ``clk``, setup)
+     - 1,817, and 96 pins without arcs
+     - +1.9 ps (``clk`` to ``hdr_ready``, late)
    * - TT
-     - 1,818, and 96 pins without arcs
-     - +1.6 ps (``clk`` to ``hdr_ready``, late)
+     - 1,817, and 96 pins without arcs
+     - -2.1 ps (``scan_en`` to ``clk``, setup)
    * - FF
-     - 1,818, and 96 pins without arcs
-     - +1.3 ps (``clk`` to ``hdr_ready``, late)
+     - 1,817, and 96 pins without arcs
+     - -2.6 ps (``scan_en`` to ``clk``, setup)
 
-These are the release 2.1 sign-off run's, in which ``make handoff-check``
+These are the release 3.0 sign-off run's, in which ``make handoff-check``
 compared every port arc of each corner's view on the handed-over SDC, and all
-three corners passed. Release 2.0's views had 1,816 arcs at each corner. The
-two more are the early and late arcs from ``test_mode`` to ``apb_pready``.
+three corners passed. Release 2.1's views had 1,818 arcs, two of them from
+``test_mode`` to ``apb_pready``; release 3.0's have none from ``test_mode``.
 The same check found no output with an arc from ``presetn`` or ``rst_n`` at
 any corner.
 
@@ -844,19 +856,19 @@ and of the netlist. It checks that every signal pin lies on an edge, that the
 abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
 bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
 date, that the partitions have layout, and that the SRAMs and the monitor are
-placed by name. It passed in the release 2.1 sign-off run, with 975 signal
+placed by name. It passed in the release 3.0 sign-off run, with 975 signal
 pins in the abstract and in each view. ``make handoff-selftest`` feeds the
 checks four bad inputs: the slow view with the setup arc of ``upd_valid``
 30 ps late, the way's SPEF without its first 100 nets, the abstract without
 one ``VDDA`` site, and the slow view with a combinational arc from
 ``presetn`` to ``apb_pready``. ``make signoff`` does not run the self-test.
-Run afterwards on the build of the release 2.1 sign-off run, all four failed
+Run afterwards on the build of the release 3.0 sign-off run, all four failed
 as they must.
 
-Release 2.1's abstract is release 2.0's byte for byte, since the fix keeps
-the ports, pins and outline. It has 978 pins (the 975 signal pins, ``VDD``,
-``VSS`` and ``VDDA``), counted in the file that the release 2.1 sign-off run
-handed off.
+Release 3.0's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS``
+and ``VDDA``), counted in the file that the release 3.0 sign-off run handed
+off; 938 of them moved against release 2.1's, which was release 2.0's byte for
+byte.
 The router read back an abstract built before release 1.0 and found 978 pins
 and the obstructions. No released abstract was read back by the router, and
 no abstract was tried in a chip-level placement.
@@ -870,8 +882,10 @@ Estimates and open items
   every corner, and the constraints supply the early side of its outputs.
 - The bump pitch of 40 um and the 16 um pad are assumptions.
 - The DRC deck ran on 233 of the top's 1,161 windows of 10 um in the release
-  2.0 sign-off run. It found no marker outside the 15 rules that stock blocks
-  break too, and the 94,877 markers in those rules were not judged.
+  3.0 sign-off run. It found no marker outside the 15 rules that stock blocks
+  break too, and the 98,197 markers in those rules were not judged.
+- The stash compare (+3.8 ps at 888 ps) and the header link into the front
+  (+14.4 ps) have no room for a spare gate, so a fix there needs base layers.
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
 - Release 2.1 is the only released metal-only fix, and it uses spare gates

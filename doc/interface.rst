@@ -9,8 +9,9 @@ on a credit link and reads status and counters over APB. This page gives what is
 seen at the ports and registers of ``clt_top`` and at the ports of its two
 partitions, ``clt_front`` and ``clt_way``, in release 2.1 and in release 3.0,
 which builds release 2.1's ready gates into its base layers and differs from
-release 2.1 at the ports and registers only in its revision. Figures that
-depend on the core clock are given at 941 ps. Section Resets says how release
+release 2.1 at the ports and registers only in its revision. The core clock
+runs at 888 ps (the 1.125 GHz grade) or at 941 ps, and a figure that depends
+on it is given at both where they differ. Section Resets says how release
 2.0 and earlier differ at the ready ports, and section Revision field how the
 releases are told apart.
 
@@ -37,7 +38,7 @@ All ports but ``pclk``, ``presetn``, the APB group and ``mon_alarm`` belong to
    * - ``clk``
      - in
      - 1
-     - core clock, 941 ps
+     - core clock, 888 ps (the grade) or 941 ps
    * - ``rst_n``
      - in
      - 1

@@ -657,6 +657,66 @@ the cells, and utilization is that area over the core.
      - 41,576
      - not kept
      - not kept
+   * - release-3.0
+     - ``clt_way``
+     - sign-off at 941 ps, SIGNOFF PASS (``make signoff`` at 919f24f from an empty build folder)
+     - +69.3
+     - 0
+     - +10.3
+     - 0
+     - 3,984
+     - 681.2
+     - 71.1%
+   * - release-3.0
+     - ``clt_way_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +53.3
+     - 0
+     - +10.3
+     - 0
+     - 3,984
+     - 681.2
+     - 71.1%
+   * - release-3.0
+     - ``clt_front``
+     - sign-off at 941 ps, SIGNOFF PASS
+     - +58.2
+     - 0
+     - +13.2
+     - 0
+     - 8,665
+     - 1,393.9
+     - 58.1%
+   * - release-3.0
+     - ``clt_front_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +27.0
+     - 0
+     - +13.2
+     - 0
+     - 8,665
+     - 1,393.9
+     - 58.1%
+   * - release-3.0
+     - ``clt_top``
+     - sign-off at 941 ps, SIGNOFF PASS; every project step passes
+     - +56.8
+     - 0
+     - +10.7
+     - 0
+     - 41,576
+     - 6,997.0
+     - 56.7%
+   * - release-3.0
+     - ``clt_top_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +3.8
+     - 0
+     - +10.7
+     - 0
+     - 41,576
+     - 6,997.0
+     - 56.7%
 
 Rows g-t1 to g-t5 are the closure at 888 ps (run record "Release 3.0:
 closing at 888 ps"). Their slack is the sign-off command's at 888 ps
@@ -813,3 +873,6 @@ Records:
 - ``grade_closure.rst``: the closure at 888 ps (g-t1 to g-t5): the first
   layout at the grade, the ``scan_en`` tree, the hold trim of the routed top
   and the order of the clock feeds, with a table against release 2.0.
+- ``release30_signoff.rst``: the release 3.0 run, ``make signoff`` from a
+  clean checkout, with the six verdicts, the project's steps and a table
+  against release 2.0.
