@@ -74,7 +74,13 @@ module clt_core_bridge (
   end
 
   // ECC_INJECT COPY
-  // A toggle from pclk marks each stable value; outside reset every change is copied
+  // A toggle from pclk marks each stable value, and every change outside reset
+  // is copied. The core reset clears the copy through a gate that it opens,
+  // like the APB reset clears the register, so the copy never holds a value
+  // that the register does not: a toggle that the core reset swallows
+  // announces either the APB reset's clear, which the core reset has made
+  // too, or a value that the APB side announces again once it sees the core
+  // leave reset.
   clt_sync u_toggle_sync (
     .clk     (clk),
     .async_in(inject_toggle),
@@ -90,13 +96,17 @@ module clt_core_bridge (
   clt_clock_gate u_inject_gate (
     .clk       (clk),
     .enable    (inject_change),
-    .reset_open(1'b0),
+    .reset_open(!rst_n),
     .scan_en   (scan_en),
     .gated_clk (inject_clk)
   );
 
   always_ff @(posedge inject_clk) begin
-    ecc_inject <= inject_setting;
+    if (!rst_n) begin
+      ecc_inject <= 16'd0;
+    end else begin
+      ecc_inject <= inject_setting;
+    end
   end
 
 endmodule
