@@ -39,5 +39,5 @@ load_ff = 4.0
 
 [[allow]]
 what = "unread_input"
-names = ["req_loc"]
+names = ["req_loc[3]", "req_loc[4]"]
 reason = "bits 4:3 of a location matter only for stash indexes, which the top alone decodes; the way reads bits 2:0"
