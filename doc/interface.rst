@@ -70,7 +70,7 @@ All ports but ``pclk``, ``presetn``, the APB group and ``mon_alarm`` belong to
    * - ``res_valid``
      - out
      - 1
-     - descriptor valid
+     - descriptor valid; once high, it stays high and ``res_data`` stays unchanged until the descriptor is taken, or until ``res_valid`` falls at edge 4 of ``rst_n``
    * - ``res_data``
      - out
      - 128
@@ -110,7 +110,7 @@ All ports but ``pclk``, ``presetn``, the APB group and ``mon_alarm`` belong to
    * - ``apb_prdata``
      - out
      - 32
-     - read data, zero outside a read's last cycle, except in the first cycle of the APB logic's synchronized reset, where it can hold the data of a read that the reset cut off, with ``apb_pready`` low (section Resets)
+     - read data, zero outside a read's last cycle with two exceptions: in the cycle after a master drops a read it can show that read's answer (section APB registers), and in the first cycle of the APB logic's synchronized reset it can hold the data of a read that the reset cut off, with ``apb_pready`` low (section Resets); free in test mode while ``apb_pready`` is held low
    * - ``apb_pready``
      - out
      - 1
@@ -211,20 +211,22 @@ usual.
 Flow control
 ~~~~~~~~~~~~
 
-``hdr_ready`` is a register output. It is low while the core domain is in reset,
-until all four ways have finished clearing their SRAMs, in every cycle in which
-the update engine injects a table or stash write, and while no result slot is
-free. There are 24 result slots. A slot is taken by each accepted header and
-returned when its descriptor leaves on the result link. The return takes up to
-four cycles to reach the front, so ``hdr_ready`` may stay low for up to four
-cycles after a descriptor leaves. ``hdr_valid`` may rise and fall freely, and
+``hdr_ready`` is a register output. It falls at edge 4 of ``rst_n``, with the
+front's logic reset (section Resets), and stays low until all four ways have
+finished clearing their SRAMs. It is also low in every cycle in which the update
+engine injects a table or stash write and while no result slot is free, and high
+in every other cycle. There are 24 result slots. A slot is taken by each
+accepted header and returned when its descriptor leaves on the result link. The
+return takes up to four cycles to reach the front, so ``hdr_ready`` may stay low
+for up to four cycles after a descriptor leaves. ``hdr_valid`` may rise and fall freely, and
 ``hdr_data`` and ``hdr_meta`` are only sampled on an accepting edge.
 
 Latency is counted from the accepting edge to the first edge at which
 ``res_valid`` is high for that header, with ``res_ready`` held high, which is
 the edge at which the descriptor is taken. The output register is loaded at the
-13th edge after the accepting edge, so the latency is 14 cycles without
-contention, within the 16 that the specification allows.
+13th edge after the accepting edge, so the latency is 14 cycles when every
+earlier descriptor has been taken by the 13th edge and ``res_ready`` is high at
+the 14th, within the 16 that the specification allows.
 
 Descriptor
 ~~~~~~~~~~
@@ -484,16 +486,18 @@ index, below the stash depth of 32.
 
 A command is rejected, takes no slot and counts in CMD_REJECTED when its opcode
 is 0, a table location has bits 4:3 not zero, a stash location is 32 or more, or
-a MOVE names the same location twice. The entry of a MOVE carries the version of
-the old copy. Nothing checks that the old copy is there.
+a MOVE names the same location twice. Fields that the opcode does not use are
+ignored. The entry of a MOVE carries the version of the old copy. Nothing checks
+that the old copy is there.
 
 Execution
 ~~~~~~~~~
 
 The engine runs commands in the order received. Each write takes one slot of the
-pipeline in place of a header, so a MOVE takes two consecutive slots: the new
-copy first, the clear second. No lookup can fall between them, so every lookup
-finds the moved key in exactly one place, old before the MOVE and new after it.
+pipeline in place of a header, so MOVE, MOVE_TO_STASH and MOVE_FROM_STASH each
+take two consecutive slots: the new copy first, the clear second. No lookup can
+fall between them, so every lookup finds the moved key in exactly one place, old
+before the move and new after it.
 A lookup sees every write whose slot came before its own and none after. Table
 and stash writes take effect at the same point of the stream.
 
@@ -502,7 +506,9 @@ before it injects anything, so commands that arrive during the clear wait in the
 FIFO and take effect afterwards. Two commands to one location take effect in
 order, so the later one wins. Between a command and the headers accepted while it
 waits in the FIFO, the order is free: the command takes effect at the first slot
-the engine gives it.
+the engine gives it. A command's first slot comes at the fourth ``clk`` edge
+after the edge that samples its ``upd_credit`` pulse, and ``hdr_ready`` is low
+when sampled at that edge.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -515,19 +521,24 @@ makes every such entry read as corrected; two make it uncorrectable. Positions
 flips change only the stored word: the entry is written into the buckets of
 its command's key, even when a flipped bit lies in the key field. A change of
 ECC_INJECT applies to table writes injected from 32 core cycles after the APB
-write completes.
+write completes. Table writes injected between the write's completion and then
+take the old or the new value.
 
 APB registers
 -------------
 
 APB is APB3: a transfer is a setup cycle with ``apb_psel`` high, then access
 cycles with ``apb_penable`` high until ``apb_pready`` is high. Core-domain
-registers (0x40 and up) take several ``pclk`` cycles to read, because each read
-crosses to ``clk`` and back, and so does a write to COUNTER_CLEAR. Writes to
-read-only registers and to unused addresses complete without error and change
-nothing; reads of unused addresses return zero. A transfer that the master
-drops before ``apb_pready``, as it does in its own reset, ends unanswered: no
-``apb_pready`` follows, and ``apb_prdata`` stays zero.
+registers (0x040 to 0x058) take several ``pclk`` cycles to read, because each
+read crosses to ``clk`` and back, and so does a write to COUNTER_CLEAR.
+Transfers to the ``pclk`` registers and to unused addresses, 0x060 and up
+included, complete in their first access cycle without error, also while the
+core domain is in reset. Writes to read-only registers and to unused addresses
+change nothing, and reads of unused addresses return zero. A transfer that the
+master drops, as it does in its own reset, ends unanswered. If the master drops
+it at the edge at which the block registers its answer, ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` show that answer for one cycle with
+``apb_psel`` low, and no answer follows.
 
 .. list-table::
    :header-rows: 1
@@ -785,8 +796,9 @@ so a transfer can complete at that edge.
        top's core logic reset, which is the synchronizer's output registered
        once, falls at edge 3, and ``upd_ready`` falls with it. ``hdr_ready``,
        ``res_valid`` and ``upd_credit`` fall at edge 4. After ``rst_n`` rises,
-       ``upd_ready`` rises at edge 4, and ``hdr_ready`` rises once the SRAMs
-       are clear. APB keeps working, and reads of core registers and writes to
+       ``upd_ready`` rises at edge 4, and ``hdr_ready`` rises at edge 265 after
+       ``rst_n`` rises, or later while write slots of queued commands hold it
+       low. APB keeps working, and reads of core registers and writes to
        COUNTER_CLEAR give ``apb_pslverr``.
    * - ``presetn`` alone
      - 40 ns

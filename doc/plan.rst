@@ -136,9 +136,10 @@ The CPU keeps the shadow copy of the table and plans every cuckoo path. The
 engine executes its commands in order. Every write travels the stream like a
 lookup, so the order of the stream is the order of the table.
 
-- ADD, DELETE and the stash forms take one slot each.
-- MOVE takes two consecutive slots: the new copy with version + 1 (mod 8), then
-  the clear of the old copy. ``hdr_ready`` is low in both.
+- ADD, DELETE, STASH_ADD and STASH_DELETE take one slot each.
+- MOVE, MOVE_TO_STASH and MOVE_FROM_STASH take two consecutive slots: the new
+  copy with version + 1 (mod 8), then the clear of the old copy. ``hdr_ready``
+  is low in both.
 - The engine injects nothing until the four ways report ``init_done``.
   Commands that arrive earlier wait in the command FIFO.
 - Versions are compared modulo 8. Version a is newer than b when (a - b) mod 8
