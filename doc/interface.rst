@@ -522,7 +522,11 @@ flips change only the stored word: the entry is written into the buckets of
 its command's key, even when a flipped bit lies in the key field. A change of
 ECC_INJECT applies to table writes injected from 32 core cycles after the APB
 write completes. Table writes injected between the write's completion and then
-take the old or the new value.
+take the old or the new value. The core holds a copy of ECC_INJECT, which a
+core reset clears. Once the core leaves reset, the APB logic sends the
+register's value again, and the copy takes it long before the SRAM clear ends,
+so the table writes after a core reset take the register's value, or zero
+while the APB logic is in reset.
 
 APB registers
 -------------
@@ -881,7 +885,8 @@ change at edge N + 1, the core copies the cleared value at edge N + 3, or
 N + 4 when its synchronizer's first stage resolves late, and the injection
 register passes it to the front at edge N + 5. N is at most 33 at 941 ps and
 35 at 888 ps, so table writes injected from these edges after ``presetn``
-falls are written clean, whatever ECC_INJECT held before:
+falls are written clean, whatever ECC_INJECT held before and whether or not
+``rst_n`` is asserted too:
 
 .. list-table::
    :header-rows: 1
