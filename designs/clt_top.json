@@ -79,7 +79,7 @@
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=counter_reset +seed=1",
       "+test=review +seed=1",
-      "+test=inject_reset,counter_clear,clear_events,clear_core_reset,clear_apb_reset +seed=1"
+      "+test=inject_reset,inject_both_resets,counter_clear,clear_events,clear_core_reset,clear_apb_reset +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

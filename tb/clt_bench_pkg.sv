@@ -30,6 +30,11 @@ package clt_bench_pkg;
   // Core cycles after presetn falls from which an ADD sent on the update link is written clean
   localparam int INJECT_CLEAN_CYCLES = 35;
 
+  // rst_n at its minimum length, and presetn held well past the ways' clear of 256 cycles, so
+  // that the table is written while the APB domain is still in reset
+  localparam int RESET_MINIMUM_PS = 40000;
+  localparam int LONG_PRESETN_PS = 1000000;
+
   // Edges at which events count, from the edges that the ports show. A descriptor enters the
   // result FIFO at the 13th edge after its header is accepted. The specification gives no edge
   // for a command, so these follow release 1.0's engine and link registers: a rejection counts
@@ -113,6 +118,7 @@ package clt_bench_pkg;
 
     clt_model model = new();
     clt_model shadow = new();
+    string clean_keys [logic [63:0]];      // keys that must hit with no ECC flag, by fail category
     pending_command pending [$];
     string command_log [logic [63:0]];     // commands sent, by the key that they carry
     expected_result expected [$];
@@ -232,7 +238,14 @@ package clt_bench_pkg;
         if (category_errors["result"] <= print_limit && command_log.exists(item.key)) begin
           $display("  commands that named key %h:%s", item.key, command_log[item.key]);
         end
-      end else if (item.option_index[0] >= 0) begin
+      end
+      if (item.option_index[0] >= 0 && clean_keys.exists(item.key) &&
+          (!descriptor[DESC_HIT] || descriptor[DESC_CORRECTED] || descriptor[DESC_UNCORRECTABLE])) begin
+        fail(clean_keys[item.key], $sformatf("header accepted at cycle %0d, key %h: hit %b corrected %b uncorrectable %b, expected a clean hit",
+                                             item.accept_cycle, item.key, descriptor[DESC_HIT],
+                                             descriptor[DESC_CORRECTED], descriptor[DESC_UNCORRECTABLE]));
+      end
+      if (matched && item.option_index[0] >= 0) begin
         if (highest < order_floor) begin
           fail("order", $sformatf("header accepted at cycle %0d saw the table before command %0d, which an earlier lookup saw",
                                   item.accept_cycle, order_floor - 1));
@@ -1864,6 +1877,116 @@ package clt_bench_pkg;
       check_counters();
     endtask
 
+    // ECC_INJECT ACROSS BOTH RESETS
+    // The first entry of every batch written clean is the same ADD, in way 0 slot 0 with version 0.
+    task automatic add_first_slot_client();
+      client item;
+      item = new();
+      item.key = 64'h0011223344550001;
+      item.entry = random_entry(item.key);
+      item.entry[114:112] = 3'd0;
+      item.in_stash = 1'b0;
+      item.location = table_location(0, 0);
+      clients.push_back(item);
+      send_command(make_command(CMD_ADD, item.location, 5'd0, item.entry));
+    endtask
+
+    // Entries added once hdr_ready is up, each looked up after its ADD has surely taken effect and
+    // checked as a clean hit in the given category. The entries are added after a core reset, so
+    // the table and the client list start empty.
+    task automatic add_clean_entries(input string category);
+      add_first_slot_client();
+      add_random_clients(COMMAND_SLOTS - 1);
+      foreach (clients[n]) clean_keys[clients[n].key] = category;
+      while (command_queue.size() > 0 || pending.size() > 0) @(posedge vif.clk);
+      foreach (clients[n]) push_lookup(clients[n].key);
+      quiesce();
+    endtask
+
+    // rst_n falls between clk edges, with presetn falling delay_ps later. Once the ways have
+    // cleared, entries are added and looked up while presetn lasts, and looked up again after it.
+    task automatic both_resets_trial(input int writes, input int delay_ps, input logic [15:0] value);
+      int first_client;
+      int errors_before;
+
+      // Setting from the given number of writes
+      quiesce();
+      for (int n = 1; n < writes; n++) begin
+        apb_write(REG_ECC_INJECT, {16'h0, 8'h00, 1'b1, 7'(outside_key_field())});
+      end
+      apb_write(REG_ECC_INJECT, {16'h0, value});
+      wait_cycles(40);
+      shadow.inject = value;
+      $display("cycle %0d: %0d ECC_INJECT writes, last %h, then presetn %0d ps after rst_n", cycle, writes, value,
+               delay_ps);
+      errors_before = errors;
+
+      // Entries under the setting
+      first_client = clients.size();
+      add_random_clients(4);
+      quiesce();
+      for (int n = first_client; n < clients.size(); n++) push_lookup(clients[n].key);
+      quiesce();
+
+      // Both resets, with entries added in presetn
+      random_phase();
+      fork
+        begin
+          vif.rst_n = 1'b0;
+          #(RESET_MINIMUM_PS * 1ps);
+          vif.rst_n = 1'b1;
+        end
+        begin
+          #(delay_ps * 1ps);
+          vif.presetn = 1'b0;
+          #(LONG_PRESETN_PS * 1ps);
+          vif.presetn = 1'b1;
+        end
+        begin
+          @(posedge vif.rst_n);
+          forget_core_state();
+          shadow.inject = 16'h0000;
+          wait_init();
+          if (vif.presetn) fail("inject_reset", "presetn ended before hdr_ready rose");
+          add_clean_entries("inject_reset");
+          if (vif.presetn) fail("inject_reset", "presetn ended before the entries added in it were looked up");
+        end
+      join
+
+      // Lookups after presetn
+      foreach (clients[n]) push_lookup(clients[n].key);
+      quiesce();
+      apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT after both resets");
+      clean_keys.delete();
+
+      // A flawed entry left in a bucket would flag the next trial's lookups before its resets
+      while (clients.size() > 0) delete_client(clients.size() - 1);
+      quiesce();
+      $display("cycle %0d: %0d errors after %0d writes and presetn %0d ps after rst_n", cycle, errors - errors_before,
+               writes, delay_ps);
+    endtask
+
+    // Every toggle parity at presetn's fall, from with rst_n to 20 ns into the core reset
+    task automatic test_inject_both_resets();
+      int delays [5] = '{0, 5000, 10000, 15000, 20000};
+      logic [15:0] value;
+      add_random_clients(40);
+      quiesce();
+      for (int writes = 1; writes <= 4; writes++) begin
+        foreach (delays[i]) begin
+          if (writes == 1 && i == 0) begin
+            value = 16'h8180;
+          end else if ((writes + i) % 2 == 0) begin
+            value = {1'b1, 7'(outside_key_field()), 1'b1, 7'(outside_key_field())};
+          end else begin
+            value = {8'h00, 1'b1, 7'(outside_key_field())};
+          end
+          both_resets_trial(writes, delays[i], value);
+        end
+      end
+      check_counters();
+    endtask
+
     // RESETS AT RANDOM POINTS
     task automatic test_resets();
       int kind;
@@ -3262,6 +3385,7 @@ package clt_bench_pkg;
         "counter_reset": test_counter_reset();
         "review": test_review();
         "inject_reset": test_inject_reset();
+        "inject_both_resets": test_inject_both_resets();
         "counter_carry": test_counter_carry();
         "counter_clear": test_counter_clear();
         "clear_events": test_clear_events();

@@ -11,10 +11,10 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
                       --build-jobs $(THREADS)
 
 # Runs, in the order that sign-off takes them; the workload comes first. Sign-off allows twelve
-# runs, so it runs ready_update after core_reset, ready_apb after apb and the four counter clear
-# tests after inject_reset, each group as one run.
+# runs, so it runs ready_update after core_reset, ready_apb after apb, and inject_both_resets and
+# the four counter clear tests after inject_reset, each group as one run.
 TB_RUNS := workload backpressure commands stash ecc parse core_reset ready_update apb ready_apb resets counter_reset \
-           review inject_reset counter_clear clear_events clear_core_reset clear_apb_reset
+           review inject_reset inject_both_resets counter_clear clear_events clear_core_reset clear_apb_reset
 TB_ARGS_resets := +verilator+rand+reset+2 +verilator+seed+7
 tb_plusargs = +test=$(1) +seed=$(TB_SEED) $(TB_ARGS_$(1))
 
