@@ -76,7 +76,7 @@
       "+test=parse +seed=1",
       "+test=core_reset,ready_update +seed=1",
       "+test=apb,ready_apb +seed=1",
-      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=power_up,resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=counter_reset +seed=1",
       "+test=review +seed=1",
       "+test=inject_reset,inject_both_resets,counter_clear,clear_events,clear_core_reset,clear_apb_reset +seed=1"

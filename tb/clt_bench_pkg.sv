@@ -34,6 +34,7 @@ package clt_bench_pkg;
   // that the table is written while the APB domain is still in reset
   localparam int RESET_MINIMUM_PS = 40000;
   localparam int LONG_PRESETN_PS = 1000000;
+  localparam int POWER_UP_CORE_RESET_NS = 60;   // rst_n from time 0 in the power-up start
 
   // Edges at which events count, from the edges that the ports show. A descriptor enters the
   // result FIFO at the 13th edge after its header is accepted. The specification gives no edge
@@ -812,7 +813,12 @@ package clt_bench_pkg;
       vif.presetn = 1'b1;
     endtask
 
-    task automatic start_up();
+    // A run that begins with power_up takes that test's own start
+    task automatic start_up(input string test);
+      if (test == "power_up" || test.substr(0, 8) == "power_up,") begin
+        power_up();
+        return;
+      end
       vif.rst_n = 1'b0;
       vif.presetn = 1'b0;
       #(60ns);
@@ -1984,6 +1990,50 @@ package clt_bench_pkg;
           both_resets_trial(writes, delays[i], value);
         end
       end
+      check_counters();
+    endtask
+
+    // POWER-UP
+    // Both resets are low from time 0. rst_n is released after about 60 ns and presetn 1 to 2 us
+    // after time 0, so the table is cleared and written while the APB domain is still in reset.
+    bit power_up_started = 1'b0;
+
+    task automatic power_up();
+      int presetn_ps;
+      power_up_started = 1'b1;
+      presetn_ps = LONG_PRESETN_PS + $urandom_range(LONG_PRESETN_PS);
+      $display("power-up: presetn released at %0d ns", presetn_ps / 1000);
+      fork
+        begin
+          #(presetn_ps * 1ps);
+          vif.presetn = 1'b1;
+        end
+      join_none
+      #(POWER_UP_CORE_RESET_NS * 1ns);
+      random_phase();
+      vif.rst_n = 1'b1;
+      wait_init();
+    endtask
+
+    // ECC_INJECT is never written, so every entry must be written clean, whatever the flops held.
+    task automatic test_power_up();
+      if (!power_up_started) begin
+        fail("bench", "power_up must be the first test of its run");
+        return;
+      end
+      power_up_started = 1'b0;
+      if (vif.presetn) fail("power_up", "presetn ended before hdr_ready rose");
+      add_clean_entries("power_up");
+      if (vif.presetn) fail("power_up", "presetn ended before the entries added in it were looked up");
+
+      // Lookups after presetn
+      wait (vif.presetn);
+      foreach (clients[n]) push_lookup(clients[n].key);
+      quiesce();
+      apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT after power-up");
+      clean_keys.delete();
+      add_random_clients(20);
+      push_random_lookups(100);
       check_counters();
     endtask
 
@@ -3386,6 +3436,7 @@ package clt_bench_pkg;
         "review": test_review();
         "inject_reset": test_inject_reset();
         "inject_both_resets": test_inject_both_resets();
+        "power_up": test_power_up();
         "counter_carry": test_counter_carry();
         "counter_clear": test_counter_clear();
         "clear_events": test_clear_events();

@@ -124,7 +124,7 @@ module clt_tb;
     void'($urandom(seed));
     bench = new(bench_if);
     $display("run %s seed %0d clk %0d ps", test, seed, clk_high_ps + clk_low_ps);
-    bench.start_up();
+    bench.start_up(test);
     bench.run(test);
   end
 

@@ -11,12 +11,20 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
                       --build-jobs $(THREADS)
 
 # Runs, in the order that sign-off takes them; the workload comes first. Sign-off allows twelve
-# runs, so it runs ready_update after core_reset, ready_apb after apb, and inject_both_resets and
-# the four counter clear tests after inject_reset, each group as one run.
-TB_RUNS := workload backpressure commands stash ecc parse core_reset ready_update apb ready_apb resets counter_reset \
-           review inject_reset inject_both_resets counter_clear clear_events clear_core_reset clear_apb_reset
+# runs, so it runs ready_update after core_reset, ready_apb after apb, resets after power_up, and
+# inject_both_resets and the four counter clear tests after inject_reset, each group as one run.
+# power_up and resets start from random flops, and a run that names power_up starts with it.
+TB_RUNS := workload backpressure commands stash ecc parse core_reset ready_update apb ready_apb power_up resets \
+           counter_reset review inject_reset inject_both_resets counter_clear clear_events clear_core_reset \
+           clear_apb_reset
+TB_ARGS_power_up := +verilator+rand+reset+2 +verilator+seed+7
 TB_ARGS_resets := +verilator+rand+reset+2 +verilator+seed+7
 tb_plusargs = +test=$(1) +seed=$(TB_SEED) $(TB_ARGS_$(1))
+
+# One random start can pass by chance on a design whose flops keep a random ECC_INJECT, so
+# make sim also runs power_up from these starts, each with its own presetn length and keys.
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8
+power_up_plusargs = +test=power_up +seed=$(1) +verilator+rand+reset+2 +verilator+seed+$(1)
 
 # Runs too long for the bench budget of sign-off. counter_carry simulates 63 ms in about 12 minutes.
 TB_LONG_RUNS := counter_carry
@@ -37,6 +45,11 @@ sim-model: $(TB_DIR)/model/Vclt_model_tb
 	$(TB_DIR)/model/Vclt_model_tb > $(TB_DIR)/model.log 2>&1; tail -1 $(TB_DIR)/model.log
 
 # A run passes when its last line of bench output is BENCH PASS.
+# $(call tb_passes,LOG,PLUSARGS)
+tb_passes = timeout 300 $(TB_DIR)/verilator/Vclt_tb $(2) > $(1) 2>&1 && \
+	[ "$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1)" = "BENCH PASS" ] && \
+	! grep -q '^BENCH FAIL' $(1)
+
 sim: $(TB_DIR)/verilator/Vclt_tb $(TB_DIR)/model/Vclt_model_tb
 	@passed=0; failed=0; \
 	if $(TB_DIR)/model/Vclt_model_tb > $(TB_DIR)/model.log 2>&1 && \
@@ -44,11 +57,13 @@ sim: $(TB_DIR)/verilator/Vclt_tb $(TB_DIR)/model/Vclt_model_tb
 	  passed=$$((passed + 1)); echo "PASS model"; \
 	else failed=$$((failed + 1)); echo "FAIL model"; fi; \
 	$(foreach run,$(TB_RUNS), \
-	if timeout 300 $(TB_DIR)/verilator/Vclt_tb $(call tb_plusargs,$(run)) > $(TB_DIR)/$(run).log 2>&1 && \
-	   [ "$$(grep -E '^BENCH (PASS|FAIL)' $(TB_DIR)/$(run).log | tail -1)" = "BENCH PASS" ] && \
-	   ! grep -q '^BENCH FAIL' $(TB_DIR)/$(run).log; then \
+	if $(call tb_passes,$(TB_DIR)/$(run).log,$(call tb_plusargs,$(run))); then \
 	  passed=$$((passed + 1)); echo "PASS $(run)"; \
 	else failed=$$((failed + 1)); echo "FAIL $(run)"; fi; ) \
+	$(foreach seed,$(POWER_UP_SEEDS), \
+	if $(call tb_passes,$(TB_DIR)/power_up_seed$(seed).log,$(call power_up_plusargs,$(seed))); then \
+	  passed=$$((passed + 1)); echo "PASS power_up from start $(seed)"; \
+	else failed=$$((failed + 1)); echo "FAIL power_up from start $(seed)"; fi; ) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
