@@ -63,7 +63,8 @@ the code's rules (``make sim-model``).
    * - apb
      - the register map, the monitor, the alarm and ``presetn`` in traffic
    * - resets
-     - either reset or both at random points, from a random start state
+     - power_up (section ECC_INJECT across both resets), then either reset or
+       both at random points
    * - counter_reset
      - a core reset in each core cycle of a counter read
    * - review
@@ -71,9 +72,10 @@ the code's rules (``make sim-model``).
        slots, fragments and keep-alives, counter reads around a core reset
 
 We run them with ``make THREADS=1 sim``. Sign-off runs the same plusargs from
-each level's design file. All runs together take about 3 s of simulation, well
-inside the 40 s that sign-off allows, and no more than twelve runs may be
-listed.
+each level's design file. All runs together take about 5 s of simulation
+(5.0 s in sign-off's bench check of ``clt_top`` and 4.6 s of
+``clt_top_1125``, runs ``bench-941`` and ``bench-888``), well inside the 40 s
+that sign-off allows, and no more than twelve runs may be listed.
 
 One more run, counter_carry, is too long for sign-off and is started by
 ``make sim-long``. It sends 2^26 + 64 headers with a bad preamble at full rate
@@ -192,6 +194,79 @@ The fix is one line in the reset branch of the announcement,
 ``inject_toggle <= started && !inject_toggle;``, which flips the toggle once in
 the first reset cycle and holds it at 0 after that. With it, inject_reset
 passes at seeds 1 to 3 and so does every run of ``make sim``.
+
+ECC_INJECT across both resets
+-----------------------------
+
+The core's copy of ECC_INJECT follows a toggle from the APB side. Two tests
+check that the core never injects flips that the register does not hold while
+the core runs and ``presetn`` still lasts. Each adds 16 entries once
+``hdr_ready`` rises, the first an ADD in way 0 slot 0 with version 0 and key
+0x0011223344550001. Every entry is looked up before ``presetn`` ends and again
+after it, and each lookup is compared with the model and must also be a hit
+with neither ECC flag.
+
+- inject_both_resets sets ECC_INJECT to flip one or two bits, with one to
+  four writes so that the toggle stands at either level when ``presetn``
+  falls, and checks four entries added under that setting. ``rst_n`` then
+  falls between ``clk`` edges for its minimum of 40 ns, and ``presetn`` falls
+  with it or 5, 10, 15 or 20 ns later and lasts 1 us. The first of the 20
+  trials sets 0x8180 (positions 0 and 1). A lookup that is not a clean hit
+  fails in category inject_reset. The test follows inject_reset in its
+  sign-off run.
+- power_up starts with both resets low from time 0, releases ``rst_n`` after
+  about 60 ns and ``presetn`` 1 to 2 us after time 0, and never writes
+  ECC_INJECT. A lookup that is not a clean hit fails in category power_up.
+
+The usual start releases ``presetn`` before ``rst_n``, so a run that begins
+with power_up takes that test's own start instead, and power_up fails in any
+other place. The resets run of sign-off is ``power_up,resets`` with
+``+verilator+rand+reset+2 +verilator+seed+7``, so it starts from random flops
+with power_up's start, and resets follows. One start can pass by chance when
+the flops leave the copy at a value that flips nothing, so ``make sim`` also
+runs power_up from Verilator seeds 1 to 8, each with its own ``+seed``.
+
+Both tests fail on the RTL of commit 2c6189e, in which the core reset did not
+clear the copy, and pass on the RTL of commit b04ce37 at both clocks. The
+figures are from inject_both_resets at ``+seed=1`` and from power_up at the
+eight starts of ``make sim``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - ``clk`` period
+     - 2c6189e
+     - b04ce37
+   * - inject_both_resets
+     - 941 ps
+     - 11 of 20 trials fail
+     - passes
+   * - inject_both_resets
+     - 888 ps
+     - 12 of 20 trials fail
+     - passes
+   * - power_up
+     - 941 and 888 ps
+     - fails from starts 1 to 7, passes from start 8
+     - passes from all eight
+
+In every failing trial all 16 entries fail, before and after ``presetn`` ends,
+and ECC_INJECT still reads zero. Every trial with ``presetn`` falling with
+``rst_n`` fails and none with it 20 ns later, where the toggle reaches the core
+after its reset. The starts that fail leave every entry corrected, or
+uncorrectable from start 6. At 941 ps, inject_both_resets' first trial and
+sign-off's resets run begin:
+
+.. code-block:: text
+
+   cycle 546: 1 ECC_INJECT writes, last 8180, then presetn 0 ps after rst_n
+   ERROR cycle 1112 inject_reset: header accepted at cycle 1098, key 0011223344550001: hit 0 corrected 0 uncorrectable 1, expected a clean hit
+   ERROR cycle 459 power_up: header accepted at cycle 445, key 0011223344550001: hit 1 corrected 1 uncorrectable 0, expected a clean hit
+
+A simulated synchronizer never resolves late, so the toggle's arrival is not
+swept across the end of the core reset edge by edge. The partitions' design
+files do not list the two tests, and they were not run at gate level.
 
 Mutants
 -------
