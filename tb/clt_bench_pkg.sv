@@ -1972,7 +1972,37 @@ package clt_bench_pkg;
                writes, delay_ps);
     endtask
 
-    // Every toggle parity at presetn's fall, from with rst_n to 20 ns into the core reset
+    // rst_n alone leaves ECC_INJECT as it was, so entries added once the ways have cleared must
+    // carry its flips. The core reset clears the core's copy, and only the APB side's
+    // announcement after the core leaves reset restores it.
+    task automatic core_reset_alone_trial(input logic [15:0] value);
+      int errors_before;
+      quiesce();
+      apb_write(REG_ECC_INJECT, {16'h0, value});
+      wait_cycles(40);
+      shadow.inject = value;
+      $display("cycle %0d: ECC_INJECT %h, then rst_n alone", cycle, value);
+      errors_before = errors;
+
+      pulse_core_reset(RESET_MINIMUM_PS);
+      forget_core_state();
+      wait_init();
+      add_first_slot_client();
+      add_random_clients(COMMAND_SLOTS - 1);
+      while (command_queue.size() > 0 || pending.size() > 0) @(posedge vif.clk);
+      foreach (clients[n]) push_lookup(clients[n].key);
+      quiesce();
+      apb_expect(REG_ECC_INJECT, {16'h0, value}, "ECC_INJECT after rst_n alone");
+
+      // Clean table for what follows
+      change_injection(16'h0000);
+      while (clients.size() > 0) delete_client(clients.size() - 1);
+      quiesce();
+      $display("cycle %0d: %0d errors after rst_n alone", cycle, errors - errors_before);
+    endtask
+
+    // Every toggle parity at presetn's fall, from with rst_n to 20 ns into the core reset, then
+    // rst_n alone
     task automatic test_inject_both_resets();
       int delays [5] = '{0, 5000, 10000, 15000, 20000};
       logic [15:0] value;
@@ -1990,6 +2020,8 @@ package clt_bench_pkg;
           both_resets_trial(writes, delays[i], value);
         end
       end
+      core_reset_alone_trial({8'h00, 1'b1, 7'(outside_key_field())});
+      core_reset_alone_trial({1'b1, 7'(outside_key_field()), 1'b1, 7'(outside_key_field())});
       check_counters();
     endtask
 
