@@ -212,8 +212,10 @@ with neither ECC flag.
   falls between ``clk`` edges for its minimum of 40 ns, and ``presetn`` falls
   with it or 5, 10, 15 or 20 ns later and lasts 1 us. The first of the 20
   trials sets 0x8180 (positions 0 and 1). A lookup that is not a clean hit
-  fails in category inject_reset. The test follows inject_reset in its
-  sign-off run.
+  fails in category inject_reset. Two trials of ``rst_n`` alone follow, with
+  one and two flips, in which ECC_INJECT keeps its value and the entries added
+  once the ways have cleared must carry its flips. The test follows
+  inject_reset in its sign-off run.
 - power_up starts with both resets low from time 0, releases ``rst_n`` after
   about 60 ns and ``presetn`` 1 to 2 us after time 0, and never writes
   ECC_INJECT. A lookup that is not a clean hit fails in category power_up.
@@ -263,6 +265,13 @@ sign-off's resets run begin:
    cycle 546: 1 ECC_INJECT writes, last 8180, then presetn 0 ps after rst_n
    ERROR cycle 1112 inject_reset: header accepted at cycle 1098, key 0011223344550001: hit 0 corrected 0 uncorrectable 1, expected a clean hit
    ERROR cycle 459 power_up: header accepted at cycle 445, key 0011223344550001: hit 1 corrected 1 uncorrectable 0, expected a clean hit
+
+The core reset clears the copy, so after ``rst_n`` alone the flips come back
+only through the APB side's announcement once it sees the core leave reset.
+Without that announcement every run still passed, and the two trials of
+``rst_n`` alone now fail with 16 wrong descriptors each (inject_both_resets at
+both clocks, on a copy of the RTL without the announcement). Both trials pass
+on 2c6189e, whose copy kept its value through the core reset.
 
 A simulated synchronizer never resolves late, so the toggle's arrival is not
 swept across the end of the core reset edge by edge. The partitions' design
