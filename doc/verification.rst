@@ -73,9 +73,10 @@ the code's rules (``make sim-model``).
 
 We run them with ``make THREADS=1 sim``. Sign-off runs the same plusargs from
 each level's design file. All runs together take about 5 s of simulation
-(5.0 s in sign-off's bench check of ``clt_top`` and 4.6 s of
-``clt_top_1125``, runs ``bench-941`` and ``bench-888``), well inside the 40 s
-that sign-off allows, and no more than twelve runs may be listed.
+(5.1 s in sign-off's bench check of ``clt_top`` and 5.2 s of
+``clt_top_1125``, runs ``bench-941`` and ``bench-888``, for 442 and 431 us
+simulated), well inside the 40 s that sign-off allows, and no more than twelve
+runs may be listed.
 
 One more run, counter_carry, is too long for sign-off and is started by
 ``make sim-long``. It sends 2^26 + 64 headers with a bad preamble at full rate
