@@ -18,10 +18,12 @@ global_route -start_incremental
 
 # SCAN ENABLE BRANCHES
 # Case analysis holds scan_en in both modes, so the repairs read its nets'
-# slew far under the sign-off's: one branch of 21 loads over 138 um read
-# 339 ps at sign-off against 320. The driver of a branch wider than
-# scan_enable_span takes the strongest buffer in its place. Splitting the
-# branch at placement moved the whole top's tree instead.
+# slew far under the sign-off's, and they shrink the tree's buffers freely:
+# one branch of 21 loads over 138 um read 339 ps at sign-off against 320, and
+# a BUFx2 left with nine loads over 72 by 76 um read 412 ps. The driver of a
+# branch whose loads span more than scan_enable_span, counted in x and y
+# together, takes the strongest buffer in its place. Splitting the branch at
+# placement moved the whole top's tree instead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set branches [list [[$block findBTerm scan_en] getNet]]
@@ -35,6 +37,7 @@ while {[llength $branches] > 0} {
   }
   dict set seen [$net getName] 1
   set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -43,15 +46,18 @@ while {[llength $branches] > 0} {
     if {[regexp {^BUF} [[$inst getMaster] getName]]} {
       lappend branches [[$inst findITerm Y] getNet]
     }
-    lappend xs [lindex [$inst getLocation] 0]
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
   set driver [$net getFirstOutput]
   if {[llength $xs] < 2 || $driver eq "NULL" || [$driver getInst] eq "NULL"} {
     continue
   }
   set inst [$driver getInst]
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $scan_enable_span * $dbu
-      && [regexp {^BUF} [[$inst getMaster] getName]]} {
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $scan_enable_span * $dbu && [regexp {^BUF} [[$inst getMaster] getName]]} {
     $inst swapMaster [[ord::get_db] findMaster $scan_enable_buffer]
     incr resized
   }
@@ -153,6 +159,41 @@ if {[llength $trimmed] > 0} {
 # repairs, since the sign-off read three pins 1 ps over the limit on a net
 # that the flow read under 85% of it.
 repair_design -slew_margin $eco_slew_margin -case_ports
+
+# STASH CAPTURE CLOCK
+# The stash compare launches from the entries' registers behind their clock
+# gates, which the tree clocks up to 60 ps after the free-running registers
+# that capture the compare, and setup repair stopped 3 ps short there with
+# every cell of the path already sized. The capture registers' own paths keep
+# over 500 ps. A stash register short of the setup margin whose own paths
+# keep skew_room therefore takes its clock through one more buffer, one
+# buffer a leaf net, and hold repair below pads whatever that costs at FF.
+set skew_buffer BUFx4_ASAP7_75t_L
+set skew_room 100.0                   ;# ps of setup slack on the register's own paths
+set late_leaves {}
+foreach clock_pin [get_pins -hierarchical {u_stash.*/CLK}] {
+  regsub {/CLK$} [get_full_name $clock_pin] {} register
+  set data_pin [get_pins -quiet $register/D]
+  set output_pin [get_pins -quiet $register/QN]
+  if {[llength $data_pin] == 0 || [llength $output_pin] == 0} {
+    continue
+  }
+  set data_slack [get_property $data_pin slack_max]
+  set output_slack [get_property $output_pin slack_max]
+  if {$data_slack eq "" || $output_slack eq ""
+      || $data_slack >= $eco_setup_margin || $output_slack < $skew_room} {
+    continue
+  }
+  set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+  dict lappend late_leaves $leaf $clock_pin
+}
+set late_count 0
+dict for {leaf pins} $late_leaves {
+  insert_buffer -buffer_cell $skew_buffer -load_pins $pins \
+    -buffer_name stash_clock_delay_$late_count -net_name stash_clock_delay_$late_count
+  incr late_count
+}
+puts "Stash capture registers clocked later: [llength [concat {*}[dict values $late_leaves]]] on $late_count leaf nets"
 
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
