@@ -8,8 +8,9 @@ engine, parsing and the clock-domain crossings. The protocol models then added
 the last rows. Rows 46 to 55 come from the plan's review of release 2.1, and
 rows 56 to 63 from a review of the change as built, which worked concrete
 cases through the statement of work and the changed sections apart from the
-change itself. Every row is fixed in the plan or the interface specification
-unless its fix column says otherwise.
+change itself. Row 71 is a fault of release 3.0's RTL, fixed in release 4.0.
+Every row is fixed in the plan or the interface specification unless its fix
+column says otherwise.
 
 Bench runs are named as in the testbench. Model runs are ``make model`` and
 ``make model-alternatives``, which shows that each rejected alternative fails.
@@ -905,6 +906,19 @@ sign-off run is covered once that run passes.
      - The front's header budgets are derived again from the measured wire
        (constraints notes, section Port budgets).
      - flat timing at 888 and 941 ps in the release 3.0 run
+   * - 71
+     - Release 3.0: with ``rst_n`` and ``presetn`` asserted together and
+       ``presetn`` held past the SRAM clear, the clear of ECC_INJECT reached
+       the core during its reset and was lost, and after a power-up the
+       core's copy kept its random value. ADDs made before ``presetn`` ended
+       were stored with the old or random flips, and read as uncorrectable or
+       corrected until rewritten.
+     - major
+     - The core reset clears the core's copy through its clock gate, which
+       the reset opens, and the APB logic sends the register again once the
+       core runs (release 4.0; interface specification, section Error
+       injection).
+     - inject_both_resets, power_up
 
 Checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -912,8 +926,9 @@ Checked without a fault
 These cases were worked through the release 2.0 sections without a fault:
 
 - Software that reads ID sees 0x434C5401 on releases 1.0 and 1.1, 0x434C5420
-  on release 2.0, 0x434C5421 to 0x434C542F on its metal fixes and 0x434C5430
-  on release 3.0, with bits 31:8 the same in all of them. A bit changed
+  on release 2.0, 0x434C5421 to 0x434C542F on its metal fixes, 0x434C5430
+  on release 3.0 and 0x434C5440 on release 4.0, with bits 31:8 the same in
+  all of them. A bit changed
   twice, as from 0x21 to 0x22, moves bit 0's wire back to its tie-low and bit
   1's to its tie-high, which each pair allows any number of times.
 - A spare flop holds its shifted value through scan capture, because ENA and
