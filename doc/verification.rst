@@ -115,7 +115,7 @@ each. A test passes when the simulator exits 0, the test prints its own pass
 line, and no line starts with FAIL or ERROR. CI runs them with the function
 checks, since ``make unit`` took 0.39 s for all three at commit 0658212.
 
-The top's test expects ID 0x434C5430, release 3.0's. ``make unit-selftest``
+The top's test expects ID 0x434C5440, release 4.0's. ``make unit-selftest``
 runs it with ``+id=434C5401``, release 1.x's value, and passes only when the
 test then fails on its ID read.
 
