@@ -120,6 +120,7 @@ package clt_bench_pkg;
     clt_model model = new();
     clt_model shadow = new();
     string clean_keys [logic [63:0]];      // keys that must hit with no ECC flag, by fail category
+    string missing_keys [logic [63:0]];    // keys that must miss, by fail category
     pending_command pending [$];
     string command_log [logic [63:0]];     // commands sent, by the key that they carry
     expected_result expected [$];
@@ -245,6 +246,10 @@ package clt_bench_pkg;
         fail(clean_keys[item.key], $sformatf("header accepted at cycle %0d, key %h: hit %b corrected %b uncorrectable %b, expected a clean hit",
                                              item.accept_cycle, item.key, descriptor[DESC_HIT],
                                              descriptor[DESC_CORRECTED], descriptor[DESC_UNCORRECTABLE]));
+      end
+      if (item.option_index[0] >= 0 && missing_keys.exists(item.key) && descriptor[DESC_HIT]) begin
+        fail(missing_keys[item.key], $sformatf("header accepted at cycle %0d, key %h: hit, expected a miss",
+                                               item.accept_cycle, item.key));
       end
       if (matched && item.option_index[0] >= 0) begin
         if (highest < order_floor) begin
@@ -1168,6 +1173,98 @@ package clt_bench_pkg;
       check_both_slots();
       check_merge_order();
       check_bursts();
+      check_counters();
+    endtask
+
+    // BUCKET COLLISIONS
+    // A random key with the same specified bucket of the way, found by search. Bit 63 differs
+    // from the first key's when asked, and is equal otherwise.
+    function automatic logic [63:0] bucket_partner(input int way, input logic [63:0] key, input bit flip_top);
+      logic [63:0] other;
+      do begin
+        other = random_key();
+        other[63] = key[63] ^ flip_top;
+      end while (other == key || bucket_of(way, other) != bucket_of(way, key));
+      return other;
+    endfunction
+
+    task automatic expect_keys(input logic [63:0] keys [$], input bit hit);
+      foreach (keys[i]) begin
+        if (hit) begin
+          clean_keys[keys[i]] = "collision";
+          missing_keys.delete(keys[i]);
+        end else begin
+          missing_keys[keys[i]] = "collision";
+          clean_keys.delete(keys[i]);
+        end
+      end
+    endtask
+
+    task automatic forget_keys(input logic [63:0] keys [$]);
+      foreach (keys[i]) begin
+        clean_keys.delete(keys[i]);
+        missing_keys.delete(keys[i]);
+      end
+    endtask
+
+    // Pairs of keys that share a bucket by the specified hash of each way. The second ADD to the
+    // same slot overwrites the first, so the first key must then miss, and a DELETE by either key
+    // clears the location for both. A hash that differs from the specified one places the two
+    // keys in different buckets, where the first key still hits.
+    task automatic test_bucket_collisions();
+      localparam int PAIRS = 16;
+      logic [63:0] first [$];
+      logic [63:0] second [$];
+      logic [63:0] both [$];
+      logic [63:0] key;
+      logic [4:0] location [PAIRS];
+      bit [511:0] used;
+      for (int way = 0; way < 4; way++) begin
+        first.delete();
+        second.delete();
+        used = '0;
+
+        // Slot, bit 63 and the key of the DELETE take every combination
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          location[pair] = table_location(way, pair % 2);
+          do key = random_key(); while (used[bucket_of(way, key)] || !table_free(key, way, pair % 2));
+          used[bucket_of(way, key)] = 1'b1;
+          first.push_back(key);
+          second.push_back(bucket_partner(way, key, pair / 2 % 2 == 0));
+        end
+        both = {first, second};
+
+        // First keys alone
+        foreach (first[pair]) begin
+          send_command(make_command(CMD_ADD, location[pair], 5'd0, random_entry(first[pair])));
+        end
+        quiesce();
+        expect_keys(first, 1'b1);
+        expect_keys(second, 1'b0);
+        foreach (both[i]) push_lookup(both[i]);
+        quiesce();
+
+        // Second keys overwrite
+        foreach (second[pair]) begin
+          send_command(make_command(CMD_ADD, location[pair], 5'd0, random_entry(second[pair])));
+        end
+        quiesce();
+        expect_keys(first, 1'b0);
+        expect_keys(second, 1'b1);
+        foreach (both[i]) push_lookup(both[i]);
+        quiesce();
+
+        // DELETE by either key
+        foreach (second[pair]) begin
+          key = pair / 4 % 2 == 0 ? second[pair] : first[pair];
+          send_command(make_command(CMD_DELETE, location[pair], 5'd0, random_entry(key)));
+        end
+        quiesce();
+        expect_keys(both, 1'b0);
+        foreach (both[i]) push_lookup(both[i]);
+        quiesce();
+        forget_keys(both);
+      end
       check_counters();
     endtask
 
@@ -3458,6 +3555,7 @@ package clt_bench_pkg;
         "workload": test_workload();
         "backpressure": test_backpressure();
         "commands": test_commands();
+        "bucket_collisions": test_bucket_collisions();
         "stash": test_stash();
         "ecc": test_ecc();
         "parse": test_parse();
