@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=1",
-      "+test=commands +seed=1",
+      "+test=commands,bucket_collisions +seed=1",
       "+test=stash +seed=1",
       "+test=ecc +seed=1",
       "+test=parse +seed=1",

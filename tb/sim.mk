@@ -11,10 +11,12 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
                       --build-jobs $(THREADS)
 
 # Runs, in the order that sign-off takes them; the workload comes first. Sign-off allows twelve
-# runs, so it runs ready_update after core_reset, ready_apb after apb, resets after power_up, and
-# inject_both_resets and the four counter clear tests after inject_reset, each group as one run.
-# power_up and resets start from random flops, and a run that names power_up starts with it.
-TB_RUNS := workload backpressure commands stash ecc parse core_reset ready_update apb ready_apb power_up resets \
+# runs, so it runs bucket_collisions after commands, ready_update after core_reset, ready_apb after
+# apb, resets after power_up, and inject_both_resets and the four counter clear tests after
+# inject_reset, each group as one run. power_up and resets start from random flops, and a run that
+# names power_up starts with it.
+TB_RUNS := workload backpressure commands bucket_collisions stash ecc parse core_reset ready_update apb ready_apb \
+           power_up resets \
            counter_reset review inject_reset inject_both_resets counter_clear clear_events clear_core_reset \
            clear_apb_reset
 TB_ARGS_power_up := +verilator+rand+reset+2 +verilator+seed+7
