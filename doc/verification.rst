@@ -49,6 +49,11 @@ the code's rules (``make sim-model``).
      - rejected commands, a colliding pair for every key bit in every way, both
        slots of a bucket holding the key, copies in several ways and the stash,
        and bursts that use every credit
+   * - bucket_collisions
+     - in each way, 16 pairs of keys that share a bucket by the specified
+       hash, in both slots and half of them differing in key bit 63. The
+       second ADD overwrites the first, and a DELETE by either key clears the
+       location for both. Sign-off runs it after commands, in one run.
    * - stash
      - keys one bit away from held keys, STASH_ADD and moves to and from the
        stash under lookups in every cycle, several stash hits
@@ -455,6 +460,51 @@ zero in those cycles.
 
 Sign-off's proof cannot show this because it cuts out the SRAMs, whose address
 pins then differ.
+
+Hash taps
+~~~~~~~~~
+
+A way hash whose taps differ from the specified CRC-16 leaves the table
+self-consistent, because writes and lookups pass through the same instance.
+Only the placement that the specification fixes can show it: an ADD to the
+slot that holds a key of the same specified bucket overwrites that key. The
+bucket_collisions test checks this in every way. Its partner keys are found
+by search through the model's hash, and the first key of each pair must miss
+once its partner is written. Besides the model's comparison of every
+descriptor, each lookup's hit or miss is checked in a category of its own
+(collision).
+
+We built the testbench on nine scratch copies of the RTL, each with way 3's
+tap of key bit 63 inverted for one bucket bit (0 to 8), with the Verilator
+command of ``tb/sim.mk``. bucket_collisions fails on every copy at 941 ps,
+with 15 to 18 collision errors and as many wrong descriptors, and the run
+commands,bucket_collisions fails on each at 941 and 888 ps. On the RTL the
+test passes at both clocks and adds 3 us of simulated time. The commands run
+alone already failed on the copies for bits 0 and 2, through its colliding
+pairs.
+
+Mutant 10 of the top's current draw is not such a tap. Bucket bit 8 of way 3
+has no tap on key bit 63, so Yosys folds that input of the parity to a
+constant 0. The mutant sets it to 1, which inverts bucket bit 8 of way 3 for
+every key and falls under section Hash bucket bits. A scratch copy with that
+bit inverted passes commands,bucket_collisions at both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``--only mutants`` on ``clt_top``, run ``mutants-941``
+     - result
+   * - all
+     - 25 of 30 (83.3%, 85% needed), survivors 5, 10, 21, 24 and 25
+   * - control
+     - 16 of 20 (80%, 70% needed), survivors 90, 92, 97 and 106
+
+Mutants 24 and 25 invert a whole bucket bit of ways 1 and 0, and 21 is the
+LOOKUPS carry of section Counter carries. Mutant 5 holds the gate of the
+core's ECC_INJECT copy open, so the copy is taken in every cycle, which stays
+within the specification as section Crossings says of mutant 90. No test
+written from the specification catches any of the five, so the top stays one
+mutant short of the bar for all modules.
 
 Result FIFO entries
 ~~~~~~~~~~~~~~~~~~~
