@@ -523,8 +523,10 @@ makes every such entry read as corrected; two make it uncorrectable. Positions
 flips change only the stored word: the entry is written into the buckets of
 its command's key, even when a flipped bit lies in the key field. A change of
 ECC_INJECT applies to table writes injected from 32 core cycles after the APB
-write completes. Table writes injected between the write's completion and then
-take the old or the new value. The core holds a copy of ECC_INJECT, which a
+write completes, and never to a table write whose slot comes by the fifth
+``clk`` edge after the ``pclk`` edge at which the write completes, because the
+change crosses into the core through a two-flop synchronizer. Table writes
+injected between these take the old or the new value. The core holds a copy of ECC_INJECT, which a
 core reset clears. Once the core leaves reset, the APB logic sends the
 register's value again, and the copy takes it long before the SRAM clear ends,
 so the table writes after a core reset take the register's value, or zero

@@ -29,19 +29,19 @@ clt_front_1125,timed_endpoints,9544
 clt_front_1125,wire_length_um,37201.6
 clt_top,bench_latency_cycles,14
 clt_top,bench_lookups_per_clock,0.966
-clt_top,cell_area_um2,6996.97
+clt_top,cell_area_um2,6905.23
 clt_top,core_area_um2,111574
 clt_top,die_area_um2,112733
 clt_top,excepted_endpoints,382
 clt_top,exceptions,15
-clt_top,hold_slack_ns,0.010669
+clt_top,hold_slack_ns,0.009808
 clt_top,max_delays_ns,11.391
 clt_top,period_ns,0.941
-clt_top,power_mw,129.073
-clt_top,setup_slack_ns,0.056807
-clt_top,synth_cells,22942
+clt_top,power_mw,128.976
+clt_top,setup_slack_ns,0.059984
+clt_top,synth_cells,22920
 clt_top,timed_endpoints,47101
-clt_top,wire_length_um,743233
+clt_top,wire_length_um,749086
 clt_top_1125,bench_latency_cycles,14
 clt_top_1125,bench_lookups_per_clock,0.966
 clt_top_1125,cell_area_um2,6996.97
