@@ -30,6 +30,12 @@ package clt_bench_pkg;
   // Core cycles after presetn falls from which an ADD sent on the update link is written clean
   localparam int INJECT_CLEAN_CYCLES = 35;
 
+  // Bounds of an ECC_INJECT change, from the pclk edge at which its write completes: table writes
+  // whose slot comes by the clk edge numbered INJECT_OLD_EDGES keep the old value, and those
+  // injected INJECT_NEW_CYCLES cycles or more after it take the new one.
+  localparam int INJECT_OLD_EDGES = 5;
+  localparam int INJECT_NEW_CYCLES = 32;
+
   // rst_n at its minimum length, and presetn held well past the ways' clear of 256 cycles, so
   // that the table is written while the APB domain is still in reset
   localparam int RESET_MINIMUM_PS = 40000;
@@ -54,6 +60,17 @@ package clt_bench_pkg;
     longint send_cycle;
     logic [15:0] inject;
     int index;
+  endclass
+
+  class window_trial;
+    logic [63:0] key;
+    logic [114:0] entry;
+    logic [4:0] location;
+    logic [15:0] old_setting;
+    logic [15:0] new_setting;
+    int target;                // clk edge that the slot is aimed at
+    int offset;                // clk edge that it came at
+    int phase_ps;              // completion after the last clk edge
   endclass
 
   class expected_result;
@@ -146,6 +163,12 @@ package clt_bench_pkg;
     longint credit_edges [$];
     longint send_edges [$];
 
+    // ADDs whose entry may carry either of two ECC_INJECT values, by key. The pending command
+    // holds one value and this copy the other, so a lookup may see either word.
+    pending_command either_inject [logic [63:0]];
+    logic [127:0] watched_results [logic [63:0]];   // last descriptor of each watched key
+    bit watched_keys [logic [63:0]];
+
     // Commits every pending command whose window has passed.
     function automatic void commit_due();
       longint start;
@@ -200,7 +223,26 @@ package clt_bench_pkg;
         item.options.push_back(current);
         item.option_index.push_back(pending[i].index + 1);
       end
+      if (either_inject.exists(parsed.key)) begin
+        item.options.push_back(other_inject_result(either_inject[parsed.key], parsed.key, meta));
+        item.option_index.push_back(committed_index);
+      end
       return item;
+    endfunction
+
+    // Lookup against the committed table with the ADD's word written under its other value
+    function automatic logic [127:0] other_inject_result(input pending_command add, input logic [63:0] key,
+                                                         input logic [63:0] meta);
+      stream_write_t first;
+      stream_write_t second;
+      logic [123:0] saved;
+      lookup_view view;
+      void'(command_writes(add.command, add.inject, first, second));
+      saved = model.words[first.way][first.bucket][first.slot];
+      model.apply_write(first);
+      view = new(model, key, meta);
+      model.words[first.way][first.bucket][first.slot] = saved;
+      return view.result();
     endfunction
 
     function automatic string option_list(input expected_result item);
@@ -260,6 +302,7 @@ package clt_bench_pkg;
           order_floor = lowest;
         end
       end
+      if (watched_keys.exists(item.key)) watched_results[item.key] = descriptor;
       model.count_descriptor(descriptor);
       results_taken++;
       if (item.first_valid_cycle >= 0 && ready_percent == 100) begin
@@ -1539,6 +1582,261 @@ package clt_bench_pkg;
       apb_expect(REG_ECC_INJECT, 32'h0, "ECC_INJECT cleared");
       add_random_clients(30);
       push_random_lookups(200);
+      check_counters();
+    endtask
+
+    // ECC_INJECT CHANGE AGAINST A TABLE WRITE
+    // Times are kept in ps, and clk edges are counted from the pclk edge at which the ECC_INJECT
+    // write completes: edge 1 is the first clk edge after it, and an edge at the same instant is
+    // edge 0.
+    longint window_clk_ps = 0;
+    longint window_pclk_ps = 0;
+    longint window_reference_ps = 0;      // one rising edge of clk
+    int window_push_edges = 8;            // clk edges from a command's push to its first slot
+    int window_old_latest = -1000;
+    int window_new_earliest = 1000;
+    int window_offsets [int];             // trials at each measured clk edge
+    window_trial window_trials [$];
+
+    function automatic longint window_now();
+      realtime now;
+      now = $realtime;
+      return longint'(now * 1000.0);
+    endfunction
+
+    // Hit, corrected and uncorrectable flags of a lookup whose buckets hold only this entry
+    function automatic logic [2:0] window_flags(input logic [114:0] entry, input logic [15:0] inject);
+      logic [115:0] seen;
+      logic corrected;
+      logic uncorrectable;
+      seen = ecc_decode(inject_errors(ecc_encode({1'b1, entry}), inject), corrected, uncorrectable);
+      return {!uncorrectable && seen[VALID_BIT] && seen[KEY_HI:KEY_LO] == entry[KEY_HI:KEY_LO], corrected,
+              uncorrectable};
+    endfunction
+
+    // No written word in the key's buckets, and no bucket shared with a key of the batch, whose
+    // entry may still come
+    function automatic bit buckets_empty(input logic [63:0] key);
+      for (int way = 0; way < 4; way++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (shadow.words[way][bucket_of(way, key)][slot] != '0) return 1'b0;
+        end
+        foreach (window_trials[i]) begin
+          if (bucket_of(way, window_trials[i].key) == bucket_of(way, key)) return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Clean, one flip or two flips, on positions outside the key field
+    function automatic logic [15:0] window_setting(input int kind);
+      int position_a;
+      int position_b;
+      position_a = outside_key_field();
+      do position_b = outside_key_field(); while (position_b == position_a);
+      case (kind)
+        0: return 16'h0000;
+        1: return {8'h00, 1'b1, 7'(position_a)};
+        default: return {1'b1, 7'(position_b), 1'b1, 7'(position_a)};
+      endcase
+    endfunction
+
+    // One ADD whose slot is aimed at a clk edge of the write that changes ECC_INJECT from
+    // trial.old_setting to trial.new_setting. The write starts at the first pclk edge that puts its completion
+    // in the given quarter of the clk period.
+    task automatic window_change(input window_trial trial, input int quarter);
+      longint done_ps;
+      longint phase_ps;
+      longint push_ps;
+      longint slot_ps;
+      longint push_cycle;
+      int command_index;
+      bit found;
+
+      while (command_queue.size() > 0 || credits != COMMAND_SLOTS || header_queue.size() > 0 ||
+             expected.size() > 0 || pending.size() > 0) begin
+        @(posedge vif.clk);
+      end
+      wait_cycles(4);
+
+      // Start edge
+      do begin
+        @(posedge vif.pclk);
+        done_ps = window_now() + 2 * window_pclk_ps;
+        phase_ps = (done_ps - window_reference_ps) % window_clk_ps;
+      end while (phase_ps * 4 / window_clk_ps != quarter);
+      push_ps = done_ps - phase_ps + (longint'(trial.target) - window_push_edges) * window_clk_ps;
+
+      fork
+        begin
+          logic [31:0] unused;
+          bit error;
+          bit aborted;
+          apb_access(1'b1, REG_ECC_INJECT, {16'h0, trial.new_setting}, unused, error, aborted);
+          if (error || aborted) fail("apb", $sformatf("ECC_INJECT write: error %b aborted %b", error, aborted));
+        end
+        begin
+          do @(negedge vif.pclk); while (!(vif.apb_psel && vif.apb_penable && vif.apb_pwrite && vif.apb_pready));
+          @(posedge vif.pclk);
+          done_ps = window_now();
+        end
+        begin
+          while (window_now() < push_ps) @(posedge vif.clk);
+          command_index = next_command_index;
+          push_cycle = cycle;
+          send_command(make_command(CMD_ADD, trial.location, 5'd0, trial.entry));
+
+          // First slot at the fourth edge after the one that samples the credit pulse
+          do @(negedge vif.clk); while (!(vif.upd_ready && vif.upd_credit) && cycle < push_cycle + 200);
+          repeat (4) @(posedge vif.clk);
+          @(negedge vif.clk);
+          if (vif.hdr_ready) fail("inject_window", $sformatf("hdr_ready high at the slot edge of the ADD of key %h", trial.key));
+          @(posedge vif.clk);
+          slot_ps = window_now();
+          window_push_edges = int'(cycle - push_cycle);
+        end
+      join
+
+      if (slot_ps > done_ps) begin
+        trial.offset = int'((slot_ps - done_ps + window_clk_ps - 1) / window_clk_ps);
+      end else begin
+        trial.offset = -int'((done_ps - slot_ps) / window_clk_ps);
+      end
+      trial.phase_ps = int'((done_ps - window_reference_ps) % window_clk_ps);
+      if (!window_offsets.exists(trial.offset)) window_offsets[trial.offset] = 0;
+      window_offsets[trial.offset]++;
+
+      // The scoreboard expects the old value up to the fifth edge, the new one from cycle 32, and
+      // either in between
+      found = 1'b0;
+      foreach (pending[i]) begin
+        if (pending[i].index == command_index) begin
+          pending[i].inject = trial.offset >= INJECT_NEW_CYCLES ? trial.new_setting : trial.old_setting;
+          if (trial.offset > INJECT_OLD_EDGES && trial.offset < INJECT_NEW_CYCLES) begin
+            either_inject[trial.key] = new();
+            either_inject[trial.key].command = pending[i].command;
+            either_inject[trial.key].inject = trial.new_setting;
+          end
+          found = 1'b1;
+        end
+      end
+      if (!found) fail("inject_window", $sformatf("ADD of key %h not seen on the update link", trial.key));
+
+      // The new value settles before the next change
+      while (window_now() < done_ps + 48 * window_clk_ps) @(posedge vif.clk);
+      shadow.inject = trial.new_setting;
+    endtask
+
+    // Lookups of the batch's entries, judged by their flags, then the entries are deleted
+    task automatic check_window_trials();
+      logic [2:0] seen;
+      logic [2:0] old_flags;
+      logic [2:0] new_flags;
+      string taken;
+      while (command_queue.size() > 0 || pending.size() > 0) @(posedge vif.clk);
+      foreach (window_trials[i]) push_lookup(window_trials[i].key);
+      quiesce();
+
+      foreach (window_trials[i]) begin
+        window_trial trial;
+        trial = window_trials[i];
+        old_flags = window_flags(trial.entry, trial.old_setting);
+        new_flags = window_flags(trial.entry, trial.new_setting);
+        if (!watched_results.exists(trial.key)) begin
+          fail("inject_window", $sformatf("no descriptor for key %h", trial.key));
+          continue;
+        end
+        seen = {watched_results[trial.key][DESC_HIT], watched_results[trial.key][DESC_CORRECTED],
+                watched_results[trial.key][DESC_UNCORRECTABLE]};
+        taken = seen == old_flags ? "old" : seen == new_flags ? "new" : "neither";
+        $display("inject_window: ECC_INJECT %h to %h, completion %0d ps after a clk edge, slot at clk edge %0d (aimed at %0d), %s value",
+                 trial.old_setting, trial.new_setting, trial.phase_ps, trial.offset, trial.target, taken);
+        if (seen == old_flags && trial.offset > window_old_latest) window_old_latest = trial.offset;
+        if (seen == new_flags && trial.offset < window_new_earliest) window_new_earliest = trial.offset;
+        if (trial.offset <= INJECT_OLD_EDGES && seen != old_flags) begin
+          fail("inject_window", $sformatf("ADD of key %h with its slot at clk edge %0d of the change from %h to %h: hit %b corrected %b uncorrectable %b, expected the old value's %b %b %b",
+                                          trial.key, trial.offset, trial.old_setting, trial.new_setting, seen[2], seen[1], seen[0],
+                                          old_flags[2], old_flags[1], old_flags[0]));
+        end else if (trial.offset >= INJECT_NEW_CYCLES && seen != new_flags) begin
+          fail("inject_window", $sformatf("ADD of key %h with its slot at clk edge %0d of the change from %h to %h: hit %b corrected %b uncorrectable %b, expected the new value's %b %b %b",
+                                          trial.key, trial.offset, trial.old_setting, trial.new_setting, seen[2], seen[1], seen[0],
+                                          new_flags[2], new_flags[1], new_flags[0]));
+        end else if (seen != old_flags && seen != new_flags) begin
+          fail("inject_window", $sformatf("ADD of key %h with its slot at clk edge %0d of the change from %h to %h: hit %b corrected %b uncorrectable %b, neither value's flags",
+                                          trial.key, trial.offset, trial.old_setting, trial.new_setting, seen[2], seen[1], seen[0]));
+        end
+      end
+
+      foreach (window_trials[i]) begin
+        send_command(make_command(CMD_DELETE, window_trials[i].location, 5'd0, window_trials[i].entry));
+        either_inject.delete(window_trials[i].key);
+        watched_keys.delete(window_trials[i].key);
+        watched_results.delete(window_trials[i].key);
+      end
+      window_trials.delete();
+    endtask
+
+    // Six changes in a cycle (clean to one flip, one to two, two to clean, clean to two, two to
+    // one, one to clean), one ADD per change, aimed from clk edge -3 to 40. Every offset meets each
+    // change once, and offsets near either bound meet each change in every quarter of the clk
+    // period.
+    task automatic test_inject_window();
+      int kinds [6] = '{0, 1, 2, 0, 2, 1};
+      int targets [$];
+      int quarters [$];
+      logic [15:0] setting;
+      longint first_ps;
+
+      quiesce();
+      @(posedge vif.clk);
+      first_ps = window_now();
+      @(posedge vif.clk);
+      window_reference_ps = window_now();
+      window_clk_ps = window_reference_ps - first_ps;
+      @(posedge vif.pclk);
+      first_ps = window_now();
+      @(posedge vif.pclk);
+      window_pclk_ps = window_now() - first_ps;
+
+      for (int target = -3; target <= 40; target++) begin
+        bit near_bound;
+        near_bound = (target >= INJECT_OLD_EDGES - 1 && target <= INJECT_OLD_EDGES + 2) ||
+                     (target >= INJECT_NEW_CYCLES - 2 && target <= INJECT_NEW_CYCLES + 1);
+        for (int n = 0; n < (near_bound ? 24 : 6); n++) begin
+          targets.push_back(target);
+          quarters.push_back(near_bound ? n / 6 : (n + target + 4) % 4);
+        end
+      end
+
+      change_injection(16'h0000);
+      setting = 16'h0000;
+      foreach (targets[i]) begin
+        window_trial trial;
+        int way;
+        int slot;
+        trial = new();
+        way = i % 4;
+        slot = (i / 4) % 2;
+        do trial.key = random_key(); while (!buckets_empty(trial.key));
+        trial.entry = random_entry(trial.key);
+        trial.location = table_location(way, slot);
+        trial.old_setting = setting;
+        trial.new_setting = window_setting(kinds[(i + 1) % 6]);
+        trial.target = targets[i];
+        watched_keys[trial.key] = 1'b1;
+        window_change(trial, quarters[i]);
+        window_trials.push_back(trial);
+        setting = trial.new_setting;
+        if (window_trials.size() == 24) check_window_trials();
+      end
+      check_window_trials();
+
+      $display("inject_window: %0d trials at clk %0d ps, old value seen up to clk edge %0d, new value from clk edge %0d",
+               targets.size(), window_clk_ps, window_old_latest, window_new_earliest);
+      for (int offset = -3; offset <= 40; offset++) begin
+        if (!window_offsets.exists(offset)) fail("inject_window", $sformatf("no trial had its slot at clk edge %0d", offset));
+      end
+      change_injection(16'h0000);
       check_counters();
     endtask
 
@@ -3558,6 +3856,7 @@ package clt_bench_pkg;
         "bucket_collisions": test_bucket_collisions();
         "stash": test_stash();
         "ecc": test_ecc();
+        "inject_window": test_inject_window();
         "parse": test_parse();
         "core_reset": test_core_reset();
         "apb": test_apb();
