@@ -72,7 +72,7 @@
       "+test=backpressure +seed=1",
       "+test=commands,bucket_collisions +seed=1",
       "+test=stash +seed=1",
-      "+test=ecc +seed=1",
+      "+test=ecc,inject_window +seed=1",
       "+test=parse +seed=1",
       "+test=core_reset,ready_update +seed=1",
       "+test=apb,ready_apb +seed=1",

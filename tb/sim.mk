@@ -11,11 +11,11 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
                       --build-jobs $(THREADS)
 
 # Runs, in the order that sign-off takes them; the workload comes first. Sign-off allows twelve
-# runs, so it runs bucket_collisions after commands, ready_update after core_reset, ready_apb after
-# apb, resets after power_up, and inject_both_resets and the four counter clear tests after
-# inject_reset, each group as one run. power_up and resets start from random flops, and a run that
+# runs, so it runs bucket_collisions after commands, inject_window after ecc, ready_update after
+# core_reset, ready_apb after apb, resets after power_up, and inject_both_resets and the four
+# counter clear tests after inject_reset, each group as one run. power_up and resets start from random flops, and a run that
 # names power_up starts with it.
-TB_RUNS := workload backpressure commands bucket_collisions stash ecc parse core_reset ready_update apb ready_apb \
+TB_RUNS := workload backpressure commands bucket_collisions stash ecc inject_window parse core_reset ready_update apb ready_apb \
            power_up resets \
            counter_reset review inject_reset inject_both_resets counter_clear clear_events clear_core_reset \
            clear_apb_reset
