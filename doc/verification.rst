@@ -60,6 +60,10 @@ the code's rules (``make sim-model``).
    * - ecc
      - single and double errors from ECC_INJECT at every codeword position, in
        both slots of every way, with the key field last
+   * - inject_window
+     - ECC_INJECT changes, each against one ADD whose slot is timed from three
+       ``clk`` edges before the write's completion to 40 after it (section
+       ECC_INJECT change window). Sign-off runs it after ecc, in one run.
    * - parse
      - 600 headers with each parse error, then every HLEN with either T bit
    * - core_reset
@@ -81,7 +85,9 @@ each level's design file. All runs together take about 5 s of simulation
 (5.1 s in sign-off's bench check of ``clt_top`` and 5.2 s of
 ``clt_top_1125``, runs ``bench-941`` and ``bench-888``, for 442 and 431 us
 simulated), well inside the 40 s that sign-off allows, and no more than twelve
-runs may be listed.
+runs may be listed. These figures predate inject_window, which adds 65 us of
+simulated time at 941 ps and 60 us at 888 ps, about 0.6 s each (its own runs at
+both clocks). Sign-off's bench check has not been rerun since.
 
 One more run, counter_carry, is too long for sign-off and is started by
 ``make sim-long``. It sends 2^26 + 64 headers with a bad preamble at full rate
@@ -283,6 +289,78 @@ A simulated synchronizer never resolves late, so the toggle's arrival is not
 swept across the end of the core reset edge by edge. The partitions' design
 files do not list the two tests, and they were not run at gate level.
 
+ECC_INJECT change window
+------------------------
+
+The interface specification bounds the table writes that an ECC_INJECT change
+reaches. Writes injected from 32 core cycles after the APB write completes take
+the new value, and a write whose slot comes by the fifth ``clk`` edge after the
+completing ``pclk`` edge never does. The inject_window test checks both
+bounds.
+
+Each trial starts with the update FIFO empty, no lookup in flight and the old
+value written at least 48 cycles before. The write to ECC_INJECT starts at the
+``pclk`` edge that puts its completion in a chosen quarter of the ``clk``
+period, and one ADD is sent so that its first slot lands at a chosen ``clk``
+edge. The testbench measures both ends:
+
+- the completion is the ``pclk`` edge at which ``apb_pready`` is high;
+- the slot is the fourth ``clk`` edge after the one that samples the ADD's
+  ``upd_credit`` pulse, and ``hdr_ready`` must be low at it;
+- edges are counted from the completion, with edge 1 the first ``clk`` edge
+  after it and an edge at the same instant counted as 0.
+
+The changes run in a cycle from clean to one flip, to two flips, to clean, to
+two flips, to one flip and back to clean, at positions outside the key field.
+Every trial writes its own location, and its key shares no bucket with any
+other written word, so the lookup's hit, corrected and uncorrectable flags show
+which value the entry carries. Every slot offset from -3 to 40 meets each
+change once, and offsets 4 to 7 and 30 to 33 meet each change in every quarter
+of the period, 408 trials in all. Up to edge 5 the entry must carry the old
+value, from edge 32 the new one, and in between either but nothing else.
+Failures count in category inject_window. Between the bounds the scoreboard
+also accepts the descriptor of the other value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - clock
+     - latest edge with the old value
+     - earliest edge with the new value
+     - result
+   * - RTL
+     - 941 ps
+     - 5
+     - 6
+     - pass
+   * - RTL
+     - 888 ps
+     - 5
+     - 6
+     - pass
+   * - gate of the core copy held open
+     - 941 and 888 ps
+     - 3
+     - 4
+     - fail, 48 inject_window errors and 48 wrong descriptors
+   * - ``inject_change`` inverted
+     - 941 and 888 ps
+     - 3
+     - 4
+     - fail, 48 inject_window errors and 48 wrong descriptors
+
+The figures come from the runs inject_window and ecc,inject_window at each
+clock, which give the same edges. The two failing designs are scratch copies
+of the RTL, one with ``.reset_open(1'b1)`` on ``u_inject_gate`` of
+``clt_core_bridge`` and one with ``inject_change`` set to
+``rst_n && (toggle_seen == toggle_before)``, built with the Verilator command
+of ``tb/sim.mk``. The RTL switches from the old value to the new one at the
+same edge in every phase, because in a zero-delay simulation the synchronizer
+takes the toggle at the first ``clk`` edge after the completion. Its first
+new-value write therefore sits one edge past the specified bound, and a copy
+taken two cycles early fails at edges 4 and 5.
+
 Mutants
 -------
 
@@ -400,7 +478,7 @@ Numbers are sign-off's own, from ``mutants.csv``. Lines are in the frozen RTL.
      - ``clt_core_bridge``, 79
      - the ECC_INJECT copy is taken in every cycle in which the synchronized
        toggle does not change
-     - not caught, see crossings
+     - caught by inject_window, see crossings
    * - top
      - 108
      - ``clt_apb_regs``, 172
@@ -492,19 +570,27 @@ bit inverted passes commands,bucket_collisions at both clocks.
 .. list-table::
    :header-rows: 1
 
-   * - ``--only mutants`` on ``clt_top``, run ``mutants-941``
-     - result
+.. list-table::
+   :header-rows: 1
+
+   * - ``--only mutants`` on ``clt_top``
+     - before inject_window
+     - with inject_window, run ``mutants-941``
    * - all
      - 25 of 30 (83.3%, 85% needed), survivors 5, 10, 21, 24 and 25
+     - 26 of 30 (86.7%), survivors 10, 21, 24 and 25
    * - control
      - 16 of 20 (80%, 70% needed), survivors 90, 92, 97 and 106
+     - 18 of 20 (90%), survivors 97 and 106, with 92 set aside by sign-off's
+       rule and redrawn
 
 Mutants 24 and 25 invert a whole bucket bit of ways 1 and 0, and 21 is the
 LOOKUPS carry of section Counter carries. Mutant 5 holds the gate of the
-core's ECC_INJECT copy open, so the copy is taken in every cycle, which stays
-within the specification as section Crossings says of mutant 90. No test
-written from the specification catches any of the five, so the top stays one
-mutant short of the bar for all modules.
+core's ECC_INJECT copy open, so the copy is taken in every cycle and a change
+reaches table writes two cycles early. The run ecc,inject_window now catches
+it, and control mutant 90 (``inject_change`` inverted) as well, so the top
+meets both bars. Sign-off notes that the design's own bench alone catches
+83.3% of the draw for all modules, which is what binds at a release.
 
 Result FIFO entries
 ~~~~~~~~~~~~~~~~~~~
@@ -548,6 +634,9 @@ keep every value that crosses correct in a zero-delay simulation.
 
 - 90 copies ECC_INJECT into the core one core cycle after the ``pclk`` edge that
   changes it, where the RTL waits for the toggle, some three or four cycles.
+  The specification now also bars a change from any table write whose slot
+  comes by the fifth ``clk`` edge after the write completes, and inject_window
+  catches it (section ECC_INJECT change window).
 - 108 makes the core copy ECC_INJECT again after every ``pclk`` edge. A write's
   new value arrives in the same cycle as in the RTL, because the write flips
   the toggle in both. When ``presetn`` clears ECC_INJECT, the mutant may take the
@@ -556,10 +645,10 @@ keep every value that crosses correct in a zero-delay simulation.
 - 102 keeps capturing the counter while the request is up, so a read returns
   the counter as it stood a few cycles later, still during the read.
 
-The interface specification fixes only that a change of ECC_INJECT applies
-from 32 core cycles after its write, and that a counter read returns a value
-held at one instant during the read. Each mutant stays inside that, so no test
-written from the specification can catch it in simulation. In silicon each
+For 102 and 108 the interface specification fixes only that a counter read
+returns a value held at one instant during the read, and that a change of
+ECC_INJECT applies from 32 core cycles after its write. Each stays inside that,
+so no test written from the specification can catch it in simulation. In silicon each
 samples a multi-bit value while it changes. They are not equivalent and stay
 as survivors. The crossing check of sign-off judges the real RTL's schemes.
 
