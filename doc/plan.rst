@@ -471,8 +471,9 @@ tree, repair and fill work around them. Their instances are named
 
 The plan was derived from the release 1.1 run (``make signoff`` at 0966f37,
 run record "Release 1.1 sign-off run"), and we keep that derivation below
-where it still holds. Release 3.0 builds new base layers at the 1.125 GHz
-grade, and the figures of the layout as built come from its build folder:
+where it still holds. Release 3.0 built new base layers at the 1.125 GHz
+grade and release 4.0 builds them again, and the figures of the layout as
+built come from release 4.0's build folder:
 the placed and final DEFs of ``clt_way``, ``clt_front`` and ``clt_top``, and
 under ``signoff/`` the grade's sign-off runs (``clt_way_1125``,
 ``clt_front_1125`` and ``clt_top_1125``, at 888 ps), since the timing room
@@ -586,13 +587,13 @@ of 89 groups.
      - 2.43%
      - 1.84%
    * - ``clt_top``
-     - 35,889
-     - 40,406
+     - 36,015
+     - 39,156
      - 11,034
-     - 78 (76 ``clk``, 2 ``pclk``)
-     - 1014
-     - 2.83%
-     - 2.51%
+     - 81 (79 ``clk``, 2 ``pclk``)
+     - 1053
+     - 2.92%
+     - 2.69%
 
 The share is lower in the final layout because the clock tree, repair and
 hold buffers add function cells after the groups are placed.
@@ -698,17 +699,17 @@ where the final layout's worst register lies 33.2 um from a group against
    * - ``clt_top``
      - ``clk``
      - 10,937
-     - 76
-     - 35.4
-     - 35.4
-     - ``u_result_fifo.g_entry[15].entry_q[50]$_DFF_P_``
+     - 79
+     - 35.1
+     - 35.1
+     - ``u_result_fifo.g_entry[4].entry_q[81]$_DFF_P_``
    * - ``clt_top``
      - ``pclk``
      - 97
      - 2
-     - 32.0
-     - 32.0
-     - ``u_apb_reset.u_sync.sync_out$_DFF_P_``
+     - 31.9
+     - 31.9
+     - ``u_apb_regs.inject_setting[11]$_DFFE_PP_``
 
 The floorplan check (``scripts/check_floorplan.py``) passes on the placed
 and final layout of every level in the release 2.0 sign-off run, and measures
@@ -774,29 +775,35 @@ or a partition pin, so that a metal fix can use any of them:
      -
      - 573
    * - ``clt_top`` through ``clt_front``
-     - 0 to 3
+     - 0, 2, 3
      - 578
      - 6
      - 12
      - 596
-   * - ``clt_top`` through ``clt_way``
-     - 4 to 7
-     - 486
+   * - ``clt_top`` through ``clt_front``
+     - 1
+     - 580
      - 6
-     - 12
-     - 504
+     - 14
+     - 600
    * - ``clt_top`` through ``clt_way``
-     - 8 to 11
+     - 4, 5, 8 to 11
      - 488
      - 6
      - 14
      - 508
+   * - ``clt_top`` through ``clt_way``
+     - 6, 7
+     - 486
+     - 6
+     - 12
+     - 504
    * - ``clt_top``, ``clk``
      - 12 to 22
-     - 981 or 982
+     - 981
      - 0
      - 0
-     - 981 or 982
+     - 981
    * - ``clt_top``, ``pclk``
      - 23
      - 97
@@ -867,7 +874,7 @@ SPEF, and the vias are taken at the extraction's cut resistances (17.2 ohm
 for V1 to V3, 11.8 ohm for V4 and V5). A least-squares fit over the nets then
 gives the figures per layer.
 
-.. list-table:: Wire per um at the top, fitted over 28,654 nets (generated)
+.. list-table:: Wire per um at the top, fitted over 28,187 nets (generated)
    :header-rows: 1
 
    * - layer
@@ -876,15 +883,15 @@ gives the figures per layer.
      - share of signal wire
    * - M2
      - 30.0
-     - 0.157
-     - 15%
+     - 0.158
+     - 16%
    * - M3
-     - 31.5
-     - 0.132
-     - 21%
+     - 31.6
+     - 0.128
+     - 20%
    * - M4
      - 18.2
-     - 0.129
+     - 0.127
      - 25%
    * - M5
      - 19.1
@@ -892,11 +899,11 @@ gives the figures per layer.
      - 16%
    * - M6
      - 12.0
-     - 0.136
+     - 0.133
      - 14%
    * - M7
      - 12.6
-     - 0.143
+     - 0.150
      - 9%
 
 A net to a spare gate is routed like any other short net, mostly on M2 to M5.
@@ -930,64 +937,64 @@ at the receiver's output, at the worst edge.
      - 32 (31)
      - 41 (38)
      - 49 (46)
-     - 66 (61)
-     - 83 (76)
+     - 65 (60)
+     - 83 (75)
    * - ``NOR2x2``
      - 20 (20)
      - 26 (25)
      - 35 (33)
-     - 45 (42)
+     - 44 (42)
      - 54 (50)
-     - 73 (67)
-     - 93 (84)
+     - 72 (67)
+     - 92 (84)
    * - ``XOR2x2``
      - 48 (48)
-     - 53 (53)
+     - 53 (52)
      - 62 (60)
      - 70 (68)
      - 78 (75)
-     - 94 (90)
-     - 110 (104)
+     - 94 (89)
+     - 110 (103)
    * - ``AOI22x1``
      - 25 (25)
      - 32 (31)
      - 43 (41)
-     - 54 (51)
-     - 65 (61)
-     - 86 (80)
-     - 107 (99)
+     - 53 (51)
+     - 64 (61)
+     - 85 (80)
+     - 107 (98)
    * - ``OAI22x1``
      - 24 (23)
      - 30 (29)
      - 41 (39)
-     - 52 (49)
+     - 51 (49)
      - 63 (59)
-     - 86 (79)
-     - 109 (100)
+     - 85 (79)
+     - 108 (100)
    * - ``INVx2``
      - 9 (9)
      - 15 (14)
-     - 24 (22)
-     - 33 (31)
-     - 43 (39)
-     - 62 (56)
-     - 81 (73)
+     - 23 (22)
+     - 33 (30)
+     - 42 (39)
+     - 61 (56)
+     - 80 (73)
    * - ``BUFx2``
      - 31 (31)
      - 36 (35)
      - 44 (43)
      - 52 (50)
-     - 61 (58)
+     - 60 (57)
      - 77 (72)
      - 93 (86)
    * - ``NAND2xp5``
-     - 25 (25)
+     - 25 (24)
      - 35 (34)
      - 51 (48)
-     - 67 (63)
+     - 66 (63)
      - 82 (77)
-     - 112 (104)
-     - 142 (131)
+     - 111 (104)
+     - 141 (131)
 
 .. list-table:: Parts of the cost on M2 and M3 (ps) (generated)
    :header-rows: 1
@@ -1002,7 +1009,7 @@ at the receiver's output, at the worst edge.
      - cost
    * - ``NAND2x2``
      - 2 um
-     - 2.8
+     - 2.7
      - 0.2
      - 21.2
      - 0.2
@@ -1010,12 +1017,12 @@ at the receiver's output, at the worst edge.
      - 19.1
    * - ``NAND2x2``
      - 40 um
-     - 15.7
+     - 15.5
      - 6.3
-     - 51.8
-     - 5.6
-     - 3.9
-     - 83.3
+     - 51.4
+     - 5.5
+     - 3.8
+     - 82.7
    * - ``INVx2``
      - 2 um
      - -2.5
@@ -1026,28 +1033,28 @@ at the receiver's output, at the worst edge.
      - 9.5
    * - ``INVx2``
      - 40 um
-     - 14.9
-     - 5.6
-     - 41.5
+     - 14.7
      - 5.5
-     - 13.8
-     - 81.1
+     - 41.2
+     - 5.4
+     - 13.6
+     - 80.4
    * - ``BUFx2``
      - 2 um
      - -1.3
      - -0.1
-     - 32.1
+     - 32.0
      - 0.2
      - -0.1
      - 30.9
    * - ``BUFx2``
      - 40 um
-     - 13.3
-     - 4.7
-     - 57.7
-     - 5.5
-     - 12.0
-     - 93.2
+     - 13.2
+     - 4.6
+     - 57.5
+     - 5.4
+     - 11.9
+     - 92.6
 
 The driver and receiver columns are changes against the path without the
 spare. They can be negative, since an inverting spare changes which edge is
@@ -1059,15 +1066,15 @@ the worst and the slew that the receiver sees.
    * - case
      - 2 um
      - 40 um
-   * - BUFx2 driver, 0.145 fF per um
+   * - BUFx2 driver, 0.143 fF per um
      - 19.1
-     - 83.3
-   * - INVx1 driver, 0.145 fF per um
+     - 82.7
+   * - INVx1 driver, 0.143 fF per um
      - 26.7
-     - 116.6
+     - 115.7
    * - BUFx2 driver, 0.192 fF per um (90th percentile of nets 30 to 90 um long)
      - 20.1
-     - 102.4
+     - 102.8
 
 Beside its path an x2 NAND2 costs 19 ps, an INVx2 9 ps and a BUFx2 31 ps. At
 40 um the x2 NAND2 costs 78.3 ps. The wire's own delay is only 5 to 6 ps on
@@ -1133,20 +1140,20 @@ the partitions by their views.
      - +13.2
    * - ``clt_top``
      - func
-     - +3.8
-     - +113.0
-     - +121.9
-     - +19.6
-     - +16.2
-     - +10.9
+     - +7.0
+     - +112.5
+     - +121.7
+     - +36.8
+     - +20.3
+     - +9.8
    * - ``clt_top``
      - shift
-     - +95.5
-     - +113.0
-     - +121.9
-     - +22.1
-     - +14.4
-     - +10.7
+     - +95.1
+     - +112.5
+     - +121.7
+     - +35.3
+     - +20.4
+     - +11.0
 
 Each row below is the worst setup slack at SS, functional mode, of the paths
 that end in one stage. A path belongs to the stage of the register or pin
@@ -1251,9 +1258,9 @@ the stage has that room.
    * - request bus out (port budget)
      - 233
      - +49.1
-     - 19
+     - 20
      - no register
-     - where a group is within 19 um of the path
+     - where a group is within 20 um of the path
    * - pin registers, injection, credits
      - 308
      - +27.0
@@ -1261,7 +1268,7 @@ the stage has that room.
      - 13.5
      - every register
 
-.. list-table:: ``clt_top``: worst +3.8 ps, sign-off +3.8 ps, 10,902 scan endpoints left out (generated)
+.. list-table:: ``clt_top``: worst +7.0 ps, sign-off +7.0 ps, 10,896 scan endpoints left out (generated)
    :header-rows: 1
 
    * - stage
@@ -1272,99 +1279,99 @@ the stage has that room.
      - metal fix with one x2 NAND2
    * - header link into the front (edge 0)
      - 505
-     - +14.4
-     - none
+     - +21.8
+     - 3
      - no register
-     - base layers
+     - where a group is within 3 um of the path
    * - route, front to ways (edge 6)
      - 560
-     - +112.1
+     - +130.5
      - 40 or more
      - no register
      - where a group is within 40 um of the path
    * - top request register (edge 6)
      - 189
-     - +320.3
+     - +278.2
      - 40 or more
-     - 14.6
+     - 19.3
      - every register
    * - stash compare (edge 7)
      - 3960
-     - +3.8
+     - +7.0
      - none
-     - 31.4
+     - 32.4
      - base layers
    * - route, ways to top result registers (edge 11)
      - 224
-     - +276.4
+     - +250.9
      - 40 or more
-     - 32.0
+     - 29.3
      - every register
    * - merge (edge 12)
      - 478
-     - +54.9
-     - 23
-     - 13.8
+     - +70.6
+     - 33
+     - 13.5
      - every register
    * - result FIFO and result link (edge 13)
      - 3116
-     - +68.2
-     - 31
-     - 35.4
+     - +44.6
+     - 17
+     - 35.1
      - every register
    * - command FIFO and update link
      - 2215
-     - +39.7
-     - 14
-     - 24.9
-     - all but 5 of 2,197 registers
+     - +44.9
+     - 17
+     - 27.0
+     - every register
    * - update engine
      - 258
-     - +57.0
-     - 24
-     - 18.8
+     - +51.2
+     - 21
+     - 17.7
      - every register
    * - ECC encoder and injection stage
      - 400
-     - +50.2
-     - 20
-     - 18.7
+     - +53.0
+     - 22
+     - 17.8
      - every register
    * - injection and credits into the front
      - 154
-     - +302.6
+     - +240.3
      - 40 or more
-     - 12.9
+     - 9.9
      - every register
    * - statistics counters and their clear
      - 224
-     - +60.6
-     - 26
-     - 24.0
+     - +68.3
+     - 31
+     - 13.4
      - every register
    * - core side of the crossings
      - 63
-     - +155.4
+     - +140.9
      - 40 or more
-     - 31.5
+     - 30.6
      - every register
    * - APB registers
      - 110
-     - +623.5
+     - +595.7
      - 40 or more
-     - 30.5
+     - 31.9
      - every register
    * - monitor interface
      - 24
-     - +3098.7
+     - +3058.8
      - 40 or more
-     - 21.4
+     - 21.2
      - every register
    * - reset synchronizers
      - 10
-     - +95.5
+     - +95.1
      - 40 or more
-     - 32.0
+     - 29.8
      - every register
 
 .. list-table:: Ready outputs at the top, functional mode (generated)
@@ -1378,41 +1385,42 @@ the stage has that room.
      - hold FF (ps)
      - one x2 NAND2 fits within (um)
    * - ``upd_ready``
-     - ``u_cmd_fifo.upd_ready$_DFF_P_``
-     - +134.2
-     - +229.1
-     - +165.8
-     - +83.1
-     - 40 or more
+     - ``u_core_reset.front_rst_n$_SDFF_PP1_``
+     - +52.4
+     - +184.8
+     - +180.2
+     - +89.3
+     - 22
    * - ``apb_pready``
      - ``u_apb_reset.u_sync.sync_out$_DFF_P_``
-     - +5615.7
-     - +5793.1
-     - +197.9
-     - +89.9
+     - +5446.2
+     - +5720.1
+     - +402.8
+     - +204.8
      - 40 or more
 
 Reading the tables:
 
-- At 888 ps two stages of the top have no room for one x2 NAND2 beside their
-  path, so a fix there needs base layers. The stash compare has +3.8 ps over
-  3,960 endpoints, and the header link into the front +14.4 ps, on the
-  front's pins. The stash compare had +23.5 ps at 941 ps and moves with the
-  top's clock tree (+25.5 to +30.2 ps on the earlier layouts at 888 ps, run
-  record "Release 3.0: closing at 888 ps").
-- The command FIFO and update link have +39.7 ps and allow 14 um. All but 5
-  of its 2,197 capture registers have room at their own slack.
+- At 888 ps the stash compare has no room for one x2 NAND2 beside its path
+  (+7.0 ps over 3,960 endpoints), so a fix there needs base layers. Its
+  capture registers are clocked later by one buffer where they were short
+  (run record "Release 4.0: ECC_INJECT across the core reset"), and the
+  stage moves with the top's clock tree (+3.8 ps in release 3.0). The header
+  link into the front has +21.8 ps on the front's pins and allows a gate
+  within 3 um of its path.
+- The command FIFO and update link have +44.9 ps and allow 17 um, and every
+  one of its 2,215 capture registers has room at its own slack.
 - In the way, the SEC-DED correction has +73.3 ps and allows 34 um against a
   farthest register at 30.2 um, and the request register +53.3 ps. The
   front's pin registers, injection and credits have +27.0 ps and allow 6 um,
   and every register there has room at its own slack.
-- The merge (+54.9 ps), the result FIFO and result link (+68.2 ps), the ECC
-  encoder and injection stage (+50.2 ps) and the statistics counters
-  (+60.6 ps) all keep room for one gate.
+- The merge (+70.6 ps), the result FIFO and result link (+44.6 ps), the ECC
+  encoder and injection stage (+53.0 ps) and the statistics counters
+  (+68.3 ps) all keep room for one gate.
 - The ready outputs are gated in the base layers since release 3.0.
-  ``upd_ready`` has +134.2 ps against its 515 ps output delay at SS, where one
-  x2 NAND2 fits at 40 um, and ``apb_pready`` is timed against ``pclk`` with
-  more than 5 ns.
+  ``upd_ready`` has +52.4 ps against its 515 ps output delay at SS, where one
+  x2 NAND2 fits within 22 um, and ``apb_pready`` is timed against ``pclk``
+  with more than 5 ns.
 
 Not derived
 ~~~~~~~~~~~
@@ -1425,7 +1433,7 @@ Not derived
 - Paths through the SRAM rest on its typical-only view, so the way's SRAM
   access row is an estimate.
 - Shift mode and hold are not tabulated. A spare only adds delay to its path.
-- The tables describe the release 3.0 layout at 888 ps. After a metal fix
+- The tables describe the release 4.0 layout at 888 ps. After a metal fix
   they hold only for the paths that the fix does not touch.
 - The release 1.1 derivation's grid by standard-cell area and its distances
   are kept at commit 52e8488 and no longer describe the build.
