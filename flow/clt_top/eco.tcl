@@ -15,6 +15,118 @@ report_worst_slack -max -digits 1
 # goes back once the changed nets are routed again.
 remove_fillers
 global_route -start_incremental
+# PARTITION FEEDS ON EXTRACTED WIRES
+# The tree stage aims each partition's registers at the top registers that
+# face it, on estimated wires, to within partition_facing_window. Routed,
+# the top's registers came out about 85 ps earlier at SS and the partitions'
+# pins about 55 ps earlier, which left u_way1 to u_way3 34 to 44 ps after
+# their facing registers, against the 30 ps that the levels allow. A
+# partition that lies later than the window after them loses the delay
+# buffers of its feed, one at a time, while it lies more than
+# facing_skew_limit after them, which keeps 10 ps of the 30 for the wires
+# that the ECO routes again. The arrivals are measured as the tree stage
+# measures them, with copies of its procs.
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no rising clk arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Insertion delay of a block's clock pin at a slew, read from its view: the
+# mean of the earliest and latest clock tree path of a rising edge.
+proc view_insertion {library pin_name slew} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  if {![regexp {index_1\("([^"]+)"\)} [string range $text [string first "lu_table_template(template_2)" $text] end] -> index]} {
+    fail "no slew index in $library"
+  }
+  set index [split $index ,]
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    fail "no pin $pin_name in $library"
+  }
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp {cell_rise\([^)]*\) \{\s*values\("([^"]+)"\)} [string range $text $at end] -> values]} {
+      fail "no $kind on $pin_name in $library"
+    }
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      if {$slew <= $x1 || $i == [llength $index] - 1} {
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  expr {$total / 2.0}
+}
+
+# Mean arrival of the top registers that launch into a partition or
+# capture from it.
+proc facing_arrival {name} {
+  set registers {}
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach cell [concat \
+    [get_fanin -to $inputs -startpoints_only -flat -only_cells] \
+    [get_fanout -from $outputs -endpoints_only -flat -only_cells]] {
+    # Spare flops reach a partition only through its scan input, and
+    # their clock gate is shut in functional mode.
+    if {[regexp {^SDF} [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  if {[dict size $registers] == 0} {
+    fail "no register of the top faces $name"
+  }
+  set total 0.0
+  foreach register [dict keys $registers] {
+    set total [expr {$total + [clock_arrival_at $register/CLK SS]}]
+  }
+  expr {$total / [dict size $registers]}
+}
+
+set facing_skew_limit 20.0            ;# ps
+set block [ord::get_db_block]
+foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == clk"] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set master [get_property [get_cells $name] ref_name]
+  set library [lindex [level_corner_libraries SS] [lsearch $partitions $master]]
+  set insertion [view_insertion $library clk $partition_clock_slew]
+  set facing [facing_arrival $name]
+  set skew [expr {[clock_arrival_at $pin SS] + $insertion - $facing}]
+  set removed 0
+  while {$skew > $facing_skew_limit} {
+    set iterm [[$block findInst $name] findITerm clk]
+    set delay_net [$iterm getNet]
+    set buffer [[$delay_net getFirstOutput] getInst]
+    if {![string match ${name}_clock_delay* [$buffer getName]]} {
+      break
+    }
+    set feed_net [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $feed_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+    set after [expr {[clock_arrival_at $pin SS] + $insertion - $facing}]
+    incr removed
+    puts [format "Partition feed %s: registers %+.1f ps from their facing registers, %+.1f without a delay buffer" \
+      $name $skew $after]
+    set skew $after
+  }
+  puts [format "Partition feed %s: registers %+.1f ps from their facing registers after %d delay buffers removed" \
+    $name $skew $removed]
+}
 
 # SCAN ENABLE BRANCHES
 # Case analysis holds scan_en in both modes, so the repairs read its nets'
