@@ -588,7 +588,7 @@ of 89 groups.
      - 1.84%
    * - ``clt_top``
      - 36,015
-     - 39,156
+     - 39,153
      - 11,034
      - 81 (79 ``clk``, 2 ``pclk``)
      - 1053
@@ -874,7 +874,7 @@ SPEF, and the vias are taken at the extraction's cut resistances (17.2 ohm
 for V1 to V3, 11.8 ohm for V4 and V5). A least-squares fit over the nets then
 gives the figures per layer.
 
-.. list-table:: Wire per um at the top, fitted over 28,187 nets (generated)
+.. list-table:: Wire per um at the top, fitted over 28,188 nets (generated)
    :header-rows: 1
 
    * - layer
@@ -1143,7 +1143,7 @@ the partitions by their views.
      - +7.0
      - +112.5
      - +121.7
-     - +36.8
+     - +36.4
      - +20.3
      - +9.8
    * - ``clt_top``
@@ -1151,9 +1151,9 @@ the partitions by their views.
      - +95.1
      - +112.5
      - +121.7
-     - +35.3
+     - +36.8
      - +20.4
-     - +11.0
+     - +8.4
 
 Each row below is the worst setup slack at SS, functional mode, of the paths
 that end in one stage. A path belongs to the stage of the register or pin
@@ -1279,13 +1279,13 @@ the stage has that room.
      - metal fix with one x2 NAND2
    * - header link into the front (edge 0)
      - 505
-     - +21.8
-     - 3
+     - +18.1
+     - none
      - no register
-     - where a group is within 3 um of the path
+     - base layers
    * - route, front to ways (edge 6)
      - 560
-     - +130.5
+     - +114.5
      - 40 or more
      - no register
      - where a group is within 40 um of the path
@@ -1303,7 +1303,7 @@ the stage has that room.
      - base layers
    * - route, ways to top result registers (edge 11)
      - 224
-     - +250.9
+     - +282.7
      - 40 or more
      - 29.3
      - every register
@@ -1315,14 +1315,14 @@ the stage has that room.
      - every register
    * - result FIFO and result link (edge 13)
      - 3116
-     - +44.6
-     - 17
+     - +41.0
+     - 15
      - 35.1
      - every register
    * - command FIFO and update link
      - 2215
-     - +44.9
-     - 17
+     - +41.7
+     - 15
      - 27.0
      - every register
    * - update engine
@@ -1386,11 +1386,11 @@ the stage has that room.
      - one x2 NAND2 fits within (um)
    * - ``upd_ready``
      - ``u_core_reset.front_rst_n$_SDFF_PP1_``
-     - +52.4
+     - +56.1
      - +184.8
-     - +180.2
+     - +183.9
      - +89.3
-     - 22
+     - 24
    * - ``apb_pready``
      - ``u_apb_reset.u_sync.sync_out$_DFF_P_``
      - +5446.2
@@ -1406,20 +1406,19 @@ Reading the tables:
   capture registers are clocked later by one buffer where they were short
   (run record "Release 4.0: ECC_INJECT across the core reset"), and the
   stage moves with the top's clock tree (+3.8 ps in release 3.0). The header
-  link into the front has +21.8 ps on the front's pins and allows a gate
-  within 3 um of its path.
-- The command FIFO and update link have +44.9 ps and allow 17 um, and every
+  link into the front (+18.1 ps on the front's pins) has no room either.
+- The command FIFO and update link have +41.7 ps and allow 15 um, and every
   one of its 2,215 capture registers has room at its own slack.
 - In the way, the SEC-DED correction has +73.3 ps and allows 34 um against a
   farthest register at 30.2 um, and the request register +53.3 ps. The
   front's pin registers, injection and credits have +27.0 ps and allow 6 um,
   and every register there has room at its own slack.
-- The merge (+70.6 ps), the result FIFO and result link (+44.6 ps), the ECC
+- The merge (+70.6 ps), the result FIFO and result link (+41.0 ps), the ECC
   encoder and injection stage (+53.0 ps) and the statistics counters
   (+68.3 ps) all keep room for one gate.
 - The ready outputs are gated in the base layers since release 3.0.
-  ``upd_ready`` has +52.4 ps against its 515 ps output delay at SS, where one
-  x2 NAND2 fits within 22 um, and ``apb_pready`` is timed against ``pclk``
+  ``upd_ready`` has +56.1 ps against its 515 ps output delay at SS, where one
+  x2 NAND2 fits within 24 um, and ``apb_pready`` is timed against ``pclk``
   with more than 5 ns.
 
 Not derived
