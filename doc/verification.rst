@@ -1440,4 +1440,35 @@ that the interface specification derives is the 40th ``clk`` edge, and the
 bench's ADD reaches the injection register at that edge or later (design review,
 rows 53 and 60).
 
+Release 4.0
+-----------
+
+Release 4.0 clears the core's copy of ECC_INJECT in the core reset (commit
+b04ce37, design review row 71) and raises the revision to 0x40. The RTL, the
+model's ``ID_BASE_REVISION`` and the top's smoke test take the revision in
+that commit. The testbench gains inject_both_resets and power_up (section
+ECC_INJECT across both resets), bucket_collisions and inject_window, each in
+one of the twelve sign-off runs.
+
+Function checks on release 4.0's RTL and testbench (commit 208a8e5, whose
+``rtl/``, ``tb/`` and ``model/`` equal the release's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make sim``
+     - the model's run and all 30 runs pass (31 passed, 0 failed)
+   * - ``make sim-four-state``
+     - all 22 runs pass
+   * - ``make unit``, ``make unit-selftest``
+     - pass; the top's test reads 0x434C5440, and fails when told to expect
+       0x434C5401
+   * - ``make sim-ready-selftest``
+     - each ready test fails without its port's gate and passes without the
+       other's
+   * - sign-off bench, coverage and mutants
+     - in the release run (run record "Release 4.0 sign-off run")
+
 .. include:: assertions.rst
