@@ -717,11 +717,55 @@ the cells, and utilization is that area over the core.
      - 41,576
      - 6,997.0
      - 56.7%
+   * - r4-t1
+     - ``clt_top``
+     - release 4.0's RTL on release 3.0's flow; ``electrical`` fails on ``scan_en`` (412 ps of slew against 320), setup misses at the stash compare
+     - -1.0
+     - -1.0
+     - +8.2
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - r4-t2
+     - ``clt_top``
+     - ``scan_en`` branches measured in x and y, area priced lower in the ECO's setup repair; the flow's reading, not run through sign-off
+     - -2.8
+     - -18.1
+     - not run
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - r4-t3
+     - ``clt_top``
+     - stash capture registers clocked later by one buffer (45 on 2 leaf nets); skew between levels fails (+43.8 ps at ``u_way1``), mutants 25 of 30
+     - +7.0
+     - 0
+     - +9.8
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - r4-t4
+     - ``clt_top``
+     - partition feeds measured again on extracted wires (one delay buffer off ``u_way1``, ``u_way2`` and ``u_way3``); skew between levels +3.4 to +16.4 ps; the release 4.0 layout
+     - +7.0
+     - 0
+     - +8.4
+     - 0
+     - 40,368
+     - not kept
+     - not kept
 
 Rows g-t1 to g-t5 are the closure at 888 ps (run record "Release 3.0:
 closing at 888 ps"). Their slack is the sign-off command's at 888 ps
 (``--only slack,clocks,electrical`` on ``clt_top_1125``), their cell count
 that of the final DEF without taps and fill.
+
+Rows r4-t1 to r4-t4 are release 4.0's top (run record "Release 4.0:
+ECC_INJECT across the core reset"), judged in the same way, except r4-t2,
+whose slack is the flow's own reading after its ECO.
 
 The two sign-off rows give the sign-off command's own area and utilization,
 whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
@@ -873,6 +917,10 @@ Records:
 - ``grade_closure.rst``: the closure at 888 ps (g-t1 to g-t5): the first
   layout at the grade, the ``scan_en`` tree, the hold trim of the routed top
   and the order of the clock feeds, with a table against release 2.0.
+- ``release40_closure.rst``: release 4.0's repair of ECC_INJECT across the
+  core reset and the top's new layout (r4-t1 to r4-t4): the ``scan_en``
+  branch width, the stash capture clock, the partition feeds on extracted
+  wires and the two new tests that the mutants check needed.
 - ``release30_signoff.rst``: the release 3.0 run, ``make signoff`` from a
   clean checkout, with the six verdicts, the project's steps and a table
   against release 2.0.
