@@ -9,31 +9,36 @@ process monitor ``procmon`` on its own supply ``VDDA``. These notes give what
 the chip team needs to place, connect, power, time and test the block. Bit
 maps, registers and protocol rules are in the interface specification.
 
-This is release 3.0, the 1.125 GHz grade of the block: the core clock is
+This is release 4.0 of the block. Its core clock is the 1.125 GHz grade,
 888 ps at SS, 0.63 V, 100 C, and every other target is the statement's. The
-same layouts also sign off at the statement's 941 ps, so release 3.0
-replaces release 2.x at either clock. It is a new set of base layers for
-release 2.1's function: ``apb_pready`` and ``upd_ready`` are low in every
-cycle in which the logic behind each port is in reset, now gated in the
-base layers, and ID reads 0x434C5430 (revision 0x30, base revision 3, no
-metal fix; interface specification, section Revision field). COUNTER_CLEAR
-at 0x05C, which release 1.1 added, is part of the design. Its bit i (6 to 0)
-clears the counter at 0x040 + 4i, and the interface specification, section
-APB registers, defines it. Every level holds groups of spare cells for a
-later metal-only fix.
+same layouts also sign off at the statement's 941 ps, so release 4.0
+replaces every earlier release at either clock. It is a new set of base
+layers with one change of function against release 3.0. A core reset now
+clears the core's copy of ECC_INJECT, and the APB logic sends the register
+again once the core leaves reset (section Resets). ID reads 0x434C5440
+(revision 0x40, base revision 4, no metal fix; interface specification,
+section Revision field). Everything else at the ports and registers is as in
+release 3.0. ``apb_pready`` and ``upd_ready`` are low in every cycle in
+which the logic behind each port is in reset, gated in the base layers.
+COUNTER_CLEAR at 0x05C, which release 1.1 added, is part of the design. Its
+bit i (6 to 0) clears the counter at 0x040 + 4i, and the interface
+specification, section APB registers, defines it. Every level holds groups
+of spare cells for a later metal-only fix.
 
-Release 3.0 is commit 919f24f. Its sign-off run is ``make signoff`` at
-that commit from a fresh clone with an empty build folder, which built every
-level at the grade, signed off each level at 941 ps (``clt_way``,
+Release 4.0 is commit 6cc2b1c. Its sign-off run is ``make signoff`` at that
+commit in a fresh clone, which signed off each level at 941 ps (``clt_way``,
 ``clt_front``, ``clt_top``) and at 888 ps (``clt_way_1125``,
 ``clt_front_1125``, ``clt_top_1125``) and ran the project's steps (run record
-"Release 3.0 sign-off run"). Figures below come from that run's sign-off
-reports, floorplan and layout checks, and the views that its ``make
-handoff`` built and ``make handoff-check`` checked, unless the text names
-another run. ``make handoff`` writes the figures that it reads from the views
-it hands over into ``build/handoff/README.rst``, so each build carries its
-own. Release 2.1 (commit fc5cc4d) and its metal-only stage are rebuilt from
-their own commit.
+"Release 4.0 sign-off run"). The partitions' RTL, constraints and flow are
+release 3.0's. The top was laid out again from its new RTL with three changes
+to the routed top's ECO stage (run record "Release 4.0: ECC_INJECT across the
+core reset"). Figures below come from the release 4.0 sign-off run's sign-off
+reports, floorplan and layout checks, and the views that its ``make handoff``
+built and ``make handoff-check`` checked, unless the text names another run.
+``make handoff`` writes the figures that it reads from the views it hands over
+into ``build/handoff/README.rst``, so each build carries its own. Release 3.0
+(commit 919f24f) and release 2.1 (commit fc5cc4d) with its metal-only stage
+are rebuilt from their own commits.
 
 Outline and pins
 ----------------
@@ -87,7 +92,7 @@ block on any layer.
      -
      -
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - 36 west, 6 east, 4 north, 2 south
+     - 32 west, 8 east, 4 north, 4 south
      - all four
      - ``clk``, chain 23 on ``pclk``
      - 355 ps in ``func`` at 888 ps (376 ps at 941 ps), 4 ns in ``shift``
@@ -95,15 +100,17 @@ block on any layer.
 The link and APB delays are the specification's, the scan delays the
 constraints'. All count from the mean clock arrival at the block's registers.
 
-In release 3.0 the west edge carries 744 signal pins, the east edge 138, the
+In release 4.0 the west edge carries 743 signal pins, the east edge 139, the
 north edge 89 and the south edge 4 (scan ports only), 975 in all, counted by
-their nearest edge in the abstract that the release 3.0 run handed off. Every
-port other than a scan port stands on release 1.1's edge. Since the base
-layers are new, the pins moved along their edges (11.5 um at the median,
-50.5 um at most, against release 2.1's abstract), and ``scan_out[10]`` and
-``scan_out[11]`` moved from the west edge to the south, ``scan_out[20]`` from
-the west to the east. The chip must take release 3.0's abstract. The summary
-that ``make handoff`` generates lists every port group by edge and layer.
+their nearest edge in the abstract that the release 4.0 sign-off run handed
+off. Every port other than a scan port stands on release 1.1's edge, on the
+layers of the table. Release 3.0's abstract was not at hand, so we compared
+only these counts with release 3.0's as these notes gave them (744 west, 138
+east, 89 north, 4 south). They show one scan port fewer on the west edge and
+one more on the east. Which port moved, whether others swapped edges, and how
+far the pins moved along their edges with the new base layers were not
+compared. The chip must take release 4.0's abstract. The summary that ``make
+handoff`` generates lists every port group by edge and layer.
 
 Some ports have no timing arc, because nothing inside reads or drives them:
 
@@ -134,7 +141,7 @@ The block has its own clock trees, so the chip delivers each clock to its port
 and balances the block as one sink. The Liberty views carry the insertion
 delay from the clock port to the registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. At the rising edge and an ideal clock slew, the
-views of the release 3.0 sign-off run give:
+views of the release 4.0 sign-off run give:
 
 .. list-table::
    :header-rows: 1
@@ -144,17 +151,22 @@ views of the release 3.0 sign-off run give:
      - TT (ps)
      - FF (ps)
    * - ``clk``, earliest to latest register
-     - 345.0 to 434.3
-     - 262.9 to 343.4
-     - 215.2 to 292.1
+     - 350.5 to 459.1
+     - 265.8 to 361.3
+     - 217.3 to 305.2
    * - ``pclk``, earliest to latest register
-     - 115.3 to 144.8
-     - 86.7 to 110.7
-     - 70.3 to 90.2
+     - 119.9 to 138.7
+     - 92.7 to 105.0
+     - 75.0 to 87.0
    * - ``clk``, least period in the view
-     - 884.5
-     - 651.0
-     - 526.6
+     - 883.2
+     - 643.4
+     - 513.8
+
+Against release 3.0's views, the latest ``clk`` register at SS is 24.8 ps
+later (434.3 ps then) and the earliest 5.5 ps later, and ``pclk`` reaches its
+registers from 119.9 to 138.7 ps against 115.3 to 144.8 ps. The chip must
+balance the block with release 4.0's views.
 
 Every port arc already counts from the edge at the clock port, with this
 insertion delay inside it. The block must therefore be timed with propagated
@@ -174,8 +186,8 @@ How the views' times are to be read:
 - Inputs were characterized with no driving cell, so the chip's own driver
   counts once.
 - An output's load tables count from the block's own net, whose capacitance
-  is the pin's ``capacitance``. In the release 2.0 sign-off run the largest
-  are 82.2 fF on ``scan_out[10]`` and 65.9 fF on ``scan_out[7]``, read from
+  is the pin's ``capacitance``. In the release 4.0 sign-off run the largest
+  are 83.2 fF on ``scan_out[1]`` and 65.5 fF on ``scan_out[3]``, read from
   the pins of the three views.
 - ``scan_en`` and ``test_mode`` are free in the views, so the chains and the
   reset bypass keep their arcs. The chip holds both at 0 in functional mode.
@@ -221,12 +233,24 @@ is low, send nothing while it is low, and rebuild the table from its shadow
 copy after a core reset. The interface specification gives the full rules,
 counting edges from the first after the reset pin changes.
 
-Release 2.1 keeps ``apb_pready`` low in every cycle in which the APB logic is
-in reset, and ``upd_ready`` in every cycle in which the core logic is. In
+Since release 2.1, ``apb_pready`` is low in every cycle in which the APB logic
+is in reset, and ``upd_ready`` in every cycle in which the core logic is. In
 release 2.0 each showed ready for one cycle after its logic's reset took hold.
-``apb_prdata`` and ``apb_pslverr`` are not gated: in the first cycle of the APB
+``apb_prdata`` and ``apb_pslverr`` are not gated. In the first cycle of the APB
 logic's reset they can hold a cut-off transfer's data and error while
 ``apb_pready`` is low, so the master must read them only with ``apb_pready``.
+
+A core reset clears the core's copy of ECC_INJECT. Once the core leaves
+reset, the APB logic sends the register's value again, and the copy takes it
+long before the ways have cleared their SRAMs. Table writes after a core
+reset therefore carry the register's value, or no flips while ``presetn``
+holds the APB logic in reset, in whatever order the two resets come and
+after a power-up too (interface specification, section Error injection).
+Releases 3.0 and earlier keep the copy through a core reset and lose a clear
+or value that reaches the core during one. On those parts, after ``rst_n``
+and ``presetn`` asserted together with ``presetn`` held past the 256-cycle
+SRAM clear, or after a power-up, table writes made while ``presetn`` is still
+low can carry an older ECC_INJECT value or a random one.
 
 The monitor's over-temperature alarm passes a two-flop synchronizer on
 ``pclk`` without reset and leaves on ``mon_alarm``, so it is seen during
@@ -264,13 +288,14 @@ The block assumes flip-chip bumps with 16 um pads in two arrays of a 40 um
 pitch in both directions, with ``VDD`` and ``VSS`` alternating, landing on its
 M9 mesh. The first array's first column lies at x = 32.16 um and its first row
 at y = 32.84 um in block coordinates, and the second array stands at the
-centres of its squares, from (52.16, 52.84) um. The two ``VDDA`` bumps are the array sites at (272.16, 72.84) and
-(272.16, 112.84) um, nearest the monitor, and must carry ``VDDA`` only. If the
-chip's bump pitch differs, the block's grid and IR analysis must be redone.
+centres of its squares, from (52.16, 52.84) um. The two ``VDDA`` bumps are the
+array sites at (272.16, 72.84) and (272.16, 112.84) um, nearest the monitor,
+and must carry ``VDDA`` only. If the chip's bump pitch differs, the block's
+grid and IR analysis must be redone.
 
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
-and bump drop are its own. The release 3.0 sign-off run gave these static
+and bump drop are its own. The release 4.0 sign-off run gave these static
 drops, at the grade's power (888 ps, 3.18 mW an SRAM) and at the statement's
 (941 ps, 3.0 mW):
 
@@ -303,9 +328,10 @@ drops, at the grade's power (888 ps, 3.18 mW an SRAM) and at the statement's
      - 2.42%
      - not summed
 
-``VDDA`` drops 0.005% at either clock. The top draws 136.8 mW at 888 ps and
-129.1 mW at 941 ps, partitions included, by the sign-off's power check on the
-workload run.
+``VDDA`` drops 0.005% at either clock. The top draws 136.7 mW at 888 ps and
+129.0 mW at 941 ps, partitions included, by the sign-off's power check on the
+workload run. Every drop in the table equals release 3.0's to the figure
+given, and the power is 0.1 mW lower at either clock.
 
 A partition's drop counts on top of the top's. The project's level check sums
 ``VDD`` only, against its 3%.
@@ -377,8 +403,9 @@ ends in the top, where it takes the top's ``clk`` spare flops, each behind a
 function flop of the top. Chains 12 to 23 hold the top's own flops, chain 23
 the ``pclk`` flops and the others the ``clk`` flops. Every flop is a scan
 flop, the spare flops included, and resets are synchronous after their
-synchronizers. In release 3.0 the chains hold, as the floorplan check traces
-them in the final layouts of the release 3.0 sign-off run:
+synchronizers. The chains hold the flops below in the final layouts of the
+release 4.0 sign-off run, by the chain lists of each level's flow, which the
+floorplan check traces:
 
 .. list-table::
    :header-rows: 1
@@ -386,23 +413,30 @@ them in the final layouts of the release 3.0 sign-off run:
    * - chains
      - flops
      - of which spare flops
-   * - 0 to 3
+   * - 0, 2 and 3
      - 596 (573 in ``u_front``, 23 in the top)
      - 6 of ``u_front``, 12 of the top
-   * - 4 to 7
-     - 504 (481 in the way, 23 in the top)
-     - 6 of the way, 12 of the top
-   * - 8 to 11
+   * - 1
+     - 600 (573 in ``u_front``, 27 in the top)
+     - 6 of ``u_front``, 14 of the top
+   * - 4, 5 and 8 to 11
      - 508 (481 in the way, 27 in the top)
      - 6 of the way, 14 of the top
+   * - 6 and 7
+     - 504 (481 in the way, 23 in the top)
+     - 6 of the way, 12 of the top
    * - 12 to 22
-     - 981 or 982
+     - 981
      - none
    * - 23
      - 101
      - 4
 
-The longest chain, 982 flops, sets the length of a shift.
+The longest chain, 981 flops, sets the length of a shift. Against release
+3.0, chains 1, 4 and 5 are four flops longer, with two more spare flops of
+the top each, and chains 12 to 22 hold 981 flops where release 3.0 had 981 or
+982. The top's chains are stitched on each new placement, so test patterns
+must be made from release 4.0's netlists.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +462,7 @@ functional mode.
 Spare cells and revision field
 ------------------------------
 
-Every level of release 2.0 holds groups of spare cells, fixed in place and
+Since release 2.0, every level holds groups of spare cells, fixed in place and
 tied off, and every bit of the revision in ID comes from a pair of tie cells.
 A fault found after the base layers are made can then be fixed in metal alone.
 The block team makes such a fix on the routed database, and the chip team
@@ -481,7 +515,7 @@ with ``scan_en``. The top's ``pclk`` groups are on chain 23, and its ``clk``
 groups on chains 0 to 11 between the partition's ``scan_out`` pin and the
 port.
 
-.. list-table:: Spare groups by level (floorplan check, release 3.0 sign-off run)
+.. list-table:: Spare groups by level (floorplan check, release 4.0 sign-off run)
    :header-rows: 1
 
    * - level
@@ -500,10 +534,10 @@ port.
      - 1.84% of 8,485
      - 17.4 um
    * - ``clt_top``
-     - 78 (76 on ``clk``, 2 on ``pclk``)
-     - 1,014
-     - 2.51% of 40,406
-     - 35.4 um
+     - 81 (79 on ``clk``, 2 on ``pclk``)
+     - 1,053
+     - 2.69% of 39,153
+     - 35.1 um
 
 A register's distance is Manhattan, centre to centre, to the nearest spare
 cell. In the way the six groups stand in two columns of three, one column to
@@ -514,7 +548,9 @@ over the stash and result FIFO, and singly beside any register that the grids
 leave more than 36 um from a group of its own clock. The two ``pclk`` groups
 stand in the north logic beside the APB registers, near (162, 198) and
 (162, 242) um. No group stands in a partition, an SRAM's halo or the
-monitor's keep-out.
+monitor's keep-out. The partitions' groups match release 3.0's in number and
+distance, and the top has three ``clk`` groups more than release 3.0's 78 on
+its new placement.
 
 What a metal-only fix may use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,17 +572,17 @@ What a metal-only fix may use
   "Metal-only trial 3: revision 0x23 and a registered alarm").
 - The revision pairs, which every fix moves (below).
 
-Release 3.0 is stitched so that every spare flop can serve. Each spare flop
-takes its scan input from a function flop of its own level, and the first
-top spare flop on each of chains 0 to 11 takes it from the partition's
-``scan_out`` pin. The flop after a spare flop takes its scan input through an
-AND with ``scan_en``, which holds it at 0 in functional mode. In release 2.0
-and 2.1 the spare flops closed the chains back to back, and only 2 of 12 in
-a way, 4 of 24 in the front, 12 of 150 on the top's ``clk`` and 1 of 4 on
-``pclk`` could serve.
+Since release 3.0 the chains are stitched so that every spare flop can serve.
+Each spare flop takes its scan input from a function flop of its own level,
+and the first top spare flop on each of chains 0 to 11 takes it from the
+partition's ``scan_out`` pin. The flop after a spare flop takes its scan input
+through an AND with ``scan_en``, which holds it at 0 in functional mode. In
+release 2.0 and 2.1 the spare flops closed the chains back to back, and only 2
+of 12 in a way, 4 of 24 in the front, 12 of 150 on the top's ``clk`` and 1 of
+4 on ``pclk`` could serve.
 
-The counts below are from the release 3.0 sign-off run's floorplan check of
-each level's final layout. The top has 78 spare groups, two of them on
+The counts below are from the release 4.0 sign-off run's floorplan check of
+each level's final layout. The top has 81 spare groups, two of them on
 ``pclk``.
 
 .. list-table:: Spare flops that can serve a fix
@@ -569,14 +605,14 @@ each level's final layout. The top has 78 spare groups, two of them on
      - 19.0 um
    * - ``clt_top``
      - ``clk``
-     - 152
-     - 152
-     - 36.6 um
+     - 158
+     - 158
+     - 36.2 um
    * - ``clt_top``
      - ``pclk``
      - 4
      - 4
-     - 33.6 um
+     - 33.5 um
 
 The last column is the Manhattan distance from the farthest function register
 of that clock to the nearest spare flop. A flop that a fix has used is a
@@ -614,125 +650,113 @@ net. A register without an enable takes one NAND2 of its group, and one with
 an enable two NAND2 and an inverter where the inverted enable is not at hand.
 Every fix that uses a spare flop runs the four-state reset simulation (``make
 xreset-LEVEL`` for the fix's build) and the core_reset run on its netlist,
-which the sign-off's gatesim check includes. A metal-only trial of release 2.0, which was not released,
-built ``mon_alarm`` so and passed both (run record "Metal-only trial 3:
-revision 0x23 and a registered alarm").
+which the sign-off's gatesim check includes. A metal-only trial of release
+2.0, which was not released, built ``mon_alarm`` so and passed both (run
+record "Metal-only trial 3: revision 0x23 and a registered alarm").
 
 Revision field
 ~~~~~~~~~~~~~~
 
-ID bits 7:0 read 0x30 in release 3.0, with bits 4 and 5 on their tie-high
-cells, 0x21 in release 2.1 and 0x20 in release 2.0. Bit i comes
-from ``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high``
+ID bits 7:0 read 0x40 in release 4.0, with bit 6 on its tie-high cell and
+the other seven bits on their tie-low cells. Bit i comes from
+``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high``
 (output H) and tie-low cell ``u_tie_low`` (output L) the flow places side by
-side and fixes. All eight pairs stand in the top's north logic, at x 158 to 163
-um and y 213 to 241 um. In release 2.0 bit 5 is read from its tie-high cell and
-the other seven from their tie-low cells; release 2.1 moves bit 0 to its
-tie-high cell.
+side and fixes. All eight pairs stand in the top's north logic, at x 154 to
+163 um and y 215 to 238 um in the release 4.0 layout (release 3.0's stood at
+x 158 to 163 um and y 213 to 241 um). Release 3.0 reads 0x30 (bits 4 and 5 on
+their tie-high cells), release 2.1 reads 0x21 and release 2.0 reads 0x20.
 
-Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x31
-for the first fix of release 3.0, 0x3F at most) by moving the read nets of the bits that change to
-the other cell of their pairs. Bits 7:4 change only with new base layers. The
-vias of a moved bit land inside the cells' M1 pins, so a fix changes at least
-V1 and M2 of the top, wherever its own change lies, and the top's GDS changes
-even for a fix inside a partition.
+Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x41
+for the first fix of release 4.0, 0x4F at most) by moving the read nets of
+the bits that change to the other cell of their pairs. Bits 7:4 change only
+with new base layers. The vias of a moved bit land inside the cells' M1
+pins, so a fix changes at least V1 and M2 of the top, wherever its own change
+lies, and the top's GDS changes even for a fix inside a partition.
+
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 is release 3.0's design with one fix of function, on new base
+layers. The chip team must know:
+
+- A core reset clears the core's copy of ECC_INJECT, and the register's value
+  returns to the core once the core leaves reset (section Resets). Nothing
+  else changes at the ports and registers.
+- ID reads 0x434C5440. Revisions 0x41 to 0x4F are left for metal-only fixes
+  of these base layers.
+- The core clock may run at 888 ps (1.125 GHz) or at the statement's 941 ps,
+  as in release 3.0. The block's port budgets stay in absolute terms at both
+  (header link 375 ps, result link 425 ps, update link 515 ps, APB 4 ns), and
+  so do the reset lengths and the bounds that the ECC_INJECT figure under
+  ``presetn`` rests on.
+- ``apb_pready`` and ``upd_ready`` are gated in the base layers as in release
+  3.0, and the views have no arc from ``test_mode``.
+- The cells are RVT and LVT, with no SLVT at any level. LVT is 19.0% of the
+  top's cells (20.4% in release 3.0), 14.4% of a way's and 3.1% of the
+  front's, the rest RVT.
+- The outline, partitions, monitor placement, halo and bump grid are release
+  3.0's, and every port other than a scan port keeps its edge and layers.
+  The top is a new layout, so the chip must take release 4.0's abstract and
+  views (section Outline and pins).
+- The views are characterized from the release 4.0 layout with the
+  constraints at 888 ps. Their insertion delays differ from release 3.0's
+  (section Clocks and insertion delay), and the block must be balanced again
+  at the chip. Their arcs do not depend on the period, and the scan ports'
+  budgets are 40% of the period (355 ps at 888 ps, 376 ps at 941 ps).
+- Chains 1, 4 and 5 and the top's own chains have new lengths, with 981
+  flops at most (section Scan and test).
+- The partitions come from release 3.0's RTL, constraints and flow, and
+  their sign-off figures equal release 3.0's. In the final DEF of the
+  release 4.0 sign-off run the top holds 81 spare groups against 78 and
+  2,121 hold buffers against 2,960. A metal-only fix now starts from release
+  4.0's database (section Asking for a metal-only fix).
 
 Release 3.0
 ~~~~~~~~~~~
 
-Release 3.0 is the 1.125 GHz grade on new base layers. The chip team must
-know:
-
-- The core clock may run at 888 ps (1.125 GHz) or at the statement's 941 ps.
-  The block's port budgets stay in absolute terms at both (header link
-  375 ps, result link 425 ps, update link 515 ps, APB 4 ns), so the chip's
-  side keeps the same budgets, and lookups per second rise by 6% at the
-  grade, with the same cycle counts.
-- ID reads 0x434C5430. Revisions 0x31 to 0x3F are left for metal-only fixes
-  of these base layers.
-- ``apb_pready`` and ``upd_ready`` behave at the ports as in release 2.1.
-  Each is now a ready register ANDed with a register, built in the base
-  layers. ``apb_pready`` takes the APB synchronizer's last stage ahead of its
-  test-mode bypass, so the views have no arc from ``test_mode`` to
-  ``apb_pready``, and in test mode the port stays low while ``presetn``'s
-  synchronizer holds the reset.
-- The cells are RVT and LVT, with no SLVT at any level. LVT is 20.4% of the top's cells, 14.4% of a
-  way's and 3.1% of the front's, the rest RVT.
-- The outline, partitions, monitor placement, halo and bump grid are release
-  2.0's, and every port other than a scan port keeps its edge and layers.
-  The pins moved along their edges with the new base layers, and three scan
-  outputs changed edge (section Outline and pins), so the chip must take
-  release 3.0's abstract.
-- The views are characterized from the release 3.0 layout with the
-  constraints at 888 ps, and have no arc from ``test_mode``. Their arcs do not
-  depend on the period, and the scan ports' budgets are 40% of the period
-  (355 ps at 888 ps, 376 ps at 941 ps).
-- The top's ``scan_en`` is a buffer tree built at placement, and every spare
-  flop of every level now takes its scan input from a function register, a
-  port or a partition pin, so every spare flop can serve a metal-only fix
-  (section What a metal-only fix may use).
+Release 3.0 is commit 919f24f and reads 0x434C5430. It was the first set of
+base layers at the 1.125 GHz grade. It built release 2.1's ready gates into
+its base layers, with ``apb_pready`` taking the APB synchronizer's last stage
+ahead of its test-mode bypass, and stitched every spare flop so that it can
+serve a fix. Its ports, registers, clocks and budgets are release 4.0's,
+except that a clear or value of ECC_INJECT that reaches the core during a
+core reset is lost (section Resets). A chip that takes release 3.0 parts
+uses the views and abstract built from that commit, and its metal-only fixes
+read 0x31 to 0x3F.
 
 Release 2.1
 ~~~~~~~~~~~
 
-Release 2.1 is the first metal-only fix of release 2.0. Its layout is the
-routed release 2.0 top with two changes made by ``flow/clt_top_eco2/rewire.tcl``
-(``make eco2``), and its partitions are release 2.0's:
-
-- revision bit 0 is read from its tie-high cell (ID 0x434C5421);
-- ``apb_pready`` is the APB ready register ANDed with the output of
-  ``u_apb_reset``, built from the NAND2 and inverter of the top's spare group
-  ``spare_64`` (12.5 um from the port's output buffer) between the register's
-  net and the output buffer. The NAND2's second input is ``net9238``, the
-  branch of the APB reset nearest to it;
-- ``upd_ready`` is the command FIFO's ready register ANDed with
-  ``front_rst_n``, built in the same way from ``spare_38`` (5.9 um from the
-  ready register). ``front_rst_n`` is registered from the same synchronizer
-  output at the same edge as the core logic reset, so the two are equal in
-  every cycle, and it sits at the front's reset pin near the port. The core
-  logic reset's own tree reaches the west edge 750 to 820 ps after the clock
-  edge, and a gate on its nearest branch left the port at -204.4 ps at SS.
-
-No cell was added, removed, resized or moved, and the fill is release 2.0's.
-Thirteen nets were routed again: the read net of bit 0 and, for each port, the
-ready net, the reset branch, the two tie nets of the spare group and the two
-new nets to the output buffer. Their wires lie on M1 to M7 and V1 to V6, so
-those masks of the top change. Every mask below M1, and every mask of ``clt_front`` and ``clt_way``,
-is release 2.0's. The sign-off command's frozen check compared the base layers,
-ports, pins, outline and netlist with the release 2.0 DEF (run record "Release
-2.1: the APB ready gate in metal").
-
-The chip team must know:
-
-- Both ready ports now fall one ``clk`` or ``pclk`` edge earlier in a reset
-  than in release 2.0, and rise at the same edge after it.
-- The hand-off views of release 2.1 are made from the fix's database. The
-  abstract is unchanged, and no output has an arc from ``presetn`` or
-  ``rst_n`` (``make handoff-check``).
-- The paths to ``apb_pready`` and ``upd_ready`` now also start at a reset
-  register of their own clock, so both ports stay synchronous and no new
-  crossing appears. The APB reset passes an AND2 with the inverted
-  ``test_mode``, so the Liberty views now carry a combinational arc from
-  ``test_mode`` to ``apb_pready``. ``test_mode`` is static, so the arc times
-  no path in use, and the chip must not constrain it as one.
+Release 2.1 is commit fc5cc4d and reads 0x434C5421. It is the first
+metal-only fix of release 2.0, made on the routed release 2.0 top by
+``make eco2`` with release 2.0's partitions (run record "Release 2.1: the
+ready gates in metal"). It ANDs ``apb_pready`` with the APB logic's reset and
+``upd_ready`` with ``front_rst_n``, each from a spare NAND2 and inverter of
+the top, and moves revision bit 0 to its tie-high cell. No cell was added,
+removed, resized or moved. Thirteen nets were routed again on M1 to M7 and V1
+to V6, so only those masks of the top changed, and its abstract is release
+2.0's. Both ready ports fall one edge earlier in a reset than in release 2.0.
+Its views carry a combinational arc from ``test_mode`` to ``apb_pready``,
+which times no path in use, since ``test_mode`` is static, and the chip must
+not constrain it as one.
 
 Asking for a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A chip team that needs a metal-only fix gives the block team the fault and
-asks for:
+A chip team that needs a metal-only fix of release 4.0 gives the block team
+the fault and asks for:
 
-- the RTL change, as a patch on release 3.0's ``rtl/`` that make applies to a
+- the RTL change, as a patch on release 4.0's ``rtl/`` that make applies to a
   copy, with the testbench change that tests it;
-- the revision value of the fix, which the same patch sets in the RTL and in
-  the reference model;
+- the revision value of the fix (0x41 for the first), which the same patch
+  sets in the RTL and in the reference model;
 - the frozen table of the fix's sign-off configuration, which starts from
-  release 3.0's final top DEF, keeps ``base_layers``, ``ports``, ``pins``,
+  release 4.0's final top DEF, keeps ``base_layers``, ``ports``, ``pins``,
   ``pin_order``, ``outline`` and ``netlist``, and lists under ``except`` the
   cells and ports whose connections the fix changes, the used spare cells
   among them. The sign-off command fails a name under ``except`` that
   matches no change, and without ``netlist`` a used spare shows none;
-- a stage of its own, on release 3.0's database, with the make rules of
+- a stage of its own, on release 4.0's database, with the make rules of
   ``eco/metal.mk``, after the model of
   ``flow/clt_top_eco2/rewire.tcl`` and ``signoff/clt_top_eco2.toml`` (both at
   commit fc5cc4d), with the whole sign-off;
@@ -836,42 +860,43 @@ dependence of the tables is not checked.
      - largest difference
    * - SS
      - 1,817, and 96 pins without arcs
-     - +1.9 ps (``clk`` to ``hdr_ready``, late)
+     - +1.8 ps (``clk`` to ``hdr_ready``, late)
    * - TT
      - 1,817, and 96 pins without arcs
-     - -2.1 ps (``scan_en`` to ``clk``, setup)
+     - +1.5 ps (``clk`` to ``hdr_ready``, late)
    * - FF
      - 1,817, and 96 pins without arcs
-     - -2.6 ps (``scan_en`` to ``clk``, setup)
+     - -5.0 ps (``scan_en`` to ``clk``, setup, at ``spare_77_flop0``)
 
-These are the release 3.0 sign-off run's, in which ``make handoff-check``
+These are the release 4.0 sign-off run's, in which ``make handoff-check``
 compared every port arc of each corner's view on the handed-over SDC, and all
-three corners passed. Release 2.1's views had 1,818 arcs, two of them from
-``test_mode`` to ``apb_pready``; release 3.0's have none from ``test_mode``.
-The same check found no output with an arc from ``presetn`` or ``rst_n`` at
-any corner.
+three corners passed. The arcs and the pins without arcs are as many as in
+release 3.0, and none comes from ``test_mode``. Release 2.1's views had 1,818
+arcs, two of them from ``test_mode`` to ``apb_pready``. The same check found
+no output with an arc from ``presetn`` or ``rst_n`` at any corner (191
+outputs checked).
 
 The view check compares the ports of the abstract, of the three timing views
 and of the netlist. It checks that every signal pin lies on an edge, that the
 abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
 bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
 date, that the partitions have layout, and that the SRAMs and the monitor are
-placed by name. It passed in the release 3.0 sign-off run, with 975 signal
+placed by name. It passed in the release 4.0 sign-off run, with 975 signal
 pins in the abstract and in each view. ``make handoff-selftest`` feeds the
 checks four bad inputs: the slow view with the setup arc of ``upd_valid``
 30 ps late, the way's SPEF without its first 100 nets, the abstract without
 one ``VDDA`` site, and the slow view with a combinational arc from
-``presetn`` to ``apb_pready``. ``make signoff`` does not run the self-test.
-Run afterwards on the build of the release 3.0 sign-off run, all four failed
-as they must.
+``presetn`` to ``apb_pready``. ``make signoff`` does not run the self-test,
+and it was not run on the build of the release 4.0 sign-off run. On the build
+of the release 3.0 sign-off run all four failed as they must.
 
-Release 3.0's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS``
-and ``VDDA``), counted in the file that the release 3.0 sign-off run handed
-off; 938 of them moved against release 2.1's, which was release 2.0's byte for
-byte.
-The router read back an abstract built before release 1.0 and found 978 pins
-and the obstructions. No released abstract was read back by the router, and
-no abstract was tried in a chip-level placement.
+Release 4.0's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
+``VDDA``) and no ``SYMMETRY``, counted in the file that the release 4.0
+sign-off run handed off. Release 3.0's abstract also had 978 pins. It was not
+at hand, so the two were not compared pin by pin. The router read back an
+abstract built before release 1.0 and found 978 pins and the obstructions. No
+released abstract was read back by the router, and no abstract was tried in a
+chip-level placement.
 
 Estimates and open items
 ------------------------
@@ -882,10 +907,11 @@ Estimates and open items
   every corner, and the constraints supply the early side of its outputs.
 - The bump pitch of 40 um and the 16 um pad are assumptions.
 - The DRC deck ran on 233 of the top's 1,161 windows of 10 um in the release
-  3.0 sign-off run. It found no marker outside the 15 rules that stock blocks
-  break too, and the 98,197 markers in those rules were not judged.
-- The stash compare (+3.8 ps at 888 ps) and the header link into the front
-  (+14.4 ps) have no room for a spare gate, so a fix there needs base layers.
+  4.0 sign-off run. It found no marker outside the 15 rules that stock blocks
+  break too, and the 99,580 markers in those rules were not judged.
+- The stash compare (+7.0 ps at 888 ps) and the header link into the front
+  (+18.1 ps) have no room for a spare gate, so a fix there needs base layers
+  (design plan, section Release 2.0: spare cells).
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
 - Release 2.1 is the only released metal-only fix, and it uses spare gates
