@@ -26,7 +26,8 @@ specification, section APB registers, defines it. Every level holds groups
 of spare cells for a later metal-only fix.
 
 Release 4.0 is commit 6cc2b1c. Its sign-off run is ``make signoff`` at that
-commit in a fresh clone, which signed off each level at 941 ps (``clt_way``,
+commit in a fresh clone with an empty build folder, which built every level
+and signed off each at 941 ps (``clt_way``,
 ``clt_front``, ``clt_top``) and at 888 ps (``clt_way_1125``,
 ``clt_front_1125``, ``clt_top_1125``) and ran the project's steps (run record
 "Release 4.0 sign-off run"). The partitions' RTL, constraints and flow are

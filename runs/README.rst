@@ -757,6 +757,66 @@ the cells, and utilization is that area over the core.
      - 40,368
      - not kept
      - not kept
+   * - release-4.0
+     - ``clt_way``
+     - sign-off at 941 ps, SIGNOFF PASS (``make signoff`` at 6cc2b1c from an empty build folder)
+     - +69.3
+     - 0
+     - +10.3
+     - 0
+     - 3,984
+     - 681.2
+     - 71.1%
+   * - release-4.0
+     - ``clt_way_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +53.3
+     - 0
+     - +10.3
+     - 0
+     - 3,984
+     - 681.2
+     - 71.1%
+   * - release-4.0
+     - ``clt_front``
+     - sign-off at 941 ps, SIGNOFF PASS
+     - +58.2
+     - 0
+     - +13.2
+     - 0
+     - 8,665
+     - 1,393.9
+     - 58.1%
+   * - release-4.0
+     - ``clt_front_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +27.0
+     - 0
+     - +13.2
+     - 0
+     - 8,665
+     - 1,393.9
+     - 58.1%
+   * - release-4.0
+     - ``clt_top``
+     - sign-off at 941 ps, SIGNOFF PASS; every project step passes
+     - +60.0
+     - 0
+     - +8.4
+     - 0
+     - 40,368
+     - 6,905.0
+     - 56.7%
+   * - release-4.0
+     - ``clt_top_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +7.0
+     - 0
+     - +8.4
+     - 0
+     - 40,368
+     - 6,905.0
+     - 56.7%
 
 Rows g-t1 to g-t5 are the closure at 888 ps (run record "Release 3.0:
 closing at 888 ps"). Their slack is the sign-off command's at 888 ps
@@ -921,6 +981,9 @@ Records:
   core reset and the top's new layout (r4-t1 to r4-t4): the ``scan_en``
   branch width, the stash capture clock, the partition feeds on extracted
   wires and the two new tests that the mutants check needed.
+- ``release40_signoff.rst``: the release 4.0 run, ``make signoff`` from a
+  clean checkout, with the six verdicts, the project's steps and a table
+  against release 3.0.
 - ``release30_signoff.rst``: the release 3.0 run, ``make signoff`` from a
   clean checkout, with the six verdicts, the project's steps and a table
   against release 2.0.
