@@ -26,6 +26,21 @@ global_route -start_incremental
 # facing_skew_limit after them, which keeps 10 ps of the 30 for the wires
 # that the ECO routes again. The arrivals are measured as the tree stage
 # measures them, with copies of its procs.
+#
+# A delay buffer stands beside the partition's pin, and the feed buffer
+# beside the branch that it comes from, up to partition_feed_reach away.
+# Without the delay buffer, the feed buffer drives the pin over that whole
+# wire, into the partition's own pin capacitance, and a BUFx4 read 94 ps at
+# SS over 85 um on estimated wires. Each partition's clock pin is therefore
+# held to the tree's own bound, clock_max_slew at SS, which keeps it under
+# the 60 ps limit at TT. A partition fed without delay buffers can also lie
+# more than facing_skew_limit after its facing registers with none left to
+# remove. In either case the driver of the pin's own net takes the first of
+# the drivers below that brings the pin under the bound and its registers
+# within facing_skew_limit of their facing registers, and the stage stops
+# where none does. A driver that also drives other loads is left alone, and
+# the stage stops if the pin's slew is over. A net that the timer reads
+# anew (the pin joined to the feed net) is timed on estimated wires.
 proc clock_arrival_at {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -71,6 +86,11 @@ proc view_insertion {library pin_name slew} {
   expr {$total / 2.0}
 }
 
+# Worst slew at a pin over both edges and every scene, which is SS.
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
 # Mean arrival of the top registers that launch into a partition or
 # capture from it.
 proc facing_arrival {name} {
@@ -97,6 +117,10 @@ proc facing_arrival {name} {
 }
 
 set facing_skew_limit 20.0            ;# ps
+# Drivers tried on a partition's clock pin whose slew is over the bound,
+# weakest first.
+set partition_pin_drivers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set block [ord::get_db_block]
 foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == clk"] {
   set name [get_full_name [get_cells -of_objects $pin]]
@@ -126,6 +150,40 @@ foreach pin [get_pins -of_objects [get_cells {u_way* u_front}] -filter "name == 
   }
   puts [format "Partition feed %s: registers %+.1f ps from their facing registers after %d delay buffers removed" \
     $name $skew $removed]
+
+  set slew [pin_slew $pin]
+  set pin_net [[[$block findInst $name] findITerm clk] getNet]
+  set driver [[$pin_net getFirstOutput] getInst]
+  set own_net [expr {[llength [$pin_net getITerms]] == 2 && [llength [$pin_net getBTerms]] == 0}]
+  if {$slew > $clock_max_slew && !$own_net} {
+    fail [format "%s/clk has %.1f ps of slew at SS, and its driver %s drives other loads too" \
+      $name $slew [$driver getName]]
+  }
+  if {$skew > $facing_skew_limit && !$own_net} {
+    puts [format "Partition feed %s: registers %+.1f ps from their facing registers, and the pin's driver %s drives other loads too" \
+      $name $skew [$driver getName]]
+  }
+  if {$own_net && ($slew > $clock_max_slew || $skew > $facing_skew_limit)} {
+    set before [[$driver getMaster] getName]
+    set chosen ""
+    foreach candidate $partition_pin_drivers {
+      $driver swapMaster [[ord::get_db] findMaster $candidate]
+      set slew [pin_slew $pin]
+      set skew [expr {[clock_arrival_at $pin SS] + $insertion - $facing}]
+      puts [format "Partition feed %s: %s as the pin's driver gives %.1f ps of slew and registers %+.1f ps" \
+        $name $candidate $slew $skew]
+      if {$slew <= $clock_max_slew && abs($skew) <= $facing_skew_limit} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      fail "no buffer of partition_pin_drivers holds $name/clk under $clock_max_slew ps at SS and its registers within $facing_skew_limit ps"
+    }
+    puts [format "Partition feed %s: pin driver %s resized from %s to %s, %.1f ps of slew at SS, registers %+.1f ps" \
+      $name [$driver getName] $before $chosen $slew $skew]
+  }
+  puts [format "Partition feed %s: clock pin at %.1f ps of slew at SS" $name $slew]
 }
 
 # SCAN ENABLE BRANCHES
