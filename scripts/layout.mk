@@ -23,7 +23,8 @@ LAYOUT_LEFS = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
 	$(LAYOUT_KIT_LEF)/fakeram_256x128.lef build/clt_way/clt_way.lef build/clt_front/clt_front.lef \
 	views/procmon/procmon.lef
 
-LAYOUT_CHECKS := layout-flat layout-clocks layout-monitor layout-vdda layout-ir layout-clock-slew
+LAYOUT_CHECKS := layout-flat layout-clocks layout-monitor layout-vdda layout-ir layout-clock-slew \
+	layout-partition-clock-slew
 
 .PHONY: layout-checks layout-checks-1125 layout-checks-selftest $(LAYOUT_CHECKS)
 
@@ -59,6 +60,11 @@ layout-monitor:
 layout-clock-slew:
 	@$(LAYOUT_TIMING) clock-slew --period $(LAYOUT_PERIOD)
 
+# Sign-off's clocks check holds the registers' clock pins to 60 ps at TT.
+# The partitions' clock pins of the top are held to the same limit here.
+layout-partition-clock-slew:
+	@$(LAYOUT_TIMING) partition-clock-slew --levels clt_top --corners TT --period $(LAYOUT_PERIOD)
+
 # ANALOG SUPPLY AND IR BUDGET
 layout-vdda:
 	@$(LAYOUT_SUPPLY) vdda $(LAYOUT_TOP_DEF) --bumps flow/clt_top/bumps.tcl --lef $(LAYOUT_LEFS)
@@ -76,7 +82,7 @@ layout-ir:
 # generated under build/checks/layout/bad.
 LAYOUT_BAD_DIR := $(LAYOUT_CHECK_DIR)/bad
 LAYOUT_BAD_CHECKS := layout-bad-flat layout-bad-period layout-bad-clocks layout-bad-clocks-top \
-	layout-bad-monitor layout-bad-vdda layout-bad-ir layout-bad-clock-slew
+	layout-bad-monitor layout-bad-vdda layout-bad-ir layout-bad-clock-slew layout-bad-partition-clock-slew
 .PHONY: $(LAYOUT_BAD_CHECKS)
 
 # The way at a 600 ps clock.
@@ -115,6 +121,13 @@ layout-bad-clock-slew:
 	@$(LAYOUT_TIMING) clock-slew --levels clt_way --corners SS --constraints $(LAYOUT_BAD_DIR)/slew \
 	  --period $(LAYOUT_PERIOD) --out $(LAYOUT_BAD_DIR)/slew/timing
 
+# The top with eight times the resistance and capacitance on the wire into
+# the clock pin of u_way0, at TT.
+layout-bad-partition-clock-slew:
+	@$(LAYOUT_BAD) clock-wire --instance u_way0 --corner TT --scale 8 --out $(LAYOUT_BAD_DIR)/clock_wire
+	@$(LAYOUT_TIMING) partition-clock-slew --levels clt_top --corners TT --layout clt_top=$(LAYOUT_BAD_DIR)/clock_wire \
+	  --period $(LAYOUT_PERIOD) --out $(LAYOUT_BAD_DIR)/clock_wire/timing
+
 # The top with a VDDA wire run onto its neighbour.
 layout-bad-vdda:
 	@mkdir -p $(LAYOUT_BAD_DIR)
@@ -133,7 +146,8 @@ layout-checks-selftest:
 	  "layout-bad-clocks|registers have no clock arrival" \
 	  "layout-bad-clocks-top|top registers that face it (under 30 ps required)" \
 	  "layout-bad-monitor|earliest change 3000" "layout-bad-vdda|VDDA touches net" \
-	  "layout-bad-ir|over the levels (at most 3%)" "layout-bad-clock-slew|over 20 ps"; do \
+	  "layout-bad-ir|over the levels (at most 3%)" "layout-bad-clock-slew|over 20 ps" \
+	  "layout-bad-partition-clock-slew|u_way0/clk has"; do \
 	  target=$${test%%|*}; reason=$${test#*|}; \
 	  if $(MAKE) --no-print-directory $$target > build/checks/$$target.log 2>&1; then \
 	    echo "FAIL  $$target: passed, but the input is bad"; failed=1; \

@@ -90,6 +90,49 @@ def clock_delay(args):
     (out / "6_final.spef").symlink_to(Path(spef).resolve())
 
 
+def clock_wire(args):
+    """The top's parasitics at a corner with the wire into one partition's clock pin scaled up, as a longer one."""
+    netlist, spef, _ = timing.layout_files("clt_top", args.corner)
+    text = Path(netlist).read_text()
+    instance = re.search(rf"^\s*\w+\s+{re.escape(args.instance)}\s+\((.*?)\);", text, re.MULTILINE | re.DOTALL)
+    if instance is None:
+        sys.exit(f"{netlist}: no instance {args.instance}")
+    pin = re.search(r"\.clk\(([^()]+)\)", instance.group(1))
+    if pin is None:
+        sys.exit(f"{netlist}: {args.instance} has no clk connection")
+    net = pin.group(1).strip()
+    lines = Path(spef).read_text().splitlines(keepends=True)
+    index = next((line.split()[0] for line in lines if line.startswith("*") and line.split()[1:2] == [net]), None)
+    if index is None:
+        sys.exit(f"{spef}: no name map entry for {net}")
+    scaled, section, inside = 0, "", False
+    for number_, line in enumerate(lines):
+        words = line.split()
+        if line.startswith("*D_NET"):
+            inside = words[1] == index
+            if inside:
+                lines[number_] = f"*D_NET {index} {float(words[2]) * args.scale:g}\n"
+            continue
+        if not inside:
+            continue
+        if line.startswith("*END"):
+            inside = False
+        elif line.startswith("*"):
+            section = words[0]
+        elif section in ("*CAP", "*RES") and len(words) >= 3:
+            words[-1] = f"{float(words[-1]) * args.scale:g}"
+            lines[number_] = " ".join(words) + "\n"
+            scaled += 1
+    if scaled == 0:
+        sys.exit(f"{spef}: no capacitance or resistance on {net}")
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "6_final.v").unlink(missing_ok=True)
+    (out / "6_final.v").symlink_to(Path(netlist).resolve())
+    (out / "6_final.spef").write_text("".join(lines))
+    print(f"{net} into {args.instance}/clk: {scaled} values scaled by {args.scale:g} in {out / '6_final.spef'}")
+
+
 # ANALOG SUPPLY
 def vdda_short(args):
     """A VDDA wire on its widest layer run onto the nearest shape of another net on that layer."""
@@ -166,6 +209,11 @@ def main():
     command.add_argument("--instance", default="u_way0")
     command.add_argument("--stages", type=int, default=8)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("clock-wire")
+    command.add_argument("--instance", default="u_way0")
+    command.add_argument("--corner", default="TT")
+    command.add_argument("--scale", type=float, default=8)
+    command.add_argument("--out", required=True)
     command = commands.add_parser("vdda-short")
     command.add_argument("def_file")
     command.add_argument("--lef", nargs="+", required=True)
@@ -175,7 +223,8 @@ def main():
     command.add_argument("--partition-level", default="clt_front")
     command.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"period": period, "clock-port": clock_port, "clock-delay": clock_delay, "slew-limit": slew_limit, "monitor-window": monitor_window,
+    {"period": period, "clock-port": clock_port, "clock-delay": clock_delay, "clock-wire": clock_wire,
+     "slew-limit": slew_limit, "monitor-window": monitor_window,
      "vdda-short": vdda_short, "drop-reports": drop_reports}[args.input](args)
 
 

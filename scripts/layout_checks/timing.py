@@ -22,6 +22,11 @@ THREADS = 4
 
 # The plan's bound on the clock offset between levels, in ps.
 LEVEL_OFFSET_LIMIT = 30.0
+# Sign-off's limit on clock-pin slew at TT in ASAP7 (its clocks check, which
+# reads the registers' clock pins), held here at the partitions' clock pins,
+# in ps.
+PARTITION_CLOCK_SLEW_LIMIT = 60.0
+PARTITION_CLOCK_SLEW_CORNER = "TT"
 # The monitor's Liberty constraints and output window, in ps.
 MONITOR_SETUP = 1500.0
 MONITOR_HOLD = 300.0
@@ -501,9 +506,51 @@ def clock_slew(args):
     return verdict.finish()
 
 
+# PARTITION CLOCK PINS
+def partition_clock_slew(args):
+    """Slew at each partition's clock pin of the top at TT, against sign-off's clock-pin limit."""
+    verdict = Verdict("partition clock pin slew")
+    rows = []
+    if args.corners != [PARTITION_CLOCK_SLEW_CORNER]:
+        verdict.fail(f"the limit holds at {PARTITION_CLOCK_SLEW_CORNER}, and the check was asked for "
+                     f"{', '.join(args.corners)}")
+        return verdict.finish()
+    args.levels = [level for level in args.levels if level == "clt_top"]
+    if not args.levels:
+        verdict.fail("only clt_top has partition clock pins, and it was not asked for")
+        return verdict.finish()
+    for level, mode, corner, folder, reason in sessions(args, modes=("func",)):
+        if folder is None:
+            verdict.fail(f"{level} {mode} {corner}: {reason}")
+            continue
+        found = [row for row in read_results(folder) if row[0] == "partition_clock"]
+        expected = []
+        for module in PARTITION_MODULES:
+            try:
+                expected += instances(layout_files(level, corner)[0], module)
+            except CannotRun as error:
+                verdict.fail(f"{level} {corner}: {error}")
+        if sorted(row[1] for row in found) != sorted(expected):
+            verdict.fail(f"{level} {corner}: clock pins read at {', '.join(row[1] for row in found) or 'no partition'}, "
+                         f"while the netlist holds {', '.join(expected) or 'none'}")
+        for row in found:
+            instance = row[1]
+            slew = number(row[4]) if len(row) > 4 else None
+            if slew is None:
+                verdict.fail(f"{level} {corner}: no slew at {instance}/clk")
+                continue
+            state = "over" if slew > PARTITION_CLOCK_SLEW_LIMIT else "within"
+            rows.append([level, corner, f"{instance}/clk", f"{slew:.1f}", f"{PARTITION_CLOCK_SLEW_LIMIT:g}", state])
+            if slew > PARTITION_CLOCK_SLEW_LIMIT:
+                verdict.fail(f"{level} {corner}: {instance}/clk has {slew:.1f} ps of slew, over "
+                             f"{PARTITION_CLOCK_SLEW_LIMIT:g} ps")
+    table(["level", "corner", "pin", "slew (ps)", "limit (ps)", ""], rows)
+    return verdict.finish()
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["flat", "clocks", "monitor", "clock-slew"])
+    parser.add_argument("check", choices=["flat", "clocks", "monitor", "clock-slew", "partition-clock-slew"])
     parser.add_argument("--levels", nargs="+", default=list(LEVELS))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--constraints", default="constraints")
@@ -518,7 +565,8 @@ def main():
     for entry in args.layout:
         level, _, folder = entry.partition("=")
         LAYOUT_FOLDERS[level] = folder
-    check = {"flat": flat, "clocks": clocks, "monitor": monitor, "clock-slew": clock_slew}[args.check]
+    check = {"flat": flat, "clocks": clocks, "monitor": monitor, "clock-slew": clock_slew,
+             "partition-clock-slew": partition_clock_slew}[args.check]
     return check(args)
 
 
