@@ -919,6 +919,19 @@ sign-off run is covered once that run passes.
        core runs (release 4.0; interface specification, section Error
        injection).
      - inject_both_resets, power_up
+   * - 72
+     - Release 4.0: the routed ECO took the delay buffer off the clock pin of
+       ``u_way1`` and left the feed buffer, 84.6 um away, to drive the pin,
+       which read 74.3 ps of slew at TT against 60 (91.4 ps at SS). No step
+       of ``make signoff`` read the partitions' clock pins at TT, since
+       sign-off's ``clocks`` check reads the registers' clock pins.
+     - serious
+     - The ECO holds each partition's clock pin to the tree's bound of 60 ps
+       at SS, and a partition fed without delay buffers within its skew
+       limit, by resizing the driver of the pin's own net; the layout checks
+       read every partition's clock pin at TT against 60 ps (release 5.0).
+     - ``layout-partition-clock-slew``, which fails on release 4.0's layout
+       at ``u_way1/clk`` (74.3 ps)
 
 Checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -927,8 +940,8 @@ These cases were worked through the release 2.0 sections without a fault:
 
 - Software that reads ID sees 0x434C5401 on releases 1.0 and 1.1, 0x434C5420
   on release 2.0, 0x434C5421 to 0x434C542F on its metal fixes, 0x434C5430
-  on release 3.0 and 0x434C5440 on release 4.0, with bits 31:8 the same in
-  all of them. A bit changed
+  on release 3.0, 0x434C5440 on release 4.0 and 0x434C5450 on release 5.0,
+  with bits 31:8 the same in all of them. A bit changed
   twice, as from 0x21 to 0x22, moves bit 0's wire back to its tie-low and bit
   1's to its tie-high, which each pair allows any number of times.
 - A spare flop holds its shifted value through scan capture, because ENA and

@@ -7,11 +7,12 @@ acceptance. The table is a four-way cuckoo hash of 4 x 1,024 slots with a stash
 of 32 entries in flops. The management CPU edits the table with 128-bit commands
 on a credit link and reads status and counters over APB. This page gives what is
 seen at the ports and registers of ``clt_top`` and at the ports of its two
-partitions, ``clt_front`` and ``clt_way``, in releases 2.1, 3.0 and 4.0.
-Release 3.0 builds release 2.1's ready gates into its base layers, and
+partitions, ``clt_front`` and ``clt_way``, in releases 2.1, 3.0, 4.0 and
+5.0. Release 3.0 builds release 2.1's ready gates into its base layers,
 release 4.0 adds the clear of the core's copy of ECC_INJECT by a core reset
-(section Error injection). Otherwise the three differ at the ports and
-registers only in their revision. The core clock
+(section Error injection), and release 5.0 keeps release 4.0's function on
+new base layers. Otherwise the four differ at the ports and registers only
+in their revision. The core clock
 runs at 888 ps (the 1.125 GHz grade) or at 941 ps, and a figure that depends
 on it is given at both where they differ. Section Resets says how release
 2.0 and earlier differ at the ready ports, and section Revision field how the
@@ -562,7 +563,7 @@ it at the edge at which the block registers its answer, ``apb_pready``,
    * - 0x000
      - ID
      - RO
-     - 31:8: 0x434C54; 7:0: revision, 0x40 in release 4.0, 0x30 in release 3.0 and 0x21 in release 2.1 (section Revision field), so ID reads 0x434C5440, 0x434C5430 or 0x434C5421
+     - 31:8: 0x434C54; 7:0: revision, 0x50 in release 5.0, 0x40 in release 4.0, 0x30 in release 3.0 and 0x21 in release 2.1 (section Revision field), so ID reads 0x434C5450, 0x434C5440, 0x434C5430 or 0x434C5421
    * - 0x004
      - STATUS
      - RO
@@ -658,6 +659,10 @@ fix of those base layers raises bits 3:0.
      - release 4.0
    * - 0x41 to 0x4F
      - metal-only fixes of release 4.0
+   * - 0x50
+     - release 5.0
+   * - 0x51 to 0x5F
+     - metal-only fixes of release 5.0
 
 Releases 1.0 and 1.1 both read 0x01, which stands for release 1.x as a whole.
 Base revision 0 is used for nothing else. Release 1.0 has no COUNTER_CLEAR and
@@ -673,9 +678,11 @@ revision to 3 and reads 0x30, with revision bits 4 and 5 on their tie-high
 cells and the others on their tie-low cells. Its RTL holds release 2.1's ready
 gates. Release 4.0 has new base layers again and reads 0x40, with revision
 bit 6 on its tie-high cell. Its core reset clears the core's copy of
-ECC_INJECT (section Error injection). A part that reads 0x21, 0x30 or 0x40
-has the ready ports described in section Resets, and a part that reads 0x20
-or 0x01 has those of section Release 2.0 and earlier.
+ECC_INJECT (section Error injection). Release 5.0 has release 4.0's function
+on new base layers of the top and reads 0x50, with revision bits 6 and 4 on
+their tie-high cells. A part that reads 0x21, 0x30, 0x40 or 0x50 has the
+ready ports described in section Resets, and a part that reads 0x20 or 0x01
+has those of section Release 2.0 and earlier.
 
 Revision tie cells
 ~~~~~~~~~~~~~~~~~~
@@ -882,7 +889,7 @@ the reset cut off can be high behind the gate. ``apb_pslverr`` can then be high,
 and ``apb_prdata`` can hold the read's data, while ``apb_pready`` is low. Edge 3
 clears both. ``apb_prdata`` is not gated, because gating its 32 bits as well
 would have taken 33 more spare gates at the north edge in release 2.1, and
-releases 3.0 and 4.0 keep release 2.1's ports.
+releases 3.0, 4.0 and 5.0 keep release 2.1's ports.
 
 Error injection under presetn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,7 +126,7 @@ each. A test passes when the simulator exits 0, the test prints its own pass
 line, and no line starts with FAIL or ERROR. CI runs them with the function
 checks, since ``make unit`` took 0.39 s for all three at commit 0658212.
 
-The top's test expects ID 0x434C5440, release 4.0's. ``make unit-selftest``
+The top's test expects ID 0x434C5450, release 5.0's. ``make unit-selftest``
 runs it with ``+id=434C5401``, release 1.x's value, and passes only when the
 test then fails on its ID read.
 
@@ -1470,5 +1470,34 @@ Function checks on release 4.0's RTL and testbench (commit 208a8e5, whose
        other's
    * - sign-off bench, coverage and mutants
      - in the release run (run record "Release 4.0 sign-off run")
+
+Release 5.0
+-----------
+
+Release 5.0 keeps release 4.0's function and testbench and raises the
+revision to 0x50 for its new base layers. The RTL, the model's
+``ID_BASE_REVISION`` and the top's smoke test take the revision in one
+commit, which changes nothing else in ``rtl/``, ``tb/`` or ``model/``.
+
+Function checks on release 5.0's RTL and testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make sim``
+     - the model's run and all 30 runs pass (31 passed, 0 failed)
+   * - ``make sim-four-state``
+     - all 22 runs pass
+   * - ``make unit``, ``make unit-selftest``
+     - pass; the top's test reads 0x434C5450, and fails when told to expect
+       0x434C5401
+   * - sign-off mutants of ``clt_top``
+     - 26 of 30 and 17 of 20, with survivors 10, 21, 24 and 25, and 92, 97
+       and 106, as in release 4.0 (``signoff run --only mutants`` on the
+       RTL of that commit)
+   * - sign-off bench, coverage and mutants
+     - in the release run (run record "Release 5.0 sign-off run")
 
 .. include:: assertions.rst

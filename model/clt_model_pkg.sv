@@ -29,7 +29,7 @@ package clt_model_pkg;
 
   // ID REGISTER
   localparam logic [23:0] ID_CODE = 24'h434C54;          // bits 31:8
-  localparam logic [3:0] ID_BASE_REVISION = 4'h4;        // bits 7:4, release 4.0
+  localparam logic [3:0] ID_BASE_REVISION = 4'h5;        // bits 7:4, release 5.0
   localparam logic [3:0] ID_METAL_FIX = 4'h0;            // bits 3:0
   localparam logic [31:0] ID_VALUE = {ID_CODE, ID_BASE_REVISION, ID_METAL_FIX};
 

@@ -29,7 +29,7 @@ module clt_apb_regs (
 );
 
   localparam logic [23:0] ID_DEVICE = 24'h434C54;
-  localparam logic [7:0] REVISION = 8'h40;     // base revision 4, no metal fix
+  localparam logic [7:0] REVISION = 8'h50;     // base revision 5, no metal fix
   localparam logic [9:0] ID = 10'h000;
   localparam logic [9:0] STATUS = 10'h001;
   localparam logic [9:0] ALARM = 10'h002;

@@ -7,7 +7,7 @@ module clt_top_tb;
   localparam int CLK_PERIOD = 941;
   localparam int PCLK_PERIOD = 10000;
   localparam int LATENCY = 13;
-  localparam logic [31:0] ID_VALUE = 32'h434C5440;
+  localparam logic [31:0] ID_VALUE = 32'h434C5450;
 
   // DUT PORTS
   logic clk = 1'b0;
