@@ -320,8 +320,10 @@ closed at SS (0.63 V, 100 C), hold at SS and FF.
 
 The top's clock tree feeds each partition's clock pin early by the
 partition's own insertion delay, taken from its timing view, so that paths
-between levels see under 30 ps of skew. The SRAM clock pins join the register
-tree.
+between levels see under 30 ps of skew. On the routed top the ECO measures
+each feed again and sizes the buffer that drives a partition's clock pin, so
+that the pin stays under the tree's slew bound of 60 ps at SS. The SRAM clock
+pins join the register tree.
 
 Port budgets
 ------------
@@ -472,8 +474,8 @@ tree, repair and fill work around them. Their instances are named
 The plan was derived from the release 1.1 run (``make signoff`` at 0966f37,
 run record "Release 1.1 sign-off run"), and we keep that derivation below
 where it still holds. Release 3.0 built new base layers at the 1.125 GHz
-grade and release 4.0 builds them again, and the figures of the layout as
-built come from release 4.0's build folder:
+grade, releases 4.0 and 5.0 build them again, and the figures of the
+layout as built come from release 5.0's build folder:
 the placed and final DEFs of ``clt_way``, ``clt_front`` and ``clt_top``, and
 under ``signoff/`` the grade's sign-off runs (``clt_way_1125``,
 ``clt_front_1125`` and ``clt_top_1125``, at 888 ps), since the timing room
@@ -553,11 +555,11 @@ Every way instance holds its own six groups, 24 in the block.
 At the top the area sets the count, not the share. A first estimate from
 the counts alone gave about 55 groups there, and the release 1.1
 derivation, which laid a 40 um grid over each standard-cell area (commit
-52e8488), needed 76. The built top holds 77: 33 on its base grid, 9 on the
-finer grid over the engine and merge, 22 on the finer grid over the stash and
-result FIFO, and 13 that the cover step adds (section Grid below). They are
-2.57% of the top's function cells in the final layout, under the 3% ceiling
-of 89 groups.
+52e8488), needed 76. The built top places its groups on a base grid, on
+finer grids over the engine and merge and over the stash and result FIFO,
+and where the cover step finds a register out of reach (section Grid below).
+The table below gives their count and share in the final layout, under the
+3% ceiling of 89 groups.
 
 .. list-table:: Spare groups by level (generated)
    :header-rows: 1
@@ -587,13 +589,13 @@ of 89 groups.
      - 2.43%
      - 1.84%
    * - ``clt_top``
-     - 36,015
-     - 39,153
+     - 36,014
+     - 39,004
      - 11,034
-     - 81 (79 ``clk``, 2 ``pclk``)
-     - 1053
-     - 2.92%
-     - 2.69%
+     - 79 (76 ``clk``, 3 ``pclk``)
+     - 1027
+     - 2.85%
+     - 2.63%
 
 The share is lower in the final layout because the clock tree, repair and
 hold buffers add function cells after the groups are placed.
@@ -699,17 +701,17 @@ where the final layout's worst register lies 33.2 um from a group against
    * - ``clt_top``
      - ``clk``
      - 10,937
-     - 79
-     - 35.1
-     - 35.1
-     - ``u_result_fifo.g_entry[4].entry_q[81]$_DFF_P_``
+     - 76
+     - 35.6
+     - 35.6
+     - ``u_result_fifo.g_entry[15].entry_q[121]$_DFF_P_``
    * - ``clt_top``
      - ``pclk``
      - 97
-     - 2
-     - 31.9
-     - 31.9
-     - ``u_apb_regs.inject_setting[11]$_DFFE_PP_``
+     - 3
+     - 32.0
+     - 32.0
+     - ``u_apb_regs.inject_setting[15]$_DFFE_PP_``
 
 The floorplan check (``scripts/check_floorplan.py``) passes on the placed
 and final layout of every level in the release 2.0 sign-off run, and measures
@@ -775,41 +777,35 @@ or a partition pin, so that a metal fix can use any of them:
      -
      - 573
    * - ``clt_top`` through ``clt_front``
-     - 0, 2, 3
+     - 0 to 3
      - 578
      - 6
      - 12
      - 596
-   * - ``clt_top`` through ``clt_front``
-     - 1
-     - 580
-     - 6
-     - 14
-     - 600
    * - ``clt_top`` through ``clt_way``
-     - 4, 5, 8 to 11
-     - 488
-     - 6
-     - 14
-     - 508
-   * - ``clt_top`` through ``clt_way``
-     - 6, 7
+     - 4 to 7
      - 486
      - 6
      - 12
      - 504
+   * - ``clt_top`` through ``clt_way``
+     - 8 to 11
+     - 488
+     - 6
+     - 14
+     - 508
    * - ``clt_top``, ``clk``
      - 12 to 22
-     - 981
+     - 981 or 982
      - 0
      - 0
-     - 981
+     - 981 or 982
    * - ``clt_top``, ``pclk``
      - 23
      - 97
      - 0
-     - 4
-     - 101
+     - 6
+     - 103
 
 The longest chain holds 982 flops, and none is at the limit.
 
@@ -874,7 +870,7 @@ SPEF, and the vias are taken at the extraction's cut resistances (17.2 ohm
 for V1 to V3, 11.8 ohm for V4 and V5). A least-squares fit over the nets then
 gives the figures per layer.
 
-.. list-table:: Wire per um at the top, fitted over 28,188 nets (generated)
+.. list-table:: Wire per um at the top, fitted over 28,033 nets (generated)
    :header-rows: 1
 
    * - layer
@@ -883,28 +879,28 @@ gives the figures per layer.
      - share of signal wire
    * - M2
      - 30.0
-     - 0.158
+     - 0.157
      - 16%
    * - M3
-     - 31.6
-     - 0.128
-     - 20%
+     - 31.5
+     - 0.127
+     - 21%
    * - M4
      - 18.2
-     - 0.127
+     - 0.131
      - 25%
    * - M5
      - 19.1
-     - 0.140
-     - 16%
+     - 0.141
+     - 17%
    * - M6
      - 12.0
      - 0.133
      - 14%
    * - M7
      - 12.6
-     - 0.150
-     - 9%
+     - 0.147
+     - 8%
 
 A net to a spare gate is routed like any other short net, mostly on M2 to M5.
 We cost it half on M2 and half on M3 (30.7 ohm and 0.133 fF per um, with V1
@@ -935,66 +931,66 @@ at the receiver's output, at the worst edge.
      - 19 (19)
      - 24 (23)
      - 32 (31)
-     - 41 (38)
+     - 40 (39)
      - 49 (46)
-     - 65 (60)
-     - 83 (75)
+     - 65 (61)
+     - 82 (76)
    * - ``NOR2x2``
      - 20 (20)
      - 26 (25)
-     - 35 (33)
+     - 35 (34)
      - 44 (42)
-     - 54 (50)
-     - 72 (67)
-     - 92 (84)
+     - 53 (51)
+     - 72 (68)
+     - 91 (85)
    * - ``XOR2x2``
      - 48 (48)
-     - 53 (52)
-     - 62 (60)
+     - 53 (53)
+     - 61 (60)
      - 70 (68)
-     - 78 (75)
-     - 94 (89)
-     - 110 (103)
+     - 78 (76)
+     - 94 (90)
+     - 109 (104)
    * - ``AOI22x1``
      - 25 (25)
      - 32 (31)
-     - 43 (41)
+     - 42 (41)
      - 53 (51)
      - 64 (61)
      - 85 (80)
-     - 107 (98)
+     - 106 (100)
    * - ``OAI22x1``
      - 24 (23)
      - 30 (29)
-     - 41 (39)
+     - 40 (39)
      - 51 (49)
-     - 63 (59)
-     - 85 (79)
-     - 108 (100)
+     - 62 (59)
+     - 85 (80)
+     - 108 (101)
    * - ``INVx2``
      - 9 (9)
      - 15 (14)
      - 23 (22)
-     - 33 (30)
+     - 33 (31)
      - 42 (39)
-     - 61 (56)
+     - 61 (57)
      - 80 (73)
    * - ``BUFx2``
      - 31 (31)
      - 36 (35)
      - 44 (43)
      - 52 (50)
-     - 60 (57)
-     - 77 (72)
-     - 93 (86)
+     - 60 (58)
+     - 76 (73)
+     - 92 (87)
    * - ``NAND2xp5``
-     - 25 (24)
+     - 25 (25)
      - 35 (34)
-     - 51 (48)
+     - 50 (49)
      - 66 (63)
-     - 82 (77)
-     - 111 (104)
-     - 141 (131)
+     - 81 (78)
+     - 110 (105)
+     - 140 (132)
 
 .. list-table:: Parts of the cost on M2 and M3 (ps) (generated)
    :header-rows: 1
@@ -1019,26 +1015,26 @@ at the receiver's output, at the worst edge.
      - 40 um
      - 15.5
      - 6.3
-     - 51.4
+     - 51.2
      - 5.5
      - 3.8
-     - 82.7
+     - 82.2
    * - ``INVx2``
      - 2 um
      - -2.5
      - 0.0
-     - 12.9
+     - 12.8
      - 0.2
      - -1.2
-     - 9.5
+     - 9.4
    * - ``INVx2``
      - 40 um
-     - 14.7
+     - 14.5
      - 5.5
-     - 41.2
+     - 40.9
      - 5.4
-     - 13.6
-     - 80.4
+     - 13.5
+     - 79.9
    * - ``BUFx2``
      - 2 um
      - -1.3
@@ -1046,15 +1042,15 @@ at the receiver's output, at the worst edge.
      - 32.0
      - 0.2
      - -0.1
-     - 30.9
+     - 30.8
    * - ``BUFx2``
      - 40 um
-     - 13.2
+     - 13.1
      - 4.6
-     - 57.5
+     - 57.3
      - 5.4
-     - 11.9
-     - 92.6
+     - 11.8
+     - 92.2
 
 The driver and receiver columns are changes against the path without the
 spare. They can be negative, since an inverting spare changes which edge is
@@ -1066,15 +1062,15 @@ the worst and the slew that the receiver sees.
    * - case
      - 2 um
      - 40 um
-   * - BUFx2 driver, 0.143 fF per um
+   * - BUFx2 driver, 0.142 fF per um
      - 19.1
-     - 82.7
-   * - INVx1 driver, 0.143 fF per um
+     - 82.2
+   * - INVx1 driver, 0.142 fF per um
      - 26.7
-     - 115.7
-   * - BUFx2 driver, 0.192 fF per um (90th percentile of nets 30 to 90 um long)
+     - 115.0
+   * - BUFx2 driver, 0.193 fF per um (90th percentile of nets 30 to 90 um long)
      - 20.1
-     - 102.8
+     - 102.9
 
 Beside its path an x2 NAND2 costs 19 ps, an INVx2 9 ps and a BUFx2 31 ps. At
 40 um the x2 NAND2 costs 78.3 ps. The wire's own delay is only 5 to 6 ps on
@@ -1140,20 +1136,20 @@ the partitions by their views.
      - +13.2
    * - ``clt_top``
      - func
-     - +7.0
-     - +112.5
-     - +121.7
-     - +36.4
-     - +20.3
-     - +9.8
+     - +13.7
+     - +110.7
+     - +120.8
+     - +33.0
+     - +21.9
+     - +7.7
    * - ``clt_top``
      - shift
-     - +95.1
-     - +112.5
-     - +121.7
-     - +36.8
-     - +20.4
-     - +8.4
+     - +93.2
+     - +110.7
+     - +120.8
+     - +33.0
+     - +21.2
+     - +8.0
 
 Each row below is the worst setup slack at SS, functional mode, of the paths
 that end in one stage. A path belongs to the stage of the register or pin
@@ -1206,9 +1202,9 @@ the stage has that room.
    * - result bus out (port budget)
      - 121
      - +63.6
-     - 28
+     - 29
      - no register
-     - where a group is within 28 um of the path
+     - where a group is within 29 um of the path
    * - SRAM clear after reset
      - 9
      - +306.3
@@ -1268,7 +1264,7 @@ the stage has that room.
      - 13.5
      - every register
 
-.. list-table:: ``clt_top``: worst +7.0 ps, sign-off +7.0 ps, 10,896 scan endpoints left out (generated)
+.. list-table:: ``clt_top``: worst +13.7 ps, sign-off +13.7 ps, 10,900 scan endpoints left out (generated)
    :header-rows: 1
 
    * - stage
@@ -1279,99 +1275,99 @@ the stage has that room.
      - metal fix with one x2 NAND2
    * - header link into the front (edge 0)
      - 505
-     - +18.1
+     - +13.7
      - none
      - no register
      - base layers
    * - route, front to ways (edge 6)
      - 560
-     - +114.5
+     - +124.1
      - 40 or more
      - no register
      - where a group is within 40 um of the path
    * - top request register (edge 6)
      - 189
-     - +278.2
+     - +373.4
      - 40 or more
-     - 19.3
+     - 29.0
      - every register
    * - stash compare (edge 7)
      - 3960
-     - +7.0
-     - none
-     - 32.4
-     - base layers
+     - +26.7
+     - 6
+     - 31.5
+     - all but 31 of 3,928 registers
    * - route, ways to top result registers (edge 11)
      - 224
-     - +282.7
+     - +499.9
      - 40 or more
-     - 29.3
+     - 27.8
      - every register
    * - merge (edge 12)
      - 478
-     - +70.6
-     - 33
-     - 13.5
+     - +74.5
+     - 35
+     - 17.6
      - every register
    * - result FIFO and result link (edge 13)
      - 3116
-     - +41.0
-     - 15
-     - 35.1
-     - every register
+     - +24.0
+     - 5
+     - 35.6
+     - all but 1 of 2,969 registers
    * - command FIFO and update link
      - 2215
-     - +41.7
-     - 15
-     - 27.0
+     - +50.1
+     - 20
+     - 25.4
      - every register
    * - update engine
      - 258
-     - +51.2
-     - 21
-     - 17.7
+     - +112.7
+     - 40 or more
+     - 29.2
      - every register
    * - ECC encoder and injection stage
      - 400
-     - +53.0
-     - 22
-     - 17.8
+     - +73.8
+     - 35
+     - 28.3
      - every register
    * - injection and credits into the front
      - 154
-     - +240.3
+     - +303.9
      - 40 or more
-     - 9.9
+     - 22.9
      - every register
    * - statistics counters and their clear
      - 224
-     - +68.3
-     - 31
-     - 13.4
+     - +87.9
+     - 40 or more
+     - 26.5
      - every register
    * - core side of the crossings
      - 63
-     - +140.9
-     - 40 or more
-     - 30.6
-     - every register
-   * - APB registers
-     - 110
-     - +595.7
+     - +151.3
      - 40 or more
      - 31.9
      - every register
+   * - APB registers
+     - 110
+     - +575.0
+     - 40 or more
+     - 32.0
+     - every register
    * - monitor interface
      - 24
-     - +3058.8
+     - +3052.7
      - 40 or more
-     - 21.2
+     - 17.9
      - every register
    * - reset synchronizers
      - 10
-     - +95.1
+     - +93.2
      - 40 or more
-     - 29.8
+     - 33.0
      - every register
 
 .. list-table:: Ready outputs at the top, functional mode (generated)
@@ -1386,40 +1382,42 @@ the stage has that room.
      - one x2 NAND2 fits within (um)
    * - ``upd_ready``
      - ``u_core_reset.front_rst_n$_SDFF_PP1_``
-     - +56.1
-     - +184.8
-     - +183.9
-     - +89.3
-     - 24
+     - +109.5
+     - +198.8
+     - +157.8
+     - +83.9
+     - 40 or more
    * - ``apb_pready``
-     - ``u_apb_reset.u_sync.sync_out$_DFF_P_``
-     - +5446.2
-     - +5720.1
-     - +402.8
-     - +204.8
+     - ``u_apb_regs.apb_pready$_SDFF_PP0_``
+     - +5512.0
+     - +5749.6
+     - +192.8
+     - +88.8
      - 40 or more
 
 Reading the tables:
 
-- At 888 ps the stash compare has no room for one x2 NAND2 beside its path
-  (+7.0 ps over 3,960 endpoints), so a fix there needs base layers. Its
-  capture registers are clocked later by one buffer where they were short
-  (run record "Release 4.0: ECC_INJECT across the core reset"), and the
-  stage moves with the top's clock tree (+3.8 ps in release 3.0). The header
-  link into the front (+18.1 ps on the front's pins) has no room either.
-- The command FIFO and update link have +41.7 ps and allow 15 um, and every
-  one of its 2,215 capture registers has room at its own slack.
+- At 888 ps the header link into the front (+13.7 ps on the front's pins)
+  has no room for one x2 NAND2 beside its path, so a fix there needs base
+  layers.
+- The stash compare has +26.7 ps over 3,960 endpoints and allows 6 um, and
+  all but 31 of its 3,928 capture registers have room at their own slack.
+  The stage moves with the top's clock tree (+3.8 ps in release 3.0, +7.0 ps
+  in release 4.0).
+- The result FIFO and result link have +24.0 ps and allow 5 um, and all but
+  one of the 2,969 capture registers have room. The command FIFO and update
+  link have +50.1 ps and allow 20 um, and every one of its 2,215 capture
+  registers has room.
 - In the way, the SEC-DED correction has +73.3 ps and allows 34 um against a
   farthest register at 30.2 um, and the request register +53.3 ps. The
   front's pin registers, injection and credits have +27.0 ps and allow 6 um,
   and every register there has room at its own slack.
-- The merge (+70.6 ps), the result FIFO and result link (+41.0 ps), the ECC
-  encoder and injection stage (+53.0 ps) and the statistics counters
-  (+68.3 ps) all keep room for one gate.
+- The merge (+74.5 ps), the ECC encoder and injection stage (+73.8 ps) and
+  the statistics counters (+87.9 ps) all keep room for one gate.
 - The ready outputs are gated in the base layers since release 3.0.
-  ``upd_ready`` has +56.1 ps against its 515 ps output delay at SS, where one
-  x2 NAND2 fits within 24 um, and ``apb_pready`` is timed against ``pclk``
-  with more than 5 ns.
+  ``upd_ready`` has +109.5 ps against its 515 ps output delay at SS, where
+  one x2 NAND2 fits at 40 um or more, and ``apb_pready`` is timed against
+  ``pclk`` with more than 5 ns.
 
 Not derived
 ~~~~~~~~~~~
@@ -1432,7 +1430,7 @@ Not derived
 - Paths through the SRAM rest on its typical-only view, so the way's SRAM
   access row is an estimate.
 - Shift mode and hold are not tabulated. A spare only adds delay to its path.
-- The tables describe the release 4.0 layout at 888 ps. After a metal fix
+- The tables describe the release 5.0 layout at 888 ps. After a metal fix
   they hold only for the paths that the fix does not touch.
 - The release 1.1 derivation's grid by standard-cell area and its distances
   are kept at commit 52e8488 and no longer describe the build.
