@@ -757,6 +757,36 @@ the cells, and utilization is that area over the core.
      - 40,368
      - not kept
      - not kept
+   * - r5-e1
+     - ``clt_top``
+     - release 4.0's routed database with the ECO's partition-pin sizing (revision 0x40, not released); partition clock pins 32.1 to 54.7 ps at TT
+     - +9.7
+     - 0
+     - +10.3
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - r5-t1
+     - ``clt_top``
+     - release 5.0's RTL (revision 0x50), ECO sizing for slew only; skew between levels fails (+32.0 ps at ``u_way3``)
+     - +14.1
+     - 0
+     - +8.0
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - r5-t2
+     - ``clt_top``
+     - ECO sizing also for a late partition without delay buffers (``u_way2``, ``u_way3``); skew between levels +2.2 to +19.0 ps; the release 5.0 layout
+     - +13.7
+     - 0
+     - +7.7
+     - 0
+     - 40,189
+     - 6,904.4
+     - 56.7%
    * - release-4.0
      - ``clt_way``
      - sign-off at 941 ps, SIGNOFF PASS (``make signoff`` at 6cc2b1c from an empty build folder)
@@ -825,7 +855,9 @@ that of the final DEF without taps and fill.
 
 Rows r4-t1 to r4-t4 are release 4.0's top (run record "Release 4.0:
 ECC_INJECT across the core reset"), judged in the same way, except r4-t2,
-whose slack is the flow's own reading after its ECO.
+whose slack is the flow's own reading after its ECO. Rows r5-e1 to r5-t2
+are release 5.0's top (run record "Release 5.0: the partitions' clock
+pins"), judged in the same way, r5-t2 also by a whole grade sign-off.
 
 The two sign-off rows give the sign-off command's own area and utilization,
 whose core is smaller than the flow's (8,925 um2 against 12,118 um2 for the
@@ -984,6 +1016,9 @@ Records:
 - ``release40_signoff.rst``: the release 4.0 run, ``make signoff`` from a
   clean checkout, with the six verdicts, the project's steps and a table
   against release 3.0.
+- ``release50_closure.rst``: release 5.0's partition clock pins (r5-e1 to
+  r5-t2): the fault at ``u_way1``, the ECO's sizing of the buffer at each
+  partition's pin, the new layout check and the trials.
 - ``release30_signoff.rst``: the release 3.0 run, ``make signoff`` from a
   clean checkout, with the six verdicts, the project's steps and a table
   against release 2.0.
