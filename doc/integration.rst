@@ -9,37 +9,39 @@ process monitor ``procmon`` on its own supply ``VDDA``. These notes give what
 the chip team needs to place, connect, power, time and test the block. Bit
 maps, registers and protocol rules are in the interface specification.
 
-This is release 4.0 of the block. Its core clock is the 1.125 GHz grade,
+This is release 5.0 of the block. Its core clock is the 1.125 GHz grade,
 888 ps at SS, 0.63 V, 100 C, and every other target is the statement's. The
-same layouts also sign off at the statement's 941 ps, so release 4.0
+same layouts also sign off at the statement's 941 ps, so release 5.0
 replaces every earlier release at either clock. It is a new set of base
-layers with one change of function against release 3.0. A core reset now
-clears the core's copy of ECC_INJECT, and the APB logic sends the register
-again once the core leaves reset (section Resets). ID reads 0x434C5440
-(revision 0x40, base revision 4, no metal fix; interface specification,
-section Revision field). Everything else at the ports and registers is as in
-release 3.0. ``apb_pready`` and ``upd_ready`` are low in every cycle in
-which the logic behind each port is in reset, gated in the base layers.
-COUNTER_CLEAR at 0x05C, which release 1.1 added, is part of the design. Its
-bit i (6 to 0) clears the counter at 0x040 + 4i, and the interface
-specification, section APB registers, defines it. Every level holds groups
-of spare cells for a later metal-only fix.
+layers of the top with release 4.0's function. Its routed top holds the
+clock pin of every partition within the 60 ps slew limit, which release 4.0
+missed at ``u_way1`` (design review, row 72). ID reads 0x434C5450 (revision
+0x50, base revision 5, no metal fix; interface specification, section
+Revision field). Everything else at the ports and registers is as in
+release 4.0. A core reset clears the core's copy of ECC_INJECT, and the APB
+logic sends the register again once the core leaves reset (section Resets).
+``apb_pready`` and ``upd_ready`` are low in every cycle in which the logic
+behind each port is in reset, gated in the base layers. COUNTER_CLEAR at
+0x05C, which release 1.1 added, is part of the design. Its bit i (6 to 0)
+clears the counter at 0x040 + 4i, and the interface specification, section
+APB registers, defines it. Every level holds groups of spare cells for a
+later metal-only fix.
 
-Release 4.0 is commit 6cc2b1c. Its sign-off run is ``make signoff`` at that
-commit in a fresh clone with an empty build folder, which built every level
-and signed off each at 941 ps (``clt_way``,
-``clt_front``, ``clt_top``) and at 888 ps (``clt_way_1125``,
-``clt_front_1125``, ``clt_top_1125``) and ran the project's steps (run record
-"Release 4.0 sign-off run"). The partitions' RTL, constraints and flow are
-release 3.0's. The top was laid out again from its new RTL with three changes
-to the routed top's ECO stage (run record "Release 4.0: ECC_INJECT across the
-core reset"). Figures below come from the release 4.0 sign-off run's sign-off
+Release 5.0 is commit RELEASE_COMMIT. Its sign-off run is ``make signoff`` at
+that commit in a fresh clone with an empty build folder, which built every
+level and signed off each at 941 ps (``clt_way``, ``clt_front``, ``clt_top``)
+and at 888 ps (``clt_way_1125``, ``clt_front_1125``, ``clt_top_1125``) and ran
+the project's steps (run record "Release 5.0 sign-off run"). The partitions'
+RTL, constraints, flow and final DEFs are release 4.0's. The top was laid out
+again from its new RTL, with a routed ECO that holds each partition's clock
+pin to the tree's slew bound of 60 ps at SS by resizing the driver of the
+pin's own net. Figures below come from the release 5.0 sign-off run's sign-off
 reports, floorplan and layout checks, and the views that its ``make handoff``
 built and ``make handoff-check`` checked, unless the text names another run.
 ``make handoff`` writes the figures that it reads from the views it hands over
-into ``build/handoff/README.rst``, so each build carries its own. Release 3.0
-(commit 919f24f) and release 2.1 (commit fc5cc4d) with its metal-only stage
-are rebuilt from their own commits.
+into ``build/handoff/README.rst``, so each build carries its own. Release 4.0
+(commit 6cc2b1c), release 3.0 (commit 919f24f) and release 2.1 (commit
+fc5cc4d) with its metal-only stage are rebuilt from their own commits.
 
 Outline and pins
 ----------------
@@ -93,7 +95,7 @@ block on any layer.
      -
      -
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - 32 west, 8 east, 4 north, 4 south
+     - 34 west, 6 east, 4 north, 4 south
      - all four
      - ``clk``, chain 23 on ``pclk``
      - 355 ps in ``func`` at 888 ps (376 ps at 941 ps), 4 ns in ``shift``
@@ -101,17 +103,16 @@ block on any layer.
 The link and APB delays are the specification's, the scan delays the
 constraints'. All count from the mean clock arrival at the block's registers.
 
-In release 4.0 the west edge carries 743 signal pins, the east edge 139, the
+In release 5.0 the west edge carries 745 signal pins, the east edge 137, the
 north edge 89 and the south edge 4 (scan ports only), 975 in all, counted by
-their nearest edge in the abstract that the release 4.0 sign-off run handed
+their nearest edge in the abstract that the release 5.0 sign-off run handed
 off. Every port other than a scan port stands on release 1.1's edge, on the
-layers of the table. Release 3.0's abstract was not at hand, so we compared
-only these counts with release 3.0's as these notes gave them (744 west, 138
-east, 89 north, 4 south). They show one scan port fewer on the west edge and
-one more on the east. Which port moved, whether others swapped edges, and how
-far the pins moved along their edges with the new base layers were not
-compared. The chip must take release 4.0's abstract. The summary that ``make
-handoff`` generates lists every port group by edge and layer.
+layers of the table. Against release 4.0's abstract, ``scan_in[21]`` and
+``scan_out[20]`` moved from the east edge to the west. Of the 973 pins that
+kept their edge, 455 moved along it (1.2 um at the median, 80.9 um at most)
+and 240 changed to the other layer of their edge. The chip must take release
+5.0's abstract. The summary that ``make handoff`` generates lists every port
+group by edge and layer.
 
 Some ports have no timing arc, because nothing inside reads or drives them:
 
@@ -142,7 +143,7 @@ The block has its own clock trees, so the chip delivers each clock to its port
 and balances the block as one sink. The Liberty views carry the insertion
 delay from the clock port to the registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. At the rising edge and an ideal clock slew, the
-views of the release 4.0 sign-off run give:
+views of the release 5.0 sign-off run give:
 
 .. list-table::
    :header-rows: 1
@@ -152,22 +153,22 @@ views of the release 4.0 sign-off run give:
      - TT (ps)
      - FF (ps)
    * - ``clk``, earliest to latest register
-     - 350.5 to 459.1
-     - 265.8 to 361.3
-     - 217.3 to 305.2
+     - 352.0 to 446.4
+     - 264.1 to 343.8
+     - 213.4 to 285.2
    * - ``pclk``, earliest to latest register
-     - 119.9 to 138.7
-     - 92.7 to 105.0
-     - 75.0 to 87.0
+     - 128.7 to 158.1
+     - 98.2 to 125.2
+     - 80.3 to 106.8
    * - ``clk``, least period in the view
-     - 883.2
-     - 643.4
-     - 513.8
+     - 865.0
+     - 618.9
+     - 489.7
 
-Against release 3.0's views, the latest ``clk`` register at SS is 24.8 ps
-later (434.3 ps then) and the earliest 5.5 ps later, and ``pclk`` reaches its
-registers from 119.9 to 138.7 ps against 115.3 to 144.8 ps. The chip must
-balance the block with release 4.0's views.
+Against release 4.0's views, the latest ``clk`` register at SS is 12.7 ps
+earlier (459.1 ps then) and the earliest 1.5 ps later, and ``pclk`` reaches
+its registers from 128.7 to 158.1 ps against 119.9 to 138.7 ps. The chip must
+balance the block with release 5.0's views.
 
 Every port arc already counts from the edge at the clock port, with this
 insertion delay inside it. The block must therefore be timed with propagated
@@ -187,8 +188,8 @@ How the views' times are to be read:
 - Inputs were characterized with no driving cell, so the chip's own driver
   counts once.
 - An output's load tables count from the block's own net, whose capacitance
-  is the pin's ``capacitance``. In the release 4.0 sign-off run the largest
-  are 83.2 fF on ``scan_out[1]`` and 65.5 fF on ``scan_out[3]``, read from
+  is the pin's ``capacitance``. In the release 5.0 sign-off run the largest
+  are 78.7 fF on ``scan_out[7]`` and 62.6 fF on ``scan_out[0]``, read from
   the pins of the three views.
 - ``scan_en`` and ``test_mode`` are free in the views, so the chains and the
   reset bypass keep their arcs. The chip holds both at 0 in functional mode.
@@ -296,7 +297,7 @@ grid and IR analysis must be redone.
 
 The specification's drops count from the bump pads, so the whole budget is the
 block's and the chip must deliver the nominal voltage at the pads. Its package
-and bump drop are its own. The release 4.0 sign-off run gave these static
+and bump drop are its own. The release 5.0 sign-off run gave these static
 drops, at the grade's power (888 ps, 3.18 mW an SRAM) and at the statement's
 (941 ps, 3.0 mW):
 
@@ -329,10 +330,10 @@ drops, at the grade's power (888 ps, 3.18 mW an SRAM) and at the statement's
      - 2.42%
      - not summed
 
-``VDDA`` drops 0.005% at either clock. The top draws 136.7 mW at 888 ps and
+``VDDA`` drops 0.005% at either clock. The top draws 136.8 mW at 888 ps and
 129.0 mW at 941 ps, partitions included, by the sign-off's power check on the
-workload run. Every drop in the table equals release 3.0's to the figure
-given, and the power is 0.1 mW lower at either clock.
+workload run. Every drop in the table equals release 4.0's to the figure
+given, and the power is within 0.1 mW of release 4.0's at either clock.
 
 A partition's drop counts on top of the top's. The project's level check sums
 ``VDD`` only, against its 3%.
@@ -405,7 +406,7 @@ function flop of the top. Chains 12 to 23 hold the top's own flops, chain 23
 the ``pclk`` flops and the others the ``clk`` flops. Every flop is a scan
 flop, the spare flops included, and resets are synchronous after their
 synchronizers. The chains hold the flops below in the final layouts of the
-release 4.0 sign-off run, by the chain lists of each level's flow, which the
+release 5.0 sign-off run, by the chain lists of each level's flow, which the
 floorplan check traces:
 
 .. list-table::
@@ -414,30 +415,30 @@ floorplan check traces:
    * - chains
      - flops
      - of which spare flops
-   * - 0, 2 and 3
+   * - 0 to 3
      - 596 (573 in ``u_front``, 23 in the top)
      - 6 of ``u_front``, 12 of the top
-   * - 1
-     - 600 (573 in ``u_front``, 27 in the top)
-     - 6 of ``u_front``, 14 of the top
-   * - 4, 5 and 8 to 11
-     - 508 (481 in the way, 27 in the top)
-     - 6 of the way, 14 of the top
-   * - 6 and 7
+   * - 4 to 7
      - 504 (481 in the way, 23 in the top)
      - 6 of the way, 12 of the top
-   * - 12 to 22
+   * - 8 to 11
+     - 508 (481 in the way, 27 in the top)
+     - 6 of the way, 14 of the top
+   * - 12, 14, 16, 18 and 20
      - 981
      - none
+   * - 13, 15, 17, 19, 21 and 22
+     - 982
+     - none
    * - 23
-     - 101
-     - 4
+     - 103
+     - 6
 
-The longest chain, 981 flops, sets the length of a shift. Against release
-3.0, chains 1, 4 and 5 are four flops longer, with two more spare flops of
-the top each, and chains 12 to 22 hold 981 flops where release 3.0 had 981 or
-982. The top's chains are stitched on each new placement, so test patterns
-must be made from release 4.0's netlists.
+The longest chain, 982 flops, sets the length of a shift. Against release
+4.0, chains 1, 4 and 5 are four flops shorter, with two fewer spare flops of
+the top each, six of the top's ``clk`` chains hold one flop more, and chain
+23 holds two more spare flops. The top's chains are stitched on each new
+placement, so test patterns must be made from release 5.0's netlists.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +517,7 @@ with ``scan_en``. The top's ``pclk`` groups are on chain 23, and its ``clk``
 groups on chains 0 to 11 between the partition's ``scan_out`` pin and the
 port.
 
-.. list-table:: Spare groups by level (floorplan check, release 4.0 sign-off run)
+.. list-table:: Spare groups by level (floorplan check, release 5.0 sign-off run)
    :header-rows: 1
 
    * - level
@@ -535,10 +536,10 @@ port.
      - 1.84% of 8,485
      - 17.4 um
    * - ``clt_top``
-     - 81 (79 on ``clk``, 2 on ``pclk``)
-     - 1,053
-     - 2.69% of 39,153
-     - 35.1 um
+     - 79 (76 on ``clk``, 3 on ``pclk``)
+     - 1,027
+     - 2.63% of 39,004
+     - 35.6 um
 
 A register's distance is Manhattan, centre to centre, to the nearest spare
 cell. In the way the six groups stand in two columns of three, one column to
@@ -546,12 +547,12 @@ each logic strip, and in the front on a grid of three by four. At the top they
 stand on a 40 by 44 um grid over the band, the east column and the north
 logic, on a 20 um grid over the engine and merge registers and a 30 um grid
 over the stash and result FIFO, and singly beside any register that the grids
-leave more than 36 um from a group of its own clock. The two ``pclk`` groups
-stand in the north logic beside the APB registers, near (162, 198) and
-(162, 242) um. No group stands in a partition, an SRAM's halo or the
-monitor's keep-out. The partitions' groups match release 3.0's in number and
-distance, and the top has three ``clk`` groups more than release 3.0's 78 on
-its new placement.
+leave more than 36 um from a group of its own clock. The three ``pclk``
+groups stand in the north logic beside the APB registers, near (162, 242),
+(157, 207) and (166, 176) um, the last at its south end. No group stands in
+a partition, an SRAM's halo or the monitor's keep-out. The partitions' groups
+are release 4.0's. On its new placement the top has 79 groups against
+release 4.0's 81, three ``clk`` groups fewer and one ``pclk`` group more.
 
 What a metal-only fix may use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,8 +583,8 @@ release 2.0 and 2.1 the spare flops closed the chains back to back, and only 2
 of 12 in a way, 4 of 24 in the front, 12 of 150 on the top's ``clk`` and 1 of
 4 on ``pclk`` could serve.
 
-The counts below are from the release 4.0 sign-off run's floorplan check of
-each level's final layout. The top has 81 spare groups, two of them on
+The counts below are from the release 5.0 sign-off run's floorplan check of
+each level's final layout. The top has 79 spare groups, three of them on
 ``pclk``.
 
 .. list-table:: Spare flops that can serve a fix
@@ -606,14 +607,14 @@ each level's final layout. The top has 81 spare groups, two of them on
      - 19.0 um
    * - ``clt_top``
      - ``clk``
-     - 158
-     - 158
-     - 36.2 um
+     - 152
+     - 152
+     - 36.7 um
    * - ``clt_top``
      - ``pclk``
-     - 4
-     - 4
-     - 33.5 um
+     - 6
+     - 6
+     - 33.6 um
 
 The last column is the Manhattan distance from the farthest function register
 of that clock to the nearest spare flop. A flop that a fix has used is a
@@ -658,59 +659,76 @@ record "Metal-only trial 3: revision 0x23 and a registered alarm").
 Revision field
 ~~~~~~~~~~~~~~
 
-ID bits 7:0 read 0x40 in release 4.0, with bit 6 on its tie-high cell and
-the other seven bits on their tie-low cells. Bit i comes from
+ID bits 7:0 read 0x50 in release 5.0, with bits 6 and 4 on their tie-high
+cells and the other six bits on their tie-low cells. Bit i comes from
 ``u_apb_regs.g_revision[i].u_bit``, whose tie-high cell ``u_tie_high``
 (output H) and tie-low cell ``u_tie_low`` (output L) the flow places side by
-side and fixes. All eight pairs stand in the top's north logic, at x 154 to
-163 um and y 215 to 238 um in the release 4.0 layout (release 3.0's stood at
-x 158 to 163 um and y 213 to 241 um). Release 3.0 reads 0x30 (bits 4 and 5 on
-their tie-high cells), release 2.1 reads 0x21 and release 2.0 reads 0x20.
+side and fixes. All eight pairs stand in the top's north logic, at x 156 to
+162 um and y 215 to 239 um in the release 5.0 layout (release 4.0's stood at
+x 154 to 163 um and y 215 to 238 um). Release 4.0 reads 0x40 (bit 6 on its
+tie-high cell), release 3.0 reads 0x30 (bits 4 and 5), release 2.1 reads
+0x21 and release 2.0 reads 0x20.
 
-Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x41
-for the first fix of release 4.0, 0x4F at most) by moving the read nets of
+Every metal fix of the block, at any level, raises ID bits 3:0 by one (0x51
+for the first fix of release 5.0, 0x5F at most) by moving the read nets of
 the bits that change to the other cell of their pairs. Bits 7:4 change only
 with new base layers. The vias of a moved bit land inside the cells' M1
 pins, so a fix changes at least V1 and M2 of the top, wherever its own change
 lies, and the top's GDS changes even for a fix inside a partition.
 
-Release 4.0
+Release 5.0
 ~~~~~~~~~~~
 
-Release 4.0 is release 3.0's design with one fix of function, on new base
-layers. The chip team must know:
+Release 5.0 is release 4.0's design on new base layers of the top, which
+hold the clock pin of every partition within the tree's slew limit. The chip
+team must know:
 
-- A core reset clears the core's copy of ECC_INJECT, and the register's value
-  returns to the core once the core leaves reset (section Resets). Nothing
-  else changes at the ports and registers.
-- ID reads 0x434C5440. Revisions 0x41 to 0x4F are left for metal-only fixes
+- The routed top's ECO resizes the driver of a partition's clock pin where
+  the pin would pass the tree's bound of 60 ps at SS, or where a partition
+  fed without delay buffers lies beyond its skew limit. A layout check of
+  ``make signoff`` reads every partition's clock pin at TT against 60 ps. In
+  the release 5.0 sign-off run the five pins read 32.0 to 39.0 ps, where
+  release 4.0 left ``u_way1/clk`` at 74.3 ps. Nothing changes at the ports
+  and registers.
+- ID reads 0x434C5450. Revisions 0x51 to 0x5F are left for metal-only fixes
   of these base layers.
-- The core clock may run at 888 ps (1.125 GHz) or at the statement's 941 ps,
-  as in release 3.0. The block's port budgets stay in absolute terms at both
-  (header link 375 ps, result link 425 ps, update link 515 ps, APB 4 ns), and
-  so do the reset lengths and the bounds that the ECC_INJECT figure under
-  ``presetn`` rests on.
-- ``apb_pready`` and ``upd_ready`` are gated in the base layers as in release
-  3.0, and the views have no arc from ``test_mode``.
-- The cells are RVT and LVT, with no SLVT at any level. LVT is 19.0% of the
-  top's cells (20.4% in release 3.0), 14.4% of a way's and 3.1% of the
+- The core clock may run at 888 ps (1.125 GHz) or at the statement's 941 ps.
+  The port budgets, the reset lengths, the bounds that the ECC_INJECT figure
+  under ``presetn`` rests on and the ready gates are release 4.0's, and the
+  views have no arc from ``test_mode``.
+- The cells are RVT and LVT, with no SLVT at any level. LVT is 20.8% of the
+  top's cells (19.0% in release 4.0), 14.4% of a way's and 3.1% of the
   front's, the rest RVT.
 - The outline, partitions, monitor placement, halo and bump grid are release
-  3.0's, and every port other than a scan port keeps its edge and layers.
-  The top is a new layout, so the chip must take release 4.0's abstract and
-  views (section Outline and pins).
-- The views are characterized from the release 4.0 layout with the
-  constraints at 888 ps. Their insertion delays differ from release 3.0's
+  4.0's, and every port other than a scan port keeps its edge and the
+  layers of its group. The top is a new layout, in which pins moved along
+  their edges and two scan ports changed edge, so the chip must take release
+  5.0's abstract and views (section Outline and pins).
+- The views are characterized from the release 5.0 layout with the
+  constraints at 888 ps. Their insertion delays differ from release 4.0's
   (section Clocks and insertion delay), and the block must be balanced again
   at the chip. Their arcs do not depend on the period, and the scan ports'
   budgets are 40% of the period (355 ps at 888 ps, 376 ps at 941 ps).
-- Chains 1, 4 and 5 and the top's own chains have new lengths, with 981
-  flops at most (section Scan and test).
-- The partitions come from release 3.0's RTL, constraints and flow, and
-  their sign-off figures equal release 3.0's. In the final DEF of the
-  release 4.0 sign-off run the top holds 81 spare groups against 78 and
-  2,121 hold buffers against 2,960. A metal-only fix now starts from release
-  4.0's database (section Asking for a metal-only fix).
+- Chains 1, 4 and 5, chain 23 and six of the top's ``clk`` chains have new
+  lengths, with 982 flops at most (section Scan and test).
+- The partitions' RTL, constraints, flow and final DEFs are release 4.0's,
+  and so are their sign-off figures. In the final DEF of the release 5.0
+  sign-off run the top holds 79 spare groups against 81 and 2,115 hold
+  buffers against 2,121. A metal-only fix now starts from release 5.0's
+  database (section Asking for a metal-only fix).
+
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 is commit 6cc2b1c and reads 0x434C5440. It added the clear of
+the core's copy of ECC_INJECT by a core reset (section Resets) on new base
+layers, and its ports, registers, clocks and budgets are release 5.0's. Its
+routed top leaves the clock pin of ``u_way1`` at 74.3 ps of slew at TT
+against the 60 ps limit (91.4 ps at SS), because the ECO took the delay
+buffer off that pin and left the feed buffer to drive it over 84.6 um. No
+step of its sign-off run read that pin. A chip that takes release 4.0 parts
+uses the views and abstract built from that commit, and its metal-only fixes
+read 0x41 to 0x4F.
 
 Release 3.0
 ~~~~~~~~~~~
@@ -719,7 +737,7 @@ Release 3.0 is commit 919f24f and reads 0x434C5430. It was the first set of
 base layers at the 1.125 GHz grade. It built release 2.1's ready gates into
 its base layers, with ``apb_pready`` taking the APB synchronizer's last stage
 ahead of its test-mode bypass, and stitched every spare flop so that it can
-serve a fix. Its ports, registers, clocks and budgets are release 4.0's,
+serve a fix. Its ports, registers, clocks and budgets are release 5.0's,
 except that a clear or value of ECC_INJECT that reaches the core during a
 core reset is lost (section Resets). A chip that takes release 3.0 parts
 uses the views and abstract built from that commit, and its metal-only fixes
@@ -744,20 +762,20 @@ not constrain it as one.
 Asking for a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A chip team that needs a metal-only fix of release 4.0 gives the block team
+A chip team that needs a metal-only fix of release 5.0 gives the block team
 the fault and asks for:
 
-- the RTL change, as a patch on release 4.0's ``rtl/`` that make applies to a
+- the RTL change, as a patch on release 5.0's ``rtl/`` that make applies to a
   copy, with the testbench change that tests it;
-- the revision value of the fix (0x41 for the first), which the same patch
+- the revision value of the fix (0x51 for the first), which the same patch
   sets in the RTL and in the reference model;
 - the frozen table of the fix's sign-off configuration, which starts from
-  release 4.0's final top DEF, keeps ``base_layers``, ``ports``, ``pins``,
+  release 5.0's final top DEF, keeps ``base_layers``, ``ports``, ``pins``,
   ``pin_order``, ``outline`` and ``netlist``, and lists under ``except`` the
   cells and ports whose connections the fix changes, the used spare cells
   among them. The sign-off command fails a name under ``except`` that
   matches no change, and without ``netlist`` a used spare shows none;
-- a stage of its own, on release 4.0's database, with the make rules of
+- a stage of its own, on release 5.0's database, with the make rules of
   ``eco/metal.mk``, after the model of
   ``flow/clt_top_eco2/rewire.tcl`` and ``signoff/clt_top_eco2.toml`` (both at
   commit fc5cc4d), with the whole sign-off;
@@ -861,18 +879,18 @@ dependence of the tables is not checked.
      - largest difference
    * - SS
      - 1,817, and 96 pins without arcs
-     - +1.8 ps (``clk`` to ``hdr_ready``, late)
+     - +1.9 ps (``clk`` to ``hdr_ready``, late)
    * - TT
      - 1,817, and 96 pins without arcs
-     - +1.5 ps (``clk`` to ``hdr_ready``, late)
+     - +1.4 ps (``clk`` to ``hdr_ready``, late)
    * - FF
      - 1,817, and 96 pins without arcs
-     - -5.0 ps (``scan_en`` to ``clk``, setup, at ``spare_77_flop0``)
+     - +1.3 ps (``clk`` to ``hdr_ready``, late)
 
-These are the release 4.0 sign-off run's, in which ``make handoff-check``
+These are the release 5.0 sign-off run's, in which ``make handoff-check``
 compared every port arc of each corner's view on the handed-over SDC, and all
 three corners passed. The arcs and the pins without arcs are as many as in
-release 3.0, and none comes from ``test_mode``. Release 2.1's views had 1,818
+release 4.0, and none comes from ``test_mode``. Release 2.1's views had 1,818
 arcs, two of them from ``test_mode`` to ``apb_pready``. The same check found
 no output with an arc from ``presetn`` or ``rst_n`` at any corner (191
 outputs checked).
@@ -882,19 +900,19 @@ and of the netlist. It checks that every signal pin lies on an edge, that the
 abstract allows R0 only, that M1 to M7 and the keep-out are blocked, that each
 bump site has a port of its net and ``VDDA`` no other, that the GDS holds no
 date, that the partitions have layout, and that the SRAMs and the monitor are
-placed by name. It passed in the release 4.0 sign-off run, with 975 signal
+placed by name. It passed in the release 5.0 sign-off run, with 975 signal
 pins in the abstract and in each view. ``make handoff-selftest`` feeds the
 checks four bad inputs: the slow view with the setup arc of ``upd_valid``
 30 ps late, the way's SPEF without its first 100 nets, the abstract without
 one ``VDDA`` site, and the slow view with a combinational arc from
-``presetn`` to ``apb_pready``. ``make signoff`` does not run the self-test,
-and it was not run on the build of the release 4.0 sign-off run. On the build
-of the release 3.0 sign-off run all four failed as they must.
+``presetn`` to ``apb_pready``. ``make signoff`` does not run the self-test.
+Its four bad inputs, made afterwards from the views of the release 5.0
+sign-off run and checked outside that build, all failed as they must.
 
-Release 4.0's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
-``VDDA``) and no ``SYMMETRY``, counted in the file that the release 4.0
-sign-off run handed off. Release 3.0's abstract also had 978 pins. It was not
-at hand, so the two were not compared pin by pin. The router read back an
+Release 5.0's abstract has 978 pins (the 975 signal pins, ``VDD``, ``VSS`` and
+``VDDA``) and no ``SYMMETRY``, counted in the file that the release 5.0
+sign-off run handed off. Against release 4.0's abstract, also of 978 pins,
+we compared it pin by pin (section Outline and pins). The router read back an
 abstract built before release 1.0 and found 978 pins and the obstructions. No
 released abstract was read back by the router, and no abstract was tried in a
 chip-level placement.
@@ -908,11 +926,14 @@ Estimates and open items
   every corner, and the constraints supply the early side of its outputs.
 - The bump pitch of 40 um and the 16 um pad are assumptions.
 - The DRC deck ran on 233 of the top's 1,161 windows of 10 um in the release
-  4.0 sign-off run. It found no marker outside the 15 rules that stock blocks
-  break too, and the 99,580 markers in those rules were not judged.
-- The stash compare (+7.0 ps at 888 ps) and the header link into the front
-  (+18.1 ps) have no room for a spare gate, so a fix there needs base layers
-  (design plan, section Release 2.0: spare cells).
+  5.0 sign-off run. It found no marker outside the 15 rules that stock blocks
+  break too, and the 96,406 markers in those rules were not judged.
+- The header link into the front (+13.7 ps at 888 ps) has no room for a
+  spare gate, so a fix there needs base layers. In the stash compare
+  (+26.7 ps) 31 of 3,928 capture registers, and in the result FIFO and
+  result link (+24.0 ps) one of 2,969, stand farther from a group than one
+  spare gate allows (timing-room tables of the release 5.0 sign-off run,
+  ``make spare-plan-check``).
 - Power figures are estimates: the front and the monitor count only what
   their Liberty states.
 - Release 2.1 is the only released metal-only fix, and it uses spare gates
