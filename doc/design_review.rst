@@ -932,6 +932,20 @@ sign-off run is covered once that run passes.
        read every partition's clock pin at TT against 60 ps (release 5.0).
      - ``layout-partition-clock-slew``, which fails on release 4.0's layout
        at ``u_way1/clk`` (74.3 ps)
+   * - 73
+     - The README's target holds the clock slew to 60 ps at TT at every pin
+       of the tree, but only the registers' clock pins (sign-off ``clocks``)
+       and the partitions' (``layout-partition-clock-slew``) are held to it.
+       In release 5.0, 68 other pins of the top's tree read over 60 ps at TT
+       (90 in release 4.0): inputs of buffers behind clock gates and of two
+       trunk buffers, clock gates' CLK pins and the ``pclk`` tree, up to
+       88.5 ps.
+     - major
+     - Open. The tree is built to 60 ps at SS on estimated wires, no step
+       reads these pins on the routed top, and why they end over the bound
+       has not been traced. The README lists the target as missed there.
+     - the clock pin table of the TT session of
+       ``layout-partition-clock-slew`` in the release 5.0 run
 
 Checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,7 +27,7 @@ clears the counter at 0x040 + 4i, and the interface specification, section
 APB registers, defines it. Every level holds groups of spare cells for a
 later metal-only fix.
 
-Release 5.0 is commit RELEASE_COMMIT. Its sign-off run is ``make signoff`` at
+Release 5.0 is commit 6d9d95d. Its sign-off run is ``make signoff`` at
 that commit in a fresh clone with an empty build folder, which built every
 level and signed off each at 941 ps (``clt_way``, ``clt_front``, ``clt_top``)
 and at 888 ps (``clt_way_1125``, ``clt_front_1125``, ``clt_top_1125``) and ran

@@ -847,6 +847,66 @@ the cells, and utilization is that area over the core.
      - 40,368
      - 6,905.0
      - 56.7%
+   * - release-5.0
+     - ``clt_way``
+     - sign-off at 941 ps, SIGNOFF PASS (``make signoff`` at 6d9d95d from an empty build folder); layout as release 4.0
+     - +69.3
+     - 0
+     - +10.3
+     - 0
+     - 3,984
+     - 681.2
+     - 71.1%
+   * - release-5.0
+     - ``clt_way_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +53.3
+     - 0
+     - +10.3
+     - 0
+     - 3,984
+     - 681.2
+     - 71.1%
+   * - release-5.0
+     - ``clt_front``
+     - sign-off at 941 ps, SIGNOFF PASS; layout as release 4.0
+     - +58.2
+     - 0
+     - +13.2
+     - 0
+     - 8,665
+     - 1,393.9
+     - 58.1%
+   * - release-5.0
+     - ``clt_front_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +27.0
+     - 0
+     - +13.2
+     - 0
+     - 8,665
+     - 1,393.9
+     - 58.1%
+   * - release-5.0
+     - ``clt_top``
+     - sign-off at 941 ps, SIGNOFF PASS; every project step passes; layout of r5-t2
+     - +66.7
+     - 0
+     - +7.7
+     - 0
+     - 40,189
+     - 6,904.4
+     - 56.7%
+   * - release-5.0
+     - ``clt_top_1125``
+     - sign-off at 888 ps, SIGNOFF PASS, same layout
+     - +13.7
+     - 0
+     - +7.7
+     - 0
+     - 40,189
+     - 6,904.4
+     - 56.7%
 
 Rows g-t1 to g-t5 are the closure at 888 ps (run record "Release 3.0:
 closing at 888 ps"). Their slack is the sign-off command's at 888 ps
@@ -1019,6 +1079,9 @@ Records:
 - ``release50_closure.rst``: release 5.0's partition clock pins (r5-e1 to
   r5-t2): the fault at ``u_way1``, the ECO's sizing of the buffer at each
   partition's pin, the new layout check and the trials.
+- ``release50_signoff.rst``: the release 5.0 run, ``make signoff`` from a
+  clean checkout, with the six verdicts, the project's steps and a table
+  against release 4.0.
 - ``release30_signoff.rst``: the release 3.0 run, ``make signoff`` from a
   clean checkout, with the six verdicts, the project's steps and a table
   against release 2.0.

@@ -29,34 +29,34 @@ clt_front_1125,timed_endpoints,9544
 clt_front_1125,wire_length_um,37201.6
 clt_top,bench_latency_cycles,14
 clt_top,bench_lookups_per_clock,0.966
-clt_top,cell_area_um2,6905.02
+clt_top,cell_area_um2,6904.42
 clt_top,core_area_um2,111574
 clt_top,die_area_um2,112733
 clt_top,excepted_endpoints,382
 clt_top,exceptions,15
-clt_top,hold_slack_ns,0.008385
+clt_top,hold_slack_ns,0.007663
 clt_top,max_delays_ns,11.391
 clt_top,period_ns,0.941
-clt_top,power_mw,128.971
-clt_top,setup_slack_ns,0.059997
-clt_top,synth_cells,22920
+clt_top,power_mw,128.994
+clt_top,setup_slack_ns,0.06669
+clt_top,synth_cells,22886
 clt_top,timed_endpoints,47101
-clt_top,wire_length_um,749071
+clt_top,wire_length_um,741178
 clt_top_1125,bench_latency_cycles,14
 clt_top_1125,bench_lookups_per_clock,0.966
-clt_top_1125,cell_area_um2,6905.02
+clt_top_1125,cell_area_um2,6904.42
 clt_top_1125,core_area_um2,111574
 clt_top_1125,die_area_um2,112733
 clt_top_1125,excepted_endpoints,382
 clt_top_1125,exceptions,15
-clt_top_1125,hold_slack_ns,0.008385
+clt_top_1125,hold_slack_ns,0.007663
 clt_top_1125,max_delays_ns,11.338
 clt_top_1125,period_ns,0.888
-clt_top_1125,power_mw,136.731
-clt_top_1125,setup_slack_ns,0.006998
-clt_top_1125,synth_cells,22920
+clt_top_1125,power_mw,136.753
+clt_top_1125,setup_slack_ns,0.01369
+clt_top_1125,synth_cells,22886
 clt_top_1125,timed_endpoints,47101
-clt_top_1125,wire_length_um,749071
+clt_top_1125,wire_length_um,741178
 clt_way,bench_latency_cycles,14
 clt_way,bench_lookups_per_clock,0.966
 clt_way,cell_area_um2,681.236
