@@ -48,7 +48,8 @@ the new check fails::
   partition clock pin slew: FAIL (1 failures)
 
 Its self-test, ``layout-bad-partition-clock-slew``, scales the wire into
-``u_way0/clk`` by eight in the top's TT parasitics and fails at 139.4 ps.
+``u_way0/clk`` by eight in the top's TT parasitics and fails at 139.4 ps on
+run r5-e1's layout and at 136.1 ps on release 5.0's.
 
 Runs
 ----
