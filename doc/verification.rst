@@ -570,9 +570,6 @@ bit inverted passes commands,bucket_collisions at both clocks.
 .. list-table::
    :header-rows: 1
 
-.. list-table::
-   :header-rows: 1
-
    * - ``--only mutants`` on ``clt_top``
      - before inject_window
      - with inject_window, run ``mutants-941``
